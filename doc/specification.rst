@@ -1,0 +1,600 @@
+Coppersmith-GLC specification
+=============================
+
+Coppersmith-GLC (``glc``) is the compressed-geometry leaf cache of one ray-tracing
+core. The traversal unit asks for the triangles of one leaf block, chosen by a mask,
+and the cache returns them as full FP32 triangles with a primitive ID. When the block
+is already decoded, one triangle leaves per ``core_clk`` cycle. Blocks come from L1
+in a compressed form of 128 bytes. They are kept in an encoded block store and
+decoded into a vertex line store, which holds three copies of each vertex so that
+triangle assembly can read the three corners of a triangle in one cycle. A register
+ring node gives software the enables, a flush and the hit counters.
+
+The block is built in ASAP7 with the kit's fakeram macros and closes at 943 ps at
+the SS corner (0.63 V, 100 C), with hold also checked at FF. The GPU carries 96
+copies, one per ray-tracing core, so the tile fixes the outline and the pin order.
+What is seen at the ports and registers is specified in the interface chapter, and
+the signals between units in the unit interfaces chapter.
+
+Block format
+------------
+
+A block is 1024 bits. Bit 0 is bit 0 of byte 0, and fill beat k carries bits
+256k+255 down to 256k.
+
+============  =========================================================================
+bits          field
+============  =========================================================================
+95:0          anchor x, y, z (FP32, x lowest)
+103:96        shared exponent E
+108:104       vertex count
+113:109       triangle count
+127:114       reserved
+159:128       primitive ID base
+735:160       16 vertex deltas of 36 bits, vertex i at bit 160+36i, each {dz, dy, dx}
+              of 12-bit two's complement with dx lowest
+927:736       16 triangles of 12 bits, triangle t at bit 736+12t, each three 4-bit index
+              deltas with corner 0 lowest
+1023:928      reserved
+============  =========================================================================
+
+The vertex count is not used, and all 16 vertex slots are decoded. A triangle count
+above 16 is treated as 16.
+
+Decode arithmetic
+-----------------
+
+Vertex rebuild
+~~~~~~~~~~~~~~
+
+Each component of a vertex is rebuilt from its anchor component and its delta (x
+from anchor x and dx, y from anchor y and dy, z from anchor z and dz) as
+
+    result = round_to_nearest_even(anchor + d * 2^(E-138))
+
+where d is the 12-bit two's complement delta (-2048 to 2047) and E is the shared
+exponent (0 to 255). E has no special values, so E = 0 scales by 2^-138. The sum is
+formed exactly and rounded once to FP32. The result is bit exact and follows the
+first row of this table that applies.
+
+==============================  ==========================================================
+case                            result
+==============================  ==========================================================
+d = 0                           the anchor, bit for bit (also -0, infinities and NaN)
+anchor is a NaN (any payload)   0x7FC00000, the canonical quiet NaN
+anchor is +infinity or          the anchor
+-infinity
+exact sum is zero               +0
+any other case                  the exact sum rounded to nearest even. A magnitude that
+                                rounds above the largest finite value gives infinity of
+                                the sum's sign.
+==============================  ==========================================================
+
+Denormal anchors and denormal results follow IEEE 754 without flush to zero. Both
+terms of the sum are multiples of 2^-149, so a sum in the denormal range is exact. A
+vertex is {z, y, x}, 96 bits.
+
+Index decode
+~~~~~~~~~~~~
+
+A running index r starts at 0 for each block. For triangle t from 0 to 15 and corner
+c from 0 to 2, in that order, r becomes (r + delta[t][c]) mod 16 and index[t][c] is
+the new r. Each index therefore depends on the one before it, including the deltas
+of triangles at or above the triangle count. Corner N of triangle t is the rebuilt
+vertex index[t][N], and the triangle's primitive ID is the base plus t, modulo 2^32.
+
+Units and pipeline
+------------------
+
+=====================  ===================================================================
+module                 contents
+=====================  ===================================================================
+``glc_lookup``         request register, 32 decoded-block tags in flops with the state,
+                       triangle count and primitive base of each slot, slot replacement,
+                       the 8-entry pending request buffer
+``glc_encoded_store``  4 encoded banks, 2 tag RAMs, valid, fill-pending and LRU bits in
+                       flops, 4 miss registers, the fill and miss ports
+``glc_decoder``        1024-bit staging register, index loop, ``LANES`` instances of
+                       ``glc_vertex_lane``
+``glc_vertex_lane``    three FP32 rebuild datapaths (x, y, z), P pipeline stages
+``glc_vertex_store``   three copies of two vertex banks, and the index table
+``glc_assembly``       triangle selection, index and vertex reads, the output queue and
+                       the triangle port
+``glc_ring_node``      ring packets, registers, counter shadows, and the counters on the
+                       core side
+``glc_sync``,          two-flop synchronisers and reset synchronisers
+``glc_reset_sync``
+``glc_sram_*``,        one wrapper per macro kind and for the clock gate cell
+``glc_clock_gate``
+=====================  ===================================================================
+
+A request to a decoded block runs through this pipeline. Cycle 0 is the request
+handshake.
+
+=======  ===============================================================================
+cycle    work
+=======  ===============================================================================
+0        request handshake, request registered
+1        compare with the 32 decoded tags, slot and hit registered
+2        first selected triangle found, index table row {slot, t[3:1]} presented
+3        index read data gives the corner indices, which address the vertex banks
+         directly (bank index[0], row {slot, index[3:1]})
+4        vertex read data through the bank multiplexer into the output queue
+5        triangle on the port
+=======  ===============================================================================
+
+The hit latency is therefore 6 cycles, counting the handshake cycle and the port
+cycle. Assembly issues one triangle a cycle and takes the next request in the cycle
+in which the current one issues its last read, so hits sustain one triangle per
+cycle across request boundaries. The output queue stops issue by credits, and
+``tri_ready`` never stops a read in flight. The credit loop (issue, index read,
+vertex read, port register and a registered credit return) is five cycles long, and
+the queue has six entries.
+
+A block that is not decoded goes to the decoder. The decoder reads the block from the
+encoded banks in two cycles of 512 bits into its staging register, rebuilds two
+vertices a cycle with two lanes, and sums six index deltas a cycle. Both loops finish
+in 8 cycles. With one staging register the decoder serves a block every 10 + P
+cycles, where P is the depth of the rebuild pipeline given in the lane's RTL.
+
+Memories
+--------
+
+=========================  ===================  =====  ========================  ====================
+memory                     macro                count  row                       word
+=========================  ===================  =====  ========================  ====================
+encoded bank b (0 to 3)    ``fakeram_256x128``  4      {set, way, half}          128 bits of a block
+encoded tag RAM w          ``fakeram7_64x28``   2      set                       26-bit tag
+vertex copy c, bank k      ``fakeram_256x128``  6      {slot, v[3:1]}, v[0] = k  {32'b0, z, y, x}
+index table                ``fakeram_256x64``   1      {slot, t[3:1]}            two index triples
+=========================  ===================  =====  ========================  ====================
+
+The encoded store is two-way with 64 sets, 16 KB in all. The set is ``req_addr[5:0]``
+and the tag ``req_addr[31:6]``. A block occupies two rows in each of the four banks,
+and half h of the block (bits 512h+511 down to 512h) lies in row {set, way, h}
+across the four banks. Fill beat k writes half k/2 of banks 2(k mod 2) and
+2(k mod 2)+1, and the decoder reads half h of all four banks in one cycle. The
+valid, fill-pending and LRU bits of every way are flops, so a core reset or a flush
+clears them in one cycle whatever the tag RAMs hold.
+
+The vertex store holds 32 decoded blocks, one per slot. Vertex v of slot s lies in
+bank v mod 2 of every copy, so two lanes write two vertices a cycle into all three
+copies. Copy c serves corner c. The index table holds the absolute indices of two
+triangles per row, already summed.
+
+The decoded tags are flops. Each slot holds the 32-bit block address, its state
+(free, decoding or decoded), the triangle count and the primitive base.
+
+Every macro is single-port. Read data appears in the cycle after the read and is
+undefined in a cycle that follows one with the chip enable low. The kit's
+simulation models OR their writes and the 64x28 model has none, so every simulation
+uses the project's own overwrite models with the kit's read timing.
+
+Decode windows and store arbitration
+------------------------------------
+
+The vertex banks and the index table are shared by the decoder, which writes them,
+and assembly, which reads them. The decoder raises its store request two cycles
+before its first write and holds it until its last write. Assembly issues no index
+read in a cycle in which the request is high, and the two-cycle lead lets the reads
+already in flight complete before the first write. The index and vertex writes of
+one block share one window of 8 cycles (16 with one lane).
+
+The store request may rise only while assembly yields. After each window, assembly
+keeps the store until the request that it held at the end of the window has issued
+its last read, so a run of decodes cannot starve hits. A hit that meets a window
+waits at most for the window and its lead, so its latency is at most 6 + 2 + 8 = 16
+cycles with two lanes. This worst case is measured by the bench as
+``hit_latency_decode_cycles``.
+
+In the encoded banks, fill writes have priority over decoder reads. A decoder read
+that meets a fill beat is refused and repeated in a later cycle, so fills are never
+stalled.
+
+Replacement
+-----------
+
+A request whose block is in a decoded slot (decoded or decoding) waits for the
+decode if needed and goes to assembly. A request whose block is valid in the encoded
+store but in no slot allocates a slot at once, marked decoding, and queues a decode.
+Later requests to that block find the slot and wait on it, so a block is never
+decoded twice at the same time. The victim slot is the least recently used slot that
+is not decoding and that no pending request, hit on its way to assembly, assembly's
+current request or read in flight names. The pending buffer has 8 entries and the
+store 32 slots, so a victim always exists.
+
+A request whose block is not in the encoded store takes an encoded way and a miss
+register, sets the way's fill-pending bit and sends one miss. Later requests to the
+same block wait on that fill, and no second miss is sent for it. A way is a victim
+only if it is not fill-pending and no pending request, queued or running decode, or
+tag write in flight names its {set, way}. An invalid way is taken first, otherwise
+the least recently used one. A miss that finds no eligible way or no free miss
+register waits in the pending buffer and retries. When the fill's last beat is
+written, the way becomes valid, the miss register is freed and the waiting requests
+are looked up again.
+
+Flush
+-----
+
+A flush stops intake (``req_ready`` low), lets every accepted request finish with all
+its triangles sent and every outstanding fill finish, then clears every slot valid
+bit and every encoded valid bit in one cycle. It then reports completion and intake
+resumes. The request comes from the ring over a four-phase handshake, described under
+clock-domain crossings below.
+
+Clocks
+------
+
+=============  ===============  ================  ===============================
+clock          ``func`` period  ``shift`` period  enters
+=============  ===============  ================  ===============================
+``core_clk``   943 ps           10 ns             south edge
+``ring_clk``   5 ns             10 ns             west edge
+=============  ===============  ================  ===============================
+
+The two clocks are asynchronous. Setup uncertainty is 28 ps and hold uncertainty
+8 ps on both.
+
+Resets
+------
+
+No ASAP7 scan flop has an asynchronous reset, so every register is reset
+synchronously. Two resets enter the block.
+
+``core_rst_n`` is the ray core's reset, so the traversal unit, the intersection unit
+and L1 are reset with the block. It is asserted asynchronously and released through
+``glc_reset_sync`` on ``core_clk`` (two flops, asynchronous assert, synchronous
+release). Two stages of plain registers fan it out to the units as ``reset``. A
+``reset_done`` register stays low until the fan-out has completed, and ``req_ready``
+and ``fill_ready`` are the units' registered readies ANDed with ``reset_done`` and
+with the synchroniser output. Both readies therefore fall as soon as ``core_rst_n``
+falls and rise at most 6 ``core_clk`` cycles after it rises.
+
+``core_rst_n`` also enters the ring domain through a second ``glc_reset_sync`` on
+``ring_clk``, followed by two more ring-clocked flops. The ring logic that a core
+reset clears (the counter shadows and the ring side of each handshake) takes its
+reset from the second of these flops, never from the synchroniser output itself.
+The asynchronous assertion would otherwise reach the D inputs of synchronously reset
+registers at any time in the ring cycle and could leave a shadow half cleared. The
+ring registers themselves (the enables and the held flush request) are not cleared
+by a core reset. The enable synchronisers on the core side have no reset, so a core
+reset does not change the enables that the core sees.
+
+``ring_rst_n`` is synchronous to ``ring_clk``. The ring has no ready signal, so the
+ring's master releases it on a ring edge and it is timed as a ring input. The node
+uses it directly as its synchronous reset. It has 3 ns left after its 2.0 ns budget,
+which is ample for a node of this size, and a packet in the first ring cycle after
+the release is handled.
+
+The core reset must last at least two ``ring_clk`` periods (10 ns) plus two
+``core_clk`` cycles. The second ring-side flop takes the reset at the second ring
+edge after ``core_rst_n`` falls, which is at most two ring periods later. A reset
+that ends after that edge has cleared the shadows before the first ring cycle after
+its end, so a counter read there returns 0. The two core cycles are a margin, so
+that a pulse near the ring minimum still spans two core edges whatever the phase of
+the two clocks.
+
+A reset of one domain alone leaves the other running. Its effects at the ports are
+given in the interface chapter.
+
+Modes
+-----
+
+=========  ===========  =============  ============================================
+mode       ``scan_en``  ``test_mode``  use
+=========  ===========  =============  ============================================
+``func``   0            0              normal operation
+``shift``  1            1              scan shift at 100 MHz, both clocks from
+                                       their own ports
+=========  ===========  =============  ============================================
+
+With ``test_mode`` at 1 the reset synchronisers pass the port reset directly, so
+scan controls every reset.
+
+Clock-domain crossings
+----------------------
+
+==========================  ==============  ====================================================
+signal                      direction       scheme
+==========================  ==============  ====================================================
+``block_enable``,           ring to core    two-flop synchroniser (``glc_sync``) per level
+``counter_enable``
+flush request and           ring to core,   four-phase handshake, each level through a two-flop
+acknowledge                 core to ring    synchroniser
+counter and                 core to ring    periodic snapshot over a four-phase handshake,
+``DECODE_CYCLES`` snapshot                  data held stable while the request is high
+``core_rst_n``              port to core    ``glc_reset_sync``
+``core_rst_n``              port to ring    ``glc_reset_sync`` and two ring flops
+``ring_rst_n``              port to ring    synchronous, timed as a ring input
+==========================  ==============  ====================================================
+
+Every four-phase sender leaves reset waiting for the acknowledge to be low, so a
+reset of either side returns both to idle without a false event. The flush request
+is held in a ring register that a core reset does not clear. While the ring side of
+the handshake is held in reset the request waits, and it is sent once the handshake
+is released. ``FLUSH`` reads 1 until the core acknowledges a completed flush.
+Snapshots repeat often enough that a shadow is at most 16 ring cycles old.
+
+Scan and clock gating
+---------------------
+
+Every register except the flops of the reset synchronisers is a scan flop
+(``SDFHx*``). The ASAP7 scan flop has only an inverted output, so the chains invert.
+There are 16 chains in the core domain on ``scan_in[15:0]`` and ``scan_out[15:0]``,
+and one in the ring domain on ``scan_in[16]`` and ``scan_out[16]``. No chain crosses
+a domain or ends on a synchroniser's first stage. The chains are stitched by
+placement in the flow, and ``scan_out`` is tied low in the RTL.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``glc_clock_gate``, with ``scan_en`` on
+the test enable so that every gated register shifts. They gate the staging register
+halves and other wide registers that load rarely (decoded tag entries and pending
+entries). The gates sit below the trunk taps, and every gated branch is balanced by
+the tree builder.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a 2:1 rectangle with its long edges north and south. Its core area A
+is sized so that the synthesized cells and the macros take 52% of it, and the
+height is sqrt(A/2).
+
+==================================  ==================================================
+item                                value
+==================================  ==================================================
+macro area                          14,923 um2 (ten 256x128 at 1,404.5, one 256x64 at
+                                    702.2, two 64x28 at 87.8)
+cell area (estimate until the       6,500 to 8,000 um2
+first synthesis)
+core area at 52%                    41,200 to 44,100 um2
+core outline                        about 287 x 144 um to 297 x 149 um
+==================================  ==================================================
+
+The die width and height are multiples of 0.256 um, four M6 and M7 pitches, so that
+the reserved tracks line up across abutted tiles. The floorplan script derives the
+outline from the synthesized netlist's cell area and rounds it up to that grid.
+
+Macro row
+~~~~~~~~~
+
+The ten 256x128 macros stand in one row along the north edge, 84 um tall. All pins of
+a fakeram macro are on one 84 um side, so the macros stand in five facing pairs,
+each pair facing a shared channel of about 20 um, and the pairs stand back to back.
+Ten macros of 16.72 um and five channels take about 267 um. From west to east the
+pairs are encoded banks 0 and 1, encoded banks 2 and 3, and vertex copies A, B and C
+(corners 0, 1 and 2).
+
+In its own orientation a bank has its clock, address and control pins at the north
+end of its pin side and its read data at the south end. Every bank is turned so that
+the clock, address and control pins are at its south end, next to the logic band.
+The west bank of a pair, whose pins face east into the channel, is placed R180, and
+the east bank, whose pins face west, is placed MX. The 25 fF clock pin is then a
+short leaf net from the band, within the 60 ps clock slew limit, and the vertex
+banks' address pins lie close to the index table. Read data leaves from the north
+end of each bank and runs down its channel. An encoded pair carries about 530 nets
+down its channel, which uses about half of the vertical tracks that 20 um offers on
+M3, M5 and M7. Soft placement blockages keep logic out of the channels.
+
+The encoded pairs stand above the fill and miss pins. Each vertex copy stands above
+the 96 pins of its own corner, so its read data runs straight down its channel to
+its output bits.
+
+Logic band
+~~~~~~~~~~
+
+Below the macro row a band of about 60 um holds the logic. From west to east it holds
+the ring node at the west edge, then the fill registers, tag RAMs and miss
+registers, then the lookup and the decoder lanes, then the index table, assembly
+and the output queue. The index table and both tag RAMs are placed in the band next
+to the logic that drives them.
+
+Pins
+~~~~
+
+The request, fill, miss and triangle interfaces sit on the south edge in data-flow
+order, west to east: ``fill_*``, ``miss_*``, ``req_*``, ``core_clk``, ``core_rst_n``,
+then the triangle port with ``tri_vertex0``, ``tri_vertex1`` and ``tri_vertex2`` each
+under its vertex copy. The ring ports, with ``ring_clk`` and ``ring_rst_n``, are on the
+west edge, and the scan ports and ``test_mode`` on the east edge. The north edge has no
+pins. South pins are on M5 and west and east pins on M4. The order is written in the
+pin-order file (``flow/pin_order.txt``), from which the floorplan places the pins and
+which is delivered to integration.
+
+Power grid
+----------
+
+The rails are M1 and M2 followpins. M5 straps cross the rows and pass over the
+macros, where they reach the macros' M4 supply stripes. M6 and M7 carry single
+minimum-width lines (0.032 um) on free tracks, one VDD and one VSS line every
+2.048 um on each layer, joined by single V6 cuts. A wider line would need 0.072 um
+of space and would close the reserved track beside it. Each 2.048 um holds 32
+tracks, of which 8 are reserved and 2 carry the grid, leaving 22 for signals. M8 and
+M9 form the top mesh, and the block's VDD and VSS pins are its M9 straps.
+
+The static drop limit is 3% of the supply on each rail, VDD and VSS taken
+separately, at the workload's power. The macros are taken at 3 mW per 256x128,
+2 mW per 256x64 and 0.5 mW per 64x28, 33 mW in all. ``glc`` is hardened flat as the
+only level of this project, so the whole limit belongs to it.
+
+Manufacturability rules
+-----------------------
+
+One script derives the rules from the installed kit's track grid and applies them
+before floorplanning. The rules only tighten the kit.
+
+Reserved tracks
+~~~~~~~~~~~~~~~
+
+M6 tracks lie at y = 0.016 + 0.064k and M7 tracks at x = 0.016 + 0.064k, numbered
+from the die origin. Every track with k divisible by 4 is reserved for the ray-core
+spine. Routing obstructions cover the reserved tracks over the whole die from
+floorplanning to the end of routing, so that the grid, the pins and the router keep
+off them. They are removed after routing.
+
+The kit lets a wire of 0.032 um stand 0.032 um from its neighbour, and asks 0.072 um
+beside any wider shape. A minimum-width wire on the track next to a reserved one
+therefore leaves the spine free. Any M6 or M7 shape of the block must be of minimum
+width, or stand at least 0.072 um from the edge of a minimum-width wire on the
+nearest reserved track.
+
+Padding
+~~~~~~~
+
+Every master with five or more signal pins (supply pins not counted) gets one
+placement site of padding on each side. This covers the scan flops and the
+four-input AOI and OAI cells. The masters are found from the library by query.
+
+Clock trunk
+~~~~~~~~~~~
+
+A trunk net is any net of ``core_clk`` or ``ring_clk`` that has a clock buffer or
+inverter anywhere downstream, traced through clock gates. The root net from each
+clock port is therefore trunk whenever a buffer follows it, and so is a net that
+feeds a clock gate whose output drives a buffer. Trunk nets route on M6 and M7 only,
+in minimum-width wire (double spacing is allowed, double width is not). The other
+clock nets are leaf nets, from the last buffer, inverter or gate to registers, clock
+gates and macro clock pins, and may use any signal layer. The trunk exists only
+once the tree is built, so its layers are set at the clock-tree stage. The same
+definition serves the routing layers and the rule check.
+
+Rule check
+~~~~~~~~~~
+
+The rule check reads the routed block and its abstract and reports three counts,
+each of which must be zero.
+
+===========================  ===============================================================
+count                        what it counts
+===========================  ===============================================================
+trunk segments off M6/M7     wire segments of trunk nets on any other layer, outside the
+                             via stack at a pin
+padding violations           padded cells with any cell other than fill within one site on
+                             either side
+shapes on reserved tracks    M6 and M7 shapes on a reserved track, or closer to it than the
+                             kit's spacing for the shape's width
+===========================  ===============================================================
+
+It also fails when the abstract has an M6 or M7 obstruction over a reserved track,
+and when it cannot read its input.
+
+Abstract
+~~~~~~~~
+
+The LEF abstract shows on M6 and M7 the block's real shapes only. The obstructions
+over the reserved tracks are removed after routing, before the abstract is written,
+and no layer is covered whole. The top can then route the spine over the block.
+
+Timing budget
+-------------
+
+Core paths
+~~~~~~~~~~
+
+The core period is 943 ps at SS with 28 ps of setup uncertainty and 5% OCV. This
+allows about 25 to 30 gate levels between flops. Every port is registered inside. Inputs go to a flop
+or through a few gates (``tri_ready`` and ``miss_ready`` may gate one level of logic),
+and outputs come from flops (``req_ready`` and ``fill_ready`` may be a flop ANDed
+with the reset synchroniser output). SRAM read data feeds only the logic that the hit
+table allows.
+
+The tightest path runs from macro to macro, from the index table's read data to the
+vertex banks' address pins.
+
+=========================================  ========
+item                                       ps
+=========================================  ========
+period                                     943
+setup uncertainty                          -28
+fakeram clock to output                    -218
+fakeram setup                              -50
+left for the corner select and the wire    647
+=========================================  ========
+
+The 5% derate takes about 30 ps of the remainder. Both macros are clocked from the
+same macro tree, so no skew is spent on this path. Every fakeram view is typical
+only, so figures that rest on these paths are estimates.
+
+Ports
+~~~~~
+
+External delays count from the mean clock arrival at the port registers. What is
+left inside is the period less the setup uncertainty and the external delay. It
+covers the wire and logic up to the register's setup for an input, and the clock to
+output and the wire for an output. The minimum external delay is 0. Every port has a
+``BUFx4_ASAP7_75t_R`` driver and a 4 fF load.
+
+===============================================  =========  ==========  ===============
+ports                                            direction  external    left inside
+===============================================  =========  ==========  ===============
+``req_*`` but ``req_ready``, ``tri_ready``       in         380 ps      535 ps
+``tri_*`` but ``tri_ready``, ``req_ready``       out        470 ps      445 ps
+``fill_*`` but ``fill_ready``, ``miss_ready``    in         520 ps      395 ps
+``miss_*`` but ``miss_ready``, ``fill_ready``    out        420 ps      495 ps
+``ring_*`` inputs, ``ring_rst_n``                in         2.0 ns      2.97 ns
+``ring_out_*``                                   out        2.0 ns      2.97 ns
+``scan_in``, ``scan_en``, ``test_mode`` (shift)  in         4.0 ns      5.97 ns
+``scan_out`` (shift)                             out        4.0 ns      5.97 ns
+===============================================  =========  ==========  ===============
+
+The traversal and intersection units are next to the block, and L1 sits across the
+core, so the L1 inputs arrive later and the L1 outputs must leave earlier.
+
+Skew and hold
+~~~~~~~~~~~~~
+
+The skew limit of 80 ps covers every sink in the core domain, macros included. It is
+shared out as follows.
+
+==============================================================  ==========
+share                                                           ps
+==============================================================  ==========
+macros clocked early against the registers that feed them (SS)  30 at most
+register tree, gated branches included                          45
+margin                                                          5
+==============================================================  ==========
+
+Every fakeram input needs 50 ps of hold at every corner, with 8 ps of hold
+uncertainty on top. The early macro clock gives up to 30 ps of it, and the rest is
+met with at most one delay cell per macro input.
+
+Sizing parameter
+----------------
+
+``LANES`` sets the number of vertex decode lanes, from 1 to 3. Each lane holds three
+FP32 rebuild datapaths, and the lanes are most of the decoder's area.
+
+=======  ==========  =================  ===============  =======================
+LANES    window      ``decode_cycles``  decoder service  worst hit near a decode
+=======  ==========  =================  ===============  =======================
+1        16 cycles   16                 18 + P cycles    24 cycles
+2        8 cycles    8                  10 + P cycles    16 cycles
+3        8 cycles    8                  10 + P cycles    16 cycles
+=======  ==========  =================  ===============  =======================
+
+With three lanes the banks still take two writes a cycle and the index loop holds the
+window at 8 cycles. The value is set after the first synthesis, from the area it gives
+against the outline.
+
+Value in use
+~~~~~~~~~~~~
+
+LANES is 2.
+
+Protocol decisions
+------------------
+
+The request, miss, fill and flush protocol and the lookup pipeline are model-checked
+at the smallest size at which requests collide, as the protocol models chapter
+describes. The models settle these decisions, each of which the RTL follows.
+
+* A slot is allocated when the block is valid in the encoded store, never while it is
+  fill-pending. A request that finds its block fill-pending waits on the fill and is
+  looked up again after the last beat.
+* At most one miss is outstanding per block address, including while a request
+  waits for a free miss register.
+* The encoded victim rule and the slot victim rule above are the only replacement
+  rules, and a way or slot that anything in flight names is never reused.
+* A flush clears the valid bits only after the pending buffer is empty and no fill
+  is outstanding.
