@@ -1,0 +1,152 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work by working concrete cases
+through it. Rows R1 to R12 are the faults found there. Rows S1 to S4 come from the
+review of the later change to the clock trunk, the abstract, and the flush and reset
+rules. Each row gives the failing case, its severity, the fix that this design takes
+(or why none is needed) and the test or run that covers it. Bench runs are named as
+the bench names them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A hit to block W (set 5, way 0) waits behind queued decodes. Misses to Y and
+       then Z in set 5 take way 1 and then way 0, and Z's fill overwrites W before
+       W's decode reads it, so W's slot silently holds Z's triangles. A fourth miss
+       to the set finds both ways pending and has no rule.
+     - serious
+     - A way is a victim only if it is not fill-pending and no pending request, queued
+       or running decode, or tag write in flight names its {set, way}. Otherwise the
+       miss waits in the pending buffer and retries.
+     - lookup protocol model, bench run ``collide``
+   * - R2
+     - Valid and fill-pending bits kept in the tag RAMs survive a core reset. A request
+       after the reset waits forever on a fill that L1 dropped, and after power-up or
+       scan the RAMs hold random valid bits.
+     - serious
+     - Valid and fill-pending bits are flops, cleared by a core reset and by a flush
+       in one cycle. The RAMs hold only tags. Simulation uses the project's own
+       overwrite models of the three macros.
+     - bench run ``core_reset`` (miss outstanding at the reset, request to that block
+       after it), four-state reset simulation
+   * - R3
+     - A packet sent in the first ring cycle after ``ring_rst_n`` rises reaches a node
+       still leaving reset through a synchroniser. It is neither answered nor
+       forwarded, and a lost write is never applied.
+     - serious
+     - ``ring_rst_n`` is synchronous to ``ring_clk``, timed as a ring input and used
+       directly as the node's synchronous reset. Packets during the reset are
+       dropped.
+     - bench run ``ring_reset``
+   * - R4
+     - Assembly issues an index read in cycle k and a decode starts writing in
+       cycle k+1 with priority. The triangle's vertex reads are lost, and if it was the
+       last one ``tri_last`` never comes.
+     - serious
+     - The decoder raises its store request two cycles before its first write, and
+       assembly issues no index read while it is high. Index and vertex writes of a
+       block share one window.
+     - bench run ``decode_edge``
+   * - R5
+     - With single-port banks a decode holds the store for its whole window, so a hit
+       near a decode start misses the 6-cycle bound, and a run of misses can starve
+       hits.
+     - serious
+     - The 6-cycle bound is stated for a hit that finds the store free. After each
+       window assembly keeps the store until its current request ends. The worst
+       latency near a decode is specified separately (16 cycles with two lanes).
+     - bench runs ``decode_edge`` and ``workload`` (``hit_latency_decode_cycles``)
+   * - R6
+     - The counter shadows are in the ring domain, so a read in the first ring cycle
+       after a core reset returns the old count. A short core reset during a snapshot
+       lets the core take the old acknowledge for a new snapshot.
+     - minor
+     - ``core_rst_n`` also enters the ring domain through a reset synchroniser that
+       clears the shadows and idles the ring side of each handshake. Every four-phase
+       sender leaves reset waiting for the acknowledge to be low.
+     - bench run ``core_reset`` (read in the first ring cycle after the reset, short
+       reset during a snapshot)
+   * - R7
+     - A strap wider than 0.032 um on M6 or M7 needs 0.072 um of space, so a wide strap
+       between reserved tracks blocks the spine while a check for overlap alone reads
+       zero.
+     - serious
+     - M6 and M7 straps and trunk wires are of minimum width. The rule check also
+       counts any shape closer to a reserved track than the kit's spacing for its
+       width.
+     - the rule check, seen to fail once on a layout with a wide strap
+   * - R8
+     - Meeting the fakeram hold by clocking the macros early costs 28 to 47 ps, and a
+       tree with gated branches spread 84 ps on this kit. Together they exceed the
+       80 ps skew limit.
+     - serious
+     - Macros are clocked at most 30 ps early at SS, the rest of the hold is met by at
+       most one delay cell per macro input, and the register tree keeps within about
+       45 ps with gated branches balanced.
+     - the skew script, sign-off hold at FF
+   * - R9
+     - Unturned, a bank's clock pin is 84 um from the logic band, and that leaf net
+       into a 25 fF pin exceeds the 60 ps clock slew limit.
+     - serious
+     - Every bank is turned (MX or R180) so that its clock, address and control pins
+       face the band.
+     - sign-off clocks check
+   * - R10
+     - The plan gave eight rows per block in each encoded bank, but a block takes two
+       rows in each of the four banks.
+     - minor
+     - Text corrected.
+     - none needed
+   * - R11
+     - ``decode_cycles`` had no start or end, and a bench counting from the first
+       encoded read would report at least 10.
+     - minor
+     - The figure runs from the first to the last vertex-store write (8 with two
+       lanes). The decoder's service time of 10 + P cycles is stated apart.
+     - bench run ``workload`` (``decode_cycles``)
+   * - R12
+     - Four queue entries sustain one triangle a cycle only with a credit returned in
+       the same cycle. With a registered return the loop is five cycles and hits fall
+       to four triangles in five cycles.
+     - minor
+     - The queue has six entries, one more than the credit loop.
+     - bench run ``workload`` (``hit_triangles_per_kcycle`` at 1000)
+   * - S1
+     - A clock net that drives only clock gates, whose outputs drive buffers, was not
+       trunk under the first definition, so it could route below M6.
+     - serious
+     - A trunk net is any clock net with a clock buffer or inverter anywhere
+       downstream, traced through clock gates, for both clocks. The definition sets
+       the routing layers and the rule check.
+     - the rule check on the routed block, seen to fail once on a net that breaks it
+   * - S2
+     - The routing obstructions over the reserved tracks could be written into the LEF
+       abstract and block the spine at the top.
+     - serious
+     - The obstructions are removed after routing, and the LEF shows M6 and M7 as real
+       shapes only. The rule check fails on a LEF obstruction over a reserved track.
+     - the rule check on the abstract
+   * - S3
+     - A flush written on the ring just after a core reset met a handshake held in
+       reset and could be lost.
+     - serious
+     - The flush request is held in a ring register that a core reset does not clear
+       and sent once the handshake is released. ``FLUSH`` reads 1 until the core
+       completes it.
+     - bench run ``core_reset``
+   * - S4
+     - A core reset asserted asynchronously into ring registers that are reset
+       synchronously could clear some bits of a shadow and not others.
+     - serious
+     - Two ring-clocked flops follow the synchroniser with asynchronous assert, and
+       the ring logic takes its reset from the second. The core reset has a minimum
+       length.
+     - bench run ``core_reset``, sign-off crossings check
