@@ -337,9 +337,10 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is a 2:1 rectangle with its long edges north and south. Its core area A
-is sized so that the synthesized cells and the macros take 52% of it, and the
-height is sqrt(A/2).
+The outline is a 2:1 rectangle with its long edges north and south. The core, inside
+a margin of about 1 um on every side, is sized so that the synthesized cells and the
+macros fill 52% of it. Flops are counted at the size of their scan flops, so that
+the utilization holds after the scan swap.
 
 ==================================  ==================================================
 item                                value
@@ -349,12 +350,13 @@ macro area                          14,923 um2 (ten 256x128 at 1,404.5, one 256x
 cell area (estimate until the       6,500 to 8,000 um2
 first synthesis)
 core area at 52%                    41,200 to 44,100 um2
-core outline                        about 287 x 144 um to 297 x 149 um
+outline, margin aside               about 287 x 144 um to 297 x 149 um
 ==================================  ==================================================
 
 The die width and height are multiples of 0.256 um, four M6 and M7 pitches, so that
 the reserved tracks line up across abutted tiles. The floorplan script derives the
-outline from the synthesized netlist's cell area and rounds it up to that grid.
+outline from the synthesized netlist by query, rounds the height up to that grid and
+makes the width twice the height.
 
 Macro row
 ~~~~~~~~~
