@@ -1,0 +1,367 @@
+module glc_assembly #(
+  parameter int QUEUE_ENTRIES = 6
+) (
+  input  logic             clock,
+  input  logic             reset,
+  input  logic             port_reset,
+  input  logic             scan_enable,
+
+  input  logic             hit_valid,
+  output logic             hit_ready,
+  input  logic [4:0]       hit_slot,
+  input  logic [15:0]      hit_mask,
+  input  logic [7:0]       hit_tag,
+  input  logic [4:0]       hit_triangle_count,
+  input  logic [31:0]      hit_primitive_base,
+
+  input  logic             store_request,
+  output logic             store_yield,
+
+  output logic             index_read_enable,
+  output logic [7:0]       index_read_row,
+  input  logic [23:0]      index_read_data,
+  output logic [2:0]       vertex_read_enable,
+  output logic [2:0][3:0]  vertex_read_index,
+  output logic [4:0]       vertex_read_slot,
+  input  logic [2:0][95:0] vertex_read_data,
+
+  output logic             assembly_busy,
+  output logic [4:0]       assembly_slot,
+
+  output logic             tri_valid,
+  input  logic             tri_ready,
+  output logic [95:0]      tri_vertex0,
+  output logic [95:0]      tri_vertex1,
+  output logic [95:0]      tri_vertex2,
+  output logic [31:0]      tri_prim_id,
+  output logic [7:0]       tri_tag,
+  output logic             tri_last,
+  output logic             tri_none
+);
+
+  localparam int BUFFER_ENTRIES = QUEUE_ENTRIES - 1;
+  localparam int POINTER_BITS = $clog2(BUFFER_ENTRIES);
+  localparam int COUNT_BITS = $clog2(BUFFER_ENTRIES + 1);
+  localparam int CREDIT_BITS = $clog2(QUEUE_ENTRIES + 1);
+
+  typedef struct packed {
+    logic [2:0][95:0] vertex;
+    logic [31:0]      primitive_id;
+    logic [7:0]       tag;
+  } triangle_t;
+
+  // triangles selected by the new request
+  logic [15:0] count_mask;
+  logic [15:0] hit_selection;
+  logic        hit_none;
+
+  always_comb begin
+    for (int t = 0; t < 16; t++) begin
+      count_mask[t] = 5'(t) < hit_triangle_count;
+    end
+  end
+
+  assign hit_selection = hit_mask & count_mask;
+  assign hit_none = hit_selection == '0;
+
+  // current request
+  logic        current_none;
+  logic [15:0] current_mask;
+  logic [4:0]  current_slot;
+  logic [7:0]  current_tag;
+  logic [31:0] current_base;
+  logic        current_valid;
+
+  assign current_valid = current_none || current_mask != '0;
+
+  // an idle assembly issues straight from hit_* in the transfer cycle
+  logic        source_valid;
+  logic        source_none;
+  logic [15:0] source_mask;
+  logic [4:0]  source_slot;
+  logic [7:0]  source_tag;
+  logic [31:0] source_base;
+
+  always_comb begin
+    if (current_valid) begin
+      source_valid = 1'b1;
+      source_none = current_none;
+      source_mask = current_mask;
+      source_slot = current_slot;
+      source_tag = current_tag;
+      source_base = current_base;
+    end else begin
+      source_valid = hit_valid;
+      source_none = hit_none;
+      source_mask = hit_selection;
+      source_slot = hit_slot;
+      source_tag = hit_tag;
+      source_base = hit_primitive_base;
+    end
+  end
+
+  // first selected triangle
+  logic [3:0]  source_triangle;
+  logic [15:0] source_remaining;
+  logic        source_last;
+
+  always_comb begin
+    source_triangle = '0;
+    for (int t = 15; t >= 0; t--) begin
+      if (source_mask[t]) begin
+        source_triangle = 4'(t);
+      end
+    end
+  end
+
+  assign source_remaining = source_mask & (source_mask - 16'd1);
+  assign source_last = source_none || source_remaining == '0;
+
+  // issue
+  logic [CREDIT_BITS-1:0] credits;
+  logic                   credit_return;
+  logic                   issue;
+  logic                   take_hit;
+
+  assign issue = source_valid && credits != '0 && (source_none || !store_request);
+  assign hit_ready = !current_valid || (issue && source_last);
+  assign take_hit = hit_valid && hit_ready;
+
+  assign index_read_enable = issue && !source_none;
+  assign index_read_row = {source_slot, source_triangle[3:1]};
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      current_none <= 1'b0;
+      current_mask <= '0;
+    end else if (take_hit && !(issue && !current_valid)) begin
+      current_none <= hit_none;
+      current_mask <= hit_selection;
+    end else if (issue) begin
+      current_none <= 1'b0;
+      current_mask <= source_remaining;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (take_hit) begin
+      current_slot <= hit_slot;
+      current_tag <= hit_tag;
+      current_base <= hit_primitive_base;
+    end
+  end
+
+  // store hand-back after a decode window
+  logic keep_store;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      keep_store <= 1'b0;
+    end else if (store_request) begin
+      keep_store <= 1'b1;
+    end else if (!current_valid || (issue && source_last)) begin
+      keep_store <= 1'b0;
+    end
+  end
+
+  assign store_yield = !(keep_store && current_valid);
+
+  // index data cycle
+  logic        read_valid;
+  logic        read_none;
+  logic        read_last;
+  logic [4:0]  read_slot;
+  logic [3:0]  read_triangle;
+  logic [7:0]  read_tag;
+  logic [31:0] read_base;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (issue) begin
+      read_none <= source_none;
+      read_last <= source_last;
+      read_slot <= source_slot;
+      read_triangle <= source_triangle;
+      read_tag <= source_tag;
+      read_base <= source_base;
+    end
+  end
+
+  logic [11:0] read_corners;
+
+  assign read_corners = read_triangle[0] ? index_read_data[23:12] : index_read_data[11:0];
+  assign vertex_read_enable = {3{read_valid && !read_none}};
+  assign vertex_read_slot = read_slot;
+
+  always_comb begin
+    for (int corner = 0; corner < 3; corner++) begin
+      vertex_read_index[corner] = read_corners[4*corner +: 4];
+    end
+  end
+
+  assign assembly_busy = current_valid || read_valid;
+  assign assembly_slot = current_valid ? current_slot : read_slot;
+
+  // vertex data cycle
+  logic        data_valid;
+  logic        data_none;
+  logic        data_last;
+  logic [7:0]  data_tag;
+  logic [31:0] data_primitive;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      data_valid <= 1'b0;
+    end else begin
+      data_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (read_valid) begin
+      data_none <= read_none;
+      data_last <= read_last;
+      data_tag <= read_tag;
+      data_primitive <= read_none ? 32'd0 : read_base + 32'(read_triangle);
+    end
+  end
+
+  triangle_t incoming;
+
+  assign incoming.vertex = data_none ? '0 : vertex_read_data;
+  assign incoming.primitive_id = data_primitive;
+  assign incoming.tag = data_tag;
+
+  // output queue: head register on the port and a buffer behind it
+  logic                    head_free;
+  logic                    head_load;
+  logic [COUNT_BITS-1:0]   buffer_count;
+  logic [POINTER_BITS-1:0] buffer_read;
+  logic [POINTER_BITS-1:0] buffer_write;
+  logic                    buffer_empty;
+  logic                    buffer_push;
+  logic                    buffer_pop;
+  logic [BUFFER_ENTRIES-1:0] buffer_last;
+  logic [BUFFER_ENTRIES-1:0] buffer_none;
+  triangle_t [BUFFER_ENTRIES-1:0] buffer;
+  triangle_t               head;
+
+  assign buffer_empty = buffer_count == '0;
+  assign head_free = !tri_valid || tri_ready;
+  assign head_load = head_free && (!buffer_empty || data_valid);
+  assign buffer_pop = head_free && !buffer_empty;
+  assign buffer_push = data_valid && !(head_free && buffer_empty);
+
+  // an arriving triangle is always written at the tail, and the tail only moves if it stays
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      buffer_count <= '0;
+      buffer_read <= '0;
+      buffer_write <= '0;
+    end else begin
+      buffer_count <= buffer_count + COUNT_BITS'(buffer_push) - COUNT_BITS'(buffer_pop);
+      if (buffer_push) begin
+        buffer_write <= buffer_write == POINTER_BITS'(BUFFER_ENTRIES - 1) ? '0 : buffer_write + 1'b1;
+      end
+      if (buffer_pop) begin
+        buffer_read <= buffer_read == POINTER_BITS'(BUFFER_ENTRIES - 1) ? '0 : buffer_read + 1'b1;
+      end
+    end
+  end
+
+  for (genvar entry = 0; entry < BUFFER_ENTRIES; entry++) begin : gen_buffer
+    logic entry_write;
+    logic entry_clock;
+
+    assign entry_write = data_valid && buffer_write == POINTER_BITS'(entry);
+
+    glc_clock_gate entry_gate (
+      .clock      (clock),
+      .enable     (entry_write),
+      .test_enable(scan_enable),
+      .gated_clock(entry_clock)
+    );
+
+    triangle_t stored;
+
+    always_ff @(posedge entry_clock) begin
+      stored <= incoming;
+    end
+
+    assign buffer[entry] = stored;
+
+    always_ff @(posedge clock) begin
+      if (entry_write) begin
+        buffer_last[entry] <= data_last;
+        buffer_none[entry] <= data_none;
+      end
+    end
+  end
+
+  logic head_clock;
+
+  glc_clock_gate head_gate (
+    .clock      (clock),
+    .enable     (head_load),
+    .test_enable(scan_enable),
+    .gated_clock(head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    head <= buffer_empty ? incoming : buffer[buffer_read];
+  end
+
+  // port reset clears the valid bit from the first edge, ahead of the unit reset
+  always_ff @(posedge clock) begin
+    if (reset || port_reset) begin
+      tri_valid <= 1'b0;
+    end else if (head_free) begin
+      tri_valid <= !buffer_empty || data_valid;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      tri_last <= 1'b0;
+      tri_none <= 1'b0;
+    end else if (head_load) begin
+      tri_last <= buffer_empty ? data_last : buffer_last[buffer_read];
+      tri_none <= buffer_empty ? data_none : buffer_none[buffer_read];
+    end
+  end
+
+  assign tri_vertex0 = head.vertex[0];
+  assign tri_vertex1 = head.vertex[1];
+  assign tri_vertex2 = head.vertex[2];
+  assign tri_prim_id = head.primitive_id;
+  assign tri_tag = head.tag;
+
+  // credits: one per queue entry, returned a cycle after the pop
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      credit_return <= 1'b0;
+    end else begin
+      credit_return <= tri_valid && tri_ready;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      credits <= CREDIT_BITS'(QUEUE_ENTRIES);
+    end else begin
+      credits <= credits - CREDIT_BITS'(issue) + CREDIT_BITS'(credit_return);
+    end
+  end
+
+  credit_bound: assert property (@(posedge clock) disable iff (reset) credits <= CREDIT_BITS'(QUEUE_ENTRIES));
+  no_overflow: assert property (@(posedge clock) disable iff (reset) !(buffer_push && buffer_count == COUNT_BITS'(BUFFER_ENTRIES)));
+  no_read_in_window: assert property (@(posedge clock) disable iff (reset) !(index_read_enable && store_request));
+
+endmodule
