@@ -241,14 +241,14 @@ Resets
 No ASAP7 scan flop has an asynchronous reset, so every register is reset
 synchronously. Two resets enter the block.
 
-``core_rst_n`` is the ray core's reset, so the traversal unit, the intersection unit
+``core_rst_n`` is the ray core's reset, and the traversal unit, the intersection unit
 and L1 are reset with the block. It is asserted asynchronously and released through
 ``glc_reset_sync`` on ``core_clk`` (two flops, asynchronous assert, synchronous
 release). Two stages of plain registers fan it out to the units as ``reset``. A
 ``reset_done`` register stays low until the fan-out has completed, and ``req_ready``
 and ``fill_ready`` are the units' registered readies ANDed with ``reset_done`` and
 with the synchroniser output. Both readies therefore fall as soon as ``core_rst_n``
-falls and rise at most 6 ``core_clk`` cycles after it rises.
+falls and rise once the fan-out has completed after it rises.
 
 ``core_rst_n`` also enters the ring domain through a second ``glc_reset_sync`` on
 ``ring_clk``, followed by two more ring-clocked flops. The ring logic that a core
@@ -268,9 +268,10 @@ the release is handled.
 
 The core reset must last at least two ``ring_clk`` periods (10 ns) plus two
 ``core_clk`` cycles. The second ring-side flop takes the reset at the second ring
-edge after ``core_rst_n`` falls, which is at most two ring periods later. A reset
-that ends after that edge has cleared the shadows before the first ring cycle after
-its end, so a counter read there returns 0. The two core cycles are a margin, so
+edge after ``core_rst_n`` falls, at most two ring periods later, and counter reads
+answered from the next edge on return 0. A reset that lasts past that second edge
+therefore returns 0 to a counter read in the first ring cycle after it ends. The two
+core cycles are a margin, so
 that a pulse near the ring minimum still spans two core edges whatever the phase of
 the two clocks.
 
@@ -312,8 +313,8 @@ Every four-phase sender leaves reset waiting for the acknowledge to be low, so a
 reset of either side returns both to idle without a false event. The flush request
 is held in a ring register that a core reset does not clear. While the ring side of
 the handshake is held in reset the request waits, and it is sent once the handshake
-is released. ``FLUSH`` reads 1 until the core acknowledges a completed flush.
-Snapshots repeat often enough that a shadow is at most 16 ring cycles old.
+is released. ``FLUSH`` reads 1 until the core acknowledges a completed flush. A
+periodic snapshot refreshes the shadows.
 
 Scan and clock gating
 ---------------------
@@ -453,7 +454,7 @@ Clock trunk
 
 A trunk net is any net of ``core_clk`` or ``ring_clk`` that has a clock buffer or
 inverter anywhere downstream, traced through clock gates. The root net from each
-clock port is therefore trunk whenever a buffer follows it, and so is a net that
+clock port is therefore trunk whenever a clock buffer lies below it, and so is a net that
 feeds a clock gate whose output drives a buffer. Trunk nets route on M6 and M7 only,
 in minimum-width wire (double spacing is allowed, double width is not). The other
 clock nets are leaf nets, from the last buffer, inverter or gate to registers, clock
@@ -495,9 +496,9 @@ Core paths
 ~~~~~~~~~~
 
 The core period is 943 ps at SS with 28 ps of setup uncertainty and 5% OCV. This
-allows about 25 to 30 gate levels between flops. Every port is registered inside. Inputs go to a flop
-or through a few gates (``tri_ready`` and ``miss_ready`` may gate one level of logic),
-and outputs come from flops (``req_ready`` and ``fill_ready`` may be a flop ANDed
+allows about 25 to 30 gate levels between flops. Every port is registered inside.
+Inputs go to a flop or through a few gates (``tri_ready`` and ``miss_ready`` may gate
+one level of logic), and outputs come from flops (``req_ready`` and ``fill_ready`` may be a flop ANDed
 with the reset synchroniser output). SRAM read data feeds only the logic that the hit
 table allows.
 
