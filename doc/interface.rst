@@ -295,11 +295,11 @@ figure                          value        definition
                                              decode window
 ==============================  ===========  ===============================================
 
-A request is a decoded hit if its block is one of at most 32 blocks, with at most two
-in any set (``req_addr[5:0]``), each of which has completed a request since the last
-flush or core reset. In a phase of such requests ``DECODED_HITS`` grows by one for
-each request, and with requests offered back to back and ``tri_ready`` high one
-triangle leaves each cycle.
+Suppose every request since the last flush or core reset has gone to one of at most
+32 blocks, with at most two in any set (``req_addr[5:0]``). A request to one of these
+blocks that has already completed a request is then a decoded hit. In a phase of
+such requests ``DECODED_HITS`` grows by one for each request, and with requests
+offered back to back and ``tri_ready`` high one triangle leaves each cycle.
 
 Requests that meet
 ------------------
@@ -314,8 +314,8 @@ it says the order is free, the bench must accept either result.
    * - case
      - outcome
    * - several requests to one block
-     - Each returns its own full response, in any order between requests. At most one
-       miss is sent for the block. Whether a later request counts as a decoded hit, an
+     - Each returns its own full response, in any order between requests. No second
+       miss is sent for the block while one is outstanding or waiting. Whether a later request counts as a decoded hit, an
        encoded hit or neither depends on where the block stood at its first lookup.
    * - a request to a block whose fill is under way
      - It waits for the fill and the decode and then returns its triangles. It counts

@@ -198,9 +198,9 @@ A request whose block is in a decoded slot (decoded or decoding) waits for the
 decode if needed and goes to assembly. A request whose block is valid in the encoded
 store but in no slot allocates a slot at once, marked decoding, and queues a decode.
 Later requests to that block find the slot and wait on it, so a block is never
-decoded twice at the same time. The victim slot is the least recently used slot that
-is not decoding and that no pending request, hit on its way to assembly, assembly's
-current request or read in flight names. The pending buffer has 8 entries and the
+decoded twice at the same time. A free slot is taken first. Otherwise the victim is
+the least recently used slot that is not decoding and that no pending request, hit
+on its way to assembly, assembly's current request or read in flight names. The pending buffer has 8 entries and the
 store 32 slots, so a victim always exists.
 
 A request whose block is not in the encoded store takes an encoded way and a miss
