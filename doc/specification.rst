@@ -194,14 +194,15 @@ stalled.
 Replacement
 -----------
 
-A request whose block is in a decoded slot (decoded or decoding) waits for the
-decode if needed and goes to assembly. A request whose block is valid in the encoded
-store but in no slot allocates a slot at once, marked decoding, and queues a decode.
-Later requests to that block find the slot and wait on it, so a block is never
-decoded twice at the same time. A free slot is taken first. Otherwise the victim is
-the least recently used slot that is not decoding and that no pending request, hit
-on its way to assembly, assembly's current request or read in flight names. The pending buffer has 8 entries and the
-store 32 slots, so a victim always exists.
+A request whose block is in a decoded slot waits for the decode if the slot is still
+decoding, and then goes to assembly. A request that misses the decoded tags
+allocates a slot at once, marked decoding, so that later requests to the block wait
+on that slot and the block is never decoded twice at the same time. If the block is
+valid in the encoded store a decode is queued at once, and otherwise the decode
+follows the block's fill. A free slot is taken first. Otherwise the victim is the
+least recently used slot that is not decoding and that no pending request, hit on
+its way to assembly, assembly's current request or read in flight names. The pending
+buffer has 8 entries and the store 32 slots, so a victim always exists.
 
 A request whose block is not in the encoded store takes an encoded way and a miss
 register, sets the way's fill-pending bit and sends one miss. Later requests to the
@@ -210,8 +211,8 @@ only if it is not fill-pending and no pending request, queued or running decode,
 tag write in flight names its {set, way}. An invalid way is taken first, otherwise
 the least recently used one. A miss that finds no eligible way or no free miss
 register waits in the pending buffer and retries. When the fill's last beat is
-written, the way becomes valid, the miss register is freed and the waiting requests
-are looked up again.
+written, the way becomes valid, the miss register is freed and the decode of the
+block is queued.
 
 Flush
 -----
@@ -592,9 +593,10 @@ The request, miss, fill and flush protocol and the lookup pipeline are model-che
 at the smallest size at which requests collide, as the protocol models chapter
 describes. The models settle these decisions, each of which the RTL follows.
 
-* A slot is allocated when the block is valid in the encoded store, never while it is
-  fill-pending. A request that finds its block fill-pending waits on the fill and is
-  looked up again after the last beat.
+* A slot is allocated at the first lookup that misses the decoded tags and stays
+  decoding until the decode is done, also while the block's fill is pending. A later
+  request that finds the slot while the fill is pending waits, and counts in neither
+  hit counter.
 * At most one miss is outstanding per block address, including while a request
   waits for a free miss register.
 * The encoded victim rule and the slot victim rule above are the only replacement
