@@ -320,7 +320,8 @@ it says the order is free, the bench must accept either result.
    * - a request to a block whose fill is under way
      - It waits for the fill and the decode and then returns its triangles. It counts
        in neither hit counter.
-   * - a request to a block being decoded
+   * - a request to a block whose fill is complete and whose decode is queued or
+       running
      - It waits for the decode and counts as a decoded hit.
    * - a request in the cycle in which a fill or a decode of its block completes
      - Whether it sees the block before or after the completion is free. Its response
