@@ -3,7 +3,6 @@ module glc_assembly #(
 ) (
   input  logic             clock,
   input  logic             reset,
-  input  logic             port_reset,
   input  logic             scan_enable,
 
   input  logic             hit_valid,
@@ -318,9 +317,8 @@ module glc_assembly #(
     head <= buffer_empty ? incoming : buffer[buffer_read];
   end
 
-  // port reset clears the valid bit from the first edge, ahead of the unit reset
   always_ff @(posedge clock) begin
-    if (reset || port_reset) begin
+    if (reset) begin
       tri_valid <= 1'b0;
     end else if (head_free) begin
       tri_valid <= !buffer_empty || data_valid;

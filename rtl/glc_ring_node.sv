@@ -48,7 +48,8 @@ module glc_ring_node (
   logic       snapshot_acknowledge_core;
 
   glc_sync #(
-    .WIDTH(4)
+    .WIDTH       (4),
+    .RESET_ENABLE(1'b0)
   ) core_sync (
     .clock   (clock),
     .reset   (1'b0),
@@ -128,10 +129,10 @@ module glc_ring_node (
   logic core_reset_ring;
 
   glc_reset_sync ring_reset_sync (
-    .clock      (ring_clock),
-    .reset_n_in (core_reset_n),
-    .test_mode  (test_mode),
-    .reset_n_out(core_reset_ring_n)
+    .clock       (ring_clock),
+    .port_reset_n(core_reset_n),
+    .test_mode   (test_mode),
+    .reset_n     (core_reset_ring_n)
   );
 
   // the synchroniser asserts asynchronously, so its output is taken through two more flops first
@@ -145,7 +146,8 @@ module glc_ring_node (
   logic flush_acknowledge_ring;
 
   glc_sync #(
-    .WIDTH(2)
+    .WIDTH       (2),
+    .RESET_ENABLE(1'b0)
   ) ring_sync (
     .clock   (ring_clock),
     .reset   (1'b0),

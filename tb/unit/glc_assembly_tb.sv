@@ -4,7 +4,6 @@ module glc_assembly_tb;
 
   logic clock = 1'b0;
   logic reset = 1'b1;
-  logic port_reset = 1'b1;
 
   always #0.5 clock = !clock;
 
@@ -39,7 +38,6 @@ module glc_assembly_tb;
   glc_assembly dut (
     .clock              (clock),
     .reset              (reset),
-    .port_reset         (port_reset),
     .scan_enable        (1'b0),
     .hit_valid          (hit_valid),
     .hit_ready          (hit_ready),
@@ -183,7 +181,7 @@ module glc_assembly_tb;
   assign seen = {tri_vertex0, tri_vertex1, tri_vertex2, tri_prim_id, tri_tag, tri_last, tri_none};
 
   always @(posedge clock) begin
-    if (!reset && !port_reset) begin
+    if (!reset) begin
       if (holding && !(tri_valid && seen == held)) begin
         $display("ERROR cycle %0d: triangle changed while stalled", cycle);
         errors++;
@@ -248,10 +246,9 @@ module glc_assembly_tb;
   end
 
   bit random_ready = 1'b0;
-  bit stop_ready = 1'b0;
 
   always @(posedge clock) begin
-    tri_ready <= stop_ready ? 1'b0 : random_ready ? $urandom_range(0, 2) != 0 : 1'b1;
+    tri_ready <= random_ready ? $urandom_range(0, 2) != 0 : 1'b1;
   end
 
   task automatic drain();
@@ -270,8 +267,6 @@ module glc_assembly_tb;
     end
     void'($urandom(seed));
     repeat (4) @(posedge clock);
-    port_reset <= 1'b0;
-    @(posedge clock);
     reset <= 1'b0;
 
     // latency from an empty pipeline
@@ -321,20 +316,6 @@ module glc_assembly_tb;
     windows_on = 1'b0;
     random_ready = 1'b0;
     drain();
-
-    // port reset clears the valid bit at the next edge
-    hit_gap_percent = 0;
-    single_triangle = 1;
-    hits_left = 30;
-    stop_ready = 1'b1;
-    repeat (12) @(posedge clock);
-    port_reset <= 1'b1;
-    @(posedge clock);
-    #0.1;
-    if (tri_valid !== 1'b0) begin
-      $display("ERROR tri_valid still high one edge after the port reset");
-      errors++;
-    end
 
     if (errors == 0) begin
       $display("PASS glc_assembly_tb");
