@@ -1,0 +1,28 @@
+include = "signoff/glc.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/glc/base/1_synth.v"
+odb = "build/flow/results/asap7/glc/base/6_final.odb"
+gds = "build/flow/results/asap7/glc/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/glc.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/glc.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sram/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sram/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["sram/fakeram7_64x28.sv"]
