@@ -1,0 +1,285 @@
+module glc_vertex_lane (
+  input  logic        clock,
+  input  logic        reset,
+  input  logic        scan_enable,
+  input  logic        input_valid,
+  input  logic [95:0] anchor,
+  input  logic [7:0]  exponent,
+  input  logic [35:0] delta,
+  output logic        vertex_due,
+  output logic        vertex_valid,
+  output logic [95:0] vertex
+);
+
+  localparam int STAGES = 3;
+
+  // stage valid bits
+  logic [STAGES-1:0] stage_valid;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[STAGES-2:0], input_valid};
+    end
+  end
+
+  assign vertex_due = stage_valid[STAGES-2];
+  assign vertex_valid = stage_valid[STAGES-1];
+
+  // one clock gate per stage
+  logic [STAGES-1:0] stage_clock;
+  logic [STAGES-1:0] stage_enable;
+
+  assign stage_enable = {stage_valid[STAGES-2:0], input_valid};
+
+  for (genvar stage = 0; stage < STAGES; stage++) begin : stage_gate
+    glc_clock_gate gate (
+      .clock(clock),
+      .enable(stage_enable[stage]),
+      .test_enable(scan_enable),
+      .gated_clock(stage_clock[stage])
+    );
+  end
+
+  // The anchor and exponent hold for the whole block. Stage 3 reads them
+  // directly instead of carrying them down the pipeline.
+  for (genvar component = 0; component < 3; component++) begin : component_path
+    logic [31:0] anchor_bits;
+    logic        anchor_sign;
+    logic [7:0]  anchor_exponent;
+    logic        anchor_nan;
+    logic        anchor_infinite;
+    logic [23:0] anchor_significand;
+    logic [7:0]  anchor_scale;
+    logic [8:0]  exponent_gap;
+
+    assign anchor_bits = anchor[32*component +: 32];
+    assign anchor_sign = anchor_bits[31];
+    assign anchor_exponent = anchor_bits[30:23];
+    assign anchor_nan = (anchor_exponent == 8'hff) && (anchor_bits[22:0] != '0);
+    assign anchor_infinite = (anchor_exponent == 8'hff) && (anchor_bits[22:0] == '0);
+    assign anchor_significand = {anchor_exponent != 8'h00, anchor_bits[22:0]};
+    assign anchor_scale = (anchor_exponent == 8'h00) ? 8'd1 : anchor_exponent;
+    assign exponent_gap = {1'b0, exponent} - {1'b0, anchor_scale};
+
+    // stage 1: normalise the delta and compare scales
+    logic [11:0] delta_bits;
+    logic        delta_sign;
+    logic [11:0] delta_magnitude;
+    logic [15:0] delta_probe;
+    logic [3:0]  delta_lead;
+    logic [11:0] delta_normal;
+    logic [9:0]  scale_difference;
+    logic [9:0]  scale_difference_negated;
+    logic        delta_larger;
+    logic [9:0]  alignment;
+    logic [7:0]  larger_scale;
+
+    assign delta_bits = delta[12*component +: 12];
+    assign delta_sign = delta_bits[11];
+    assign delta_magnitude = delta_sign ? 12'd0 - delta_bits : delta_bits;
+    assign delta_probe = {delta_magnitude, 4'hf};
+
+    always_comb begin
+      logic [3:0][15:0]     zero;
+      logic [3:0][15:0][3:0] count;
+      zero = '0;
+      count = '0;
+      for (int group = 0; group < 8; group++) begin
+        zero[0][group] = (delta_probe[2*group +: 2] == 2'b00);
+        count[0][group] = {3'd0, !delta_probe[2*group + 1]};
+      end
+      for (int level = 1; level < 4; level++) begin
+        for (int group = 0; group < (8 >> level); group++) begin
+          zero[level][group] = zero[level-1][2*group + 1] && zero[level-1][2*group];
+          count[level][group] = zero[level-1][2*group + 1]
+                              ? (count[level-1][2*group] | 4'(1 << level))
+                              : count[level-1][2*group + 1];
+        end
+      end
+      delta_lead = count[3][0];
+    end
+
+    assign delta_normal = delta_magnitude << delta_lead;
+
+    // a normalised delta has scale exponent - lead, which exceeds the anchor scale
+    // when the gap is larger than the lead
+    assign scale_difference = {exponent_gap[8], exponent_gap} - {6'd0, delta_lead};
+    assign scale_difference_negated = {6'd0, delta_lead} - {exponent_gap[8], exponent_gap};
+    assign delta_larger = !scale_difference[9] && (scale_difference != '0);
+    assign alignment = delta_larger ? scale_difference : scale_difference_negated;
+    assign larger_scale = delta_larger ? exponent - {4'd0, delta_lead} : anchor_scale;
+
+    logic        first_delta_zero;
+    logic        first_anchor_sign;
+    logic [23:0] first_anchor_significand;
+    logic        first_delta_sign;
+    logic [11:0] first_delta_normal;
+    logic        first_delta_larger;
+    logic [4:0]  first_alignment;
+    logic [7:0]  first_scale;
+
+    always_ff @(posedge stage_clock[0]) begin
+      first_delta_zero <= (delta_bits == '0);
+      first_anchor_sign <= anchor_sign;
+      first_anchor_significand <= anchor_significand;
+      first_delta_sign <= delta_sign;
+      first_delta_normal <= delta_normal;
+      first_delta_larger <= delta_larger;
+      first_alignment <= (alignment[9:5] != '0) ? 5'd31 : alignment[4:0];
+      first_scale <= larger_scale;
+    end
+
+    // stage 2: align the smaller operand and add
+    logic [23:0] larger_significand;
+    logic [23:0] smaller_significand;
+    logic        larger_sign;
+    logic        smaller_sign;
+    logic        subtract;
+    logic [26:0] smaller_window;
+    logic [26:0] aligned;
+    logic        sticky;
+    logic [27:0] forward_sum;
+    logic [27:0] backward_sum;
+    logic        borrow;
+    logic [26:0] floor_marker;
+
+    assign larger_significand = first_delta_larger ? {first_delta_normal, 12'd0} : first_anchor_significand;
+    assign smaller_significand = first_delta_larger ? first_anchor_significand : {first_delta_normal, 12'd0};
+    assign larger_sign = first_delta_larger ? first_delta_sign : first_anchor_sign;
+    assign smaller_sign = first_delta_larger ? first_anchor_sign : first_delta_sign;
+    assign subtract = first_anchor_sign ^ first_delta_sign;
+
+    assign smaller_window = {smaller_significand, 3'b000};
+    assign sticky = |(smaller_window & ~(27'h7ffffff << first_alignment));
+    assign aligned = (smaller_window >> first_alignment) | {26'd0, sticky};
+
+    assign forward_sum = subtract ? {1'b0, larger_significand, 3'b000} - {1'b0, aligned}
+                                  : {1'b0, larger_significand, 3'b000} + {1'b0, aligned};
+    assign backward_sum = {1'b0, aligned} - {1'b0, larger_significand, 3'b000};
+
+    // a negative difference only arises with no bits shifted out, so negating it is exact
+    assign borrow = subtract && forward_sum[27];
+
+    // The marker stops a normalising shift at scale 1, which leaves a denormal
+    // result in place. It sits at bit 27 - scale, so scales above 27 place none.
+    always_comb begin
+      floor_marker = '0;
+      for (int bit_index = 0; bit_index < 27; bit_index++) begin
+        floor_marker[bit_index] = (first_scale == 8'(27 - bit_index));
+      end
+    end
+
+    logic        second_delta_zero;
+    logic        second_sign;
+    logic [27:0] second_sum;
+    logic [7:0]  second_scale;
+    logic [26:0] second_floor;
+
+    always_ff @(posedge stage_clock[1]) begin
+      second_delta_zero <= first_delta_zero;
+      second_sign <= borrow ? smaller_sign : larger_sign;
+      second_sum <= borrow ? backward_sum : forward_sum;
+      second_scale <= first_scale;
+      second_floor <= floor_marker;
+    end
+
+    // stage 3: a sum that needs at most one bit of shift is rounded, and a
+    // longer shift only follows a cancellation, which is exact
+    logic        carry;
+    logic        near;
+    logic [22:0] near_fraction;
+    logic        guard;
+    logic        round;
+    logic        sticky_low;
+    logic        round_up;
+    logic [22:0] rounded;
+    logic        rounded_carry;
+    logic [8:0]  near_scale;
+    logic [8:0]  near_result_scale;
+    logic [31:0] lead_probe;
+    logic [4:0]  sum_lead;
+    logic [23:0] far_significand;
+    logic [7:0]  far_scale;
+    logic        sum_zero;
+    logic [31:0] result;
+
+    assign carry = second_sum[27];
+    assign near = carry || second_sum[26] || (second_sum[25] && (second_scale != 8'd1));
+
+    always_comb begin
+      if (carry) begin
+        near_fraction = second_sum[26:4];
+        guard = second_sum[3];
+        round = second_sum[2];
+        sticky_low = second_sum[1] || second_sum[0];
+        near_scale = {1'b0, second_scale} + 9'd1;
+      end else if (second_sum[26]) begin
+        near_fraction = second_sum[25:3];
+        guard = second_sum[2];
+        round = second_sum[1];
+        sticky_low = second_sum[0];
+        near_scale = {1'b0, second_scale};
+      end else begin
+        near_fraction = second_sum[24:2];
+        guard = second_sum[1];
+        round = second_sum[0];
+        sticky_low = 1'b0;
+        near_scale = {1'b0, second_scale} - 9'd1;
+      end
+    end
+
+    // the hidden bit is always set here, so a carry out of the fraction steps the scale
+    assign round_up = guard && (round || sticky_low || near_fraction[0]);
+    assign {rounded_carry, rounded} = {1'b0, near_fraction} + {23'd0, round_up};
+    assign near_result_scale = near_scale + {8'd0, rounded_carry};
+
+    assign lead_probe = {second_sum[26:0] | second_floor, 5'h1f};
+
+    always_comb begin
+      logic [5:0][31:0]      zero;
+      logic [5:0][31:0][4:0] count;
+      zero = '0;
+      count = '0;
+      for (int group = 0; group < 16; group++) begin
+        zero[0][group] = (lead_probe[2*group +: 2] == 2'b00);
+        count[0][group] = {4'd0, !lead_probe[2*group + 1]};
+      end
+      for (int level = 1; level < 5; level++) begin
+        for (int group = 0; group < (16 >> level); group++) begin
+          zero[level][group] = zero[level-1][2*group + 1] && zero[level-1][2*group];
+          count[level][group] = zero[level-1][2*group + 1]
+                              ? (count[level-1][2*group] | 5'(1 << level))
+                              : count[level-1][2*group + 1];
+        end
+      end
+      sum_lead = count[4][0];
+    end
+
+    assign far_significand = 24'((second_sum[26:0] << sum_lead) >> 3);
+    assign far_scale = second_scale - {3'd0, sum_lead};
+    assign sum_zero = (second_sum == '0);
+
+    always_comb begin
+      if (second_delta_zero || anchor_infinite) begin
+        result = anchor_bits;
+      end else if (anchor_nan) begin
+        result = 32'h7fc00000;
+      end else if (sum_zero) begin
+        result = 32'h00000000;
+      end else if (near && (near_result_scale >= 9'd255)) begin
+        result = {second_sign, 8'hff, 23'd0};
+      end else if (near) begin
+        result = {second_sign, near_result_scale[7:0], rounded[22:0]};
+      end else begin
+        result = {second_sign, far_significand[23] ? far_scale : 8'h00, far_significand[22:0]};
+      end
+    end
+
+    always_ff @(posedge stage_clock[2]) begin
+      vertex[32*component +: 32] <= result;
+    end
+  end
+
+endmodule
