@@ -49,10 +49,22 @@ module glc_assembly #(
     logic [7:0]       tag;
   } triangle_t;
 
+  function automatic logic [3:0] first_set(input logic [15:0] mask);
+    first_set = '0;
+    for (int t = 15; t >= 0; t--) begin
+      if (mask[t]) begin
+        first_set = 4'(t);
+      end
+    end
+  endfunction
+
   // triangles selected by the new request
   logic [15:0] count_mask;
   logic [15:0] hit_selection;
   logic        hit_none;
+  logic [3:0]  hit_first;
+  logic [15:0] hit_remaining;
+  logic        hit_last;
 
   always_comb begin
     for (int t = 0; t < 16; t++) begin
@@ -62,21 +74,31 @@ module glc_assembly #(
 
   assign hit_selection = hit_mask & count_mask;
   assign hit_none = hit_selection == '0;
+  assign hit_first = first_set(hit_selection);
+  assign hit_remaining = hit_selection & (hit_selection - 16'd1);
+  assign hit_last = hit_remaining == '0;
 
   // current request
+  logic        current_valid;
   logic        current_none;
   logic [15:0] current_mask;
   logic [4:0]  current_slot;
   logic [7:0]  current_tag;
   logic [31:0] current_base;
-  logic        current_valid;
+  logic [3:0]  current_first;
+  logic [15:0] current_remaining;
+  logic        current_last;
 
-  assign current_valid = current_none || current_mask != '0;
+  assign current_first = first_set(current_mask);
+  assign current_remaining = current_mask & (current_mask - 16'd1);
+  assign current_last = current_remaining == '0;
 
   // an idle assembly issues straight from hit_* in the transfer cycle
   logic        source_valid;
   logic        source_none;
-  logic [15:0] source_mask;
+  logic [3:0]  source_triangle;
+  logic [15:0] source_remaining;
+  logic        source_last;
   logic [4:0]  source_slot;
   logic [7:0]  source_tag;
   logic [31:0] source_base;
@@ -85,44 +107,33 @@ module glc_assembly #(
     if (current_valid) begin
       source_valid = 1'b1;
       source_none = current_none;
-      source_mask = current_mask;
+      source_triangle = current_first;
+      source_remaining = current_remaining;
+      source_last = current_last;
       source_slot = current_slot;
       source_tag = current_tag;
       source_base = current_base;
     end else begin
       source_valid = hit_valid;
       source_none = hit_none;
-      source_mask = hit_selection;
+      source_triangle = hit_first;
+      source_remaining = hit_remaining;
+      source_last = hit_last;
       source_slot = hit_slot;
       source_tag = hit_tag;
       source_base = hit_primitive_base;
     end
   end
 
-  // first selected triangle
-  logic [3:0]  source_triangle;
-  logic [15:0] source_remaining;
-  logic        source_last;
-
-  always_comb begin
-    source_triangle = '0;
-    for (int t = 15; t >= 0; t--) begin
-      if (source_mask[t]) begin
-        source_triangle = 4'(t);
-      end
-    end
-  end
-
-  assign source_remaining = source_mask & (source_mask - 16'd1);
-  assign source_last = source_none || source_remaining == '0;
-
   // issue
   logic [CREDIT_BITS-1:0] credits;
+  logic [CREDIT_BITS-1:0] credits_next;
+  logic                   credit_available;
   logic                   credit_return;
   logic                   issue;
   logic                   take_hit;
 
-  assign issue = source_valid && credits != '0 && (source_none || !store_request);
+  assign issue = source_valid && credit_available && (source_none || !store_request);
   assign hit_ready = !current_valid || (issue && source_last);
   assign take_hit = hit_valid && hit_ready;
 
@@ -131,12 +142,15 @@ module glc_assembly #(
 
   always_ff @(posedge clock) begin
     if (reset) begin
+      current_valid <= 1'b0;
       current_none <= 1'b0;
       current_mask <= '0;
     end else if (take_hit && !(issue && !current_valid)) begin
+      current_valid <= 1'b1;
       current_none <= hit_none;
       current_mask <= hit_selection;
     end else if (issue) begin
+      current_valid <= !source_last;
       current_none <= 1'b0;
       current_mask <= source_remaining;
     end
@@ -350,11 +364,15 @@ module glc_assembly #(
     end
   end
 
+  assign credits_next = credits - CREDIT_BITS'(issue) + CREDIT_BITS'(credit_return);
+
   always_ff @(posedge clock) begin
     if (reset) begin
       credits <= CREDIT_BITS'(QUEUE_ENTRIES);
+      credit_available <= 1'b1;
     end else begin
-      credits <= credits - CREDIT_BITS'(issue) + CREDIT_BITS'(credit_return);
+      credits <= credits_next;
+      credit_available <= credits_next != '0;
     end
   end
 
