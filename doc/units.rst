@@ -182,9 +182,19 @@ side (counters, snapshot sender, flush handshake, enable synchronisers) on
 ``core_clk``. Core-side inputs are the four event pulses, ``tri_valid && tri_ready``
 and ``decode_span``. Outputs to the core are ``block_enable``, ``counter_enable``
 (applied inside the node) and ``flush_request``, with ``flush_acknowledge`` back.
+The triangle event is ``event_triangle``, which the top drives with ``tri_valid &&
+tri_ready && !tri_none``. The node also takes the raw ``core_rst_n`` and
+``test_mode`` for its own reset synchroniser on ``ring_clk``, and the ring ports of
+``glc`` under the names ``ring_clock``, ``ring_reset_n``, ``ring_node_id``,
+``ring_in_*`` and ``ring_out_*``.
 
 Top level
 ---------
 
 ``glc`` holds the reset synchronisers and the fan-out registers, the units and the
 wrappers. Scan ports stand in the RTL with ``scan_out`` tied low until stitching.
+The fan-out gives each unit its own ``reset`` register. ``req_ready`` and
+``fill_ready`` are the units' registered ready ANDed with a ``reset_done`` register
+and with the core reset synchroniser's output, and ``tri_valid`` and ``miss_valid``
+are the units' registered valid ANDed with that output, so all four fall as soon as
+``core_rst_n`` falls.
