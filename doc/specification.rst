@@ -96,7 +96,7 @@ module                 contents
                        flops, 4 miss registers, the fill and miss ports
 ``glc_decoder``        1024-bit staging register, index loop, ``LANES`` instances of
                        ``glc_vertex_lane``
-``glc_vertex_lane``    three FP32 rebuild datapaths (x, y, z), P pipeline stages
+``glc_vertex_lane``    three FP32 rebuild datapaths (x, y, z), three pipeline stages
 ``glc_vertex_store``   three copies of two vertex banks, and the index table
 ``glc_assembly``       triangle selection, index and vertex reads, the output queue and
                        the triangle port
@@ -135,7 +135,8 @@ A block that is not decoded goes to the decoder. The decoder reads the block fro
 encoded banks in two cycles of 512 bits into its staging register, rebuilds two
 vertices a cycle with two lanes, and sums six index deltas a cycle. Both loops finish
 in 8 cycles. With one staging register the decoder serves a block every 10 + P
-cycles, where P is the depth of the rebuild pipeline given in the lane's RTL.
+cycles, where P is the depth of the rebuild pipeline. The lanes have three stages,
+so a block is served every 13 cycles.
 
 Memories
 --------
