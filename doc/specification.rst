@@ -175,16 +175,17 @@ Decode windows and store arbitration
 ------------------------------------
 
 The vertex banks and the index table are shared by the decoder, which writes them,
-and assembly, which reads them. The decoder raises its store request two cycles
-before its first write and holds it until its last write. Assembly issues no index
-read in a cycle in which the request is high, and the two-cycle lead lets the reads
+and assembly, which reads them. The decoder raises its store request in the cycle
+in which it starts its lanes, P = 3 cycles before its first write, and holds it
+until its last write. Assembly issues no index read in a cycle in which the request
+is high. The lead must be at least two cycles, so that the index and vertex reads
 already in flight complete before the first write. The index and vertex writes of
 one block share one window of 8 cycles (16 with one lane).
 
 The store request may rise only while assembly yields. After each window, assembly
 keeps the store until the request that it held at the end of the window has issued
 its last read, so a run of decodes cannot starve hits. A hit that meets a window
-waits at most for the window and its lead, so its latency is at most 6 + 2 + 8 = 16
+waits at most for the window and its lead, so its latency is at most 6 + 3 + 8 = 17
 cycles with two lanes. This worst case is measured by the bench as
 ``hit_latency_decode_cycles``.
 
@@ -573,9 +574,9 @@ FP32 rebuild datapaths, and the lanes are most of the decoder's area.
 =======  ==========  =================  ===============  =======================
 LANES    window      ``decode_cycles``  decoder service  worst hit near a decode
 =======  ==========  =================  ===============  =======================
-1        16 cycles   16                 18 + P cycles    24 cycles
-2        8 cycles    8                  10 + P cycles    16 cycles
-3        8 cycles    8                  10 + P cycles    16 cycles
+1        16 cycles   16                 18 + P cycles    25 cycles
+2        8 cycles    8                  10 + P cycles    17 cycles
+3        8 cycles    8                  10 + P cycles    17 cycles
 =======  ==========  =================  ===============  =======================
 
 With three lanes the banks still take two writes a cycle and the index loop holds the
