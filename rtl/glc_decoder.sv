@@ -123,8 +123,11 @@ module glc_decoder #(
           end
         end
         RUN: begin
-          if (last_write) begin
-            state <= accept ? READ_LOW : IDLE;
+          if (last_write && accept) begin
+            state <= READ_LOW;
+            store_request <= 1'b0;
+          end else if (last_write) begin
+            state <= IDLE;
             store_request <= 1'b0;
           end
         end

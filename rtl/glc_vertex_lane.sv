@@ -42,8 +42,8 @@ module glc_vertex_lane (
     );
   end
 
-  // The anchor and exponent hold for the whole block. Stage 3 reads them
-  // directly instead of carrying them down the pipeline.
+  // The anchor and exponent hold for the whole block, so a stage reads them
+  // directly unless timing needs a copy in the pipeline.
   for (genvar component = 0; component < 3; component++) begin : component_path
     logic [31:0] anchor_bits;
     logic        anchor_sign;
@@ -53,6 +53,10 @@ module glc_vertex_lane (
     logic [23:0] anchor_significand;
     logic [7:0]  anchor_scale;
     logic [8:0]  exponent_gap;
+    logic        gap_above;
+    logic        gap_below;
+    logic        saturate_rise;
+    logic        saturate_fall;
 
     assign anchor_bits = anchor[32*component +: 32];
     assign anchor_sign = anchor_bits[31];
@@ -62,6 +66,10 @@ module glc_vertex_lane (
     assign anchor_significand = {anchor_exponent != 8'h00, anchor_bits[22:0]};
     assign anchor_scale = (anchor_exponent == 8'h00) ? 8'd1 : anchor_exponent;
     assign exponent_gap = {1'b0, exponent} - {1'b0, anchor_scale};
+    assign gap_above = !exponent_gap[8] && (exponent_gap >= 9'd12);
+    assign gap_below = exponent_gap[8] || (exponent_gap == 9'd0);
+    assign saturate_rise = !exponent_gap[8] && (exponent_gap >= 9'd43);
+    assign saturate_fall = exponent_gap[8] && (exponent_gap <= 9'h1e0);
 
     // stage 1: normalise the delta and compare scales
     logic [11:0] delta_bits;
@@ -70,11 +78,10 @@ module glc_vertex_lane (
     logic [15:0] delta_probe;
     logic [3:0]  delta_lead;
     logic [11:0] delta_normal;
-    logic [9:0]  scale_difference;
-    logic [9:0]  scale_difference_negated;
     logic        delta_larger;
-    logic [9:0]  alignment;
-    logic [7:0]  larger_scale;
+    logic [5:0]  rise;
+    logic [5:0]  fall;
+    logic [4:0]  alignment;
 
     assign delta_bits = delta[12*component +: 12];
     assign delta_sign = delta_bits[11];
@@ -82,43 +89,53 @@ module glc_vertex_lane (
     assign delta_probe = {delta_magnitude, 4'hf};
 
     always_comb begin
-      logic [3:0][15:0]     zero;
-      logic [3:0][15:0][3:0] count;
-      zero = '0;
-      count = '0;
+      logic [7:0] pair_zero;
+      logic [7:0] pair_count;
+      logic [3:0] quad_zero;
+      logic [7:0] quad_count;
+      logic [5:0] octet_count;
       for (int group = 0; group < 8; group++) begin
-        zero[0][group] = (delta_probe[2*group +: 2] == 2'b00);
-        count[0][group] = {3'd0, !delta_probe[2*group + 1]};
+        pair_zero[group] = (delta_probe[2*group +: 2] == 2'b00);
+        pair_count[group] = !delta_probe[2*group + 1];
       end
-      for (int level = 1; level < 4; level++) begin
-        for (int group = 0; group < (8 >> level); group++) begin
-          zero[level][group] = zero[level-1][2*group + 1] && zero[level-1][2*group];
-          count[level][group] = zero[level-1][2*group + 1]
-                              ? (count[level-1][2*group] | 4'(1 << level))
-                              : count[level-1][2*group + 1];
-        end
+      for (int group = 0; group < 4; group++) begin
+        quad_zero[group] = pair_zero[2*group + 1] && pair_zero[2*group];
+        quad_count[2*group +: 2] = pair_zero[2*group + 1] ? {1'b1, pair_count[2*group]}
+                                                          : {1'b0, pair_count[2*group + 1]};
       end
-      delta_lead = count[3][0];
+      for (int group = 0; group < 2; group++) begin
+        octet_count[3*group +: 3] = quad_zero[2*group + 1] ? {1'b1, quad_count[4*group +: 2]}
+                                                           : {1'b0, quad_count[4*group + 2 +: 2]};
+      end
+      delta_lead = (quad_zero[3] && quad_zero[2]) ? {1'b1, octet_count[2:0]} : {1'b0, octet_count[5:3]};
     end
 
     assign delta_normal = delta_magnitude << delta_lead;
 
-    // a normalised delta has scale exponent - lead, which exceeds the anchor scale
-    // when the gap is larger than the lead
-    assign scale_difference = {exponent_gap[8], exponent_gap} - {6'd0, delta_lead};
-    assign scale_difference_negated = {6'd0, delta_lead} - {exponent_gap[8], exponent_gap};
-    assign delta_larger = !scale_difference[9] && (scale_difference != '0);
-    assign alignment = delta_larger ? scale_difference : scale_difference_negated;
-    assign larger_scale = delta_larger ? exponent - {4'd0, delta_lead} : anchor_scale;
+    // A normalised delta has scale exponent - lead, which exceeds the anchor scale
+    // when the gap is larger than the lead. The lead is at most 11, so a gap
+    // outside 1 to 11 decides alone, and the shift saturates at 31 for a gap
+    // above 42 or below -31 before the lead is known.
+    assign delta_larger = gap_above || (!gap_below && (exponent_gap[3:0] > delta_lead));
+    assign rise = exponent_gap[5:0] - {2'd0, delta_lead};
+    assign fall = {2'd0, delta_lead} - exponent_gap[5:0];
+
+    always_comb begin
+      if (delta_larger) begin
+        alignment = (saturate_rise || rise[5]) ? 5'd31 : rise[4:0];
+      end else begin
+        alignment = (saturate_fall || fall[5]) ? 5'd31 : fall[4:0];
+      end
+    end
 
     logic        first_delta_zero;
     logic        first_anchor_sign;
     logic [23:0] first_anchor_significand;
     logic        first_delta_sign;
     logic [11:0] first_delta_normal;
+    logic [3:0]  first_delta_lead;
     logic        first_delta_larger;
     logic [4:0]  first_alignment;
-    logic [7:0]  first_scale;
 
     always_ff @(posedge stage_clock[0]) begin
       first_delta_zero <= (delta_bits == '0);
@@ -126,9 +143,9 @@ module glc_vertex_lane (
       first_anchor_significand <= anchor_significand;
       first_delta_sign <= delta_sign;
       first_delta_normal <= delta_normal;
+      first_delta_lead <= delta_lead;
       first_delta_larger <= delta_larger;
-      first_alignment <= (alignment[9:5] != '0) ? 5'd31 : alignment[4:0];
-      first_scale <= larger_scale;
+      first_alignment <= alignment;
     end
 
     // stage 2: align the smaller operand and add
@@ -143,6 +160,7 @@ module glc_vertex_lane (
     logic [27:0] forward_sum;
     logic [27:0] backward_sum;
     logic        borrow;
+    logic [7:0]  larger_scale;
     logic [26:0] floor_marker;
 
     assign larger_significand = first_delta_larger ? {first_delta_normal, 12'd0} : first_anchor_significand;
@@ -162,12 +180,14 @@ module glc_vertex_lane (
     // a negative difference only arises with no bits shifted out, so negating it is exact
     assign borrow = subtract && forward_sum[27];
 
+    assign larger_scale = first_delta_larger ? exponent - {4'd0, first_delta_lead} : anchor_scale;
+
     // The marker stops a normalising shift at scale 1, which leaves a denormal
     // result in place. It sits at bit 27 - scale, so scales above 27 place none.
     always_comb begin
       floor_marker = '0;
       for (int bit_index = 0; bit_index < 27; bit_index++) begin
-        floor_marker[bit_index] = (first_scale == 8'(27 - bit_index));
+        floor_marker[bit_index] = (larger_scale == 8'(27 - bit_index));
       end
     end
 
@@ -181,7 +201,7 @@ module glc_vertex_lane (
       second_delta_zero <= first_delta_zero;
       second_sign <= borrow ? smaller_sign : larger_sign;
       second_sum <= borrow ? backward_sum : forward_sum;
-      second_scale <= first_scale;
+      second_scale <= larger_scale;
       second_floor <= floor_marker;
     end
 
@@ -238,23 +258,32 @@ module glc_vertex_lane (
     assign lead_probe = {second_sum[26:0] | second_floor, 5'h1f};
 
     always_comb begin
-      logic [5:0][31:0]      zero;
-      logic [5:0][31:0][4:0] count;
-      zero = '0;
-      count = '0;
+      logic [15:0] pair_zero;
+      logic [15:0] pair_count;
+      logic [7:0]  quad_zero;
+      logic [15:0] quad_count;
+      logic [3:0]  octet_zero;
+      logic [11:0] octet_count;
+      logic [7:0]  half_count;
       for (int group = 0; group < 16; group++) begin
-        zero[0][group] = (lead_probe[2*group +: 2] == 2'b00);
-        count[0][group] = {4'd0, !lead_probe[2*group + 1]};
+        pair_zero[group] = (lead_probe[2*group +: 2] == 2'b00);
+        pair_count[group] = !lead_probe[2*group + 1];
       end
-      for (int level = 1; level < 5; level++) begin
-        for (int group = 0; group < (16 >> level); group++) begin
-          zero[level][group] = zero[level-1][2*group + 1] && zero[level-1][2*group];
-          count[level][group] = zero[level-1][2*group + 1]
-                              ? (count[level-1][2*group] | 5'(1 << level))
-                              : count[level-1][2*group + 1];
-        end
+      for (int group = 0; group < 8; group++) begin
+        quad_zero[group] = pair_zero[2*group + 1] && pair_zero[2*group];
+        quad_count[2*group +: 2] = pair_zero[2*group + 1] ? {1'b1, pair_count[2*group]}
+                                                          : {1'b0, pair_count[2*group + 1]};
       end
-      sum_lead = count[4][0];
+      for (int group = 0; group < 4; group++) begin
+        octet_zero[group] = quad_zero[2*group + 1] && quad_zero[2*group];
+        octet_count[3*group +: 3] = quad_zero[2*group + 1] ? {1'b1, quad_count[4*group +: 2]}
+                                                           : {1'b0, quad_count[4*group + 2 +: 2]};
+      end
+      for (int group = 0; group < 2; group++) begin
+        half_count[4*group +: 4] = octet_zero[2*group + 1] ? {1'b1, octet_count[6*group +: 3]}
+                                                           : {1'b0, octet_count[6*group + 3 +: 3]};
+      end
+      sum_lead = (octet_zero[3] && octet_zero[2]) ? {1'b1, half_count[3:0]} : {1'b0, half_count[7:4]};
     end
 
     assign far_significand = 24'((second_sum[26:0] << sum_lead) >> 3);
