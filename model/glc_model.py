@@ -270,7 +270,6 @@ class Request:
     address: int
     mask: int
     tag: int
-    serial: int
     first_lookup: str = ""
     state: str = ""
     slot: Optional[int] = None
@@ -281,6 +280,7 @@ class Request:
 class Slot:
     state: str = "invalid"
     address: int = 0
+    stage: str = ""
     last_use: int = -1
     block: Optional[Block] = None
 
@@ -309,6 +309,12 @@ class Cache:
     when the decoder or assembly moves), the outcome follows that order. A
     request waiting for a way or a miss register retries at once after the event
     that frees it, before the next event.
+
+    A request that misses the decoded tags allocates a slot at once, and the
+    slot's stage follows its block: lookup (waiting for a way or a miss
+    register), fill, queued (decode queued or running) and decoded. The request
+    that allocated the slot carries the block through these stages, and every
+    other request to the block waits on the slot.
     """
 
     def __init__(self):
@@ -329,7 +335,6 @@ class Cache:
         self.issued_misses = deque()
         self.counters = {"decoded_hits": 0, "encoded_hits": 0, "l1_misses": 0, "triangles_sent": 0}
         self.use_clock = 0
-        self.serial = 0
         self._advance()
 
     # ring side
@@ -350,15 +355,15 @@ class Cache:
     def request(self, address, mask, tag):
         """Present a request. Returns its first lookup result, or None if not accepted.
 
-        Results: decoded_hit, encoded_hit, miss, fill_pending, or waiting (a miss
-        that found no victim way or no free miss register).
+        Results: decoded_hit (slot decoded or its decode queued), encoded_hit,
+        miss, fill_pending (slot waiting for its fill) and waiting (slot waiting
+        for a way or a miss register).
         """
         if any(entry.tag == tag for entry in self.pending):
             raise ProtocolError(f"tag {tag:#x} reused while outstanding")
         if not self.accepts():
             return None
-        entry = Request(address & 0xFFFFFFFF, mask & 0xFFFF, tag & 0xFF, self.serial)
-        self.serial += 1
+        entry = Request(address & 0xFFFFFFFF, mask & 0xFFFF, tag & 0xFF)
         self.pending.append(entry)
         entry.first_lookup = self._lookup(entry)
         if entry.first_lookup == "decoded_hit":
@@ -399,7 +404,7 @@ class Cache:
         self.filling_id = None
         for entry in self._waiting("fill"):
             if entry.way == (register.set_index, register.way):
-                self._lookup(entry)
+                self._queue_decode(entry, register.set_index, register.way)
         self._advance()
 
     def fill(self, miss_id, block):
@@ -420,7 +425,8 @@ class Cache:
         assert way.tag == slot.address >> SET_BITS and slot.address % SETS == set_index
         slot.block = decode_block(way.data)
         slot.state = "decoded"
-        for entry in self._waiting("decoding"):
+        slot.stage = "decoded"
+        for entry in self._waiting("slot"):
             if entry.slot == slot_index:
                 entry.state = "ready"
         self._advance()
@@ -442,6 +448,8 @@ class Cache:
         self.pending.remove(entry)
         slot = self.slots[entry.slot]
         assert slot.state == "decoded" and slot.address == entry.address
+        slot.last_use = self.use_clock
+        self.use_clock += 1
         beats = respond(slot.block, entry.mask, entry.tag)
         for beat in beats:
             if not beat.none:
@@ -458,51 +466,36 @@ class Cache:
     def _waiting(self, state):
         return [entry for entry in self.pending if entry.state == state]
 
-    def _touch_slot(self, slot_index):
-        self.slots[slot_index].last_use = self.use_clock
-        self.use_clock += 1
-
-    # a way turns most recent when allocated to a miss and on an encoded hit
-    def _touch_way(self, set_index, way_index):
-        self.least_recent_way[set_index] = 1 - way_index
-
     def _lookup(self, entry):
         for slot_index, slot in enumerate(self.slots):
             if slot.state != "invalid" and slot.address == entry.address:
-                self._touch_slot(slot_index)
                 entry.slot = slot_index
-                entry.way = None
-                entry.state = "ready" if slot.state == "decoded" else "decoding"
-                return "decoded_hit"
+                entry.state = "ready" if slot.state == "decoded" else "slot"
+                if slot.stage in ("queued", "decoded"):
+                    return "decoded_hit"
+                return "fill_pending" if slot.stage == "fill" else "waiting"
 
+        entry.slot = self._slot_victim()
+        self.slots[entry.slot] = Slot("decoding", entry.address, "lookup",
+                                      self.slots[entry.slot].last_use)
+        entry.state = "lookup"
+        return self._encoded_lookup(entry)
+
+    def _encoded_lookup(self, entry):
         set_index = entry.address % SETS
         tag = entry.address >> SET_BITS
         for way_index, way in enumerate(self.ways[set_index]):
-            if way.tag != tag:
-                continue
-            if way.fill_pending:
-                entry.slot = None
-                entry.way = (set_index, way_index)
-                entry.state = "fill"
-                return "fill_pending"
-            if way.valid:
+            if way.tag == tag and (way.valid or way.fill_pending):
+                # every block in flight has its own slot, so only its owner looks it up
+                assert not way.fill_pending
                 self._touch_way(set_index, way_index)
-                slot_index = self._slot_victim()
-                self.slots[slot_index] = Slot("decoding", entry.address)
-                self._touch_slot(slot_index)
-                self.decode_queue.append((slot_index, set_index, way_index))
-                entry.slot = slot_index
-                entry.way = None
-                entry.state = "decoding"
+                self._queue_decode(entry, set_index, way_index)
                 return "encoded_hit"
 
         way_index = self._way_victim(set_index)
         miss_id = next((number for number, register in enumerate(self.miss_registers)
                         if register is None), None)
-        entry.slot = None
         if way_index is None or miss_id is None:
-            entry.way = None
-            entry.state = "retry"
             return "waiting"
 
         self.ways[set_index][way_index] = Way(valid=False, fill_pending=True, tag=tag)
@@ -510,9 +503,20 @@ class Cache:
         self.miss_registers[miss_id] = MissRegister(entry.address, set_index, way_index)
         self.issued_misses.append((miss_id, entry.address))
         self._count("l1_misses")
+        self.slots[entry.slot].stage = "fill"
         entry.way = (set_index, way_index)
         entry.state = "fill"
         return "miss"
+
+    def _queue_decode(self, entry, set_index, way_index):
+        self.decode_queue.append((entry.slot, set_index, way_index))
+        self.slots[entry.slot].stage = "queued"
+        entry.way = None
+        entry.state = "slot"
+
+    # a way turns most recent when allocated to a miss and on an encoded hit
+    def _touch_way(self, set_index, way_index):
+        self.least_recent_way[set_index] = 1 - way_index
 
     def _slot_victim(self):
         named = {entry.slot for entry in self.pending if entry.slot is not None}
@@ -540,8 +544,8 @@ class Cache:
         return eligible[0]
 
     def _advance(self):
-        for entry in self._waiting("retry"):
-            self._lookup(entry)
+        for entry in self._waiting("lookup"):
+            self._encoded_lookup(entry)
 
         idle = (not self.pending and not self.decode_queue
                 and all(register is None for register in self.miss_registers))

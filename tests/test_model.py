@@ -338,7 +338,7 @@ def test_hit_kinds_and_counters():
     cache.assemble(4)
     cache.assemble(3)
 
-    # a request that finds its block decoding counts as a decoded hit
+    # a request that finds its block filled and the decode queued counts as a decoded hit
     assert cache.request(138, 0xFFFF, 5) == "miss"
     cache.fill(cache.take_misses()[0][0], block_for(138))
     assert cache.request(138, 0xFFFF, 6) == "decoded_hit"
@@ -372,7 +372,7 @@ def test_slot_victim_is_least_recent_unnamed():
     cache = Cache()
     for address in range(32):
         load(cache, address, address)
-    # block 1 is touched first and then held by a waiting request, so it is least recent but named
+    # block 1 is held by a waiting request while it is the least recently sent
     assert cache.request(1, 0xFFFF, 200) == "decoded_hit"
     for address in [0] + list(range(2, 32)):
         assert cache.request(address, 0x1, 201) == "decoded_hit"
@@ -382,6 +382,25 @@ def test_slot_victim_is_least_recent_unnamed():
     # the victim was block 0, touched before the others
     assert cache.request(1, 0x1, 203) == "decoded_hit"
     assert cache.request(0, 0x1, 204) == "encoded_hit"
+
+
+def test_slot_is_allocated_at_the_miss():
+    cache = Cache()
+    for address in range(32):
+        load(cache, address, address)
+    assert cache.request(40, 0xFFFF, 100) == "miss"
+    # block 0 was sent first, so its slot went to block 40 before the fill
+    assert cache.request(0, 0xFFFF, 101) == "encoded_hit"
+    assert cache.request(40, 0x1, 102) == "fill_pending"
+    ((miss_id, _),) = cache.take_misses()
+    cache.fill(miss_id, block_for(40))
+    assert cache.request(40, 0x2, 103) == "decoded_hit"
+    cache.decode()
+    cache.decode()
+    for tag, address, mask in ((100, 40, 0xFFFF), (101, 0, 0xFFFF), (102, 40, 0x1), (103, 40, 0x2)):
+        assert cache.assemble(tag) == respond(block_for(address), mask, tag)
+    assert cache.counters["decoded_hits"] == 1 and cache.counters["encoded_hits"] == 1
+    assert cache.request(1, 0x1, 104) == "encoded_hit"
 
 
 def test_encoded_victim_is_least_recent_way():
@@ -432,11 +451,15 @@ def test_miss_waits_for_a_miss_register():
     for tag in range(4):
         assert cache.request(tag, 0x1, tag) == "miss"
     assert cache.request(4, 0x1, 4) == "waiting"
+    # a second request to the waiting block sends no second miss and counts nothing
+    assert cache.request(4, 0x2, 5) == "waiting"
     misses = cache.take_misses()
     assert len(misses) == 4
     miss_id, address = misses[2]
     cache.fill(miss_id, block_for(address))
     assert cache.take_misses() == [(miss_id, 4)]
+    assert cache.counters["decoded_hits"] == 0 and cache.counters["encoded_hits"] == 0
+    assert cache.counters["l1_misses"] == 5
 
 
 def test_pending_buffer_limit():
