@@ -67,26 +67,81 @@ module glc_decoder #(
   logic [LANES-1:0]       lane_valid;
   logic [LANES-1:0][95:0] lane_vertex;
 
-  // staging register, loaded per half on its own clock gate
-  logic [1023:0] block;
+  // staging register
+  // The vertex deltas shift down by one step of vertices each input cycle, so
+  // every lane reads fixed bits instead of a wide multiplexer.
+  localparam int STEP_BITS = (LANES == 1) ? 36 : 72;
 
-  for (genvar half = 0; half < 2; half++) begin : staging_half
-    logic         half_clock;
-    logic [511:0] contents;
+  logic [95:0]  anchor;
+  logic [7:0]   exponent;
+  logic [4:0]   triangle_count;
+  logic [31:0]  primitive_base;
+  logic [351:0] delta_low;
+  logic [223:0] delta_high;
+  logic [223:0] delta_high_source;
+  logic [191:0] triangles;
+  logic         header_clock;
+  logic         delta_low_clock;
+  logic         delta_high_clock;
+  logic         triangle_clock;
 
-    glc_clock_gate gate (
-      .clock(clock),
-      .enable(read_return[half]),
-      .test_enable(scan_enable),
-      .gated_clock(half_clock)
-    );
+  glc_clock_gate header_gate (
+    .clock(clock),
+    .enable(read_return[0]),
+    .test_enable(scan_enable),
+    .gated_clock(header_clock)
+  );
 
-    always_ff @(posedge half_clock) begin
-      contents <= encoded_read_data;
+  glc_clock_gate delta_low_gate (
+    .clock(clock),
+    .enable(read_return[0] || input_active),
+    .test_enable(scan_enable),
+    .gated_clock(delta_low_clock)
+  );
+
+  glc_clock_gate delta_high_gate (
+    .clock(clock),
+    .enable(read_return[1] || input_active),
+    .test_enable(scan_enable),
+    .gated_clock(delta_high_clock)
+  );
+
+  glc_clock_gate triangle_gate (
+    .clock(clock),
+    .enable(read_return[1]),
+    .test_enable(scan_enable),
+    .gated_clock(triangle_clock)
+  );
+
+  always_ff @(posedge header_clock) begin
+    anchor <= encoded_read_data[95:0];
+    exponent <= encoded_read_data[103:96];
+    triangle_count <= encoded_read_data[113:109];
+    primitive_base <= encoded_read_data[159:128];
+  end
+
+  // the upper half can arrive in the first input cycle, so it shifts as it loads
+  assign delta_high_source = read_return[1] ? encoded_read_data[223:0] : delta_high;
+
+  always_ff @(posedge delta_low_clock) begin
+    if (read_return[0]) begin
+      delta_low <= encoded_read_data[511:160];
+    end else begin
+      delta_low <= {delta_high_source[STEP_BITS-1:0], delta_low[351:STEP_BITS]};
     end
   end
 
-  assign block = {staging_half[1].contents, staging_half[0].contents};
+  always_ff @(posedge delta_high_clock) begin
+    if (input_active) begin
+      delta_high <= {STEP_BITS'(0), delta_high_source[223:STEP_BITS]};
+    end else begin
+      delta_high <= delta_high_source;
+    end
+  end
+
+  always_ff @(posedge triangle_clock) begin
+    triangles <= encoded_read_data[415:224];
+  end
 
   // command and encoded reads
   assign decode_ready = (state == IDLE) || last_write;
@@ -147,14 +202,6 @@ module glc_decoder #(
   end
 
   // lane inputs
-  logic [2:0]  pair;
-  logic [35:0] even_delta;
-  logic [35:0] odd_delta;
-
-  assign pair = (LANES == 1) ? input_step[3:1] : input_step[2:0];
-  assign even_delta = block[160 + 72*pair +: 36];
-  assign odd_delta = block[196 + 72*pair +: 36];
-
   always_ff @(posedge clock) begin
     if (reset) begin
       input_active <= 1'b0;
@@ -170,11 +217,11 @@ module glc_decoder #(
 
   if (LANES == 1) begin : one_lane
     assign lane_input_valid = input_active;
-    assign lane_delta[0] = input_step[0] ? odd_delta : even_delta;
+    assign lane_delta[0] = delta_low[35:0];
   end else if (LANES == 2) begin : two_lanes
     assign lane_input_valid = {2{input_active}};
-    assign lane_delta[0] = even_delta;
-    assign lane_delta[1] = odd_delta;
+    assign lane_delta[0] = delta_low[35:0];
+    assign lane_delta[1] = delta_low[71:36];
   end else begin : three_lanes
     // Vertices go round the lanes, two a step, so the even vertex of step j
     // takes lane 2j mod 3 and the odd one the next lane.
@@ -193,7 +240,7 @@ module glc_decoder #(
 
     for (genvar lane = 0; lane < 3; lane++) begin : lane_select
       assign lane_input_valid[lane] = input_active && ((even_lane == 2'(lane)) || (odd_lane == 2'(lane)));
-      assign lane_delta[lane] = (even_lane == 2'(lane)) ? even_delta : odd_delta;
+      assign lane_delta[lane] = (even_lane == 2'(lane)) ? delta_low[35:0] : delta_low[71:36];
     end
   end
 
@@ -203,8 +250,8 @@ module glc_decoder #(
       .reset(reset),
       .scan_enable(scan_enable),
       .input_valid(lane_input_valid[lane]),
-      .anchor(block[95:0]),
-      .exponent(block[103:96]),
+      .anchor(anchor),
+      .exponent(exponent),
       .delta(lane_delta[lane]),
       .vertex_due(lane_due[lane]),
       .vertex_valid(lane_valid[lane]),
@@ -265,7 +312,7 @@ module glc_decoder #(
   logic [5:0][3:0] corner_index;
 
   assign index_due = (|lane_due) && !index_step[3];
-  assign triangle_pair = block[736 + 24*index_step[2:0] +: 24];
+  assign triangle_pair = triangles[24*index_step[2:0] +: 24];
 
   always_comb begin
     logic [3:0] sum;
@@ -326,7 +373,7 @@ module glc_decoder #(
   end
 
   // the staging register keeps the header until the next block is read
-  assign done_triangle_count = (block[113:109] > 5'd16) ? 5'd16 : block[113:109];
-  assign done_primitive_base = block[159:128];
+  assign done_triangle_count = (triangle_count > 5'd16) ? 5'd16 : triangle_count;
+  assign done_primitive_base = primitive_base;
 
 endmodule

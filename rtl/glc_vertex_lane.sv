@@ -11,7 +11,7 @@ module glc_vertex_lane (
   output logic [95:0] vertex
 );
 
-  localparam int STAGES = 3;
+  localparam int STAGES = 4;
 
   // stage valid bits
   logic [STAGES-1:0] stage_valid;
@@ -42,8 +42,8 @@ module glc_vertex_lane (
     );
   end
 
-  // The anchor and exponent hold for the whole block, so a stage reads them
-  // directly unless timing needs a copy in the pipeline.
+  // The anchor and exponent hold for the whole block, so later stages read them
+  // directly instead of carrying them down the pipeline.
   for (genvar component = 0; component < 3; component++) begin : component_path
     logic [31:0] anchor_bits;
     logic        anchor_sign;
@@ -129,8 +129,6 @@ module glc_vertex_lane (
     end
 
     logic        first_delta_zero;
-    logic        first_anchor_sign;
-    logic [23:0] first_anchor_significand;
     logic        first_delta_sign;
     logic [11:0] first_delta_normal;
     logic [3:0]  first_delta_lead;
@@ -139,8 +137,6 @@ module glc_vertex_lane (
 
     always_ff @(posedge stage_clock[0]) begin
       first_delta_zero <= (delta_bits == '0);
-      first_anchor_sign <= anchor_sign;
-      first_anchor_significand <= anchor_significand;
       first_delta_sign <= delta_sign;
       first_delta_normal <= delta_normal;
       first_delta_lead <= delta_lead;
@@ -148,64 +144,72 @@ module glc_vertex_lane (
       first_alignment <= alignment;
     end
 
-    // stage 2: align the smaller operand and add
-    logic [23:0] larger_significand;
-    logic [23:0] smaller_significand;
-    logic        larger_sign;
-    logic        smaller_sign;
-    logic        subtract;
+    // stage 2: align the smaller operand
+    logic [23:0] larger;
     logic [26:0] smaller_window;
-    logic [26:0] aligned;
     logic        sticky;
+    logic [7:0]  larger_scale;
+
+    assign larger = first_delta_larger ? {first_delta_normal, 12'd0} : anchor_significand;
+    assign smaller_window = first_delta_larger ? {anchor_significand, 3'b000} : {first_delta_normal, 15'd0};
+    assign sticky = |(smaller_window & ~(27'h7ffffff << first_alignment));
+    assign larger_scale = first_delta_larger ? exponent - {4'd0, first_delta_lead} : anchor_scale;
+
+    logic        second_delta_zero;
+    logic        second_subtract;
+    logic        second_larger_sign;
+    logic        second_smaller_sign;
+    logic [23:0] second_larger;
+    logic [26:0] second_aligned;
+    logic [7:0]  second_scale;
+
+    always_ff @(posedge stage_clock[1]) begin
+      second_delta_zero <= first_delta_zero;
+      second_subtract <= anchor_sign ^ first_delta_sign;
+      second_larger_sign <= first_delta_larger ? first_delta_sign : anchor_sign;
+      second_smaller_sign <= first_delta_larger ? anchor_sign : first_delta_sign;
+      second_larger <= larger;
+      second_aligned <= (smaller_window >> first_alignment) | {26'd0, sticky};
+      second_scale <= larger_scale;
+    end
+
+    // stage 3: add
     logic [27:0] forward_sum;
     logic [27:0] backward_sum;
     logic        borrow;
-    logic [7:0]  larger_scale;
     logic [26:0] floor_marker;
 
-    assign larger_significand = first_delta_larger ? {first_delta_normal, 12'd0} : first_anchor_significand;
-    assign smaller_significand = first_delta_larger ? first_anchor_significand : {first_delta_normal, 12'd0};
-    assign larger_sign = first_delta_larger ? first_delta_sign : first_anchor_sign;
-    assign smaller_sign = first_delta_larger ? first_anchor_sign : first_delta_sign;
-    assign subtract = first_anchor_sign ^ first_delta_sign;
-
-    assign smaller_window = {smaller_significand, 3'b000};
-    assign sticky = |(smaller_window & ~(27'h7ffffff << first_alignment));
-    assign aligned = (smaller_window >> first_alignment) | {26'd0, sticky};
-
-    assign forward_sum = subtract ? {1'b0, larger_significand, 3'b000} - {1'b0, aligned}
-                                  : {1'b0, larger_significand, 3'b000} + {1'b0, aligned};
-    assign backward_sum = {1'b0, aligned} - {1'b0, larger_significand, 3'b000};
+    assign forward_sum = second_subtract ? {1'b0, second_larger, 3'b000} - {1'b0, second_aligned}
+                                         : {1'b0, second_larger, 3'b000} + {1'b0, second_aligned};
+    assign backward_sum = {1'b0, second_aligned} - {1'b0, second_larger, 3'b000};
 
     // a negative difference only arises with no bits shifted out, so negating it is exact
-    assign borrow = subtract && forward_sum[27];
-
-    assign larger_scale = first_delta_larger ? exponent - {4'd0, first_delta_lead} : anchor_scale;
+    assign borrow = second_subtract && forward_sum[27];
 
     // The marker stops a normalising shift at scale 1, which leaves a denormal
     // result in place. It sits at bit 27 - scale, so scales above 27 place none.
     always_comb begin
       floor_marker = '0;
       for (int bit_index = 0; bit_index < 27; bit_index++) begin
-        floor_marker[bit_index] = (larger_scale == 8'(27 - bit_index));
+        floor_marker[bit_index] = (second_scale == 8'(27 - bit_index));
       end
     end
 
-    logic        second_delta_zero;
-    logic        second_sign;
-    logic [27:0] second_sum;
-    logic [7:0]  second_scale;
-    logic [26:0] second_floor;
+    logic        third_delta_zero;
+    logic        third_sign;
+    logic [27:0] third_sum;
+    logic [7:0]  third_scale;
+    logic [26:0] third_floor;
 
-    always_ff @(posedge stage_clock[1]) begin
-      second_delta_zero <= first_delta_zero;
-      second_sign <= borrow ? smaller_sign : larger_sign;
-      second_sum <= borrow ? backward_sum : forward_sum;
-      second_scale <= larger_scale;
-      second_floor <= floor_marker;
+    always_ff @(posedge stage_clock[2]) begin
+      third_delta_zero <= second_delta_zero;
+      third_sign <= borrow ? second_smaller_sign : second_larger_sign;
+      third_sum <= borrow ? backward_sum : forward_sum;
+      third_scale <= second_scale;
+      third_floor <= floor_marker;
     end
 
-    // stage 3: a sum that needs at most one bit of shift is rounded, and a
+    // stage 4: a sum that needs at most one bit of shift is rounded, and a
     // longer shift only follows a cancellation, which is exact
     logic        carry;
     logic        near;
@@ -225,28 +229,28 @@ module glc_vertex_lane (
     logic        sum_zero;
     logic [31:0] result;
 
-    assign carry = second_sum[27];
-    assign near = carry || second_sum[26] || (second_sum[25] && (second_scale != 8'd1));
+    assign carry = third_sum[27];
+    assign near = carry || third_sum[26] || (third_sum[25] && (third_scale != 8'd1));
 
     always_comb begin
       if (carry) begin
-        near_fraction = second_sum[26:4];
-        guard = second_sum[3];
-        round = second_sum[2];
-        sticky_low = second_sum[1] || second_sum[0];
-        near_scale = {1'b0, second_scale} + 9'd1;
-      end else if (second_sum[26]) begin
-        near_fraction = second_sum[25:3];
-        guard = second_sum[2];
-        round = second_sum[1];
-        sticky_low = second_sum[0];
-        near_scale = {1'b0, second_scale};
+        near_fraction = third_sum[26:4];
+        guard = third_sum[3];
+        round = third_sum[2];
+        sticky_low = third_sum[1] || third_sum[0];
+        near_scale = {1'b0, third_scale} + 9'd1;
+      end else if (third_sum[26]) begin
+        near_fraction = third_sum[25:3];
+        guard = third_sum[2];
+        round = third_sum[1];
+        sticky_low = third_sum[0];
+        near_scale = {1'b0, third_scale};
       end else begin
-        near_fraction = second_sum[24:2];
-        guard = second_sum[1];
-        round = second_sum[0];
+        near_fraction = third_sum[24:2];
+        guard = third_sum[1];
+        round = third_sum[0];
         sticky_low = 1'b0;
-        near_scale = {1'b0, second_scale} - 9'd1;
+        near_scale = {1'b0, third_scale} - 9'd1;
       end
     end
 
@@ -255,7 +259,7 @@ module glc_vertex_lane (
     assign {rounded_carry, rounded} = {1'b0, near_fraction} + {23'd0, round_up};
     assign near_result_scale = near_scale + {8'd0, rounded_carry};
 
-    assign lead_probe = {second_sum[26:0] | second_floor, 5'h1f};
+    assign lead_probe = {third_sum[26:0] | third_floor, 5'h1f};
 
     always_comb begin
       logic [15:0] pair_zero;
@@ -286,27 +290,27 @@ module glc_vertex_lane (
       sum_lead = (octet_zero[3] && octet_zero[2]) ? {1'b1, half_count[3:0]} : {1'b0, half_count[7:4]};
     end
 
-    assign far_significand = 24'((second_sum[26:0] << sum_lead) >> 3);
-    assign far_scale = second_scale - {3'd0, sum_lead};
-    assign sum_zero = (second_sum == '0);
+    assign far_significand = 24'((third_sum[26:0] << sum_lead) >> 3);
+    assign far_scale = third_scale - {3'd0, sum_lead};
+    assign sum_zero = (third_sum == '0);
 
     always_comb begin
-      if (second_delta_zero || anchor_infinite) begin
+      if (third_delta_zero || anchor_infinite) begin
         result = anchor_bits;
       end else if (anchor_nan) begin
         result = 32'h7fc00000;
       end else if (sum_zero) begin
         result = 32'h00000000;
       end else if (near && (near_result_scale >= 9'd255)) begin
-        result = {second_sign, 8'hff, 23'd0};
+        result = {third_sign, 8'hff, 23'd0};
       end else if (near) begin
-        result = {second_sign, near_result_scale[7:0], rounded[22:0]};
+        result = {third_sign, near_result_scale[7:0], rounded[22:0]};
       end else begin
-        result = {second_sign, far_significand[23] ? far_scale : 8'h00, far_significand[22:0]};
+        result = {third_sign, far_significand[23] ? far_scale : 8'h00, far_significand[22:0]};
       end
     end
 
-    always_ff @(posedge stage_clock[2]) begin
+    always_ff @(posedge stage_clock[3]) begin
       vertex[32*component +: 32] <= result;
     end
   end
