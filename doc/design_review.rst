@@ -52,7 +52,7 @@ the bench names them.
        last one ``tri_last`` never comes.
      - serious
      - The decoder raises its store request at least two cycles before its first
-       write (three in this design), and assembly issues no index read while it is
+       write (four in this design), and assembly issues no index read while it is
        high. Index and vertex writes of a
        block share one window.
      - bench run ``decode_edge``
@@ -63,7 +63,7 @@ the bench names them.
      - serious
      - The 6-cycle bound is stated for a hit that finds the store free. After each
        window assembly keeps the store until its current request ends. The worst
-       latency near a decode is specified separately (17 cycles with two lanes).
+       latency near a decode is specified separately (18 cycles with two lanes).
      - bench runs ``decode_edge`` and ``workload`` (``hit_latency_decode_cycles``)
    * - R6
      - The counter shadows are in the ring domain, so a read in the first ring cycle

@@ -290,7 +290,7 @@ figure                          value        definition
                                              rounded down
 ``decode_cycles``               8 (LANES 2)  ``DECODE_CYCLES`` read over the ring after the
                                              workload
-``hit_latency_decode_cycles``   17 at most   the largest latency, counted as above, of a hit
+``hit_latency_decode_cycles``   18 at most   the largest latency, counted as above, of a hit
                                 (LANES 2)    issued in the cycles around the start of a
                                              decode window
 ==============================  ===========  ===============================================
@@ -339,8 +339,8 @@ it says the order is free, the bench must accept either result.
      - The fill beat is written and the read is repeated later. ``fill_ready`` stays
        high.
    * - a decode against a hit (store windows)
-     - The hit is delayed by at most the window and its three-cycle lead, 11 cycles
-       with two lanes, and no triangle is lost or changed. After each window assembly
+     - The hit is delayed by at most the window and its lead of four cycles, 12
+       cycles with two lanes, and no triangle is lost or changed. After each window assembly
        finishes the request it holds before the next window, so hits are not starved.
    * - a flush against traffic
      - Requests accepted before ``req_ready`` falls complete, possibly as hits, and

@@ -96,7 +96,7 @@ module                 contents
                        flops, 4 miss registers, the fill and miss ports
 ``glc_decoder``        1024-bit staging register, index loop, ``LANES`` instances of
                        ``glc_vertex_lane``
-``glc_vertex_lane``    three FP32 rebuild datapaths (x, y, z), three pipeline stages
+``glc_vertex_lane``    three FP32 rebuild datapaths (x, y, z), four pipeline stages
 ``glc_vertex_store``   three copies of two vertex banks, and the index table
 ``glc_assembly``       triangle selection, index and vertex reads, the output queue and
                        the triangle port
@@ -135,8 +135,8 @@ A block that is not decoded goes to the decoder. The decoder reads the block fro
 encoded banks in two cycles of 512 bits into its staging register, rebuilds two
 vertices a cycle with two lanes, and sums six index deltas a cycle. Both loops finish
 in 8 cycles. With one staging register the decoder serves a block every 10 + P
-cycles, where P is the depth of the rebuild pipeline. The lanes have three stages,
-so a block is served every 13 cycles.
+cycles, where P is the depth of the rebuild pipeline. The lanes have four stages,
+so a block is served every 14 cycles.
 
 Memories
 --------
@@ -176,7 +176,7 @@ Decode windows and store arbitration
 
 The vertex banks and the index table are shared by the decoder, which writes them,
 and assembly, which reads them. The decoder raises its store request in the cycle
-in which it starts its lanes, P = 3 cycles before its first write, and holds it
+in which it starts its lanes, P = 4 cycles before its first write, and holds it
 until its last write. Assembly issues no index read in a cycle in which the request
 is high. The lead must be at least two cycles, so that the index and vertex reads
 already in flight complete before the first write. The index and vertex writes of
@@ -185,7 +185,7 @@ one block share one window of 8 cycles (16 with one lane).
 The store request may rise only while assembly yields. After each window, assembly
 keeps the store until the request that it held at the end of the window has issued
 its last read, so a run of decodes cannot starve hits. A hit that meets a window
-waits at most for the window and its lead, so its latency is at most 6 + 3 + 8 = 17
+waits at most for the window and its lead, so its latency is at most 6 + P + 8 = 18
 cycles with two lanes. This worst case is measured by the bench as
 ``hit_latency_decode_cycles``.
 
@@ -574,9 +574,9 @@ FP32 rebuild datapaths, and the lanes are most of the decoder's area.
 =======  ==========  =================  ===============  =======================
 LANES    window      ``decode_cycles``  decoder service  worst hit near a decode
 =======  ==========  =================  ===============  =======================
-1        16 cycles   16                 18 + P cycles    25 cycles
-2        8 cycles    8                  10 + P cycles    17 cycles
-3        8 cycles    8                  10 + P cycles    17 cycles
+1        16 cycles   16                 18 + P cycles    22 + P cycles
+2        8 cycles    8                  10 + P cycles    14 + P cycles
+3        8 cycles    8                  10 + P cycles    14 + P cycles
 =======  ==========  =================  ===============  =======================
 
 With three lanes the banks still take two writes a cycle and the index loop holds the

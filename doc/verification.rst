@@ -66,7 +66,7 @@ clock gate model.
    * - ``workload``
      - Warms the store with misses, then runs a phase of hits. It prints the figures
        ``hit_triangles_per_kcycle`` (1000), ``hit_latency_cycles`` (6 at most),
-       ``decode_cycles`` (8 with two lanes) and ``hit_latency_decode_cycles`` (17 at
+       ``decode_cycles`` (8 with two lanes) and ``hit_latency_decode_cycles`` (18 at
        most), and gives the activity for power.
      - R5, R11, R12
    * - ``random``
