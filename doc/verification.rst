@@ -162,14 +162,15 @@ Timing figures rest on the typical-only views of the fakeram macros and are esti
 Status
 ------
 
-==============================================  =========================
+==============================================  ===========================================
 item                                            state
-==============================================  =========================
-reference model and its tests                   in progress
-floating-point and block case generators        in progress
+==============================================  ===========================================
+reference model and its tests                   present (39 tests)
+floating-point and block case generators        present
 protocol models                                 in progress
 top-level testbench                             in progress
-unit benches (``tb/unit/``)                     assembly
-sign-off configuration                          in progress
+unit benches (``tb/unit/``)                     assembly, decoder, ring node, smoke test of
+                                                the top
+sign-off configuration                          present
 own scripts                                     planned
-==============================================  =========================
+==============================================  ===========================================
