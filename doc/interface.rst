@@ -104,7 +104,7 @@ port            dir  width  description
 
 ``test_mode`` and ``scan_en`` are 0 in functional operation. Only the control
 outputs (``req_ready``, ``fill_ready``, ``tri_valid``, ``miss_valid`` and
-``ring_out_valid``) have a defined value in every cycle. A data output has a defined
+``ring_out_valid``) have a defined value in all cycles. A data output has a defined
 value only while its valid is high.
 
 Requests and triangles
@@ -121,7 +121,7 @@ request's tag, and zero on ``tri_vertex0``, ``tri_vertex1``, ``tri_vertex2`` and
 ``tri_prim_id``.
 
 A beat transfers when ``tri_valid`` and ``tri_ready`` are both high. While
-``tri_valid`` is high and ``tri_ready`` low, every ``tri_*`` output holds. The beats of
+``tri_valid`` is high and ``tri_ready`` low, all ``tri_*`` outputs hold. The beats of
 one request are consecutive on the port. Responses to different requests may return
 in any order. The traversal unit never has two requests with the same tag
 outstanding, and may reuse a tag once it has seen ``tri_last`` for it. Several
@@ -129,7 +129,7 @@ requests to one block may be in flight, and each gets its own full response.
 
 ``req_ready`` may be low in any cycle. With ``block_enable`` set, no flush under way,
 ``tri_ready`` and ``miss_ready`` high often enough and L1 answering its misses,
-every offered request is accepted and answered.
+each offered request is accepted and answered.
 
 Misses and fills
 ----------------
@@ -145,8 +145,8 @@ L1 answers each miss with one fill of four beats in order, beat 0 first, each wi
 may answer misses out of order and delay any beat by any number of cycles. Beat 0 of
 a fill may follow the miss handshake in the next cycle, and the beats of one fill,
 or beat 0 of the next fill after beat 3 of the last, may come in consecutive cycles.
-``fill_ready`` is high whenever the block is out of reset, so fills are never
-stalled. A fill for an id with no outstanding miss never arrives.
+``fill_ready`` is high whenever the block is out of reset, so fills are not
+stalled. A fill for an id with no outstanding miss does not arrive.
 
 Ring node
 ---------
@@ -219,9 +219,9 @@ complete, and misses and fills go on. A change of either enable takes effect wit
 write.
 
 A write of 1 to ``FLUSH`` bit 0 starts a flush. Within 8 ``core_clk`` cycles plus 3
-``ring_clk`` cycles of the answer, ``req_ready`` falls. Every request accepted before
-then finishes with all its triangles sent, and every outstanding fill finishes. The
-block then drops every decoded and encoded block at once, ``FLUSH`` reads 0, and
+``ring_clk`` cycles of the answer, ``req_ready`` falls. Requests accepted before then
+finish with all their triangles sent, and outstanding fills finish. The block then
+drops all decoded and encoded blocks at once, ``FLUSH`` reads 0, and
 requests are accepted again. A request accepted after ``FLUSH`` reads 0 finds no
 block from before the flush, so the first request to each block misses. The counters
 are not cleared. A write of 1 while ``FLUSH`` reads 1 joins the flush under way.
@@ -232,7 +232,7 @@ Resets
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-``core_rst_n`` low resets every core register. ``req_ready`` and ``fill_ready`` are
+``core_rst_n`` low resets all core registers. ``req_ready`` and ``fill_ready`` are
 low from the moment ``core_rst_n`` falls until at most 6 ``core_clk`` cycles after it
 rises. ``tri_valid`` and ``miss_valid`` are low from the first ``core_clk`` edge in
 reset until the first request after it. Nothing accepted before the reset is
@@ -257,7 +257,7 @@ Ring reset alone
 
 ``ring_rst_n`` low at a ``ring_clk`` edge returns ``CONTROL`` to 0x3 and the flush
 request to 0, drops the packet sampled at that edge, and makes ``ring_out_valid`` low
-from that edge. Every packet during the reset is dropped. The packet sampled at the
+from that edge. Packets during the reset are dropped. The packet sampled at the
 first edge with ``ring_rst_n`` high again is handled.
 
 The core keeps running, and its traffic is not disturbed. The counters are not
@@ -295,7 +295,7 @@ figure                          value        definition
                                              decode window
 ==============================  ===========  ===============================================
 
-Suppose every request since the last flush or core reset has gone to one of at most
+Suppose all requests since the last flush or core reset have gone to one of at most
 32 blocks, with at most two in any set (``req_addr[5:0]``). A request to one of these
 blocks that has already completed a request is then a decoded hit. In a phase of
 such requests ``DECODED_HITS`` grows by one for each request, and with requests

@@ -155,21 +155,21 @@ and the tag ``req_addr[31:6]``. A block occupies two rows in each of the four ba
 and half h of the block (bits 512h+511 down to 512h) lies in row {set, way, h}
 across the four banks. Fill beat k writes half k/2 of banks 2(k mod 2) and
 2(k mod 2)+1, and the decoder reads half h of all four banks in one cycle. The
-valid, fill-pending and LRU bits of every way are flops, so a core reset or a flush
+valid, fill-pending and LRU bits of the ways are flops, so a core reset or a flush
 clears them in one cycle whatever the tag RAMs hold.
 
 The vertex store holds 32 decoded blocks, one per slot. Vertex v of slot s lies in
-bank v mod 2 of every copy, so two lanes write two vertices a cycle into all three
+bank v mod 2 of each copy, so two lanes write two vertices a cycle into all three
 copies. Copy c serves corner c. The index table holds the absolute indices of two
 triangles per row, already summed.
 
 The decoded tags are flops. Each slot holds the 32-bit block address, its state
 (free, decoding or decoded), the triangle count and the primitive base.
 
-Every macro is single-port. Read data appears in the cycle after the read and is
+The macros are single-port. Read data appears in the cycle after the read and is
 undefined in a cycle that follows one with the chip enable low. The kit's
-simulation models OR their writes and the 64x28 model has none, so every simulation
-uses the project's own overwrite models with the kit's read timing.
+simulation models OR their writes and the 64x28 model has none, so all simulations
+use the project's overwrite models with the kit's read timing.
 
 Decode windows and store arbitration
 ------------------------------------
@@ -199,7 +199,7 @@ Replacement
 A request whose block is in a decoded slot waits for the decode if the slot is still
 decoding, and then goes to assembly. A request that misses the decoded tags
 allocates a slot at once, marked decoding, so that later requests to the block wait
-on that slot and the block is never decoded twice at the same time. If the block is
+on that slot and the block is not decoded twice at the same time. If the block is
 valid in the encoded store a decode is queued at once, and otherwise the decode
 follows the block's fill. A free slot is taken first. Otherwise the victim is the
 least recently used slot that is not decoding and that no pending request, hit on
@@ -219,9 +219,9 @@ block is queued.
 Flush
 -----
 
-A flush stops intake (``req_ready`` low), lets every accepted request finish with all
-its triangles sent and every outstanding fill finish, then clears every slot valid
-bit and every encoded valid bit in one cycle. It then reports completion and intake
+A flush stops intake (``req_ready`` low), lets the accepted requests finish with all
+their triangles sent and the outstanding fills finish, then clears all slot valid
+bits and all encoded valid bits in one cycle. It then reports completion and intake
 resumes. The request comes from the ring over a four-phase handshake, described under
 clock-domain crossings below.
 
@@ -241,7 +241,7 @@ The two clocks are asynchronous. Setup uncertainty is 28 ps and hold uncertainty
 Resets
 ------
 
-No ASAP7 scan flop has an asynchronous reset, so every register is reset
+No ASAP7 scan flop has an asynchronous reset, so all registers are reset
 synchronously. Two resets enter the block.
 
 ``core_rst_n`` is the ray core's reset, and the traversal unit, the intersection unit
@@ -293,7 +293,7 @@ mode       ``scan_en``  ``test_mode``  use
 =========  ===========  =============  ============================================
 
 With ``test_mode`` at 1 the reset synchronisers pass the port reset directly, so
-scan controls every reset.
+scan controls the resets.
 
 Clock-domain crossings
 ----------------------
@@ -322,7 +322,7 @@ periodic snapshot refreshes the shadows.
 Scan and clock gating
 ---------------------
 
-Every register except the flops of the reset synchronisers is a scan flop
+All registers except the flops of the reset synchronisers are scan flops
 (``SDFHx*``). The ASAP7 scan flop has only an inverted output, so the chains invert.
 There are 16 chains in the core domain on ``scan_in[15:0]`` and ``scan_out[15:0]``,
 and one in the ring domain on ``scan_in[16]`` and ``scan_out[16]``. No chain crosses
@@ -330,10 +330,10 @@ a domain or ends on a synchroniser's first stage. The chains are stitched by
 placement in the flow, and ``scan_out`` is tied low in the RTL.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``glc_clock_gate``, with ``scan_en`` on
-the test enable so that every gated register shifts. They gate the staging register
+the test enable so that gated registers shift. They gate the staging register
 halves and other wide registers that load rarely (decoded tag entries and pending
-entries). The gates sit below the trunk taps, and every gated branch is balanced by
-the tree builder.
+entries). The gates sit below the trunk taps, and the tree builder balances the gated
+branches.
 
 Floorplan
 ---------
@@ -342,7 +342,7 @@ Outline
 ~~~~~~~
 
 The outline is a 2:1 rectangle with its long edges north and south. The core, inside
-a margin of about 1 um on every side, is sized so that the synthesized cells and the
+a margin of about 1 um on each side, is sized so that the synthesized cells and the
 macros fill 52% of it. Flops are counted at the size of their scan flops, so that
 the utilization holds after the scan swap.
 
@@ -373,7 +373,7 @@ pairs are encoded banks 0 and 1, encoded banks 2 and 3, and vertex copies A, B a
 (corners 0, 1 and 2).
 
 In its own orientation a bank has its clock, address and control pins at the north
-end of its pin side and its read data at the south end. Every bank is turned so that
+end of its pin side and its read data at the south end. Each bank is turned so that
 the clock, address and control pins are at its south end, next to the logic band.
 The west bank of a pair, whose pins face east into the channel, is placed R180, and
 the east bank, whose pins face west, is placed MX. The 25 fF clock pin is then a
@@ -434,7 +434,7 @@ Reserved tracks
 ~~~~~~~~~~~~~~~
 
 M6 tracks lie at y = 0.016 + 0.064k and M7 tracks at x = 0.016 + 0.064k, numbered
-from the die origin. Every track with k divisible by 4 is reserved for the ray-core
+from the die origin. Tracks with k divisible by 4 are reserved for the ray-core
 spine. Routing obstructions cover the reserved tracks over the whole die from
 floorplanning to the end of routing, so that the grid, the pins and the router keep
 off them. They are removed after routing.
@@ -448,7 +448,7 @@ nearest reserved track.
 Padding
 ~~~~~~~
 
-Every master with five or more signal pins (supply pins not counted) gets one
+Each master with five or more signal pins (supply pins not counted) gets one
 placement site of padding on each side. This covers the scan flops and the
 four-input AOI and OAI cells. The masters are found from the library by query.
 
@@ -499,7 +499,7 @@ Core paths
 ~~~~~~~~~~
 
 The core period is 943 ps at SS with 28 ps of setup uncertainty and 5% OCV. This
-allows about 25 to 30 gate levels between flops. Every port is registered inside.
+allows about 25 to 30 gate levels between flops. All ports are registered inside.
 Inputs go to a flop or through a few gates (``tri_ready`` and ``miss_ready`` may gate
 one level of logic), and outputs come from flops (``req_ready`` and ``fill_ready`` may be a flop ANDed
 with the reset synchroniser output). SRAM read data feeds only the logic that the hit
@@ -519,7 +519,7 @@ left for the corner select and the wire    647
 =========================================  ========
 
 The 5% derate takes about 30 ps of the remainder. Both macros are clocked from the
-same macro tree, so no skew is spent on this path. Every fakeram view is typical
+same macro tree, so no skew is spent on this path. The fakeram views are typical
 only, so figures that rest on these paths are estimates.
 
 Ports
@@ -528,8 +528,8 @@ Ports
 External delays count from the mean clock arrival at the port registers. What is
 left inside is the period less the setup uncertainty and the external delay. It
 covers the wire and logic up to the register's setup for an input, and the clock to
-output and the wire for an output. The minimum external delay is 0. Every port has a
-``BUFx4_ASAP7_75t_R`` driver and a 4 fF load.
+output and the wire for an output. The minimum external delay is 0. Each port is driven by a
+``BUFx4_ASAP7_75t_R`` and loaded with 4 fF.
 
 ===============================================  =========  ==========  ===============
 ports                                            direction  external    left inside
@@ -550,7 +550,7 @@ core, so the L1 inputs arrive later and the L1 outputs must leave earlier.
 Skew and hold
 ~~~~~~~~~~~~~
 
-The skew limit of 80 ps covers every sink in the core domain, macros included. It is
+The skew limit of 80 ps covers all sinks in the core domain, macros included. It is
 shared out as follows.
 
 ==============================================================  ==========
@@ -561,7 +561,7 @@ register tree, gated branches included                          45
 margin                                                          5
 ==============================================================  ==========
 
-Every fakeram input needs 50 ps of hold at every corner, with 8 ps of hold
+Each fakeram input needs 50 ps of hold at all corners, with 8 ps of hold
 uncertainty on top. The early macro clock gives up to 30 ps of it, and the rest is
 met with at most one delay cell per macro input.
 
@@ -602,6 +602,6 @@ describes. The models settle these decisions, each of which the RTL follows.
 * At most one miss is outstanding per block address, including while a request
   waits for a free miss register.
 * The encoded victim rule and the slot victim rule above are the only replacement
-  rules, and a way or slot that anything in flight names is never reused.
+  rules, and a way or slot that anything in flight names is not reused.
 * A flush clears the valid bits only after the pending buffer is empty and no fill
   is outstanding.

@@ -5,8 +5,8 @@ The specification and a reference model come before the RTL. The request, miss,
 fill and flush protocol is model-checked while the RTL is written. The self-checking
 top-level testbench is written from the specification by an engineer other than the
 RTL's author, and the sign-off command judges the RTL, the netlists and the layout.
-The project's own scripts cover what the command does not measure. A check that
-cannot run fails, and every check that the project writes is seen to fail once on a
+The project's scripts cover what the command does not measure. A check that
+cannot run fails, and each check that the project writes is seen to fail once on a
 bad input.
 
 Reference model
@@ -47,11 +47,11 @@ ports only and never looks inside the design. It holds an L1 model that answers
 misses after random delays and out of order, a traversal driver with random gaps and
 unique tags among outstanding requests, ``tri_ready`` and ``miss_ready``
 backpressure, a ring master, and a scoreboard with its own reference of the decode in
-integer arithmetic. It checks every beat (tag, order within the request, primitive
+integer arithmetic. It checks each beat (tag, order within the request, primitive
 ID, vertices, ``tri_last`` and ``tri_none``), that each request gets exactly one
 response and nothing is returned twice, that misses carry the addresses of requested
 blocks with at most four outstanding under distinct ids, and that counters read over
-the ring agree with what the bench saw. Every run has a watchdog and ends in
+the ring agree with what the bench saw. Each run has a watchdog and ends in
 ``BENCH PASS`` or ``BENCH FAIL`` with the reason. The sign-off command builds it with
 Verilator once per run, with the project's overwrite models of the macros and the
 clock gate model.
@@ -100,7 +100,7 @@ clock gate model.
    * - ``fp``
      - The floating-point cases: E = 0 and 255, denormal anchors and results,
        infinities, NaN, zero sums, rounding ties and overflow, checked against the
-       generated cases and the bench's own reference.
+       generated cases and the bench's reference.
      -
 
 The goals held by the sign-off command are ``hit_triangles_per_kcycle`` of at least
@@ -130,11 +130,11 @@ first landing whose bench passes and coverage from RTL freeze. It also runs the 
 through global placement, which fails on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply, then the early check on
 the placed database and the floorplan check. ``make signoff`` rebuilds the block from
-a clean checkout to GDS and runs every check and the scripts below. It runs outside
+a clean checkout to GDS and runs all checks and the scripts below. It runs outside
 CI.
 
-Own scripts
------------
+Project scripts
+---------------
 
 ================================  ==============================================  =========
 script                            what it checks                                  status
@@ -172,5 +172,5 @@ top-level testbench                             in progress
 unit benches (``tb/unit/``)                     assembly, decoder, ring node, smoke test of
                                                 the top
 sign-off configuration                          present
-own scripts                                     planned
+project scripts                                 planned
 ==============================================  ===========================================
