@@ -1,0 +1,71 @@
+GLC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+GLC_SCRIPTS = $(GLC_ROOT)/flow/scripts
+GLC_RTL ?= $(GLC_ROOT)/rtl/*.sv
+GLC_SDC ?= $(GLC_ROOT)/constraints/glc.sdc
+
+# design
+export DESIGN_NAME = glc
+export DESIGN_NICKNAME = glc
+export PLATFORM = asap7
+export VERILOG_FILES = $(sort $(wildcard $(GLC_RTL)))
+export SDC_FILE = $(GLC_SDC)
+export GLC_PIN_ORDER = $(GLC_ROOT)/flow/pin_order.txt
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
+
+# libraries and corners
+# The fakeram views are typical only, so the same files serve both corners.
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# run control
+export NUM_CORES ?= 4
+export SKIP_REPORT_METRICS = 1
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+
+# floorplan
+export GLC_SCAN_EXCLUDE = *reset_sync*
+export GLC_UTILIZATION = 0.52
+export GLC_ASPECT = 2
+export GLC_CORE_MARGIN = 1.08
+export GLC_CHANNEL = 20
+export PRE_FLOORPLAN_TCL = $(GLC_SCRIPTS)/floorplan.tcl
+export FOOTPRINT_TCL = $(GLC_SCRIPTS)/rules.tcl
+export POST_FLOORPLAN_TCL = $(GLC_SCRIPTS)/scan_swap.tcl
+export MIN_CLK_ROUTING_LAYER = M6
+export MAX_ROUTING_LAYER = M7
+
+# macro placement, taps and grid
+export MACRO_PLACEMENT_TCL = $(GLC_SCRIPTS)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(GLC_SCRIPTS)/pins.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(GLC_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(GLC_SCRIPTS)/pdn_post.tcl
+
+# placement
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.62
+export PRE_GLOBAL_PLACE_TCL = $(GLC_SCRIPTS)/rules.tcl
+export POST_GLOBAL_PLACE_TCL = $(GLC_SCRIPTS)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(GLC_SCRIPTS)/rules.tcl
+export PRE_DETAIL_PLACE_TCL = $(GLC_SCRIPTS)/rules.tcl
+
+# repair
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0

@@ -1,0 +1,73 @@
+GLC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+GLC_WORK ?= $(GLC_ROOT)/build/flow
+GLC_RESULTS = $(GLC_WORK)/results/asap7/glc/base
+GLC_STAMPS = $(GLC_WORK)/stamps
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command line.
+# DFFHQx4 has no scan twin, which leaves DFFHQNx1 for every flop.
+GLC_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+GLC_ORFS_VARS = DESIGN_CONFIG=$(GLC_ROOT)/flow/config.mk WORK_HOME=$(GLC_WORK) NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS="$(GLC_DONT_USE)" $(if $(GLC_RTL),GLC_RTL="$(GLC_RTL)") $(if $(GLC_SDC),GLC_SDC=$(GLC_SDC))
+GLC_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) $(GLC_ORFS_VARS)
+
+GLC_SDC_USED = $(if $(GLC_SDC),$(GLC_SDC),$(GLC_ROOT)/constraints/glc.sdc)
+GLC_RTL_USED = $(sort $(wildcard $(if $(GLC_RTL),$(GLC_RTL),$(GLC_ROOT)/rtl/*.sv)))
+GLC_SCRIPTS = $(GLC_ROOT)/flow/scripts
+
+# stage inputs
+# A stage reruns when the hash of its inputs' contents, the command-line
+# settings and the previous stage's stamp differs from its own stamp.
+GLC_SYNTH_INPUTS = $(GLC_RTL_USED) $(GLC_SDC_USED) $(GLC_ROOT)/flow/config.mk
+GLC_FLOORPLAN_INPUTS = $(GLC_STAMPS)/synth $(GLC_ROOT)/flow/pin_order.txt \
+  $(addprefix $(GLC_SCRIPTS)/,floorplan.tcl rules.tcl scan_swap.tcl macros.tcl banks.tcl pins.tcl pdn.tcl pdn_post.tcl)
+GLC_GLOBAL_PLACE_INPUTS = $(GLC_STAMPS)/floorplan $(addprefix $(GLC_SCRIPTS)/,rules.tcl scan_stitch.tcl)
+GLC_PLACE_INPUTS = $(GLC_STAMPS)/global_place $(GLC_SCRIPTS)/rules.tcl
+
+# run a stage: name, inputs, ORFS targets
+define glc_stage
+	@mkdir -p $(GLC_STAMPS)
+	@hash=$$( { echo '$(GLC_ORFS_VARS)'; cat $(2); } | sha256sum | cut -c1-64 ); \
+	if [ "$$hash" = "$$(cat $(GLC_STAMPS)/$(1) 2>/dev/null)" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(GLC_STAMPS)/$(1); \
+	  start=$$(date +%s); \
+	  $(GLC_ORFS) $(3) && echo $$hash > $(GLC_STAMPS)/$(1) && \
+	  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	fi
+endef
+
+.PHONY: synth floorplan global_place place flow-ci flow-check
+
+synth:
+	$(call glc_stage,synth,$(GLC_SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth)
+
+floorplan: synth
+	$(call glc_stage,floorplan,$(GLC_FLOORPLAN_INPUTS),do-floorplan)
+
+global_place: floorplan
+	$(call glc_stage,global_place,$(GLC_GLOBAL_PLACE_INPUTS),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+place: global_place
+	$(call glc_stage,place,$(GLC_PLACE_INPUTS),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+# checks of the placed database
+# ci_check.tcl stops on unconstrained endpoints, constraints that match nothing,
+# illegal macros and unconnected supplies, and check_floorplan.py holds the
+# database to the floorplan and scan targets.
+GLC_CHECK_DB ?= 3_3_place_gp.odb
+
+define glc_checks
+	$(GLC_ORFS) run RUN_SCRIPT=$(GLC_SCRIPTS)/ci_check.tcl RUN_LOG_NAME_STEM=ci_check GLC_CHECK_DB=$(1)
+	@! grep -E "WARNING STA-0[0-9]{3}\].*not found" $(GLC_WORK)/logs/asap7/glc/base/ci_check.log
+	$(GLC_ORFS) run RUN_SCRIPT=$(GLC_ROOT)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan GLC_CHECK_DB=$(1)
+endef
+
+flow-check:
+	$(call glc_checks,$(GLC_CHECK_DB))
+
+flow-ci: global_place
+	$(call glc_checks,3_3_place_gp.odb)

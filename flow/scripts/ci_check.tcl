@@ -1,0 +1,113 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(GLC_CHECK_DB)
+set failures {}
+
+# constraints as written
+# The project SDC is read again, not the flow's rewritten copy, so that a
+# constraint matching nothing shows as an STA warning in this log. flow.mk
+# fails the check on any STA-0xxx 'not found' line.
+read_sdc $::env(SDC_FILE)
+
+# unconstrained endpoints and other setup faults
+if {![check_setup -verbose]} {
+  lappend failures "check_setup reports faults"
+}
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# macros
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if {![$inst isPlaced]} {
+    lappend failures "macro $name is not placed"
+    continue
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend failures "macro $name leaves the core"
+  }
+  if {[$inst getOrient] ni {R0 MX MY R180}} {
+    lappend failures "macro $name has orientation [$inst getOrient]"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {$other ne $inst && [$other_box xMin] < [$box xMax] && [$box xMin] < [$other_box xMax]
+        && [$other_box yMin] < [$box yMax] && [$box yMin] < [$other_box yMax]} {
+      lappend failures "macro $name overlaps [$other getName]"
+    }
+  }
+}
+
+# supplies
+# Every supply pin must be on its net and every macro must have V4 cuts of
+# both nets over it. The grid's own connectivity check only means something
+# once the cells sit on rows, so it runs on a legal placement.
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unconnected
+    }
+  }
+}
+if {$unconnected > 0} {
+  lappend failures "$unconnected supply pins are unconnected"
+}
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL" || [llength [$net getSWires]] == 0 || [llength [$net getBTerms]] == 0} {
+    lappend failures "supply $net_name has no grid or no pins"
+    continue
+  }
+  set cuts [dict create]
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        continue
+      }
+      set via [$sbox getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$sbox getTechVia]
+      }
+      if {[[$via getBottomLayer] getName] ne "M4"} {
+        continue
+      }
+      lassign [$sbox getViaXY] x y
+      foreach inst $macros {
+        set box [$inst getBBox]
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+          dict incr cuts [$inst getName]
+        }
+      }
+    }
+  }
+  foreach inst $macros {
+    if {![dict exists $cuts [$inst getName]]} {
+      lappend failures "macro [$inst getName] has no $net_name connection"
+    }
+  }
+}
+if {![catch {check_placement}]} {
+  foreach net_name {VDD VSS} {
+    if {[catch {check_power_grid -net $net_name} message]} {
+      lappend failures "supply $net_name: $message"
+    }
+  }
+}
+
+foreach failure $failures {
+  puts "ci_check: $failure"
+}
+puts "ci_check: [llength $macros] macros, [llength $failures] faults"
+if {[llength $failures] > 0} {
+  error "ci_check failed"
+}

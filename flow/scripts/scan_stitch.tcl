@@ -1,0 +1,159 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# clock domain of a register
+# The CLK net is traced back through buffers, inverters and clock gates to the
+# port that sources it.
+proc clock_source {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} {
+      set iterm [$inst findITerm A]
+    }
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc flop_output_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "QN"} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# scan flops by domain
+set domains [dict create core_clk {} ring_clk {}]
+foreach inst [$block getInsts] {
+  if {![string match SDFHx* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set source [clock_source [$inst findITerm CLK]]
+  if {![dict exists $domains $source]} {
+    error "scan_stitch: [$inst getName] is clocked from '$source'"
+  }
+  dict lappend domains $source $inst
+}
+foreach {clock flops} $domains {
+  set domain_of_clock($clock) $flops
+  foreach inst $flops {
+    set ::glc_domain([$inst getName]) $clock
+  }
+}
+
+# synchroniser first stages
+# A flop whose D comes straight from a register of the other clock must not end
+# a chain, so that shift data never leaves the block through a crossing.
+proc first_stage {inst} {
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [flop_output_driver $net]
+  if {$driver eq "" || ![info exists ::glc_domain([$driver getName])]} {
+    return 0
+  }
+  return [expr {$::glc_domain([$driver getName]) ne $::glc_domain([$inst getName])}]
+}
+
+# serpentine order
+# Flops are taken in bands of 10 um, west to east and back, so each chain cut
+# from the sequence covers one compact region.
+proc serpentine {flops} {
+  return [lsort -command {apply {{a b} {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    set band_a [expr {$ay / 10000}]
+    set band_b [expr {$by / 10000}]
+    if {$band_a != $band_b} {
+      return [expr {$band_a - $band_b}]
+    }
+    return [expr {$band_a % 2 ? $bx - $ax : $ax - $bx}]
+  }}} $flops]
+}
+
+# chains: 16 in the core domain, one in the ring domain
+set chains {}
+set core_flops [serpentine $domain_of_clock(core_clk)]
+set count [llength $core_flops]
+for {set chain 0} {$chain < 16} {incr chain} {
+  set first [expr {$chain * $count / 16}]
+  set last [expr {($chain + 1) * $count / 16 - 1}]
+  lappend chains $chain [lrange $core_flops $first $last]
+}
+lappend chains 16 [serpentine $domain_of_clock(ring_clk)]
+
+# stitching
+set tie_net [$block findNet scan_si_tie]
+set lengths {}
+foreach {chain flops} $chains {
+  if {[llength $flops] == 0} {
+    error "scan_stitch: chain $chain is empty"
+  }
+  for {set index [expr {[llength $flops] - 1}]} {$index > 0 && [first_stage [lindex $flops $index]]} {incr index -1} {}
+  if {$index != [llength $flops] - 1} {
+    set flops [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
+  }
+
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set input_net [$scan_in getNet]
+  if {$input_net eq "NULL"} {
+    set input_net [odb::dbNet_create $block "scan_in_$chain"]
+    $scan_in connect $input_net
+  }
+  set previous $input_net
+  foreach inst $flops {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+      [$inst findITerm QN] connect $previous
+    }
+  }
+  set old_output [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $previous
+  if {$old_output ne "NULL" && [llength [$old_output getBTerms]] == 0} {
+    foreach iterm [$old_output getITerms] {
+      set inst [$iterm getInst]
+      if {[string match TIE* [[$inst getMaster] getName]] && [llength [$old_output getITerms]] == 1} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    if {[llength [$old_output getITerms]] == 0} {
+      odb::dbNet_destroy $old_output
+    }
+  }
+  lappend lengths [llength $flops]
+}
+
+# the interim tie is left without loads
+if {$tie_net ne "NULL"} {
+  foreach iterm [$tie_net getITerms] {
+    odb::dbInst_destroy [$iterm getInst]
+  }
+  odb::dbNet_destroy $tie_net
+}
+global_connect
+puts "scan_stitch: 17 chains of $lengths flops"
