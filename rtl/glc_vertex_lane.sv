@@ -13,6 +13,58 @@ module glc_vertex_lane (
 
   localparam int STAGES = 4;
 
+  // leading zeros by a tree of pairs; the probe ends in ones, so it is never zero
+  function automatic logic [3:0] leading_zeros_16(logic [15:0] probe);
+    logic [7:0] pair_zero;
+    logic [7:0] pair_count;
+    logic [3:0] quad_zero;
+    logic [7:0] quad_count;
+    logic [5:0] octet_count;
+    for (int group = 0; group < 8; group++) begin
+      pair_zero[group] = (probe[2*group +: 2] == 2'b00);
+      pair_count[group] = !probe[2*group + 1];
+    end
+    for (int group = 0; group < 4; group++) begin
+      quad_zero[group] = pair_zero[2*group + 1] && pair_zero[2*group];
+      quad_count[2*group +: 2] = pair_zero[2*group + 1] ? {1'b1, pair_count[2*group]}
+                                                        : {1'b0, pair_count[2*group + 1]};
+    end
+    for (int group = 0; group < 2; group++) begin
+      octet_count[3*group +: 3] = quad_zero[2*group + 1] ? {1'b1, quad_count[4*group +: 2]}
+                                                         : {1'b0, quad_count[4*group + 2 +: 2]};
+    end
+    return (quad_zero[3] && quad_zero[2]) ? {1'b1, octet_count[2:0]} : {1'b0, octet_count[5:3]};
+  endfunction
+
+  function automatic logic [4:0] leading_zeros_32(logic [31:0] probe);
+    logic [15:0] pair_zero;
+    logic [15:0] pair_count;
+    logic [7:0]  quad_zero;
+    logic [15:0] quad_count;
+    logic [3:0]  octet_zero;
+    logic [11:0] octet_count;
+    logic [7:0]  half_count;
+    for (int group = 0; group < 16; group++) begin
+      pair_zero[group] = (probe[2*group +: 2] == 2'b00);
+      pair_count[group] = !probe[2*group + 1];
+    end
+    for (int group = 0; group < 8; group++) begin
+      quad_zero[group] = pair_zero[2*group + 1] && pair_zero[2*group];
+      quad_count[2*group +: 2] = pair_zero[2*group + 1] ? {1'b1, pair_count[2*group]}
+                                                        : {1'b0, pair_count[2*group + 1]};
+    end
+    for (int group = 0; group < 4; group++) begin
+      octet_zero[group] = quad_zero[2*group + 1] && quad_zero[2*group];
+      octet_count[3*group +: 3] = quad_zero[2*group + 1] ? {1'b1, quad_count[4*group +: 2]}
+                                                         : {1'b0, quad_count[4*group + 2 +: 2]};
+    end
+    for (int group = 0; group < 2; group++) begin
+      half_count[4*group +: 4] = octet_zero[2*group + 1] ? {1'b1, octet_count[6*group +: 3]}
+                                                         : {1'b0, octet_count[6*group + 3 +: 3]};
+    end
+    return (octet_zero[3] && octet_zero[2]) ? {1'b1, half_count[3:0]} : {1'b0, half_count[7:4]};
+  endfunction
+
   // stage valid bits
   logic [STAGES-1:0] stage_valid;
 
@@ -88,27 +140,7 @@ module glc_vertex_lane (
     assign delta_magnitude = delta_sign ? 12'd0 - delta_bits : delta_bits;
     assign delta_probe = {delta_magnitude, 4'hf};
 
-    always_comb begin
-      logic [7:0] pair_zero;
-      logic [7:0] pair_count;
-      logic [3:0] quad_zero;
-      logic [7:0] quad_count;
-      logic [5:0] octet_count;
-      for (int group = 0; group < 8; group++) begin
-        pair_zero[group] = (delta_probe[2*group +: 2] == 2'b00);
-        pair_count[group] = !delta_probe[2*group + 1];
-      end
-      for (int group = 0; group < 4; group++) begin
-        quad_zero[group] = pair_zero[2*group + 1] && pair_zero[2*group];
-        quad_count[2*group +: 2] = pair_zero[2*group + 1] ? {1'b1, pair_count[2*group]}
-                                                          : {1'b0, pair_count[2*group + 1]};
-      end
-      for (int group = 0; group < 2; group++) begin
-        octet_count[3*group +: 3] = quad_zero[2*group + 1] ? {1'b1, quad_count[4*group +: 2]}
-                                                           : {1'b0, quad_count[4*group + 2 +: 2]};
-      end
-      delta_lead = (quad_zero[3] && quad_zero[2]) ? {1'b1, octet_count[2:0]} : {1'b0, octet_count[5:3]};
-    end
+    assign delta_lead = leading_zeros_16(delta_probe);
 
     assign delta_normal = delta_magnitude << delta_lead;
 
@@ -120,13 +152,8 @@ module glc_vertex_lane (
     assign rise = exponent_gap[5:0] - {2'd0, delta_lead};
     assign fall = {2'd0, delta_lead} - exponent_gap[5:0];
 
-    always_comb begin
-      if (delta_larger) begin
-        alignment = (saturate_rise || rise[5]) ? 5'd31 : rise[4:0];
-      end else begin
-        alignment = (saturate_fall || fall[5]) ? 5'd31 : fall[4:0];
-      end
-    end
+    assign alignment = delta_larger ? ((saturate_rise || rise[5]) ? 5'd31 : rise[4:0])
+                                    : ((saturate_fall || fall[5]) ? 5'd31 : fall[4:0]);
 
     logic        first_delta_zero;
     logic        first_delta_sign;
@@ -213,6 +240,7 @@ module glc_vertex_lane (
     // longer shift only follows a cancellation, which is exact
     logic        carry;
     logic        near;
+    logic [25:0] near_window;
     logic [22:0] near_fraction;
     logic        guard;
     logic        round;
@@ -227,32 +255,24 @@ module glc_vertex_lane (
     logic [23:0] far_significand;
     logic [7:0]  far_scale;
     logic        sum_zero;
+    logic [31:0] near_result;
+    logic [31:0] far_result;
     logic [31:0] result;
 
     assign carry = third_sum[27];
     assign near = carry || third_sum[26] || (third_sum[25] && (third_scale != 8'd1));
 
-    always_comb begin
-      if (carry) begin
-        near_fraction = third_sum[26:4];
-        guard = third_sum[3];
-        round = third_sum[2];
-        sticky_low = third_sum[1] || third_sum[0];
-        near_scale = {1'b0, third_scale} + 9'd1;
-      end else if (third_sum[26]) begin
-        near_fraction = third_sum[25:3];
-        guard = third_sum[2];
-        round = third_sum[1];
-        sticky_low = third_sum[0];
-        near_scale = {1'b0, third_scale};
-      end else begin
-        near_fraction = third_sum[24:2];
-        guard = third_sum[1];
-        round = third_sum[0];
-        sticky_low = 1'b0;
-        near_scale = {1'b0, third_scale} - 9'd1;
-      end
-    end
+    // fraction, guard, round and sticky after a shift of one, none or one back
+    assign near_window = carry ? {third_sum[26:2], third_sum[1] || third_sum[0]}
+                       : third_sum[26] ? third_sum[25:0]
+                       : {third_sum[24:0], 1'b0};
+    assign near_fraction = near_window[25:3];
+    assign guard = near_window[2];
+    assign round = near_window[1];
+    assign sticky_low = near_window[0];
+    assign near_scale = carry ? {1'b0, third_scale} + 9'd1
+                      : third_sum[26] ? {1'b0, third_scale}
+                      : {1'b0, third_scale} - 9'd1;
 
     // the hidden bit is always set here, so a carry out of the fraction steps the scale
     assign round_up = guard && (round || sticky_low || near_fraction[0]);
@@ -261,38 +281,14 @@ module glc_vertex_lane (
 
     assign lead_probe = {third_sum[26:0] | third_floor, 5'h1f};
 
-    always_comb begin
-      logic [15:0] pair_zero;
-      logic [15:0] pair_count;
-      logic [7:0]  quad_zero;
-      logic [15:0] quad_count;
-      logic [3:0]  octet_zero;
-      logic [11:0] octet_count;
-      logic [7:0]  half_count;
-      for (int group = 0; group < 16; group++) begin
-        pair_zero[group] = (lead_probe[2*group +: 2] == 2'b00);
-        pair_count[group] = !lead_probe[2*group + 1];
-      end
-      for (int group = 0; group < 8; group++) begin
-        quad_zero[group] = pair_zero[2*group + 1] && pair_zero[2*group];
-        quad_count[2*group +: 2] = pair_zero[2*group + 1] ? {1'b1, pair_count[2*group]}
-                                                          : {1'b0, pair_count[2*group + 1]};
-      end
-      for (int group = 0; group < 4; group++) begin
-        octet_zero[group] = quad_zero[2*group + 1] && quad_zero[2*group];
-        octet_count[3*group +: 3] = quad_zero[2*group + 1] ? {1'b1, quad_count[4*group +: 2]}
-                                                           : {1'b0, quad_count[4*group + 2 +: 2]};
-      end
-      for (int group = 0; group < 2; group++) begin
-        half_count[4*group +: 4] = octet_zero[2*group + 1] ? {1'b1, octet_count[6*group +: 3]}
-                                                           : {1'b0, octet_count[6*group + 3 +: 3]};
-      end
-      sum_lead = (octet_zero[3] && octet_zero[2]) ? {1'b1, half_count[3:0]} : {1'b0, half_count[7:4]};
-    end
+    assign sum_lead = leading_zeros_32(lead_probe);
 
     assign far_significand = 24'((third_sum[26:0] << sum_lead) >> 3);
     assign far_scale = third_scale - {3'd0, sum_lead};
     assign sum_zero = (third_sum == '0);
+
+    assign near_result = {third_sign, near_result_scale[7:0], rounded};
+    assign far_result = {third_sign, far_significand[23] ? far_scale : 8'h00, far_significand[22:0]};
 
     always_comb begin
       if (third_delta_zero || anchor_infinite) begin
@@ -304,9 +300,9 @@ module glc_vertex_lane (
       end else if (near && (near_result_scale >= 9'd255)) begin
         result = {third_sign, 8'hff, 23'd0};
       end else if (near) begin
-        result = {third_sign, near_result_scale[7:0], rounded[22:0]};
+        result = near_result;
       end else begin
-        result = {third_sign, far_significand[23] ? far_scale : 8'h00, far_significand[22:0]};
+        result = far_result;
       end
     end
 
