@@ -32,8 +32,7 @@ module glc_decoder #(
   output logic [4:0]       decode_span
 );
 
-  localparam int INPUT_STEPS = (LANES == 1) ? 16 : 8;
-  localparam int WRITE_STEPS = INPUT_STEPS;
+  localparam int STEPS = (LANES == 1) ? 16 : 8;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -210,7 +209,7 @@ module glc_decoder #(
       input_active <= 1'b1;
       input_step <= '0;
     end else if (input_active) begin
-      input_active <= (input_step != 4'(INPUT_STEPS - 1));
+      input_active <= (input_step != 4'(STEPS - 1));
       input_step <= input_step + 4'd1;
     end
   end
@@ -261,7 +260,7 @@ module glc_decoder #(
 
   // vertex writes
   assign write_now = |lane_valid;
-  assign last_write = write_now && (write_step == 4'(WRITE_STEPS - 1));
+  assign last_write = write_now && (write_step == 4'(STEPS - 1));
 
   always_ff @(posedge clock) begin
     if (reset) begin

@@ -13,7 +13,8 @@ module glc_vertex_lane (
 
   localparam int STAGES = 4;
 
-  // leading zeros by a tree of pairs; the probe ends in ones, so it is never zero
+  // Leading zeros by a tree of pairs. Every probe ends in ones, so the tree
+  // needs no case for an empty probe.
   function automatic logic [3:0] leading_zeros_16(logic [15:0] probe);
     logic [7:0] pair_zero;
     logic [7:0] pair_count;
@@ -123,7 +124,7 @@ module glc_vertex_lane (
     assign saturate_rise = !exponent_gap[8] && (exponent_gap >= 9'd43);
     assign saturate_fall = exponent_gap[8] && (exponent_gap <= 9'h1e0);
 
-    // stage 1: normalise the delta and compare scales
+    // stage 1, delta and scales
     logic [11:0] delta_bits;
     logic        delta_sign;
     logic [11:0] delta_magnitude;
@@ -171,7 +172,7 @@ module glc_vertex_lane (
       first_alignment <= alignment;
     end
 
-    // stage 2: align the smaller operand
+    // stage 2, alignment
     logic [23:0] larger;
     logic [26:0] smaller_window;
     logic        sticky;
@@ -200,7 +201,7 @@ module glc_vertex_lane (
       second_scale <= larger_scale;
     end
 
-    // stage 3: add
+    // stage 3, sum
     logic [27:0] forward_sum;
     logic [27:0] backward_sum;
     logic        borrow;
@@ -236,8 +237,9 @@ module glc_vertex_lane (
       third_floor <= floor_marker;
     end
 
-    // stage 4: a sum that needs at most one bit of shift is rounded, and a
-    // longer shift only follows a cancellation, which is exact
+    // stage 4, normalisation and rounding
+    // A sum that needs at most one bit of shift is rounded. A longer shift only
+    // follows a cancellation, which is exact.
     logic        carry;
     logic        near;
     logic [25:0] near_window;

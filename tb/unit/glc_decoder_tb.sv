@@ -122,7 +122,7 @@ module glc_decoder_tb;
     end
   endtask
 
-  // encoded store: row {set, way, half}, block n at set n/2, way n%2
+  // encoded store, block n at set n/2 and way n%2
   int grant_percent = 100;
 
   always @(posedge clock) begin
@@ -134,7 +134,7 @@ module glc_decoder_tb;
     end
   end
 
-  // assembly stand-in: the yield falls after each window for a few cycles
+  // assembly stand-in, which drops the yield after a window for a few cycles
   int   yield_gap_limit = 0;
   int   yield_low_cycles = 0;
   logic store_request_previous = 1'b0;
