@@ -147,7 +147,7 @@ skew script                       core-domain skew within 80 ps, macros at most 
                                   30 ps early, register tree within 45 ps, on
                                   the clock-tree and routed databases
 SLVT share                        SLVT on at most 25% of instances                planned
-floorplan check                   52% utilization within a point, 2:1 outline     planned
+floorplan check                   52% utilization within a point, 2:1 outline     present
 (``scripts/check_floorplan.py``)  on the 0.256 um grid, macro row and
                                   orientations, keep-outs, pin sides and order,
                                   layers, reserved-track obstructions, padding,
@@ -172,5 +172,6 @@ top-level testbench                             in progress
 unit benches (``tb/unit/``)                     assembly, decoder, ring node, smoke test of
                                                 the top
 sign-off configuration                          present
-project scripts                                 planned
+floorplan check                                 present
+other project scripts                           planned
 ==============================================  ===========================================
