@@ -856,6 +856,8 @@ module glc_tb;
     int unsigned address;
     int unsigned keep;
     int serial;
+    int serial_target;
+    int serial_set [3];
     int set;
     int first_set;
     logic [31:0] decoded;
@@ -901,13 +903,18 @@ module glc_tb;
       wait_idle();
       for (int block = 0; block < round && block < older.size(); block++)
         issue(older[block], 16'hFFFF, serial);
-      issue(target, 16'hFFFF, serial);
+      issue(target, 16'hFFFF, serial_target);
       for (int block = 0; block < 3; block++) begin
         address = new_block(set, typical_block(16));
-        issue(address, 16'hFFFF, serial);
+        issue(address, 16'hFFFF, serial_set[block]);
       end
       issue(target, 16'(random32()) | 16'h1, serial);
       wait_idle();
+      if (verbose)
+        $display("note: set %0d round %0d: block accepted %0d, first beat %0d; same-set blocks accepted %0d %0d %0d, first beats %0d %0d %0d",
+                 set, round, serial_accept[serial_target], serial_first[serial_target], serial_accept[serial_set[0]],
+                 serial_accept[serial_set[1]], serial_accept[serial_set[2]], serial_first[serial_set[0]], serial_first[serial_set[1]],
+                 serial_first[serial_set[2]]);
       older = newer;
     end
 
