@@ -168,7 +168,7 @@ item                                            state
 reference model and its tests                   present (39 tests)
 floating-point and block case generators        present
 protocol models                                 in progress
-top-level testbench                             in progress
+top-level testbench                             present (eleven runs)
 unit benches (``tb/unit/``)                     assembly, decoder, ring node, smoke test of
                                                 the top
 sign-off configuration                          present
