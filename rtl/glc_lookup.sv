@@ -1,0 +1,679 @@
+module glc_lookup (
+  input  logic        clock,
+  input  logic        reset,
+  input  logic        scan_enable,
+
+  // request port
+  input  logic        req_valid,
+  input  logic [31:0] req_addr,
+  input  logic [15:0] req_mask,
+  input  logic [7:0]  req_tag,
+  output logic        req_ready,
+
+  // hit to assembly
+  output logic        hit_valid,
+  input  logic        hit_ready,
+  output logic [4:0]  hit_slot,
+  output logic [15:0] hit_mask,
+  output logic [7:0]  hit_tag,
+  output logic [4:0]  hit_triangle_count,
+  output logic [31:0] hit_primitive_base,
+  input  logic        assembly_busy,
+  input  logic [4:0]  assembly_slot,
+
+  // decode command and done
+  output logic        decode_valid,
+  input  logic        decode_ready,
+  output logic [4:0]  decode_slot,
+  output logic [5:0]  decode_set,
+  output logic        decode_way,
+  input  logic        done_valid,
+  input  logic [4:0]  done_slot,
+  input  logic [4:0]  done_triangle_count,
+  input  logic [31:0] done_primitive_base,
+
+  // encoded store
+  output logic        lookup_read_valid,
+  output logic [5:0]  lookup_read_set,
+  input  logic        lookup_read_grant,
+  output logic        lookup_valid,
+  output logic [31:0] lookup_address,
+  output logic [1:0]  lookup_locked,
+  input  logic        lookup_hit,
+  input  logic        lookup_allocate,
+  input  logic        lookup_way,
+  input  logic        fill_done_valid,
+  input  logic [5:0]  fill_done_set,
+  input  logic        fill_done_way,
+  input  logic        miss_sent,
+  output logic        flush_clear,
+
+  // ring control and counter events
+  input  logic        block_enable,
+  input  logic        flush_request,
+  output logic        flush_acknowledge,
+  output logic        event_decoded_hit,
+  output logic        event_encoded_hit,
+  output logic        event_miss
+);
+
+  localparam int SLOTS = 32;
+  localparam int ENTRIES = 8;
+  localparam int AGE_BITS = SLOTS * (SLOTS - 1) / 2;
+
+  localparam logic [1:0] SLOT_INVALID = 2'd0;
+  localparam logic [1:0] SLOT_DECODING = 2'd1;
+  localparam logic [1:0] SLOT_DECODED = 2'd2;
+
+  // entry states, all but WAIT_SLOT held by the request that allocated the slot
+  localparam logic [2:0] WAIT_SLOT = 3'd0;
+  localparam logic [2:0] LOOKUP = 3'd1;
+  localparam logic [2:0] LOOKING = 3'd2;
+  localparam logic [2:0] PARKED = 3'd3;
+  localparam logic [2:0] WAIT_FILL = 3'd4;
+  localparam logic [2:0] DECODE_READY = 3'd5;
+  localparam logic [2:0] DECODE_ISSUED = 3'd6;
+
+  function automatic logic [ENTRIES-1:0] pick_round_robin(
+    input logic [ENTRIES-1:0] requests,
+    input logic [2:0] pointer
+  );
+    logic [ENTRIES-1:0] grant;
+    logic found;
+    logic [2:0] index;
+    grant = '0;
+    found = 1'b0;
+    for (int offset = 0; offset < ENTRIES; offset++) begin
+      index = pointer + offset[2:0];
+      if (!found && requests[index]) begin
+        grant[index] = 1'b1;
+        found = 1'b1;
+      end
+    end
+    return grant;
+  endfunction
+
+  function automatic logic [2:0] encode_entry(input logic [ENTRIES-1:0] onehot);
+    logic [2:0] index;
+    index = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (onehot[entry]) begin
+        index = index | entry[2:0];
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic logic [4:0] encode_slot(input logic [SLOTS-1:0] onehot);
+    logic [4:0] index;
+    index = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (onehot[slot]) begin
+        index = index | slot[4:0];
+      end
+    end
+    return index;
+  endfunction
+
+  // request register
+  logic        request_valid;
+  logic [31:0] request_address;
+  logic [15:0] request_mask;
+  logic [7:0]  request_tag;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      request_valid <= 1'b0;
+    end else begin
+      request_valid <= req_valid && req_ready;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    request_address <= req_addr;
+    request_mask <= req_mask;
+    request_tag <= req_tag;
+  end
+
+  // decoded slot tags
+  logic [1:0]  slot_state [SLOTS];
+  logic [31:0] slot_address [SLOTS];
+  logic [4:0]  slot_triangle_count [SLOTS];
+  logic [31:0] slot_primitive_base [SLOTS];
+  logic [SLOTS-1:0] slot_decoding;
+  logic [SLOTS-1:0] slot_decoded;
+  logic [SLOTS-1:0] slot_match;
+  logic [SLOTS-1:0] victim;
+  logic [SLOTS-1:0] touched;
+  logic allocate;
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_decoding[slot] = slot_state[slot] == SLOT_DECODING;
+      slot_decoded[slot] = slot_state[slot] == SLOT_DECODED;
+      slot_match[slot] = slot_state[slot] != SLOT_INVALID && slot_address[slot] == request_address;
+    end
+  end
+
+  logic any_match;
+  logic match_decoded;
+  logic [4:0]  match_triangle_count;
+  logic [31:0] match_primitive_base;
+
+  always_comb begin
+    match_triangle_count = '0;
+    match_primitive_base = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (slot_match[slot]) begin
+        match_triangle_count = match_triangle_count | slot_triangle_count[slot];
+        match_primitive_base = match_primitive_base | slot_primitive_base[slot];
+      end
+    end
+  end
+
+  assign any_match = |slot_match;
+  assign match_decoded = |(slot_match & slot_decoded);
+  assign allocate = request_valid && !any_match;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : slot_entry
+    logic address_clock;
+    logic result_clock;
+    logic result_load;
+
+    always_ff @(posedge clock) begin
+      if (reset || flush_clear) begin
+        slot_state[slot] <= SLOT_INVALID;
+      end else if (allocate && victim[slot]) begin
+        slot_state[slot] <= SLOT_DECODING;
+      end else if (done_valid && done_slot == slot) begin
+        slot_state[slot] <= SLOT_DECODED;
+      end
+    end
+
+    assign result_load = done_valid && done_slot == slot;
+
+    glc_clock_gate address_gate (
+      .clock(clock),
+      .enable(allocate && victim[slot]),
+      .test_enable(scan_enable),
+      .gated_clock(address_clock)
+    );
+
+    glc_clock_gate result_gate (
+      .clock(clock),
+      .enable(result_load),
+      .test_enable(scan_enable),
+      .gated_clock(result_clock)
+    );
+
+    logic [31:0] address;
+    logic [4:0]  triangle_count;
+    logic [31:0] primitive_base;
+
+    always_ff @(posedge address_clock) begin
+      address <= request_address;
+    end
+
+    always_ff @(posedge result_clock) begin
+      triangle_count <= done_triangle_count;
+      primitive_base <= done_primitive_base;
+    end
+
+    assign slot_address[slot] = address;
+    assign slot_triangle_count[slot] = triangle_count;
+    assign slot_primitive_base[slot] = primitive_base;
+  end
+
+  // pending request buffer
+  logic [ENTRIES-1:0] entry_valid;
+  logic [2:0]  entry_state [ENTRIES];
+  logic [ENTRIES-1:0] entry_way;
+  logic [31:0] entry_address [ENTRIES];
+  logic [15:0] entry_mask [ENTRIES];
+  logic [7:0]  entry_tag [ENTRIES];
+  logic [4:0]  entry_slot [ENTRIES];
+
+  logic [ENTRIES-1:0] entry_ready;
+  logic [ENTRIES-1:0] entry_retry;
+  logic [ENTRIES-1:0] entry_decode;
+  logic [ENTRIES-1:0] entry_locks;
+  logic [ENTRIES-1:0] entry_free;
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      entry_ready[entry] = entry_valid[entry]
+        && (entry_state[entry] == WAIT_SLOT || entry_state[entry] == DECODE_ISSUED)
+        && slot_decoded[entry_slot[entry]];
+      entry_retry[entry] = entry_valid[entry] && entry_state[entry] == LOOKUP;
+      entry_decode[entry] = entry_valid[entry] && entry_state[entry] == DECODE_READY;
+      entry_locks[entry] = entry_valid[entry]
+        && (entry_state[entry] == WAIT_FILL
+          || entry_state[entry] == DECODE_READY
+          || entry_state[entry] == DECODE_ISSUED);
+    end
+  end
+
+  always_comb begin
+    entry_free = '0;
+    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
+      if (!entry_valid[entry]) begin
+        entry_free = '0;
+        entry_free[entry] = 1'b1;
+      end
+    end
+  end
+
+  // dispatch to the hit register
+  logic hit_load;
+  logic dispatch;
+  logic direct;
+  logic insert;
+  logic [2:0] dispatch_pointer;
+  logic [ENTRIES-1:0] dispatch_grant;
+  logic [4:0]  dispatch_slot;
+  logic [15:0] dispatch_mask;
+  logic [7:0]  dispatch_tag;
+
+  assign hit_load = !hit_valid || hit_ready;
+  assign dispatch = hit_load && |entry_ready;
+  assign dispatch_grant = dispatch ? pick_round_robin(entry_ready, dispatch_pointer) : '0;
+
+  // ready pending entries go ahead of a new hit, so they cannot starve
+  assign direct = request_valid && match_decoded && hit_load && !(|entry_ready);
+  assign insert = request_valid && !direct;
+
+  always_comb begin
+    dispatch_slot = '0;
+    dispatch_mask = '0;
+    dispatch_tag = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (dispatch_grant[entry]) begin
+        dispatch_slot = dispatch_slot | entry_slot[entry];
+        dispatch_mask = dispatch_mask | entry_mask[entry];
+        dispatch_tag = dispatch_tag | entry_tag[entry];
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      dispatch_pointer <= '0;
+    end else if (dispatch) begin
+      dispatch_pointer <= encode_entry(dispatch_grant) + 3'd1;
+    end
+  end
+
+  // hit register
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      hit_valid <= 1'b0;
+    end else if (hit_load) begin
+      hit_valid <= dispatch || direct;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (dispatch) begin
+      hit_slot <= dispatch_slot;
+      hit_mask <= dispatch_mask;
+      hit_tag <= dispatch_tag;
+      hit_triangle_count <= slot_triangle_count[dispatch_slot];
+      hit_primitive_base <= slot_primitive_base[dispatch_slot];
+    end else if (direct) begin
+      hit_slot <= encode_slot(slot_match);
+      hit_mask <= request_mask;
+      hit_tag <= request_tag;
+      hit_triangle_count <= match_triangle_count;
+      hit_primitive_base <= match_primitive_base;
+    end
+  end
+
+  always_comb begin
+    touched = '0;
+    if (dispatch) begin
+      touched[dispatch_slot] = 1'b1;
+    end else if (direct) begin
+      touched = slot_match;
+    end
+  end
+
+  // slot replacement
+  logic [SLOTS-1:0] named;
+  logic [SLOTS-1:0] eligible;
+  logic [SLOTS-1:0] eligible_invalid;
+  logic [SLOTS-1:0] eligible_oldest;
+  logic [SLOTS-1:0] first_invalid;
+  logic [AGE_BITS-1:0] age;
+  logic [SLOTS-1:0] older [SLOTS];
+
+  always_comb begin
+    named = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (entry_valid[entry]) begin
+        named[entry_slot[entry]] = 1'b1;
+      end
+    end
+    if (hit_valid) begin
+      named[hit_slot] = 1'b1;
+    end
+    if (assembly_busy) begin
+      named[assembly_slot] = 1'b1;
+    end
+  end
+
+  assign eligible = ~slot_decoding & ~named;
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      eligible_invalid[slot] = eligible[slot] && slot_state[slot] == SLOT_INVALID;
+    end
+  end
+
+  always_comb begin
+    first_invalid = '0;
+    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+      if (eligible_invalid[slot]) begin
+        first_invalid = '0;
+        first_invalid[slot] = 1'b1;
+      end
+    end
+  end
+
+  // older[i][j] is set when slot i was used before slot j
+  for (genvar row = 0; row < SLOTS; row++) begin : age_row
+    for (genvar column = 0; column < SLOTS; column++) begin : age_column
+      localparam int PAIR = row < column
+        ? row * SLOTS - row * (row + 1) / 2 + column - row - 1
+        : column * SLOTS - column * (column + 1) / 2 + row - column - 1;
+      if (row < column) begin : stored
+        always_ff @(posedge clock) begin
+          if (reset) begin
+            age[PAIR] <= 1'b1;
+          end else if (touched[row]) begin
+            age[PAIR] <= 1'b0;
+          end else if (touched[column]) begin
+            age[PAIR] <= 1'b1;
+          end
+        end
+        assign older[row][column] = age[PAIR];
+      end else if (row > column) begin : mirrored
+        assign older[row][column] = !age[PAIR];
+      end else begin : diagonal
+        assign older[row][column] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      eligible_oldest[slot] = eligible[slot] && &(older[slot] | ~eligible);
+    end
+  end
+
+  assign victim = |eligible_invalid ? first_invalid : eligible_oldest;
+
+  // encoded lookup, issued behind the decoded compare or from a retry
+  logic [2:0] retry_pointer;
+  logic [ENTRIES-1:0] retry_grant;
+  logic retry;
+  logic speculative_read;
+  logic [31:0] retry_address;
+  logic [2:0]  lookup_entry;
+
+  assign retry = lookup_read_grant && |entry_retry;
+  assign retry_grant = retry ? pick_round_robin(entry_retry, retry_pointer) : '0;
+  assign speculative_read = lookup_read_grant && !(|entry_retry) && allocate;
+
+  always_comb begin
+    retry_address = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (retry_grant[entry]) begin
+        retry_address = retry_address | entry_address[entry];
+      end
+    end
+  end
+
+  assign lookup_read_valid = retry || speculative_read;
+  assign lookup_read_set = retry ? retry_address[5:0] : request_address[5:0];
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      retry_pointer <= '0;
+    end else if (retry) begin
+      retry_pointer <= encode_entry(retry_grant) + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      lookup_valid <= 1'b0;
+    end else begin
+      lookup_valid <= lookup_read_valid;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (retry) begin
+      lookup_entry <= encode_entry(retry_grant);
+      lookup_address <= retry_address;
+    end else begin
+      lookup_entry <= encode_entry(entry_free);
+      lookup_address <= request_address;
+    end
+  end
+
+  always_comb begin
+    lookup_locked = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (entry_locks[entry] && entry_address[entry][5:0] == lookup_address[5:0]) begin
+        lookup_locked[entry_way[entry]] = 1'b1;
+      end
+    end
+  end
+
+  // a failed lookup waits until a way or a miss register may have been freed
+  logic release_ways;
+
+  assign release_ways = fill_done_valid || |(dispatch_grant & entry_locks);
+
+  // decode command
+  logic [2:0] decode_pointer;
+  logic [ENTRIES-1:0] decode_grant;
+  logic decode_load;
+  logic [4:0] decode_grant_slot;
+  logic [5:0] decode_grant_set;
+  logic decode_grant_way;
+
+  assign decode_load = (!decode_valid || decode_ready) && |entry_decode;
+  assign decode_grant = decode_load ? pick_round_robin(entry_decode, decode_pointer) : '0;
+
+  always_comb begin
+    decode_grant_slot = '0;
+    decode_grant_set = '0;
+    decode_grant_way = 1'b0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (decode_grant[entry]) begin
+        decode_grant_slot = decode_grant_slot | entry_slot[entry];
+        decode_grant_set = decode_grant_set | entry_address[entry][5:0];
+        decode_grant_way = decode_grant_way | entry_way[entry];
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      decode_valid <= 1'b0;
+      decode_pointer <= '0;
+    end else if (decode_load) begin
+      decode_valid <= 1'b1;
+      decode_pointer <= encode_entry(decode_grant) + 3'd1;
+    end else if (decode_ready) begin
+      decode_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (decode_load) begin
+      decode_slot <= decode_grant_slot;
+      decode_set <= decode_grant_set;
+      decode_way <= decode_grant_way;
+    end
+  end
+
+  // pending entry state
+  logic [ENTRIES-1:0] entry_insert;
+
+  assign entry_insert = insert ? entry_free : '0;
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : pending_entry
+    logic payload_clock;
+    logic lookup_result;
+
+    assign lookup_result = lookup_valid && lookup_entry == entry;
+
+    always_ff @(posedge clock) begin
+      if (reset) begin
+        entry_valid[entry] <= 1'b0;
+        entry_state[entry] <= WAIT_SLOT;
+      end else if (entry_insert[entry]) begin
+        entry_valid[entry] <= 1'b1;
+        if (any_match) begin
+          entry_state[entry] <= WAIT_SLOT;
+        end else if (speculative_read) begin
+          entry_state[entry] <= LOOKING;
+        end else begin
+          entry_state[entry] <= LOOKUP;
+        end
+      end else if (dispatch_grant[entry]) begin
+        entry_valid[entry] <= 1'b0;
+      end else if (retry_grant[entry]) begin
+        entry_state[entry] <= LOOKING;
+      end else if (lookup_result) begin
+        if (lookup_hit) begin
+          entry_state[entry] <= DECODE_READY;
+        end else if (lookup_allocate) begin
+          entry_state[entry] <= WAIT_FILL;
+        end else if (release_ways) begin
+          entry_state[entry] <= LOOKUP;
+        end else begin
+          entry_state[entry] <= PARKED;
+        end
+      end else if (release_ways && entry_state[entry] == PARKED) begin
+        entry_state[entry] <= LOOKUP;
+      end else if (fill_done_valid && entry_state[entry] == WAIT_FILL
+            && entry_address[entry][5:0] == fill_done_set && entry_way[entry] == fill_done_way) begin
+        entry_state[entry] <= DECODE_READY;
+      end else if (decode_grant[entry]) begin
+        entry_state[entry] <= DECODE_ISSUED;
+      end
+    end
+
+    always_ff @(posedge clock) begin
+      if (lookup_result && (lookup_hit || lookup_allocate)) begin
+        entry_way[entry] <= lookup_way;
+      end
+    end
+
+    glc_clock_gate payload_gate (
+      .clock(clock),
+      .enable(entry_insert[entry]),
+      .test_enable(scan_enable),
+      .gated_clock(payload_clock)
+    );
+
+    logic [31:0] address;
+    logic [15:0] mask;
+    logic [7:0]  tag;
+    logic [4:0]  slot;
+
+    always_ff @(posedge payload_clock) begin
+      address <= request_address;
+      mask <= request_mask;
+      tag <= request_tag;
+      slot <= any_match ? encode_slot(slot_match) : encode_slot(victim);
+    end
+
+    assign entry_address[entry] = address;
+    assign entry_mask[entry] = mask;
+    assign entry_tag[entry] = tag;
+    assign entry_slot[entry] = slot;
+  end
+
+  // flush drains every request, then clears the valid bits in one cycle
+  logic drained;
+
+  assign drained = !req_ready && !request_valid && !(|entry_valid) && !hit_valid && !assembly_busy;
+  assign flush_clear = flush_request && !flush_acknowledge && drained;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      flush_acknowledge <= 1'b0;
+    end else if (flush_clear) begin
+      flush_acknowledge <= 1'b1;
+    end else if (!flush_request) begin
+      flush_acknowledge <= 1'b0;
+    end
+  end
+
+  // request intake
+  // a new request may need an entry two cycles after it is accepted, so the count
+  // assumes that the request register goes to the buffer and that one more request arrives
+  logic [3:0] pending_count;
+  logic [3:0] pending_bound;
+  logic intake;
+
+  always_comb begin
+    pending_count = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      pending_count = pending_count + {3'b000, entry_valid[entry]};
+    end
+  end
+
+  assign pending_bound = pending_count + {3'b000, request_valid} + {3'b000, req_ready} - {3'b000, dispatch};
+  assign intake = block_enable && !(flush_request && !flush_acknowledge);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      req_ready <= 1'b0;
+    end else begin
+      req_ready <= intake && pending_bound < 4'd8;
+    end
+  end
+
+  // counter events
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      event_decoded_hit <= 1'b0;
+      event_encoded_hit <= 1'b0;
+    end else begin
+      event_decoded_hit <= request_valid && any_match;
+      event_encoded_hit <= lookup_valid && lookup_hit;
+    end
+  end
+
+  assign event_miss = miss_sent;
+
+  // invariants
+  logic [SLOTS-1:0] referenced;
+
+  assign referenced = named | slot_decoding;
+
+  victim_unreferenced: assert property (@(posedge clock) disable iff (reset)
+    allocate |-> $onehot(victim) && !(|(victim & referenced)));
+
+  one_slot_per_block: assert property (@(posedge clock) disable iff (reset)
+    request_valid |-> $onehot0(slot_match));
+
+  hit_slot_decoded: assert property (@(posedge clock) disable iff (reset)
+    hit_valid |-> slot_state[hit_slot] == SLOT_DECODED);
+
+  done_slot_decoding: assert property (@(posedge clock) disable iff (reset)
+    done_valid |-> slot_state[done_slot] == SLOT_DECODING);
+
+  entry_available: assert property (@(posedge clock) disable iff (reset)
+    insert |-> |entry_free);
+
+  lookup_result_single: assert property (@(posedge clock) disable iff (reset)
+    lookup_valid |-> !(lookup_hit && lookup_allocate));
+
+endmodule
