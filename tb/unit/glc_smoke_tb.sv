@@ -149,10 +149,15 @@ module glc_smoke_tb;
     req_valid = 1'b0;
   endtask
 
-  task automatic expect_beats(input logic [15:0] mask, input logic [7:0] tag, input int limit, output int first_cycle);
+  // a tag of 0 takes the tag of the first beat, for requests that may return in any order
+  logic [7:0] run_tag;
+
+  task automatic expect_beats(input logic [15:0] mask, input logic [7:0] tag_in, input int limit, output int first_cycle);
+    logic [7:0] tag;
     int seen;
     int expected_count;
     int waited;
+    tag = tag_in;
     expected_count = $countones(mask);
     seen = 0;
     waited = 0;
@@ -163,6 +168,10 @@ module glc_smoke_tb;
       if (tri_valid) begin
         if (first_cycle < 0) begin
           first_cycle = cycle;
+          if (tag == 8'd0) begin
+            tag = tri_tag;
+            run_tag = tri_tag;
+          end
         end
         if (expected_count == 0) begin
           if (!tri_none || !tri_last || tri_tag != tag || tri_prim_id != 0 || tri_vertex0 != 0) fail("bad none beat");
@@ -258,9 +267,34 @@ module glc_smoke_tb;
     request(16'h0000, 8'd3);
     expect_beats(16'h0000, 8'd3, 40, first_cycle);
 
+    // eight full hits back to back come out as one unbroken run, in any order of requests
+    fork
+      for (int index = 0; index < 8; index++) begin
+        request(16'hFFFF, 8'(10 + index));
+      end
+      begin
+        int run_start;
+        logic [17:10] tags_seen;
+        tags_seen = '0;
+        for (int index = 0; index < 8; index++) begin
+          expect_beats(16'hFFFF, 8'd0, 100, first_cycle);
+          if (index == 0) begin
+            run_start = first_cycle;
+          end
+          if (run_tag < 10 || run_tag > 17 || tags_seen[run_tag]) begin
+            fail($sformatf("run returned tag %0d", run_tag));
+          end else begin
+            tags_seen[run_tag] = 1'b1;
+          end
+        end
+        $display("FIGURE smoke_hit_run_cycles %0d for 128 triangles", cycle - run_start + 1);
+        if (cycle - run_start + 1 != 128) fail("gaps in a run of hits");
+      end
+    join
+
     repeat (30) @(posedge ring_clk);
     ring_read(7'h07, data);
-    if (data != 18) fail($sformatf("TRIANGLES_SENT reads %0d", data));
+    if (data != 146) fail($sformatf("TRIANGLES_SENT reads %0d", data));
     ring_read(7'h06, data);
     if (data != 1) fail($sformatf("L1_MISSES reads %0d", data));
     ring_read(7'h08, data);
