@@ -88,12 +88,14 @@ module glc_encoded_store (
   logic [25:0] lookup_tag;
   logic [1:0]  read_match;
   logic [1:0]  match;
+  logic [1:0]  lookup_fill_pending;
   logic [1:0]  eligible;
   logic        miss_free;
   logic        victim_way;
   logic [MISS_REGISTERS-1:0] miss_free_first;
 
   assign lookup_set = lookup_address[5:0];
+  assign lookup_fill_pending = way_fill_pending[lookup_set];
   assign lookup_tag = lookup_address[31:6];
 
   // the tag written in this cycle is newer than the RAM read of the cycle before, so it is forwarded
@@ -106,7 +108,7 @@ module glc_encoded_store (
       end
       match[way] = way_valid[lookup_set][way] && read_match[way];
 
-      eligible[way] = !way_fill_pending[lookup_set][way] && !lookup_locked[way];
+      eligible[way] = !lookup_fill_pending[way] && !lookup_locked[way];
     end
   end
 
@@ -135,7 +137,7 @@ module glc_encoded_store (
   end
 
   // a block found fill-pending is retried, which cannot happen while each slot looks up its own block
-  assign lookup_hit = lookup_valid && |(match & ~way_fill_pending[lookup_set]);
+  assign lookup_hit = lookup_valid && |(match & ~lookup_fill_pending);
   assign lookup_allocate = lookup_valid && !(|match) && |eligible && miss_free;
   assign lookup_way = |match ? match[1] : victim_way;
 
@@ -351,18 +353,18 @@ module glc_encoded_store (
   end
 
   lookup_not_filling: assert property (@(posedge clock) disable iff (reset)
-    lookup_valid |-> !(|(match & way_fill_pending[lookup_set])));
+    !lookup_valid || (match & lookup_fill_pending) == 2'b00);
 
   victim_unreferenced: assert property (@(posedge clock) disable iff (reset)
-    lookup_allocate |-> eligible[lookup_way]);
+    !lookup_allocate || eligible[lookup_way]);
 
   one_miss_per_block: assert property (@(posedge clock) disable iff (reset)
-    lookup_allocate |-> !(|same_block));
+    !lookup_allocate || same_block == '0);
 
   fill_matches_miss: assert property (@(posedge clock) disable iff (reset)
-    fill_valid && fill_ready |-> miss_busy[fill_id] && miss_queued[fill_id] && !(miss_valid && miss_id == fill_id));
+    !(fill_valid && fill_ready) || (miss_busy[fill_id] && miss_queued[fill_id] && !(miss_valid && miss_id == fill_id)));
 
   flush_when_idle: assert property (@(posedge clock) disable iff (reset)
-    flush_clear |-> !(|miss_busy) && !fill_write);
+    !flush_clear || (miss_busy == '0 && !fill_write));
 
 endmodule

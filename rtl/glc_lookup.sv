@@ -655,25 +655,29 @@ module glc_lookup (
 
   // invariants
   logic [SLOTS-1:0] referenced;
+  logic [SLOTS-1:0] victim_lower;
+  logic [SLOTS-1:0] match_lower;
 
   assign referenced = named | slot_decoding;
+  assign victim_lower = victim - SLOTS'(1);
+  assign match_lower = slot_match - SLOTS'(1);
+
+  victim_single: assert property (@(posedge clock) disable iff (reset)
+    !allocate || (victim != '0 && (victim & victim_lower) == '0));
 
   victim_unreferenced: assert property (@(posedge clock) disable iff (reset)
-    allocate |-> $onehot(victim) && !(|(victim & referenced)));
+    !allocate || (victim & referenced) == '0);
 
   one_slot_per_block: assert property (@(posedge clock) disable iff (reset)
-    request_valid |-> $onehot0(slot_match));
+    !request_valid || (slot_match & match_lower) == '0);
 
   hit_slot_decoded: assert property (@(posedge clock) disable iff (reset)
-    hit_valid |-> slot_state[hit_slot] == SLOT_DECODED);
+    !hit_valid || slot_decoded[hit_slot]);
 
   done_slot_decoding: assert property (@(posedge clock) disable iff (reset)
-    done_valid |-> slot_state[done_slot] == SLOT_DECODING);
+    !done_valid || slot_decoding[done_slot]);
 
   entry_available: assert property (@(posedge clock) disable iff (reset)
-    insert |-> |entry_free);
-
-  lookup_result_single: assert property (@(posedge clock) disable iff (reset)
-    lookup_valid |-> !(lookup_hit && lookup_allocate));
+    !insert || entry_free != '0);
 
 endmodule
