@@ -219,8 +219,6 @@ module glc_assembly #(
     end
   end
 
-  assign assembly_busy = current_valid || read_valid;
-  assign assembly_slot = current_valid ? current_slot : read_slot;
 
   // vertex data cycle
   logic        data_valid;
@@ -348,6 +346,10 @@ module glc_assembly #(
       tri_none <= buffer_empty ? data_none : buffer_none[buffer_read];
     end
   end
+
+  // busy until the last triangle has left the port, so that a flush drains the queue too
+  assign assembly_busy = current_valid || read_valid || data_valid || tri_valid || !buffer_empty;
+  assign assembly_slot = current_valid ? current_slot : read_slot;
 
   assign tri_vertex0 = head.vertex[0];
   assign tri_vertex1 = head.vertex[1];

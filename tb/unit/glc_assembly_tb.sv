@@ -128,6 +128,41 @@ module glc_assembly_tb;
   bit windows_on = 1'b0;
   int window_left = 0;
 
+  // the slot of a request with reads still to issue must be named for victim exclusion
+  int         held_left = 0;
+  logic [4:0] held_slot = '0;
+
+  always @(posedge clock) begin
+    if (!reset && held_left > 0 && !(assembly_busy && assembly_slot == held_slot)) begin
+      $display("ERROR cycle %0d: slot %0d with reads left is not named busy", cycle, held_slot);
+      errors++;
+    end
+    if (!reset && (tri_valid || vertex_read_enable != '0) && !assembly_busy) begin
+      $display("ERROR cycle %0d: assembly not busy with triangles in flight", cycle);
+      errors++;
+    end
+    if (!reset) begin
+      bit first_read;
+      first_read = 1'b0;
+      if (index_read_enable) begin
+        if (held_left > 0) begin
+          held_left--;
+        end else begin
+          first_read = 1'b1;
+        end
+      end
+      if (hit_valid && hit_ready) begin
+        int reads;
+        reads = 0;
+        for (int t = 0; t < 16; t++) begin
+          reads += int'(hit_mask[t] && t < int'(hit_triangle_count));
+        end
+        held_left = reads - int'(first_read);
+        held_slot = hit_slot;
+      end
+    end
+  end
+
   always @(posedge clock) begin
     if (!reset && hit_valid && hit_ready) begin
       logic [15:0] selected;
