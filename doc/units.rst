@@ -102,9 +102,11 @@ Encoded read port (``glc_decoder`` to ``glc_encoded_store``):
 =============================  =====  ==========================================
 
 Assembly slot use (from ``glc_assembly``): ``assembly_busy`` (1) and
-``assembly_slot`` (5) name the slot of the request that assembly holds. The lookup
-never chooses that slot, nor a slot that a pending entry or ``hit_*`` names, as a
-victim.
+``assembly_slot`` (5) name the slot of the request that assembly holds, or of the
+read in flight when it holds none. The lookup never chooses that slot, nor a slot
+that a pending entry or ``hit_*`` names, as a victim. ``assembly_busy`` stays high
+until the last triangle has left the port, so a flush that waits for it also drains
+the output queue.
 
 Events for the counters (one-cycle pulses from ``glc_lookup``):
 ``event_decoded_hit`` (a request found its block decoded or decoding),
