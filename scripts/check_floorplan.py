@@ -54,8 +54,8 @@ def name_indices(name, store):
 
 
 def bank_slot(name):
-    encoded = name_indices(name, "u_encoded_store")
-    vertex = name_indices(name, "u_vertex_store")
+    encoded = name_indices(name, "encoded_store")
+    vertex = name_indices(name, "vertex_store")
     if len(encoded) == 1:
         return encoded[0]
     if len(vertex) == 2:
@@ -159,13 +159,15 @@ def check_keepouts(block, banks):
     halo_x = round(float(os.environ["MACRO_ROWS_HALO_X"]) * block.getDbUnitsPerMicron())
     halo_y = round(float(os.environ["MACRO_ROWS_HALO_Y"]) * block.getDbUnitsPerMicron())
     macros = [i.getBBox() for i in block.getInsts() if i.getMaster().isBlock()]
+    entering = 0
     for row in block.getRows():
         row_box = row.getBBox()
-        for box in macros:
-            if row_box.xMin() < box.xMax() + halo_x and row_box.xMax() > box.xMin() - halo_x \
-                    and row_box.yMin() < box.yMax() + halo_y and row_box.yMax() > box.yMin() - halo_y:
-                fault(f"row {row.getName()} enters a macro halo")
-                break
+        if any(row_box.xMin() < box.xMax() + halo_x and row_box.xMax() > box.xMin() - halo_x
+               and row_box.yMin() < box.yMax() + halo_y and row_box.yMax() > box.yMin() - halo_y
+               for box in macros):
+            entering += 1
+    if entering:
+        fault(f"{entering} rows enter a macro halo")
     soft = [b.getBBox() for b in block.getBlockages() if b.isSoft()]
     for slot in (1, 3, 5, 7, 9):
         if slot not in banks or slot - 1 not in banks:

@@ -2,8 +2,8 @@
 # then vertex copies A, B and C with their banks 0 and 1. Indices are the
 # bracketed generate indices (escaped or not) or a trailing digit of a name component below the
 # store, so u_bank_1 and gen_bank[1] both read as 1.
-set ::glc_encoded_store u_encoded_store
-set ::glc_vertex_store u_vertex_store
+set ::glc_encoded_store encoded_store
+set ::glc_vertex_store vertex_store
 
 proc name_indices {name store} {
   set start [string first $store $name]
