@@ -150,7 +150,7 @@ module glc #(
   logic event_miss;
   logic event_triangle;
 
-  assign event_triangle = tri_valid && tri_ready && !tri_none;
+  assign event_triangle = assembly_tri_valid && tri_ready && !tri_none;
 
   glc_lookup lookup (
     .clock              (core_clk),
