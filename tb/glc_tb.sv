@@ -767,6 +767,8 @@ module glc_tb;
     for (int probe = 0; probe < 8; probe++)
       hit_probe(hot[random_range(0, 23)], hit_latency_worst);
     $display("FIGURE hit_latency_cycles %0d", hit_latency_worst);
+    if (hit_latency_worst > 6)
+      fail($sformatf("a hit to a decoded block with the pipeline empty took %0d cycles, above 6", hit_latency_worst));
 
     settle();
     read_counters(decoded, encoded, misses);
@@ -780,6 +782,8 @@ module glc_tb;
     phase_on = 0;
     $display("note: hit phase sent %0d triangles in cycles %0d to %0d", phase_triangles, phase_first, phase_last);
     $display("FIGURE hit_triangles_per_kcycle %0d", 1000 * phase_triangles / (phase_last - phase_first + 1));
+    if (phase_triangles != phase_last - phase_first + 1)
+      fail($sformatf("hits offered back to back sent %0d triangles in %0d cycles, not one a cycle", phase_triangles, phase_last - phase_first + 1));
     expect_counter_steps("hit phase", decoded, encoded, misses, requests, 0, 0);
 
     read_register(REG_DECODE_CYCLES, value);
@@ -796,6 +800,7 @@ module glc_tb;
   task automatic test_random();
     int unsigned pool [$];
     int unsigned address;
+    int set_choice [64];
     int sets;
     int pool_size;
     int serial;
@@ -826,8 +831,16 @@ module glc_tb;
     endcase
     ring_traffic_percent = 60;
     withdraw_percent = 5;
+    // sets that differ in one bit each, so that set compares see near misses
+    for (int entry = 0; entry < sets; entry++)
+      if (sets == 64)
+        set_choice[entry] = entry;
+      else if (entry % 2 == 0)
+        set_choice[entry] = random_range(0, 63);
+      else
+        set_choice[entry] = set_choice[entry - 1] ^ (1 << random_range(0, 5));
     for (int block = 0; block < pool_size; block++)
-      pool.push_back(new_block(random_range(0, sets - 1), mixed_block()));
+      pool.push_back(new_block(set_choice[random_range(0, sets - 1)], mixed_block()));
 
     for (int request = 0; request < 900; request++) begin
       address = chance(60) ? pool[random_range(0, 9)] : pool[random_range(0, pool_size - 1)];
@@ -853,6 +866,7 @@ module glc_tb;
     int unsigned older [$];
     int unsigned newer [$];
     int unsigned lru [40];
+    int unsigned pair_old [16];
     int unsigned address;
     int unsigned keep;
     int serial;
@@ -939,6 +953,30 @@ module glc_tb;
       count_hits_only($sformatf("pass %0d over blocks %0d to 39", pass + 2, 8 * pass), decoded, encoded, misses, 40 - 8 * pass, pass == 0 ? 8 : 0);
     end
 
+    // a block kept in the encoded store while a new block fills the other way of its set
+    set_l1(0, 30, 100, 0);
+    for (int round = 0; round < 2; round++) begin
+      for (int entry = 0; entry < 16; entry++)
+        pair_old[entry] = new_block(4 * entry + 1 + 2 * round, typical_block(random_range(1, 16)));
+      foreach (pair_old[entry])
+        issue(pair_old[entry], random_mask(pair_old[entry]), serial);
+      wait_idle();
+      for (int block = 0; block < 34; block++) begin
+        address = new_block(4 * random_range(0, 15) + 3 - 2 * round, typical_block(random_range(1, 16)));
+        issue(address, random_mask(address), serial);
+      end
+      wait_idle();
+      foreach (pair_old[entry]) begin
+        address = new_block(4 * entry + 1 + 2 * round, typical_block(random_range(1, 16)));
+        issue(address, random_mask(address), serial);
+        issue(pair_old[entry], random_mask(pair_old[entry]), serial);
+      end
+      wait_idle();
+      foreach (pair_old[entry])
+        issue(pair_old[entry], random_mask(pair_old[entry]), serial);
+      wait_idle();
+    end
+
     // slots reused while requests wait on them
     set_l1(0, 40, 80, 20);
     tri_ready_percent = 60;
@@ -1017,7 +1055,9 @@ module glc_tb;
   // flush in traffic, then every request misses
   task automatic test_flush();
     int unsigned quiet_pool [$];
+    int unsigned partners [$];
     int unsigned busy_pool [$];
+    int first_set;
     int unsigned held;
     int unsigned address;
     int serial;
@@ -1029,19 +1069,25 @@ module glc_tb;
     tri_ready_percent = 80;
     set_l1(10, 80, 80, 20);
 
-    for (int block = 0; block < 10; block++)
-      quiet_pool.push_back(new_block(random_range(0, 63), typical_block(random_range(1, 16))));
+    // quiet blocks in even sets, each with a partner in its set; busy blocks in odd sets
+    first_set = random_range(0, 31);
+    for (int block = 0; block < 10; block++) begin
+      quiet_pool.push_back(new_block(2 * ((first_set + 3 * block) % 32), typical_block(random_range(1, 16))));
+      partners.push_back(new_block(2 * ((first_set + 3 * block) % 32), typical_block(random_range(1, 16))));
+    end
     for (int block = 0; block < 20; block++)
-      busy_pool.push_back(new_block(random_range(0, 63), mixed_block()));
-    foreach (quiet_pool[block])
+      busy_pool.push_back(new_block(2 * random_range(0, 31) + 1, mixed_block()));
+    foreach (quiet_pool[block]) begin
       issue(quiet_pool[block], random_mask(quiet_pool[block]), serial);
+      issue(partners[block], random_mask(partners[block]), serial);
+    end
     foreach (busy_pool[block])
       issue(busy_pool[block], random_mask(busy_pool[block]), serial);
     wait_idle();
 
     for (int round = 0; round < 3; round++) begin
       for (int block = 0; block < 4; block++)
-        busy_pool.push_back(new_block(random_range(0, 63), mixed_block()));
+        busy_pool.push_back(new_block(2 * random_range(0, 31) + 1, mixed_block()));
       for (int request = 0; request < 16; request++) begin
         address = busy_pool[random_range(0, busy_pool.size() - 1)];
         issue(address, random_mask(address), serial);
@@ -1078,8 +1124,12 @@ module glc_tb;
       poll_flush_done($sformatf("flush round %0d", round));
       wait_idle();
 
+      // a partner's fill must not bring back the stale block beside it
       foreach (quiet_pool[block])
         store_block(quiet_pool[block], typical_block(random_range(1, 16)));
+      foreach (partners[block])
+        issue(partners[block], random_mask(partners[block]), serial);
+      wait_idle();
       foreach (quiet_pool[block])
         issue(quiet_pool[block], random_mask(quiet_pool[block]), serial);
       foreach (busy_pool[block])
@@ -1640,8 +1690,9 @@ module glc_tb;
     phase_last = -1;
     phase_triangles = 0;
     in_reset = 0;
+    // from a random power-on state the valids are judged once the reset fan-out has acted
     quiet = 1;
-    quiet_from = 2;
+    quiet_from = 8;
     release_pending = 0;
     release_cycle = 0;
     ready_deadline = 0;
