@@ -250,7 +250,7 @@ module glc_assembly #(
   assign incoming.primitive_id = data_primitive;
   assign incoming.tag = data_tag;
 
-  // output queue: head register on the port and a buffer behind it
+  // output queue, a head register on the port with a buffer behind it
   logic                    head_free;
   logic                    head_load;
   logic [COUNT_BITS-1:0]   buffer_count;
@@ -357,7 +357,7 @@ module glc_assembly #(
   assign tri_prim_id = head.primitive_id;
   assign tri_tag = head.tag;
 
-  // credits: one per queue entry, returned a cycle after the pop
+  // one credit per queue entry, returned a cycle after the pop
   always_ff @(posedge clock) begin
     if (reset) begin
       credit_return <= 1'b0;

@@ -233,7 +233,7 @@ module glc_ring_node (
     end
   end
 
-  // flush sender: a ring reset lets a flush that the core has started finish its handshake
+  // flush sender, which a ring reset leaves to finish a handshake that the core has started
   always_ff @(posedge ring_clock) begin
     if (core_reset_ring) begin
       flush_send <= 1'b0;
