@@ -39,7 +39,7 @@
       "tests/cases/blocks_data.hex",
       "tests/cases/blocks_triangles.hex"
     ],
-    "seconds": 40,
+    "seconds": 5,
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",

@@ -138,8 +138,8 @@ module glc_ring_master (
       REG_DECODED_HITS, REG_ENCODED_HITS, REG_L1_MISSES, REG_TRIANGLES_SENT:
         check_counter(register, value);
       REG_DECODE_CYCLES: begin
-        if (value > 16)
-          fail($sformatf("DECODE_CYCLES read %0d, above the 16 cycles of one lane", value));
+        if (value != 0 && value != 8 && value != 16)
+          fail($sformatf("DECODE_CYCLES read %0d; a window is 8 cycles with two or three lanes and 16 with one", value));
         decode_cycles_seen = value;
       end
       default:
