@@ -33,7 +33,6 @@ module glc_ring_master (
   bit          flush_busy;
   longint      flush_written_cycle;
   int          reset_cycles_left;
-  logic [31:0] decode_cycles_seen;
 
   int          packets_checked;
   int          answered_here;
@@ -137,11 +136,9 @@ module glc_ring_master (
       end
       REG_DECODED_HITS, REG_ENCODED_HITS, REG_L1_MISSES, REG_TRIANGLES_SENT:
         check_counter(register, value);
-      REG_DECODE_CYCLES: begin
+      REG_DECODE_CYCLES:
         if (value != 0 && value != 8 && value != 16)
           fail($sformatf("DECODE_CYCLES read %0d; a window is 8 cycles with two or three lanes and 16 with one", value));
-        decode_cycles_seen = value;
-      end
       default:
         if (value != 0)
           fail($sformatf("unused ring register %h read %h, expected 0", register, value));
@@ -272,7 +269,6 @@ module glc_ring_master (
     flush_busy = 0;
     flush_written_cycle = 0;
     reset_cycles_left = 4;
-    decode_cycles_seen = 0;
     packets_checked = 0;
     answered_here = 0;
     forwarded = 0;

@@ -476,8 +476,10 @@ module glc_tb;
       @(posedge core_clk);
     if (outstanding > 0 || request_queue.size() > 0)
       fail($sformatf("test ended with %0d requests unanswered and %0d not offered", outstanding, request_queue.size()));
-    $display("note: %0d requests, %0d beats (%0d empty), %0d misses, %0d core resets, %0d ring packets checked",
-             requests_done, beats_seen, none_beats_seen, seen_misses, resets_applied, ring_master.packets_checked);
+    $display("note: %0d requests, %0d beats (%0d empty), %0d misses since the last core reset, %0d core resets",
+             requests_done, beats_seen, none_beats_seen, seen_misses, resets_applied);
+    $display("note: %0d ring cycles checked, %0d packets answered, %0d forwarded, %0d dropped in ring reset",
+             ring_master.packets_checked, ring_master.answered_here, ring_master.forwarded, ring_master.dropped);
     if (error_count == 0)
       $display("BENCH PASS");
     else
