@@ -333,6 +333,30 @@ def clock_source(iterm):
     return None
 
 
+def is_buffer(inst):
+    return re.match(r"(BUF|INV|HB)", inst.getMaster().getName()) is not None
+
+
+def scan_loads(net):
+    """SI pins and ports reached from a net, through buffers and inverters."""
+    pins, ports, pending, seen = [], [], [net], set()
+    while pending:
+        current = pending.pop()
+        if current is None or current.getName() in seen:
+            continue
+        seen.add(current.getName())
+        ports += [bterm.getName() for bterm in current.getBTerms()]
+        for iterm in current.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            if iterm.getMTerm().getName() == "SI":
+                pins.append(inst)
+            elif is_buffer(inst):
+                pending += [o.getNet() for o in inst.getITerms() if o.isOutputSignal()]
+    return pins, ports
+
+
 def check_chains(block):
     flops = [i for i in block.getInsts() if i.getMaster().getName().startswith("SDFH")]
     tie = block.findNet("scan_si_tie")
@@ -341,25 +365,29 @@ def check_chains(block):
         return
     domain = {inst.getName(): clock_source(inst.findITerm("CLK")) for inst in flops}
     seen = set()
+    lengths = []
     for chain in range(17):
-        scan_in = block.findBTerm(f"scan_in[{chain}]")
-        scan_out = block.findBTerm(f"scan_out[{chain}]")
-        net = scan_in.getNet()
+        net = block.findBTerm(f"scan_in[{chain}]").getNet()
         clocks = set()
         last = None
+        length = 0
         while True:
-            loads = [i for i in net.getITerms() if i.getMTerm().getName() == "SI"] if net else []
+            loads, ports = scan_loads(net)
+            if len(loads) > 1:
+                fault(f"chain {chain} forks after {last.getName() if last else 'its input'}")
             if not loads:
                 break
-            inst = loads[0].getInst()
+            inst = loads[0]
             if inst.getName() in seen:
                 fault(f"chain {chain} loops at {inst.getName()}")
                 break
             seen.add(inst.getName())
             clocks.add(domain[inst.getName()])
             last = inst
+            length += 1
             net = inst.findITerm("QN").getNet()
-        if last is None or scan_out.getNet() is None or scan_out.getNet() != last.findITerm("QN").getNet():
+        lengths.append(length)
+        if last is None or f"scan_out[{chain}]" not in ports:
             fault(f"chain {chain} does not run from scan_in to scan_out")
         if len(clocks) != 1:
             fault(f"chain {chain} crosses clocks {sorted(c or '?' for c in clocks)}")
@@ -370,6 +398,7 @@ def check_chains(block):
             drivers = [i.getInst() for i in d_net.getITerms() if i.isOutputSignal()] if d_net else []
             if drivers and drivers[0].getName() in domain and domain[drivers[0].getName()] != domain[last.getName()]:
                 fault(f"chain {chain} ends on a synchroniser's first stage")
+    print(f"check_floorplan: chains of {lengths} flops")
     if len(seen) != len(flops):
         fault(f"{len(flops) - len(seen)} scan flops are on no chain")
 
