@@ -233,6 +233,7 @@ module glc_lookup (
   logic [7:0]  entry_tag [ENTRIES];
   logic [4:0]  entry_slot [ENTRIES];
 
+  logic [ENTRIES-1:0] entry_slot_decoded;
   logic [ENTRIES-1:0] entry_ready;
   logic [ENTRIES-1:0] entry_retry;
   logic [ENTRIES-1:0] entry_decode;
@@ -243,7 +244,7 @@ module glc_lookup (
     for (int entry = 0; entry < ENTRIES; entry++) begin
       entry_ready[entry] = entry_valid[entry]
         && (entry_state[entry] == WAIT_SLOT || entry_state[entry] == DECODE_ISSUED)
-        && slot_decoded[entry_slot[entry]];
+        && entry_slot_decoded[entry];
       entry_retry[entry] = entry_valid[entry] && entry_state[entry] == LOOKUP;
       entry_decode[entry] = entry_valid[entry] && entry_state[entry] == DECODE_READY;
       entry_locks[entry] = entry_valid[entry]
@@ -264,42 +265,63 @@ module glc_lookup (
   end
 
   // dispatch to the hit register
+  // the next entry to dispatch is picked a cycle ahead, which holds because a ready entry
+  // stays ready until it is dispatched
   logic hit_load;
   logic dispatch;
   logic direct;
   logic insert;
   logic [2:0] dispatch_pointer;
+  logic [2:0] pick_pointer;
   logic [ENTRIES-1:0] dispatch_grant;
+  logic [ENTRIES-1:0] candidate_pick;
+  logic candidate_valid;
+  logic [ENTRIES-1:0] candidate;
+  logic [4:0]  candidate_slot;
   logic [4:0]  dispatch_slot;
   logic [15:0] dispatch_mask;
   logic [7:0]  dispatch_tag;
 
   assign hit_load = !hit_valid || hit_ready;
-  assign dispatch = hit_load && |entry_ready;
-  assign dispatch_grant = dispatch ? pick_round_robin(entry_ready, dispatch_pointer) : '0;
+  assign dispatch = hit_load && candidate_valid;
+  assign dispatch_grant = dispatch ? candidate : '0;
+  assign dispatch_slot = candidate_slot;
 
-  // ready pending entries go ahead of a new hit, so they cannot starve
-  assign direct = request_valid && match_decoded && hit_load && !(|entry_ready);
+  // a waiting candidate goes ahead of a new hit, so pending entries cannot starve
+  assign direct = request_valid && match_decoded && hit_load && !candidate_valid;
   assign insert = request_valid && !direct;
 
   always_comb begin
-    dispatch_slot = '0;
     dispatch_mask = '0;
     dispatch_tag = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (dispatch_grant[entry]) begin
-        dispatch_slot = dispatch_slot | entry_slot[entry];
+      if (candidate[entry]) begin
         dispatch_mask = dispatch_mask | entry_mask[entry];
         dispatch_tag = dispatch_tag | entry_tag[entry];
       end
     end
   end
 
+  assign pick_pointer = dispatch ? encode_entry(candidate) + 3'd1 : dispatch_pointer;
+  assign candidate_pick = pick_round_robin(entry_ready & ~dispatch_grant, pick_pointer);
+
   always_ff @(posedge clock) begin
     if (reset) begin
       dispatch_pointer <= '0;
-    end else if (dispatch) begin
-      dispatch_pointer <= encode_entry(dispatch_grant) + 3'd1;
+      candidate_valid <= 1'b0;
+    end else begin
+      dispatch_pointer <= pick_pointer;
+      candidate_valid <= |candidate_pick;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    candidate <= candidate_pick;
+    candidate_slot <= '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (candidate_pick[entry]) begin
+        candidate_slot <= entry_slot[entry];
+      end
     end
   end
 
@@ -312,14 +334,15 @@ module glc_lookup (
     end
   end
 
+  // the fields load without waiting for the tag compare, and only hit_valid depends on it
   always_ff @(posedge clock) begin
-    if (dispatch) begin
+    if (hit_load && dispatch) begin
       hit_slot <= dispatch_slot;
       hit_mask <= dispatch_mask;
       hit_tag <= dispatch_tag;
       hit_triangle_count <= slot_triangle_count[dispatch_slot];
       hit_primitive_base <= slot_primitive_base[dispatch_slot];
-    end else if (direct) begin
+    end else if (hit_load && request_valid) begin
       hit_slot <= encode_slot(slot_match);
       hit_mask <= request_mask;
       hit_tag <= request_tag;
@@ -328,12 +351,21 @@ module glc_lookup (
     end
   end
 
+  // the age matrix takes the slot of each loaded hit a cycle later
+  logic touch_valid;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      touch_valid <= 1'b0;
+    end else begin
+      touch_valid <= dispatch || direct;
+    end
+  end
+
   always_comb begin
     touched = '0;
-    if (dispatch) begin
-      touched[dispatch_slot] = 1'b1;
-    end else if (direct) begin
-      touched = slot_match;
+    if (touch_valid) begin
+      touched[hit_slot] = 1'b1;
     end
   end
 
@@ -522,8 +554,24 @@ module glc_lookup (
 
   // pending entry state
   logic [ENTRIES-1:0] entry_insert;
+  logic [ENTRIES-1:0] entry_load;
+  logic [4:0] insert_slot;
+
+  logic [2:0] insert_state;
 
   assign entry_insert = insert ? entry_free : '0;
+  assign entry_load = request_valid ? entry_free : '0;
+  assign insert_slot = any_match ? encode_slot(slot_match) : encode_slot(victim);
+
+  always_comb begin
+    if (any_match) begin
+      insert_state = WAIT_SLOT;
+    end else if (speculative_read) begin
+      insert_state = LOOKING;
+    end else begin
+      insert_state = LOOKUP;
+    end
+  end
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : pending_entry
     logic payload_clock;
@@ -534,18 +582,17 @@ module glc_lookup (
     always_ff @(posedge clock) begin
       if (reset) begin
         entry_valid[entry] <= 1'b0;
-        entry_state[entry] <= WAIT_SLOT;
-      end else if (entry_insert[entry]) begin
-        entry_valid[entry] <= 1'b1;
-        if (any_match) begin
-          entry_state[entry] <= WAIT_SLOT;
-        end else if (speculative_read) begin
-          entry_state[entry] <= LOOKING;
-        end else begin
-          entry_state[entry] <= LOOKUP;
-        end
+      end else if (!entry_valid[entry]) begin
+        entry_valid[entry] <= entry_insert[entry];
       end else if (dispatch_grant[entry]) begin
         entry_valid[entry] <= 1'b0;
+      end
+    end
+
+    // a free entry follows the request register, so only its valid bit waits for the tag compare
+    always_ff @(posedge clock) begin
+      if (!entry_valid[entry]) begin
+        entry_state[entry] <= insert_state;
       end else if (retry_grant[entry]) begin
         entry_state[entry] <= LOOKING;
       end else if (lookup_result) begin
@@ -568,6 +615,15 @@ module glc_lookup (
       end
     end
 
+    // a slot named by an entry is never replaced, so its decoded state is tracked per entry
+    always_ff @(posedge clock) begin
+      if (entry_load[entry]) begin
+        entry_slot_decoded[entry] <= match_decoded || (any_match && done_valid && slot_match[done_slot]);
+      end else if (done_valid && done_slot == entry_slot[entry]) begin
+        entry_slot_decoded[entry] <= 1'b1;
+      end
+    end
+
     always_ff @(posedge clock) begin
       if (lookup_result && (lookup_hit || lookup_allocate)) begin
         entry_way[entry] <= lookup_way;
@@ -576,7 +632,7 @@ module glc_lookup (
 
     glc_clock_gate payload_gate (
       .clock(clock),
-      .enable(entry_insert[entry]),
+      .enable(entry_load[entry]),
       .test_enable(scan_enable),
       .gated_clock(payload_clock)
     );
@@ -590,13 +646,16 @@ module glc_lookup (
       address <= request_address;
       mask <= request_mask;
       tag <= request_tag;
-      slot <= any_match ? encode_slot(slot_match) : encode_slot(victim);
+      slot <= insert_slot;
     end
 
     assign entry_address[entry] = address;
     assign entry_mask[entry] = mask;
     assign entry_tag[entry] = tag;
     assign entry_slot[entry] = slot;
+
+    entry_slot_state: assert property (@(posedge clock) disable iff (reset)
+      !entry_valid[entry] || entry_slot_decoded[entry] == slot_decoded[slot]);
   end
 
   // flush drains every request, then clears the valid bits in one cycle
@@ -676,6 +735,9 @@ module glc_lookup (
 
   done_slot_decoding: assert property (@(posedge clock) disable iff (reset)
     !done_valid || slot_decoding[done_slot]);
+
+  candidate_ready: assert property (@(posedge clock) disable iff (reset)
+    !candidate_valid || (candidate & entry_ready) == candidate);
 
   entry_available: assert property (@(posedge clock) disable iff (reset)
     !insert || entry_free != '0);
