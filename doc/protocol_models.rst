@@ -162,12 +162,13 @@ Results
 =============  ==========  =========  =============
 model          states      time (s)   result
 =============  ==========  =========  =============
-glc_messages   1,116,584   90         no error
+glc_messages   1,116,584   83         no error
 glc_lookup     1,943,671   126        no error
 =============  ==========  =========  =============
 
-Times are for two threads on a shared machine. Each model must finish within
-five minutes, and ``run.sh`` fails any run that does not.
+Times include generating and compiling the verifier and are for two threads on
+a shared machine. Each model must finish within five minutes, and ``run.sh``
+fails any run that does not. The whole of ``run.sh`` takes about ten minutes.
 
 ``run.sh`` also builds a copy of each model with one constant set to false and
 expects the named failure. The first three constants are the rules as first
@@ -196,42 +197,51 @@ ASSEMBLY_YIELDS_STORE            lookup        index read in a decode write cycl
 Rules for the RTL
 -----------------
 
-These rules were decided while writing the models. The RTL must follow each.
+These rules were decided while writing the models, and the RTL must follow each.
 
-1. ``req_ready`` is a register. It is high in a cycle only if fewer than
-   ``PENDING_ENTRIES`` requests are in the lookup (request register, encoded
-   stage and pending buffer), no pending entry waits to retry, and no tag write
-   falls in that cycle. A request that is accepted therefore always finds the
-   request register free and always has a pending entry.
-2. The tag of a miss is written into the tag RAM in the cycle after the miss is
-   decided. The lookup stage reads no tags in that cycle and waits one cycle.
-3. The encoded compare uses the tag of a tag write to the same set and way
-   that follows its own tag read, in place of the tag read data (counterexample
-   2).
+1. An accepted request always finds the request register free and a pending
+   entry for it, so ``req_ready``, a register, counts the requests that may
+   still need an entry.
+2. A tag read and a tag write never share a cycle of a tag RAM. The tag of a
+   miss is written in a later cycle than the miss decision, and a lookup that
+   would read in that cycle waits or retries.
+3. The encoded compare uses the tag of any tag write to the same set and way
+   that falls after its own tag read, in place of the tag read data
+   (counterexample 2).
 4. A slot is a victim only if it is not decoding and no pending entry,
    ``hit_*`` or assembly names it (counterexample 1). At full size a victim
    always exists, and the RTL asserts it.
 5. A request that allocates a new slot never finds its block fill-pending,
    because the miss for that block already holds a decoding slot and later
-   requests wait on that slot. The RTL asserts this. The rule that later misses
-   wait on the fill is carried by the decoding slot.
+   requests wait on that slot. The rule that later misses wait on the fill is
+   carried by the decoding slot, and the RTL may assert that the case never
+   occurs.
 6. An encoded way stays named from the cycle its decode is queued until the
    decoder signals done, and from a miss decision until its tag write.
-7. Decodes start in the order they were queued. A fill completion queues the
-   decode of the slot in its miss register, and an encoded hit queues its own.
-8. A pending entry whose slot is decoded takes the hit register before a hit in
-   the lookup stage, which then waits in the pending buffer.
-9. A pending entry that found no way retries its tag read in the next cycle in
-   which the lookup stage is free.
-10. The fill port keeps one beat counter. A beat for a miss register with no
-    miss outstanding, a beat of another id inside a fill and a beat out of
-    order are errors (SVA in the RTL).
-11. A flush drains only requests that were accepted. A request held at the port
-    with ``req_ready`` low does not delay it.
-12. ``ring_rst_n`` clears the FLUSH register but never resets the ring side of a
-    core handshake. Only the core reset synchroniser does. A flush already sent
-    to the core runs to its acknowledge, and FLUSH reads 1 while the register is
-    set or the flush request to the core is high (counterexample 3).
+7. The fill port keeps one beat counter. A beat for a miss register with no
+   miss outstanding, a beat of another id inside a fill and a beat out of order
+   are errors.
+8. A flush drains only requests that were accepted. A request held at the port
+   with ``req_ready`` low does not delay it.
+9. ``ring_rst_n`` clears the FLUSH register but never resets the ring side of a
+   core handshake. Only the core reset synchroniser does. A flush already sent
+   to the core runs to its acknowledge, and a FLUSH written meanwhile raises a
+   new request only after that handshake has ended with the acknowledge low
+   (counterexample 3).
+
+The model also fixes some choices that the specification leaves open. Any
+other choice is allowed if it keeps the rules above.
+
+* ``req_ready`` is high only if fewer than ``PENDING_ENTRIES`` requests are in
+  the request register, the encoded stage and the pending buffer, no pending
+  entry waits to retry, and no tag write falls in that cycle.
+* A tag write takes the tag RAM in the cycle after its miss decision, and the
+  lookup stage waits in that cycle.
+* Decodes start in the order they were queued.
+* A pending entry whose slot is decoded takes the hit register before a hit in
+  the lookup stage, which then waits in the pending buffer.
+* A pending entry that found no way retries its tag read in the next cycle in
+  which the lookup stage is free.
 
 Counterexamples
 ---------------
@@ -270,7 +280,7 @@ Counterexamples
      cycle n+1  request 1 encoded compare: way 0 fill-pending, tag block 2
      "a request with a new slot found its block fill-pending"
 
-   The fix is rule 3, with rule 5 as its assertion.
+   The fix is rule 3, and rule 5 states the case that can no longer occur.
 
 3. Ring reset during a flush drain
    (``tests/cases/protocol_ring_reset_flush.txt``). The specification let each sender
@@ -293,5 +303,5 @@ Counterexamples
    missed.
    The sender then took the late acknowledge as the completion of the second
    flush, and the assertion "FLUSH reads 0 with a block still valid" failed. The
-   fix taken is rule 12, which keeps every four-phase handshake whole across a
+   fix taken is rule 9, which keeps every four-phase handshake whole across a
    ring reset.
