@@ -102,7 +102,7 @@ an error.
 
 The model has one set with two ways, three blocks, three slots, two miss
 registers, three pending entries and three request tags. This is the smallest
-size at which a miss finds both ways named by decodes and has to retry. With
+size at which a miss finds neither way free and has to retry. With
 two pending entries or two slots that case never arises. The decode window is
 two write cycles instead of eight, and the rebuild pipeline has no depth.
 
@@ -112,9 +112,10 @@ The model leaves out:
 * a second set, so the four-miss limit is never the reason for a retry,
 * ``tri_ready`` and the output queue credits,
 * ``block_enable`` and the counter events,
-* the rule that assembly keeps the store after a window, because with the short
-  window and requests of at most two triangles it never holds off a decode.
-  The bench figure ``hit_latency_decode_cycles`` covers that rule.
+* any check of the rule that assembly keeps the store after a window. The rule
+  is in the model, but with the short window and requests of at most two
+  triangles it never holds off a decode. The bench figure
+  ``hit_latency_decode_cycles`` covers it.
 
 Properties
 ----------
