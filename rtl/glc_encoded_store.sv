@@ -364,6 +364,10 @@ module glc_encoded_store (
   fill_matches_miss: assert property (@(posedge clock) disable iff (reset)
     !(fill_valid && fill_ready) || (miss_busy[fill_id] && miss_queued[fill_id] && !(miss_valid && miss_id == fill_id)));
 
+  fill_not_interleaved: assert property (@(posedge clock) disable iff (reset)
+    !(fill_valid && fill_ready) || (fill_beat == 2'd0 && !fill_write) || (fill_beat == 2'd3 && fill_write)
+      || fill_id == fill_write_id);
+
   flush_when_idle: assert property (@(posedge clock) disable iff (reset)
     !flush_clear || (miss_busy == '0 && !fill_write));
 

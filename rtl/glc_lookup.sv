@@ -700,12 +700,25 @@ module glc_lookup (
   end
 
   // counter events
+  // a slot counts as a decoded hit once its block is whole in the encoded store, and a
+  // request that finds the slot still waiting for a way or a fill counts in neither counter
+  logic [SLOTS-1:0] queued_slots;
+
+  always_comb begin
+    queued_slots = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (entry_valid[entry] && (entry_state[entry] == DECODE_READY || entry_state[entry] == DECODE_ISSUED)) begin
+        queued_slots[entry_slot[entry]] = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (reset) begin
       event_decoded_hit <= 1'b0;
       event_encoded_hit <= 1'b0;
     end else begin
-      event_decoded_hit <= request_valid && any_match;
+      event_decoded_hit <= request_valid && |(slot_match & (slot_decoded | queued_slots));
       event_encoded_hit <= lookup_valid && lookup_hit;
     end
   end

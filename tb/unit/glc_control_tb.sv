@@ -392,6 +392,7 @@ module glc_control_tb;
   int          sending_beat;
   bit          miss_willing = 1'b1;
   int          misses = 0;
+  int          misses_since_reset = 0;
   int          fills = 0;
 
   assign miss_ready = miss_willing;
@@ -421,6 +422,7 @@ module glc_control_tb;
         l1_address[miss_id] = miss_addr;
         l1_due[miss_id] = cycle + $urandom_range(0, fill_delay);
         misses++;
+        misses_since_reset++;
       end
       if (fill_valid && fill_ready) begin
         sending_beat++;
@@ -517,8 +519,9 @@ module glc_control_tb;
     repeat (4) @(posedge clock);
   endtask
 
+  // a request that finds its block waiting for a way or a fill counts in no counter
   task automatic check_events(input string step);
-    if (decoded_events + encoded_events + miss_events != accepted) begin
+    if (decoded_events + encoded_events + miss_events > accepted || miss_events != misses_since_reset) begin
       $display("ERROR %s: %0d decoded, %0d encoded and %0d miss events for %0d requests",
                step, decoded_events, encoded_events, miss_events, accepted);
       errors++;
@@ -533,6 +536,7 @@ module glc_control_tb;
     decoded_events = 0;
     encoded_events = 0;
     miss_events = 0;
+    misses_since_reset = 0;
   endtask
 
   task automatic flush();
@@ -575,6 +579,8 @@ module glc_control_tb;
 
   int latency;
   int start_misses;
+  int start_encoded;
+  int start_decoded;
 
   initial begin
     for (int slot = 0; slot < 32; slot++) begin
@@ -609,6 +615,7 @@ module glc_control_tb;
     end
     wait_idle("warm");
     hit_count = 0;
+    start_decoded = decoded_events;
     for (int count = 0; count < 400; count++) begin
       send(address_in(count % 8 + 1, count % 8 + 1), 16'h0001);
     end
@@ -616,6 +623,10 @@ module glc_control_tb;
     $display("hit stream: %0d hits in %0d cycles", hit_count, hit_cycle - first_hit_cycle + 1);
     if (hit_count != 400 || hit_cycle - first_hit_cycle + 1 != 400) begin
       $display("ERROR: hits did not sustain one a cycle");
+      errors++;
+    end
+    if (decoded_events - start_decoded != 400) begin
+      $display("ERROR: %0d decoded hit events for 400 hits", decoded_events - start_decoded);
       errors++;
     end
     check_events("hit stream");
@@ -628,11 +639,19 @@ module glc_control_tb;
     end
     wait_idle("slot eviction");
     start_misses = miss_events;
+    start_encoded = encoded_events;
+    start_decoded = decoded_events;
     decoder_hold = 1'b1;
     send(address_in(5, 100), 16'hFFFF);
     send(address_in(5, 101), 16'hFFFF);
     send(address_in(5, 102), 16'hFFFF);
     repeat (300) @(posedge clock);
+
+    // W and Y have their decodes queued and count as decoded hits, Z waits for a way and counts nothing
+    send(address_in(5, 100), 16'h00FF);
+    send(address_in(5, 101), 16'h00FF);
+    send(address_in(5, 102), 16'h00FF);
+    repeat (50) @(posedge clock);
     if (miss_events - start_misses != 1) begin
       $display("ERROR: %0d misses sent while the decoder held set 5 way of block W, expected 1",
                miss_events - start_misses);
@@ -642,6 +661,26 @@ module glc_control_tb;
     wait_idle("one set");
     if (miss_events - start_misses != 2) begin
       $display("ERROR: %0d misses for blocks Y and Z, expected 2", miss_events - start_misses);
+      errors++;
+    end
+    if (encoded_events - start_encoded != 1 || decoded_events - start_decoded != 2) begin
+      $display("ERROR: %0d encoded and %0d decoded hit events in one set, expected 1 and 2",
+               encoded_events - start_encoded, decoded_events - start_decoded);
+      errors++;
+    end
+
+    // a second request while the fill is under way counts nothing
+    l1_hold = 1'b1;
+    start_decoded = decoded_events;
+    start_encoded = encoded_events;
+    send(address_in(11, 400), 16'hFFFF);
+    repeat (20) @(posedge clock);
+    send(address_in(11, 400), 16'hFFFF);
+    repeat (20) @(posedge clock);
+    l1_hold = 1'b0;
+    wait_idle("fill under way");
+    if (decoded_events != start_decoded || encoded_events != start_encoded) begin
+      $display("ERROR: a request during the fill counted as a hit");
       errors++;
     end
     check_events("one set");
