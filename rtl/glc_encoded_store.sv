@@ -67,49 +67,45 @@ module glc_encoded_store (
   logic         fill_way;
   logic         fill_last;
 
-  // tag RAMs, one per way
-  logic [27:0] tag_read_data [2];
-
-  assign lookup_read_grant = !tag_write_valid;
-
-  for (genvar way = 0; way < 2; way++) begin : tag_ram
-    glc_sram_64x28 tags (
-      .clock(clock),
-      .chip_enable((tag_write_valid && tag_write_way == way) || lookup_read_valid),
-      .write_enable(tag_write_valid && tag_write_way == way),
-      .address(tag_write_valid ? tag_write_set : lookup_read_set),
-      .write_data({2'b00, tag_write_tag}),
-      .read_data(tag_read_data[way])
-    );
-  end
-
-  // lookup compare, one cycle after the tag read
+  // tag RAMs and lookup compare, one cycle after the tag read
   logic [5:0]  lookup_set;
   logic [25:0] lookup_tag;
-  logic [1:0]  read_match;
-  logic [1:0]  match;
+  logic [1:0]  lookup_valid_ways;
   logic [1:0]  lookup_fill_pending;
+  logic [1:0]  match;
   logic [1:0]  eligible;
   logic        miss_free;
   logic        victim_way;
   logic [MISS_REGISTERS-1:0] miss_free_first;
 
+  assign lookup_read_grant = !tag_write_valid;
   assign lookup_set = lookup_address[5:0];
-  assign lookup_fill_pending = way_fill_pending[lookup_set];
   assign lookup_tag = lookup_address[31:6];
+  assign lookup_valid_ways = way_valid[lookup_set];
+  assign lookup_fill_pending = way_fill_pending[lookup_set];
 
-  // the tag written in this cycle is newer than the RAM read of the cycle before, so it is forwarded
-  always_comb begin
-    for (int way = 0; way < 2; way++) begin
-      if (tag_write_valid && tag_write_set == lookup_set && tag_write_way == way[0]) begin
-        read_match[way] = tag_write_tag == lookup_tag;
-      end else begin
-        read_match[way] = tag_read_data[way][25:0] == lookup_tag;
-      end
-      match[way] = way_valid[lookup_set][way] && read_match[way];
+  for (genvar way = 0; way < 2; way++) begin : tag_ram
+    logic [27:0] read_data;
+    logic forward;
+    logic read_match;
 
-      eligible[way] = !lookup_fill_pending[way] && !lookup_locked[way];
-    end
+    glc_sram_64x28 tags (
+      .clock(clock),
+      .chip_enable((tag_write_valid && tag_write_way == 1'(way)) || lookup_read_valid),
+      .write_enable(tag_write_valid && tag_write_way == 1'(way)),
+      .address(tag_write_valid ? tag_write_set : lookup_read_set),
+      .write_data({2'b00, tag_write_tag}),
+      .read_data(read_data)
+    );
+
+    // the tag written in this cycle is newer than the RAM read of the cycle before, so it is forwarded
+    assign forward = tag_write_valid && tag_write_set == lookup_set && tag_write_way == 1'(way);
+    assign read_match = forward ? tag_write_tag == lookup_tag : read_data[25:0] == lookup_tag;
+    assign match[way] = lookup_valid_ways[way] && read_match;
+    assign eligible[way] = !lookup_fill_pending[way] && !lookup_locked[way];
+
+    spare_bits_zero: assert property (@(posedge clock) disable iff (reset)
+      !lookup_valid || !lookup_valid_ways[way] || forward || read_data[27:26] == 2'b00);
   end
 
   always_comb begin
@@ -126,8 +122,8 @@ module glc_encoded_store (
 
   always_comb begin
     if (&eligible) begin
-      if (!(&way_valid[lookup_set])) begin
-        victim_way = way_valid[lookup_set][0];
+      if (!(&lookup_valid_ways)) begin
+        victim_way = lookup_valid_ways[0];
       end else begin
         victim_way = evict_way[lookup_set];
       end

@@ -190,12 +190,8 @@ module glc_control_tb;
   bit  l1_hold = 1'b0;
 
   // request driver and outstanding requests
-  typedef struct {
-    logic [31:0] address;
-    logic [15:0] mask;
-  } request_t;
-
-  request_t    queue [$];
+  logic [31:0] queue [$];
+  logic [15:0] queue_mask [$];
   bit          outstanding [256];
   logic [31:0] outstanding_address [256];
   logic [15:0] outstanding_mask [256];
@@ -227,11 +223,9 @@ module glc_control_tb;
       if (!presenting) begin
         req_valid <= 1'b0;
         if (queue.size() != 0 && !outstanding[next_tag] && $urandom_range(0, 99) < request_rate) begin
-          request_t request;
-          request = queue.pop_front();
           req_valid <= 1'b1;
-          req_addr <= request.address;
-          req_mask <= request.mask;
+          req_addr <= queue.pop_front();
+          req_mask <= queue_mask.pop_front();
           req_tag <= next_tag;
           next_tag = next_tag + 8'd1;
         end
@@ -498,10 +492,8 @@ module glc_control_tb;
 
   // sequences
   task automatic send(input logic [31:0] address, input logic [15:0] mask);
-    request_t request;
-    request.address = address;
-    request.mask = mask;
-    queue.push_back(request);
+    queue.push_back(address);
+    queue_mask.push_back(mask);
   endtask
 
   task automatic wait_idle(input string step);
@@ -572,6 +564,7 @@ module glc_control_tb;
       if (with_reset && $urandom_range(0, 399) == 0) begin
         repeat ($urandom_range(0, 5)) @(posedge clock);
         queue.delete();
+        queue_mask.delete();
         core_reset();
       end
     end
