@@ -95,21 +95,29 @@ if {$shift} {
     set_output_delay {*}$ring -max 2000 $ring_out
     set_output_delay {*}$ring -min 0 $ring_out
 
-    # scan ports keep the neighbouring budgets in func, where the chains are idle
-    set_input_delay {*}$core -max 380 $core_scan_in
-    set_input_delay {*}$core -min 0 $core_scan_in
-    set_output_delay {*}$core -max 470 $core_scan_out
-    set_output_delay {*}$core -min 0 $core_scan_out
-    set_input_delay {*}$ring -max 2000 $ring_scan_in
-    set_input_delay {*}$ring -min 0 $ring_scan_in
-    set_output_delay {*}$ring -max 2000 $ring_scan_out
-    set_output_delay {*}$ring -min 0 $ring_scan_out
+    # scan ports
+    # in func the chains hold still: scan_in reaches only flops whose scan_en is 0 and the tester ignores
+    # scan_out, so neither has a budget. both are bounded to one core period as asynchronous test pins
+    if {$mode eq "func"} {
+        set_max_delay 943 -ignore_clock_latency -from [concat $core_scan_in $ring_scan_in]
+        set_false_path -hold -from [concat $core_scan_in $ring_scan_in]
+        set_max_delay 943 -ignore_clock_latency -to [concat $core_scan_out $ring_scan_out]
+    }
 }
 
 if {$mode eq "flow"} {
-    # the flow builds the scan enable tree against the core period, which is tighter than any mode needs
+    # the flow times the test pins against the core clock, which is tighter than any mode needs, so that
+    # shift paths are repaired for hold along with the functional ones
     set_input_delay {*}$core -max 0 $test_controls
     set_input_delay {*}$core -min 0 $test_controls
+    set_input_delay {*}$core -max 380 $core_scan_in
+    set_input_delay {*}$core -min 0 $core_scan_in
+    set_input_delay {*}$ring -max 2000 $ring_scan_in
+    set_input_delay {*}$ring -min 0 $ring_scan_in
+    set_output_delay {*}$core -max 470 $core_scan_out
+    set_output_delay {*}$core -min 0 $core_scan_out
+    set_output_delay {*}$ring -max 2000 $ring_scan_out
+    set_output_delay {*}$ring -min 0 $ring_scan_out
 }
 
 # core reset

@@ -26,3 +26,15 @@ model = ["sram/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeram7_64x28"
 model = ["sram/fakeram7_64x28.sv"]
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through glc_reset_sync in each clock domain"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in*"]
+modes = ["func"]
+reason = "scan inputs reach only the scan inputs of flops, which scan_en holds on their data inputs in func"
