@@ -70,24 +70,15 @@ module glc_encoded_store (
   // tag RAMs and lookup compare, one cycle after the tag read
   logic [5:0]  lookup_set;
   logic [25:0] lookup_tag;
-  logic [1:0]  lookup_valid_ways;
-  logic [1:0]  lookup_fill_pending;
-  logic [1:0]  match;
-  logic [1:0]  eligible;
-  logic        miss_free;
-  logic        victim_way;
-  logic [MISS_REGISTERS-1:0] miss_free_first;
+  logic [1:0]  tag_equal;
 
   assign lookup_read_grant = !tag_write_valid;
   assign lookup_set = lookup_address[5:0];
   assign lookup_tag = lookup_address[31:6];
-  assign lookup_valid_ways = way_valid[lookup_set];
-  assign lookup_fill_pending = way_fill_pending[lookup_set];
 
   for (genvar way = 0; way < 2; way++) begin : tag_ram
     logic [27:0] read_data;
     logic forward;
-    logic read_match;
 
     glc_sram_64x28 tags (
       .clock(clock),
@@ -100,12 +91,59 @@ module glc_encoded_store (
 
     // the tag written in this cycle is newer than the RAM read of the cycle before, so it is forwarded
     assign forward = tag_write_valid && tag_write_set == lookup_set && tag_write_way == 1'(way);
-    assign read_match = forward ? tag_write_tag == lookup_tag : read_data[25:0] == lookup_tag;
-    assign match[way] = lookup_valid_ways[way] && read_match;
-    assign eligible[way] = !lookup_fill_pending[way] && !lookup_locked[way];
+    assign tag_equal[way] = forward ? tag_write_tag == lookup_tag : read_data[25:0] == lookup_tag;
 
     spare_bits_zero: assert property (@(posedge clock) disable iff (reset)
-      !lookup_valid || !lookup_valid_ways[way] || forward || read_data[27:26] == 2'b00);
+      !lookup_valid || !way_valid[lookup_set][way] || forward || read_data[27:26] == 2'b00);
+  end
+
+  // decision stage
+  // The compare result is registered and the way is chosen a cycle later. A tag
+  // write in that cycle comes from the decision of the cycle before, so its set
+  // and tag are compared with this lookup's a cycle ahead and forwarded here.
+  logic        decision_valid;
+  logic [31:0] decision_address;
+  logic [5:0]  decision_set;
+  logic [25:0] decision_tag;
+  logic [1:0]  decision_tag_equal;
+  logic        behind_same_set;
+  logic        behind_tag_equal;
+  logic [1:0]  decision_valid_ways;
+  logic [1:0]  decision_fill_pending;
+  logic [1:0]  tag_match;
+  logic [1:0]  match;
+  logic [1:0]  eligible;
+  logic        miss_free;
+  logic        victim_way;
+  logic [MISS_REGISTERS-1:0] miss_free_first;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      decision_valid <= 1'b0;
+    end else begin
+      decision_valid <= lookup_valid;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    decision_address <= lookup_address;
+    decision_tag_equal <= tag_equal;
+    behind_same_set <= decision_set == lookup_set;
+    behind_tag_equal <= decision_tag == lookup_tag;
+  end
+
+  assign decision_set = decision_address[5:0];
+  assign decision_tag = decision_address[31:6];
+  assign decision_valid_ways = way_valid[decision_set];
+  assign decision_fill_pending = way_fill_pending[decision_set];
+
+  for (genvar way = 0; way < 2; way++) begin : decision_way
+    logic forward;
+
+    assign forward = tag_write_valid && behind_same_set && tag_write_way == 1'(way);
+    assign tag_match[way] = forward ? behind_tag_equal : decision_tag_equal[way];
+    assign match[way] = decision_valid_ways[way] && tag_match[way];
+    assign eligible[way] = !decision_fill_pending[way] && !lookup_locked[way];
   end
 
   always_comb begin
@@ -122,10 +160,10 @@ module glc_encoded_store (
 
   always_comb begin
     if (&eligible) begin
-      if (!(&lookup_valid_ways)) begin
-        victim_way = lookup_valid_ways[0];
+      if (!(&decision_valid_ways)) begin
+        victim_way = decision_valid_ways[0];
       end else begin
-        victim_way = evict_way[lookup_set];
+        victim_way = evict_way[decision_set];
       end
     end else begin
       victim_way = eligible[1];
@@ -133,8 +171,8 @@ module glc_encoded_store (
   end
 
   // a block found fill-pending is retried, which cannot happen while each slot looks up its own block
-  assign lookup_hit = lookup_valid && |(match & ~lookup_fill_pending);
-  assign lookup_allocate = lookup_valid && !(|match) && |eligible && miss_free;
+  assign lookup_hit = decision_valid && |(match & ~decision_fill_pending);
+  assign lookup_allocate = decision_valid && !(|match) && |eligible && miss_free;
   assign lookup_way = |match ? match[1] : victim_way;
 
   // way state and tag write
@@ -142,7 +180,7 @@ module glc_encoded_store (
     logic allocate_here;
     logic fill_here;
 
-    assign allocate_here = lookup_allocate && lookup_set == set;
+    assign allocate_here = lookup_allocate && decision_set == set;
     assign fill_here = fill_last && fill_set == set;
 
     always_ff @(posedge clock) begin
@@ -163,7 +201,7 @@ module glc_encoded_store (
     always_ff @(posedge clock) begin
       if (reset) begin
         evict_way[set] <= 1'b0;
-      end else if ((lookup_hit || lookup_allocate) && lookup_set == set) begin
+      end else if ((lookup_hit || lookup_allocate) && decision_set == set) begin
         evict_way[set] <= !lookup_way;
       end
     end
@@ -179,9 +217,9 @@ module glc_encoded_store (
 
   always_ff @(posedge clock) begin
     if (lookup_allocate) begin
-      tag_write_set <= lookup_set;
+      tag_write_set <= decision_set;
       tag_write_way <= lookup_way;
-      tag_write_tag <= lookup_tag;
+      tag_write_tag <= decision_tag;
     end
   end
 
@@ -203,7 +241,7 @@ module glc_encoded_store (
     logic        way;
 
     always_ff @(posedge address_clock) begin
-      address <= lookup_address;
+      address <= decision_address;
       way <= lookup_way;
     end
 
@@ -344,12 +382,12 @@ module glc_encoded_store (
 
   always_comb begin
     for (int index = 0; index < MISS_REGISTERS; index++) begin
-      same_block[index] = miss_busy[index] && miss_address[index] == lookup_address;
+      same_block[index] = miss_busy[index] && miss_address[index] == decision_address;
     end
   end
 
   lookup_not_filling: assert property (@(posedge clock) disable iff (reset)
-    !lookup_valid || (match & lookup_fill_pending) == 2'b00);
+    !decision_valid || (match & decision_fill_pending) == 2'b00);
 
   victim_unreferenced: assert property (@(posedge clock) disable iff (reset)
     !lookup_allocate || eligible[lookup_way]);

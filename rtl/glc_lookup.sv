@@ -60,38 +60,23 @@ module glc_lookup (
   localparam int SLOTS = 32;
   localparam int ENTRIES = 8;
   localparam int AGE_BITS = SLOTS * (SLOTS - 1) / 2;
+  localparam int ENTRY_AGE_BITS = ENTRIES * (ENTRIES - 1) / 2;
+
+  localparam logic [SLOTS-1:0] ODD_SLOTS = {(SLOTS / 2){2'b10}};
 
   localparam logic [1:0] SLOT_INVALID = 2'd0;
   localparam logic [1:0] SLOT_DECODING = 2'd1;
   localparam logic [1:0] SLOT_DECODED = 2'd2;
 
   // entry states, all but WAIT_SLOT held by the request that allocated the slot
-  localparam logic [2:0] WAIT_SLOT = 3'd0;
-  localparam logic [2:0] LOOKUP = 3'd1;
-  localparam logic [2:0] LOOKING = 3'd2;
-  localparam logic [2:0] PARKED = 3'd3;
-  localparam logic [2:0] WAIT_FILL = 3'd4;
-  localparam logic [2:0] DECODE_READY = 3'd5;
-  localparam logic [2:0] DECODE_ISSUED = 3'd6;
-
-  function automatic logic [ENTRIES-1:0] pick_round_robin(
-    input logic [ENTRIES-1:0] requests,
-    input logic [2:0] pointer
-  );
-    logic [ENTRIES-1:0] grant;
-    logic found;
-    logic [2:0] index;
-    grant = '0;
-    found = 1'b0;
-    for (int offset = 0; offset < ENTRIES; offset++) begin
-      index = pointer + offset[2:0];
-      if (!found && requests[index]) begin
-        grant[index] = 1'b1;
-        found = 1'b1;
-      end
-    end
-    return grant;
-  endfunction
+  // the two states that wait only for the slot's decode share bits 2:1
+  localparam logic [2:0] LOOKUP = 3'd0;
+  localparam logic [2:0] LOOKING = 3'd1;
+  localparam logic [2:0] PARKED = 3'd2;
+  localparam logic [2:0] WAIT_FILL = 3'd3;
+  localparam logic [2:0] DECODE_READY = 3'd4;
+  localparam logic [2:0] WAIT_SLOT = 3'd6;
+  localparam logic [2:0] DECODE_ISSUED = 3'd7;
 
   function automatic logic [2:0] encode_entry(input logic [ENTRIES-1:0] onehot);
     logic [2:0] index;
@@ -135,6 +120,24 @@ module glc_lookup (
     request_tag <= req_tag;
   end
 
+  // Each half of the slots compares against its own copy of the address, so the
+  // request register drives only the slot and entry payloads. The copies load on
+  // different enables to keep synthesis from merging them, and both hold the
+  // request whenever request_valid is high.
+  logic [31:0] compare_address [2];
+
+  always_ff @(posedge clock) begin
+    if (req_ready) begin
+      compare_address[0] <= req_addr;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (req_valid) begin
+      compare_address[1] <= req_addr;
+    end
+  end
+
   // decoded slot tags
   logic [1:0]  slot_state [SLOTS];
   logic [31:0] slot_address [SLOTS];
@@ -144,6 +147,7 @@ module glc_lookup (
   logic [SLOTS-1:0] slot_decoded;
   logic [SLOTS-1:0] slot_match;
   logic [SLOTS-1:0] victim;
+  logic [4:0]  victim_slot;
   logic [SLOTS-1:0] touched;
   logic allocate;
 
@@ -151,7 +155,7 @@ module glc_lookup (
     for (int slot = 0; slot < SLOTS; slot++) begin
       slot_decoding[slot] = slot_state[slot] == SLOT_DECODING;
       slot_decoded[slot] = slot_state[slot] == SLOT_DECODED;
-      slot_match[slot] = slot_state[slot] != SLOT_INVALID && slot_address[slot] == request_address;
+      slot_match[slot] = slot_state[slot] != SLOT_INVALID && slot_address[slot] == compare_address[slot / 16];
     end
   end
 
@@ -242,9 +246,7 @@ module glc_lookup (
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      entry_ready[entry] = entry_valid[entry]
-        && (entry_state[entry] == WAIT_SLOT || entry_state[entry] == DECODE_ISSUED)
-        && entry_slot_decoded[entry];
+      entry_ready[entry] = entry_valid[entry] && entry_state[entry][2:1] == 2'b11 && entry_slot_decoded[entry];
       entry_retry[entry] = entry_valid[entry] && entry_state[entry] == LOOKUP;
       entry_decode[entry] = entry_valid[entry] && entry_state[entry] == DECODE_READY;
       entry_locks[entry] = entry_valid[entry]
@@ -264,28 +266,66 @@ module glc_lookup (
     end
   end
 
+  // entry age, so that dispatch, retry and decode each take the oldest entry that asks
+  // entry_older[i][j] is set when entry i was inserted before entry j
+  logic [ENTRY_AGE_BITS-1:0] entry_age;
+  logic [ENTRIES-1:0] entry_older [ENTRIES];
+  logic [ENTRIES-1:0] entry_insert;
+
+  for (genvar row = 0; row < ENTRIES; row++) begin : entry_age_row
+    for (genvar column = 0; column < ENTRIES; column++) begin : entry_age_column
+      localparam int PAIR = row < column
+        ? row * ENTRIES - row * (row + 1) / 2 + column - row - 1
+        : column * ENTRIES - column * (column + 1) / 2 + row - column - 1;
+      if (row < column) begin : stored
+        always_ff @(posedge clock) begin
+          if (reset) begin
+            entry_age[PAIR] <= 1'b1;
+          end else if (entry_insert[row]) begin
+            entry_age[PAIR] <= 1'b0;
+          end else if (entry_insert[column]) begin
+            entry_age[PAIR] <= 1'b1;
+          end
+        end
+        assign entry_older[row][column] = entry_age[PAIR];
+      end else if (row > column) begin : mirrored
+        assign entry_older[row][column] = !entry_age[PAIR];
+      end else begin : diagonal
+        assign entry_older[row][column] = 1'b1;
+      end
+    end
+  end
+
+  function automatic logic [ENTRIES-1:0] pick_oldest(input logic [ENTRIES-1:0] requests);
+    logic [ENTRIES-1:0] grant;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      grant[entry] = requests[entry] && &(entry_older[entry] | ~requests);
+    end
+    return grant;
+  endfunction
+
   // dispatch to the hit register
-  // the next entry to dispatch is picked a cycle ahead, which holds because a ready entry
-  // stays ready until it is dispatched
+  // The candidate is chosen a cycle ahead, which holds because a ready entry stays
+  // ready until it is dispatched. Both next candidates are formed before hit_ready
+  // arrives, and hit_ready only selects between them.
   logic hit_load;
   logic dispatch;
   logic direct;
   logic insert;
-  logic [2:0] dispatch_pointer;
-  logic [2:0] pick_pointer;
-  logic [ENTRIES-1:0] dispatch_grant;
-  logic [ENTRIES-1:0] candidate_pick;
   logic candidate_valid;
   logic [ENTRIES-1:0] candidate;
   logic [4:0]  candidate_slot;
-  logic [4:0]  dispatch_slot;
+  logic [ENTRIES-1:0] dispatch_grant;
+  logic [ENTRIES-1:0] pick_after_dispatch;
+  logic [ENTRIES-1:0] pick_idle;
+  logic [4:0]  slot_after_dispatch;
+  logic [4:0]  slot_idle;
   logic [15:0] dispatch_mask;
   logic [7:0]  dispatch_tag;
 
   assign hit_load = !hit_valid || hit_ready;
   assign dispatch = hit_load && candidate_valid;
   assign dispatch_grant = dispatch ? candidate : '0;
-  assign dispatch_slot = candidate_slot;
 
   // a waiting candidate goes ahead of a new hit, so pending entries cannot starve
   assign direct = request_valid && match_decoded && hit_load && !candidate_valid;
@@ -302,26 +342,40 @@ module glc_lookup (
     end
   end
 
-  assign pick_pointer = dispatch ? encode_entry(candidate) + 3'd1 : dispatch_pointer;
-  assign candidate_pick = pick_round_robin(entry_ready & ~dispatch_grant, pick_pointer);
+  assign pick_after_dispatch = pick_oldest(entry_ready & ~candidate);
+  assign pick_idle = candidate_valid ? candidate : pick_oldest(entry_ready);
 
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      dispatch_pointer <= '0;
-      candidate_valid <= 1'b0;
-    end else begin
-      dispatch_pointer <= pick_pointer;
-      candidate_valid <= |candidate_pick;
+  always_comb begin
+    slot_after_dispatch = '0;
+    slot_idle = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (pick_after_dispatch[entry]) begin
+        slot_after_dispatch = slot_after_dispatch | entry_slot[entry];
+      end
+      if (pick_idle[entry]) begin
+        slot_idle = slot_idle | entry_slot[entry];
+      end
     end
   end
 
   always_ff @(posedge clock) begin
-    candidate <= candidate_pick;
-    candidate_slot <= '0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (candidate_pick[entry]) begin
-        candidate_slot <= entry_slot[entry];
-      end
+    if (reset) begin
+      candidate_valid <= 1'b0;
+      candidate <= '0;
+    end else if (dispatch) begin
+      candidate_valid <= |pick_after_dispatch;
+      candidate <= pick_after_dispatch;
+    end else begin
+      candidate_valid <= |pick_idle;
+      candidate <= pick_idle;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (dispatch) begin
+      candidate_slot <= slot_after_dispatch;
+    end else begin
+      candidate_slot <= slot_idle;
     end
   end
 
@@ -336,13 +390,13 @@ module glc_lookup (
 
   // the fields load without waiting for the tag compare, and only hit_valid depends on it
   always_ff @(posedge clock) begin
-    if (hit_load && dispatch) begin
-      hit_slot <= dispatch_slot;
+    if (hit_load && candidate_valid) begin
+      hit_slot <= candidate_slot;
       hit_mask <= dispatch_mask;
       hit_tag <= dispatch_tag;
-      hit_triangle_count <= slot_triangle_count[dispatch_slot];
-      hit_primitive_base <= slot_primitive_base[dispatch_slot];
-    end else if (hit_load && request_valid) begin
+      hit_triangle_count <= slot_triangle_count[candidate_slot];
+      hit_primitive_base <= slot_primitive_base[candidate_slot];
+    end else if (hit_load) begin
       hit_slot <= encode_slot(slot_match);
       hit_mask <= request_mask;
       hit_tag <= request_tag;
@@ -370,11 +424,19 @@ module glc_lookup (
   end
 
   // slot replacement
+  // The victim candidates are registered, chosen from the slots available in the
+  // cycle before. The request of that cycle can name one of them (the slot it
+  // matched or allocated), so each candidate has a stand-in from the other end of
+  // the free slots or from the other half of the slots.
   logic [SLOTS-1:0] named;
-  logic [SLOTS-1:0] eligible;
-  logic [SLOTS-1:0] eligible_invalid;
-  logic [SLOTS-1:0] eligible_oldest;
-  logic [SLOTS-1:0] first_invalid;
+  logic [SLOTS-1:0] available;
+  logic [SLOTS-1:0] free_available;
+  logic [SLOTS-1:0] used_available;
+  logic [SLOTS-1:0] first_free;
+  logic [SLOTS-1:0] last_free;
+  logic [SLOTS-1:0] oldest;
+  logic [SLOTS-1:0] oldest_even;
+  logic [SLOTS-1:0] oldest_odd;
   logic [AGE_BITS-1:0] age;
   logic [SLOTS-1:0] older [SLOTS];
 
@@ -393,20 +455,28 @@ module glc_lookup (
     end
   end
 
-  assign eligible = ~slot_decoding & ~named;
+  assign available = ~slot_decoding & ~named;
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      eligible_invalid[slot] = eligible[slot] && slot_state[slot] == SLOT_INVALID;
+      free_available[slot] = available[slot] && slot_state[slot] == SLOT_INVALID;
+      used_available[slot] = available[slot] && slot_state[slot] != SLOT_INVALID;
     end
   end
 
   always_comb begin
-    first_invalid = '0;
+    first_free = '0;
+    last_free = '0;
     for (int slot = SLOTS - 1; slot >= 0; slot--) begin
-      if (eligible_invalid[slot]) begin
-        first_invalid = '0;
-        first_invalid[slot] = 1'b1;
+      if (free_available[slot]) begin
+        first_free = '0;
+        first_free[slot] = 1'b1;
+      end
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (free_available[slot]) begin
+        last_free = '0;
+        last_free[slot] = 1'b1;
       end
     end
   end
@@ -438,43 +508,118 @@ module glc_lookup (
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      eligible_oldest[slot] = eligible[slot] && &(older[slot] | ~eligible);
+      oldest[slot] = used_available[slot] && &(older[slot] | ~used_available);
+      oldest_even[slot] = slot % 2 == 0 && used_available[slot] && &(older[slot] | ~used_available | ODD_SLOTS);
+      oldest_odd[slot] = slot % 2 == 1 && used_available[slot] && &(older[slot] | ~used_available | ~ODD_SLOTS);
     end
   end
 
-  assign victim = |eligible_invalid ? first_invalid : eligible_oldest;
+  logic       first_free_valid;
+  logic       last_free_valid;
+  logic [4:0] first_free_slot;
+  logic [4:0] last_free_slot;
+  logic [4:0] oldest_slot;
+  logic [4:0] oldest_even_slot;
+  logic [4:0] oldest_odd_slot;
+  logic       last_request_valid;
+  logic [4:0] last_request_slot;
+  logic [4:0] insert_slot;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      first_free_valid <= 1'b0;
+      last_free_valid <= 1'b0;
+      last_request_valid <= 1'b0;
+    end else begin
+      first_free_valid <= |free_available;
+      last_free_valid <= |free_available;
+      last_request_valid <= request_valid;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    first_free_slot <= encode_slot(first_free);
+    last_free_slot <= encode_slot(last_free);
+    oldest_slot <= encode_slot(oldest);
+    oldest_even_slot <= encode_slot(oldest_even);
+    oldest_odd_slot <= encode_slot(oldest_odd);
+    last_request_slot <= insert_slot;
+  end
+
+  always_comb begin
+    if (first_free_valid && !(last_request_valid && last_request_slot == first_free_slot)) begin
+      victim_slot = first_free_slot;
+    end else if (last_free_valid && !(last_request_valid && last_request_slot == last_free_slot)) begin
+      victim_slot = last_free_slot;
+    end else if (!(last_request_valid && last_request_slot == oldest_slot)) begin
+      victim_slot = oldest_slot;
+    end else if (oldest_slot[0]) begin
+      victim_slot = oldest_even_slot;
+    end else begin
+      victim_slot = oldest_odd_slot;
+    end
+  end
+
+  always_comb begin
+    victim = '0;
+    victim[victim_slot] = 1'b1;
+  end
 
   // encoded lookup, issued behind the decoded compare or from a retry
-  logic [2:0] retry_pointer;
-  logic [ENTRIES-1:0] retry_grant;
+  // The retry candidate is chosen a cycle ahead like the dispatch candidate, so the
+  // tag RAM address is one multiplexer behind registers.
   logic retry;
+  logic retry_valid;
+  logic [ENTRIES-1:0] retry_candidate;
+  logic [2:0]  retry_index;
+  logic [5:0]  retry_set;
+  logic [ENTRIES-1:0] retry_grant;
+  logic [ENTRIES-1:0] retry_after;
+  logic [ENTRIES-1:0] retry_idle;
+  logic [ENTRIES-1:0] retry_next;
+  logic [5:0]  retry_next_set;
   logic speculative_read;
   logic [31:0] retry_address;
   logic [2:0]  lookup_entry;
 
-  assign retry = lookup_read_grant && |entry_retry;
-  assign retry_grant = retry ? pick_round_robin(entry_retry, retry_pointer) : '0;
-  assign speculative_read = lookup_read_grant && !(|entry_retry) && allocate;
+  assign retry = lookup_read_grant && retry_valid;
+  assign retry_grant = retry ? retry_candidate : '0;
+  assign speculative_read = lookup_read_grant && !retry_valid && allocate;
+
+  assign retry_after = pick_oldest(entry_retry & ~retry_candidate);
+  assign retry_idle = retry_valid ? retry_candidate : pick_oldest(entry_retry);
+  assign retry_next = retry ? retry_after : retry_idle;
 
   always_comb begin
     retry_address = '0;
+    retry_next_set = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (retry_grant[entry]) begin
+      if (retry_candidate[entry]) begin
         retry_address = retry_address | entry_address[entry];
+      end
+      if (retry_next[entry]) begin
+        retry_next_set = retry_next_set | entry_address[entry][5:0];
       end
     end
   end
 
-  assign lookup_read_valid = retry || speculative_read;
-  assign lookup_read_set = retry ? retry_address[5:0] : request_address[5:0];
-
   always_ff @(posedge clock) begin
     if (reset) begin
-      retry_pointer <= '0;
-    end else if (retry) begin
-      retry_pointer <= encode_entry(retry_grant) + 3'd1;
+      retry_valid <= 1'b0;
+      retry_candidate <= '0;
+    end else begin
+      retry_valid <= |retry_next;
+      retry_candidate <= retry_next;
     end
   end
+
+  always_ff @(posedge clock) begin
+    retry_index <= encode_entry(retry_next);
+    retry_set <= retry_next_set;
+  end
+
+  assign lookup_read_valid = retry || speculative_read;
+  assign lookup_read_set = retry_valid ? retry_set : request_address[5:0];
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -485,8 +630,8 @@ module glc_lookup (
   end
 
   always_ff @(posedge clock) begin
-    if (retry) begin
-      lookup_entry <= encode_entry(retry_grant);
+    if (retry_valid) begin
+      lookup_entry <= retry_index;
       lookup_address <= retry_address;
     end else begin
       lookup_entry <= encode_entry(entry_free);
@@ -494,51 +639,93 @@ module glc_lookup (
     end
   end
 
+  // the encoded store decides a cycle after its compare
+  logic       decision_valid;
+  logic [2:0] decision_entry;
+  logic [5:0] decision_set;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      decision_valid <= 1'b0;
+    end else begin
+      decision_valid <= lookup_valid;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    decision_entry <= lookup_entry;
+    decision_set <= lookup_address[5:0];
+  end
+
   always_comb begin
     lookup_locked = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (entry_locks[entry] && entry_address[entry][5:0] == lookup_address[5:0]) begin
+      if (entry_locks[entry] && entry_address[entry][5:0] == decision_set) begin
         lookup_locked[entry_way[entry]] = 1'b1;
       end
     end
   end
 
   // a failed lookup waits until a way or a miss register may have been freed
+  // The release is registered, so a lookup that fails in the cycle after one
+  // retries at once.
   logic release_ways;
 
-  assign release_ways = fill_done_valid || |(dispatch_grant & entry_locks);
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      release_ways <= 1'b0;
+    end else begin
+      release_ways <= fill_done_valid || |(dispatch_grant & entry_locks);
+    end
+  end
 
-  // decode command
-  logic [2:0] decode_pointer;
-  logic [ENTRIES-1:0] decode_grant;
+  // decode command, from a candidate chosen a cycle ahead
   logic decode_load;
-  logic [4:0] decode_grant_slot;
-  logic [5:0] decode_grant_set;
-  logic decode_grant_way;
+  logic decode_candidate_valid;
+  logic [ENTRIES-1:0] decode_candidate;
+  logic [ENTRIES-1:0] decode_grant;
+  logic [ENTRIES-1:0] decode_after;
+  logic [ENTRIES-1:0] decode_idle;
+  logic [ENTRIES-1:0] decode_next;
+  logic [4:0] decode_candidate_slot;
+  logic [5:0] decode_candidate_set;
+  logic decode_candidate_way;
 
-  assign decode_load = (!decode_valid || decode_ready) && |entry_decode;
-  assign decode_grant = decode_load ? pick_round_robin(entry_decode, decode_pointer) : '0;
+  assign decode_load = (!decode_valid || decode_ready) && decode_candidate_valid;
+  assign decode_grant = decode_load ? decode_candidate : '0;
+
+  assign decode_after = pick_oldest(entry_decode & ~decode_candidate);
+  assign decode_idle = decode_candidate_valid ? decode_candidate : pick_oldest(entry_decode);
+  assign decode_next = decode_load ? decode_after : decode_idle;
 
   always_comb begin
-    decode_grant_slot = '0;
-    decode_grant_set = '0;
-    decode_grant_way = 1'b0;
+    decode_candidate_slot = '0;
+    decode_candidate_set = '0;
+    decode_candidate_way = 1'b0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (decode_grant[entry]) begin
-        decode_grant_slot = decode_grant_slot | entry_slot[entry];
-        decode_grant_set = decode_grant_set | entry_address[entry][5:0];
-        decode_grant_way = decode_grant_way | entry_way[entry];
+      if (decode_candidate[entry]) begin
+        decode_candidate_slot = decode_candidate_slot | entry_slot[entry];
+        decode_candidate_set = decode_candidate_set | entry_address[entry][5:0];
+        decode_candidate_way = decode_candidate_way | entry_way[entry];
       end
     end
   end
 
   always_ff @(posedge clock) begin
     if (reset) begin
+      decode_candidate_valid <= 1'b0;
+      decode_candidate <= '0;
+    end else begin
+      decode_candidate_valid <= |decode_next;
+      decode_candidate <= decode_next;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
       decode_valid <= 1'b0;
-      decode_pointer <= '0;
     end else if (decode_load) begin
       decode_valid <= 1'b1;
-      decode_pointer <= encode_entry(decode_grant) + 3'd1;
     end else if (decode_ready) begin
       decode_valid <= 1'b0;
     end
@@ -546,22 +733,19 @@ module glc_lookup (
 
   always_ff @(posedge clock) begin
     if (decode_load) begin
-      decode_slot <= decode_grant_slot;
-      decode_set <= decode_grant_set;
-      decode_way <= decode_grant_way;
+      decode_slot <= decode_candidate_slot;
+      decode_set <= decode_candidate_set;
+      decode_way <= decode_candidate_way;
     end
   end
 
   // pending entry state
-  logic [ENTRIES-1:0] entry_insert;
   logic [ENTRIES-1:0] entry_load;
-  logic [4:0] insert_slot;
-
   logic [2:0] insert_state;
 
   assign entry_insert = insert ? entry_free : '0;
   assign entry_load = request_valid ? entry_free : '0;
-  assign insert_slot = any_match ? encode_slot(slot_match) : encode_slot(victim);
+  assign insert_slot = any_match ? encode_slot(slot_match) : victim_slot;
 
   always_comb begin
     if (any_match) begin
@@ -577,7 +761,7 @@ module glc_lookup (
     logic payload_clock;
     logic lookup_result;
 
-    assign lookup_result = lookup_valid && lookup_entry == entry;
+    assign lookup_result = decision_valid && decision_entry == entry;
 
     always_ff @(posedge clock) begin
       if (reset) begin
@@ -680,6 +864,8 @@ module glc_lookup (
   logic [3:0] pending_count;
   logic [3:0] pending_bound;
   logic intake;
+  logic room;
+  logic room_after_dispatch;
 
   always_comb begin
     pending_count = '0;
@@ -688,14 +874,16 @@ module glc_lookup (
     end
   end
 
-  assign pending_bound = pending_count + {3'b000, request_valid} + {3'b000, req_ready} - {3'b000, dispatch};
+  assign pending_bound = pending_count + {3'b000, request_valid} + {3'b000, req_ready};
+  assign room = pending_bound < 4'd8;
+  assign room_after_dispatch = pending_bound < 4'd9;
   assign intake = block_enable && !(flush_request && !flush_acknowledge);
 
   always_ff @(posedge clock) begin
     if (reset) begin
       req_ready <= 1'b0;
     end else begin
-      req_ready <= intake && pending_bound < 4'd8;
+      req_ready <= intake && (dispatch ? room_after_dispatch : room);
     end
   end
 
@@ -719,7 +907,7 @@ module glc_lookup (
       event_encoded_hit <= 1'b0;
     end else begin
       event_decoded_hit <= request_valid && |(slot_match & (slot_decoded | queued_slots));
-      event_encoded_hit <= lookup_valid && lookup_hit;
+      event_encoded_hit <= decision_valid && lookup_hit;
     end
   end
 
@@ -751,6 +939,12 @@ module glc_lookup (
 
   candidate_ready: assert property (@(posedge clock) disable iff (reset)
     !candidate_valid || (candidate & entry_ready) == candidate);
+
+  retry_waiting: assert property (@(posedge clock) disable iff (reset)
+    !retry_valid || (retry_candidate & entry_retry) == retry_candidate);
+
+  decode_waiting: assert property (@(posedge clock) disable iff (reset)
+    !decode_candidate_valid || (decode_candidate & entry_decode) == decode_candidate);
 
   entry_available: assert property (@(posedge clock) disable iff (reset)
     !insert || entry_free != '0);

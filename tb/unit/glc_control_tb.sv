@@ -480,12 +480,20 @@ module glc_control_tb;
   // protocol coverage
   int retries = 0;
   int forwards = 0;
+  int late_forwards = 0;
+  int stand_in_victims = 0;
   int locked_victims = 0;
 
   always @(posedge clock) begin
     if (!reset && lookup_valid) begin
-      retries += int'(!lookup_hit && !lookup_allocate);
       forwards += int'(store.tag_write_valid && store.tag_write_set == lookup_address[5:0]);
+    end
+    if (!reset && lookup.allocate) begin
+      stand_in_victims += int'(lookup.victim_slot != (lookup.first_free_valid ? lookup.first_free_slot : lookup.oldest_slot));
+    end
+    if (!reset && store.decision_valid) begin
+      retries += int'(!lookup_hit && !lookup_allocate);
+      late_forwards += int'(store.tag_write_valid && store.behind_same_set);
       locked_victims += int'(|lookup_locked);
     end
   end
@@ -727,9 +735,9 @@ module glc_control_tb;
     wait_idle("fast");
     check_events("fast");
 
-    $display("coverage: %0d decodes, %0d fills, %0d failed lookups, %0d forwarded tags, %0d lookups with a locked way",
-             decodes, fills, retries, forwards, locked_victims);
-    if (retries == 0 || forwards == 0 || locked_victims == 0) begin
+    $display("coverage: %0d decodes, %0d fills, %0d failed lookups, %0d and %0d tags forwarded to the compare and decision stages, %0d lookups with a locked way, %0d stand-in slot victims",
+             decodes, fills, retries, forwards, late_forwards, locked_victims, stand_in_victims);
+    if (retries == 0 || forwards == 0 || late_forwards == 0 || locked_victims == 0 || stand_in_victims == 0) begin
       $display("ERROR: a protocol case was never reached");
       errors++;
     end
