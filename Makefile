@@ -3,11 +3,12 @@ NUM_CORES ?= 4
 PYTHON ?= /usr/bin/python3
 SIGNOFF := signoff run signoff/glc.toml
 
-.PHONY: all model model-test bench mutants early floorplan-check ci signoff clean
+.PHONY: all model model-test bench mutants early ci ci-function ci-flow signoff clean
 
 all: place
 
 include flow/flow.mk
+-include scripts/checks.mk
 
 # protocol models, outside ci
 model:
@@ -21,18 +22,20 @@ bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
 
 mutants:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/mutants
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/mutants
 
-early: place-gp
-	$(SIGNOFF) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
+early: global_place
+	$(SIGNOFF) --early $(GLC_RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
-floorplan-check: place-gp
-	openroad -python -exit scripts/check_floorplan.py $(FLOW_RESULTS)/3_3_place_gp.odb
+# ci runs the function checks beside the flow
+ci-function: model-test
+	$(SIGNOFF) --only lock,design,bench,mutants -j 4 --out build/signoff/ci
 
-ci: model-test
-	$(SIGNOFF) --only lock,design,bench --out build/signoff/ci
-	$(MAKE) flow-ci
-	$(MAKE) early floorplan-check
+ci-flow: flow-ci
+	$(MAKE) early
+
+ci:
+	$(MAKE) -j 2 --output-sync=target ci-function ci-flow
 
 signoff:
 	$(SIGNOFF) --out build/signoff/full
