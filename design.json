@@ -51,7 +51,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=ring",
-      "+test=fp"
+      "+test=fp",
+      "+test=edges"
     ]
   },
   "spec": "doc/specification.rst",

@@ -143,6 +143,11 @@ module glc_tb;
   int            active_tag;
   longint        request_timeout;
 
+  // beats of one request with tri_ready held high, where only a store window may open a gap
+  bit           gap_check_on;
+  longint       tag_last_beat [256];
+  int           tag_gaps [256];
+
   // triangle port
   int           tri_ready_percent;
   int           stall_left;
@@ -313,8 +318,16 @@ module glc_tb;
     end
     if (active_tag >= 0 && active_tag != tag)
       fail($sformatf("beat for tag %0d inside the response to tag %0d", tag, active_tag));
-    if (tag_first[tag] < 0)
+    if (tag_first[tag] < 0) begin
       tag_first[tag] = core_cycle;
+      tag_gaps[tag] = 0;
+    end else if (core_cycle > tag_last_beat[tag] + 1) begin
+      tag_gaps[tag]++;
+      if (gap_check_on && tri_ready_percent == 100 && tag_gaps[tag] > 1)
+        fail($sformatf("tag %0d address %h: a second gap in its beats, %0d cycles after beat %0d; assembly keeps the store after a window until its request ends",
+                       tag, tag_address[tag], core_cycle - tag_last_beat[tag], tag_next[tag]));
+    end
+    tag_last_beat[tag] = core_cycle;
 
     selected = 0;
     for (int t = 0; t < 16; t++)
@@ -758,6 +771,7 @@ module glc_tb;
     ring_traffic_percent = 30;
     traffic_gap_percent = 0;
     tri_ready_percent = 100;
+    gap_check_on = 1;
     set_l1(8, 40, 100, 0);
 
     for (int block = 0; block < 24; block++)
@@ -1001,12 +1015,12 @@ module glc_tb;
     int unsigned address;
     int serial;
     int unused;
-    int storm_worst;
     logic [31:0] value;
     watchdog_cycles = 60000;
     ring_traffic_percent = 30;
     traffic_gap_percent = 0;
     tri_ready_percent = 100;
+    gap_check_on = 1;
     set_l1(0, 0, 100, 0);
 
     hot = new_block(3, typical_block(16));
@@ -1028,15 +1042,14 @@ module glc_tb;
     $display("FIGURE hit_latency_decode_cycles %0d", decode_latency_worst);
     $display("FIGURE decode_cycles %0d", decode_cycles_read);
 
-    // a run of decodes must not starve hits
+    // a run of decodes must not starve hits, which meet at most one window each
     set_l1(0, 4, 100, 0);
     wait_idle();
-    storm_worst = 0;
-    for (int block = 0; block < 24; block++) begin
+    for (int block = 0; block < 48; block++) begin
       address = new_block(random_range(0, 63), typical_block(16));
       issue(address, 16'hFFFF, serial);
-      if (block % 3 == 2)
-        issue(hot, 16'(random32()) | 16'h1, serial);
+      if (block % 2 == 1)
+        issue(hot, block % 4 == 1 ? 16'hFFFF : 16'(random32()) | 16'h1, serial);
     end
     wait_idle();
     check_counters("decode_edge");
@@ -1455,6 +1468,221 @@ module glc_tb;
     check_counters("ring");
   endtask
 
+  // bounded waits
+  task automatic wait_misses(input int count, input int limit, output bit reached);
+    int waited;
+    waited = 0;
+    while (misses_outstanding != count && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    reached = misses_outstanding == count;
+  endtask
+
+  task automatic wait_accepted(input int serial, input int limit, output bit reached);
+    int waited;
+    waited = 0;
+    while (!serial_accept.exists(serial) && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    reached = serial_accept.exists(serial);
+  endtask
+
+  function automatic int accepted_count(input int first_serial, input int count);
+    int accepted;
+    accepted = 0;
+    for (int serial = first_serial; serial < first_serial + count; serial++)
+      if (serial_accept.exists(serial))
+        accepted++;
+    return accepted;
+  endfunction
+
+  // the store in all 64 sets, the miss registers and the pending buffer at their limits
+  task automatic test_edges();
+    int unsigned pair [128];
+    int unsigned order [128];
+    int unsigned address;
+    int unsigned held [12];
+    int unsigned released;
+    int unsigned swap;
+    int serial;
+    int first_serial;
+    int serials [12];
+    int pick;
+    bit reached;
+    longint cleared_cycle;
+    logic [31:0] decoded;
+    logic [31:0] encoded;
+    logic [31:0] misses;
+    watchdog_cycles = 60000;
+    ring_traffic_percent = 30;
+    traffic_gap_percent = 0;
+    withdraw_percent = 0;
+    tri_ready_percent = 100;
+    gap_check_on = 1;
+    set_l1(0, 12, 100, 0);
+
+    // two blocks in every set, each fetched once however often it is asked for
+    for (int set = 0; set < 64; set++) begin
+      pair[2 * set] = new_block(set, typical_block(random_range(1, 16)));
+      pair[2 * set + 1] = new_block(set, typical_block(random_range(1, 16)));
+    end
+    settle();
+    read_counters(decoded, encoded, misses);
+
+    // a fill in set s+32 completes while the fill of set s is outstanding
+    set_l1(0, 0, 100, 0);
+    for (int set = 0; set < 32; set++) begin
+      fill_hold_address[pair[2 * set]] = 1;
+      issue(pair[2 * set], selecting_mask(pair[2 * set], 50), first_serial);
+      while (!miss_pending_address.exists(pair[2 * set]))
+        @(posedge core_clk);
+      issue(pair[2 * set + 64], selecting_mask(pair[2 * set + 64], 50), serial);
+      wait_done(serial);
+      issue(pair[2 * set + 1], selecting_mask(pair[2 * set + 1], 50), serial);
+      issue(pair[2 * set + 65], selecting_mask(pair[2 * set + 65], 50), serial);
+      cycles(random_range(0, 6));
+      fill_hold_address.delete(pair[2 * set]);
+      wait_done(first_serial);
+    end
+    wait_idle();
+    expect_counter_steps("first request to each of 128 blocks", decoded, encoded, misses, 0, 0, 128);
+
+    set_l1(0, 12, 100, 0);
+    for (int pass = 0; pass < 2; pass++) begin
+      read_counters(decoded, encoded, misses);
+      for (int entry = 0; entry < 128; entry++)
+        order[entry] = pair[entry];
+      for (int entry = 127; entry > 0; entry--) begin
+        pick = random_range(0, entry);
+        swap = order[entry];
+        order[entry] = order[pick];
+        order[pick] = swap;
+      end
+      foreach (order[entry])
+        issue(order[entry], random_mask(order[entry]), serial);
+      wait_idle();
+      count_hits_only($sformatf("pass %0d over two blocks in every set", pass + 2), decoded, encoded, misses, 128, 96);
+    end
+    foreach (pair[entry])
+      if (miss_count_by_address[pair[entry]] != 1)
+        fail($sformatf("block %h, one of two in set %0d, was fetched %0d times", pair[entry], entry / 2,
+                       miss_count_by_address[pair[entry]]));
+
+    // after a flush, and after a core reset, every block misses again and returns its new contents
+    for (int round = 0; round < 2; round++) begin
+      wait_idle();
+      cleared_cycle = core_cycle;
+      if (round == 0) begin
+        flush_and_wait("flush of a full store");
+      end else begin
+        settle();
+        core_reset(15.0);
+        ready_deadline = core_cycle + 6;
+        cycles(8);
+      end
+      foreach (pair[entry])
+        store_block(pair[entry], typical_block(random_range(1, 16)));
+      for (int entry = 0; entry < 128; entry++)
+        issue(pair[(entry * 37 + 11 * round) % 128], 16'hFFFF, serial);
+      wait_idle();
+      foreach (pair[entry])
+        if (!last_miss_cycle.exists(pair[entry]) || last_miss_cycle[pair[entry]] < cleared_cycle
+            || miss_count_by_address[pair[entry]] != round + 2)
+          fail($sformatf("block %h in set %0d was fetched %0d times, the last in cycle %0d, after the %s in cycle %0d",
+                         pair[entry], entry / 2, miss_count_by_address[pair[entry]], last_miss_cycle[pair[entry]],
+                         round == 0 ? "flush" : "core reset", cleared_cycle));
+      if (round == 1) begin
+        check_counters("after a core reset with a full store");
+        counter_bounds_on = 1;
+      end
+    end
+
+    // a second request while the fill of its block is held, for blocks that take every slot
+    set_l1(0, 0, 100, 0);
+    settle();
+    read_counters(decoded, encoded, misses);
+    for (int block = 0; block < 40; block++) begin
+      address = new_block(random_range(0, 63), typical_block(random_range(1, 16)));
+      fill_hold_address[address] = 1;
+      issue(address, selecting_mask(address, 50), first_serial);
+      while (!miss_pending_address.exists(address))
+        @(posedge core_clk);
+      issue(address, random_mask(address), serial);
+      wait_accepted(serial, 64, reached);
+      cycles(random_range(1, 8));
+      if (!reached)
+        fail($sformatf("a second request to block %h, whose fill is held, was not accepted", address));
+      fill_hold_address.delete(address);
+      wait_done(serial);
+      wait_done(first_serial);
+    end
+    wait_idle();
+    expect_counter_steps("second requests to blocks whose fill was under way", decoded, encoded, misses, 0, 0, 40);
+
+    // four misses outstanding, two more waiting for a miss register as each fill ends
+    for (int round = 0; round < 3; round++) begin
+      wait_idle();
+      for (int block = 0; block < 6; block++) begin
+        held[block] = new_block(10 * block + round, typical_block(random_range(1, 16)));
+        fill_hold_address[held[block]] = 1;
+        issue(held[block], selecting_mask(held[block], 50), serials[block]);
+      end
+      wait_misses(4, 200, reached);
+      cycles(40);
+      if (misses_outstanding != 4)
+        fail($sformatf("round %0d: %0d misses outstanding with every fill held and six blocks missing, expected 4",
+                       round, misses_outstanding));
+      for (int release_count = 0; release_count < 2; release_count++) begin
+        pick = -1;
+        for (int block = 0; block < 6; block++)
+          if (pick < 0 && miss_pending_address.exists(held[block]) && fill_hold_address.exists(held[block]))
+            pick = block;
+        if (pick < 0)
+          break;
+        fill_hold_address.delete(held[pick]);
+        wait_misses(3, 200, reached);
+        if (!reached)
+          fail($sformatf("round %0d: a released fill did not end", round));
+        wait_misses(4, 64, reached);
+        if (!reached)
+          fail($sformatf("round %0d: no miss followed the end of a fill while a request waited for a miss register", round));
+      end
+      fill_hold_address.delete();
+      foreach (serials[block])
+        if (block < 6)
+          wait_done(serials[block]);
+    end
+
+    // the pending buffer full of misses while req_valid is held, then one entry freed
+    wait_idle();
+    first_serial = next_serial;
+    for (int block = 0; block < 12; block++) begin
+      held[block] = new_block(5 * block + 1, typical_block(random_range(1, 16)));
+      fill_hold_address[held[block]] = 1;
+      issue(held[block], selecting_mask(held[block], 50), serials[block]);
+    end
+    cycles(150);
+    if (accepted_count(first_serial, 12) != 8 || misses_outstanding != 4)
+      fail($sformatf("with every fill held, %0d of 12 missing requests accepted and %0d misses outstanding; the pending buffer holds 8",
+                     accepted_count(first_serial, 12), misses_outstanding));
+    released = 0;
+    for (int block = 0; block < 12; block++)
+      if (released == 0 && miss_pending_address.exists(held[block]))
+        released = held[block];
+    fill_hold_address.delete(released);
+    cycles(100);
+    if (accepted_count(first_serial, 12) != 9)
+      fail($sformatf("after one request of a full pending buffer completed, %0d of 12 requests are accepted, expected 9",
+                     accepted_count(first_serial, 12)));
+    fill_hold_address.delete();
+    foreach (serials[block])
+      wait_done(serials[block]);
+    wait_idle();
+    check_counters("edges");
+  endtask
+
   // floating-point cases: the exact rebuild through the port
   logic [31:0]   case_words [0:8191];
   logic [1023:0] case_blocks [0:15];
@@ -1495,6 +1723,7 @@ module glc_tb;
     ring_traffic_percent = 20;
     traffic_gap_percent = 0;
     tri_ready_percent = 100;
+    gap_check_on = 1;
     set_l1(0, 10, 100, 0);
 
     // the model's cases against the bench's own rebuild
@@ -1606,6 +1835,22 @@ module glc_tb;
         @(posedge core_clk);
     end
 
+    // quiet and signalling nans with a single payload bit, each bit on every axis
+    for (int round = 0; round < 23; round++) begin
+      block = typical_block(16);
+      for (int axis_index = 0; axis_index < 3; axis_index++)
+        block[32 * axis_index +: 32] = {1'(random32()), 8'hFF, 23'(1) << ((round + 8 * axis_index) % 23)};
+      for (int vertex = 0; vertex < 16; vertex++)
+        for (int axis_index = 0; axis_index < 3; axis_index++)
+          block[DELTA_LOW + 36 * vertex + 12 * axis_index +: 12] = 12'(random_range(1, 4095));
+      for (int triangle = 0; triangle < 16; triangle++)
+        block[INDEX_DELTA_LOW + 12 * triangle +: 12] = 12'h111;
+      address = new_block(random_range(0, 63), block);
+      issue(address, 16'hFFFF, serial);
+      while (request_queue.size() > 8)
+        @(posedge core_clk);
+    end
+
     // any bits, and the header corners of the index decode
     for (int round = 0; round < 32; round++) begin
       block = wild_block();
@@ -1672,6 +1917,8 @@ module glc_tb;
       tag_serial[tag] = 0;
       tag_accept[tag] = 0;
       tag_first[tag] = 0;
+      tag_last_beat[tag] = 0;
+      tag_gaps[tag] = 0;
       tag_vertices[tag] = '0;
       tag_indices[tag] = '0;
       tag_count[tag] = 0;
@@ -1681,6 +1928,7 @@ module glc_tb;
     active_tag = -1;
     request_timeout = 6000;
     tri_ready_percent = 100;
+    gap_check_on = 0;
     stall_left = 0;
     tri_waiting = 0;
     tri_held = '0;
@@ -1718,6 +1966,7 @@ module glc_tb;
       "ring_reset":  test_ring_reset();
       "ring":        test_ring();
       "fp":          test_fp();
+      "edges":       test_edges();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -1,0 +1,21 @@
+CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+CHECKS_RESULTS ?= $(CHECKS_ROOT)/build/flow/results/asap7/glc/base
+PYTHON ?= python3
+
+# netlists under check
+RESET_X_NETLIST ?= $(CHECKS_RESULTS)/1_2_yosys.v
+SCAN_NETLIST ?= $(CHECKS_RESULTS)/3_place.v
+
+.PHONY: reset-x-check scan-check
+
+reset-x-check: $(RESET_X_NETLIST)
+	$(PYTHON) $(CHECKS_ROOT)/scripts/reset_x_check.py --netlist $(RESET_X_NETLIST) --out $(CHECKS_ROOT)/build/reset_x
+
+scan-check: $(SCAN_NETLIST)
+	$(PYTHON) $(CHECKS_ROOT)/scripts/scan_shift_check.py $(SCAN_NETLIST) --out $(CHECKS_ROOT)/build/scan_check
+
+# placed netlist for the chain trace
+$(CHECKS_RESULTS)/3_place.v: $(CHECKS_RESULTS)/3_place.odb
+	echo 'read_db $<; write_verilog $@' > $@.tcl
+	openroad -no_init -no_splash -exit $@.tcl
+	rm -f $@.tcl
