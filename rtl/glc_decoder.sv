@@ -47,6 +47,7 @@ module glc_decoder #(
   logic [5:0]  set;
   logic        way;
   logic [1:0]  read_return;
+  logic        triangles_loaded;
   logic        input_active;
   logic [3:0]  input_step;
   logic [3:0]  write_step;
@@ -107,7 +108,7 @@ module glc_decoder #(
 
   glc_clock_gate triangle_gate (
     .clock(clock),
-    .enable(read_return[1]),
+    .enable(read_return[1] || triangles_loaded || index_due),
     .test_enable(scan_enable),
     .gated_clock(triangle_clock)
   );
@@ -138,8 +139,14 @@ module glc_decoder #(
     end
   end
 
+  // Triangle pairs shift down one pair a step, like the deltas. The first pair
+  // leaves in the cycle after the load, to have its sums ready for the first step.
   always_ff @(posedge triangle_clock) begin
-    triangles <= encoded_read_data[415:224];
+    if (read_return[1]) begin
+      triangles <= encoded_read_data[415:224];
+    end else begin
+      triangles <= {24'd0, triangles[191:24]};
+    end
   end
 
   // command and encoded reads
@@ -153,9 +160,11 @@ module glc_decoder #(
     if (reset) begin
       state <= IDLE;
       read_return <= 2'b00;
+      triangles_loaded <= 1'b0;
       store_request <= 1'b0;
     end else begin
       read_return <= {(state == READ_HIGH) && encoded_read_grant, (state == READ_LOW) && encoded_read_grant};
+      triangles_loaded <= read_return[1];
 
       case (state)
         IDLE: begin
@@ -307,18 +316,39 @@ module glc_decoder #(
   end
 
   // index loop, one step ahead of each of the first eight write steps
-  logic [23:0]     triangle_pair;
+  // The deltas of each pair are summed among themselves a step ahead, so the loop
+  // from one running index to the next is a single 4-bit add.
+  logic [5:0][3:0] pair_delta;
+  logic [3:0]      first_two;
+  logic [3:0]      middle_two;
+  logic [3:0]      last_two;
+  logic [5:0][3:0] pair_sum;
+  logic [5:0][3:0] pair_offset;
   logic [5:0][3:0] corner_index;
 
   assign index_due = (|lane_due) && !index_step[3];
-  assign triangle_pair = triangles[24*index_step[2:0] +: 24];
+  assign pair_delta = triangles[23:0];
+
+  assign first_two = pair_delta[0] + pair_delta[1];
+  assign middle_two = pair_delta[2] + pair_delta[3];
+  assign last_two = pair_delta[4] + pair_delta[5];
+
+  assign pair_sum[0] = pair_delta[0];
+  assign pair_sum[1] = first_two;
+  assign pair_sum[2] = first_two + pair_delta[2];
+  assign pair_sum[3] = first_two + middle_two;
+  assign pair_sum[4] = pair_sum[3] + pair_delta[4];
+  assign pair_sum[5] = pair_sum[3] + last_two;
+
+  always_ff @(posedge clock) begin
+    if (triangles_loaded || index_due) begin
+      pair_offset <= pair_sum;
+    end
+  end
 
   always_comb begin
-    logic [3:0] sum;
-    sum = running_index;
     for (int corner = 0; corner < 6; corner++) begin
-      sum = sum + triangle_pair[4*corner +: 4];
-      corner_index[corner] = sum;
+      corner_index[corner] = running_index + pair_offset[corner];
     end
   end
 
