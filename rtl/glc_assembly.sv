@@ -131,28 +131,43 @@ module glc_assembly #(
   logic                   credit_available;
   logic                   credit_return;
   logic                   issue;
+  logic                   current_issue;
+  logic                   direct_read;
   logic                   take_hit;
 
-  assign issue = source_valid && credit_available && (source_none || !store_request);
-  assign hit_ready = !current_valid || (issue && source_last);
+  // hit_ready and the loads below use only registered state and hit_valid, so the
+  // triangle selection of a new request stays off their paths
+  assign current_issue = current_valid && credit_available && (current_none || !store_request);
+  assign issue = current_valid ? current_issue : hit_valid && credit_available && (hit_none || !store_request);
+  assign hit_ready = !current_valid || (current_issue && current_last);
   assign take_hit = hit_valid && hit_ready;
 
   assign index_read_enable = issue && !source_none;
   assign index_read_row = {source_slot, source_triangle[3:1]};
+
+  // A request that selects nothing has an empty mask either way, so the choice of
+  // mask for a new request ignores hit_none.
+  assign direct_read = credit_available && !store_request;
 
   always_ff @(posedge clock) begin
     if (reset) begin
       current_valid <= 1'b0;
       current_none <= 1'b0;
       current_mask <= '0;
-    end else if (take_hit && !(issue && !current_valid)) begin
-      current_valid <= 1'b1;
-      current_none <= hit_none;
-      current_mask <= hit_selection;
-    end else if (issue) begin
-      current_valid <= !source_last;
-      current_none <= 1'b0;
-      current_mask <= source_remaining;
+    end else if (current_valid) begin
+      if (take_hit) begin
+        current_valid <= 1'b1;
+        current_none <= hit_none;
+        current_mask <= hit_selection;
+      end else if (current_issue) begin
+        current_valid <= !current_last;
+        current_none <= 1'b0;
+        current_mask <= current_remaining;
+      end
+    end else if (hit_valid) begin
+      current_valid <= !(issue && hit_last);
+      current_none <= hit_none && !issue;
+      current_mask <= direct_read ? hit_remaining : hit_selection;
     end
   end
 
@@ -172,7 +187,7 @@ module glc_assembly #(
       keep_store <= 1'b0;
     end else if (store_request) begin
       keep_store <= 1'b1;
-    end else if (!current_valid || (issue && source_last)) begin
+    end else if (!current_valid || (current_issue && current_last)) begin
       keep_store <= 1'b0;
     end
   end
@@ -196,8 +211,10 @@ module glc_assembly #(
     end
   end
 
+  // The read fields load whenever a triangle could issue, so their enable does not
+  // wait for the selection of a new request. Only read_valid says that a read was issued.
   always_ff @(posedge clock) begin
-    if (issue) begin
+    if (source_valid && credit_available) begin
       read_none <= source_none;
       read_last <= source_last;
       read_slot <= source_slot;
@@ -244,9 +261,11 @@ module glc_assembly #(
     end
   end
 
+  // Bank data goes into a buffer entry as it is, and into the head through one
+  // and-or level that also zeroes a none beat, to keep the path from the banks short.
   triangle_t incoming;
 
-  assign incoming.vertex = data_none ? '0 : vertex_read_data;
+  assign incoming.vertex = vertex_read_data;
   assign incoming.primitive_id = data_primitive;
   assign incoming.tag = data_tag;
 
@@ -254,7 +273,7 @@ module glc_assembly #(
   logic                    head_free;
   logic                    head_load;
   logic [COUNT_BITS-1:0]   buffer_count;
-  logic [POINTER_BITS-1:0] buffer_read;
+  logic [BUFFER_ENTRIES-1:0] buffer_read;
   logic [POINTER_BITS-1:0] buffer_write;
   logic                    buffer_empty;
   logic                    buffer_push;
@@ -274,7 +293,7 @@ module glc_assembly #(
   always_ff @(posedge clock) begin
     if (reset) begin
       buffer_count <= '0;
-      buffer_read <= '0;
+      buffer_read <= BUFFER_ENTRIES'(1);
       buffer_write <= '0;
     end else begin
       buffer_count <= buffer_count + COUNT_BITS'(buffer_push) - COUNT_BITS'(buffer_pop);
@@ -282,7 +301,7 @@ module glc_assembly #(
         buffer_write <= buffer_write == POINTER_BITS'(BUFFER_ENTRIES - 1) ? '0 : buffer_write + 1'b1;
       end
       if (buffer_pop) begin
-        buffer_read <= buffer_read == POINTER_BITS'(BUFFER_ENTRIES - 1) ? '0 : buffer_read + 1'b1;
+        buffer_read <= {buffer_read[BUFFER_ENTRIES-2:0], buffer_read[BUFFER_ENTRIES-1]};
       end
     end
   end
@@ -325,8 +344,32 @@ module glc_assembly #(
     .gated_clock(head_clock)
   );
 
+  // The read pointer is one-hot, so each of its bits selects one entry of the
+  // wide read multiplexer instead of every entry.
+  triangle_t buffer_head;
+  logic      buffer_head_last;
+  logic      buffer_head_none;
+  logic      head_from_data;
+  logic      head_from_buffer;
+
+  always_comb begin
+    buffer_head = '0;
+    buffer_head_last = 1'b0;
+    buffer_head_none = 1'b0;
+    for (int entry = 0; entry < BUFFER_ENTRIES; entry++) begin
+      buffer_head = buffer_head | ({$bits(triangle_t){buffer_read[entry]}} & buffer[entry]);
+      buffer_head_last = buffer_head_last || (buffer_read[entry] && buffer_last[entry]);
+      buffer_head_none = buffer_head_none || (buffer_read[entry] && buffer_none[entry]);
+    end
+  end
+
+  assign head_from_data = buffer_empty && !data_none;
+  assign head_from_buffer = !buffer_empty && !buffer_head_none;
+
   always_ff @(posedge head_clock) begin
-    head <= buffer_empty ? incoming : buffer[buffer_read];
+    head.vertex <= ({288{head_from_data}} & incoming.vertex) | ({288{head_from_buffer}} & buffer_head.vertex);
+    head.primitive_id <= buffer_empty ? incoming.primitive_id : buffer_head.primitive_id;
+    head.tag <= buffer_empty ? incoming.tag : buffer_head.tag;
   end
 
   always_ff @(posedge clock) begin
@@ -342,8 +385,8 @@ module glc_assembly #(
       tri_last <= 1'b0;
       tri_none <= 1'b0;
     end else if (head_load) begin
-      tri_last <= buffer_empty ? data_last : buffer_last[buffer_read];
-      tri_none <= buffer_empty ? data_none : buffer_none[buffer_read];
+      tri_last <= buffer_empty ? data_last : buffer_head_last;
+      tri_none <= buffer_empty ? data_none : buffer_head_none;
     end
   end
 
@@ -366,7 +409,13 @@ module glc_assembly #(
     end
   end
 
-  assign credits_next = credits - CREDIT_BITS'(issue) + CREDIT_BITS'(credit_return);
+  // both counts are formed ahead of issue, which selects one of them last
+  logic [CREDIT_BITS-1:0] credits_kept;
+  logic [CREDIT_BITS-1:0] credits_used;
+
+  assign credits_kept = credits + CREDIT_BITS'(credit_return);
+  assign credits_used = credits_kept - CREDIT_BITS'(1);
+  assign credits_next = issue ? credits_used : credits_kept;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -374,7 +423,7 @@ module glc_assembly #(
       credit_available <= 1'b1;
     end else begin
       credits <= credits_next;
-      credit_available <= credits_next != '0;
+      credit_available <= issue ? (credits_used != '0) : (credits_kept != '0);
     end
   end
 

@@ -22,9 +22,11 @@ module glc_vertex_store (
   // units whose outputs are not yet defined.
 
   // vertex copies, one per corner
+  localparam int SELECT_GROUPS = 8;
+  localparam int GROUP_BITS = 96 / SELECT_GROUPS;
+
   for (genvar copy = 0; copy < 3; copy++) begin : vertex_copy
     logic [1:0][127:0] bank_read_data;
-    logic              bank_select;
 
     for (genvar bank = 0; bank < 2; bank++) begin : vertex_bank
       logic       read;
@@ -44,11 +46,21 @@ module glc_vertex_store (
       );
     end
 
-    always_ff @(posedge clock) begin
-      bank_select <= vertex_read_index[copy][0];
-    end
+    // Every twelve bits of the bank multiplexer have their own select register,
+    // which placement puts beside them. The keep attribute stops synthesis from
+    // merging the registers back into one.
+    for (genvar group = 0; group < SELECT_GROUPS; group++) begin : select_group
+      logic bank_select;
 
-    assign vertex_read_data[copy] = bank_select ? bank_read_data[1][95:0] : bank_read_data[0][95:0];
+      (* keep *)
+      always_ff @(posedge clock) begin
+        bank_select <= vertex_read_index[copy][0];
+      end
+
+      assign vertex_read_data[copy][GROUP_BITS*group +: GROUP_BITS] =
+        bank_select ? bank_read_data[1][GROUP_BITS*group +: GROUP_BITS]
+                    : bank_read_data[0][GROUP_BITS*group +: GROUP_BITS];
+    end
   end
 
   // index table

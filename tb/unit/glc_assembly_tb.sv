@@ -97,7 +97,7 @@ module glc_assembly_tb;
       if (vertex_read_enable[copy]) begin
         vertex_read_data[copy] <= writing ? {3{32'hDEADBEEF}} : vertex(copy, vertex_read_slot, vertex_read_index[copy]);
       end else begin
-        vertex_read_data[copy] <= 'x;
+        vertex_read_data[copy] <= {$urandom, $urandom, $urandom};
       end
     end
   end
