@@ -1523,6 +1523,25 @@ module glc_tb;
     gap_check_on = 1;
     set_l1(0, 12, 100, 0);
 
+    // since the reset 32 blocks at most and two in a set at most, so every block stays decoded
+    settle();
+    read_counters(decoded, encoded, misses);
+    for (int block = 0; block < 32; block++) begin
+      order[block] = new_block(block / 2 + 7, typical_block(random_range(1, 16)));
+      issue(order[block], random_mask(order[block]), serial);
+      wait_done(serial);
+    end
+    expect_counter_steps("first request to each of 32 blocks", decoded, encoded, misses, 0, 0, 32);
+    for (int pass = 0; pass < 2; pass++) begin
+      read_counters(decoded, encoded, misses);
+      for (int block = 0; block < 32; block++) begin
+        address = order[(block * 13 + 5 * pass) % 32];
+        issue(address, random_mask(address), serial);
+      end
+      wait_idle();
+      expect_counter_steps($sformatf("pass %0d over 32 decoded blocks", pass + 2), decoded, encoded, misses, 32, 0, 0);
+    end
+
     // two blocks in every set, each fetched once however often it is asked for
     for (int set = 0; set < 64; set++) begin
       pair[2 * set] = new_block(set, typical_block(random_range(1, 16)));
