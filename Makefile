@@ -28,7 +28,7 @@ early: global_place
 	$(SIGNOFF) --early $(GLC_RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
 # ci runs the function checks beside the flow
-ci-function: model-test
+ci-function: model-test reset-x-rtl
 	$(SIGNOFF) --only lock,design,bench,mutants -j 4 --out build/signoff/ci
 
 ci-flow: flow-ci

@@ -6,7 +6,10 @@ PYTHON ?= python3
 RESET_X_NETLIST ?= $(CHECKS_RESULTS)/1_2_yosys.v
 SCAN_NETLIST ?= $(CHECKS_RESULTS)/3_place.v
 
-.PHONY: reset-x-check scan-check
+.PHONY: reset-x-check reset-x-rtl scan-check
+
+reset-x-rtl:
+	$(PYTHON) $(CHECKS_ROOT)/scripts/reset_x_check.py --out $(CHECKS_ROOT)/build/reset_x_rtl
 
 reset-x-check: $(RESET_X_NETLIST)
 	$(PYTHON) $(CHECKS_ROOT)/scripts/reset_x_check.py --netlist $(RESET_X_NETLIST) --out $(CHECKS_ROOT)/build/reset_x

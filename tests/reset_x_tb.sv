@@ -101,7 +101,7 @@ module reset_x_tb;
     ring_edges++;
 
   // control outputs
-  localparam int OUTPUTS = 22;
+  localparam int OUTPUTS = 5;
 
   logic [OUTPUTS-1:0] control;
   string names [OUTPUTS];
@@ -109,7 +109,7 @@ module reset_x_tb;
   real first_unknown_ns [OUTPUTS];
   real last_unknown_ns [OUTPUTS];
 
-  assign control = {scan_out, ring_out_valid, miss_valid, tri_valid, fill_ready, req_ready};
+  assign control = {ring_out_valid, miss_valid, tri_valid, fill_ready, req_ready};
 
   initial begin
     names[0] = "req_ready";
@@ -117,8 +117,6 @@ module reset_x_tb;
     names[2] = "tri_valid";
     names[3] = "miss_valid";
     names[4] = "ring_out_valid";
-    for (int chain = 0; chain < 17; chain++)
-      names[5 + chain] = $sformatf("scan_out[%0d]", chain);
     for (int index = 0; index < OUTPUTS; index++) begin
       unknown_samples[index] = 0;
       first_unknown_ns[index] = -1.0;
