@@ -124,13 +124,12 @@ module glc_vertex_lane (
     assign saturate_rise = !exponent_gap[8] && (exponent_gap >= 9'd43);
     assign saturate_fall = exponent_gap[8] && (exponent_gap <= 9'h1e0);
 
-    // stage 1, delta and scales
+    // stage 1, delta magnitude, leading zeros and alignment
     logic [11:0] delta_bits;
     logic        delta_sign;
     logic [11:0] delta_magnitude;
     logic [15:0] delta_probe;
     logic [3:0]  delta_lead;
-    logic [11:0] delta_normal;
     logic        delta_larger;
     logic [5:0]  rise;
     logic [5:0]  fall;
@@ -142,8 +141,6 @@ module glc_vertex_lane (
     assign delta_probe = {delta_magnitude, 4'hf};
 
     assign delta_lead = leading_zeros_16(delta_probe);
-
-    assign delta_normal = delta_magnitude << delta_lead;
 
     // A normalised delta has scale exponent - lead, which exceeds the anchor scale
     // when the gap is larger than the lead. The lead is at most 11, so a gap
@@ -158,7 +155,7 @@ module glc_vertex_lane (
 
     logic        first_delta_zero;
     logic        first_delta_sign;
-    logic [11:0] first_delta_normal;
+    logic [11:0] first_delta_magnitude;
     logic [3:0]  first_delta_lead;
     logic        first_delta_larger;
     logic [4:0]  first_alignment;
@@ -166,20 +163,24 @@ module glc_vertex_lane (
     always_ff @(posedge stage_clock[0]) begin
       first_delta_zero <= (delta_bits == '0);
       first_delta_sign <= delta_sign;
-      first_delta_normal <= delta_normal;
+      first_delta_magnitude <= delta_magnitude;
       first_delta_lead <= delta_lead;
       first_delta_larger <= delta_larger;
       first_alignment <= alignment;
     end
 
-    // stage 2, alignment
+    // stage 2, normalisation and alignment
+    logic [11:0] delta_normal;
+
+    assign delta_normal = first_delta_magnitude << first_delta_lead;
+
     logic [23:0] larger;
     logic [26:0] smaller_window;
     logic        sticky;
     logic [7:0]  larger_scale;
 
-    assign larger = first_delta_larger ? {first_delta_normal, 12'd0} : anchor_significand;
-    assign smaller_window = first_delta_larger ? {anchor_significand, 3'b000} : {first_delta_normal, 15'd0};
+    assign larger = first_delta_larger ? {delta_normal, 12'd0} : anchor_significand;
+    assign smaller_window = first_delta_larger ? {anchor_significand, 3'b000} : {delta_normal, 15'd0};
     assign sticky = |(smaller_window & ~(27'h7ffffff << first_alignment));
     assign larger_scale = first_delta_larger ? exponent - {4'd0, first_delta_lead} : anchor_scale;
 
