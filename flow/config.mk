@@ -36,6 +36,10 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 
+# the SDC sets its periods by mode, which the flow's own parser can't read, so the
+# core period is given to abc here
+export ABC_CLOCK_PERIOD_IN_PS = 943
+
 # floorplan
 export GLC_SCAN_EXCLUDE = *reset_sync*
 export GLC_UTILIZATION = 0.52
