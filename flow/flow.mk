@@ -11,7 +11,8 @@ GLC_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 GLC_ORFS_VARS = DESIGN_CONFIG=$(GLC_ROOT)/flow/config.mk WORK_HOME=$(GLC_WORK) NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(GLC_DONT_USE)" $(if $(GLC_RTL),GLC_RTL="$(GLC_RTL)") $(if $(GLC_SDC),GLC_SDC=$(GLC_SDC))
-GLC_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) $(GLC_ORFS_VARS)
+# the flow's own targets run one at a time, also under make -j
+GLC_ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) $(GLC_ORFS_VARS)
 
 GLC_SDC_USED = $(if $(GLC_SDC),$(GLC_SDC),$(GLC_ROOT)/constraints/glc.sdc)
 GLC_RTL_USED = $(sort $(wildcard $(if $(GLC_RTL),$(GLC_RTL),$(GLC_ROOT)/rtl/*.sv)))
