@@ -98,18 +98,37 @@ module glc_encoded_store (
   end
 
   // decision stage
-  // The compare result is registered and the way is chosen a cycle later. A tag
-  // write in that cycle comes from the decision of the cycle before, so its set
-  // and tag are compared with this lookup's a cycle ahead and forwarded here.
+  // The compare result and the set's way state are registered, and the way is
+  // chosen a cycle later. The set state is written in the cycle after the
+  // decision, so the compare adds the write of that cycle to what it reads, and
+  // the decision adds the decision of the lookup ahead and a last fill beat.
+  // A tag write in the decision cycle comes from that decision too, so its tag is
+  // compared with this lookup's a cycle ahead and forwarded.
   logic        decision_valid;
   logic [31:0] decision_address;
   logic [5:0]  decision_set;
   logic [25:0] decision_tag;
   logic [1:0]  decision_tag_equal;
-  logic        behind_same_set;
-  logic        behind_tag_equal;
+  logic        ahead_same_set;
+  logic        ahead_tag_equal;
+  logic        ahead_decided;
+  logic        ahead_way;
+  logic [5:0]  ahead_set;
+  logic [1:0]  written_ways;
+  logic        written_here;
+  logic [1:0]  compare_valid_ways;
+  logic [1:0]  compare_fill_pending;
+  logic        compare_evict_way;
+  logic [1:0]  compare_locked;
+  logic        compare_filled;
+  logic        compare_filled_way;
+  logic [1:0]  ahead_allocated;
+  logic [1:0]  ahead_named;
+  logic [1:0]  filled;
   logic [1:0]  decision_valid_ways;
   logic [1:0]  decision_fill_pending;
+  logic        decision_evict_way;
+  logic [1:0]  decision_locked;
   logic [1:0]  tag_match;
   logic [1:0]  match;
   logic [1:0]  eligible;
@@ -128,22 +147,58 @@ module glc_encoded_store (
   always_ff @(posedge clock) begin
     decision_address <= lookup_address;
     decision_tag_equal <= tag_equal;
-    behind_same_set <= decision_set == lookup_set;
-    behind_tag_equal <= decision_tag == lookup_tag;
+    ahead_same_set <= decision_set == lookup_set;
+    ahead_tag_equal <= decision_tag == lookup_tag;
+    ahead_decided <= lookup_hit || lookup_allocate;
+    ahead_way <= lookup_way;
+    ahead_set <= decision_set;
+    compare_valid_ways <= way_valid[lookup_set] | written_ways;
+    compare_fill_pending <= way_fill_pending[lookup_set] | written_ways;
+    compare_evict_way <= written_here ? !ahead_way : evict_way[lookup_set];
+    compare_locked <= lookup_locked;
+    compare_filled <= fill_last && fill_set == lookup_set;
+    compare_filled_way <= fill_way;
   end
 
   assign decision_set = decision_address[5:0];
   assign decision_tag = decision_address[31:6];
-  assign decision_valid_ways = way_valid[decision_set];
-  assign decision_fill_pending = way_fill_pending[decision_set];
+
+  always_comb begin
+    written_ways = '0;
+    if (tag_write_valid && ahead_set == lookup_set) begin
+      written_ways[ahead_way] = 1'b1;
+    end
+  end
+
+  assign written_here = ahead_decided && ahead_set == lookup_set;
+
+  always_comb begin
+    ahead_allocated = '0;
+    ahead_named = '0;
+    filled = '0;
+    if (tag_write_valid && ahead_same_set) begin
+      ahead_allocated[tag_write_way] = 1'b1;
+    end
+    if (ahead_decided && ahead_same_set) begin
+      ahead_named[ahead_way] = 1'b1;
+    end
+    if (compare_filled) begin
+      filled[compare_filled_way] = 1'b1;
+    end
+  end
+
+  assign decision_valid_ways = compare_valid_ways | ahead_allocated;
+  assign decision_fill_pending = (compare_fill_pending | ahead_allocated) & ~filled;
+  assign decision_evict_way = ahead_decided && ahead_same_set ? !ahead_way : compare_evict_way;
+  assign decision_locked = compare_locked | ahead_named;
 
   for (genvar way = 0; way < 2; way++) begin : decision_way
     logic forward;
 
-    assign forward = tag_write_valid && behind_same_set && tag_write_way == 1'(way);
-    assign tag_match[way] = forward ? behind_tag_equal : decision_tag_equal[way];
+    assign forward = tag_write_valid && ahead_same_set && tag_write_way == 1'(way);
+    assign tag_match[way] = forward ? ahead_tag_equal : decision_tag_equal[way];
     assign match[way] = decision_valid_ways[way] && tag_match[way];
-    assign eligible[way] = !decision_fill_pending[way] && !lookup_locked[way];
+    assign eligible[way] = !decision_fill_pending[way] && !decision_locked[way];
   end
 
   always_comb begin
@@ -163,7 +218,7 @@ module glc_encoded_store (
       if (!(&decision_valid_ways)) begin
         victim_way = decision_valid_ways[0];
       end else begin
-        victim_way = evict_way[decision_set];
+        victim_way = decision_evict_way;
       end
     end else begin
       victim_way = eligible[1];
@@ -175,12 +230,14 @@ module glc_encoded_store (
   assign lookup_allocate = decision_valid && !(|match) && |eligible && miss_free;
   assign lookup_way = |match ? match[1] : victim_way;
 
-  // way state and tag write
+  // way state and tag write, a cycle after the decision
   for (genvar set = 0; set < SETS; set++) begin : set_state
     logic allocate_here;
+    logic decided_here;
     logic fill_here;
 
-    assign allocate_here = lookup_allocate && decision_set == set;
+    assign allocate_here = tag_write_valid && ahead_set == set;
+    assign decided_here = ahead_decided && ahead_set == set;
     assign fill_here = fill_last && fill_set == set;
 
     always_ff @(posedge clock) begin
@@ -189,8 +246,8 @@ module glc_encoded_store (
         way_fill_pending[set] <= 2'b00;
       end else begin
         if (allocate_here) begin
-          way_valid[set][lookup_way] <= 1'b1;
-          way_fill_pending[set][lookup_way] <= 1'b1;
+          way_valid[set][ahead_way] <= 1'b1;
+          way_fill_pending[set][ahead_way] <= 1'b1;
         end
         if (fill_here) begin
           way_fill_pending[set][fill_way] <= 1'b0;
@@ -201,8 +258,8 @@ module glc_encoded_store (
     always_ff @(posedge clock) begin
       if (reset) begin
         evict_way[set] <= 1'b0;
-      end else if ((lookup_hit || lookup_allocate) && decision_set == set) begin
-        evict_way[set] <= !lookup_way;
+      end else if (decided_here) begin
+        evict_way[set] <= !ahead_way;
       end
     end
   end
@@ -275,23 +332,35 @@ module glc_encoded_store (
     end
   end
 
+  // miss_ready arrives late, so it drives only the last gate of each update
+  logic miss_clock;
+
   always_ff @(posedge clock) begin
     if (reset) begin
       miss_valid <= 1'b0;
-      miss_pointer <= '0;
-    end else if (miss_load) begin
-      miss_valid <= 1'b1;
-      miss_pointer <= miss_grant_index + 2'd1;
-    end else if (miss_ready) begin
-      miss_valid <= 1'b0;
+    end else begin
+      miss_valid <= |miss_candidates || (miss_valid && !miss_ready);
     end
   end
 
   always_ff @(posedge clock) begin
-    if (miss_load) begin
-      miss_addr <= miss_address[miss_grant_index];
-      miss_id <= miss_grant_index;
+    if (reset) begin
+      miss_pointer <= '0;
+    end else if (miss_load) begin
+      miss_pointer <= miss_grant_index + 2'd1;
     end
+  end
+
+  glc_clock_gate miss_gate (
+    .clock(clock),
+    .enable(miss_load),
+    .test_enable(scan_enable),
+    .gated_clock(miss_clock)
+  );
+
+  always_ff @(posedge miss_clock) begin
+    miss_addr <= miss_address[miss_grant_index];
+    miss_id <= miss_grant_index;
   end
 
   always_ff @(posedge clock) begin
@@ -302,18 +371,25 @@ module glc_encoded_store (
     end
   end
 
+  // a granted register is busy and not queued, so it is neither taken nor filled in that cycle
   always_ff @(posedge clock) begin
     for (int index = 0; index < MISS_REGISTERS; index++) begin
       if (reset) begin
         miss_busy[index] <= 1'b0;
-        miss_queued[index] <= 1'b0;
       end else if (lookup_allocate && miss_free_first[index]) begin
         miss_busy[index] <= 1'b1;
-        miss_queued[index] <= 1'b0;
       end else if (fill_last && fill_write_id == index[1:0]) begin
         miss_busy[index] <= 1'b0;
-      end else if (miss_load && miss_grant[index]) begin
-        miss_queued[index] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    for (int index = 0; index < MISS_REGISTERS; index++) begin
+      if (reset || (lookup_allocate && miss_free_first[index])) begin
+        miss_queued[index] <= 1'b0;
+      end else begin
+        miss_queued[index] <= miss_queued[index] || (miss_grant[index] && (!miss_valid || miss_ready));
       end
     end
   end
@@ -388,6 +464,11 @@ module glc_encoded_store (
 
   lookup_not_filling: assert property (@(posedge clock) disable iff (reset)
     !decision_valid || (match & decision_fill_pending) == 2'b00);
+
+  decision_state_current: assert property (@(posedge clock) disable iff (reset)
+    !decision_valid || (decision_valid_ways == (way_valid[decision_set] | ahead_allocated)
+      && decision_fill_pending == (way_fill_pending[decision_set] | ahead_allocated)
+      && decision_evict_way == (ahead_decided && ahead_same_set ? !ahead_way : evict_way[decision_set])));
 
   victim_unreferenced: assert property (@(posedge clock) disable iff (reset)
     !lookup_allocate || eligible[lookup_way]);

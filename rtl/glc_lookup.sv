@@ -120,85 +120,137 @@ module glc_lookup (
     request_tag <= req_tag;
   end
 
-  // Each half of the slots compares against its own copy of the address, so the
-  // request register drives only the slot and entry payloads. The copies load on
-  // different enables to keep synthesis from merging them, and both hold the
-  // request whenever request_valid is high.
-  logic [31:0] compare_address [2];
+  // Every four slots compare against their own copy of the address, so the
+  // request register drives only the slot and entry payloads. The copies load
+  // under four different conditions, each true in a handshake cycle, and half of
+  // them are also cleared by reset, so that synthesis cannot merge them.
+  logic [31:0] compare_address [8];
+  logic [3:0]  compare_load;
 
-  always_ff @(posedge clock) begin
-    if (req_ready) begin
-      compare_address[0] <= req_addr;
-    end
-  end
+  assign compare_load = {req_valid || req_ready, req_valid && req_ready, req_valid, req_ready};
 
-  always_ff @(posedge clock) begin
-    if (req_valid) begin
-      compare_address[1] <= req_addr;
+  for (genvar copy = 0; copy < 8; copy++) begin : compare_copy
+    logic [31:0] address;
+
+    if (copy < 4) begin : plain
+      always_ff @(posedge clock) begin
+        if (compare_load[copy]) begin
+          address <= req_addr;
+        end
+      end
+    end else begin : cleared
+      always_ff @(posedge clock) begin
+        if (reset) begin
+          address <= '0;
+        end else if (compare_load[copy - 4]) begin
+          address <= req_addr;
+        end
+      end
     end
+
+    assign compare_address[copy] = address;
   end
 
   // decoded slot tags
+  // A miss writes its slot in the cycle after the compare, from the allocation
+  // register. A request compared in that cycle matches the new block through the
+  // allocation register and no longer sees the slot's old block. The compare reads
+  // its own registered copies of the slot state, which follow the state exactly.
   logic [1:0]  slot_state [SLOTS];
   logic [31:0] slot_address [SLOTS];
   logic [4:0]  slot_triangle_count [SLOTS];
   logic [31:0] slot_primitive_base [SLOTS];
   logic [SLOTS-1:0] slot_decoding;
   logic [SLOTS-1:0] slot_decoded;
+  logic [SLOTS-1:0] slot_live;
+  logic [SLOTS-1:0] slot_direct;
+  logic [SLOTS-1:0] slot_equal;
   logic [SLOTS-1:0] slot_match;
+  logic [SLOTS-1:0] slot_countable;
+  logic [SLOTS-1:0] queued_slots;
+  logic [SLOTS-1:0] direct_match;
+  logic candidate_valid;
+  logic candidate_valid_next;
   logic [SLOTS-1:0] victim;
   logic [4:0]  victim_slot;
   logic [SLOTS-1:0] touched;
   logic allocate;
 
+  logic        allocation_valid;
+  logic [31:0] allocation_address;
+  logic [SLOTS-1:0] allocation_target;
+  logic        allocation_equal;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      allocation_valid <= 1'b0;
+      allocation_target <= '0;
+    end else begin
+      allocation_valid <= allocate;
+      allocation_target <= allocate ? victim : '0;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    allocation_address <= request_address;
+  end
+
+  assign allocation_equal = allocation_address == compare_address[0];
+
+  logic any_match;
+  logic [SLOTS-1:0] done_slots;
+
+  always_comb begin
+    done_slots = '0;
+    if (done_valid) begin
+      done_slots[done_slot] = 1'b1;
+    end
+  end
+
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       slot_decoding[slot] = slot_state[slot] == SLOT_DECODING;
       slot_decoded[slot] = slot_state[slot] == SLOT_DECODED;
-      slot_match[slot] = slot_state[slot] != SLOT_INVALID && slot_address[slot] == compare_address[slot / 16];
-    end
-  end
-
-  logic any_match;
-  logic match_decoded;
-  logic [4:0]  match_triangle_count;
-  logic [31:0] match_primitive_base;
-
-  always_comb begin
-    match_triangle_count = '0;
-    match_primitive_base = '0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      if (slot_match[slot]) begin
-        match_triangle_count = match_triangle_count | slot_triangle_count[slot];
-        match_primitive_base = match_primitive_base | slot_primitive_base[slot];
-      end
+      slot_equal[slot] = slot_address[slot] == compare_address[slot / 4];
+      slot_match[slot] = slot_equal[slot] && slot_live[slot] && !allocation_target[slot]
+        || allocation_equal && allocation_target[slot];
+      direct_match[slot] = slot_equal[slot] && slot_direct[slot] && !allocation_target[slot];
+      slot_countable[slot] = (slot_decoded[slot] || queued_slots[slot]) && !allocation_target[slot];
     end
   end
 
   assign any_match = |slot_match;
-  assign match_decoded = |(slot_match & slot_decoded);
   assign allocate = request_valid && !any_match;
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : slot_entry
     logic address_clock;
     logic result_clock;
     logic result_load;
-
-    always_ff @(posedge clock) begin
-      if (reset || flush_clear) begin
-        slot_state[slot] <= SLOT_INVALID;
-      end else if (allocate && victim[slot]) begin
-        slot_state[slot] <= SLOT_DECODING;
-      end else if (done_valid && done_slot == slot) begin
-        slot_state[slot] <= SLOT_DECODED;
-      end
-    end
+    logic [1:0] state_next;
 
     assign result_load = done_valid && done_slot == slot;
 
+    always_comb begin
+      if (reset || flush_clear) begin
+        state_next = SLOT_INVALID;
+      end else if (allocation_target[slot]) begin
+        state_next = SLOT_DECODING;
+      end else if (result_load) begin
+        state_next = SLOT_DECODED;
+      end else begin
+        state_next = slot_state[slot];
+      end
+    end
+
+    always_ff @(posedge clock) begin
+      slot_state[slot] <= state_next;
+      slot_live[slot] <= state_next != SLOT_INVALID;
+      slot_direct[slot] <= state_next == SLOT_DECODED && !candidate_valid_next;
+    end
+
     glc_clock_gate address_gate (
       .clock(clock),
-      .enable(allocate && victim[slot]),
+      .enable(allocation_target[slot]),
       .test_enable(scan_enable),
       .gated_clock(address_clock)
     );
@@ -215,7 +267,7 @@ module glc_lookup (
     logic [31:0] primitive_base;
 
     always_ff @(posedge address_clock) begin
-      address <= request_address;
+      address <= allocation_address;
     end
 
     always_ff @(posedge result_clock) begin
@@ -242,6 +294,8 @@ module glc_lookup (
   logic [ENTRIES-1:0] entry_retry;
   logic [ENTRIES-1:0] entry_decode;
   logic [ENTRIES-1:0] entry_locks;
+  logic [ENTRIES-1:0] entry_queues;
+  logic [ENTRIES-1:0] entry_queued;
   logic [ENTRIES-1:0] entry_free;
 
   always_comb begin
@@ -267,10 +321,13 @@ module glc_lookup (
   end
 
   // entry age, so that dispatch, retry and decode each take the oldest entry that asks
-  // entry_older[i][j] is set when entry i was inserted before entry j
+  // entry_older[i][j] is set when entry i was loaded before entry j
+  // The free entry is loaded with every request, also one that goes straight to the
+  // hit register and leaves the entry free, so the age does not wait for the compare.
   logic [ENTRY_AGE_BITS-1:0] entry_age;
   logic [ENTRIES-1:0] entry_older [ENTRIES];
   logic [ENTRIES-1:0] entry_insert;
+  logic [ENTRIES-1:0] entry_load;
 
   for (genvar row = 0; row < ENTRIES; row++) begin : entry_age_row
     for (genvar column = 0; column < ENTRIES; column++) begin : entry_age_column
@@ -281,9 +338,9 @@ module glc_lookup (
         always_ff @(posedge clock) begin
           if (reset) begin
             entry_age[PAIR] <= 1'b1;
-          end else if (entry_insert[row]) begin
+          end else if (entry_load[row]) begin
             entry_age[PAIR] <= 1'b0;
-          end else if (entry_insert[column]) begin
+          end else if (entry_load[column]) begin
             entry_age[PAIR] <= 1'b1;
           end
         end
@@ -312,23 +369,26 @@ module glc_lookup (
   logic dispatch;
   logic direct;
   logic insert;
-  logic candidate_valid;
   logic [ENTRIES-1:0] candidate;
   logic [4:0]  candidate_slot;
   logic [ENTRIES-1:0] dispatch_grant;
+  logic hit_stall;
   logic [ENTRIES-1:0] pick_after_dispatch;
   logic [ENTRIES-1:0] pick_idle;
+  logic [ENTRIES-1:0] pick_on_load;
   logic [4:0]  slot_after_dispatch;
   logic [4:0]  slot_idle;
+  logic [4:0]  slot_on_load;
   logic [15:0] dispatch_mask;
   logic [7:0]  dispatch_tag;
 
-  assign hit_load = !hit_valid || hit_ready;
+  assign hit_stall = hit_valid && !hit_ready;
+  assign hit_load = !hit_stall;
   assign dispatch = hit_load && candidate_valid;
   assign dispatch_grant = dispatch ? candidate : '0;
 
   // a waiting candidate goes ahead of a new hit, so pending entries cannot starve
-  assign direct = request_valid && match_decoded && hit_load && !candidate_valid;
+  assign direct = request_valid && |direct_match && hit_load;
   assign insert = request_valid && !direct;
 
   always_comb begin
@@ -344,6 +404,7 @@ module glc_lookup (
 
   assign pick_after_dispatch = pick_oldest(entry_ready & ~candidate);
   assign pick_idle = candidate_valid ? candidate : pick_oldest(entry_ready);
+  assign pick_on_load = candidate_valid ? pick_after_dispatch : pick_idle;
 
   always_comb begin
     slot_after_dispatch = '0;
@@ -358,24 +419,37 @@ module glc_lookup (
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_comb begin
     if (reset) begin
-      candidate_valid <= 1'b0;
-      candidate <= '0;
-    end else if (dispatch) begin
-      candidate_valid <= |pick_after_dispatch;
-      candidate <= pick_after_dispatch;
+      candidate_valid_next = 1'b0;
+    end else if (hit_stall) begin
+      candidate_valid_next = |pick_idle;
     end else begin
-      candidate_valid <= |pick_idle;
-      candidate <= pick_idle;
+      candidate_valid_next = |pick_on_load;
     end
   end
 
   always_ff @(posedge clock) begin
-    if (dispatch) begin
-      candidate_slot <= slot_after_dispatch;
+    candidate_valid <= candidate_valid_next;
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      candidate <= '0;
+    end else if (hit_stall) begin
+      candidate <= pick_idle;
     end else begin
+      candidate <= pick_on_load;
+    end
+  end
+
+  assign slot_on_load = candidate_valid ? slot_after_dispatch : slot_idle;
+
+  always_ff @(posedge clock) begin
+    if (hit_stall) begin
       candidate_slot <= slot_idle;
+    end else begin
+      candidate_slot <= slot_on_load;
     end
   end
 
@@ -388,21 +462,44 @@ module glc_lookup (
     end
   end
 
-  // the fields load without waiting for the tag compare, and only hit_valid depends on it
-  always_ff @(posedge clock) begin
-    if (hit_load && candidate_valid) begin
-      hit_slot <= candidate_slot;
-      hit_mask <= dispatch_mask;
-      hit_tag <= dispatch_tag;
-      hit_triangle_count <= slot_triangle_count[candidate_slot];
-      hit_primitive_base <= slot_primitive_base[candidate_slot];
-    end else if (hit_load) begin
-      hit_slot <= encode_slot(slot_match);
-      hit_mask <= request_mask;
-      hit_tag <= request_tag;
-      hit_triangle_count <= match_triangle_count;
-      hit_primitive_base <= match_primitive_base;
+  // The fields take the candidate's, or the request's while no candidate waits.
+  // direct_match is low while a candidate waits, so the slot fields of the request
+  // join the candidate's in the last OR of the slot multiplexer.
+  logic [4:0]  hit_next_slot;
+  logic [15:0] hit_next_mask;
+  logic [7:0]  hit_next_tag;
+  logic [4:0]  hit_next_triangle_count;
+  logic [31:0] hit_next_primitive_base;
+  logic        hit_clock;
+
+  always_comb begin
+    hit_next_mask = candidate_valid ? dispatch_mask : request_mask;
+    hit_next_tag = candidate_valid ? dispatch_tag : request_tag;
+    hit_next_slot = candidate_valid ? candidate_slot : '0;
+    hit_next_triangle_count = candidate_valid ? slot_triangle_count[candidate_slot] : '0;
+    hit_next_primitive_base = candidate_valid ? slot_primitive_base[candidate_slot] : '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (direct_match[slot]) begin
+        hit_next_slot = hit_next_slot | slot[4:0];
+        hit_next_triangle_count = hit_next_triangle_count | slot_triangle_count[slot];
+        hit_next_primitive_base = hit_next_primitive_base | slot_primitive_base[slot];
+      end
     end
+  end
+
+  glc_clock_gate hit_gate (
+    .clock(clock),
+    .enable(hit_load),
+    .test_enable(scan_enable),
+    .gated_clock(hit_clock)
+  );
+
+  always_ff @(posedge hit_clock) begin
+    hit_slot <= hit_next_slot;
+    hit_mask <= hit_next_mask;
+    hit_tag <= hit_next_tag;
+    hit_triangle_count <= hit_next_triangle_count;
+    hit_primitive_base <= hit_next_primitive_base;
   end
 
   // the age matrix takes the slot of each loaded hit a cycle later
@@ -424,11 +521,16 @@ module glc_lookup (
   end
 
   // slot replacement
-  // The victim candidates are registered, chosen from the slots available in the
-  // cycle before. The request of that cycle can name one of them (the slot it
-  // matched or allocated), so each candidate has a stand-in from the other end of
-  // the free slots or from the other half of the slots.
+  // The victim candidates are registered. They are chosen from the slots that were
+  // named two cycles before, less the slot of the request of the cycle before. The
+  // request of the current cycle can still name one of them (the slot it matched
+  // or allocated), so each candidate has a stand-in from the other end of the free
+  // slots or from the other half of the slots.
+  logic       last_request_valid;
+  logic [4:0] last_request_slot;
   logic [SLOTS-1:0] named;
+  logic [SLOTS-1:0] named_before;
+  logic [SLOTS-1:0] last_named;
   logic [SLOTS-1:0] available;
   logic [SLOTS-1:0] free_available;
   logic [SLOTS-1:0] used_available;
@@ -455,7 +557,23 @@ module glc_lookup (
     end
   end
 
-  assign available = ~slot_decoding & ~named;
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      named_before <= '0;
+    end else begin
+      named_before <= named;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset || !request_valid) begin
+      last_named <= '0;
+    end else begin
+      last_named <= slot_match | (allocate ? victim : '0);
+    end
+  end
+
+  assign available = ~slot_decoding & ~named_before & ~last_named;
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
@@ -521,8 +639,6 @@ module glc_lookup (
   logic [4:0] oldest_slot;
   logic [4:0] oldest_even_slot;
   logic [4:0] oldest_odd_slot;
-  logic       last_request_valid;
-  logic [4:0] last_request_slot;
   logic [4:0] insert_slot;
 
   always_ff @(posedge clock) begin
@@ -578,13 +694,17 @@ module glc_lookup (
   logic [ENTRIES-1:0] retry_idle;
   logic [ENTRIES-1:0] retry_next;
   logic [5:0]  retry_next_set;
+  logic read_issued;
   logic speculative_read;
   logic [31:0] retry_address;
   logic [2:0]  lookup_entry;
 
   assign retry = lookup_read_grant && retry_valid;
   assign retry_grant = retry ? retry_candidate : '0;
-  assign speculative_read = lookup_read_grant && !retry_valid && allocate;
+  // The tag RAM is read for every request that finds the port free, before the
+  // decoded compare is known, and only an allocating request goes on to compare.
+  assign read_issued = lookup_read_grant && !retry_valid && request_valid;
+  assign speculative_read = read_issued && allocate;
 
   assign retry_after = pick_oldest(entry_retry & ~retry_candidate);
   assign retry_idle = retry_valid ? retry_candidate : pick_oldest(entry_retry);
@@ -618,14 +738,14 @@ module glc_lookup (
     retry_set <= retry_next_set;
   end
 
-  assign lookup_read_valid = retry || speculative_read;
+  assign lookup_read_valid = retry || read_issued;
   assign lookup_read_set = retry_valid ? retry_set : request_address[5:0];
 
   always_ff @(posedge clock) begin
     if (reset) begin
       lookup_valid <= 1'b0;
     end else begin
-      lookup_valid <= lookup_read_valid;
+      lookup_valid <= retry || speculative_read;
     end
   end
 
@@ -639,10 +759,9 @@ module glc_lookup (
     end
   end
 
-  // the encoded store decides a cycle after its compare
+  // the encoded store decides a cycle after its compare, with the locks of the compare cycle
   logic       decision_valid;
   logic [2:0] decision_entry;
-  logic [5:0] decision_set;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -654,13 +773,12 @@ module glc_lookup (
 
   always_ff @(posedge clock) begin
     decision_entry <= lookup_entry;
-    decision_set <= lookup_address[5:0];
   end
 
   always_comb begin
     lookup_locked = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (entry_locks[entry] && entry_address[entry][5:0] == decision_set) begin
+      if (entry_locks[entry] && entry_address[entry][5:0] == lookup_address[5:0]) begin
         lookup_locked[entry_way[entry]] = 1'b1;
       end
     end
@@ -740,28 +858,33 @@ module glc_lookup (
   end
 
   // pending entry state
-  logic [ENTRIES-1:0] entry_load;
   logic [2:0] insert_state;
 
   assign entry_insert = insert ? entry_free : '0;
   assign entry_load = request_valid ? entry_free : '0;
   assign insert_slot = any_match ? encode_slot(slot_match) : victim_slot;
 
-  always_comb begin
-    if (any_match) begin
-      insert_state = WAIT_SLOT;
-    end else if (speculative_read) begin
-      insert_state = LOOKING;
-    end else begin
-      insert_state = LOOKUP;
-    end
-  end
+  // WAIT_SLOT on a match, otherwise LOOKING if the tag read went out, or LOOKUP
+  assign insert_state = {any_match, any_match, read_issued && !any_match};
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : pending_entry
     logic payload_clock;
     logic lookup_result;
+    logic filled;
 
     assign lookup_result = decision_valid && decision_entry == entry;
+    assign filled = fill_done_valid && entry_state[entry] == WAIT_FILL
+      && entry_address[entry][5:0] == fill_done_set && entry_way[entry] == fill_done_way;
+    assign entry_queues[entry] = entry_valid[entry] && (lookup_result && lookup_hit || filled);
+
+    // the entry's decode is queued or running, kept apart from the state for the counter
+    always_ff @(posedge clock) begin
+      if (reset || !entry_valid[entry] || dispatch_grant[entry]) begin
+        entry_queued[entry] <= 1'b0;
+      end else if (entry_queues[entry]) begin
+        entry_queued[entry] <= 1'b1;
+      end
+    end
 
     always_ff @(posedge clock) begin
       if (reset) begin
@@ -791,8 +914,7 @@ module glc_lookup (
         end
       end else if (release_ways && entry_state[entry] == PARKED) begin
         entry_state[entry] <= LOOKUP;
-      end else if (fill_done_valid && entry_state[entry] == WAIT_FILL
-            && entry_address[entry][5:0] == fill_done_set && entry_way[entry] == fill_done_way) begin
+      end else if (filled) begin
         entry_state[entry] <= DECODE_READY;
       end else if (decode_grant[entry]) begin
         entry_state[entry] <= DECODE_ISSUED;
@@ -802,7 +924,7 @@ module glc_lookup (
     // a slot named by an entry is never replaced, so its decoded state is tracked per entry
     always_ff @(posedge clock) begin
       if (entry_load[entry]) begin
-        entry_slot_decoded[entry] <= match_decoded || (any_match && done_valid && slot_match[done_slot]);
+        entry_slot_decoded[entry] <= |(slot_match & ((slot_decoded & ~allocation_target) | done_slots));
       end else if (done_valid && done_slot == entry_slot[entry]) begin
         entry_slot_decoded[entry] <= 1'b1;
       end
@@ -839,14 +961,23 @@ module glc_lookup (
     assign entry_slot[entry] = slot;
 
     entry_slot_state: assert property (@(posedge clock) disable iff (reset)
-      !entry_valid[entry] || entry_slot_decoded[entry] == slot_decoded[slot]);
+      !entry_valid[entry] || entry_slot_decoded[entry] == (slot_decoded[slot] && !allocation_target[slot]));
   end
 
   // flush drains every request, then clears the valid bits in one cycle
   logic drained;
 
+  // The clear is registered, because it reaches every valid bit. Nothing is
+  // accepted while the flush waits, so the block is still drained when it clears.
   assign drained = !req_ready && !request_valid && !(|entry_valid) && !hit_valid && !assembly_busy;
-  assign flush_clear = flush_request && !flush_acknowledge && drained;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      flush_clear <= 1'b0;
+    end else begin
+      flush_clear <= flush_request && !flush_acknowledge && !flush_clear && drained;
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -883,19 +1014,17 @@ module glc_lookup (
     if (reset) begin
       req_ready <= 1'b0;
     end else begin
-      req_ready <= intake && (dispatch ? room_after_dispatch : room);
+      req_ready <= intake && (room || (room_after_dispatch && candidate_valid && !hit_stall));
     end
   end
 
   // counter events
   // a slot counts as a decoded hit once its block is whole in the encoded store, and a
   // request that finds the slot still waiting for a way or a fill counts in neither counter
-  logic [SLOTS-1:0] queued_slots;
-
   always_comb begin
     queued_slots = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (entry_valid[entry] && (entry_state[entry] == DECODE_READY || entry_state[entry] == DECODE_ISSUED)) begin
+      if (entry_queued[entry]) begin
         queued_slots[entry_slot[entry]] = 1'b1;
       end
     end
@@ -906,7 +1035,7 @@ module glc_lookup (
       event_decoded_hit <= 1'b0;
       event_encoded_hit <= 1'b0;
     end else begin
-      event_decoded_hit <= request_valid && |(slot_match & (slot_decoded | queued_slots));
+      event_decoded_hit <= request_valid && |(slot_match & slot_countable);
       event_encoded_hit <= decision_valid && lookup_hit;
     end
   end
@@ -914,6 +1043,39 @@ module glc_lookup (
   assign event_miss = miss_sent;
 
   // invariants
+  logic [ENTRIES-1:0] entry_queue_state;
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      entry_queue_state[entry] = entry_valid[entry]
+        && (entry_state[entry] == DECODE_READY || entry_state[entry] == DECODE_ISSUED);
+    end
+  end
+
+  slot_flags_current: assert property (@(posedge clock) disable iff (reset)
+    slot_live == (slot_decoding | slot_decoded)
+      && slot_direct == (candidate_valid ? '0 : slot_decoded)
+      && entry_queued == entry_queue_state);
+
+  logic [5:0] decision_set;
+  logic [1:0] decision_locked;
+
+  always_ff @(posedge clock) begin
+    decision_set <= lookup_address[5:0];
+  end
+
+  always_comb begin
+    decision_locked = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (entry_locks[entry] && entry_address[entry][5:0] == decision_set) begin
+        decision_locked[entry_way[entry]] = 1'b1;
+      end
+    end
+  end
+
+  way_victim_unlocked: assert property (@(posedge clock) disable iff (reset)
+    !lookup_allocate || !decision_locked[lookup_way]);
+
   logic [SLOTS-1:0] referenced;
   logic [SLOTS-1:0] victim_lower;
   logic [SLOTS-1:0] match_lower;

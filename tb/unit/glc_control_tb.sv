@@ -482,19 +482,25 @@ module glc_control_tb;
   int forwards = 0;
   int late_forwards = 0;
   int stand_in_victims = 0;
+  int allocation_forwards = 0;
+  int evicted_next = 0;
   int locked_victims = 0;
 
   always @(posedge clock) begin
     if (!reset && lookup_valid) begin
       forwards += int'(store.tag_write_valid && store.tag_write_set == lookup_address[5:0]);
     end
+    if (!reset && lookup.request_valid && lookup.allocation_valid) begin
+      allocation_forwards += int'(lookup.allocation_equal);
+      evicted_next += int'(|(lookup.slot_equal & lookup.allocation_target & lookup.slot_live));
+    end
     if (!reset && lookup.allocate) begin
       stand_in_victims += int'(lookup.victim_slot != (lookup.first_free_valid ? lookup.first_free_slot : lookup.oldest_slot));
     end
     if (!reset && store.decision_valid) begin
       retries += int'(!lookup_hit && !lookup_allocate);
-      late_forwards += int'(store.tag_write_valid && store.behind_same_set);
-      locked_victims += int'(|lookup_locked);
+      late_forwards += int'(store.tag_write_valid && store.ahead_same_set);
+      locked_victims += int'(|store.decision_locked);
     end
   end
 
@@ -686,6 +692,32 @@ module glc_control_tb;
     end
     check_events("one set");
 
+    // A miss right behind an encoded hit in the same set, with the other way
+    // fill-pending. The hit's way is locked only from the cycle after its
+    // decision, which is the miss's decision cycle.
+    send(address_in(30, 600), 16'hFFFF);
+    wait_idle("block in set 30");
+    for (int block_tag = 1; block_tag <= 40; block_tag++) begin
+      send(address_in(60 + block_tag % 4, 700 + block_tag), 16'h0001);
+    end
+    wait_idle("slot of set 30 block evicted");
+    l1_hold = 1'b1;
+    send(address_in(30, 601), 16'hFFFF);
+    repeat (20) @(posedge clock);
+    decoder_hold = 1'b1;
+    start_misses = miss_events;
+    send(address_in(30, 600), 16'hFFFF);
+    send(address_in(30, 602), 16'hFFFF);
+    repeat (50) @(posedge clock);
+    if (miss_events != start_misses) begin
+      $display("ERROR: a miss took a way of set 30 while both were held");
+      errors++;
+    end
+    l1_hold = 1'b0;
+    decoder_hold = 1'b0;
+    wait_idle("miss behind a hit");
+    check_events("miss behind a hit");
+
     // flush, then a request misses
     flush();
     start_misses = miss_events;
@@ -737,7 +769,10 @@ module glc_control_tb;
 
     $display("coverage: %0d decodes, %0d fills, %0d failed lookups, %0d and %0d tags forwarded to the compare and decision stages, %0d lookups with a locked way, %0d stand-in slot victims",
              decodes, fills, retries, forwards, late_forwards, locked_victims, stand_in_victims);
-    if (retries == 0 || forwards == 0 || late_forwards == 0 || locked_victims == 0 || stand_in_victims == 0) begin
+    $display("coverage: %0d requests matched a block being allocated, %0d the block being replaced",
+             allocation_forwards, evicted_next);
+    if (retries == 0 || forwards == 0 || late_forwards == 0 || locked_victims == 0 || stand_in_victims == 0
+        || allocation_forwards == 0 || evicted_next == 0) begin
       $display("ERROR: a protocol case was never reached");
       errors++;
     end
