@@ -1,0 +1,51 @@
+Runs
+====
+
+Every run is at full size, with the manufacturability rules in force and the 943 ps clock. Timing is at the SS
+corner in mode ``func`` with placement parasitics, ideal clocks, 5% OCV and 28 ps setup uncertainty, unless a column
+says otherwise. Hold is at the FF corner before any clock tree. Overflow is the global router's. Cell area is the
+standard-cell area at global placement, without the 14,923 um2 of macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - instances
+   * - p1
+     - 1813068 with the first lookup and encoded store
+     - detailed placement
+     - -135
+     - -24.1
+     - -6.8
+     - not routed
+     - not routed
+     - 6,763
+     - 50,818
+   * - p2
+     - 2bbebbf with the retimed decoder and assembly and an intermediate lookup
+     - detailed placement
+     - -101
+     - -3.43
+     - -7.3
+     - not routed
+     - not routed
+     - 6,907
+     - 49,385
+   * - p3
+     - 9be2f8f
+     - detailed placement
+     - -6
+     - -0.006
+     - -10.5
+     - not routed
+     - not routed
+     - 7,025
+     - 49,481
