@@ -33,19 +33,19 @@ Rows are eight bits in every bank. Read data appears in the cycle after the read
 as the fakeram macros give it, and is undefined in any cycle after a cycle with the
 chip enable low. A write and a read never share a cycle on one bank.
 
-============================  ======================  ===============================
-memory                        row                     word
-============================  ======================  ===============================
-encoded bank ``b`` (0 to 3)   ``{set, way, half}``    bits ``512*half + 128*b + 127``
-                                                      down to ``512*half + 128*b``
-                                                      of the block
-encoded tag RAM ``w``         ``set``                 ``{2'b00, tag[25:0]}``
-vertex copy ``c``, bank ``k`` ``{slot, v[3:1]}``      vertex ``v`` with ``v[0] = k``:
-                                                      ``{32'b0, z, y, x}``
-index table                   ``{slot, t[3:1]}``      ``{40'b0, triangle t|1,
-                                                      triangle t&~1}``, 12 bits each
-                                                      ``{i2, i1, i0}``
-============================  ======================  ===============================
+=================================  ======================  ===============================
+memory                             row                     word
+=================================  ======================  ===============================
+encoded bank ``b`` (0 to 3)        ``{set, way, half}``    bits ``512*half + 128*b + 127``
+                                                           down to ``512*half + 128*b``
+                                                           of the block
+encoded tag RAM ``w``              ``set``                 ``{2'b00, tag[25:0]}``
+vertex copy ``c``, bank ``k``      ``{slot, v[3:1]}``      vertex ``v`` with ``v[0] = k``:
+                                                           ``{32'b0, z, y, x}``
+index table                        ``{slot, t[3:1]}``      ``{40'b0, triangle t|1,
+                                                           triangle t&~1}``, 12 bits each
+                                                           ``{i2, i1, i0}``
+=================================  ======================  ===============================
 
 A fill beat ``k`` writes half ``k/2`` of banks ``2*(k%2)`` and ``2*(k%2)+1``, so
 ``fill_data[127:0]`` goes to the lower bank of the pair. The decoder reads half
@@ -127,8 +127,9 @@ port above:
 
 =============================  ======  ==========================================
 ``store_request``              1       to assembly and the vertex store; held high
-                                       from two cycles before the first write
-                                       until the last write of the window
+                                       from P cycles before the first write (P,
+                                       the rebuild depth, is 4) until the last
+                                       write of the window
 ``store_yield``                1       from assembly; ``store_request`` may rise
                                        only in a cycle where this is high
 ``vertex_write_enable``        2       one per bank parity, to all three copies

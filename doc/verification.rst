@@ -136,26 +136,34 @@ CI.
 Project scripts
 ---------------
 
-================================  ==============================================  =========
-script                            what it checks                                  status
-================================  ==============================================  =========
-scan shift simulation             a pattern shifted through each of the 17        planned
-                                  chains on the final netlist comes out intact
-four-state reset simulation       in Icarus from an unknown start, no control     planned
-                                  output is unknown after reset
-skew script                       core-domain skew within 80 ps, macros at most   planned
-                                  30 ps early, register tree within 45 ps, on
-                                  the clock-tree and routed databases
-SLVT share                        SLVT on at most 25% of instances                planned
-floorplan check                   52% utilization within a point, 2:1 outline     present
-(``scripts/check_floorplan.py``)  on the 0.256 um grid, macro row and
-                                  orientations, keep-outs, pin sides and order,
-                                  layers, reserved-track obstructions, padding,
-                                  scan chains
-rule check                        the three counts of the manufacturability       planned
-                                  rules on the routed block, and obstructions
-                                  over reserved tracks in the LEF
-================================  ==============================================  =========
+=====================================  ==============================================  ===========
+script                                 what it checks                                  status
+=====================================  ==============================================  ===========
+scan shift simulation                  a pattern shifted through each of the 17        on the
+(``scripts/scan_shift_check.py``)      chains comes out intact, chains traced from     placed
+                                       the netlist, none crossing a clock domain       netlist
+four-state reset simulation            in Icarus from an unknown start, no control     passes on
+(``scripts/reset_x_check.py``)         output is unknown after reset                   RTL, fails
+                                                                                       on netlists
+skew script                            core-domain skew within 80 ps, macros at most   planned
+                                       30 ps early, register tree within 45 ps, on
+                                       the clock-tree and routed databases
+SLVT share                             SLVT on at most 25% of instances                planned
+floorplan check                        52% utilization within a point, 2:1 outline     present
+(``scripts/check_floorplan.py``)       on the 0.256 um grid, macro row and
+                                       orientations, keep-outs, pin sides and order,
+                                       layers, reserved-track obstructions, padding,
+                                       scan chains
+rule check                             the three counts of the manufacturability       planned
+                                       rules on the routed block, and obstructions
+                                       over reserved tracks in the LEF
+=====================================  ==============================================  ===========
+
+The four-state reset simulation passes on the RTL. On the synthesized and placed
+netlists ``tri_valid`` reads X about 7 cycles after the reset, where data registers
+without a reset meet in gate logic that the RTL resolves. From all-0 and all-1
+register starts the netlist passes, so this is taken as gate-level X pessimism, and
+the miss is listed as open.
 
 Timing figures rest on the typical-only views of the fakeram macros and are estimates.
 
@@ -165,13 +173,17 @@ Status
 ==============================================  ===========================================
 item                                            state
 ==============================================  ===========================================
-reference model and its tests                   present (39 tests)
+reference model and its tests                   present (40 tests)
 floating-point and block case generators        present
-protocol models                                 in progress
-top-level testbench                             present (eleven runs)
-unit benches (``tb/unit/``)                     assembly, decoder, ring node, smoke test of
-                                                the top
-sign-off configuration                          present
-floorplan check                                 present
-other project scripts                           planned
+protocol models                                 present, both pass (``make model``)
+top-level testbench                             present (twelve runs)
+mutants                                         in CI, 29 of 30 and 19 of 20 caught in the
+                                                default draw
+unit benches (``tb/unit/``)                     assembly, control, decoder, ring node,
+                                                smoke test of the top
+sign-off configuration                          present, early run passes on the placed
+                                                database
+floorplan check                                 present, in CI
+scan shift and four-state reset simulations     present
+skew script, SLVT share, rule check             planned
 ==============================================  ===========================================
