@@ -1200,6 +1200,90 @@ module glc_tb;
     end
   endtask
 
+  // a block loaded after a core reset and before the flush that follows it must miss again after
+  // the flush; kind 0 writes the flush in reset, 1 just after it, 2 resets the core during a flush
+  task automatic flush_around_reset(input int kind, input int unsigned pool [$], input string where);
+    int unsigned block;
+    int unsigned held;
+    int serial;
+    longint reset_cycle;
+    longint first_miss;
+    bit ordered;
+    logic [31:0] status;
+    logic [31:0] decoded;
+    logic [31:0] encoded;
+    logic [31:0] misses;
+
+    block = new_block(random_range(0, 63), typical_block(16));
+    traffic(pool, 10);
+    cycles(random_range(10, 30));
+
+    // a fill held by l1 keeps the flush under way when the core reset falls
+    if (kind == 2) begin
+      held = new_block(random_range(0, 63), typical_block(16));
+      fill_hold_address[held] = 1;
+      issue(held, 16'hFFFF, serial);
+      while (!miss_pending_address.exists(held))
+        @(posedge core_clk);
+      write_flush_checked(where);
+      cycles(random_range(0, 20));
+    end
+
+    #(real'(random_range(10, 80)) * period_ns / 100.0);
+    reset_cycle = core_cycle;
+    counter_bounds_on = 0;
+    core_rst_n = 1'b0;
+    request_queue.delete();
+    if (kind == 2)
+      fill_hold_address.delete(held);
+    if (kind != 1)
+      fill_hold_address[block] = 1;
+    issue(block, 16'hFFFF, serial);
+    @(posedge ring_clk);
+    if (kind == 0)
+      write_flush_checked(where);
+    ring_master.wait_cycles(2);
+    read_register(REG_FLUSH, status);
+    if (status[0] != (kind != 1))
+      fail($sformatf("%s: FLUSH reads %0d in core reset", where, status[0]));
+    release_pending = 1;
+    wait (core_rst_n);
+    ready_deadline = core_cycle + 6;
+
+    // the flush waits for the held fill, so FLUSH at 1 well after the miss shows that the block got in first
+    if (kind == 1) begin
+      while (!serial_accept.exists(serial))
+        @(posedge core_clk);
+      write_register(REG_FLUSH, 32'h1);
+      ordered = 1;
+    end else begin
+      while (!miss_pending_address.exists(block))
+        @(posedge core_clk);
+      ring_master.wait_cycles(16);
+      read_register(REG_FLUSH, status);
+      ordered = status[0];
+      fill_hold_address.delete(block);
+      if (!ordered)
+        $display("note: %s: the flush completed before block %h was accepted, so its drop is not checked", where, block);
+    end
+    poll_flush_done(where);
+    wait_done(serial);
+    if (!last_miss_cycle.exists(block) || last_miss_cycle[block] <= reset_cycle)
+      fail($sformatf("%s: block %h, new after a core reset, was served without a miss", where, block));
+
+    // the flush drops the block, so the next request misses and counts in neither hit counter
+    settle();
+    read_counters(decoded, encoded, misses);
+    first_miss = last_miss_cycle[block];
+    issue(block, 16'hFFFF, serial);
+    wait_done(serial);
+    if (ordered && last_miss_cycle[block] == first_miss)
+      fail($sformatf("%s: block %h, accepted before the flush completed, was served after it without a new miss", where, block));
+    if (ordered)
+      expect_counter_steps(where, decoded, encoded, misses, 0, 0, 1);
+    counter_bounds_on = 1;
+  endtask
+
   // each core reset alone, in traffic, with the accesses around it
   task automatic test_core_reset();
     int unsigned pool [$];
@@ -1281,6 +1365,11 @@ module glc_tb;
       check_counters($sformatf("after short core reset %0d", round));
       counter_bounds_on = 1;
     end
+
+    // a flush written around a core reset is carried out after it
+    flush_around_reset(1, pool, "flush written just after core reset");
+    flush_around_reset(0, pool, "flush written in core reset");
+    flush_around_reset(2, pool, "core reset during a flush");
 
     // a flush written in core reset, just after it, and just before it
     traffic(pool, 10);
