@@ -70,6 +70,13 @@ export POST_GLOBAL_PLACE_TCL = $(GLC_SCRIPTS)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(GLC_SCRIPTS)/rules.tcl
 export PRE_DETAIL_PLACE_TCL = $(GLC_SCRIPTS)/rules.tcl
 
+# clock tree
+# the stock repair after the tree reads port budgets against ideal clocks, so the
+# hook sources the SDC again with the tree built and repairs then
+export PRE_CTS_TCL = $(GLC_SCRIPTS)/rules.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(GLC_SCRIPTS)/cts_post.tcl
+
 # repair
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0

@@ -41,7 +41,7 @@ define glc_stage
 	fi
 endef
 
-.PHONY: synth floorplan global_place place flow-ci flow-check
+.PHONY: synth floorplan global_place place cts flow-ci flow-check
 
 synth:
 	$(call glc_stage,synth,$(GLC_SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth)
@@ -54,6 +54,11 @@ global_place: floorplan
 
 place: global_place
 	$(call glc_stage,place,$(GLC_PLACE_INPUTS),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+GLC_CTS_INPUTS = $(GLC_STAMPS)/place $(addprefix $(GLC_SCRIPTS)/,rules.tcl cts_post.tcl) $(GLC_SDC_USED)
+
+cts: place
+	$(call glc_stage,cts,$(GLC_CTS_INPUTS),do-4_1_cts do-4_cts)
 
 # checks of the placed database
 # ci_check.tcl stops on unconstrained endpoints, constraints that match nothing,

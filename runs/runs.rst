@@ -49,3 +49,13 @@ standard-cell area at global placement, without the 14,923 um2 of macros.
      - not routed
      - 7,025
      - 49,481
+   * - p4
+     - 9be2f8f with ``cts_post.tcl``
+     - clock tree and its repair (trial)
+     - -17 (propagated)
+     - -0.16
+     - -72 after 2,018 hold buffers
+     - not routed
+     - not routed
+     - not measured
+     - 69,565

@@ -19,13 +19,14 @@ below, pins on the south edge).
 
 ## State
 
-The design is placed at full size on its floorplan with the rules in force. It is not routed and not signed off.
+The design is placed at full size on its floorplan with the rules in force, and a first clock tree has been tried
+on it (run p4). It is not routed and not signed off.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock | 943 ps at SS, setup uncertainty 28 ps, 5% OCV | placed WNS -6 ps, TNS -0.006 ns (ideal clocks, placement parasitics) | p3, 9be2f8f |
-| hold | at FF, uncertainty 8 ps | -10.5 ps before the clock tree and hold repair | p3, 9be2f8f |
-| core skew | 80 ps | no clock tree yet | |
+| hold | at FF, uncertainty 8 ps | -72 ps after a trial clock tree and 2,018 hold buffers, mostly on scan inputs | p4, 9be2f8f |
+| core skew | 80 ps | not measured (the skew script is not written); register latency 190 to 490 ps in the trial tree | p4 |
 | hit latency | 6 cycles at most | 6 | bench, 9be2f8f |
 | hit throughput | 1000 triangles per 1000 cycles | 1000 | bench, 9be2f8f |
 | decode time | 8 cycles (two lanes) | 8 | bench, 9be2f8f |
@@ -70,6 +71,7 @@ pytest, and Debian's `rumur` for `make model`. Only `SIGNOFF PASS` from `signoff
 |---|---|
 | `make ci` | the test command: reference-model tests, the reset X check on the RTL, `signoff --only lock,design,bench,mutants`, the flow through global placement with its checks, and `signoff --early` on the placed database |
 | `make place` | synthesis, floorplan, grid and placement into `build/flow` |
+| `make cts` | the clock tree and its repair at both corners, on the placed database |
 | `make bench`, `make mutants` | the sign-off function checks alone |
 | `make model` | the Murphi protocol models (about ten minutes, outside ci) |
 | `make scan-check`, `make reset-x-check` | scan shift simulation of the placed netlist, four-state reset simulation of RTL and synthesized netlist |
