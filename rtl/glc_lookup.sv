@@ -75,8 +75,8 @@ module glc_lookup (
   localparam logic [2:0] PARKED = 3'd2;
   localparam logic [2:0] WAIT_FILL = 3'd3;
   localparam logic [2:0] DECODE_READY = 3'd4;
-  localparam logic [2:0] WAIT_SLOT = 3'd6;
-  localparam logic [2:0] DECODE_ISSUED = 3'd7;
+  localparam logic [2:0] DECODE_ISSUED = 3'd6;
+  localparam logic [2:0] WAIT_SLOT = 3'd7;
 
   function automatic logic [2:0] encode_entry(input logic [ENTRIES-1:0] onehot);
     logic [2:0] index;
@@ -168,25 +168,26 @@ module glc_lookup (
   logic [SLOTS-1:0] slot_match;
   logic [SLOTS-1:0] slot_countable;
   logic [SLOTS-1:0] queued_slots;
+  logic [SLOTS-1:0] direct_ready;
   logic [SLOTS-1:0] direct_match;
-  logic candidate_valid;
-  logic candidate_valid_next;
+  logic [SLOTS-1:0] base_match;
   logic [SLOTS-1:0] victim;
   logic [4:0]  victim_slot;
   logic [SLOTS-1:0] touched;
-  logic allocate;
+  logic        allocate;
+  logic        candidate_valid;
+  logic        candidate_valid_next;
+  logic        direct_enable;
 
-  logic        allocation_valid;
-  logic [31:0] allocation_address;
+  // allocation register
   logic [SLOTS-1:0] allocation_target;
+  logic [31:0] allocation_address;
   logic        allocation_equal;
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      allocation_valid <= 1'b0;
       allocation_target <= '0;
     end else begin
-      allocation_valid <= allocate;
       allocation_target <= allocate ? victim : '0;
     end
   end
@@ -214,7 +215,9 @@ module glc_lookup (
       slot_equal[slot] = slot_address[slot] == compare_address[slot / 4];
       slot_match[slot] = slot_equal[slot] && slot_live[slot] && !allocation_target[slot]
         || allocation_equal && allocation_target[slot];
-      direct_match[slot] = slot_equal[slot] && slot_direct[slot] && !allocation_target[slot];
+      direct_ready[slot] = slot_direct[slot] && !allocation_target[slot] && direct_enable;
+      direct_match[slot] = slot_equal[slot] && direct_ready[slot];
+      base_match[slot] = slot_equal[slot] && slot_direct[slot] && !allocation_target[slot];
       slot_countable[slot] = (slot_decoded[slot] || queued_slots[slot]) && !allocation_target[slot];
     end
   end
@@ -245,7 +248,7 @@ module glc_lookup (
     always_ff @(posedge clock) begin
       slot_state[slot] <= state_next;
       slot_live[slot] <= state_next != SLOT_INVALID;
-      slot_direct[slot] <= state_next == SLOT_DECODED && !candidate_valid_next;
+      slot_direct[slot] <= state_next == SLOT_DECODED;
     end
 
     glc_clock_gate address_gate (
@@ -282,7 +285,11 @@ module glc_lookup (
 
   // pending request buffer
   logic [ENTRIES-1:0] entry_valid;
+  logic [ENTRIES-1:0] entry_loaded;
+  logic [ENTRIES-1:0] entry_cancelled;
   logic [2:0]  entry_state [ENTRIES];
+  logic [2:0]  entry_step [ENTRIES];
+  logic [ENTRIES-1:0] entry_waits;
   logic [ENTRIES-1:0] entry_way;
   logic [31:0] entry_address [ENTRIES];
   logic [15:0] entry_mask [ENTRIES];
@@ -326,7 +333,6 @@ module glc_lookup (
   // hit register and leaves the entry free, so the age does not wait for the compare.
   logic [ENTRY_AGE_BITS-1:0] entry_age;
   logic [ENTRIES-1:0] entry_older [ENTRIES];
-  logic [ENTRIES-1:0] entry_insert;
   logic [ENTRIES-1:0] entry_load;
 
   for (genvar row = 0; row < ENTRIES; row++) begin : entry_age_row
@@ -429,8 +435,10 @@ module glc_lookup (
     end
   end
 
+  // the request may go straight to the hit register only while no candidate waits
   always_ff @(posedge clock) begin
     candidate_valid <= candidate_valid_next;
+    direct_enable <= !candidate_valid_next;
   end
 
   always_ff @(posedge clock) begin
@@ -464,12 +472,15 @@ module glc_lookup (
 
   // The fields take the candidate's, or the request's while no candidate waits.
   // direct_match is low while a candidate waits, so the slot fields of the request
-  // join the candidate's in the last OR of the slot multiplexer.
+  // join the candidate's in the last OR of the slot multiplexer. The primitive base
+  // has its own match without that gate and is selected after its multiplexer, so
+  // that the compare drives the wide field apart from the narrow ones.
   logic [4:0]  hit_next_slot;
   logic [15:0] hit_next_mask;
   logic [7:0]  hit_next_tag;
   logic [4:0]  hit_next_triangle_count;
   logic [31:0] hit_next_primitive_base;
+  logic [31:0] match_primitive_base;
   logic        hit_clock;
 
   always_comb begin
@@ -477,14 +488,17 @@ module glc_lookup (
     hit_next_tag = candidate_valid ? dispatch_tag : request_tag;
     hit_next_slot = candidate_valid ? candidate_slot : '0;
     hit_next_triangle_count = candidate_valid ? slot_triangle_count[candidate_slot] : '0;
-    hit_next_primitive_base = candidate_valid ? slot_primitive_base[candidate_slot] : '0;
+    match_primitive_base = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (direct_match[slot]) begin
         hit_next_slot = hit_next_slot | slot[4:0];
         hit_next_triangle_count = hit_next_triangle_count | slot_triangle_count[slot];
-        hit_next_primitive_base = hit_next_primitive_base | slot_primitive_base[slot];
+      end
+      if (base_match[slot]) begin
+        match_primitive_base = match_primitive_base | slot_primitive_base[slot];
       end
     end
+    hit_next_primitive_base = candidate_valid ? slot_primitive_base[candidate_slot] : match_primitive_base;
   end
 
   glc_clock_gate hit_gate (
@@ -521,16 +535,17 @@ module glc_lookup (
   end
 
   // slot replacement
-  // The victim candidates are registered. They are chosen from the slots that were
-  // named two cycles before, less the slot of the request of the cycle before. The
-  // request of the current cycle can still name one of them (the slot it matched
-  // or allocated), so each candidate has a stand-in from the other end of the free
-  // slots or from the other half of the slots.
+  // The victim candidates are registered. They leave out the slots named in the
+  // cycle before and the slot of the request of that cycle. The request of the
+  // current cycle can still name one of them (the slot it matched or allocated),
+  // so each candidate has a stand-in from the other end of the free slots or from
+  // the other half of the slots.
   logic       last_request_valid;
   logic [4:0] last_request_slot;
   logic [SLOTS-1:0] named;
   logic [SLOTS-1:0] named_before;
   logic [SLOTS-1:0] last_named;
+  logic [SLOTS-1:0] last_match;
   logic [SLOTS-1:0] available;
   logic [SLOTS-1:0] free_available;
   logic [SLOTS-1:0] used_available;
@@ -567,11 +582,13 @@ module glc_lookup (
 
   always_ff @(posedge clock) begin
     if (reset || !request_valid) begin
-      last_named <= '0;
+      last_match <= '0;
     end else begin
-      last_named <= slot_match | (allocate ? victim : '0);
+      last_match <= slot_match;
     end
   end
+
+  assign last_named = last_match | allocation_target;
 
   assign available = ~slot_decoding & ~named_before & ~last_named;
 
@@ -632,8 +649,7 @@ module glc_lookup (
     end
   end
 
-  logic       first_free_valid;
-  logic       last_free_valid;
+  logic       free_valid;
   logic [4:0] first_free_slot;
   logic [4:0] last_free_slot;
   logic [4:0] oldest_slot;
@@ -643,12 +659,10 @@ module glc_lookup (
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      first_free_valid <= 1'b0;
-      last_free_valid <= 1'b0;
+      free_valid <= 1'b0;
       last_request_valid <= 1'b0;
     end else begin
-      first_free_valid <= |free_available;
-      last_free_valid <= |free_available;
+      free_valid <= |free_available;
       last_request_valid <= request_valid;
     end
   end
@@ -663,9 +677,9 @@ module glc_lookup (
   end
 
   always_comb begin
-    if (first_free_valid && !(last_request_valid && last_request_slot == first_free_slot)) begin
+    if (free_valid && !(last_request_valid && last_request_slot == first_free_slot)) begin
       victim_slot = first_free_slot;
-    end else if (last_free_valid && !(last_request_valid && last_request_slot == last_free_slot)) begin
+    end else if (free_valid && !(last_request_valid && last_request_slot == last_free_slot)) begin
       victim_slot = last_free_slot;
     end else if (!(last_request_valid && last_request_slot == oldest_slot)) begin
       victim_slot = oldest_slot;
@@ -858,14 +872,11 @@ module glc_lookup (
   end
 
   // pending entry state
-  logic [2:0] insert_state;
-
-  assign entry_insert = insert ? entry_free : '0;
+  // A new entry is WAIT_SLOT on a match, otherwise LOOKING if the tag read went
+  // out, or LOOKUP. The match is kept in a bit of its own, so that the compare
+  // reaches one multiplexer per entry.
   assign entry_load = request_valid ? entry_free : '0;
   assign insert_slot = any_match ? encode_slot(slot_match) : victim_slot;
-
-  // WAIT_SLOT on a match, otherwise LOOKING if the tag read went out, or LOOKUP
-  assign insert_state = {any_match, any_match, read_issued && !any_match};
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : pending_entry
     logic payload_clock;
@@ -879,47 +890,62 @@ module glc_lookup (
 
     // the entry's decode is queued or running, kept apart from the state for the counter
     always_ff @(posedge clock) begin
-      if (reset || !entry_valid[entry] || dispatch_grant[entry]) begin
+      if (reset || !entry_valid[entry]) begin
         entry_queued[entry] <= 1'b0;
       end else if (entry_queues[entry]) begin
         entry_queued[entry] <= 1'b1;
       end
     end
 
+    // Every request is loaded into the free entry, and one that went straight to
+    // the hit register is cancelled in the next cycle, so the load does not wait
+    // for the compare.
     always_ff @(posedge clock) begin
       if (reset) begin
-        entry_valid[entry] <= 1'b0;
+        entry_loaded[entry] <= 1'b0;
+        entry_cancelled[entry] <= 1'b0;
       end else if (!entry_valid[entry]) begin
-        entry_valid[entry] <= entry_insert[entry];
+        entry_loaded[entry] <= entry_load[entry];
+        entry_cancelled[entry] <= entry_load[entry] && direct;
       end else if (dispatch_grant[entry]) begin
-        entry_valid[entry] <= 1'b0;
+        entry_loaded[entry] <= 1'b0;
       end
     end
 
+    assign entry_valid[entry] = entry_loaded[entry] && !entry_cancelled[entry];
+
     // a free entry follows the request register, so only its valid bit waits for the tag compare
-    always_ff @(posedge clock) begin
-      if (!entry_valid[entry]) begin
-        entry_state[entry] <= insert_state;
-      end else if (retry_grant[entry]) begin
-        entry_state[entry] <= LOOKING;
+    logic [2:0] held_state;
+
+    always_comb begin
+      held_state = entry_state[entry];
+      if (retry_grant[entry]) begin
+        held_state = LOOKING;
       end else if (lookup_result) begin
         if (lookup_hit) begin
-          entry_state[entry] <= DECODE_READY;
+          held_state = DECODE_READY;
         end else if (lookup_allocate) begin
-          entry_state[entry] <= WAIT_FILL;
+          held_state = WAIT_FILL;
         end else if (release_ways) begin
-          entry_state[entry] <= LOOKUP;
+          held_state = LOOKUP;
         end else begin
-          entry_state[entry] <= PARKED;
+          held_state = PARKED;
         end
       end else if (release_ways && entry_state[entry] == PARKED) begin
-        entry_state[entry] <= LOOKUP;
+        held_state = LOOKUP;
       end else if (filled) begin
-        entry_state[entry] <= DECODE_READY;
+        held_state = DECODE_READY;
       end else if (decode_grant[entry]) begin
-        entry_state[entry] <= DECODE_ISSUED;
+        held_state = DECODE_ISSUED;
       end
     end
+
+    always_ff @(posedge clock) begin
+      entry_step[entry] <= entry_valid[entry] ? held_state : {2'b00, read_issued};
+      entry_waits[entry] <= entry_valid[entry] ? entry_waits[entry] : any_match;
+    end
+
+    assign entry_state[entry] = entry_waits[entry] ? WAIT_SLOT : entry_step[entry];
 
     // a slot named by an entry is never replaced, so its decoded state is tracked per entry
     always_ff @(posedge clock) begin
@@ -1024,7 +1050,7 @@ module glc_lookup (
   always_comb begin
     queued_slots = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (entry_queued[entry]) begin
+      if (entry_queued[entry] && entry_valid[entry]) begin
         queued_slots[entry_slot[entry]] = 1'b1;
       end
     end
@@ -1054,8 +1080,8 @@ module glc_lookup (
 
   slot_flags_current: assert property (@(posedge clock) disable iff (reset)
     slot_live == (slot_decoding | slot_decoded)
-      && slot_direct == (candidate_valid ? '0 : slot_decoded)
-      && entry_queued == entry_queue_state);
+      && slot_direct == slot_decoded && !(direct_enable && candidate_valid)
+      && (entry_queued & entry_valid) == entry_queue_state);
 
   logic [5:0] decision_set;
   logic [1:0] decision_locked;

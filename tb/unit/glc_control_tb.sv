@@ -490,12 +490,12 @@ module glc_control_tb;
     if (!reset && lookup_valid) begin
       forwards += int'(store.tag_write_valid && store.tag_write_set == lookup_address[5:0]);
     end
-    if (!reset && lookup.request_valid && lookup.allocation_valid) begin
+    if (!reset && lookup.request_valid && |lookup.allocation_target) begin
       allocation_forwards += int'(lookup.allocation_equal);
       evicted_next += int'(|(lookup.slot_equal & lookup.allocation_target & lookup.slot_live));
     end
     if (!reset && lookup.allocate) begin
-      stand_in_victims += int'(lookup.victim_slot != (lookup.first_free_valid ? lookup.first_free_slot : lookup.oldest_slot));
+      stand_in_victims += int'(lookup.victim_slot != (lookup.free_valid ? lookup.first_free_slot : lookup.oldest_slot));
     end
     if (!reset && store.decision_valid) begin
       retries += int'(!lookup_hit && !lookup_allocate);
