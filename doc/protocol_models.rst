@@ -116,6 +116,12 @@ The model leaves out:
   is in the model, but with the short window and requests of at most two
   triangles it never holds off a decode. The bench figure
   ``hit_latency_decode_cycles`` covers it.
+* the retimed lookup of the RTL. The model compares the encoded tags and decides
+  the way in one cycle, and writes a new slot in the compare cycle. The RTL now
+  registers the compare, decides the way and writes the slot a cycle later, with
+  the tag and slot writes forwarded into the compare. The model has not been
+  changed or run again for that timing, so the forwarding rests on the unit
+  bench and the top-level bench alone.
 
 Properties
 ----------
