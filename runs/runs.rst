@@ -59,3 +59,13 @@ standard-cell area at global placement, without the 14,923 um2 of macros.
      - not routed
      - not measured
      - 69,565
+   * - p5
+     - e52d668
+     - detailed placement
+     - -44
+     - -0.60
+     - -5.8
+     - not routed
+     - not routed
+     - 6,988
+     - 49,477

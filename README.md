@@ -24,16 +24,16 @@ on it (run p4). It is not routed and not signed off.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 943 ps at SS, setup uncertainty 28 ps, 5% OCV | placed WNS -6 ps, TNS -0.006 ns (ideal clocks, placement parasitics) | p3, 9be2f8f |
+| core clock | 943 ps at SS, setup uncertainty 28 ps, 5% OCV | placed WNS -44 ps, TNS -0.60 ns (ideal clocks, placement parasitics); -6 ps at 9be2f8f in p3 | p5, e52d668 |
 | hold | at FF, uncertainty 8 ps | -72 ps after a trial clock tree and 2,018 hold buffers, mostly on scan inputs | p4, 9be2f8f |
 | core skew | 80 ps | not measured (the skew script is not written); register latency 190 to 490 ps in the trial tree | p4 |
-| hit latency | 6 cycles at most | 6 | bench, 9be2f8f |
-| hit throughput | 1000 triangles per 1000 cycles | 1000 | bench, 9be2f8f |
-| decode time | 8 cycles (two lanes) | 8 | bench, 9be2f8f |
-| hit near a decode window | 18 cycles with two lanes | 18 | bench, 9be2f8f |
-| outline | 2:1 at 52% starting utilization | 292.864 x 146.432 um, 51.95% at floorplan | p3, 9be2f8f |
-| instances | about 50,000 plus 13 macros | 43,516 cells synthesized, 49,481 placed instances | p3, 9be2f8f |
-| SLVT share | 25% of instances at most | 0% (LVT and RVT only) | p3, 9be2f8f |
+| hit latency | 6 cycles at most | 6 | bench, e52d668 |
+| hit throughput | 1000 triangles per 1000 cycles | 1000 | bench, e52d668 |
+| decode time | 8 cycles (two lanes) | 8 | bench, e52d668 |
+| hit near a decode window | 18 cycles with two lanes | 18 | bench, e52d668 |
+| outline | 2:1 at 52% starting utilization | 292.864 x 146.432 um, 51.86% at floorplan | p5, e52d668 |
+| instances | about 50,000 plus 13 macros | 43,234 cells synthesized, 49,477 placed instances | p5, e52d668 |
+| SLVT share | 25% of instances at most | 0% (LVT and RVT only) | p5, e52d668 |
 | static IR drop | 3% per rail | not run | |
 | rule check | zero trunk, padding and reserved-track faults | not run (no routing yet) | |
 
