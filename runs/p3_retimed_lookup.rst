@@ -37,5 +37,6 @@ Placed timing is within the 5% of the period (47 ps) that the placement stage ai
 are pending-entry state bits fed from the slot compare. The clock tree, its latency on the port budgets, hold repair
 and routing have not been run on this database.
 
-The floorplan check and the early sign-off run were repeated on this database (``make flow-check`` with
-``GLC_CHECK_DB=3_place.odb``, and ``signoff run --early``); their results are in the project's README.
+The floorplan check (``make flow-check`` with ``GLC_CHECK_DB=3_place.odb``) found no fault on this database and
+read 16 core chains of 592 or 593 flops and a ring chain of 194. The early sign-off run on it passed placement (taps),
+exceptions, constrained and sdc.
