@@ -42,3 +42,50 @@ rule-check-cases:
 	  --lef $(RULE_CHECK_LEF) --out $(RULE_CHECK_OUT)/cases
 	$(PYTHON) $(CHECKS_ROOT)/tests/cases/rule_check_bad.py verify --db $(RULE_CHECK_DB) \
 	  --lef $(RULE_CHECK_LEF) --out $(RULE_CHECK_OUT)/cases
+
+# project figures: clock skew, SLVT share, outline
+FLOW_HOME ?= /opt/orfs/flow
+FIGURES_DB ?= $(if $(DB),$(DB),$(CHECKS_RESULTS)/6_final.odb)
+FIGURES_SPEF ?= $(wildcard $(basename $(FIGURES_DB)).spef)
+FIGURES_FLOORPLAN ?= $(dir $(FIGURES_DB))2_floorplan.odb
+FIGURES_OUT ?= $(CHECKS_ROOT)/build/figures
+FIGURES_CASES = $(FIGURES_OUT)/cases
+FIGURES_PYTHON = openroad -no_init -no_splash -python
+
+figures_skew = FLOW_HOME=$(FLOW_HOME) GLC_DB=$(1) GLC_SPEF=$(2) GLC_SKEW_REPORT=$(3)/skew.rpt \
+  openroad -no_init -no_splash -exit $(CHECKS_ROOT)/scripts/skew.tcl
+figures_slvt = $(FIGURES_PYTHON) $(CHECKS_ROOT)/scripts/slvt_share.py $(1) --report $(2)/slvt_share.rpt
+figures_outline = $(FIGURES_PYTHON) $(CHECKS_ROOT)/scripts/outline.py $(1) --floorplan $(FIGURES_FLOORPLAN) \
+  --report $(2)/outline.rpt
+
+.PHONY: skew slvt-share outline figures figures-cases
+
+skew:
+	$(call figures_skew,$(FIGURES_DB),$(FIGURES_SPEF),$(FIGURES_OUT))
+
+slvt-share:
+	$(call figures_slvt,$(FIGURES_DB),$(FIGURES_OUT))
+
+outline:
+	$(call figures_outline,$(FIGURES_DB),$(FIGURES_OUT))
+
+# every figure is reported even when an earlier one fails
+figures:
+	status=0; \
+	$(call figures_skew,$(FIGURES_DB),$(FIGURES_SPEF),$(FIGURES_OUT)) || status=1; \
+	$(call figures_slvt,$(FIGURES_DB),$(FIGURES_OUT)) || status=1; \
+	$(call figures_outline,$(FIGURES_DB),$(FIGURES_OUT)) || status=1; \
+	exit $$status
+
+# one bad copy per figure, each of which must fail its check
+figures-cases:
+	mkdir -p $(FIGURES_CASES)
+	status=0; \
+	for case in skew slvt outline; do \
+	  $(FIGURES_PYTHON) $(CHECKS_ROOT)/tests/cases/figure_cases.py $$case $(FIGURES_DB) $(FIGURES_CASES)/$$case.odb || exit 1; \
+	done; \
+	if $(call figures_skew,$(FIGURES_CASES)/skew.odb,,$(FIGURES_CASES)); then echo "figures-cases: skew passed a delayed leaf"; status=1; fi; \
+	if $(call figures_slvt,$(FIGURES_CASES)/slvt.odb,$(FIGURES_CASES)); then echo "figures-cases: slvt-share passed 30% SLVT"; status=1; fi; \
+	if $(call figures_outline,$(FIGURES_CASES)/outline.odb,$(FIGURES_CASES)); then echo "figures-cases: outline passed a widened die"; status=1; fi; \
+	if [ $$status = 0 ]; then echo "figures-cases: every bad copy failed its check"; fi; \
+	exit $$status
