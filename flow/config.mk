@@ -49,7 +49,6 @@ export GLC_CHANNEL = 20
 export PRE_FLOORPLAN_TCL = $(GLC_SCRIPTS)/floorplan.tcl
 export FOOTPRINT_TCL = $(GLC_SCRIPTS)/rules.tcl
 export POST_FLOORPLAN_TCL = $(GLC_SCRIPTS)/scan_swap.tcl
-export MIN_CLK_ROUTING_LAYER = M6
 export MAX_ROUTING_LAYER = M7
 
 # macro placement, taps and grid
@@ -71,11 +70,21 @@ export PRE_RESIZE_TCL = $(GLC_SCRIPTS)/rules.tcl
 export PRE_DETAIL_PLACE_TCL = $(GLC_SCRIPTS)/rules.tcl
 
 # clock tree
-# the stock repair after the tree reads port budgets against ideal clocks, so the
-# hook sources the SDC again with the tree built and repairs then
-export PRE_CTS_TCL = $(GLC_SCRIPTS)/rules.tcl
+# Macro clock pins are taken off before the tree and hung on the register tree
+# after it. The stock repair after the tree reads port budgets against ideal
+# clocks, so the hook sources the SDC again with the tree built and repairs then.
+export PRE_CTS_TCL = $(GLC_SCRIPTS)/cts_pre.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -dont_use_dummy_load \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(GLC_SCRIPTS)/cts_post.tcl
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(GLC_SCRIPTS)/grt_pre.tcl
+export POST_DETAIL_ROUTE_TCL = $(GLC_SCRIPTS)/release_tracks.tcl
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(GLC_SCRIPTS)/final_pre.tcl
 
 # repair
 export HOLD_SLACK_MARGIN = 15

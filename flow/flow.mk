@@ -55,10 +55,26 @@ global_place: floorplan
 place: global_place
 	$(call glc_stage,place,$(GLC_PLACE_INPUTS),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
-GLC_CTS_INPUTS = $(GLC_STAMPS)/place $(addprefix $(GLC_SCRIPTS)/,rules.tcl cts_post.tcl) $(GLC_SDC_USED)
+GLC_CTS_INPUTS = $(GLC_STAMPS)/place $(GLC_SDC_USED) $(addprefix $(GLC_SCRIPTS)/,rules.tcl cts_pre.tcl \
+  macro_clocks.tcl clock_balance.tcl trunk_layers.tcl scan_stitch.tcl cts_post.tcl)
+GLC_GRT_INPUTS = $(GLC_STAMPS)/cts $(addprefix $(GLC_SCRIPTS)/,rules.tcl grt_pre.tcl)
+GLC_ROUTE_INPUTS = $(GLC_STAMPS)/grt $(GLC_SCRIPTS)/release_tracks.tcl
+GLC_FINAL_INPUTS = $(GLC_STAMPS)/route $(GLC_SCRIPTS)/final_pre.tcl
+
+.PHONY: grt route final
 
 cts: place
 	$(call glc_stage,cts,$(GLC_CTS_INPUTS),do-4_1_cts do-4_cts)
+
+grt: cts
+	$(call glc_stage,grt,$(GLC_GRT_INPUTS),do-5_1_grt)
+
+route: grt
+	$(call glc_stage,route,$(GLC_ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# final report, netlist and GDS
+final: route
+	$(call glc_stage,final,$(GLC_FINAL_INPUTS),do-finish do-gds)
 
 # checks of the placed database
 # ci_check.tcl stops on unconstrained endpoints, constraints that match nothing,

@@ -1,6 +1,24 @@
-# port budgets follow the tree
+set scripts [file dirname [info script]]
+source [file join $scripts clock_balance.tcl]
+
+set_propagated_clock [all_clocks]
+
+# macros and trunk
+glc_attach_macro_clocks BUFx8_ASAP7_75t_L
+source [file join $scripts trunk_layers.tcl]
+
+# clock leaves
+# Leaves are balanced to within 5 ps, and macros are held 20 ps ahead of the
+# registers, which pays for part of their 50 ps input hold.
+glc_balance_leaves core_clk BUFx2_ASAP7_75t_L 5 8 20
+detailed_placement
+
+# chains by leaf clock net
 set ::clock_tree_built 1
-read_sdc [file normalize [file join [file dirname [info script]] .. .. constraints glc.sdc]]
+source [file join $scripts scan_stitch.tcl]
+
+# port budgets follow the tree
+read_sdc [file normalize [file join $scripts .. .. constraints glc.sdc]]
 estimate_parasitics -placement
 
 # repair at both corners

@@ -75,31 +75,69 @@ proc first_stage {inst} {
 }
 
 # serpentine order
-# Flops are taken in bands of 10 um, west to east and back, so each chain cut
-# from the sequence covers one compact region.
-proc serpentine {flops} {
-  return [lsort -command {apply {{a b} {
-    lassign [$a getLocation] ax ay
-    lassign [$b getLocation] bx by
-    set band_a [expr {$ay / 10000}]
-    set band_b [expr {$by / 10000}]
+# Points are taken in bands of 10 um, west to east and back, so each chain cut
+# from the sequence covers one compact region. A point is {x y item}.
+proc serpentine {points} {
+  set ordered [lsort -command {apply {{a b} {
+    lassign $a ax ay
+    lassign $b bx by
+    set band_a [expr {int($ay) / 10000}]
+    set band_b [expr {int($by) / 10000}]
     if {$band_a != $band_b} {
       return [expr {$band_a - $band_b}]
     }
-    return [expr {$band_a % 2 ? $bx - $ax : $ax - $bx}]
-  }}} $flops]
+    return [expr {$band_a % 2 ? ($bx > $ax) - ($bx < $ax) : ($ax > $bx) - ($ax < $bx)}]
+  }}} $points]
+  set items {}
+  foreach point $ordered {
+    lappend items [lindex $point 2]
+  }
+  return $items
+}
+
+# chain order
+# Before the tree, flops follow placement alone. Once the tree is built, the
+# flops of one leaf clock net stay together, so that a chain changes clock
+# branch only between groups and hold repair on SI stays small.
+proc chain_order {flops} {
+  if {![info exists ::clock_tree_built]} {
+    set points {}
+    foreach inst $flops {
+      lappend points [concat [$inst getLocation] [list $inst]]
+    }
+    return [serpentine $points]
+  }
+  set groups [dict create]
+  foreach inst $flops {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set points {}
+  dict for {net members} $groups {
+    set sum_x 0
+    set sum_y 0
+    set member_points {}
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend member_points [list $x $y $inst]
+    }
+    set count [llength $members]
+    lappend points [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] [serpentine $member_points]]
+  }
+  return [concat {*}[serpentine $points]]
 }
 
 # chains: 16 in the core domain, one in the ring domain
 set chains {}
-set core_flops [serpentine $domain_of_clock(core_clk)]
+set core_flops [chain_order $domain_of_clock(core_clk)]
 set count [llength $core_flops]
 for {set chain 0} {$chain < 16} {incr chain} {
   set first [expr {$chain * $count / 16}]
   set last [expr {($chain + 1) * $count / 16 - 1}]
   lappend chains $chain [lrange $core_flops $first $last]
 }
-lappend chains 16 [serpentine $domain_of_clock(ring_clk)]
+lappend chains 16 [chain_order $domain_of_clock(ring_clk)]
 
 # stitching
 set tie_net [$block findNet scan_si_tie]
@@ -148,6 +186,35 @@ foreach {chain flops} $chains {
   lappend lengths [llength $flops]
 }
 
+# buffers left without loads
+# Repair may have buffered an old SI net, and such a buffer drives nothing once
+# the chains are stitched again after the tree.
+set removed_buffers 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input_net [[$inst findITerm A] getNet]
+    if {$input_net ne "NULL" && [$input_net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed_buffers
+    set found 1
+  }
+}
+
 # the interim tie is left without loads
 if {$tie_net ne "NULL"} {
   foreach iterm [$tie_net getITerms] {
@@ -156,4 +223,4 @@ if {$tie_net ne "NULL"} {
   odb::dbNet_destroy $tie_net
 }
 global_connect
-puts "scan_stitch: 17 chains of $lengths flops"
+puts "scan_stitch: 17 chains of $lengths flops, $removed_buffers unloaded buffers removed"

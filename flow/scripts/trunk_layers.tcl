@@ -1,13 +1,12 @@
 set block [ord::get_db_block]
 
-# trunk layer range
+# trunk nets free of registers
 # OpenROAD has no layer range for a single net. The global router gives the
 # clock range to every clock net that reaches no register clock pin (its
-# non-leaf clocks), and the detailed router follows the global guides. So the
-# trunk gets M6 to M7 through the clock range, and this script makes the
-# router's split match the trunk rule. Run it after the clock tree is built and
-# legalise afterwards, because it may add buffers.
-set_routing_layers -clock M6-M7
+# non-leaf clocks), and the detailed router follows the global guides, so the
+# trunk gets M6 to M7 through the clock range (set at global routing). This
+# script runs after the tree is built and makes the router's split match the
+# trunk rule. It may add buffers, so legalisation follows.
 
 proc master_kind {master} {
   if {[info exists ::glc_master_kind($master)]} {
@@ -52,11 +51,9 @@ proc is_trunk {net} {
     set inst [$iterm getInst]
     set kind [master_kind [[$inst getMaster] getName]]
     set below [output_net $inst]
-    if {$kind eq "buffer"} {
+    if {$kind eq "buffer" && $below ne ""} {
       set trunk 1
-      if {$below ne ""} {
-        is_trunk $below
-      }
+      is_trunk $below
     } elseif {$kind eq "gate" && [[$iterm getMTerm] getName] eq "CLK" && $below ne ""} {
       if {[is_trunk $below]} {
         set trunk 1
@@ -90,7 +87,7 @@ proc register_loads {net} {
 # mixed trunk nets
 # A trunk net that also reaches register clock pins would count as a leaf and
 # could route on any layer, so those loads move behind a buffer of their own.
-regsub {BUFx\d+} $::env(HOLD_BUF_CELL) BUFx4 leaf_buffer
+set leaf_buffer BUFx4_ASAP7_75t_L
 set trunks 0
 set split 0
 set restricted_leaves 0
@@ -109,5 +106,5 @@ foreach name [array names ::glc_trunk] {
     incr restricted_leaves
   }
 }
-puts "trunk_layers: [array size ::glc_trunk] clock nets, $trunks trunk nets on M6-M7, $split split from their registers"
+puts "trunk_layers: [array size ::glc_trunk] clock nets, $trunks trunk nets, $split split from their registers"
 puts "trunk_layers: $restricted_leaves leaf nets reach only clock gates or macros and also stay on M6-M7"
