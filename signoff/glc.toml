@@ -7,6 +7,14 @@ synth = "build/flow/results/asap7/glc/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/glc/base/6_final.odb"
 gds = "build/flow/results/asap7/glc/base/6_final.gds"
 
+# scan flops are swapped in after floorplanning and stitched into 17 chains
+# after placement and again after the clock tree
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains exist only in the layout; the RTL ties scan_out low and leaves scan_in unread"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/glc.sdc"]

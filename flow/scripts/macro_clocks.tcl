@@ -17,7 +17,7 @@ proc glc_detach_macro_clocks {} {
 }
 
 proc glc_clock_buffer {inst} {
-  set lib_cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
+  set lib_cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
   return [expr {$lib_cell ne "" && ([get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter])}]
 }
 
