@@ -25,7 +25,7 @@ $(CHECKS_RESULTS)/3_place.v: $(CHECKS_RESULTS)/3_place.odb
 
 # manufacturability rule check of the routed block
 RULE_CHECK_DB ?= $(CHECKS_RESULTS)/6_final.odb
-RULE_CHECK_LEF ?= $(CHECKS_RESULTS)/glc.lef
+RULE_CHECK_LEF ?= $(CHECKS_ROOT)/build/views/glc.lef
 RULE_CHECK_OUT = $(CHECKS_ROOT)/build/rule_check
 OPENROAD_PYTHON = openroad -no_init -no_splash -python -exit
 

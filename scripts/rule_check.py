@@ -417,7 +417,7 @@ def check_tracks(block, tracks, abstract, dbu):
 def main():
     parser = argparse.ArgumentParser(description="manufacturability rule check of the routed block")
     parser.add_argument("--db", default=os.path.join(RESULTS, "6_final.odb"))
-    parser.add_argument("--lef", default=os.path.join(RESULTS, "glc.lef"))
+    parser.add_argument("--lef", default=os.path.join(ROOT, "build", "views", "glc.lef"))
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "rule_check", "rule_check.rpt"))
     arguments = parser.parse_args()
 

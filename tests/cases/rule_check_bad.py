@@ -220,7 +220,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("action", choices=("generate", "verify"))
     parser.add_argument("--db", default=os.path.join(RESULTS, "6_final.odb"))
-    parser.add_argument("--lef", default=os.path.join(RESULTS, "glc.lef"))
+    parser.add_argument("--lef", default=os.path.join(ROOT, "build", "views", "glc.lef"))
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "rule_check", "cases"))
     arguments = parser.parse_args()
     for path in (arguments.db, arguments.lef):
