@@ -3,7 +3,7 @@ NUM_CORES ?= 4
 PYTHON ?= /usr/bin/python3
 SIGNOFF := signoff run signoff/glc.toml
 
-.PHONY: all model model-test bench mutants early ci ci-function ci-flow signoff clean
+.PHONY: all model model-test bench mutants early ci ci-function ci-flow signoff signoff-run clean
 
 all: place
 
@@ -37,7 +37,16 @@ ci-flow: flow-ci
 ci:
 	$(MAKE) -j 2 --output-sync=target ci-function ci-flow
 
-signoff:
+# sign-off from a clean checkout
+# The command and the project's own checks all run, and make fails when any
+# of them fails.
+GLC_FINAL_NETLIST = $(GLC_RESULTS)/6_final.v
+
+signoff: views
+	$(MAKE) -k signoff-run figures rule-check scan-check SCAN_NETLIST=$(GLC_FINAL_NETLIST) \
+	  reset-x-check RESET_X_NETLIST=$(GLC_FINAL_NETLIST)
+
+signoff-run:
 	$(SIGNOFF) --out build/signoff/full
 
 clean:

@@ -339,8 +339,35 @@ placement in the flow, and ``scan_out`` is tied low in the RTL.
 Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``glc_clock_gate``, with ``scan_en`` on
 the test enable so that gated registers shift. They gate the staging register
 halves and other wide registers that load rarely (decoded tag entries and pending
-entries). The gates sit below the trunk taps, and the tree builder balances the gated
-branches.
+entries). The gates sit below the trunk taps.
+
+The chains are stitched twice. After global placement they follow the placement
+alone. Once the clock tree is built they are stitched again with the flops of each
+leaf clock net kept together, so that a chain moves to another clock branch only
+between groups and the hold repair on the scan inputs stays small.
+
+Clock tree
+----------
+
+The tree builder builds both trees with balanced levels across the clock gates, from
+``BUFx4``, ``BUFx8`` and ``BUFx12f`` in LVT, with its wire model set to M6 because
+the trunk routes on M6 and M7. It adds no dummy loads, which would also count as
+trunk buffers under the trunk rule.
+
+The builder gives macros a tree of their own, which clocked them well ahead of the
+registers in the first trial. The macro clock pins are therefore taken off before the
+tree is built. Afterwards each macro gets a ``BUFx8`` of its own beside its clock pin,
+fed from the tree one level above the nearest ungated leaf buffer, so it starts out
+ahead of the registers.
+
+The builder still leaves gated branches apart from each other and from the register
+tree (86 ps of skew in the core domain on the placement of run p5). Every net of the
+tree that reaches register or macro clock pins is a leaf, taken with the mean arrival
+at its pins at SS. A leaf that arrives early gets ``BUFx2`` delay buffers in front of
+its driver, up to eight, until it is within 5 ps of the latest leaf. Macro leaves are
+held 20 ps ahead of the latest leaf instead. On the same placement this brought the
+skew to 48 ps with about 2,600 delay buffers, and the macros to between 0 and 20 ps
+ahead.
 
 Floorplan
 ---------
@@ -525,8 +552,8 @@ fakeram setup                              -50
 left for the corner select and the wire    647
 =========================================  ========
 
-The 5% derate takes about 30 ps of the remainder. Both macros are clocked from the
-same macro tree, so no skew is spent on this path. The fakeram views are typical
+The 5% derate takes about 30 ps of the remainder. Both macros are macro leaves of the
+clock tree, held to the same lead, so little skew is spent on this path. The fakeram views are typical
 only, so figures that rest on these paths are estimates.
 
 Ports

@@ -8,14 +8,16 @@ glc_attach_macro_clocks BUFx8_ASAP7_75t_L
 source [file join $scripts trunk_layers.tcl]
 
 # clock leaves
-# Leaves are balanced to within 5 ps, and macros are held 20 ps ahead of the
+# Branches are balanced to within 7 ps, about half a delay buffer, and macros are held 20 ps ahead of the
 # registers, which pays for part of their 50 ps input hold.
-glc_balance_leaves core_clk BUFx2_ASAP7_75t_L 5 8 20
+glc_balance_leaves core_clk BUFx2_ASAP7_75t_L 7 8 20
 detailed_placement
 
 # chains by leaf clock net
 set ::clock_tree_built 1
 source [file join $scripts scan_stitch.tcl]
+
+write_db $::env(RESULTS_DIR)/4_1_cts_balanced.odb
 
 # port budgets follow the tree
 read_sdc [file normalize [file join $scripts .. .. constraints glc.sdc]]
