@@ -165,6 +165,7 @@ module glc_tb;
 
   // core reset and the port rules around it
   bit     in_reset;
+  real    reset_fall_ns;
   bit     quiet;
   longint quiet_from;
   bit     release_pending;
@@ -415,9 +416,9 @@ module glc_tb;
     if (!core_rst_n) begin
       if (!in_reset)
         enter_reset();
-      if (req_ready)
+      if (reset_fall_ns < $realtime && req_ready)
         fail("req_ready high while core_rst_n is low");
-      if (fill_ready)
+      if (reset_fall_ns < $realtime && fill_ready)
         fail("fill_ready high while core_rst_n is low");
       if (core_cycle >= quiet_from && (tri_valid || miss_valid))
         fail($sformatf("tri_valid %b or miss_valid %b high in core reset", tri_valid, miss_valid));
@@ -462,6 +463,21 @@ module glc_tb;
           fail($sformatf("tag %0d address %h mask %h accepted in cycle %0d has had no tri_last for %0d cycles",
                          tag, tag_address[tag], tag_mask[tag], tag_accept[tag], core_cycle - tag_accept[tag]));
   endfunction
+
+  // A reset that falls at a sampling instant races the design's zero-delay update, so the
+  // readies are judged a picosecond after each fall and by later samples.
+  task automatic lower_core_reset();
+    reset_fall_ns = $realtime;
+    core_rst_n = 1'b0;
+  endtask
+
+  always @(negedge core_rst_n) begin
+    #0.001;
+    if (!core_rst_n && req_ready)
+      fail("req_ready high just after core_rst_n fell");
+    if (!core_rst_n && fill_ready)
+      fail("fill_ready high just after core_rst_n fell");
+  end
 
   initial begin
     wait (setup_done);
@@ -635,7 +651,7 @@ module glc_tb;
   // power-on: both resets from the start, the ring released first
   task automatic start();
     core_rst_n = 1'b1;
-    #0.1 core_rst_n = 1'b0;
+    #0.1 lower_core_reset();
     #30;
     ring_master.wait_cycles(1);
     release_pending = 1;
@@ -649,7 +665,7 @@ module glc_tb;
   task automatic core_reset(input real length_ns);
     #(0.37 * period_ns);
     counter_bounds_on = 0;
-    core_rst_n = 1'b0;
+    lower_core_reset();
     #(length_ns);
     release_pending = 1;
     wait (core_rst_n);
@@ -1182,7 +1198,7 @@ module glc_tb;
   // core_rst_n falls now; counter reads answered from the third ring edge on return 0
   task automatic fall_and_read(input int count, input string where);
     counter_bounds_on = 0;
-    core_rst_n = 1'b0;
+    lower_core_reset();
     request_queue.delete();
     repeat (2)
       @(posedge ring_clk);
@@ -1232,7 +1248,7 @@ module glc_tb;
     #(real'(random_range(10, 80)) * period_ns / 100.0);
     reset_cycle = core_cycle;
     counter_bounds_on = 0;
-    core_rst_n = 1'b0;
+    lower_core_reset();
     request_queue.delete();
     if (kind == 2)
       fill_hold_address.delete(held);
@@ -1351,7 +1367,7 @@ module glc_tb;
       ring_master.wait_cycles(random_range(0, 16));
       #(real'(random_range(0, 49)) / 10.0);
       counter_bounds_on = 0;
-      core_rst_n = 1'b0;
+      lower_core_reset();
       request_queue.delete();
       traffic(pool, 4);
       #12.0;
@@ -1375,7 +1391,7 @@ module glc_tb;
     traffic(pool, 10);
     cycles(20);
     counter_bounds_on = 0;
-    core_rst_n = 1'b0;
+    lower_core_reset();
     request_queue.delete();
     @(posedge ring_clk);
     write_flush_checked("flush written in core reset");
@@ -2048,6 +2064,7 @@ module glc_tb;
     phase_last = -1;
     phase_triangles = 0;
     in_reset = 0;
+    reset_fall_ns = 0.0;
     // from a random power-on state the valids are judged once the reset fan-out has acted
     quiet = 1;
     quiet_from = 8;
