@@ -90,6 +90,15 @@ module reset_x_tb;
     .scan_out       (scan_out)
   );
 
+  // nets of the design, for tracing an unknown to its sources
+  string dump_file;
+
+  initial
+    if ($value$plusargs("dump=%s", dump_file)) begin
+      $dumpfile(dump_file);
+      $dumpvars(1, dut);
+    end
+
   // edges seen, for the point at which the reset has acted
   int core_edges = 0;
   int ring_edges = 0;
