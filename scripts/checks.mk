@@ -23,6 +23,32 @@ $(CHECKS_RESULTS)/3_place.v: $(CHECKS_RESULTS)/3_place.odb
 	openroad -no_init -no_splash -exit $@.tcl
 	rm -f $@.tcl
 
+# final netlist, shifted without delays and with the cell and wire delays of both corners
+SCAN_FINAL_DB ?= $(CHECKS_RESULTS)/6_final.odb
+SCAN_FINAL_SPEF ?= $(wildcard $(basename $(SCAN_FINAL_DB)).spef)
+SCAN_CASES = $(CHECKS_ROOT)/build/scan_check_cases
+RESET_X_CASES = $(CHECKS_ROOT)/build/reset_x_cases
+
+.PHONY: scan-check-final scan-check-cases reset-x-cases
+
+scan-check-final: $(SCAN_FINAL_DB)
+	$(PYTHON) $(CHECKS_ROOT)/scripts/scan_shift_check.py --odb $(SCAN_FINAL_DB) \
+	  $(if $(SCAN_FINAL_SPEF),--spef $(SCAN_FINAL_SPEF)) --out $(CHECKS_ROOT)/build/scan_check_final
+
+# a chain with one SI cut must fail the scan check
+scan-check-cases: $(SCAN_NETLIST)
+	mkdir -p $(SCAN_CASES)
+	$(PYTHON) $(CHECKS_ROOT)/tests/cases/scan_chain_faults.py $(SCAN_NETLIST) $(SCAN_CASES)/open.v
+	$(PYTHON) $(CHECKS_ROOT)/scripts/scan_shift_check.py $(SCAN_CASES)/open.v --out $(SCAN_CASES)/open \
+	  > $(SCAN_CASES)/open.log; test $$? = 1 && grep -q "FAIL SI of" $(SCAN_CASES)/open.log
+
+# a control register that takes a bit without reset must fail the reset check as a power-up dependence
+reset-x-cases: $(RESET_X_NETLIST)
+	mkdir -p $(RESET_X_CASES)
+	$(PYTHON) $(CHECKS_ROOT)/tests/cases/reset_x_faults.py $(RESET_X_NETLIST) $(RESET_X_CASES)/fault.v
+	$(PYTHON) $(CHECKS_ROOT)/scripts/reset_x_check.py --netlist $(RESET_X_CASES)/fault.v --out $(RESET_X_CASES) \
+	  > $(RESET_X_CASES)/fault.log; test $$? = 1 && grep -q "depends on power-up state" $(RESET_X_CASES)/fault.log
+
 # manufacturability rule check of the routed block
 RULE_CHECK_DB ?= $(CHECKS_RESULTS)/6_final.odb
 RULE_CHECK_LEF ?= $(CHECKS_ROOT)/build/views/glc.lef

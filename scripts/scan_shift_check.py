@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Scan shift check of a glc netlist, with the chains traced through their SI and QN pins.
 
-Exit status 0 means that every chain is whole, stays in its clock domain and shifts the pattern.
+Exit status 0 means that every chain is whole, stays in its clock domain on the rising edge of its
+port clock, and shifts the pattern without delays and with the delays of every SDF file given.
 """
 
 import argparse
@@ -32,6 +33,7 @@ class Netlist:
     def __init__(self, text):
         text = re.sub(r"//[^\n]*", "", text)
         text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+        text = re.sub(r"\(\*.*?\*\)", "", text, flags=re.S)
         self.tokens = TOKEN.findall(text)
         self.position = 0
         self.ports = {}
@@ -173,30 +175,38 @@ def trace_back(netlist, net):
 
 
 def clock_root(netlist, net, cache):
-    """The clock port behind a clock pin, through buffers, inverters and clock gates."""
+    """The clock port behind a clock pin, through buffers, inverters and clock gates.
+
+    Gives (root, inversions, gates), where gates are the clock gates passed on the way.
+    """
     path = []
-    root = None
+    found = (None, 0, ())
     for _ in range(10000):
         net = netlist.alias.get(net, net)
         if net in cache:
-            root = cache[net]
+            found = cache[net]
             break
-        path.append(net)
         if net not in netlist.driver:
-            root = net if net in netlist.ports else None
+            found = (net if net in netlist.ports else None, 0, ())
             break
         instance, pin = netlist.driver[net]
         master, pins = netlist.cells[instance]
         if master.startswith("ICG") and pin == "GCLK":
+            path.append((net, 0, instance))
             net = pins["CLK"][0]
         elif (is_buffer(master) or is_inverter(master)) and len(pins.get("A", [])) == 1:
+            path.append((net, 1 if is_inverter(master) else 0, None))
             net = pins["A"][0]
         else:
-            root = f"cell {instance} ({master})"
+            found = (f"cell {instance} ({master})", 0, ())
             break
-    for visited in path:
-        cache[visited] = root
-    return root
+    root, inversions, gates = found
+    for visited, inverts, gate in reversed(path):
+        inversions += inverts
+        if gate is not None:
+            gates = gates + (gate,)
+        cache[visited] = (root, inversions, gates)
+    return (root, inversions, gates)
 
 
 def trace_chains(netlist):
@@ -233,6 +243,7 @@ def trace_chains(netlist):
             problems.append(f"scan_out[{index}] comes from {kind} {source}, not from a scan flop")
 
     clock_cache = {}
+    gates = set()
     chains = {}
     placed = set()
     for index in range(CHAINS):
@@ -263,15 +274,22 @@ def trace_chains(netlist):
         chain["inversions"] = inversions
 
         domains = {}
+        falling = []
         for member in members:
             clock = netlist.cells[member][1].get("CLK", ["unconnected"])[0]
-            root = clock_root(netlist, clock, clock_cache)
+            root, clock_inversions, member_gates = clock_root(netlist, clock, clock_cache)
             domains[root] = domains.get(root, 0) + 1
+            if clock_inversions % 2:
+                falling.append(member)
+            gates.update(member_gates)
         chain["domains"] = domains
         expected = "core_clk" if index < CORE_CHAINS else "ring_clk"
         if set(domains) != {expected}:
             problems.append(f"chain {index} should be clocked by {expected} alone, but its flops are clocked by "
                             + ", ".join(f"{root} ({count})" for root, count in sorted(domains.items(), key=str)))
+        if falling:
+            problems.append(f"chain {index} has {len(falling)} flops clocked through an odd number of inverters, "
+                            f"among them {falling[0]}")
 
         enables = set()
         for member in members:
@@ -281,10 +299,18 @@ def trace_chains(netlist):
             problems.append(f"chain {index} has SE pins driven from {sorted(enables)}, not from scan_en alone")
         chains[index] = chain
 
+    # a gate on a chain's clock must be held open by scan_en, whatever its enable
+    for gate in sorted(gates):
+        test_enable = netlist.cells[gate][1].get("SE", [])
+        source = trace_back(netlist, test_enable[0]) if test_enable else ("none", "unconnected", 0)
+        if source[:2] != ("port", "scan_en") or source[2] % 2:
+            origin = source[1] if source[0] == "constant" else f"{source[0]} {source[1]}"
+            problems.append(f"clock gate {gate} on a chain's clock has its SE from {origin}, not from scan_en")
+
     outside = scan_flops - placed
     if outside:
         problems.append(f"{len(outside)} scan flops are on no chain, among them {sorted(outside)[:3]}")
-    return chains, problems, len(scan_flops), other_flops
+    return chains, problems, len(scan_flops), other_flops, len(gates)
 
 
 TESTBENCH = """`timescale 1ns / 1ps
@@ -393,8 +419,90 @@ def cell_models(netlist_text, out_dir):
     return models
 
 
-def shift(netlist_path, netlist_text, chains, out_dir, root, timeout):
-    """Shifts a random pattern through every chain and compares each scan_out after the chain's length."""
+def sdf_delays(sdf_text):
+    """Cell output and wire delays of an SDF file, in ps, by instance name as the netlist gives it.
+
+    Gives ({(instance, output): (rise, fall)}, {(instance, input): (rise, fall)}). A cell output
+    takes the largest of its unconditional paths.
+    """
+    def unescape(text):
+        return re.sub(r"\\(.)", r"\1", text)
+
+    def typical(triple):
+        values = triple.split(":")
+        return float(values[1] if len(values) == 3 and values[1] else values[-1]) if triple else 0.0
+
+    def pin_of(path):
+        instance, pin = re.split(r"(?<!\\)\.(?=[^.]*$)", path)
+        return unescape(instance), unescape(pin)
+
+    wires = {}
+    for load, rise, fall in re.findall(r"^\s*\(INTERCONNECT \S+ (\S+) \(([^)]*)\) \(([^)]*)\)\)", sdf_text, flags=re.M):
+        if re.search(r"(?<!\\)\.", load):
+            wires[pin_of(load)] = (typical(rise), typical(fall))
+
+    cells = {}
+    for block in re.split(r"\n \(CELL\n", sdf_text)[1:]:
+        instance = re.search(r"\(INSTANCE ([^)\s]+)\)", block)
+        if instance is None:
+            continue
+        lines = block.splitlines()
+        for previous, line in zip([""] + lines, lines):
+            path = re.match(r"\s*\(IOPATH \S+ (\S+) \(([^)]*)\) \(([^)]*)\)", line)
+            if path and not previous.lstrip().startswith("(COND"):
+                key = (unescape(instance.group(1)), path.group(1))
+                rise, fall = cells.get(key, (0.0, 0.0))
+                cells[key] = (max(rise, typical(path.group(2))), max(fall, typical(path.group(3))))
+    return cells, wires
+
+
+def delayed_netlist(netlist_text, cells, wires):
+    """The netlist with every cell output and wire delay of an SDF file as a delayed assignment.
+
+    Icarus reads SDF by searching the whole flat module for every instance, which takes hours for
+    this block, so the delays are written into the netlist instead.
+    """
+    declarations = []
+    assigns = []
+
+    def delay(match):
+        instance = match.group(4).lstrip("\\").strip()
+        body = match.group(6)
+        for pin in re.findall(r"\.(\w+)\(", body):
+            connection = re.search(r"\." + pin + r"\(\s*(\\\S+\s|[A-Za-z_][\w$]*(?:\[\d+\])?)\s*\)", body)
+            if connection is None:
+                continue
+            net = connection.group(1)
+            name = f"delayed_{len(assigns)}"
+            if (instance, pin) in cells:
+                rise, fall = cells[(instance, pin)]
+                assigns.append(f"  assign #({rise / 1000:.4f}, {fall / 1000:.4f}) {net} = {name};\n")
+            elif (instance, pin) in wires:
+                rise, fall = wires[(instance, pin)]
+                assigns.append(f"  assign #({rise / 1000:.4f}, {fall / 1000:.4f}) {name} = {net} ;\n")
+            else:
+                continue
+            declarations.append(f"  wire {name};\n")
+            body = body[:connection.start()] + f".{pin}({name})" + body[connection.end():]
+        return "".join(match.group(index) for index in (1, 2, 3, 4, 5)) + body + match.group(7)
+
+    text = re.sub(r"^(\s*)([A-Za-z_]\w*)(\s+)(\\\S+\s|[A-Za-z_]\w*)(\s*\()(.*?)(\);)", delay, netlist_text,
+                  flags=re.M | re.S)
+    header = text.index(";", text.index("module ")) + 1
+    tail = text.rindex("endmodule")
+    delayed = ("`timescale 1ns / 1ps\n" + text[:header] + "\n" + "".join(declarations) + text[header:tail]
+               + "".join(assigns) + text[tail:])
+    return delayed, len(assigns)
+
+
+def shift(netlist_path, netlist_text, chains, out_dir, root, timeout, sdf=None, label="zero delay"):
+    """Shifts a random pattern through every chain and compares each scan_out after the chain's length.
+
+    With an SDF file the cells and wires take its delays, so the clock tree, the hold buffers and
+    the clock gates shift with their own insertion delays. Icarus has no timing checks, so a flop
+    captures wrongly only where its SI changes before its clock edge arrives.
+    """
+    out_dir.mkdir(parents=True, exist_ok=True)
     longest = max((len(chain["flops"]) for chain in chains.values()), default=0)
     cycles = longest + EXTRA_CYCLES
     generator = random.Random(17)
@@ -402,6 +510,17 @@ def shift(netlist_path, netlist_text, chains, out_dir, root, timeout):
     pattern_file = out_dir / "pattern.txt"
     pattern_file.write_text("".join("".join(str(pattern[index][cycle]) for index in reversed(range(CHAINS))) + "\n"
                                     for cycle in range(cycles)))
+
+    if sdf is not None:
+        cells, wires = sdf_delays(sdf.read_text())
+        netlist_text, delayed = delayed_netlist(netlist_text, cells, wires)
+        # macro bus pins keep no delay of their own
+        if delayed < 0.98 * (len(cells) + len(wires)):
+            raise RuntimeError(f"only {delayed} of the {len(cells)} cell and {len(wires)} wire delays of {sdf} "
+                               "match the netlist")
+        print(f"{label}: {delayed} delays of {len(cells)} cell outputs and {len(wires)} load pins")
+        netlist_path = out_dir / "glc_delayed.v"
+        netlist_path.write_text(netlist_text)
     testbench = out_dir / "scan_shift_tb.sv"
     testbench.write_text(TESTBENCH.format(cycles_last=cycles - 1, half=SHIFT_PERIOD_NS / 2, ring_offset=RING_OFFSET_NS,
                                           pattern_file=pattern_file))
@@ -417,15 +536,17 @@ def shift(netlist_path, netlist_text, chains, out_dir, root, timeout):
     if result.returncode != 0 or not binary.exists():
         raise RuntimeError("iverilog failed: " + " ".join((result.stdout + result.stderr).splitlines()[-5:]))
     compiled = time.monotonic()
-    result = subprocess.run(["vvp", "-n", str(binary)], capture_output=True, text=True, timeout=timeout)
-    (out_dir / "shift.log").write_text(result.stdout + result.stderr)
+    log_file = out_dir / "shift.log"
+    with log_file.open("w") as stream:
+        subprocess.run(["vvp", "-n", str(binary)], stdout=stream, stderr=subprocess.STDOUT, timeout=timeout)
+    log = log_file.read_text()
     finished = time.monotonic()
-    print(f"simulation: compile {compiled - started:.1f} s, {cycles} shift cycles in {finished - compiled:.1f} s")
-    if "SHIFT DONE" not in result.stdout:
+    print(f"{label}: compile {compiled - started:.1f} s, {cycles} shift cycles in {finished - compiled:.1f} s")
+    if "SHIFT DONE" not in log:
         raise RuntimeError(f"the shift simulation did not finish, see {out_dir / 'shift.log'}")
 
     seen = {index: {} for index in range(CHAINS)}
-    for line in result.stdout.splitlines():
+    for line in log.splitlines():
         fields = line.split()
         if len(fields) == 3 and fields[0] in ("core", "ring"):
             cycle = int(fields[1])
@@ -434,6 +555,7 @@ def shift(netlist_path, netlist_text, chains, out_dir, root, timeout):
                 seen[offset if fields[0] == "core" else CORE_CHAINS][cycle] = value
 
     problems = []
+    compared = 0
     for index, chain in sorted(chains.items()):
         if chain["broken"]:
             continue
@@ -444,46 +566,122 @@ def shift(netlist_path, netlist_text, chains, out_dir, root, timeout):
             expected = str(pattern[index][cycle - length] ^ invert)
             if seen[index].get(cycle) != expected:
                 wrong.append(cycle)
-        compared = cycles - length
-        chain["compared"] = compared
+        compared += cycles - length
         if wrong:
-            problems.append(f"chain {index}: scan_out differs from the pattern in {len(wrong)} of {compared} cycles, "
-                            f"first in cycle {wrong[0]} (saw {seen[index].get(wrong[0], 'nothing')})")
-    return problems
+            problems.append(f"{label}: chain {index}: scan_out differs from the pattern in {len(wrong)} of "
+                            f"{cycles - length} cycles, first in cycle {wrong[0]} "
+                            f"(saw {seen[index].get(wrong[0], 'nothing')})")
+    return problems, compared
+
+
+def liberty_files(platform, corner):
+    """The kit's NLDM views of one corner for every threshold flavour, and the macros' own views."""
+    library = platform / "lib" / "NLDM"
+    process = {"fast": "FF", "slow": "SS"}[corner]
+    files = []
+    for flavour in ("RVT", "LVT", "SLVT"):
+        for group, version in (("AO", "211120"), ("INVBUF", "220122"), ("OA", "211120"), ("SIMPLE", "211120")):
+            files.append(library / f"asap7sc7p5t_{group}_{flavour}_{process}_nldm_{version}.lib.gz")
+        files.append(library / f"asap7sc7p5t_SEQ_{flavour}_{process}_nldm_220123.lib")
+    files += [library / f"{macro}.lib" for macro in ("fakeram_256x128", "fakeram_256x64", "fakeram7_64x28")]
+    missing = [str(path) for path in files if not path.is_file()]
+    if missing:
+        raise RuntimeError(f"liberty views not found: {', '.join(missing[:3])}")
+    return files
+
+
+def write_views(database, out_dir, corners, spef, root, timeout):
+    """Netlist and one SDF file per corner, written from a database with OpenROAD."""
+    platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
+    netlist = out_dir / f"{database.stem}.v"
+    sdf_files = [out_dir / f"{database.stem}_{corner}.sdf" for corner in corners]
+    script = []
+    if corners:
+        script.append(f"define_corners {' '.join(corners)}")
+        for corner in corners:
+            script += [f"read_liberty -corner {corner} {path}" for path in liberty_files(platform, corner)]
+    script.append(f"read_db {database}")
+    script.append(f"write_verilog {netlist}")
+    if corners:
+        # the shift mode of the constraints gives the port drives and loads
+        script.append(f"read_sdc {root / 'constraints' / 'glc.sdc'}")
+        if spef is not None:
+            script.append(f"read_spef {spef}")
+        else:
+            script.append(f"source {platform / 'setRC.tcl'}")
+            script.append("estimate_parasitics -placement")
+        for corner, sdf in zip(corners, sdf_files):
+            script.append(f"write_sdf -corner {corner} -divider . -include_typ {sdf}")
+    tcl = out_dir / "write_views.tcl"
+    tcl.write_text("\n".join(script) + "\n")
+    environment = dict(os.environ, SIGNOFF_MODE="shift")
+    result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", str(tcl)], capture_output=True, text=True,
+                            timeout=timeout, env=environment)
+    (out_dir / "write_views.log").write_text(result.stdout + result.stderr)
+    written = [netlist] + sdf_files
+    if result.returncode != 0 or not all(path.is_file() for path in written):
+        raise RuntimeError(f"openroad could not write the netlist and SDF, see {out_dir / 'write_views.log'}")
+    return netlist, sdf_files
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("netlist", nargs="?", type=Path, default=DEFAULT_NETLIST,
-                        help="netlist written from a placed or final database")
+    parser.add_argument("netlist", nargs="?", type=Path, help="netlist written from a placed or final database")
+    parser.add_argument("--odb", type=Path, help="database to write the netlist and the SDF files from")
+    parser.add_argument("--corners", default="fast,slow",
+                        help="corners whose delays the shift is run with, from --odb, or none")
+    parser.add_argument("--spef", type=Path, help="parasitics for the SDF files, else estimated from placement")
+    parser.add_argument("--sdf", type=Path, action="append", default=[], help="delays for the netlist argument")
     parser.add_argument("--root", type=Path, default=ROOT, help="checkout whose sram/ models the macros")
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "scan_check", help="folder for builds and logs")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds allowed for each tool run")
     args = parser.parse_args()
+    if args.odb is None and args.netlist is None:
+        args.netlist = DEFAULT_NETLIST
+    if args.odb is not None and (args.netlist is not None or args.sdf):
+        parser.error("--odb writes its own netlist and SDF files")
 
+    problems = []
+    chains = {}
+    compared = 0
     try:
+        args.out = args.out.resolve()
+        args.out.mkdir(parents=True, exist_ok=True)
+        root = args.root.resolve()
+        sdf_files = [path.resolve() for path in args.sdf]
+        if args.odb is not None:
+            corners = [] if args.corners == "none" else args.corners.split(",")
+            args.netlist, sdf_files = write_views(args.odb.resolve(), args.out.resolve(), corners,
+                                                  args.spef.resolve() if args.spef else None, root, args.timeout)
+
         started = time.monotonic()
         text = args.netlist.read_text()
         netlist = Netlist(text)
-        chains, problems, scan_count, other_flops = trace_chains(netlist)
-        print(f"{args.netlist}: {scan_count} scan flops, {len(other_flops)} other flops "
-              f"({', '.join(other_flops[:4])}{' ...' if len(other_flops) > 4 else ''}), traced in "
-              f"{time.monotonic() - started:.1f} s")
+        chains, problems, scan_count, other_flops, gate_count = trace_chains(netlist)
+        print(f"{args.netlist}: {scan_count} scan flops, {gate_count} clock gates on chain clocks, "
+              f"{len(other_flops)} other flops ({', '.join(other_flops[:4])}{' ...' if len(other_flops) > 4 else ''}), "
+              f"traced in {time.monotonic() - started:.1f} s")
         for index, chain in sorted(chains.items()):
-            domains = ", ".join(str(root) for root in chain["domains"])
+            domains = ", ".join(str(clock) for clock in chain["domains"])
             print(f"chain {index:2d}: {len(chain['flops']):4d} flops, {domains}, {chain['inversions']} inversions"
                   + (", broken" if chain["broken"] else ""))
+
         if chains:
-            args.out.mkdir(parents=True, exist_ok=True)
-            problems += shift(args.netlist.resolve(), text, chains, args.out, args.root.resolve(), args.timeout)
+            found, compared = shift(args.netlist.resolve(), text, chains, args.out / "zero_delay", root, args.timeout)
+            problems += found
+            for sdf in sdf_files:
+                found, count = shift(args.netlist.resolve(), text, chains, args.out / sdf.stem, root, args.timeout,
+                                     sdf=sdf, label=sdf.name)
+                problems += found
+                compared += count
     except (OSError, ValueError, IndexError, KeyError, RuntimeError, subprocess.SubprocessError) as error:
         print(f"scan shift check could not run: {error}")
         return 1
 
     for problem in problems:
         print(f"FAIL {problem}")
-    compared = sum(chain.get("compared", 0) for chain in chains.values())
-    print(f"scan shift check {'passed' if not problems else 'FAILED'}: {len(chains)} chains, "
+    runs = 1 + len(sdf_files)
+    print(f"scan shift check {'passed' if not problems else 'FAILED'}: {len(chains)} chains, {runs} runs, "
           f"{compared} scan_out cycles compared")
     return 0 if not problems else 1
 
