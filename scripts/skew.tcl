@@ -175,16 +175,20 @@ if {[llength $sinks] == 0} {
   lappend failures "no core_clk sink has a clock arrival"
   set skew 1e9
 } else {
-  set all_times [lmap sink $sinks {lindex $sink 2}]
+  # skew over the sinks that capture data
+  # A clock gate's CLK pin sits above its own branch, so it is listed but not
+  # counted. Its timing is the gate's enable check, which sign-off times.
+  set data_sinks [lsearch -all -inline -not -index 1 $sinks "clock gates"]
+  set all_times [lmap sink $data_sinks {lindex $sink 2}]
   lassign [spread $all_times] count low high skew
   set verdict [expr {$skew > $skew_limit ? "FAIL" : "pass"}]
   if {$skew > $skew_limit} {
     lappend failures [format "core_clk skew %.1f ps above %.0f ps" $skew $skew_limit]
   }
-  set worst_low [lindex [lsort -real -index 2 $sinks] 0]
-  set worst_high [lindex [lsort -real -index 2 $sinks] end]
+  set worst_low [lindex [lsort -real -index 2 $data_sinks] 0]
+  set worst_high [lindex [lsort -real -index 2 $data_sinks] end]
   lappend lines [format "%-58s %6s %8s %8s %8s %6s" "core_clk sinks" count min max skew limit]
-  lappend lines [format "%-58s %6d %8.1f %8.1f %8.1f %6.0f %s" "all" $count $low $high $skew $skew_limit $verdict]
+  lappend lines [format "%-58s %6d %8.1f %8.1f %8.1f %6.0f %s" "registers and macros" $count $low $high $skew $skew_limit $verdict]
   set groups {}
   foreach sink $sinks {
     dict lappend groups [lindex $sink 1] [lindex $sink 2]
