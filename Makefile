@@ -29,7 +29,7 @@ early: global_place
 
 # ci runs the function checks beside the flow
 ci-function: model-test reset-x-rtl
-	$(SIGNOFF) --only lock,design,bench,mutants -j 4 --out build/signoff/ci
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
 
 ci-flow: flow-ci
 	$(MAKE) early

@@ -27,13 +27,6 @@ write_db $::env(RESULTS_DIR)/4_1_cts_balanced.odb
 read_sdc [file normalize [file join $scripts .. .. constraints glc.sdc]]
 estimate_parasitics -placement
 
-# new scan nets
-# The last flop of a chain now drives its scan_out pin directly, and a new SI
-# can lengthen a functional net, so slew and load are repaired first.
-repair_design_helper
-detailed_placement
-estimate_parasitics -placement
-
 # repair at both corners
 repair_timing_helper
 detailed_placement

@@ -139,6 +139,28 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 lappend chains 16 [chain_order $domain_of_clock(ring_clk)]
 
+# buffer on a port net
+# The buffer whose given pin is on the net, when it is the net's only other
+# connection, or "".
+proc port_buffer {net pin} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set others {}
+  foreach iterm [$net getITerms] {
+    lappend others $iterm
+  }
+  if {[llength $others] != 1} {
+    return ""
+  }
+  set iterm [lindex $others 0]
+  set inst [$iterm getInst]
+  if {[string match BUF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq $pin} {
+    return $inst
+  }
+  return ""
+}
+
 # stitching
 set tie_net [$block findNet scan_si_tie]
 set lengths {}
@@ -158,6 +180,15 @@ foreach {chain flops} $chains {
     set input_net [odb::dbNet_create $block "scan_in_$chain"]
     $scan_in connect $input_net
   }
+
+  # port buffers stay
+  # Once placement has buffered the scan ports, a second stitch keeps those
+  # buffers and rewires behind them, so that no port is reconnected and no
+  # port buffer is left without a load.
+  set input_buffer [port_buffer $input_net A]
+  if {$input_buffer ne ""} {
+    set input_net [[$input_buffer findITerm Y] getNet]
+  }
   set previous $input_net
   foreach inst $flops {
     set si [$inst findITerm SI]
@@ -170,6 +201,14 @@ foreach {chain flops} $chains {
     }
   }
   set old_output [$scan_out getNet]
+  set output_buffer [port_buffer $old_output Y]
+  if {$output_buffer ne ""} {
+    set buffer_input [$output_buffer findITerm A]
+    $buffer_input disconnect
+    $buffer_input connect $previous
+    lappend lengths [llength $flops]
+    continue
+  }
   $scan_out disconnect
   $scan_out connect $previous
   if {$old_output ne "NULL" && [llength [$old_output getBTerms]] == 0} {
