@@ -136,34 +136,46 @@ CI.
 Project scripts
 ---------------
 
-=====================================  ==============================================  ===========
-script                                 what it checks                                  status
-=====================================  ==============================================  ===========
-scan shift simulation                  a pattern shifted through each of the 17        on the
-(``scripts/scan_shift_check.py``)      chains comes out intact, chains traced from     placed
-                                       the netlist, none crossing a clock domain       netlist
-four-state reset simulation            in Icarus from an unknown start, no control     passes on
-(``scripts/reset_x_check.py``)         output is unknown after reset                   RTL, fails
-                                                                                       on netlists
-skew script                            core-domain skew within 80 ps, macros at most   planned
-                                       30 ps early, register tree within 45 ps, on
-                                       the clock-tree and routed databases
-SLVT share                             SLVT on at most 25% of instances                planned
-floorplan check                        52% utilization within a point, 2:1 outline     present
+Each script is run by ``make signoff`` on the final database, and each was seen to
+fail on a bad copy made by its generator in ``tests/cases/``.
+
+=====================================  ==============================================  ====================
+script                                 what it checks                                  make target
+=====================================  ==============================================  ====================
+scan shift simulation                  a pattern shifted through each of the 17        ``scan-check``,
+(``scripts/scan_shift_check.py``)      chains comes out intact, chains traced from     ``scan-check-final``
+                                       the netlist, none crossing a clock domain,
+                                       without delays and with SDF delays at FF and SS
+four-state reset simulation            in Icarus from an unknown start, no control     ``reset-x-check``
+(``scripts/reset_x_check.py``)         output is unknown after reset
+skew (``scripts/skew.tcl``)            skew over the register and macro clock pins of  ``skew``
+                                       the core domain within 80 ps at SS, macros at
+                                       most 30 ps ahead of the flops that feed them,
+                                       delay cells on each macro input
+SLVT share (``scripts/slvt_share.py``) SLVT on at most 25% of instances               ``slvt-share``
+outline (``scripts/outline.py``)       2:1 outline on the 0.256 um grid, core area,    ``outline``
+                                       utilization at floorplan and at the end
+floorplan check                        52% utilization within a point, 2:1 outline     in CI
 (``scripts/check_floorplan.py``)       on the 0.256 um grid, macro row and
                                        orientations, keep-outs, pin sides and order,
                                        layers, reserved-track obstructions, padding,
                                        scan chains
-rule check                             the three counts of the manufacturability       planned
-                                       rules on the routed block, and obstructions
-                                       over reserved tracks in the LEF
-=====================================  ==============================================  ===========
+rule check                             the three counts of the manufacturability       ``rule-check``
+(``scripts/rule_check.py``)            rules on the routed block, and obstructions
+                                       over reserved tracks in the abstract
+=====================================  ==============================================  ====================
 
-The four-state reset simulation passes on the RTL. On the synthesized and placed
-netlists ``tri_valid`` reads X about 7 cycles after the reset, where data registers
-without a reset meet in gate logic that the RTL resolves. From all-0 and all-1
-register starts the netlist passes, so this is taken as gate-level X pessimism, and
-the miss is listed as open.
+The skew script counts the clock pins of registers and macros. A clock gate's own
+clock pin sits above its branch, so it is listed apart and its enable is left to the
+clock-gating checks of sign-off. The rule check excuses a trunk shape off M6 and M7
+only when it lies within 0.5 um of the bounding box of a pin of its net.
+
+The four-state reset simulation passes on the RTL and on the netlists of the current
+RTL. An older netlist read X on ``tri_valid`` a few cycles after reset, where one
+pending-entry slot register without reset met its own inverse in an AO21 cell. All
+512 values of the registers behind it give the same next state, so that X is
+simulator pessimism. On any netlist failure the script now evaluates the cone
+exactly and says whether the X depends on the power-up state.
 
 Timing figures rest on the typical-only views of the fakeram macros and are estimates.
 
@@ -185,5 +197,5 @@ sign-off configuration                          present, early run passes on the
                                                 database
 floorplan check                                 present, in CI
 scan shift and four-state reset simulations     present
-skew script, SLVT share, rule check             planned
+skew script, SLVT share, outline, rule check    present
 ==============================================  ===========================================
