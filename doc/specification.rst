@@ -361,13 +361,16 @@ fed from the tree one level above the nearest ungated leaf buffer, so it starts 
 ahead of the registers.
 
 The builder still leaves gated branches apart from each other and from the register
-tree (86 ps of skew in the core domain on the placement of run p5). Every net of the
-tree that reaches register or macro clock pins is a leaf, taken with the mean arrival
-at its pins at SS. A leaf that arrives early gets ``BUFx2`` delay buffers in front of
-its driver, up to eight, until it is within 5 ps of the latest leaf. Macro leaves are
-held 20 ps ahead of the latest leaf instead. On the same placement this brought the
-skew to 48 ps with about 2,600 delay buffers, and the macros to between 0 and 20 ps
-ahead.
+tree (111 ps of skew over the registers of the core domain on the placement of run
+r1). Every net of the tree that reaches register or macro clock pins is a leaf, taken
+with the mean arrival at its pins at SS. Branches that arrive early get ``BUFx2``
+delay buffers in front of their driver, one a pass and up to eight, until they are
+within 7 ps (about half a buffer) of the latest branch of the first pass. A gated
+branch is first delayed in front of its clock gate as a whole, so that the gate's own
+clock moves with its registers and the enable paths keep their time, and then leaf
+by leaf. Macro leaves are held 20 ps ahead of the latest branch. In run r1 this gave
+62 ps of skew over the registers and macros after the tree with 2,147 delay buffers,
+and macros between 13 ps late and 15 ps early against the flops that feed them.
 
 Floorplan
 ---------
