@@ -50,6 +50,8 @@ export PRE_FLOORPLAN_TCL = $(GLC_SCRIPTS)/floorplan.tcl
 export FOOTPRINT_TCL = $(GLC_SCRIPTS)/rules.tcl
 export POST_FLOORPLAN_TCL = $(GLC_SCRIPTS)/scan_swap.tcl
 export MAX_ROUTING_LAYER = M7
+# before the tree this range reaches no net, and the global-route hook sets it again
+export MIN_CLK_ROUTING_LAYER = M6
 
 # macro placement, taps and grid
 export MACRO_PLACEMENT_TCL = $(GLC_SCRIPTS)/macros.tcl
