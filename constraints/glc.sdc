@@ -122,8 +122,9 @@ if {$mode eq "flow"} {
 
 # core reset
 # core_rst_n is asynchronous: it clears the reset synchronisers of both domains, so it is bounded to one core
-# period and its hold check is dropped
-set_max_delay 943 -ignore_clock_latency -from [get_ports core_rst_n]
+# period and its hold check is dropped. In shift the synchronisers are bypassed and the tester holds the reset
+# still, so the bound is the shift period, which also covers the bypass to req_ready and fill_ready.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # crossings

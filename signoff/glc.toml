@@ -42,7 +42,12 @@ modes = ["func"]
 reason = "the core reset is asserted asynchronously and released through glc_reset_sync in each clock domain"
 
 [[crossing]]
-scheme = "static"
-from = ["scan_in*"]
-modes = ["func"]
-reason = "scan inputs reach only the scan inputs of flops, which scan_en holds on their data inputs in func"
+scheme = "synchroniser"
+from = ["lookup.flush_acknowledge", "ring_node.control", "ring_node.flush_send", "ring_node.snapshot_acknowledge", "ring_node.snapshot_request"]
+reason = "four-phase handshake signals, each held until its acknowledge returns, enter the other domain through glc_sync two-flop synchronisers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ring_node.snapshot"]
+to = ["ring_node.shadow"]
+reason = "the counter snapshot is held from the snapshot request until its acknowledge, and the shadow loads only on the synchronised request"
