@@ -57,7 +57,7 @@ place: global_place
 
 GLC_CTS_INPUTS = $(GLC_STAMPS)/place $(GLC_SDC_USED) $(addprefix $(GLC_SCRIPTS)/,rules.tcl cts_pre.tcl \
   macro_clocks.tcl clock_balance.tcl trunk_layers.tcl scan_stitch.tcl cts_post.tcl)
-GLC_GRT_INPUTS = $(GLC_STAMPS)/cts $(addprefix $(GLC_SCRIPTS)/,rules.tcl macro_clocks.tcl grt_pre.tcl)
+GLC_GRT_INPUTS = $(GLC_STAMPS)/cts $(addprefix $(GLC_SCRIPTS)/,rules.tcl macro_clocks.tcl grt_pre.tcl grt_post.tcl)
 GLC_ROUTE_INPUTS = $(GLC_STAMPS)/grt $(GLC_SCRIPTS)/release_tracks.tcl
 GLC_FINAL_INPUTS = $(GLC_STAMPS)/route $(GLC_SCRIPTS)/final_pre.tcl
 
