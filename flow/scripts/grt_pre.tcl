@@ -45,6 +45,45 @@ foreach net [$block getNets] {
 }
 puts "grt_pre: non-default rule taken off $cleared clock nets"
 
+# scan outputs behind a buffer
+# The second stitch can leave a chain's last flop driving its scan_out pin and
+# functional logic on one net. Such a port gets a buffer of its own.
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || ![string match scan_out* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set loads 0
+  set driver_is_buffer 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver_is_buffer [string match BUF* [[[$iterm getInst] getMaster] getName]]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0 && $driver_is_buffer} {
+    continue
+  }
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $buffer_master ${name}_port_buffer]
+  set port_net [odb::dbNet_create $block ${name}_port]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm Y] connect $port_net
+  [$buffer findITerm A] connect $net
+  set pin [lindex [$bterm getBPins] 0]
+  set box [$pin getBBox]
+  $buffer setLocation [expr {[$box xMin] - 2000}] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  incr buffered
+}
+global_connect
+detailed_placement
+puts "grt_pre: $buffered scan outputs given a port buffer"
+
 # trunk on M6 and M7
 # Non-leaf clock nets take the clock range, and leaf nets the signal range.
 set_routing_layers -signal M2-M7 -clock M6-M7
