@@ -3,7 +3,8 @@ Runs
 
 Every run is at full size, with the manufacturability rules in force and the 943 ps clock. Timing is at the SS
 corner in mode ``func`` with placement parasitics, ideal clocks, 5% OCV and 28 ps setup uncertainty, unless a column
-says otherwise. Hold is at the FF corner before any clock tree. Overflow is the global router's. Cell area is the
+says otherwise. Hold is at the FF corner before any clock tree. For a routed run both come from ``signoff`` on the
+extracted layout. Overflow is the global router's. Cell area is the
 standard-cell area at global placement, without the 14,923 um2 of macros.
 
 .. list-table::
@@ -69,3 +70,13 @@ standard-cell area at global placement, without the 14,923 um2 of macros.
      - not routed
      - 6,988
      - 49,477
+   * - r1
+     - e52d668, flow at ae452fe
+     - GDS, full sign-off
+     - -28 (routed)
+     - -0.17
+     - -4.6 (routed)
+     - 0
+     - 0 (54,022 stock markers)
+     - 7,678
+     - 51,607 cells
