@@ -12,36 +12,40 @@ manufacturability rules (clock trunks on M6 and M7, padding on cells with five o
 and M7 track left free for the ray-core spine). The GPU carries 96 copies, so the outline and pin order are fixed by
 the tile.
 
-![placed layout](runs/p3_placed.png)
+![routed layout](runs/r1_routed.png)
 
-The picture is the detailed placement of run p3 (macro row along the north edge in five facing pairs, logic band
-below, pins on the south edge).
+The picture is the routed block of run r1 (macro row along the north edge in five facing pairs, logic band below,
+the interface pins on the south edge).
 
 ## State
 
-The design is placed at full size on its floorplan with the rules in force, and a first clock tree has been tried
-on it (run p4). It is not routed and not signed off.
+The block is routed to GDS at full size with the manufacturability rules in force, and the whole sign-off has run
+on it. It is **not signed off**: the last full run (r1, flow at commit ae452fe) ended in SIGNOFF FAIL, and the misses
+stand in `signoff/pending`. RTL is frozen at commit e52d668: the routed runs called for no RTL change, and any later
+change needs a reason from a report, a review or a failing test, written in its commit.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 943 ps at SS, setup uncertainty 28 ps, 5% OCV | placed WNS -44 ps, TNS -0.60 ns (ideal clocks, placement parasitics); -6 ps at 9be2f8f in p3 | p5, e52d668 |
-| hold | at FF, uncertainty 8 ps | -72 ps after a trial clock tree and 2,018 hold buffers, mostly on scan inputs | p4, 9be2f8f |
-| core skew | 80 ps | not measured (the skew script is not written); register latency 190 to 490 ps in the trial tree | p4 |
+| core clock, setup | 943 ps at SS, uncertainty 28 ps, 5% OCV | WNS -28 ps, TNS -0.17 ns (15 lookup endpoints); +141 ps at TT, +204 ps at FF | r1, ae452fe |
+| hold | at FF, uncertainty 8 ps | WNS -4.6 ps (5 fakeram inputs); +22.5 ps at SS | r1, ae452fe |
+| shift mode | 10 ns, both clocks from the tester | hold -4.6 ps at FF; setup -3.34 ns from `core_rst_n`, a constraint fault corrected after the run | r1, ae452fe |
+| core skew | 80 ps, macros included | 56 ps (own script, registers and macros); sign-off clock skew 49 ps | r1, ae452fe |
+| macro clock | at most 30 ps early | 8 ps late to 23 ps early against the flops that feed them | r1, ae452fe |
+| macro input hold | at most one delay cell per input | up to 5 hold buffers on one path (missed) | r1, ae452fe |
 | hit latency | 6 cycles at most | 6 | bench, e52d668 |
 | hit throughput | 1000 triangles per 1000 cycles | 1000 | bench, e52d668 |
 | decode time | 8 cycles (two lanes) | 8 | bench, e52d668 |
-| hit near a decode window | 18 cycles with two lanes | 18 | bench, e52d668 |
-| outline | 2:1 at 52% starting utilization | 292.864 x 146.432 um, 51.86% at floorplan | p5, e52d668 |
-| instances | about 50,000 plus 13 macros | 43,234 cells synthesized, 49,477 placed instances | p5, e52d668 |
-| SLVT share | 25% of instances at most | 0% (LVT and RVT only) | p5, e52d668 |
-| static IR drop | 3% per rail | not run | |
-| rule check | zero trunk, padding and reserved-track faults | not run (no routing yet) | |
+| outline | 2:1 at 52% starting utilization | 292.864 x 146.432 um, core 290.682 x 144.18 um (41,911 um2), 51.92% at floorplan, 54.3% routed | r1, ae452fe |
+| instances | about 50,000 plus 13 macros | 43,221 cells synthesized, 51,607 placed cells routed | r1, ae452fe |
+| SLVT share | 25% of instances at most | 0% (LVT and RVT only) | r1, ae452fe |
+| static IR drop | 3% per rail | 2.60% (18.2 mV) at 85.7 mW from the workload | r1, ae452fe |
+| DRC, LVS | no class beyond a stock block's | DRC 0 (54,022 stock markers), LVS clean | r1, ae452fe |
+| rule check | zero trunk, padding and reserved-track faults | trunk shapes off M6/M7 2,316 (missed), padding 0, reserved tracks 0, abstract 0 | r1, ae452fe |
 
-`LANES` is 2. The first full synthesis (run p1) gave 43,281 cells with the 13 macros and 96 clock gates, and
-50,818 instances after placement. Two lanes come nearest to 50,000 placed instances, as the specification derives.
+`LANES` is 2. The first full synthesis (run p1) gave 43,281 cells with the 13 macros and 96 clock gates.
 
 Open items are listed in `signoff/pending`. The figures come from the runs in `runs/`, each named there with its
-commit.
+commit. The timing figures rest on the typical-only views of the fakeram macros and are estimates.
 
 ## Layout of the repository
 
@@ -54,7 +58,7 @@ commit.
 | `constraints/` | SDC for the modes `func` and `shift` and for the flow |
 | `flow/` | OpenROAD-flow-scripts configuration, floorplan, rules, pins, power grid and scan scripts, pin-order file |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `scripts/` | own checks: floorplan targets, four-state reset simulation, scan shift simulation |
+| `scripts/` | own checks: floorplan targets, four-state reset and scan shift simulations, skew, SLVT share, outline, rule check |
 | `doc/` | specification, interface, unit interfaces, design review, integration notes, verification plan |
 | `runs/` | table of runs, their records and the layout picture |
 | `tests/` | reference-model tests and generated test cases |
@@ -69,12 +73,14 @@ pytest, and Debian's `rumur` for `make model`. Only `SIGNOFF PASS` from `signoff
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: reference-model tests, the reset X check on the RTL, `signoff --only lock,design,bench,mutants`, the flow through global placement with its checks, and `signoff --early` on the placed database |
-| `make place` | synthesis, floorplan, grid and placement into `build/flow` |
-| `make cts` | the clock tree and its repair at both corners, on the placed database |
+| `make ci` | the test command: reference-model tests, the reset X check on the RTL, `signoff --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, and `signoff --early` on the placed database |
+| `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow into `build/flow`, stage by stage, to the final database and GDS |
+| `make views` | the hand-off views in `build/views` (GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC, pin order) |
+| `make signoff` | rebuilds the block from a clean checkout to GDS and the views, runs `signoff run` in full and the project's scripts: skew, SLVT share, outline, rule check, scan shift on the final database, four-state reset on the final netlist |
 | `make bench`, `make mutants` | the sign-off function checks alone |
 | `make model` | the Murphi protocol models (about ten minutes, outside ci) |
-| `make scan-check`, `make reset-x-check` | scan shift simulation of the placed netlist, four-state reset simulation of RTL and synthesized netlist |
-| `make signoff` | every sign-off check; needs a routed database, which the flow does not build yet |
+| `make figures-cases`, `make rule-check-cases`, `make scan-check-cases`, `make reset-x-cases` | each project check run on its bad copies, which must fail |
 
-`build/` may be a link to a cache folder. Every stage reruns when the content of its inputs changes.
+Give every flow target the same `NUM_CORES` (8 for the recorded runs). A stage reruns when the content of its
+inputs or the command-line settings change, and the thread count is one of them, since it can move the results.
+`build/` may be a link to a cache folder.
