@@ -1,4 +1,5 @@
 set scripts [file dirname [info script]]
+set block [ord::get_db_block]
 source [file join $scripts macro_clocks.tcl]
 set tech [ord::get_db_tech]
 
