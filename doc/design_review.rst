@@ -83,7 +83,8 @@ the bench names them.
      - M6 and M7 straps and trunk wires are of minimum width. The rule check also
        counts any shape closer to a reserved track than the kit's spacing for its
        width.
-     - the rule check, seen to fail once on a layout with a wide strap
+     - the rule check, seen to fail once on a layout with a wide strap; the routed
+       block of run r1 has no shape on or too near a reserved track
    * - R8
      - Meeting the fakeram hold by clocking the macros early costs 28 to 47 ps, and a
        tree with gated branches spread 84 ps on this kit. Together they exceed the
@@ -92,14 +93,16 @@ the bench names them.
      - Macros are clocked at most 30 ps early at SS, the rest of the hold is met by at
        most one delay cell per macro input, and the register tree keeps within about
        45 ps with gated branches balanced.
-     - the skew script, sign-off hold at FF
+     - the skew script, sign-off hold at FF; run r1 gives 56 ps of skew and macros
+       8 ps late to 23 ps early, but up to five hold buffers on a macro input and
+       hold at -4.6 ps, both open
    * - R9
      - Unturned, a bank's clock pin is 84 um from the logic band, and that leaf net
        into a 25 fF pin exceeds the 60 ps clock slew limit.
      - serious
      - Every bank is turned (MX or R180) so that its clock, address and control pins
        face the band.
-     - sign-off clocks check
+     - sign-off clocks check, which passes in run r1 (worst clock slew 37.5 ps)
    * - R10
      - The plan gave eight rows per block in each encoded bank, but a block takes two
        rows in each of the four banks.
