@@ -499,8 +499,17 @@ feeds a clock gate whose output drives a buffer. Trunk nets route on M6 and M7 o
 in minimum-width wire (double spacing is allowed, double width is not). The other
 clock nets are leaf nets, from the last buffer, inverter or gate to registers, clock
 gates and macro clock pins, and may use any signal layer. The trunk exists only
-once the tree is built, so its layers are set at the clock-tree stage. The same
-definition serves the routing layers and the rule check.
+once the tree is built, so its layers are set at routing. The same definition
+serves the routing layers and the rule check.
+
+OpenROAD has no layer range for a single net. The global router gives the clock
+range (M6 to M7) to nets marked as clocks that clock no register, and the detailed
+router follows its guides. The tree builder's double-spacing rule is taken off the
+clock nets first, because it does not fit the three free M6 tracks of each four.
+The incremental routes after repair do not keep the clock range, so once global
+routing ends every trunk guide below M6 is moved to M6 or M7 by its direction. A
+short guide at a pin stays, and each trunk pin gets a guide on every layer up to
+M7 for its via stack.
 
 Rule check
 ~~~~~~~~~~
