@@ -506,8 +506,9 @@ OpenROAD has no layer range for a single net. The global router gives the clock
 range (M6 to M7) to nets marked as clocks that clock no register, and the detailed
 router follows its guides. The tree builder's double-spacing rule is taken off the
 clock nets first, because it does not fit the three free M6 tracks of each four.
-The incremental routes after repair do not keep the clock range, so once global
-routing ends every trunk guide below M6 is moved to M6 or M7 by its direction. A
+Even so, run r1 left part of the trunk on M4 and M5 (the cause was not found), so
+once global routing ends every trunk guide below M6 is moved to M6 or M7 by its
+direction. A
 short guide at a pin stays, and each trunk pin gets a guide on every layer up to
 M7 for its via stack.
 

@@ -39,8 +39,8 @@ foreach port {core_clk ring_clk} {
 }
 
 # trunk guides on M6 and M7
-# The global router left part of the trunk on lower layers, where repair and
-# the incremental routes after it took no clock range. Each trunk guide below
+# The global router left part of the trunk on lower layers although the clock
+# range was M6 to M7, for a cause not found yet. Each trunk guide below
 # M6 is moved to M6 or M7 by its direction, except a short one at a pin. Every
 # pin then gets a guide on each layer up to M7 over it, for its via stack.
 set dbu [$block getDbUnitsPerMicron]
