@@ -123,9 +123,14 @@ if {$mode eq "flow"} {
 # core reset
 # core_rst_n is asynchronous: it clears the reset synchronisers of both domains, so it is bounded to one core
 # period and its hold check is dropped. In shift the synchronisers are bypassed and the tester holds the reset
-# still, so the bound is the shift period, which also covers the bypass to req_ready and fill_ready.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]
+# still, so it is timed as one more tester input, which also covers the bypass to req_ready and fill_ready.
+if {$shift} {
+    set_input_delay {*}$core -max 4000 [get_ports core_rst_n]
+    set_input_delay {*}$core -min 0 [get_ports core_rst_n]
+} else {
+    set_max_delay 943 -ignore_clock_latency -from [get_ports core_rst_n]
+    set_false_path -hold -from [get_ports core_rst_n]
+}
 
 # crossings
 # core_clk and ring_clk are asynchronous; every path between them ends in a two-flop synchroniser or in data held
