@@ -122,14 +122,15 @@ if {$mode eq "flow"} {
 
 # core reset
 # core_rst_n is asynchronous: it clears the reset synchronisers of both domains, so it is bounded to one core
-# period and its hold check is dropped. In shift the synchronisers are bypassed and the tester holds the reset
-# still, so it is timed as one more tester input, which also covers the bypass to req_ready and fill_ready.
+# period and its hold check is dropped
+set_max_delay 943 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+
+# In shift the synchronisers are bypassed and core_rst_n reaches four outputs through gates, where the 4 ns output
+# budget would leave less than nothing of the 943 ps bound. The tester holds the reset still for the whole shift,
+# so these paths are not timed in shift.
 if {$shift} {
-    set_input_delay {*}$core -max 4000 [get_ports core_rst_n]
-    set_input_delay {*}$core -min 0 [get_ports core_rst_n]
-} else {
-    set_max_delay 943 -ignore_clock_latency -from [get_ports core_rst_n]
-    set_false_path -hold -from [get_ports core_rst_n]
+    set_false_path -from [get_ports core_rst_n] -to [get_ports {req_ready fill_ready miss_valid tri_valid}]
 }
 
 # crossings
