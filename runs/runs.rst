@@ -80,3 +80,13 @@ standard-cell area at global placement, without the 14,923 um2 of macros.
      - 0 (54,022 stock markers)
      - 7,678
      - 51,607 cells
+   * - r2
+     - e52d668, flow at 6dbdb14 from r1's tree
+     - GDS, full sign-off
+     - -19 (routed)
+     - -0.08
+     - +1.4 (routed)
+     - 0
+     - 0 (54,111 stock markers)
+     - 7,678
+     - 51,610 cells

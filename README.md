@@ -12,35 +12,41 @@ manufacturability rules (clock trunks on M6 and M7, padding on cells with five o
 and M7 track left free for the ray-core spine). The GPU carries 96 copies, so the outline and pin order are fixed by
 the tile.
 
-![routed layout](runs/r1_routed.png)
+![routed layout](runs/r2_routed.png)
 
-The picture is the routed block of run r1 (macro row along the north edge in five facing pairs, logic band below,
+The picture is the routed block of run r2 (macro row along the north edge in five facing pairs, logic band below,
 the interface pins on the south edge).
 
 ## State
 
 The block is routed to GDS at full size with the manufacturability rules in force, and the whole sign-off has run
-on it. It is **not signed off**: the last full run (r1, flow at commit ae452fe) ended in SIGNOFF FAIL, and the misses
-stand in `signoff/pending`. RTL is frozen at commit e52d668: the routed runs called for no RTL change, and any later
-change needs a reason from a report, a review or a failing test, written in its commit.
+on it. It is **not signed off**. The last full `signoff run` (run r2, flow at commit 6dbdb14 from the clock tree of
+run r1) ended in SIGNOFF FAIL with 25 checks passed, `electrical` failed on one pin 0.6 ps over the slew limit, and
+`slack` open; the timing group was then run again with the corrected shift constraints (see `runs/r2_trunk_guides.rst`).
+The misses stand in `signoff/pending`. RTL is frozen at commit e52d668: the routed runs called for no RTL change,
+and any later change needs a reason from a report, a review or a failing test, written in its commit.
 
-| target | specification | measured | run, commit |
+| target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 943 ps at SS, uncertainty 28 ps, 5% OCV | WNS -28 ps, TNS -0.17 ns (15 lookup endpoints); +141 ps at TT, +204 ps at FF | r1, ae452fe |
-| hold | at FF, uncertainty 8 ps | WNS -4.6 ps (5 fakeram inputs); +22.5 ps at SS | r1, ae452fe |
-| shift mode | 10 ns, both clocks from the tester | hold -4.6 ps at FF; setup -3.34 ns from `core_rst_n`, a constraint fault corrected after the run | r1, ae452fe |
-| core skew | 80 ps, macros included | 56 ps (own script, registers and macros); sign-off clock skew 49 ps | r1, ae452fe |
-| macro clock | at most 30 ps early | 8 ps late to 23 ps early against the flops that feed them | r1, ae452fe |
-| macro input hold | at most one delay cell per input | up to 5 hold buffers on one path (missed) | r1, ae452fe |
+| core clock, setup | 943 ps at SS, uncertainty 28 ps, 5% OCV | WNS -19 ps, TNS -0.08 ns (11 lookup endpoints, missed); +141 ps at TT, +203 ps at FF | r2 |
+| hold | at FF, uncertainty 8 ps | +1.4 ps at FF, +17.6 ps at SS | r2 |
+| shift mode | 10 ns, both clocks from the tester | setup and hold met at SS, TT and FF in the timing rerun (hold +1.4 ps at FF); the full run read -3.7 ns from a first correction of the shift constraints | r2 |
+| core skew | 80 ps, macros included | 61 ps (own script, registers and macros); sign-off clock skew 46 ps | r2 |
+| macro clock | at most 30 ps early | 7 ps late to 24 ps early against the flops that feed them | r2 |
+| macro input hold | at most one delay cell per input | 476 inputs with more than one hold buffer on a path, up to 5 (missed) | r2 |
 | hit latency | 6 cycles at most | 6 | bench, e52d668 |
 | hit throughput | 1000 triangles per 1000 cycles | 1000 | bench, e52d668 |
 | decode time | 8 cycles (two lanes) | 8 | bench, e52d668 |
-| outline | 2:1 at 52% starting utilization | 292.864 x 146.432 um, core 290.682 x 144.18 um (41,911 um2), 51.92% at floorplan, 54.3% routed | r1, ae452fe |
-| instances | about 50,000 plus 13 macros | 43,221 cells synthesized, 51,607 placed cells routed | r1, ae452fe |
-| SLVT share | 25% of instances at most | 0% (LVT and RVT only) | r1, ae452fe |
-| static IR drop | 3% per rail | 2.60% (18.2 mV) at 85.7 mW from the workload | r1, ae452fe |
-| DRC, LVS | no class beyond a stock block's | DRC 0 (54,022 stock markers), LVS clean | r1, ae452fe |
-| rule check | zero trunk, padding and reserved-track faults | trunk shapes off M6/M7 2,316 (missed), padding 0, reserved tracks 0, abstract 0 | r1, ae452fe |
+| outline | 2:1 at 52% starting utilization | die 292.864 x 146.432 um, core 290.682 x 144.18 um (41,911 um2), 51.92% at floorplan, 54.3% routed | r2 |
+| instances | about 50,000 plus 13 macros | 43,221 cells synthesized, 51,610 placed cells routed | r2 |
+| SLVT share | 25% of instances at most | 0% (LVT and RVT only) | r2 |
+| static IR drop | 3% per rail | 2.60% (18.2 mV) at 85.7 mW from the workload | r2 |
+| DRC, LVS | no class beyond a stock block's | DRC 0 (54,111 stock markers), LVS clean | r2 |
+| rule check | zero trunk, padding and reserved-track faults | trunk shapes off M6/M7 2,227 (missed), padding 0, reserved tracks 0, abstract 0 | r2 |
+| scan shift, four-state reset | every chain shifts; no control output unknown | 17 chains pass without delays and with SDF delays at FF and SS; reset passes on the final netlist | r2 |
+
+Run r1 is commit ae452fe through every stage; run r2 repeats its routing with the hooks of commit 6dbdb14 and the
+fix of the next commit. The commits after r2 change constraints for shift mode, documents and records only.
 
 `LANES` is 2. The first full synthesis (run p1) gave 43,281 cells with the 13 macros and 96 clock gates.
 
