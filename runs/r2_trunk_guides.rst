@@ -65,8 +65,32 @@ The full run on r2 took 983 s at ten cores and ended in SIGNOFF FAIL: 25 checks 
 violations and 54,111 stock markers, LVS, crossings with the new entries, gate-level simulation of every bench run
 on the final netlist, power at 85.7 mW and IR drop 2.60%), ``electrical`` failed on one pin at 320.6 ps of slew
 against 320 ps, and ``slack`` was open on the pending row. With the corrected shift constraints and that pin added
-to the pending list, the timing group alone (``--only timing``, 163 s to the slack check) passes every shift-mode
-check at SS, TT and FF and leaves only ``setup/func/SS`` at -19 ps (11 endpoints) and the slew pin open.
+to the pending list, the timing group alone (``--only timing``, 607 s) ended in SIGNOFF PARTIAL with only
+``setup/func/SS`` at -19 ps (11 endpoints) and the slew pin open, and every shift-mode check met:
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst slack (ps)
+     - SS
+     - TT
+     - FF
+   * - setup, ``func``
+     - -19.4
+     - +140.5
+     - +203.5
+   * - hold, ``func``
+     - +17.6
+     - +17.1
+     - +1.4
+   * - setup, ``shift``
+     - +695.2
+     - +782.0
+     - +827.8
+   * - hold, ``shift``
+     - +7.6
+     - +12.0
+     - +1.4
 
 The project's scripts on r2: skew 61 ps over registers and macros (pass), macros between 7 ps late and 24 ps early
 (pass), 476 macro inputs behind more than one hold buffer (up to 5, missed), SLVT 0%, outline 2:1 on the 0.256 um

@@ -30,7 +30,7 @@ and any later change needs a reason from a report, a review or a failing test, w
 |---|---|---|---|
 | core clock, setup | 943 ps at SS, uncertainty 28 ps, 5% OCV | WNS -19 ps, TNS -0.08 ns (11 lookup endpoints, missed); +141 ps at TT, +203 ps at FF | r2 |
 | hold | at FF, uncertainty 8 ps | +1.4 ps at FF, +17.6 ps at SS | r2 |
-| shift mode | 10 ns, both clocks from the tester | setup and hold met at SS, TT and FF in the timing rerun (hold +1.4 ps at FF); the full run read -3.7 ns from a first correction of the shift constraints | r2 |
+| shift mode | 10 ns, both clocks from the tester | setup +695 ps and hold +7.6 ps at SS, hold +1.4 ps at FF, in the timing rerun; the full run read -3.7 ns from a first correction of the shift constraints | r2 |
 | core skew | 80 ps, macros included | 61 ps (own script, registers and macros); sign-off clock skew 46 ps | r2 |
 | macro clock | at most 30 ps early | 7 ps late to 24 ps early against the flops that feed them | r2 |
 | macro input hold | at most one delay cell per input | 476 inputs with more than one hold buffer on a path, up to 5 (missed) | r2 |
