@@ -23,7 +23,9 @@ The block is routed to GDS at full size with the manufacturability rules in forc
 on it. It is **not signed off**. The last full `signoff run` (run r2, flow at commit 6dbdb14 from the clock tree of
 run r1) ended in SIGNOFF FAIL with 25 checks passed, `electrical` failed on one pin 0.6 ps over the slew limit, and
 `slack` open; the timing group was then run again with the corrected shift constraints (see `runs/r2_trunk_guides.rst`).
-The misses stand in `signoff/pending`. RTL is frozen at commit e52d668: the routed runs called for no RTL change,
+The misses stand in `signoff/pending`. `make signoff` has not yet run as one command from a clean checkout: the
+parts of runs r1 and r2 (flow to GDS, views, the full sign-off and every script) ran one by one on a clean-clone
+build. RTL is frozen at commit e52d668: the routed runs called for no RTL change,
 and any later change needs a reason from a report, a review or a failing test, written in its commit.
 
 | target | specification | measured | run |
