@@ -99,3 +99,12 @@ min = 1000
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 6
+
+[[goal]]
+figure = "bench_decode_cycles"
+max = 8
+
+[[goal]]
+figure = "die_area_um2"
+min = 42880
+max = 42890
