@@ -48,7 +48,7 @@
       "+test=collide",
       "+test=decode_edge",
       "+test=flush",
-      "+test=core_reset",
+      "+test=core_reset +seed=12",
       "+test=ring_reset",
       "+test=ring",
       "+test=fp",

@@ -293,6 +293,10 @@ figure                          value        definition
 ``hit_latency_decode_cycles``   18 at most   the largest latency, counted as above, of a hit
                                 (LANES 2)    issued in the cycles around the start of a
                                              decode window
+``encoded_hit_latency_cycles``  28 at most   the latency, counted as above, of a request to
+                                (LANES 2)    a block that is valid in the encoded store and
+                                             in no slot, issued with the pipeline and the
+                                             decoder idle and ``tri_ready`` high
 ==============================  ===========  ===============================================
 
 Suppose all requests since the last flush or core reset have gone to one of at most

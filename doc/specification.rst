@@ -138,6 +138,31 @@ in 8 cycles. With one staging register the decoder serves a block every 10 + P
 cycles, where P is the depth of the rebuild pipeline. The lanes have four stages,
 so a block is served every 14 cycles.
 
+A request whose block is valid in the encoded store and in no slot runs as follows
+when the pipeline and the decoder are idle.
+
+=========  =============================================================================
+cycle      work
+=========  =============================================================================
+0          request handshake, request registered
+1          the decoded compare misses, a slot is allocated and the tag RAMs are read
+2          tag compare, registered
+3          way decided, the pending entry waits for its decode
+4          decode candidate chosen
+5          decode command registered
+6          the decoder takes the command
+7, 8       two encoded reads, the lanes start in cycle 8
+9 to 20    store request high, the 8 vertex-store writes in cycles 13 to 20 (LANES 2)
+21         decode done, the slot becomes decoded
+22         the entry is chosen for dispatch
+23         hit register loaded
+24 to 27   cycles 2 to 5 of the hit pipeline
+=========  =============================================================================
+
+This latency is therefore 28 cycles with two lanes, or 20 plus the decode window.
+The tag RAMs are read in cycle 1, before the decoded compare is known, which saves
+the two cycles that the request would otherwise spend waiting as a retry.
+
 Memories
 --------
 

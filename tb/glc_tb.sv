@@ -165,7 +165,8 @@ module glc_tb;
 
   // core reset and the port rules around it
   bit     in_reset;
-  real    reset_fall_ns;
+  real    sample_ns;
+  int     falls_moved;
   bit     quiet;
   longint quiet_from;
   bit     release_pending;
@@ -178,6 +179,7 @@ module glc_tb;
   // figures
   int hit_latency_worst;
   int decode_latency_worst;
+  int encoded_latency_worst;
   int decode_cycles_read;
 
   // clocks
@@ -416,9 +418,9 @@ module glc_tb;
     if (!core_rst_n) begin
       if (!in_reset)
         enter_reset();
-      if (reset_fall_ns < $realtime && req_ready)
+      if (req_ready)
         fail("req_ready high while core_rst_n is low");
-      if (reset_fall_ns < $realtime && fill_ready)
+      if (fill_ready)
         fail("fill_ready high while core_rst_n is low");
       if (core_cycle >= quiet_from && (tri_valid || miss_valid))
         fail($sformatf("tri_valid %b or miss_valid %b high in core reset", tri_valid, miss_valid));
@@ -464,10 +466,13 @@ module glc_tb;
                          tag, tag_address[tag], tag_mask[tag], tag_accept[tag], core_cycle - tag_accept[tag]));
   endfunction
 
-  // A reset that falls at a sampling instant races the design's zero-delay update, so the
-  // readies are judged a picosecond after each fall and by later samples.
+  // A fall at the port sampling instant would race the design's update of the readies
+  // against the sample, so it is moved a picosecond later.
   task automatic lower_core_reset();
-    reset_fall_ns = $realtime;
+    if ($realtime > sample_ns - 0.0005 && $realtime < sample_ns + 0.0005) begin
+      falls_moved++;
+      #0.001;
+    end
     core_rst_n = 1'b0;
   endtask
 
@@ -491,6 +496,7 @@ module glc_tb;
       end
       drive_requests();
       drive_tri_ready();
+      sample_ns = $realtime + period_ns - 0.1;
       #(period_ns - 0.1);
       sample_ports();
       if (core_cycle > watchdog_cycles && !finishing)
@@ -505,8 +511,8 @@ module glc_tb;
       @(posedge core_clk);
     if (outstanding > 0 || request_queue.size() > 0)
       fail($sformatf("test ended with %0d requests unanswered and %0d not offered", outstanding, request_queue.size()));
-    $display("note: %0d requests, %0d beats (%0d empty), %0d misses since the last core reset, %0d core resets",
-             requests_done, beats_seen, none_beats_seen, seen_misses, resets_applied);
+    $display("note: %0d requests, %0d beats (%0d empty), %0d misses since the last core reset, %0d core resets (%0d moved off a port sample)",
+             requests_done, beats_seen, none_beats_seen, seen_misses, resets_applied, falls_moved);
     $display("note: %0d ring cycles checked, %0d packets answered, %0d forwarded, %0d dropped in ring reset",
              ring_master.packets_checked, ring_master.answered_here, ring_master.forwarded, ring_master.dropped);
     if (error_count == 0)
@@ -909,6 +915,7 @@ module glc_tb;
     logic [31:0] decoded;
     logic [31:0] encoded;
     logic [31:0] misses;
+    logic [31:0] value;
     watchdog_cycles = 60000;
     ring_traffic_percent = 40;
     traffic_gap_percent = 0;
@@ -966,6 +973,8 @@ module glc_tb;
 
     // 40 blocks in 40 sets: all miss once, then stay in the encoded store
     set_l1(4, 20, 100, 0);
+    tri_ready_percent = 100;
+    stall_left = 0;
     first_set = random_range(0, 63);
     for (int block = 0; block < 40; block++)
       lru[block] = new_block((first_set + block) % 64, typical_block(random_range(1, 16)));
@@ -981,9 +990,23 @@ module glc_tb;
       for (int block = 8 * pass; block < 40; block++) begin
         issue(lru[block], random_mask(lru[block]), serial);
         wait_done(serial);
+        if (verbose)
+          $display("note: pass %0d block %0d latency %0d", pass + 2, block, serial_latency[serial]);
+        if (pass == 0 && block < 8 && int'(serial_latency[serial]) > encoded_latency_worst)
+          encoded_latency_worst = int'(serial_latency[serial]);
       end
       count_hits_only($sformatf("pass %0d over blocks %0d to 39", pass + 2, 8 * pass), decoded, encoded, misses, 40 - 8 * pass, pass == 0 ? 8 : 0);
     end
+    tri_ready_percent = 90;
+
+    // the second pass found some blocks only in the encoded store, each with the pipeline empty
+    read_register(REG_DECODE_CYCLES, value);
+    $display("FIGURE encoded_hit_latency_cycles %0d", encoded_latency_worst);
+    if (encoded_latency_worst <= 6)
+      fail("no request of the second pass over 40 blocks waited for a decode");
+    else if (encoded_latency_worst > 20 + int'(value))
+      fail($sformatf("a request to a block held only in the encoded store took %0d cycles with the pipeline empty, above 20 plus the decode window of %0d",
+                     encoded_latency_worst, value));
 
     // a block kept in the encoded store while a new block fills the other way of its set
     set_l1(0, 30, 100, 0);
@@ -2064,7 +2087,8 @@ module glc_tb;
     phase_last = -1;
     phase_triangles = 0;
     in_reset = 0;
-    reset_fall_ns = 0.0;
+    sample_ns = 0.0;
+    falls_moved = 0;
     // from a random power-on state the valids are judged once the reset fan-out has acted
     quiet = 1;
     quiet_from = 8;
@@ -2076,6 +2100,7 @@ module glc_tb;
     resets_applied = 0;
     hit_latency_worst = 0;
     decode_latency_worst = 0;
+    encoded_latency_worst = 0;
     decode_cycles_read = 0;
     $display("note: test %s seed %0d, core period %0d ps, ring offset %0.3f ns, node %0d", test_name, seed, period_ps, ring_offset_ns, ring_node_id);
     setup_done = 1;
