@@ -72,9 +72,10 @@ export PRE_RESIZE_TCL = $(GLC_SCRIPTS)/rules.tcl
 export PRE_DETAIL_PLACE_TCL = $(GLC_SCRIPTS)/rules.tcl
 
 # clock tree
-# Macro clock pins are taken off before the tree and hung on the register tree
-# after it. The stock repair after the tree reads port budgets against ideal
-# clocks, so the hook sources the SDC again with the tree built and repairs then.
+# The core tree is built by script from the floorplan before the tree builder
+# runs, which then builds only the ring clock's tree. The stock repair after
+# the tree reads port budgets against ideal clocks, so the hook sources the SDC
+# again with the tree built and repairs then.
 export PRE_CTS_TCL = $(GLC_SCRIPTS)/cts_pre.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -dont_use_dummy_load \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}

@@ -1,21 +1,18 @@
 set scripts [file dirname [info script]]
-source [file join $scripts clock_balance.tcl]
-
+source [file join $scripts trunk.tcl]
+source [file join $scripts clock_tree.tcl]
 set_propagated_clock [all_clocks]
+glc_tree_report built
 
-# macros and trunk
+# trunk layers and leaf trim
 # Timing is read only with parasitics estimated after each edit of the
 # database, or the estimator stops on an inconsistent state.
-glc_attach_macro_clocks BUFx8_ASAP7_75t_L
 estimate_parasitics -placement
 source [file join $scripts trunk_layers.tcl]
-
-# clock leaves
-# Branches are balanced to within 7 ps, about half a delay buffer, and macros
-# are held 20 ps ahead of the registers, which pays for part of their 50 ps
-# input hold.
-glc_balance_leaves core_clk BUFx2_ASAP7_75t_L 7 8 20
+glc_trim group 8 15 3
+glc_trim leaf 6 15 4
 detailed_placement
+glc_tree_report trimmed
 
 # chains by leaf clock net
 set ::clock_tree_built 1

@@ -2,7 +2,6 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set scripts [file dirname [info script]]
 set block [ord::get_db_block]
-source [file join $scripts macro_clocks.tcl]
 source [file join $scripts trunk.tcl]
 
 # reserved tracks and padding
@@ -129,37 +128,23 @@ foreach inst $locked {
 check_placement -verbose
 global_route -end_incremental
 
-# wires of every signal net
-# The detailed router routes every net that has guides, and with the old wires
-# left in place its first pass read hundreds of thousands of violations. Every
-# signal wire is therefore removed and the whole block is routed again from the
-# guides, which are the global routes of the first route with those of the
-# changed nets renewed. Trunk nets get their twin M6 and M7 guides first.
+# wires of the changed nets
+# Only nets whose pins were added, removed, moved or resized lose their wires.
+# The detailed route runs in a process of its own on the written database, as
+# the flow's route step does, because routing inside this session left rule
+# violations that the router did not report (run r5).
 set changed [glc_changed_nets]
 set trunks [glc_trunk_nets]
 set guides 0
 foreach net $trunks {
   incr guides [glc_trunk_guides $net]
 }
-set cleared 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+foreach net $changed {
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-    incr cleared
   }
 }
-puts "eco: [llength $changed] nets changed, [llength $trunks] trunk nets given $guides guides, $cleared wires removed"
+puts "eco: [llength $changed] nets changed and unrouted, [llength $trunks] trunk nets given $guides guides"
 
-# detailed route
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
-source [file join $scripts release_tracks.tcl]
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-glc_extract 5_4_eco_after
-glc_report after
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc

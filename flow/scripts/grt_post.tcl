@@ -1,5 +1,4 @@
 set scripts [file dirname [info script]]
-source [file join $scripts macro_clocks.tcl]
 source [file join $scripts trunk.tcl]
 
 # trunk guides on M6 and M7

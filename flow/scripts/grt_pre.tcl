@@ -1,6 +1,6 @@
 set scripts [file dirname [info script]]
 source [file join $scripts rules.tcl]
-source [file join $scripts macro_clocks.tcl]
+source [file join $scripts trunk.tcl]
 
 # clock nets marked as clocks
 # The router gives the clock range only to nets marked as clocks that clock no

@@ -1,3 +1,18 @@
+# clock buffers and their outputs
+proc glc_clock_buffer {inst} {
+  set lib_cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+  return [expr {$lib_cell ne "" && ([get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter])}]
+}
+
+proc glc_output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
 # trunk nets
 # A clock net is a trunk net when a clock buffer or inverter that drives a net
 # lies anywhere below it, also behind clock gates.

@@ -9,7 +9,6 @@ set block [ord::get_db_block]
 # trunk rule. It may add buffers, so legalisation follows.
 
 set scripts [file dirname [info script]]
-source [file join $scripts macro_clocks.tcl]
 source [file join $scripts trunk.tcl]
 glc_trunk_nets
 

@@ -1,0 +1,388 @@
+# core clock tree, built from the floorplan
+# The port feeds a root buffer in the middle of the logic band, which feeds one
+# spine buffer in the middle of each half. Each spine buffer feeds the taps of
+# its half, one for each column of the band, and a macro tap under its half of
+# the macro row. A tap feeds group buffers, and each group buffer feeds up to a
+# few leaf drivers close together. A leaf driver is a buffer for a cluster of
+# free registers or a clock gate for a cluster of its own registers, so gated
+# and free registers lie at the same depth. A gate whose registers spread wider
+# than one cluster is cloned, one copy for each cluster.
+
+proc glc_place_buffer {name cell x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $inst
+}
+
+proc glc_feed {inst net} {
+  [$inst findITerm A] connect $net
+}
+
+# pin position, or an instance's origin
+proc glc_position {object} {
+  if {[catch {$object getAvgXY} position] == 0} {
+    return [lrange $position 1 2]
+  }
+  return [$object getLocation]
+}
+
+proc glc_centroid {objects} {
+  set x 0.0
+  set y 0.0
+  foreach object $objects {
+    lassign [glc_position $object] object_x object_y
+    set x [expr {$x + $object_x}]
+    set y [expr {$y + $object_y}]
+  }
+  set count [llength $objects]
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+proc glc_move_sinks {iterms net} {
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# clusters by recursive bisection
+# A group with more members than the limit, or wider or taller than the
+# diameter, is cut at the median of its wider extent. A group of a quarter of
+# the limit or less is kept whatever its size, since a lone register on a leaf
+# of its own would be clocked far ahead of the rest.
+proc glc_clusters {objects limit diameter} {
+  set points [lmap object $objects {
+    lassign [glc_position $object] x y
+    list $object $x $y
+  }]
+  set xs [lsort -real [lmap point $points {lindex $point 1}]]
+  set ys [lsort -real [lmap point $points {lindex $point 2}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $objects] <= $limit && ([llength $objects] <= $limit / 4 || max($width, $height) <= $diameter)} {
+    return [list $objects]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lmap point [lrange $sorted 0 [expr {$half - 1}]] {lindex $point 0}]
+  set high [lmap point [lrange $sorted $half end] {lindex $point 0}]
+  return [concat [glc_clusters $low $limit $diameter] [glc_clusters $high $limit $diameter]]
+}
+
+# leaf driver size by cluster
+proc glc_leaf_size {cell sinks} {
+  set sizes [dict get {
+    BUF {BUFx3 BUFx4 BUFx6f}
+    ICG {ICGx2 ICGx3 ICGx4}
+  } [string range $cell 0 2]]
+  set step [expr {$sinks <= 8 ? 0 : $sinks <= 16 ? 1 : 2}]
+  return [lindex $sizes $step]_ASAP7_75t_[string index $cell end]
+}
+
+proc glc_clock_name {object} {
+  return [string map {\\ "" [ _ ] "" . _ / _} [$object getName]]
+}
+
+proc glc_clone_gate {gate name} {
+  set block [ord::get_db_block]
+  set clone [odb::dbInst_create $block [$gate getMaster] $name]
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  [$clone findITerm GCLK] connect $net
+  return $clone
+}
+
+proc glc_build_core_tree {columns cluster_size diameter group_size} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm core_clk]
+  set port_net [$port getNet]
+  set core [$block getCoreArea]
+  set width [expr {double([$core xMax] - [$core xMin]) / $columns}]
+  set diameter [expr {$diameter * [$block getDbUnitsPerMicron]}]
+
+  # sinks of the port net
+  set registers {}
+  set gates {}
+  set macros {}
+  foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $iterm
+    } elseif {[$inst findITerm GCLK] ne "NULL"} {
+      lappend gates $inst
+    } else {
+      lappend registers $iterm
+    }
+  }
+  puts "clock_tree: core_clk drives [llength $registers] registers, [llength $gates] clock gates and [llength $macros] macros"
+
+  # leaf drivers of the free registers
+  set drivers {}
+  set index 0
+  foreach cluster [glc_clusters $registers $cluster_size $diameter] {
+    lassign [glc_centroid $cluster] x y
+    set leaf [glc_place_buffer clock_leaf_$index [glc_leaf_size BUFx4_ASAP7_75t_L [llength $cluster]] $x $y]
+    glc_move_sinks $cluster [[$leaf findITerm Y] getNet]
+    lappend drivers $leaf
+    incr index
+  }
+
+  # clock gates, cloned by cluster
+  set clones 0
+  foreach gate $gates {
+    set gate_net [[$gate findITerm GCLK] getNet]
+    set gate_sinks [lmap iterm [$gate_net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set iterm
+    }]
+    set copy 0
+    foreach cluster [glc_clusters $gate_sinks $cluster_size $diameter] {
+      lassign [glc_centroid $cluster] x y
+      if {$copy == 0} {
+        set driver $gate
+      } else {
+        set driver [glc_clone_gate $gate "[glc_clock_name $gate]_clone_$copy"]
+        glc_move_sinks $cluster [[$driver findITerm GCLK] getNet]
+        incr clones
+      }
+      replace_cell [$driver getName] [glc_leaf_size [[$driver getMaster] getName] [llength $cluster]]
+      $driver setLocation [expr {int($x)}] [expr {int($y)}]
+      $driver setPlacementStatus PLACED
+      lappend drivers $driver
+      incr copy
+    }
+  }
+  puts "clock_tree: [llength $drivers] leaf drivers, $clones clock gates cloned"
+
+  # root and spine
+  lassign [glc_centroid $registers] band_x band_y
+  set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+  set root [glc_place_buffer clock_root BUFx16f_ASAP7_75t_L $middle $band_y]
+  glc_feed $root $port_net
+  foreach {side x} [list west [expr {([$core xMin] + $middle) / 2}] east [expr {($middle + [$core xMax]) / 2}]] {
+    set spine [glc_place_buffer clock_spine_$side BUFx16f_ASAP7_75t_L $x $band_y]
+    glc_feed $spine [[$root findITerm Y] getNet]
+    set spine_net($side) [[$spine findITerm Y] getNet]
+  }
+
+  # taps and group buffers by column
+  foreach driver $drivers {
+    lassign [glc_position $driver] x y
+    lappend column_drivers([expr {min($columns - 1, int(($x - [$core xMin]) / $width))}]) $driver
+  }
+  for {set column 0} {$column < $columns} {incr column} {
+    if {![info exists column_drivers($column)]} {
+      continue
+    }
+    set groups {}
+    set index 0
+    foreach cluster [glc_clusters $column_drivers($column) $group_size [expr {2 * $diameter}]] {
+      lassign [glc_centroid $cluster] x y
+      set group [glc_place_buffer clock_tap_${column}_group_$index BUFx8_ASAP7_75t_L $x $y]
+      set group_net [[$group findITerm Y] getNet]
+      foreach driver $cluster {
+        set input [expr {[$driver findITerm GCLK] ne "NULL" ? "CLK" : "A"}]
+        [$driver findITerm $input] disconnect
+        [$driver findITerm $input] connect $group_net
+      }
+      lappend groups $group
+      incr index
+    }
+    set x [expr {[$core xMin] + ($column + 0.5) * $width}]
+    set side [expr {$x < $middle ? "west" : "east"}]
+    set tap [glc_place_buffer clock_tap_$column BUFx16f_ASAP7_75t_L $x [lindex [glc_centroid $groups] 1]]
+    glc_feed $tap $spine_net($side)
+    foreach group $groups {
+      glc_feed $group [[$tap findITerm Y] getNet]
+    }
+    puts "clock_tree: tap $column, [llength $column_drivers($column)] leaf drivers in [llength $groups] groups, $side spine"
+  }
+
+  # macro taps
+  # Each macro has a leaf buffer beside its clock pin, fed from a group buffer
+  # of its pair, so that it lies as deep as the registers' leaf drivers.
+  foreach iterm $macros {
+    lassign [glc_position $iterm] x y
+    lappend macro_sinks([expr {$x < $middle ? "west" : "east"}]) $iterm
+  }
+  foreach side {west east} {
+    if {![info exists macro_sinks($side)]} {
+      continue
+    }
+    lassign [glc_centroid $macro_sinks($side)] x y
+    set macro_tap [glc_place_buffer clock_macro_tap_$side BUFx12f_ASAP7_75t_L $x $y]
+    glc_feed $macro_tap $spine_net($side)
+    set index 0
+    foreach pair [glc_clusters $macro_sinks($side) 2 [expr {3 * $diameter}]] {
+      lassign [glc_centroid $pair] x y
+      set group [glc_place_buffer clock_macro_tap_${side}_group_$index BUFx8_ASAP7_75t_L $x $y]
+      glc_feed $group [[$macro_tap findITerm Y] getNet]
+      foreach iterm $pair {
+        lassign [glc_position $iterm] x y
+        set leaf [glc_place_buffer clock_macro_[glc_clock_name [$iterm getInst]] BUFx4_ASAP7_75t_L $x $y]
+        glc_feed $leaf [[$group findITerm Y] getNet]
+        glc_move_sinks [list $iterm] [[$leaf findITerm Y] getNet]
+      }
+      incr index
+    }
+  }
+  global_connect
+}
+
+# leaves of a clock
+# A leaf is a net of the tree that drives register or macro clock pins, with
+# the instance that drives it and the mean slow-corner arrival at those pins.
+proc glc_clock_leaves {port} {
+  set block [ord::get_db_block]
+  set leaves {}
+  set front [list [[$block findBTerm $port] getNet]]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach net $front {
+      set pins {}
+      set macro 0
+      set driver ""
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+          set driver $inst
+        } elseif {[glc_clock_buffer $inst] || [$inst findITerm GCLK] ne "NULL"} {
+          set below [glc_output_net $inst]
+          if {$below ne "NULL"} {
+            lappend next $below
+          }
+        } elseif {[[$inst getMaster] isBlock]} {
+          lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+          set macro 1
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+          lappend pins "[$inst getName]/CLK"
+        }
+      }
+      if {[llength $pins] > 0 && $driver ne ""} {
+        set total 0.0
+        foreach pin $pins {
+          set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+        }
+        lappend leaves [list $driver $macro [expr {$total / [llength $pins]}] [llength $pins]]
+      }
+    }
+    set front $next
+  }
+  return $leaves
+}
+
+proc glc_tree_report {label} {
+  estimate_parasitics -placement
+  set registers {}
+  set macros {}
+  foreach leaf [glc_clock_leaves core_clk] {
+    lassign $leaf driver macro arrival
+    if {$macro} {
+      lappend macros $arrival
+    } else {
+      lappend registers $arrival
+    }
+  }
+  set registers [lsort -real $registers]
+  set macros [lsort -real $macros]
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[glc_clock_buffer $inst] && [[[$inst findITerm A] getNet] getSigType] eq "CLOCK"} {
+      incr cells
+    }
+  }
+  puts [format "clock_tree %s: register leaves %d from %.1f to %.1f ps, macros %d from %.1f to %.1f ps, %d clock buffers" \
+    $label [llength $registers] [lindex $registers 0] [lindex $registers end] \
+    [llength $macros] [lindex $macros 0] [lindex $macros end] $cells]
+}
+
+# skew trim
+# Skew is trimmed where it arises, by the size of the buffers one level above
+# the leaves first and then by the size of each leaf driver. A driver whose
+# registers arrive earlier than the median register leaf by more than the
+# tolerance gets the next smaller cell, a later one the next larger, and macro
+# leaves aim at the given lead ahead of the median.
+proc glc_driver_above {inst} {
+  set input [$inst findITerm [expr {[$inst findITerm GCLK] ne "NULL" ? "CLK" : "A"}]]
+  foreach iterm [[$input getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc glc_trim {level tolerance macro_lead passes} {
+  set ladders {
+    {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+     BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+    {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+  }
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    estimate_parasitics -placement
+    set leaves [glc_clock_leaves core_clk]
+    set arrivals [lsort -real [lmap leaf $leaves {
+      lassign $leaf driver macro arrival
+      if {$macro} continue
+      set arrival
+    }]]
+    set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+
+    # mean arrival below each driver of the level
+    array unset total
+    array unset count
+    array unset lead
+    foreach leaf $leaves {
+      lassign $leaf driver macro arrival pins
+      if {$level eq "group"} {
+        set driver [glc_driver_above $driver]
+        if {$driver eq "" || [string match clock_tap_? [$driver getName]]} {
+          continue
+        }
+      }
+      set name [$driver getName]
+      set total($name) [expr {[info exists total($name)] ? $total($name) + $arrival * $pins : $arrival * $pins}]
+      incr count($name) $pins
+      set lead($name) [expr {$macro ? $macro_lead : 0.0}]
+    }
+
+    set resized 0
+    foreach name [array names total] {
+      set arrival [expr {$total($name) / $count($name)}]
+      set target [expr {$median - $lead($name)}]
+      set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
+      foreach ladder $ladders {
+        set step [lsearch -exact $ladder $master]
+        if {$step >= 0} {
+          break
+        }
+      }
+      if {$step < 0} {
+        continue
+      }
+      if {$arrival < $target - $tolerance && $step > 0} {
+        incr step -1
+      } elseif {$arrival > $target + $tolerance && $step < [llength $ladder] - 1} {
+        incr step
+      } else {
+        continue
+      }
+      replace_cell $name [lindex $ladder $step]
+      incr resized
+    }
+    puts "clock_tree: $level trim pass $pass, median register leaf [format %.1f $median] ps, $resized drivers resized"
+    if {$resized == 0} {
+      break
+    }
+  }
+}
