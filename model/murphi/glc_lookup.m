@@ -1,63 +1,119 @@
 const
   BLOCKS: 3;
-  SLOTS: 3;
-  MISSES: 2;
-  PENDING: 3;
+  SLOTS: 4;
+  MISSES: 1;
+  ENTRIES: 3;
   REQUESTS: 3;
   STALL_LIMIT: 8;
 
-  -- fixes taken after counterexamples (false gives the rule as first written)
-  SLOT_VICTIM_NOT_DECODING: true;
+  -- fix taken after a counterexample (false gives the rule as first written)
   TAG_WRITE_FORWARD: true;
+
+  -- forwarding of the retimed lookup (false drops one path)
+  SLOT_WRITE_FORWARD: true;
+  VICTIM_STAND_IN: true;
+  DECISION_FORWARD: true;
 
   -- rules of the specification (false seeds the fault the rule prevents)
   WAY_VICTIM_UNNAMED: true;
   PENDING_MISS_RETRIES: true;
   RESET_CLEARS_FLAGS: true;
-  ASSEMBLY_YIELDS_STORE: true;
 
 type
   Block: scalarset(BLOCKS);
   Id: 0..REQUESTS-1;
   Slot: scalarset(SLOTS);
-  QueueIndex: 0..SLOTS;
   Way: 0..1;
   Miss: 0..MISSES-1;
   Count: 1..2;
   Triangle: 0..1;
   Beat: 0..3;
 
+  -- R_LOOKUP to R_WAIT_SLOT are the states of a pending entry
   RequestState: enum {
-    R_FREE, R_REGISTER, R_ENCODED, R_WAIT_SLOT, R_RETRY_ENCODED,
+    R_FREE, R_REGISTER,
+    R_LOOKUP, R_LOOKING, R_PARKED, R_WAIT_FILL, R_DECODE_READY, R_DECODE_ISSUED, R_WAIT_SLOT,
     R_HIT, R_ASSEMBLY
   };
 
-  SlotState: enum {
-    S_EMPTY, S_ALLOCATED, S_FILL_WAIT, S_QUEUED, S_RUNNING, S_DECODED
-  };
+  SlotState: enum { S_INVALID, S_DECODING, S_DECODED };
 
-  DecoderState: enum {
-    D_IDLE, D_READ0, D_READ1, D_WAIT_STORE, D_LEAD1, D_LEAD2, D_WRITE1, D_WRITE2, D_DONE
-  };
+  DecoderState: enum { D_IDLE, D_READ0, D_READ1, D_WRITE1, D_WRITE2 };
 
-  MissState: enum { M_FREE, M_OUT };
-
-  L1State: enum { L_IDLE, L_ASKED, L_WAIT, L_SENDING };
+  L1State: enum { L_IDLE, L_WAIT, L_SENDING };
 
   Request: record
     state: RequestState;
     block: Block;
     count: Count;
-    slot: Slot;
     expected: Triangle;
+    slot: Slot;
+    slot_decoded: boolean;
+    way: Way;
   end;
 
   SlotEntry: record
     state: SlotState;
     block: Block;
-    way: Way;
-    miss: Miss;
     data: Block;
+  end;
+
+  SlotMark: record
+    valid: boolean;
+    slot: Slot;
+  end;
+
+  Allocation: record
+    valid: boolean;
+    slot: Slot;
+    block: Block;
+  end;
+
+  Pick: record
+    valid: boolean;
+    id: Id;
+  end;
+
+  HitRegister: record
+    valid: boolean;
+    id: Id;
+    slot: Slot;
+  end;
+
+  DecodeCommand: record
+    valid: boolean;
+    slot: Slot;
+    way: Way;
+  end;
+
+  LookupStage: record
+    valid: boolean;
+    id: Id;
+    tags: array [Way] of Block;
+  end;
+
+  DecisionStage: record
+    valid: boolean;
+    id: Id;
+    tag_equal: array [Way] of boolean;
+    ahead_tag_equal: boolean;
+    valid_ways: array [Way] of boolean;
+    pending: array [Way] of boolean;
+    evict: Way;
+    locked: array [Way] of boolean;
+    filled: boolean;
+    filled_way: Way;
+  end;
+
+  Ahead: record
+    decided: boolean;
+    way: Way;
+  end;
+
+  TagWrite: record
+    valid: boolean;
+    way: Way;
+    block: Block;
   end;
 
   WayEntry: record
@@ -69,9 +125,9 @@ type
   end;
 
   MissRegister: record
-    state: MissState;
+    busy: boolean;
     way: Way;
-    slot: Slot;
+    block: Block;
   end;
 
   L1Entry: record
@@ -85,27 +141,6 @@ type
     miss: Miss;
     beat: Beat;
     block: Block;
-  end;
-
-  TagSnapshot: array [Way] of Block;
-
-  EncodedStage: record
-    valid: boolean;
-    id: Id;
-    slot: Slot;
-    tags: TagSnapshot;
-  end;
-
-  TagWrite: record
-    valid: boolean;
-    way: Way;
-    block: Block;
-  end;
-
-  HitRegister: record
-    valid: boolean;
-    id: Id;
-    slot: Slot;
   end;
 
   Decoder: record
@@ -131,36 +166,45 @@ type
     data: Block;
   end;
 
-  RequestRegister: record
-    valid: boolean;
-    id: Id;
-  end;
-
   Machine: record
     request: array [Id] of Request;
-    request_register: RequestRegister;
-    request_ready: boolean;
-    encoded: EncodedStage;
-    tag_write: TagWrite;
+    request_register: Pick;
+    req_ready: boolean;
+
     slot: array [Slot] of SlotEntry;
+    allocation: Allocation;
+    named_before: array [Slot] of boolean;
+    last_match: SlotMark;
+    victims: array [Slot] of boolean;
+    last_request: SlotMark;
+
+    candidate: Pick;
+    retry: Pick;
+    decode_candidate: Pick;
+    decode: DecodeCommand;
+    release_ways: boolean;
+    hit: HitRegister;
+
+    lookup: LookupStage;
+    decision: DecisionStage;
+    ahead: Ahead;
+    tag_write: TagWrite;
     way: array [Way] of WayEntry;
-    way_lru: Way;
+    evict_way: Way;
     miss: array [Miss] of MissRegister;
+    l1: array [Miss] of L1Entry;
     fill_active: boolean;
     fill_miss: Miss;
     fill_next: Beat;
     fill_register: FillRegister;
-    l1: array [Miss] of L1Entry;
+
     decoder: Decoder;
-    hit: HitRegister;
+    done: SlotMark;
+
     current: Current;
-    index_stage: ReadStage;
-    vertex_stage: ReadStage;
-    hold_store: boolean;
+    read_stage: ReadStage;
     output_busy: boolean;
     output_id: Id;
-    decode_queue: array [0..SLOTS-1] of Slot;
-    decode_queued: QueueIndex;
     stall: 0..STALL_LIMIT;
   end;
 
@@ -186,46 +230,103 @@ begin
   return a = b;
 end;
 
-function InLookup(state: RequestState): boolean;
+function InEntry(state: RequestState): boolean;
 begin
-  return state = R_REGISTER | state = R_ENCODED | state = R_WAIT_SLOT
-       | state = R_RETRY_ENCODED;
+  return state = R_LOOKUP | state = R_LOOKING | state = R_PARKED | state = R_WAIT_FILL
+       | state = R_DECODE_READY | state = R_DECODE_ISSUED | state = R_WAIT_SLOT;
 end;
 
-function IsRetry(state: RequestState): boolean;
+function Locks(state: RequestState): boolean;
 begin
-  return state = R_RETRY_ENCODED;
+  return state = R_WAIT_FILL | state = R_DECODE_READY | state = R_DECODE_ISSUED;
 end;
 
-function Decoding(state: SlotState): boolean;
+function EntryReady(var x: Machine; i: Id): boolean;
 begin
-  return state = S_ALLOCATED | state = S_FILL_WAIT | state = S_QUEUED | state = S_RUNNING;
+  return (x.request[i].state = R_DECODE_ISSUED | x.request[i].state = R_WAIT_SLOT)
+       & x.request[i].slot_decoded;
 end;
 
-function Dispatchable(var x: Machine; i: Id): boolean;
+function AllocationTarget(var x: Machine; k: Slot): boolean;
 begin
-  return x.request[i].state = R_WAIT_SLOT & x.slot[x.request[i].slot].state = S_DECODED;
+  return x.allocation.valid & x.allocation.slot = k;
 end;
 
-function AnyDispatchable(var x: Machine): boolean;
+-- decoded compare of the request register, with the slot written in this cycle forwarded
+function SlotMatch(var x: Machine; k: Slot): boolean;
+var
+  b: Block;
 begin
-  return exists i: Id do Dispatchable(x, i) end;
+  if !x.request_register.valid then
+    return false;
+  end;
+  b := x.request[x.request_register.id].block;
+  if SLOT_WRITE_FORWARD then
+    if AllocationTarget(x, k) then
+      return x.allocation.block = b;
+    end;
+  end;
+  return x.slot[k].state != S_INVALID & x.slot[k].block = b;
 end;
 
-function AnyRetry(var x: Machine): boolean;
+function AnyMatch(var x: Machine): boolean;
 begin
-  return exists i: Id do IsRetry(x.request[i].state) end;
+  return exists k: Slot do SlotMatch(x, k) end;
 end;
 
-function StoreRequest(var x: Machine): boolean;
+function Allocates(var x: Machine): boolean;
 begin
-  return x.decoder.state = D_LEAD1 | x.decoder.state = D_LEAD2
-       | x.decoder.state = D_WRITE1 | x.decoder.state = D_WRITE2;
+  return x.request_register.valid & !AnyMatch(x);
 end;
 
-function StoreWrite(var x: Machine): boolean;
+-- slots named by an entry, the hit register or assembly
+function Named(var x: Machine; k: Slot): boolean;
 begin
-  return x.decoder.state = D_WRITE1 | x.decoder.state = D_WRITE2;
+  if exists i: Id do InEntry(x.request[i].state) & x.request[i].slot = k end then
+    return true;
+  end;
+  if x.hit.valid & x.hit.slot = k then
+    return true;
+  end;
+  if x.current.valid then
+    return x.current.slot = k;
+  end;
+  if x.read_stage.valid then
+    return x.read_stage.slot = k;
+  end;
+  return false;
+end;
+
+-- registered victim candidates: not decoding, not named in the cycle before, not the
+-- slot of the request of the cycle before
+function Available(var x: Machine; k: Slot): boolean;
+begin
+  if x.slot[k].state = S_DECODING then
+    return false;
+  end;
+  if x.named_before[k] then
+    return false;
+  end;
+  if x.last_match.valid & x.last_match.slot = k then
+    return false;
+  end;
+  return !AllocationTarget(x, k);
+end;
+
+function VictimAllowed(var x: Machine; k: Slot): boolean;
+begin
+  if !x.victims[k] then
+    return false;
+  end;
+  if VICTIM_STAND_IN & x.last_request.valid & x.last_request.slot = k then
+    return false;
+  end;
+  return true;
+end;
+
+function AnyVictim(var x: Machine): boolean;
+begin
+  return exists k: Slot do VictimAllowed(x, k) end;
 end;
 
 function FillSending(var x: Machine): boolean;
@@ -233,115 +334,73 @@ begin
   return exists k: Miss do x.l1[k].state = L_SENDING end;
 end;
 
-function LookupStageFree(var x: Machine): boolean;
+function EntryCount(var x: Machine): 0..REQUESTS;
+var
+  count: 0..REQUESTS;
 begin
-  return !x.request_register.valid & !x.tag_write.valid;
-end;
-
--- fixed priority, lowest request id first
-
-function FirstRetry(var x: Machine): Id;
-begin
+  count := 0;
   for i: Id do
-    if IsRetry(x.request[i].state) then
-      return i;
+    if InEntry(x.request[i].state) then
+      count := count + 1;
     end;
   end;
-  return 0;
+  return count;
 end;
 
-function FirstDispatchable(var x: Machine): Id;
+-- the block a slot holds, with the slot write of this cycle applied
+function SlotHolds(var x: Machine; k: Slot; var b: Block): boolean;
 begin
+  if AllocationTarget(x, k) then
+    return x.allocation.block = b;
+  end;
+  return x.slot[k].state != S_INVALID & x.slot[k].block = b;
+end;
+
+-- oldest-first picks, with the lowest id standing for the oldest entry
+
+function PickRetry(var x: Machine; skip: Pick): Pick;
+var
+  p: Pick;
+begin
+  undefine p;
+  p.valid := false;
   for i: Id do
-    if Dispatchable(x, i) then
-      return i;
+    if !p.valid & x.request[i].state = R_LOOKUP & !(skip.valid & skip.id = i) then
+      p.valid := true;
+      p.id := i;
     end;
   end;
-  return 0;
+  return p;
 end;
 
-procedure Enqueue(k: Slot);
+function PickDecode(var x: Machine; skip: Pick): Pick;
+var
+  p: Pick;
 begin
-  assert m.decode_queued < SLOTS "decode queue overflow";
-  m.decode_queue[m.decode_queued] := k;
-  m.decode_queued := m.decode_queued + 1;
-end;
-
-procedure Dequeue();
-begin
-  for q: 0..SLOTS-2 do
-    if q + 1 < m.decode_queued then
-      m.decode_queue[q] := m.decode_queue[q + 1];
+  undefine p;
+  p.valid := false;
+  for i: Id do
+    if !p.valid & x.request[i].state = R_DECODE_READY & !(skip.valid & skip.id = i) then
+      p.valid := true;
+      p.id := i;
     end;
   end;
-  m.decode_queued := m.decode_queued - 1;
-  undefine m.decode_queue[m.decode_queued];
+  return p;
 end;
 
--- slot victim rules
-
-function SlotNamed(var x: Machine; k: Slot): boolean;
+function PickReady(var x: Machine; skip: Pick): Pick;
+var
+  p: Pick;
 begin
-  if exists i: Id do
-       (x.request[i].state = R_WAIT_SLOT | x.request[i].state = R_RETRY_ENCODED)
-       & x.request[i].slot = k
-     end then
-    return true;
+  undefine p;
+  p.valid := false;
+  for i: Id do
+    if !p.valid & EntryReady(x, i) & !(skip.valid & skip.id = i) then
+      p.valid := true;
+      p.id := i;
+    end;
   end;
-  if x.hit.valid & x.hit.slot = k then
-    return true;
-  end;
-  if x.current.valid & x.current.slot = k then
-    return true;
-  end;
-  return false;
-end;
-
-function SlotEligible(var x: Machine; k: Slot): boolean;
-begin
-  if SlotNamed(x, k) then
-    return false;
-  end;
-  if SLOT_VICTIM_NOT_DECODING & Decoding(x.slot[k].state) then
-    return false;
-  end;
-  return true;
-end;
-
--- way victim rules
-
-function WayNamed(var x: Machine; w: Way): boolean;
-begin
-  if exists k: Slot do
-       (x.slot[k].state = S_QUEUED | x.slot[k].state = S_RUNNING) & x.slot[k].way = w
-     end then
-    return true;
-  end;
-  if x.tag_write.valid & x.tag_write.way = w then
-    return true;
-  end;
-  return false;
-end;
-
-function WayEligible(var x: Machine; w: Way): boolean;
-begin
-  if x.way[w].pending then
-    return false;
-  end;
-  if WAY_VICTIM_UNNAMED & WayNamed(x, w) then
-    return false;
-  end;
-  return true;
-end;
-
-function AnySlotEligible(var x: Machine): boolean;
-begin
-  return exists k: Slot do SlotEligible(x, k) end;
-end;
-
-function FreeMiss(var x: Machine): boolean;
-begin
-  return exists k: Miss do x.miss[k].state = M_FREE end;
+  return p;
 end;
 
 -- idle records
@@ -352,40 +411,22 @@ begin
   m.request[i].state := R_FREE;
 end;
 
-procedure ClearSlot(k: Slot);
+procedure ClearPick(var p: Pick);
 begin
-  undefine m.slot[k];
-  m.slot[k].state := S_EMPTY;
+  undefine p;
+  p.valid := false;
 end;
 
-procedure ClearMiss(k: Miss);
+procedure ClearMark(var p: SlotMark);
 begin
-  undefine m.miss[k];
-  m.miss[k].state := M_FREE;
+  undefine p;
+  p.valid := false;
 end;
 
-procedure ClearL1(k: Miss);
+procedure ClearAllocation();
 begin
-  undefine m.l1[k];
-  m.l1[k].state := L_IDLE;
-end;
-
-procedure ClearDecoder();
-begin
-  undefine m.decoder;
-  m.decoder.state := D_IDLE;
-end;
-
-procedure ClearEncoded();
-begin
-  undefine m.encoded;
-  m.encoded.valid := false;
-end;
-
-procedure ClearTagWrite();
-begin
-  undefine m.tag_write;
-  m.tag_write.valid := false;
+  undefine m.allocation;
+  m.allocation.valid := false;
 end;
 
 procedure ClearHit();
@@ -394,34 +435,52 @@ begin
   m.hit.valid := false;
 end;
 
-procedure ClearCurrent();
+procedure ClearDecode();
 begin
-  undefine m.current;
-  m.current.valid := false;
+  undefine m.decode;
+  m.decode.valid := false;
 end;
 
-procedure ClearIndexStage();
+procedure ClearLookup();
 begin
-  undefine m.index_stage;
-  m.index_stage.valid := false;
+  undefine m.lookup;
+  m.lookup.valid := false;
 end;
 
-procedure ClearVertexStage();
+procedure ClearDecision();
 begin
-  undefine m.vertex_stage;
-  m.vertex_stage.valid := false;
+  undefine m.decision;
+  m.decision.valid := false;
 end;
 
-procedure ClearFillRegister();
+procedure ClearAhead();
 begin
-  undefine m.fill_register;
-  m.fill_register.valid := false;
+  undefine m.ahead;
+  m.ahead.decided := false;
 end;
 
-procedure ClearRequestRegister();
+procedure ClearTagWrite();
 begin
-  undefine m.request_register;
-  m.request_register.valid := false;
+  undefine m.tag_write;
+  m.tag_write.valid := false;
+end;
+
+procedure ClearSlot(k: Slot);
+begin
+  undefine m.slot[k];
+  m.slot[k].state := S_INVALID;
+end;
+
+procedure ClearMiss(k: Miss);
+begin
+  undefine m.miss[k];
+  m.miss[k].busy := false;
+end;
+
+procedure ClearL1(k: Miss);
+begin
+  undefine m.l1[k];
+  m.l1[k].state := L_IDLE;
 end;
 
 procedure ClearFill();
@@ -431,10 +490,42 @@ begin
   undefine m.fill_next;
 end;
 
+procedure ClearFillRegister();
+begin
+  undefine m.fill_register;
+  m.fill_register.valid := false;
+end;
+
+procedure ClearDecoder();
+begin
+  undefine m.decoder;
+  m.decoder.state := D_IDLE;
+end;
+
+procedure ClearCurrent();
+begin
+  undefine m.current;
+  m.current.valid := false;
+end;
+
+procedure ClearReadStage();
+begin
+  undefine m.read_stage;
+  m.read_stage.valid := false;
+end;
+
 procedure ClearOutput();
 begin
   m.output_busy := false;
   undefine m.output_id;
+end;
+
+-- a request leaves the pending buffer: fields of the entry are idle again
+procedure LeaveEntry(i: Id; state: RequestState);
+begin
+  m.request[i].state := state;
+  undefine m.request[i].slot_decoded;
+  undefine m.request[i].way;
 end;
 
 -- core reset: flops clear, RAM contents stay
@@ -444,15 +535,29 @@ begin
   for i: Id do
     ClearRequest(i);
   end;
-  ClearRequestRegister();
-  m.request_ready := false;
-  ClearEncoded();
+  ClearPick(m.request_register);
+  m.req_ready := false;
   for k: Slot do
     ClearSlot(k);
+    m.named_before[k] := false;
+    m.victims[k] := false;
   end;
+  ClearAllocation();
+  ClearMark(m.last_match);
+  ClearMark(m.last_request);
+  ClearPick(m.candidate);
+  ClearPick(m.retry);
+  ClearPick(m.decode_candidate);
+  ClearDecode();
+  m.release_ways := false;
+  ClearHit();
+  ClearLookup();
+  ClearDecision();
+  ClearAhead();
   if !RESET_CLEARS_FLAGS & m.tag_write.valid then
     m.way[m.tag_write.way].tag := m.tag_write.block;
   end;
+  ClearTagWrite();
   for w: Way do
     if RESET_CLEARS_FLAGS then
       m.way[w].valid := false;
@@ -464,8 +569,7 @@ begin
       undefine m.way[w].half1;
     end;
   end;
-  m.way_lru := 0;
-  ClearTagWrite();
+  m.evict_way := 0;
   for k: Miss do
     ClearMiss(k);
     ClearL1(k);
@@ -473,13 +577,9 @@ begin
   ClearFill();
   ClearFillRegister();
   ClearDecoder();
-  undefine m.decode_queue;
-  m.decode_queued := 0;
-  ClearHit();
+  ClearMark(m.done);
   ClearCurrent();
-  ClearIndexStage();
-  ClearVertexStage();
-  m.hold_store := false;
+  ClearReadStage();
   ClearOutput();
   m.stall := 0;
 end;
@@ -508,57 +608,69 @@ end;
 -- o holds the registers at the start of the cycle, m receives their next values
 
 procedure Cycle(send: boolean; id: Id; var block: Block; count: Count; fill: 0..MISSES;
-                victim: Slot);
+                var victim: Slot);
 var
   o: Machine;
+  progress: boolean;
   fill_write: boolean;
+  fill_last: boolean;
+  fill_way: Way;
   k: Miss;
   w: Way;
   s: Slot;
   x: Id;
+  d: Id;
   b: Block;
   found: boolean;
-  hit_taken: boolean;
-  last_issued: boolean;
-  eligible0: boolean;
-  eligible1: boolean;
-  lookup_count: 0..REQUESTS;
-  retry_pick: Id;
-  dispatch_pick: Id;
-  progress: boolean;
+  any_match: boolean;
+  allocate: boolean;
+  direct: boolean;
+  hit_ready: boolean;
+  hit_load: boolean;
+  dispatch: boolean;
+  grant: boolean;
+  retry: boolean;
+  read_issued: boolean;
+  insert_slot: Slot;
+  decode_ready: boolean;
+  decode_load: boolean;
+  forward: boolean;
+  tag_match: array [Way] of boolean;
+  match: array [Way] of boolean;
+  eligible: array [Way] of boolean;
+  valid_ways: array [Way] of boolean;
+  pending: array [Way] of boolean;
+  locked: array [Way] of boolean;
+  evict: Way;
+  lookup_hit: boolean;
+  lookup_allocate: boolean;
+  lookup_way: Way;
+  miss_free: boolean;
+  none: Pick;
+  bound: 0..REQUESTS + 2;
 begin
   o := m;
   progress := fill > 0;
-  retry_pick := FirstRetry(o);
-  dispatch_pick := FirstDispatchable(o);
+  ClearPick(none);
 
   -- fill register to the encoded banks
   fill_write := o.fill_register.valid;
+  fill_last := false;
   if fill_write then
     k := o.fill_register.miss;
-    assert o.miss[k].state = M_OUT "fill write without a miss register";
-    w := o.miss[k].way;
-    if o.fill_register.beat = 0 | o.fill_register.beat = 2 then
-      if o.fill_register.beat = 0 then
-        undefine m.way[w].half0;
-      else
-        undefine m.way[w].half1;
-      end;
-    else
-      if o.fill_register.beat = 1 then
-        m.way[w].half0 := o.fill_register.block;
-      else
-        m.way[w].half1 := o.fill_register.block;
-      end;
-    end;
-    if o.fill_register.beat = 3 then
-      m.way[w].valid := true;
-      m.way[w].pending := false;
-      s := o.miss[k].slot;
-      m.slot[s].state := S_QUEUED;
-      m.slot[s].way := w;
-      undefine m.slot[s].miss;
-      Enqueue(s);
+    assert o.miss[k].busy "fill write without a miss register";
+    fill_way := o.miss[k].way;
+    switch o.fill_register.beat
+    case 0:
+      undefine m.way[fill_way].half0;
+    case 1:
+      m.way[fill_way].half0 := o.fill_register.block;
+    case 2:
+      undefine m.way[fill_way].half1;
+    case 3:
+      m.way[fill_way].half1 := o.fill_register.block;
+      fill_last := true;
+      m.way[fill_way].pending := false;
       ClearMiss(k);
     end;
   end;
@@ -568,7 +680,7 @@ begin
   if fill > 0 then
     k := fill - 1;
     if !o.fill_active then
-      if o.miss[k].state != M_OUT | o.l1[k].beat != 0 then
+      if !o.miss[k].busy | o.l1[k].beat != 0 then
         error "fill beat for a miss register that expects none";
       end;
       m.fill_active := true;
@@ -598,24 +710,27 @@ begin
       m.l1[k].beat := o.l1[k].beat + 1;
     end;
   end;
-  for j: Miss do
-    if o.l1[j].state = L_ASKED then
-      m.l1[j].state := L_WAIT;
+
+  -- decode done, a cycle after the last write
+  ClearMark(m.done);
+  if o.done.valid then
+    s := o.done.slot;
+    assert o.slot[s].state = S_DECODING "decode done for a slot that is not decoding";
+    progress := true;
+    if !AllocationTarget(o, s) then
+      m.slot[s].state := S_DECODED;
+    end;
+    for i: Id do
+      if InEntry(o.request[i].state) & o.request[i].slot = s then
+        m.request[i].slot_decoded := true;
+      end;
     end;
   end;
 
   -- decoder
+  decode_ready := o.decoder.state = D_IDLE | o.decoder.state = D_WRITE2;
   switch o.decoder.state
   case D_IDLE:
-    if o.decode_queued > 0 then
-      s := o.decode_queue[0];
-      Dequeue();
-      assert o.slot[s].state = S_QUEUED "decode queue names a slot that is not queued";
-      m.decoder.state := D_READ0;
-      m.decoder.slot := s;
-      m.decoder.way := o.slot[s].way;
-      m.slot[s].state := S_RUNNING;
-    end;
   case D_READ0:
     cover "a fill write holds off a decoder read" fill_write;
     if !fill_write then
@@ -625,18 +740,8 @@ begin
   case D_READ1:
     if !fill_write then
       CopyBlock(m.decoder.half1, o.way[o.decoder.way].half1);
-      m.decoder.state := D_WAIT_STORE;
+      m.decoder.state := D_WRITE1;
     end;
-  case D_WAIT_STORE:
-    if !o.hold_store then
-      cover "the store is asked for with assembly reads in flight"
-        o.current.valid | o.index_stage.valid;
-      m.decoder.state := D_LEAD1;
-    end;
-  case D_LEAD1:
-    m.decoder.state := D_LEAD2;
-  case D_LEAD2:
-    m.decoder.state := D_WRITE1;
   case D_WRITE1:
     undefine m.slot[o.decoder.slot].data;
     m.decoder.state := D_WRITE2;
@@ -646,234 +751,410 @@ begin
     else
       undefine m.slot[o.decoder.slot].data;
     end;
-    m.decoder.state := D_DONE;
-  case D_DONE:
-    s := o.decoder.slot;
-    assert o.slot[s].state = S_RUNNING "decode done for a slot that is not decoding";
-    m.slot[s].state := S_DECODED;
-    undefine m.slot[s].way;
+    m.done.valid := true;
+    m.done.slot := o.decoder.slot;
     ClearDecoder();
   end;
-
+  if o.decode.valid & decode_ready then
+    m.decoder.state := D_READ0;
+    m.decoder.slot := o.decode.slot;
+    m.decoder.way := o.decode.way;
+    undefine m.decoder.half0;
+    undefine m.decoder.half1;
+  end;
   if m.decoder.state != o.decoder.state then
     progress := true;
   end;
 
-  -- assembly: output, vertex read, index read
-  if o.vertex_stage.valid then
+  -- decode command from the candidate chosen a cycle ahead
+  decode_load := (!o.decode.valid | decode_ready) & o.decode_candidate.valid;
+  if decode_load then
+    d := o.decode_candidate.id;
+    assert o.request[d].state = R_DECODE_READY "decode candidate not ready";
+    m.decode.valid := true;
+    m.decode.slot := o.request[d].slot;
+    m.decode.way := o.request[d].way;
+    m.request[d].state := R_DECODE_ISSUED;
     progress := true;
-    Emit(o.vertex_stage.id, o.vertex_stage.triangle, o.vertex_stage.data);
-  end;
-
-  ClearVertexStage();
-  if o.index_stage.valid then
-    if StoreWrite(o) then
-      error "vertex read in a decode write cycle";
+    m.decode_candidate := PickDecode(o, o.decode_candidate);
+  else
+    if decode_ready then
+      ClearDecode();
     end;
-    m.vertex_stage.valid := true;
-    m.vertex_stage.id := o.index_stage.id;
-    m.vertex_stage.triangle := o.index_stage.triangle;
-    if SameBlock(o.index_stage.data, o.slot[o.index_stage.slot].data) then
-      m.vertex_stage.data := o.index_stage.data;
+    if o.decode_candidate.valid then
+      m.decode_candidate := o.decode_candidate;
     else
-      undefine m.vertex_stage.data;
+      m.decode_candidate := PickDecode(o, none);
     end;
   end;
 
-  ClearIndexStage();
-  last_issued := false;
-  if o.current.valid & (!StoreRequest(o) | !ASSEMBLY_YIELDS_STORE) then
-    if StoreWrite(o) then
-      error "index read in a decode write cycle";
-    end;
+  -- assembly: the vertex read of the last issue, the index read, hit taken
+  if o.read_stage.valid then
     progress := true;
-    m.index_stage.valid := true;
-    m.index_stage.id := o.current.id;
-    m.index_stage.slot := o.current.slot;
-    m.index_stage.triangle := o.current.next;
-    CopyBlock(m.index_stage.data, o.slot[o.current.slot].data);
+    if SameBlock(o.read_stage.data, o.slot[o.read_stage.slot].data) then
+      b := o.read_stage.data;
+    else
+      undefine b;
+    end;
+    Emit(o.read_stage.id, o.read_stage.triangle, b);
+  end;
+
+  ClearReadStage();
+  hit_ready := true;
+  if o.current.valid then
+    progress := true;
+    m.read_stage.valid := true;
+    m.read_stage.id := o.current.id;
+    m.read_stage.slot := o.current.slot;
+    m.read_stage.triangle := o.current.next;
+    CopyBlock(m.read_stage.data, o.slot[o.current.slot].data);
     if o.current.next = o.request[o.current.id].count - 1 then
-      last_issued := true;
       ClearCurrent();
-      m.hold_store := false;
     else
       m.current.next := o.current.next + 1;
+      hit_ready := false;
     end;
   end;
 
-  hit_taken := false;
-  if (!o.current.valid | last_issued) & o.hit.valid then
-    m.current.valid := true;
-    m.current.id := o.hit.id;
-    m.current.slot := o.hit.slot;
-    m.current.next := 0;
-    m.request[o.hit.id].state := R_ASSEMBLY;
-    ClearHit();
-    hit_taken := true;
-  end;
-
-  if o.decoder.state = D_WRITE2 & m.current.valid then
-    m.hold_store := true;
-  end;
-
-  -- tag RAM write, one cycle after the miss decision
-  if o.tag_write.valid then
-    m.way[o.tag_write.way].tag := o.tag_write.block;
-    ClearTagWrite();
-  end;
-
-  -- encoded compare
-  ClearEncoded();
-  if o.encoded.valid then
-    x := o.encoded.id;
-    s := o.encoded.slot;
-    b := o.request[x].block;
-    found := false;
-    for v: Way do
-      if !found & (o.way[v].valid | o.way[v].pending) then
-        if TAG_WRITE_FORWARD & o.tag_write.valid & o.tag_write.way = v then
-          found := o.tag_write.block = b;
-        else
-          found := SameBlock(o.encoded.tags[v], b);
-        end;
-        if found then
-          w := v;
-        end;
-      end;
-    end;
-    if found & o.way[w].valid then
-      m.slot[s].state := S_QUEUED;
-      m.slot[s].way := w;
-      Enqueue(s);
-      m.request[x].state := R_WAIT_SLOT;
-      m.request[x].slot := s;
-      m.way_lru := 1 - w;
-    elsif found then
-      -- a block being filled already has its decoding slot, so this is a stale tag or lost flag
-      error "a request with a new slot found its block fill-pending";
-    else
-      eligible0 := WayEligible(o, 0);
-      eligible1 := WayEligible(o, 1);
-      if (eligible0 | eligible1) & FreeMiss(o) then
-        if eligible0 & eligible1 then
-          w := o.way_lru;
-        elsif eligible0 then
-          w := 0;
-        else
-          w := 1;
-        end;
-        found := false;
-        for j: Miss do
-          if !found & o.miss[j].state = M_FREE then
-            k := j;
-            found := true;
-          end;
-        end;
-        m.way[w].valid := false;
-        m.way[w].pending := true;
-        undefine m.way[w].half0;
-        undefine m.way[w].half1;
-        m.tag_write.valid := true;
-        m.tag_write.way := w;
-        m.tag_write.block := b;
-        m.miss[k].state := M_OUT;
-        m.miss[k].way := w;
-        m.miss[k].slot := s;
-        m.l1[k].state := L_ASKED;
-        m.l1[k].block := b;
-        m.l1[k].beat := 0;
-        m.slot[s].state := S_FILL_WAIT;
-        m.slot[s].miss := k;
-        m.way_lru := 1 - w;
-        m.request[x].state := R_WAIT_SLOT;
-        m.request[x].slot := s;
-      else
-        cover "a miss waits for a way" FreeMiss(o);
-        m.request[x].state := R_RETRY_ENCODED;
-        m.request[x].slot := s;
-      end;
-    end;
-    if m.request[x].state != R_RETRY_ENCODED then
-      progress := true;
-    end;
-  end;
-
-  -- pending entry to the hit register
-  if (!o.hit.valid | hit_taken) & AnyDispatchable(o) then
-    x := dispatch_pick;
-    assert Dispatchable(o, x) "dispatch pick";
-    m.hit.valid := true;
-    m.hit.id := x;
-    m.hit.slot := o.request[x].slot;
-    m.request[x].state := R_HIT;
+  if o.hit.valid & hit_ready then
     progress := true;
+    x := o.hit.id;
+    m.request[x].state := R_ASSEMBLY;
+    if o.current.valid then
+      m.current.valid := true;
+      m.current.id := x;
+      m.current.slot := o.hit.slot;
+      m.current.next := 0;
+    else
+      -- the first index read goes out in the cycle the hit is taken
+      m.read_stage.valid := true;
+      m.read_stage.id := x;
+      m.read_stage.slot := o.hit.slot;
+      m.read_stage.triangle := 0;
+      CopyBlock(m.read_stage.data, o.slot[o.hit.slot].data);
+      if o.request[x].count > 1 then
+        m.current.valid := true;
+        m.current.id := x;
+        m.current.slot := o.hit.slot;
+        m.current.next := 1;
+      end;
+    end;
   end;
 
-  -- decoded compare and tag read, a retry rereads only the tags
-  if o.request_register.valid & !o.tag_write.valid then
+  -- decoded compare of the request register
+  any_match := AnyMatch(o);
+  allocate := Allocates(o);
+  hit_load := !(o.hit.valid & !hit_ready);
+  dispatch := hit_load & o.candidate.valid;
+  direct := false;
+  if o.request_register.valid then
     x := o.request_register.id;
     b := o.request[x].block;
     progress := true;
-    ClearRequestRegister();
-    found := false;
-    for j: Slot do
-      if !found & o.slot[j].state != S_EMPTY then
-        if o.slot[j].block = b then
-          s := j;
+    if any_match then
+      for j: Slot do
+        if SlotMatch(o, j) then
+          insert_slot := j;
+        end;
+      end;
+      cover "a request matches the slot written in its cycle" AllocationTarget(o, insert_slot);
+      direct := o.slot[insert_slot].state = S_DECODED & !AllocationTarget(o, insert_slot)
+              & !o.candidate.valid & hit_load;
+      cover "a hit waits behind a dispatch candidate"
+        o.slot[insert_slot].state = S_DECODED & o.candidate.valid;
+    else
+      if !VictimAllowed(o, victim) then
+        error "no slot can be replaced";
+      end;
+      cover "the victim stand-in is used" o.last_request.valid & o.victims[o.last_request.slot];
+      insert_slot := victim;
+    end;
+  end;
+
+  -- tag RAM read: a retry goes first, a new request reads before its compare is known
+  grant := !o.tag_write.valid;
+  retry := grant & o.retry.valid;
+  read_issued := grant & !o.retry.valid & o.request_register.valid;
+  ClearLookup();
+  cover "a retry reads the tags" retry;
+  if retry then
+    d := o.retry.id;
+    assert o.request[d].state = R_LOOKUP "retry candidate not waiting";
+    m.lookup.valid := true;
+    m.lookup.id := d;
+    for v: Way do
+      CopyBlock(m.lookup.tags[v], o.way[v].tag);
+    end;
+    m.request[d].state := R_LOOKING;
+  elsif read_issued & allocate then
+    m.lookup.valid := true;
+    m.lookup.id := o.request_register.id;
+    for v: Way do
+      CopyBlock(m.lookup.tags[v], o.way[v].tag);
+    end;
+  end;
+  if retry then
+    m.retry := PickRetry(o, o.retry);
+  elsif o.retry.valid then
+    m.retry := o.retry;
+  else
+    m.retry := PickRetry(o, none);
+  end;
+
+  -- encoded compare, registered
+  ClearDecision();
+  if o.lookup.valid then
+    d := o.lookup.id;
+    b := o.request[d].block;
+    m.decision.valid := true;
+    m.decision.id := d;
+    for v: Way do
+      forward := TAG_WRITE_FORWARD & o.tag_write.valid & o.tag_write.way = v;
+      if forward then
+        cover "the compare forwards a tag write" true;
+        m.decision.tag_equal[v] := o.tag_write.block = b;
+      else
+        m.decision.tag_equal[v] := SameBlock(o.lookup.tags[v], b);
+      end;
+      m.decision.valid_ways[v] := o.way[v].valid;
+      m.decision.pending[v] := o.way[v].pending;
+      if o.tag_write.valid & o.tag_write.way = v then
+        m.decision.valid_ways[v] := true;
+        m.decision.pending[v] := true;
+      end;
+      m.decision.locked[v] := exists i: Id do Locks(o.request[i].state) & o.request[i].way = v end;
+    end;
+    if o.ahead.decided then
+      m.decision.evict := 1 - o.ahead.way;
+    else
+      m.decision.evict := o.evict_way;
+    end;
+    m.decision.filled := fill_last;
+    if fill_last then
+      m.decision.filled_way := fill_way;
+    end;
+    if o.decision.valid then
+      m.decision.ahead_tag_equal := o.request[o.decision.id].block = b;
+    else
+      m.decision.ahead_tag_equal := false;
+    end;
+  end;
+
+  -- way decision, with the decision ahead and its tag write added
+  lookup_hit := false;
+  lookup_allocate := false;
+  if o.decision.valid then
+    d := o.decision.id;
+    b := o.request[d].block;
+    assert o.request[d].state = R_LOOKING "decision for an entry that is not looking";
+    for v: Way do
+      valid_ways[v] := o.decision.valid_ways[v];
+      pending[v] := o.decision.pending[v];
+      locked[v] := o.decision.locked[v];
+      tag_match[v] := o.decision.tag_equal[v];
+      if DECISION_FORWARD & o.tag_write.valid & o.tag_write.way = v then
+        valid_ways[v] := true;
+        pending[v] := true;
+        tag_match[v] := o.decision.ahead_tag_equal;
+      end;
+      if DECISION_FORWARD & o.ahead.decided & o.ahead.way = v then
+        locked[v] := true;
+      end;
+      if o.decision.filled & o.decision.filled_way = v then
+        pending[v] := false;
+      end;
+      match[v] := valid_ways[v] & tag_match[v];
+      eligible[v] := !pending[v] & (!locked[v] | !WAY_VICTIM_UNNAMED);
+    end;
+    if DECISION_FORWARD & o.ahead.decided then
+      evict := 1 - o.ahead.way;
+    else
+      evict := o.decision.evict;
+    end;
+    miss_free := exists j: Miss do !o.miss[j].busy end;
+
+    if (match[0] & pending[0]) | (match[1] & pending[1]) then
+      -- a block being filled already has its decoding slot, so this is a stale tag or lost flag
+      error "a request with a new slot found its block fill-pending";
+    end;
+    lookup_hit := match[0] | match[1];
+    lookup_allocate := !lookup_hit & (eligible[0] | eligible[1]) & miss_free;
+    if lookup_hit then
+      lookup_way := match[1] ? 1 : 0;
+    elsif eligible[0] & eligible[1] then
+      if !(valid_ways[0] & valid_ways[1]) then
+        lookup_way := valid_ways[0] ? 1 : 0;
+      else
+        lookup_way := evict;
+      end;
+    else
+      lookup_way := eligible[1] ? 1 : 0;
+    end;
+
+    if lookup_hit then
+      m.request[d].state := R_DECODE_READY;
+      m.request[d].way := lookup_way;
+      progress := true;
+    elsif lookup_allocate then
+      found := false;
+      for j: Miss do
+        if !found & !o.miss[j].busy then
+          k := j;
           found := true;
         end;
       end;
-    end;
-    if found then
-      m.request[x].slot := s;
-      cover "a hit waits behind a dispatched pending entry"
-        o.slot[s].state = S_DECODED & m.hit.valid & !o.hit.valid;
-      if o.slot[s].state = S_DECODED & !m.hit.valid then
-        m.hit.valid := true;
-        m.hit.id := x;
-        m.hit.slot := s;
-        m.request[x].state := R_HIT;
-      else
-        m.request[x].state := R_WAIT_SLOT;
-      end;
+      m.miss[k].busy := true;
+      m.miss[k].way := lookup_way;
+      m.miss[k].block := b;
+      m.l1[k].state := L_WAIT;
+      m.l1[k].block := b;
+      m.l1[k].beat := 0;
+      m.request[d].state := R_WAIT_FILL;
+      m.request[d].way := lookup_way;
+      progress := true;
     else
-      if !AnySlotEligible(o) then
-        error "no slot can be replaced";
+      if o.release_ways & PENDING_MISS_RETRIES then
+        m.request[d].state := R_LOOKUP;
+      else
+        m.request[d].state := R_PARKED;
       end;
-      s := victim;
-      assert SlotEligible(o, s) "slot victim pick";
-      m.slot[s].state := S_ALLOCATED;
-      m.slot[s].block := b;
-      undefine m.slot[s].data;
-      undefine m.slot[s].way;
-      undefine m.slot[s].miss;
-      m.encoded.valid := true;
-      m.encoded.id := x;
-      m.encoded.slot := s;
-      for v: Way do
-        CopyBlock(m.encoded.tags[v], o.way[v].tag);
+    end;
+  end;
+
+  -- with fewer than three requests no miss waits for a way
+  cover "a miss waits for a way"
+    REQUESTS < 3 | (o.decision.valid & !lookup_hit & !lookup_allocate & miss_free);
+  cover "a decision follows an allocation" o.decision.valid & o.tag_write.valid;
+
+  -- set state and tag RAM, a cycle after the decision
+  ClearTagWrite();
+  if o.tag_write.valid then
+    m.way[o.tag_write.way].valid := true;
+    m.way[o.tag_write.way].pending := true;
+    m.way[o.tag_write.way].tag := o.tag_write.block;
+    undefine m.way[o.tag_write.way].half0;
+    undefine m.way[o.tag_write.way].half1;
+  end;
+  if o.ahead.decided then
+    m.evict_way := 1 - o.ahead.way;
+  end;
+  if fill_last then
+    m.way[fill_way].pending := false;
+  end;
+  if lookup_allocate then
+    m.tag_write.valid := true;
+    m.tag_write.way := lookup_way;
+    m.tag_write.block := b;
+  end;
+  ClearAhead();
+  if lookup_hit | lookup_allocate then
+    m.ahead.decided := true;
+    m.ahead.way := lookup_way;
+  end;
+
+  -- pending entries: parked lookups released, fills done
+  for i: Id do
+    if o.request[i].state = R_PARKED & o.release_ways & PENDING_MISS_RETRIES then
+      m.request[i].state := R_LOOKUP;
+    end;
+    if fill_last then
+      if o.request[i].state = R_WAIT_FILL & o.request[i].way = fill_way then
+        m.request[i].state := R_DECODE_READY;
       end;
-      m.request[x].state := R_ENCODED;
-      m.request[x].slot := s;
     end;
-  elsif LookupStageFree(o) & AnyRetry(o) & PENDING_MISS_RETRIES then
-    x := retry_pick;
-    assert IsRetry(o.request[x].state) "retry pick";
-    m.encoded.valid := true;
-    m.encoded.id := x;
-    m.encoded.slot := o.request[x].slot;
-    for v: Way do
-      CopyBlock(m.encoded.tags[v], o.way[v].tag);
+  end;
+
+  -- dispatch to the hit register, from the candidate chosen a cycle ahead
+  if hit_load then
+    ClearHit();
+  end;
+  if dispatch then
+    d := o.candidate.id;
+    assert EntryReady(o, d) "dispatch candidate not ready";
+    m.hit.valid := true;
+    m.hit.id := d;
+    m.hit.slot := o.request[d].slot;
+    LeaveEntry(d, R_HIT);
+    progress := true;
+  end;
+  if !hit_load then
+    if o.candidate.valid then
+      m.candidate := o.candidate;
+    else
+      m.candidate := PickReady(o, none);
     end;
-    m.request[x].state := R_ENCODED;
+  elsif o.candidate.valid then
+    m.candidate := PickReady(o, o.candidate);
+  else
+    m.candidate := PickReady(o, none);
+  end;
+  m.release_ways := fill_last;
+  if dispatch then
+    if Locks(o.request[o.candidate.id].state) then
+      m.release_ways := true;
+    end;
+  end;
+
+  -- the request register goes straight to the hit register or into a free entry
+  if o.request_register.valid then
+    x := o.request_register.id;
+    m.request[x].slot := insert_slot;
+    if direct then
+      m.hit.valid := true;
+      m.hit.id := x;
+      m.hit.slot := insert_slot;
+      m.request[x].state := R_HIT;
+    else
+      assert EntryCount(o) < ENTRIES "request with no free entry";
+      if any_match then
+        m.request[x].state := R_WAIT_SLOT;
+        m.request[x].slot_decoded := (o.slot[insert_slot].state = S_DECODED & !AllocationTarget(o, insert_slot))
+                                   | (o.done.valid & o.done.slot = insert_slot);
+      else
+        m.request[x].slot_decoded := false;
+        if read_issued then
+          m.request[x].state := R_LOOKING;
+        else
+          m.request[x].state := R_LOOKUP;
+        end;
+      end;
+    end;
+  end;
+
+  -- slot written from the allocation register, a cycle after the compare
+  if o.allocation.valid then
+    s := o.allocation.slot;
+    m.slot[s].state := S_DECODING;
+    m.slot[s].block := o.allocation.block;
+    undefine m.slot[s].data;
+  end;
+  ClearAllocation();
+  if allocate then
+    m.allocation.valid := true;
+    m.allocation.slot := insert_slot;
+    m.allocation.block := o.request[o.request_register.id].block;
+  end;
+
+  -- victim candidates for the next cycle
+  for j: Slot do
+    m.named_before[j] := Named(o, j);
+    m.victims[j] := Available(o, j);
+  end;
+  ClearMark(m.last_match);
+  ClearMark(m.last_request);
+  if o.request_register.valid then
+    if any_match then
+      m.last_match.valid := true;
+      m.last_match.slot := insert_slot;
+    end;
+    m.last_request.valid := true;
+    m.last_request.slot := insert_slot;
   end;
 
   -- request port
+  ClearPick(m.request_register);
   if send then
-    assert o.request_ready "request without req_ready";
-    if m.request_register.valid then
-      error "request register overwritten";
-    end;
+    assert o.req_ready "request without req_ready";
     m.request_register.valid := true;
     m.request_register.id := id;
     m.request[id].state := R_REGISTER;
@@ -881,6 +1162,16 @@ begin
     m.request[id].count := count;
     m.request[id].expected := 0;
   end;
+
+  -- registered req_ready, counting the request register and one more request
+  bound := EntryCount(o);
+  if o.request_register.valid then
+    bound := bound + 1;
+  end;
+  if o.req_ready then
+    bound := bound + 1;
+  end;
+  m.req_ready := bound < ENTRIES | (bound < ENTRIES + 1 & o.candidate.valid & hit_load);
 
   -- bounded progress: with work outstanding and L1 owing nothing, something must move
   if progress | !(exists i: Id do m.request[i].state != R_FREE end)
@@ -890,15 +1181,6 @@ begin
     assert o.stall + 1 < STALL_LIMIT "requests outstanding and nothing moves";
     m.stall := o.stall + 1;
   end;
-
-  -- registered req_ready
-  lookup_count := 0;
-  for i: Id do
-    if InLookup(m.request[i].state) then
-      lookup_count := lookup_count + 1;
-    end;
-  end;
-  m.request_ready := lookup_count < PENDING & !AnyRetry(m) & !m.tag_write.valid;
 end;
 
 -- power-up: tag RAMs and banks hold no block
@@ -924,32 +1206,64 @@ begin
   return (m.l1[fill - 1].state = L_WAIT & !FillSending(m)) | m.l1[fill - 1].state = L_SENDING;
 end;
 
-function VictimAllowed(victim: Slot): boolean;
+function VictimChoice(var victim: Slot): boolean;
 begin
-  return !AnySlotEligible(m) | SlotEligible(m, victim);
+  return Allocates(m) & (VictimAllowed(m, victim) | !AnyVictim(m));
 end;
 
-ruleset fill: 0..MISSES; victim: Slot do
-  rule "cycle without request"
-    FillAllowed(fill) & VictimAllowed(victim)
+ruleset fill: 0..MISSES do
+  rule "cycle"
+    FillAllowed(fill) & !Allocates(m)
   ==>
   var
     none: Block;
+    slot: Slot;
   begin
     undefine none;
-    Cycle(false, 0, none, 1, fill, victim);
+    undefine slot;
+    Cycle(false, 0, none, 1, fill, slot);
+  end;
+end;
+
+ruleset fill: 0..MISSES; victim: Slot do
+  rule "cycle with allocation"
+    FillAllowed(fill) & VictimChoice(victim)
+  ==>
+  var
+    none: Block;
+    slot: Slot;
+  begin
+    undefine none;
+    slot := victim;
+    Cycle(false, 0, none, 1, fill, slot);
+  end;
+end;
+
+ruleset id: Id; block: Block; count: Count; fill: 0..MISSES do
+  rule "cycle with request"
+    m.req_ready & m.request[id].state = R_FREE & FillAllowed(fill) & !Allocates(m)
+  ==>
+  var
+    chosen: Block;
+    slot: Slot;
+  begin
+    chosen := block;
+    undefine slot;
+    Cycle(true, id, chosen, count, fill, slot);
   end;
 end;
 
 ruleset id: Id; block: Block; count: Count; fill: 0..MISSES; victim: Slot do
-  rule "cycle with request"
-    m.request_ready & m.request[id].state = R_FREE & FillAllowed(fill) & VictimAllowed(victim)
+  rule "cycle with request and allocation"
+    m.req_ready & m.request[id].state = R_FREE & FillAllowed(fill) & VictimChoice(victim)
   ==>
   var
     chosen: Block;
+    slot: Slot;
   begin
     chosen := block;
-    Cycle(true, id, chosen, count, fill, victim);
+    slot := victim;
+    Cycle(true, id, chosen, count, fill, slot);
   end;
 end;
 
@@ -957,7 +1271,7 @@ end;
 
 rule "core reset"
 begin
-  cover "a core reset with a miss outstanding" exists k: Miss do m.miss[k].state = M_OUT end;
+  cover "a core reset with a miss outstanding" exists k: Miss do m.miss[k].busy end;
   CoreReset();
 end;
 
@@ -965,11 +1279,8 @@ end;
 
 invariant "a slot named by a request holds that request's block"
   forall i: Id do
-    (m.request[i].state = R_ENCODED | m.request[i].state = R_WAIT_SLOT
-     | m.request[i].state = R_RETRY_ENCODED | m.request[i].state = R_HIT)
-    ->
-    (m.slot[m.request[i].slot].state != S_EMPTY
-     & m.slot[m.request[i].slot].block = m.request[i].block)
+    (InEntry(m.request[i].state) | m.request[i].state = R_HIT)
+    -> SlotHolds(m, m.request[i].slot, m.request[i].block)
   end;
 
 invariant "assembly's slot holds its request's block"
@@ -978,34 +1289,53 @@ invariant "assembly's slot holds its request's block"
      & m.slot[m.current.slot].block = m.request[m.current.id].block);
 
 invariant "a decode names a way holding the slot's block"
-  forall k: Slot do
-    (m.slot[k].state = S_QUEUED | m.slot[k].state = S_RUNNING)
+  forall i: Id do
+    (m.request[i].state = R_DECODE_READY | m.request[i].state = R_DECODE_ISSUED)
     ->
-    (m.way[m.slot[k].way].valid & !m.way[m.slot[k].way].pending
-     & m.way[m.slot[k].way].tag = m.slot[k].block)
+    (m.way[m.request[i].way].valid & !m.way[m.request[i].way].pending
+     & m.way[m.request[i].way].tag = m.request[i].block)
+  end;
+
+invariant "a fill names a way reserved for its block"
+  forall i: Id do
+    m.request[i].state = R_WAIT_FILL
+    ->
+    ((m.tag_write.valid & m.tag_write.way = m.request[i].way & m.tag_write.block = m.request[i].block)
+     | (m.way[m.request[i].way].pending & m.way[m.request[i].way].tag = m.request[i].block))
   end;
 
 invariant "a miss register names a fill-pending way of its block"
   forall k: Miss do
-    m.miss[k].state = M_OUT
+    m.miss[k].busy
     ->
-    (m.way[m.miss[k].way].pending
-     & m.slot[m.miss[k].slot].state = S_FILL_WAIT
-     & m.slot[m.miss[k].slot].miss = k
-     & ((m.l1[k].state != L_IDLE & m.l1[k].block = m.slot[m.miss[k].slot].block)
-        | (m.fill_register.valid & m.fill_register.miss = k & m.fill_register.beat = 3)))
+    ((m.tag_write.valid & m.tag_write.way = m.miss[k].way & m.tag_write.block = m.miss[k].block)
+     | (m.way[m.miss[k].way].pending & m.way[m.miss[k].way].tag = m.miss[k].block))
+    & ((m.l1[k].state != L_IDLE & m.l1[k].block = m.miss[k].block)
+       | (m.fill_register.valid & m.fill_register.miss = k & m.fill_register.beat = 3))
   end;
 
 invariant "a block has at most one slot"
   forall j: Slot do forall k: Slot do
-    (j != k & m.slot[j].state != S_EMPTY & m.slot[k].state != S_EMPTY)
+    (j != k & m.slot[j].state != S_INVALID & m.slot[k].state != S_INVALID
+     & !AllocationTarget(m, j) & !AllocationTarget(m, k))
     -> m.slot[j].block != m.slot[k].block
-  end end;
+  end end
+  & forall k: Slot do
+    (m.allocation.valid & k != m.allocation.slot & m.slot[k].state != S_INVALID)
+    -> m.slot[k].block != m.allocation.block
+  end;
+
+-- with the tag write of this cycle applied
+function WayHolds(w: Way; var b: Block): boolean;
+begin
+  if m.tag_write.valid & m.tag_write.way = w then
+    return m.tag_write.block = b;
+  end;
+  return (m.way[w].valid | m.way[w].pending) & SameBlock(m.way[w].tag, b);
+end;
 
 invariant "a block is in at most one way"
-  (m.way[0].valid | m.way[0].pending) & (m.way[1].valid | m.way[1].pending)
-  & !(m.tag_write.valid)
-  -> m.way[0].tag != m.way[1].tag;
+  forall b: Block do !(WayHolds(0, b) & WayHolds(1, b)) end;
 
 -- data
 

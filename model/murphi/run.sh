@@ -4,7 +4,7 @@ set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-build=$root/build/murphi
+build=${MODEL_BUILD:-$root/build/murphi}
 limit=300
 threads=2
 failed=0
@@ -45,12 +45,19 @@ check() {
   fi
 }
 
-# expect NAME MODEL FLAG MESSAGE OPTIONS: with FLAG false the model must fail with MESSAGE
+# pair SOURCE OUT: the lookup model with two requests, three slots and two miss registers
+pair() {
+  sed -e "s/^  REQUESTS: 3;/  REQUESTS: 2;/" -e "s/^  SLOTS: 4;/  SLOTS: 3;/" \
+    -e "s/^  MISSES: 1;/  MISSES: 2;/" "$1" >"$2"
+  grep -q "^  REQUESTS: 2;" "$2" && grep -q "^  SLOTS: 3;" "$2" && grep -q "^  MISSES: 2;" "$2"
+}
+
+# expect NAME SOURCE FLAG MESSAGE OPTIONS: with FLAG false the model must fail with MESSAGE
 expect() {
   local source=$build/$1.m
-  sed "s/^  $3: true;/  $3: false;/" "$here/$2.m" >"$source"
+  sed "s/^  $3: true;/  $3: false;/" "$2" >"$source"
   if ! grep -q "^  $3: false;" "$source"; then
-    echo "FAIL $1: no constant $3 in $2.m"
+    echo "FAIL $1: no constant $3 in $2"
     failed=1
     return
   fi
@@ -75,34 +82,46 @@ expect() {
 messages="--deadlock-detection off"
 lookup=""
 
-check glc_messages "$here/glc_messages.m" "$messages"
-check glc_lookup "$here/glc_lookup.m" "$lookup"
+messages_source=$here/glc_messages.m
+lookup_source=$here/glc_lookup.m
+pair_source=$build/glc_lookup_pair.m
+
+check glc_messages "$messages_source" "$messages"
+check glc_lookup "$lookup_source" "$lookup"
+if pair "$lookup_source" "$pair_source"; then
+  check glc_lookup_pair "$pair_source" "$lookup"
+else
+  echo "FAIL glc_lookup_pair: sizes not found in glc_lookup.m"
+  failed=1
+fi
 
 # rules as first written
-expect messages_ring_reset_flush glc_messages RING_RESET_KEEPS_HANDSHAKES \
+expect messages_ring_reset_flush "$messages_source" RING_RESET_KEEPS_HANDSHAKES \
   "flush request withdrawn before the acknowledge" "$messages"
-expect lookup_slot_in_flight glc_lookup SLOT_VICTIM_NOT_DECODING \
-  "a slot named by a request holds that request's block" "$lookup"
-expect lookup_stale_tag glc_lookup TAG_WRITE_FORWARD \
+expect lookup_stale_tag "$pair_source" TAG_WRITE_FORWARD \
   "a request with a new slot found its block fill-pending" "$lookup"
 
 # seeded faults
-expect messages_reset_flags glc_messages RESET_CLEARS_FLAGS \
+expect messages_reset_flags "$messages_source" RESET_CLEARS_FLAGS \
   "a fill-pending block has its miss register" "$messages"
-expect messages_flush_drain glc_messages FLUSH_DRAINS_ACCEPTED_ONLY \
+expect messages_flush_drain "$messages_source" FLUSH_DRAINS_ACCEPTED_ONLY \
   "every request completes and every flush ends" "$messages"
-expect messages_snapshot_reset glc_messages CORE_RESET_HOLDS_RING_SIDE \
+expect messages_snapshot_reset "$messages_source" CORE_RESET_HOLDS_RING_SIDE \
   "no count from before a core reset reaches the ring" "$messages"
-expect messages_fill_interleave glc_messages L1_KEEPS_FILLS_WHOLE \
+expect messages_fill_interleave "$messages_source" L1_KEEPS_FILLS_WHOLE \
   "fill beat inside another fill" "$messages"
-expect lookup_way_named glc_lookup WAY_VICTIM_UNNAMED \
+expect lookup_slot_forward "$pair_source" SLOT_WRITE_FORWARD \
+  "a block has at most one slot" "$lookup"
+expect lookup_stand_in "$pair_source" VICTIM_STAND_IN \
+  "a slot named by a request holds that request's block" "$lookup"
+expect lookup_decision_forward "$pair_source" DECISION_FORWARD \
+  "a fill names a way reserved for its block" "$lookup"
+expect lookup_way_named "$pair_source" WAY_VICTIM_UNNAMED \
   "a decode names a way holding the slot's block" "$lookup"
-expect lookup_no_retry glc_lookup PENDING_MISS_RETRIES \
+expect lookup_no_retry "$lookup_source" PENDING_MISS_RETRIES \
   "requests outstanding and nothing moves" "$lookup"
-expect lookup_reset_flags glc_lookup RESET_CLEARS_FLAGS \
+expect lookup_reset_flags "$pair_source" RESET_CLEARS_FLAGS \
   "a request with a new slot found its block fill-pending" "$lookup"
-expect lookup_store_yield glc_lookup ASSEMBLY_YIELDS_STORE \
-  "index read in a decode write cycle" "$lookup"
 
 if [ $failed -ne 0 ]; then
   echo "MODEL CHECK FAILED"
