@@ -55,73 +55,103 @@ counter values and ring packets are left to the lookup model and the bench.
 Lookup model
 ------------
 
-``glc_lookup.m`` advances one ``core_clk`` cycle per rule. The inputs of a
-cycle are a request (tag, block and one or two selected triangles), a fill
-beat and the slot that the replacement logic would choose. ``core_rst_n`` may
-fall between any two cycles. The model holds these registers and tables:
+``glc_lookup.m`` advances one ``core_clk`` cycle per rule and follows the retimed
+lookup of the RTL. The inputs of a cycle are a request (tag, block and one or two
+selected triangles), a fill beat and, when the request register allocates a slot,
+the victim. ``core_rst_n`` may fall between any two cycles. The model holds these
+registers and tables:
 
 =========================  ====================================================
 item                       contents
 =========================  ====================================================
 request register           request accepted in the previous cycle
-encoded stage              request, its new slot and the tags read last cycle
-tag write                  way and tag written one cycle after the miss
-decoded slots              block, state (empty, allocated, waiting for a fill,
-                           queued, running, decoded), way, miss register
-ways of the set            valid and fill-pending flops, tag RAM word, the
-                           block held by each half of the encoded rows
-miss registers             way and slot
+decoded slots              state (invalid, decoding, decoded), block, vertex data
+allocation register        slot and block allocated in the cycle before, written
+                           into the slot table at the end of this cycle
+victim candidates          slots not decoding, not named in the cycle before
+                           and not taken by the request of the cycle before,
+                           and the slot of the last request
+pending entries            one per request tag: state (lookup, looking, parked,
+                           waiting for a fill, decode ready, decode issued,
+                           waiting for its slot), slot, slot decoded, way
+candidates                 retry, decode and dispatch, each chosen a cycle ahead
+decode command             slot and way
+lookup stage               entry whose tags were read in the cycle before, and
+                           the tags read
+decision stage             the registered tag compare per way, the compare with
+                           the block decided ahead, the valid, fill-pending and
+                           locked bits, the LRU bit and a last fill beat
+decision ahead             way decided in the cycle before
+tag write                  way and tag, a cycle after the decision
+ways of the set            valid and fill-pending flops, LRU bit, tag RAM word,
+                           the block held by each half of the encoded rows
+miss registers             way and block
 fill register              beat received in the previous cycle
-decode queue               slots in the order their decode was queued
-decoder                    phase, slot, way, the block read from each half
+decoder                    phase, slot, way, the block read from each half, and
+                           the done pulse a cycle after the last write
 hit register               ``hit_*``
-assembly                   current request, index read stage, vertex read
-                           stage, ``store_yield``
+assembly                   current request and one read stage
 =========================  ====================================================
 
-A request is looked up in the cycle after the handshake. A decoded hit goes to
-the hit register, a request to a decoding slot waits in the pending buffer,
-and a decoded miss allocates a slot and reads the tag RAM. In the next cycle
-the encoded compare queues a decode, takes a miss, or leaves the request in the
-pending buffer to retry. The decoder takes the head of the decode queue, reads
-both halves of the way (never in a cycle with a fill write), raises
-``store_request`` when ``store_yield`` is high, writes after two cycles of
-lead and signals done in the cycle after its last write. Assembly issues no
-index read while ``store_request`` is high.
+A request is compared with the decoded slots in the cycle after the handshake. The
+slot that the request of the cycle before allocated is written only at the end of
+this cycle, so the compare matches that slot through the allocation register. The
+tag RAMs are read in the same cycle, before the compare is known, unless a retry
+takes them or a tag write holds them. A decoded hit goes straight to the hit
+register when no dispatch candidate waits, and any other request enters a pending
+entry. A request that allocated a slot and read the tags has them compared in the
+next cycle. The way is decided a cycle later from the registered compare, to which
+the way decided in the cycle before and its tag write are added. A hit in the
+encoded store queues a decode, and a miss takes a way and the miss register, and
+writes the tag and the way's flops a cycle later. A lookup that finds no way parks
+until a fill completes or an entry that named a way leaves, and then retries. The
+decoder takes a command from the decode candidate, reads both halves of the way
+(never in a cycle with a fill write), writes the slot in two cycles and signals done
+in the next. Dispatch takes the oldest entry whose slot is decoded.
 
-Where the specification leaves an order open, the model fixes one that covers
-the others. Among pending entries the lowest tag retries or dispatches first,
-and since the traversal unit chooses tags freely this covers every age order.
-The slot victim is any eligible slot, which covers LRU.
+Where the specification leaves an order open, the model fixes one that covers the
+others. Among pending entries the lowest tag stands for the oldest, and since the
+traversal unit chooses tags freely this covers every age order. The victim slot is
+any registered candidate other than the slot of the last request, which covers the
+first and last free slot, the least recently used slot and its stand-in in the other
+half. At full size the stand-in always exists. Every decoding slot is named by the
+entry that allocated it, so eight entries, the hit register, assembly and the last
+two requests rule out at most 12 slots. At least 20 of the 32 slots are then
+candidates, and when no free slot can be taken at least 19 of them are used slots,
+more than one half holds, so each half has one.
 
-Data is followed by block identity. A fill beat writes its block into one half
-of the way, the decoder carries what it read into the slot, and every triangle
-carries what its index and vertex reads found. Rows that a miss has given up,
-and slots that were just allocated, read as undefined, so any read of them is
-an error.
+Data is followed by block identity. A fill beat writes its block into one half of
+the way, the decoder carries what it read into the slot, and every triangle carries
+what its reads found. A slot that has just been allocated and the rows of a way that
+a miss has taken read as undefined, so any read of them is an error.
 
-The model has one set with two ways, three blocks, three slots, two miss
-registers, three pending entries and three request tags. This is the smallest
-size at which a miss finds neither way free and has to retry. With
-two pending entries or two slots that case never arises. The decode window is
-two write cycles instead of eight, and the rebuild pipeline has no depth.
+The model runs at two sizes, both with one set of two ways and three blocks. The
+first has four slots, one miss register and three request tags. Three tags are the
+fewest at which a miss finds neither way free and retries. With three slots the
+request of the cycle, the one before it and a read still in assembly could name
+every slot, which never happens at full size. With one miss register two misses are
+never outstanding together, so a second run, the pair, has two tags, three slots and
+two miss registers. In the pair, two misses to the set decide their ways in
+consecutive cycles. The decode window is two write cycles instead of eight, and the
+rebuild pipeline has no depth.
 
 The model leaves out:
 
 * flush, which the messages model covers,
-* a second set, so the four-miss limit is never the reason for a retry,
-* ``tri_ready`` and the output queue credits,
+* a second set, so every set compare of the forwarding is equal and the four-miss
+  limit is never the reason for a retry,
+* the count behind ``req_ready``. The model follows the RTL's formula, but with as
+  many entries as tags an entry is always free. The RTL assertion
+  ``entry_available`` checks it in every bench run.
+* ``tri_ready``, the output queue credits, the second read stage of assembly and the
+  store windows with their lead. The rule that assembly keeps the store after a
+  window is covered by the bench figure ``hit_latency_decode_cycles`` and the RTL
+  assertion ``no_read_in_window``.
+* the miss port. L1 may answer from the cycle after the miss decision, earlier than
+  the miss register allows, which covers every later answer.
 * ``block_enable`` and the counter events,
-* any check of the rule that assembly keeps the store after a window. The rule
-  is in the model, but with the short window and requests of at most two
-  triangles it never holds off a decode. The bench figure
-  ``hit_latency_decode_cycles`` covers it.
-* the retimed lookup of the RTL. The model compares the encoded tags and decides
-  the way in one cycle, and writes a new slot in the compare cycle. The RTL now
-  registers the compare, decides the way and writes the slot a cycle later, with
-  the tag and slot writes forwarded into the compare. The model has not been
-  changed or run again for that timing, so the forwarding rests on the unit
-  bench and the top-level bench alone.
+* which slot the replacement takes among the candidates, and so the least recently
+  used order of the slots.
 
 Properties
 ----------
@@ -136,12 +166,12 @@ a slot named by a request holds that request's block       ownership  lookup
 assembly's slot holds its request's block                  ownership  lookup
 a decode names a way holding the slot's block              ownership  lookup
 a miss register names a fill-pending way of its block      ownership  lookup
+a fill names a way reserved for its block                  ownership  lookup
 a block has at most one slot, and is in at most one way    ownership  lookup
 a decoded slot holds its own block                         data       lookup
 request returned triangles of another block                data       lookup
 triangle and fill errors in the table above                order      messages
 triangles of a request out of order, or interleaved        order      lookup
-vertex or index read in a decode write cycle               order      lookup
 FLUSH reads 0 with a block still valid                     data       messages
 no count from before a core reset reaches the ring         data       messages
 snapshot acknowledged but not in the shadow                data       messages
@@ -154,52 +184,79 @@ reachable state, a state with no request outstanding and the flush handshake
 idle must be reachable. A resets-off twin of every state keeps a core reset
 from counting as the way out. The lookup model checks deadlock with a bounded
 progress counter. While a request is outstanding and L1 owes no beat, a cycle
-in which no triangle, decoder phase, index read, lookup or dispatch happens
-counts up, and eight such cycles in a row are an error. A retry that fails
-again is not progress.
+in which no triangle, read, decoder step, decode command, dispatch, decoded
+compare or way decision that hits or allocates happens counts up, and eight such
+cycles in a row are an error. A retry and a lookup that parks again are not
+progress.
 
 Covers make each run fail if a case it was built for is never reached. They
-include a miss that waits for a way, a fill write that holds off a decoder read,
-a decode window asked for with assembly reads in flight, a core reset with a
-miss outstanding and a ring reset during a flush drain.
+include a miss that waits for a way (in the first size of the lookup model), a
+fill write that holds off a decoder read, a request that matches the slot written
+in its cycle, the victim stand-in, a retry, a tag write forwarded into the compare,
+a decision right after an allocation, a hit held behind a dispatch candidate, a
+core reset with a miss outstanding and a ring reset during a flush drain.
 
 Results
 -------
 
-=============  ==========  =========  =============
-model          states      time (s)   result
-=============  ==========  =========  =============
-glc_messages   1,116,584   83         no error
-glc_lookup     1,943,671   126        no error
-=============  ==========  =========  =============
+The results below are from ``make model`` at commit c1fd2a0, with the lookup
+model following the retimed lookup of the RTL frozen at e52d668.
 
-Times include generating and compiling the verifier and are for two threads on
-a shared machine. Each model must finish within five minutes, and ``run.sh``
-fails any run that does not. The whole of ``run.sh`` takes about ten minutes.
+=================  ==========  =========  ===========  =============
+model              states      time (s)   checker (s)  result
+=================  ==========  =========  ===========  =============
+glc_messages       1,116,584   81         73           no error
+glc_lookup         1,772,556   218        154          no error
+glc_lookup, pair   78,863      69         4            no error
+=================  ==========  =========  ===========  =============
 
-``run.sh`` also builds a copy of each model with one constant set to false and
-expects the named failure. The first three constants are the rules as first
-written, and the others remove a rule of the specification.
+Times include generating and compiling the verifier, and the checker's own time
+is given beside them. All are for two threads on a shared machine that other runs
+loaded at the time. Each checker must finish within five minutes, and ``run.sh``
+fails any run that does not. The whole of ``run.sh`` took 17 minutes.
 
-===============================  ============  ================================================
-constant                         model         failure expected
-===============================  ============  ================================================
-RING_RESET_KEEPS_HANDSHAKES      messages      flush request withdrawn before the acknowledge
-SLOT_VICTIM_NOT_DECODING         lookup        a slot named by a request holds that request's
-                                               block
-TAG_WRITE_FORWARD                lookup        a request with a new slot found its block
-                                               fill-pending
-RESET_CLEARS_FLAGS               messages      a fill-pending block has its miss register
-FLUSH_DRAINS_ACCEPTED_ONLY       messages      every request completes and every flush ends
-CORE_RESET_HOLDS_RING_SIDE       messages      no count from before a core reset reaches the
-                                               ring
-L1_KEEPS_FILLS_WHOLE             messages      fill beat inside another fill
-WAY_VICTIM_UNNAMED               lookup        a decode names a way holding the slot's block
-PENDING_MISS_RETRIES             lookup        requests outstanding and nothing moves
-RESET_CLEARS_FLAGS               lookup        a request with a new slot found its block
-                                               fill-pending
-ASSEMBLY_YIELDS_STORE            lookup        index read in a decode write cycle
-===============================  ============  ================================================
+``run.sh`` also builds a copy of a model with one constant set to false and expects
+the named failure. The first two constants are the rules as first written, the
+next three each drop one forwarding path of the retimed lookup, and the others
+remove a rule of the specification. Each of these runs failed as expected in the
+run above.
+
+===============================  ==============  ==============================================
+constant                         model           failure expected
+===============================  ==============  ==============================================
+RING_RESET_KEEPS_HANDSHAKES      messages        flush request withdrawn before the acknowledge
+TAG_WRITE_FORWARD                lookup, pair    a request with a new slot found its block
+                                                 fill-pending
+SLOT_WRITE_FORWARD               lookup, pair    a block has at most one slot
+VICTIM_STAND_IN                  lookup, pair    a slot named by a request holds that
+                                                 request's block
+DECISION_FORWARD                 lookup, pair    a fill names a way reserved for its block
+RESET_CLEARS_FLAGS               messages        a fill-pending block has its miss register
+FLUSH_DRAINS_ACCEPTED_ONLY       messages        every request completes and every flush ends
+CORE_RESET_HOLDS_RING_SIDE       messages        no count from before a core reset reaches the
+                                                 ring
+L1_KEEPS_FILLS_WHOLE             messages        fill beat inside another fill
+WAY_VICTIM_UNNAMED               lookup, pair    a decode names a way holding the slot's block
+PENDING_MISS_RETRIES             lookup          requests outstanding and nothing moves
+RESET_CLEARS_FLAGS               lookup, pair    a request with a new slot found its block
+                                                 fill-pending
+===============================  ==============  ==============================================
+
+Without the slot write forwarded, a request to the block allocated in the cycle
+before takes a second slot (four cycles). Without the stand-in, two requests
+compared in consecutive cycles take one slot. Without the decision ahead, two misses
+to one set in consecutive cycles decide the same way.
+
+Two terms of the RTL are needed by no property of the model. The victim candidates
+leave out decoding slots, but the entry that allocated a slot names it from the
+cycle after the compare, and the allocation register and the last request cover
+that cycle. The tag compare adds the way state written in its own cycle, but the
+entry that took that way locks it, so only the least recently used order depends on
+it. With the decoding test removed both sizes still passed (1,772,556 and 78,863
+states), and with the written way state removed both passed as well (1,781,724 and
+79,119 states). These runs were made by hand while the model was written, on a copy
+that had a constant for each term, and are not part of ``run.sh``. The RTL keeps
+both terms.
 
 Rules for the RTL
 -----------------
@@ -239,16 +296,26 @@ These rules were decided while writing the models, and the RTL must follow each.
 The model also fixes some choices that the specification leaves open. Any
 other choice is allowed if it keeps the rules above.
 
-* ``req_ready`` is high only if fewer than ``PENDING_ENTRIES`` requests are in
-  the request register, the encoded stage and the pending buffer, no pending
-  entry waits to retry, and no tag write falls in that cycle.
-* A tag write takes the tag RAM in the cycle after its miss decision, and the
-  lookup stage waits in that cycle.
-* Decodes start in the order they were queued.
-* A pending entry whose slot is decoded takes the hit register before a hit in
-  the lookup stage, which then waits in the pending buffer.
-* A pending entry that found no way retries its tag read in the next cycle in
-  which the lookup stage is free.
+* ``req_ready`` is high while the pending entries, the request register and one
+  more request leave an entry free, or while one more would fit and a dispatch
+  frees an entry in that cycle.
+* A tag write takes the tag RAM in the cycle after its way decision. A request
+  that finds the tag RAM taken, or a retry waiting, enters its entry to retry.
+* Decodes start oldest first, from a candidate chosen a cycle ahead.
+* A dispatch candidate takes the hit register before a new hit, which then
+  waits in a pending entry.
+* A lookup that finds no way parks until a fill completes or an entry that named
+  a way is dispatched, and then retries.
+
+The retimed lookup adds three rules, each of which the lookup model shows to be
+needed.
+
+10. The decoded compare matches the slot that the allocation register writes in
+    its cycle by the allocated block, and no longer by the block the slot held.
+11. A victim candidate registered a cycle ahead is never the slot that the
+    request of that cycle took.
+12. The way decision adds the way decided in the cycle before as named, and, when
+    that decision allocated, as valid and fill-pending with its tag.
 
 Counterexamples
 ---------------
@@ -269,7 +336,9 @@ Counterexamples
    The fix is rule 4. A decoding slot is never a victim, whatever names it.
    With strict LRU over 32 slots the slot allocated one cycle earlier is never
    the victim, so at full size the first rule fails only under a replacement
-   order that is not strict LRU.
+   order that is not strict LRU. In the retimed lookup every request enters a
+   pending entry in the cycle after its compare, so the first rule no longer
+   fails in the model.
 
 2. Tag read in the cycle before a tag write
    (``tests/cases/protocol_stale_tag.txt``). A miss for block Z chose way 0,

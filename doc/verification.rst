@@ -39,6 +39,18 @@ outside CI. Their contents, sizes, what they leave out and what they found are g
 in the protocol models chapter. Each counterexample becomes a bench scenario, written
 as a sequence of port events in ``tests/cases/``.
 
+The lookup model follows the retimed lookup of the RTL frozen at e52d668: the
+registered tag compare, the way decided a cycle later, the slot, tag and set state
+written a cycle after their decisions with each write forwarded, and the registered
+victim candidates with their stand-in. It runs at two sizes, three requests with four
+slots and one miss register, and two requests with three slots and two miss
+registers. ``make model`` at commit c1fd2a0 passed both models at both sizes
+(1,116,584 states for the messages model, 1,772,556 and 78,863 for the lookup model),
+and each of the twelve planted variants failed with its expected message. The lookup
+model found no counterexample in the retimed RTL, so no new bench scenario came from
+it. It leaves out flush, a second set, the store windows and the order of slot
+replacement, as the protocol models chapter lists.
+
 Testbench
 ---------
 
@@ -75,7 +87,9 @@ clock gate model.
      -
    * - ``collide``
      - Many requests to one block, three blocks in one set with the decoder busy among
-       them, and slot reuse.
+       them, and slot reuse. Requests to 40 blocks one at a time find some only in the
+       encoded store, and the run prints ``encoded_hit_latency_cycles`` (28 at most
+       with two lanes).
      - R1
    * - ``decode_edge``
      - A hit issued in each cycle around the start of a decode window.
@@ -87,7 +101,8 @@ clock gate model.
      - A core reset alone in traffic with a miss outstanding and a request to that
        block after it, a counter read in the first ring cycle after the reset, a short
        reset during a snapshot, a flush written just after a reset, and a request in
-       the first cycle after the reset ends.
+       the first cycle after the reset ends. It runs with ``+seed=12``, where one
+       reset falls at a port sample (see below).
      - R2, R6, S3, S4
    * - ``ring_reset``
      - A ring reset alone in traffic, a packet in the first ring cycle after the
@@ -106,6 +121,55 @@ clock gate model.
 The goals held by the sign-off command are ``hit_triangles_per_kcycle`` of at least
 1000 and ``hit_latency_cycles`` of at most 6. The bench is shown once to fail on a
 design that returns a wrong vertex.
+
+Each run takes its seed from ``+seed=N`` (1 when none is given), which sets the
+random streams, the ring clock's offset and the node number.
+
+Core reset at a port sample
+---------------------------
+
+The bench samples the ports 50 ps before each rising edge of ``core_clk``. Its tests
+lower ``core_rst_n`` at times taken from the ring clock or from a fraction of the
+core period, so a fall can land exactly on a sample. In ``core_reset`` with
+``+seed=12`` one fall lands on the sample at 3147.213 ns, and the bench as it was
+before commit 26df7b7 reported:
+
+::
+
+  ERROR core cycle 3337: req_ready high while core_rst_n is low
+  ERROR core cycle 3337: fill_ready high while core_rst_n is low
+  BENCH FAIL: 2 errors, first: req_ready high while core_rst_n is low
+
+A copy of that bench with a probe showed the synchroniser output still high at that
+sample. The readies are the units' readies ANDed with ``reset_done`` and the output
+of ``glc_reset_sync``, whose flops ``core_rst_n`` clears asynchronously, so both
+readies fall without a clock edge as the specification requires. The bench had set
+``core_rst_n`` and sampled the ports in the same time step from two processes, and
+the simulator ran the sample before the design's update. The fault was in the bench,
+and the RTL is unchanged.
+
+Commit 26df7b7 had skipped the sample at the instant of the fall. Commit ed1e536
+removes the race itself: a fall that lands on a sample instant is moved 1 ps later,
+the readies are judged at every sample while ``core_rst_n`` is low, and again 1 ps
+after each fall. The run prints how many falls were moved. ``core_reset`` runs with
+``+seed=12`` among the twelve runs.
+
+=================================================  =======================  ===================
+run                                                bench before 26df7b7     bench of ed1e536
+=================================================  =======================  ===================
+``core_reset`` ``+seed=12``                        fail at cycle 3337       pass, 1 fall moved
+``core_reset`` ``+seed=48``                        fail at cycle 8513       pass, 1 fall moved
+``core_reset`` ``+seed=1``                         pass                     pass, none moved
+``core_reset``, seeds 1 to 60                      not run                  60 pass, only seeds
+                                                                            12 and 48 move a fall
+all twelve runs (``signoff --only bench``)         not run                  pass
+a design whose ``req_ready`` ignores the           not run                  fail, "req_ready high
+synchroniser, seeds 1 and 12                                                just after core_rst_n
+                                                                            fell"
+=================================================  =======================  ===================
+
+The check stays a zero-delay one. With cell delays the readies fall some tens of
+picoseconds after ``core_rst_n``, which no run of the bench judges.
 
 Sign-off checks
 ---------------
@@ -132,6 +196,69 @@ matches nothing, an illegal macro or an unconnected supply, then the early check
 the placed database and the floorplan check. ``make signoff`` rebuilds the block from
 a clean checkout to GDS and runs all checks and the scripts below. It runs outside
 CI.
+
+Mutants and coverage
+--------------------
+
+The figures below come from
+``signoff run signoff/glc.toml --only lock,design,bench,coverage,mutants -j 2``,
+before the bench changes at 6a2073a and after them at ed1e536. Both runs draw the
+same mutants from the RTL frozen at e52d668, and mutant 102 is set aside by the
+command's rule for RAM pins in both.
+
+=============================  ==================  ==================
+figure                         6a2073a             ed1e536
+=============================  ==================  ==================
+mutants, all modules           29 of 30 caught     29 of 30 caught
+mutants, control logic         16 of 20 caught     17 of 20 caught
+lines                          99.8% (1041/1043)   99.8% (1041/1043)
+branches                       99.6% (470/472)     99.6% (470/472)
+=============================  ==================  ==================
+
+Each survivor of the first run was answered as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - mutant
+     - change
+     - answer
+   * - 104
+     - the tag RAM read of a new request never issued (``read_issued`` stuck at 0)
+     - Better test. Every request that misses the decoded slots then waits as a
+       retry, two cycles later than the early read. The ``collide`` run now measures
+       ``encoded_hit_latency_cycles``, specified in the interface as 28 at most with
+       two lanes and derived in the specification. The mutant reads 30 and is caught
+       by ``collide``.
+   * - 6
+     - ``triangles_loaded`` in ``glc_decoder`` loses its reset
+     - No port can see it. The register only enables the loads of the triangle
+       staging register and of the index pair offsets, and every decode loads both
+       again after its second encoded read, before any index is written.
+       ``read_return`` is reset, so ``triangles_loaded`` is 0 after the second reset
+       edge either way, and the reset fan-out holds the units in reset for at least
+       two edges.
+   * - 91, 96
+     - the LRU bit of one set of the encoded store written when that set is not
+       decided (91, set 38), or never written (96, set 22)
+     - Neither changes a response, a count or the miss traffic of one block. Both
+       change only which valid way a miss replaces when both ways may be replaced.
+       The interface leaves that choice free for three or more blocks in one set, and
+       the bench must accept either result, so no test at the ports may catch them.
+       The least recently used order of the ways, which the specification states,
+       is therefore checked by no run, and both stay survivors.
+   * - 106
+     - ``tri_none`` reset to 1 in ``glc_assembly``
+     - ``tri_none`` is a data output, defined only while ``tri_valid`` is high. It is
+       loaded together with the rise of ``tri_valid``, so the reset value shows only
+       while ``tri_valid`` is low, until the first beat after a core reset. No
+       transfer at any port differs. The design itself leaves ``tri_none`` high with
+       ``tri_valid`` low after an empty beat.
+
+The lines and the branch not reached are the decoder's ``default`` state arm, which
+no input reaches, and the scan bypass of ``glc_reset_sync``, which functional runs
+hold off.
 
 Project scripts
 ---------------
@@ -187,12 +314,18 @@ item                                            state
 ==============================================  ===========================================
 reference model and its tests                   present (40 tests)
 floating-point and block case generators        present
-protocol models                                 present, both pass (``make model``)
-top-level testbench                             present (twelve runs)
-mutants                                         in CI, 29 of 30 and 19 of 20 caught in the
-                                                default draw
+protocol models                                 both pass at c1fd2a0 (``make model``), the
+                                                lookup model on the retimed lookup at two
+                                                sizes, twelve planted variants fail
+top-level testbench                             present (twelve runs), all pass at ed1e536,
+                                                ``core_reset`` with ``+seed=12``
+core reset at a port sample                     bench race, fixed in the bench at ed1e536,
+                                                RTL unchanged
+mutants                                         in CI, 29 of 30 and 17 of 20 caught in the
+                                                default draw at ed1e536, four survivors
+                                                explained below
 coverage                                        in CI since RTL freeze, 99.8% of lines and
-                                                99.6% of branches
+                                                99.6% of branches at ed1e536
 unit benches (``tb/unit/``)                     assembly, control, decoder, ring node,
                                                 smoke test of the top
 sign-off configuration                          present, early run passes on the placed
