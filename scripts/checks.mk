@@ -105,12 +105,16 @@ figures:
 
 # one bad copy per figure, each of which must fail its check
 figures-cases:
-	mkdir -p $(FIGURES_CASES)
+	mkdir -p $(FIGURES_CASES)/macro
 	status=0; \
-	for case in skew slvt outline; do \
+	for case in skew macro slvt outline; do \
 	  $(FIGURES_PYTHON) $(CHECKS_ROOT)/tests/cases/figure_cases.py $$case $(FIGURES_DB) $(FIGURES_CASES)/$$case.odb || exit 1; \
 	done; \
 	if $(call figures_skew,$(FIGURES_CASES)/skew.odb,,$(FIGURES_CASES)); then echo "figures-cases: skew passed a delayed leaf"; status=1; fi; \
+	if $(call figures_skew,$(FIGURES_CASES)/macro.odb,,$(FIGURES_CASES)/macro) > $(FIGURES_CASES)/macro.log; then \
+	  echo "figures-cases: skew passed a macro clocked after its flops"; status=1; \
+	elif ! grep -q "after the flops that feed it" $(FIGURES_CASES)/macro.log; then \
+	  echo "figures-cases: skew failed the late macro for another reason only"; status=1; fi; \
 	if $(call figures_slvt,$(FIGURES_CASES)/slvt.odb,$(FIGURES_CASES)); then echo "figures-cases: slvt-share passed 30% SLVT"; status=1; fi; \
 	if $(call figures_outline,$(FIGURES_CASES)/outline.odb,$(FIGURES_CASES)); then echo "figures-cases: outline passed a widened die"; status=1; fi; \
 	if [ $$status = 0 ]; then echo "figures-cases: every bad copy failed its check"; fi; \

@@ -188,13 +188,10 @@ def trunk_nets(block):
             inst = iterm.getInst()
             kind = master_kind(inst.getMaster(), kinds)
             below = output_net(inst)
-            if kind == "buffer":
+            if kind == "buffer" or (kind == "gate" and iterm.getMTerm().getName() == "CLK"):
                 result = True
                 if below is not None:
                     visit(below)
-            elif kind == "gate" and iterm.getMTerm().getName() == "CLK" and below is not None:
-                if visit(below):
-                    result = True
         trunk[name] = result
         return result
 

@@ -219,7 +219,7 @@ if {[llength $sinks] == 0} {
 }
 
 # macro clock against the registers that feed it
-lappend lines "macro clock against the flops in the fan-in of its inputs (early = flop mean - macro, limit [format %.0f $early_limit] ps)"
+lappend lines "macro clock against the flops in the fan-in of its inputs (early = flop mean - macro, 0 to [format %.0f $early_limit] ps)"
 lappend lines [format "%-52s %6s %10s %10s %8s" macro flops flop_mean macro early]
 set flop_latency {}
 foreach sink $sinks {
@@ -245,9 +245,11 @@ dict for {name macro_time} $macro_latency {
   }
   set mean [expr {[tcl::mathop::+ {*}$feeding] / [llength $feeding]}]
   set early [expr {$mean - $macro_time}]
-  set verdict [expr {$early > $early_limit ? "FAIL" : "pass"}]
+  set verdict [expr {$early > $early_limit || $early < 0.0 ? "FAIL" : "pass"}]
   if {$early > $early_limit} {
     lappend failures [format "macro %s clocked %.1f ps early" $name $early]
+  } elseif {$early < 0.0} {
+    lappend failures [format "macro %s clocked %.1f ps after the flops that feed it" $name [expr {-$early}]]
   }
   lappend lines [format "%-52s %6d %10.1f %10.1f %8.1f %s" $name [llength $feeding] $mean $macro_time $early $verdict]
 }

@@ -74,14 +74,25 @@ proc glc_clusters {objects limit diameter} {
   return [concat [glc_clusters $low $limit $diameter] [glc_clusters $high $limit $diameter]]
 }
 
-# leaf driver size by cluster
-proc glc_leaf_size {cell sinks} {
-  set sizes [dict get {
-    BUF {BUFx3 BUFx4 BUFx6f}
-    ICG {ICGx2 ICGx3 ICGx4}
-  } [string range $cell 0 2]]
-  set step [expr {$sinks <= 8 ? 0 : $sinks <= 16 ? 1 : 2}]
-  return [lindex $sizes $step]_ASAP7_75t_[string index $cell end]
+# leaf driver size by load
+# Each ladder runs from slow to fast at the loads met here; BUFx4 and BUFx8
+# are left out, since each is slower than the size below it. The smallest
+# size for a load keeps the slew at the register pins under 60 ps at TT.
+set ::glc_ladders {
+  BUF {BUFx3_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+  ICG {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R}
+  MACRO {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+}
+
+proc glc_leaf_step {kind sinks} {
+  if {$kind eq "ICG"} {
+    return [expr {$sinks <= 6 ? 0 : $sinks <= 12 ? 1 : 2}]
+  }
+  return [expr {$sinks <= 8 ? 0 : 1}]
+}
+
+proc glc_leaf_size {kind sinks} {
+  return [lindex [dict get $::glc_ladders $kind] [glc_leaf_step $kind $sinks]]
 }
 
 proc glc_clock_name {object} {
@@ -102,7 +113,7 @@ proc glc_clone_gate {gate name} {
   return $clone
 }
 
-proc glc_build_core_tree {columns cluster_size diameter group_size} {
+proc glc_build_core_tree {columns cluster_size gate_cluster_size diameter group_size tap_size} {
   set block [ord::get_db_block]
   set port [$block findBTerm core_clk]
   set port_net [$port getNet]
@@ -131,7 +142,7 @@ proc glc_build_core_tree {columns cluster_size diameter group_size} {
   set index 0
   foreach cluster [glc_clusters $registers $cluster_size $diameter] {
     lassign [glc_centroid $cluster] x y
-    set leaf [glc_place_buffer clock_leaf_$index [glc_leaf_size BUFx4_ASAP7_75t_L [llength $cluster]] $x $y]
+    set leaf [glc_place_buffer clock_leaf_$index [glc_leaf_size BUF [llength $cluster]] $x $y]
     glc_move_sinks $cluster [[$leaf findITerm Y] getNet]
     lappend drivers $leaf
     incr index
@@ -146,7 +157,7 @@ proc glc_build_core_tree {columns cluster_size diameter group_size} {
       set iterm
     }]
     set copy 0
-    foreach cluster [glc_clusters $gate_sinks $cluster_size $diameter] {
+    foreach cluster [glc_clusters $gate_sinks $gate_cluster_size $diameter] {
       lassign [glc_centroid $cluster] x y
       if {$copy == 0} {
         set driver $gate
@@ -155,7 +166,7 @@ proc glc_build_core_tree {columns cluster_size diameter group_size} {
         glc_move_sinks $cluster [[$driver findITerm GCLK] getNet]
         incr clones
       }
-      replace_cell [$driver getName] [glc_leaf_size [[$driver getMaster] getName] [llength $cluster]]
+      replace_cell [$driver getName] [glc_leaf_size ICG [llength $cluster]]
       $driver setLocation [expr {int($x)}] [expr {int($y)}]
       $driver setPlacementStatus PLACED
       lappend drivers $driver
@@ -188,7 +199,7 @@ proc glc_build_core_tree {columns cluster_size diameter group_size} {
     set index 0
     foreach cluster [glc_clusters $column_drivers($column) $group_size [expr {2 * $diameter}]] {
       lassign [glc_centroid $cluster] x y
-      set group [glc_place_buffer clock_tap_${column}_group_$index BUFx8_ASAP7_75t_L $x $y]
+      set group [glc_place_buffer clock_tap_${column}_group_$index BUFx12f_ASAP7_75t_L $x $y]
       set group_net [[$group findITerm Y] getNet]
       foreach driver $cluster {
         set input [expr {[$driver findITerm GCLK] ne "NULL" ? "CLK" : "A"}]
@@ -198,14 +209,22 @@ proc glc_build_core_tree {columns cluster_size diameter group_size} {
       lappend groups $group
       incr index
     }
-    set x [expr {[$core xMin] + ($column + 0.5) * $width}]
-    set side [expr {$x < $middle ? "west" : "east"}]
-    set tap [glc_place_buffer clock_tap_$column BUFx16f_ASAP7_75t_L $x [lindex [glc_centroid $groups] 1]]
-    glc_feed $tap $spine_net($side)
-    foreach group $groups {
-      glc_feed $group [[$tap findITerm Y] getNet]
+
+    # A crowded column gets more than one tap, so that no tap drives more
+    # than the tap limit of groups.
+    set taps 0
+    foreach tap_groups [glc_clusters $groups $tap_size [expr {[$core yMax] - [$core yMin]}]] {
+      lassign [glc_centroid $tap_groups] x y
+      set side [expr {$x < $middle ? "west" : "east"}]
+      set tap [glc_place_buffer clock_tap_${column}_$taps BUFx12f_ASAP7_75t_L $x $y]
+      glc_feed $tap $spine_net($side)
+      foreach group $tap_groups {
+        glc_feed $group [[$tap findITerm Y] getNet]
+      }
+      incr taps
     }
-    puts "clock_tree: tap $column, [llength $column_drivers($column)] leaf drivers in [llength $groups] groups, $side spine"
+    puts "clock_tree: column $column, [llength $column_drivers($column)] leaf drivers in [llength $groups] groups\
+      under $taps taps"
   }
 
   # macro taps
@@ -220,16 +239,16 @@ proc glc_build_core_tree {columns cluster_size diameter group_size} {
       continue
     }
     lassign [glc_centroid $macro_sinks($side)] x y
-    set macro_tap [glc_place_buffer clock_macro_tap_$side BUFx12f_ASAP7_75t_L $x $y]
+    set macro_tap [glc_place_buffer clock_macro_tap_$side BUFx6f_ASAP7_75t_L $x $y]
     glc_feed $macro_tap $spine_net($side)
     set index 0
     foreach pair [glc_clusters $macro_sinks($side) 2 [expr {3 * $diameter}]] {
       lassign [glc_centroid $pair] x y
-      set group [glc_place_buffer clock_macro_tap_${side}_group_$index BUFx8_ASAP7_75t_L $x $y]
+      set group [glc_place_buffer clock_macro_tap_${side}_group_$index BUFx3_ASAP7_75t_L $x $y]
       glc_feed $group [[$macro_tap findITerm Y] getNet]
       foreach iterm $pair {
         lassign [glc_position $iterm] x y
-        set leaf [glc_place_buffer clock_macro_[glc_clock_name [$iterm getInst]] BUFx4_ASAP7_75t_L $x $y]
+        set leaf [glc_place_buffer clock_macro_[glc_clock_name [$iterm getInst]] BUFx6f_ASAP7_75t_L $x $y]
         glc_feed $leaf [[$group findITerm Y] getNet]
         glc_move_sinks [list $iterm] [[$leaf findITerm Y] getNet]
       }
@@ -307,11 +326,12 @@ proc glc_tree_report {label} {
 }
 
 # skew trim
-# Skew is trimmed where it arises, by the size of the buffers one level above
-# the leaves first and then by the size of each leaf driver. A driver whose
-# registers arrive earlier than the median register leaf by more than the
-# tolerance gets the next smaller cell, a later one the next larger, and macro
-# leaves aim at the given lead ahead of the median.
+# Skew is trimmed where it arises, by the size of the group buffers first and
+# then by the size of each leaf driver, never below the size that its load
+# needs. A driver whose registers arrive later than the median register leaf by
+# more than the tolerance gets the next faster cell, and an earlier one the
+# next slower. A macro leaf aims at the given lead ahead of the mean arrival at
+# the registers that feed the macro.
 proc glc_driver_above {inst} {
   set input [$inst findITerm [expr {[$inst findITerm GCLK] ne "NULL" ? "CLK" : "A"}]]
   foreach iterm [[$input getNet] getITerms] {
@@ -322,12 +342,62 @@ proc glc_driver_above {inst} {
   return ""
 }
 
-proc glc_trim {level tolerance macro_lead passes} {
-  set ladders {
-    {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
-     BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-    {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+proc glc_sink_count {inst} {
+  set count 0
+  foreach iterm [[glc_output_net $inst] getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
   }
+  return $count
+}
+
+# registers that feed a macro
+# The walk goes back from the macro's inputs through logic to register outputs
+# and stops at other macros.
+proc glc_macro_feeders {macro} {
+  set front {}
+  foreach iterm [$macro getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      lappend front [$iterm getNet]
+    }
+  }
+  set total 0.0
+  set count 0
+  array set seen {}
+  while {[llength $front] > 0} {
+    set next {}
+    foreach net $front {
+      if {[info exists seen([$net getName])]} {
+        continue
+      }
+      set seen([$net getName]) 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+          continue
+        }
+        if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm GCLK] eq "NULL"} {
+          set total [expr {$total + [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]}]
+          incr count
+          continue
+        }
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return [expr {$count > 0 ? $total / $count : ""}]
+}
+
+proc glc_trim {level tolerance macro_lead passes} {
   for {set pass 0} {$pass < $passes} {incr pass} {
     estimate_parasitics -placement
     set leaves [glc_clock_leaves core_clk]
@@ -338,42 +408,64 @@ proc glc_trim {level tolerance macro_lead passes} {
     }]]
     set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 
-    # mean arrival below each driver of the level
+    # mean arrival below each driver of the level, and its target
     array unset total
     array unset count
-    array unset lead
+    array unset target
     foreach leaf $leaves {
       lassign $leaf driver macro arrival pins
       if {$level eq "group"} {
         set driver [glc_driver_above $driver]
-        if {$driver eq "" || [string match clock_tap_? [$driver getName]]} {
+        if {$driver eq "" || ![string match *_group_* [$driver getName]]} {
           continue
         }
       }
       set name [$driver getName]
       set total($name) [expr {[info exists total($name)] ? $total($name) + $arrival * $pins : $arrival * $pins}]
       incr count($name) $pins
-      set lead($name) [expr {$macro ? $macro_lead : 0.0}]
+      if {$macro && $level eq "leaf"} {
+        set feeders ""
+        foreach iterm [[glc_output_net $driver] getITerms] {
+          if {[[[$iterm getInst] getMaster] isBlock]} {
+            set feeders [glc_macro_feeders [$iterm getInst]]
+          }
+        }
+        set target($name) [expr {($feeders eq "" ? $median : $feeders) - $macro_lead}]
+      } elseif {![info exists target($name)]} {
+        set target($name) $median
+      }
     }
 
     set resized 0
     foreach name [array names total] {
+      set inst [[ord::get_db_block] findInst $name]
       set arrival [expr {$total($name) / $count($name)}]
-      set target [expr {$median - $lead($name)}]
-      set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
-      foreach ladder $ladders {
-        set step [lsearch -exact $ladder $master]
-        if {$step >= 0} {
-          break
-        }
+      set master [[$inst getMaster] getName]
+      if {[$inst findITerm GCLK] ne "NULL"} {
+        set kind ICG
+      } elseif {[string match clock_macro_* $name] && ![string match clock_macro_tap_* $name]} {
+        set kind MACRO
+      } else {
+        set kind BUF
       }
+      set ladder [dict get $::glc_ladders $kind]
+      if {[string match clock_macro_tap_* $name]} {
+        set floor 0
+      } elseif {$kind eq "MACRO"} {
+        set floor 0
+      } elseif {$level eq "group"} {
+        set floor 1
+      } else {
+        set floor [glc_leaf_step $kind [glc_sink_count $inst]]
+      }
+      set step [lsearch -exact $ladder $master]
       if {$step < 0} {
         continue
       }
-      if {$arrival < $target - $tolerance && $step > 0} {
-        incr step -1
-      } elseif {$arrival > $target + $tolerance && $step < [llength $ladder] - 1} {
+      if {$arrival > $target($name) + $tolerance && $step < [llength $ladder] - 1} {
         incr step
+      } elseif {$arrival < $target($name) - $tolerance && $step > $floor} {
+        incr step -1
       } else {
         continue
       }

@@ -10,5 +10,5 @@ set_wire_rc -clock -layer M6
 # core tree by script, ring tree by the tree builder
 # The builder's clock root replaces the flow's search for roots, so it builds
 # only the ring clock's tree.
-glc_build_core_tree 8 20 24 8
+glc_build_core_tree 8 20 12 24 8 12
 set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets ring_clk"

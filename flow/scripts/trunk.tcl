@@ -14,8 +14,9 @@ proc glc_output_net {inst} {
 }
 
 # trunk nets
-# A clock net is a trunk net when a clock buffer or inverter that drives a net
-# lies anywhere below it, also behind clock gates.
+# A clock net is a trunk net when it feeds a clock buffer, inverter or clock
+# gate, since each of those drives a net below it. The nets that drive only
+# register and macro clock pins are the leaves.
 proc glc_is_trunk {net} {
   set name [$net getName]
   if {[info exists ::glc_trunk($name)]} {
@@ -32,11 +33,9 @@ proc glc_is_trunk {net} {
     if {$below eq "NULL"} {
       continue
     }
-    if {[glc_clock_buffer $inst]} {
+    if {[glc_clock_buffer $inst] || ([$inst findITerm GCLK] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK")} {
       set trunk 1
       glc_is_trunk $below
-    } elseif {[$inst findITerm GCLK] ne "NULL" && [glc_is_trunk $below]} {
-      set trunk 1
     }
   }
   set ::glc_trunk($name) $trunk
@@ -134,4 +133,51 @@ proc glc_trunk_guides {net} {
     incr created
   }
   return $created
+}
+
+# trunk held as fixed shapes
+# The detailed router reroutes every regular net it reads, the trunk too, and
+# keeps only the shapes of special nets. While other nets are routed, each trunk
+# net is therefore special and carries a copy of its wires as special shapes.
+# Releasing it removes the copy, and the net keeps its own regular wires.
+proc glc_hold_trunk {nets} {
+  set shapes 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      error "trunk: [$net getName] has no wires to hold"
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    set iterator [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          lassign [$shape getViaXY] x y
+          odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+        incr shapes
+      }
+    }
+    $net setSpecial
+  }
+  return $shapes
+}
+
+proc glc_release_trunk {nets} {
+  foreach net $nets {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+  }
 }

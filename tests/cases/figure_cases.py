@@ -5,6 +5,7 @@ import odb
 
 DELAY_MASTER = "HB4xp67_ASAP7_75t_R"
 DELAY_COUNT = 2
+MACRO_DELAY_COUNT = 3
 SLVT_SHARE = 0.30
 PHYSICAL_ONLY = ("CORE_SPACER", "CORE_WELLTAP", "CORE_ANTENNACELL", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST",
                  "ENDCAP_TOPLEFT", "ENDCAP_TOPRIGHT", "ENDCAP_BOTTOMLEFT", "ENDCAP_BOTTOMRIGHT")
@@ -42,15 +43,27 @@ def delay_leaf(database, block):
     register = ungated_register(block)
     if register is None:
         raise SystemExit("figure_cases: no ungated core_clk register found")
+    delay_pin(database, block, register, register.findITerm("CLK"), DELAY_COUNT)
+
+
+# delay cells in front of one macro clock pin, so that it is clocked after its flops
+def delay_macro(database, block):
+    macros = sorted((i for i in block.getInsts() if i.getMaster().isBlock() and i.findITerm("clk") is not None),
+                    key=lambda i: i.getName())
+    if not macros:
+        raise SystemExit("figure_cases: no macro with a clk pin found")
+    delay_pin(database, block, macros[0], macros[0].findITerm("clk"), MACRO_DELAY_COUNT)
+
+
+def delay_pin(database, block, register, clock, count):
     master = database.findMaster(DELAY_MASTER)
-    clock = register.findITerm("CLK")
     leaf = clock.getNet()
     x, y = register.getLocation()
 
     # chain from the leaf net to the register
     clock.disconnect()
     previous = leaf
-    for index in range(DELAY_COUNT):
+    for index in range(count):
         buffer = odb.dbInst.create(block, master, f"skew_case_delay{index}")
         buffer.setLocation(x, y)
         buffer.setPlacementStatus("PLACED")
@@ -60,7 +73,7 @@ def delay_leaf(database, block):
         buffer.findITerm("Y").connect(following)
         previous = following
     clock.connect(previous)
-    print(f"figure_cases: {DELAY_COUNT} x {DELAY_MASTER} between {leaf.getName()} and {register.getName()}/CLK")
+    print(f"figure_cases: {count} x {DELAY_MASTER} between {leaf.getName()} and {register.getName()}/{clock.getMTerm().getName()}")
 
 
 # 30% of the counted instances on their SLVT twin
@@ -93,7 +106,7 @@ def widen_die(block):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("case", choices=("skew", "slvt", "outline"))
+    parser.add_argument("case", choices=("skew", "macro", "slvt", "outline"))
     parser.add_argument("database")
     parser.add_argument("output")
     parser.add_argument("--kit", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
@@ -105,6 +118,8 @@ def main():
     block = database.getChip().getBlock()
     if args.case == "skew":
         delay_leaf(database, block)
+    elif args.case == "macro":
+        delay_macro(database, block)
     elif args.case == "slvt":
         swap_to_slvt(database, block, args.kit)
     else:
