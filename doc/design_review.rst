@@ -4,7 +4,8 @@ Design review
 The architecture plan was reviewed before design work by working concrete cases
 through it. Rows R1 to R12 are the faults found there. Rows S1 to S4 come from the
 review of the later change to the clock trunk, the abstract, and the flush and reset
-rules. Each row gives the failing case, its severity, the fix that this design takes
+rules. Rows C1 to C12 come from the review of the clock tree built from the
+floorplan, on the trial database of p6e, before its first run. Each row gives the failing case, its severity, the fix that this design takes
 (or why none is needed) and the test or run that covers it. Bench runs are named as
 the bench names them.
 
@@ -156,3 +157,96 @@ the bench names them.
        the ring logic takes its reset from the second. The core reset has a minimum
        length.
      - bench run ``core_reset``, sign-off crossings check
+   * - C1
+     - The register leaves of p6e span 246 to 316 ps (70 ps) against a register
+       tree share of 45 ps, and the skew script reads 75.1 ps over the 9,500
+       register pins, 75.2 ps with macros, leaving 4.8 ps of the 80 ps limit.
+     - serious
+     - Taps were split to 12 groups each (column taps had driven 8 to 32 groups, and
+       group outputs ranged from 202 to 252 ps), and the trim was rebuilt (C2). The
+       budget is derived again from the measured span: 60 ps at placement, 20 ps left
+       for the routed tree.
+     - trial p6h, skew script on every run
+   * - C2
+     - The trim ladders were not ordered by delay: BUFx3 to BUFx4 is 3.6 to 8.4 ps
+       slower, BUFx6f to BUFx8 5 to 8 ps slower, ICGx3 to ICGx5 flat, ICGx2 to ICGx1
+       15 to 60 ps slower. After trim 359 of 711 leaf drivers sat at a ladder end.
+     - serious
+     - Ladders are BUFx3, BUFx6f, BUFx12f and ICGx2, ICGx3, ICGx4 (macro leaves
+       BUFx4, BUFx6f, BUFx12f). The trim converges in three to four passes.
+     - trial p6h
+   * - C3
+     - The trim took leaf drivers down to ICGx1 and BUFx2 with no slew check: 771 of
+       9,709 clock pins over the 60 ps clock slew limit at TT, worst 108.1 ps.
+     - serious
+     - No driver goes below the size that its load needs (ICGx2 up to 6 registers,
+       ICGx3 up to 12, BUFx3 up to 8). ICGx1 and BUFx2 are no longer used.
+     - sign-off electrical check on run r7
+   * - C4
+     - A leaf with one register takes 23 to 27 ps against 59.5 ps for a 20-register
+       ICGx4 leaf, so small clusters are early and can't be trimmed. 31 leaf nets of
+       p6e held one register.
+     - moderate
+     - Clusters of five or fewer are never cut for size, and gate clusters hold 12
+       registers at most, so gated and free leaves carry similar loads. Early leaves
+       that remain are listed by the skew script.
+     - trial p6h, skew script
+   * - C5
+     - Macro leaves aimed at the global median, but the window is measured against each
+       macro's own feeding flops (means 287.6 to 306.3 ps). encoded_bank[2] was 32.1 ps
+       early. The skew script never checked a macro clocked after its feeders.
+     - moderate
+     - Each macro leaf aims at 15 ps ahead of its own feeding registers. The skew
+       script fails a macro clocked after them, and a bad copy with delay cells in
+       front of one macro's clock shows it.
+     - skew script, ``make figures-cases``
+   * - C6
+     - Macro groups are formed by position, not by facing pair, and copy A's banks lie
+       on opposite spines (pins at 134.1 and 158.8 um), which costs 15.1 ps of clock
+       credit on the index-table paths (slack 330.7 ps).
+     - minor
+     - Stated in the specification as formed by position. The slack is large.
+     - sign-off timing
+   * - C7
+     - The hold budget for fakeram inputs was stated at SS. At FF ten of thirteen
+       macros were clocked after their earliest feeder, by up to 10.1 ps, and a flop
+       that feeds a macro pin directly behind one HB cell falls 8 to 16 ps short.
+     - moderate
+     - The budget is stated at FF. Inputs that need more than one delay cell are
+       reported by the skew script and stay a listed miss where they remain.
+     - skew script on the final database
+   * - C8
+     - A gate's clock arrives one leaf delay ahead of its registers, so enables get
+       less time: ``miss_ready`` to ``encoded_store.miss_gate`` ENA had -4.4 ps at SS.
+       Port paths also get no common-path credit (about 29 ps).
+     - moderate
+     - Stated in the specification. The repair after the tree buffers the enable
+       paths (run r6 reached +0.3 ps at SS after the tree).
+     - sign-off timing
+   * - C9
+     - Whether a group net was trunk depended on whether a buffer or only clock gates
+       hung below it: 71 gate-only group nets were leaf nets, although they sit at the
+       level above the leaf drivers, and they were not counted by the rule check.
+     - moderate
+     - Every net that feeds a clock buffer, inverter or clock gate is trunk, in the
+       flow, the guides and the rule check (194 trunk nets on p6h).
+     - rule check
+   * - C10
+     - The macro-to-macro budget stated 30 ps of derate; the 10% fakeram derate, clock
+       OCV across spines and 5% on the logic take about 52 ps.
+     - minor
+     - Derivation corrected. Slack on that path is 330.7 ps.
+     - sign-off timing
+   * - C11
+     - The trim uses the M6 wire model for every clock net, while leaf nets route on M2
+       to M5 and the skew script uses the platform's clock model: 246.5 to 316.3 ps
+       against 257.4 to 332.5 ps on one database.
+     - minor
+     - Stated in the specification. The skew script's figure, on extracted
+       parasitics, is the one held to the limit.
+     - skew script
+   * - C12
+     - The tree's figures named a run that had no record.
+     - minor
+     - The trials are recorded as p6.
+     - runs/p6_clock_tree_design.rst

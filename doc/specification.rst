@@ -374,28 +374,74 @@ between groups and the hold repair on the scan inputs stays small.
 Clock tree
 ----------
 
-The tree builder builds both trees with balanced levels across the clock gates, from
-``BUFx4``, ``BUFx8`` and ``BUFx12f`` in LVT, with its wire model set to M6 because
-the trunk routes on M6 and M7. It adds no dummy loads, which would also count as
-trunk buffers under the trunk rule.
+The core tree is built by script from the floorplan (``flow/scripts/clock_tree.tcl``)
+before the tree builder runs. All registers and macros lie in the logic band and
+along the south edge of the macro row, so the tree runs along the band.
 
-The builder gives macros a tree of their own, which clocked them well ahead of the
-registers in the first trial. The macro clock pins are therefore taken off before the
-tree is built. Afterwards each macro gets a ``BUFx8`` of its own beside its clock pin,
-fed from the tree one level above the nearest ungated leaf buffer, so it starts out
-ahead of the registers.
+=============  =====================================================  ============
+level          cell and place                                         count
+=============  =====================================================  ============
+root           ``BUFx16f`` in the middle of the band                  1
+spine          ``BUFx16f`` in the middle of each half of the band     2
+tap            ``BUFx12f`` for up to 12 groups of one of eight        19
+               equal columns of the band
+group          ``BUFx12f``, one for up to eight leaf drivers within   about 160
+               48 um
+leaf driver    ``BUFx3`` or ``BUFx6f`` for up to 20 free registers    about 980
+               within 24 um, or a clock gate (``ICGx2`` to
+               ``ICGx4``) for up to 12 of its own registers within
+               24 um
+macro tap      ``BUFx6f`` under each half of the macro row, fed       2
+               from the spine
+macro group    ``BUFx3`` for two macros within 72 um                  8
+macro leaf     ``BUFx4`` to ``BUFx12f`` beside each macro clock pin   13
+=============  =====================================================  ============
 
-The builder still leaves gated branches apart from each other and from the register
-tree (111 ps of skew over the registers of the core domain on the placement of run
-r1). Every net of the tree that reaches register or macro clock pins is a leaf, taken
-with the mean arrival at its pins at SS. Branches that arrive early get ``BUFx2``
-delay buffers in front of their driver, one a pass and up to eight, until they are
-within 7 ps (about half a buffer) of the latest branch of the first pass. A gated
-branch is first delayed in front of its clock gate as a whole, so that the gate's own
-clock moves with its registers and the enable paths keep their time, and then leaf
-by leaf. Macro leaves are held 20 ps ahead of the latest branch. In run r1 this gave
-62 ps of skew over the registers and macros after the tree with 2,147 delay buffers,
-and macros between 13 ps late and 15 ps early against the flops that feed them.
+Free and gated registers lie at the same depth, four cells below the root. A clock
+gate whose registers spread wider than one cluster is cloned, one copy for each
+cluster, each copy with the same enable and test enable, and each copy is placed
+at the middle of its registers. A cluster of five registers or fewer is never cut
+for its size. Macro clock pins lie on a branch of the same trunk, at the same depth
+as the registers. The ring clock is small (196 sinks), and the tree builder builds
+its tree from the port.
+
+Skew is trimmed where it arises, by cell size. Each group buffer, and then each leaf
+driver, takes the next faster cell when its registers arrive more than a tolerance
+(8 ps for groups, 6 ps for leaves) after the median register leaf, and the next
+slower one when they arrive that much earlier. The sizes run in order of delay at
+the loads met here (``BUFx3``, ``BUFx6f``, ``BUFx12f`` and ``ICGx2``, ``ICGx3``,
+``ICGx4``), because ``BUFx4`` and ``BUFx8`` are slower than the size below them. No
+driver goes below the size that its load needs to keep the slew at a register clock
+pin under 60 ps at TT. A macro leaf aims at 15 ps ahead of the mean arrival at the
+registers that feed its macro. No delay cell is added to the tree.
+
+The trunk is every net from the port down to the nets that feed leaf drivers, clock
+gates included (see Clock trunk), about 190 nets.
+
+Insertion and OCV
+~~~~~~~~~~~~~~~~~
+
+The insertion delay at SS, with placement parasitics and the M6 wire model, is
+about 270 ps at the median register leaf on the placement of trial p6h, and the
+register leaves (the mean arrival at the registers of each leaf net) range from
+236 to 296 ps. Leaf nets route on M2 to M5 and not on M6, so the skew script, which
+reads all clock nets with the platform's clock wire model, reads about 10 ps later
+and a somewhat wider range on the same database.
+
+Sign-off applies 5% OCV to the late launch and the early capture clock, except on the
+path that both share. A path inside one tap shares everything down to the tap
+output (about 200 ps), so the pessimism is 10% of the remaining 70 ps, about 7 ps.
+Between taps of one half the shared path ends at the spine output (about 150 ps),
+which leaves about 12 ps, and between the halves at the root output (about 85 ps),
+which leaves about 19 ps. The balanced tree of the earlier runs shared only the port
+and cost about 44 ps on the same paths. A path from a port gets no such credit and
+pays 5% on the whole capture clock, about 14 ps.
+
+A clock gate's clock arrives one leaf-driver delay (30 to 60 ps) ahead of its
+registers, so an enable path gets that much less time than a path between two
+registers, and the gate's own enable setup (about 87 ps at SS) on top. Every enable
+that reaches a cloned gate also fans out to all of its copies. The repair after the
+tree buffers these paths.
 
 Repairs after routing
 ---------------------
@@ -422,18 +468,20 @@ macro input hold       every input behind more than one hold cell, hold buffers 
                        in place of its chain, to a 10 ps margin
 =====================  ==========================================================
 
-The margins are wide because the whole block is routed again afterwards. In run
-r4, with 10 ps of setup margin and 5% on slew, the worst setup path moved from
-+10 ps (estimated) to -30.6 ps once routed, through a slew buffer of the repair that
-drove 20 loads and a gate whose routed load was heavier than estimated.
-
 New and resized cells are then legalized with every other cell locked, and the
-global route is updated for the changed nets. Every signal wire is then removed and
-the block is routed again from its guides, the trunk on its twin M6 and M7 guides.
-The detailed router routes every net that has guides, so with the old wires left in
-place its first pass read about 835,000 violations on r2's database, against about
-4,000 with the wires removed. The reserved tracks are released, fill is placed
-again, and the slack is read once more from a fresh extraction.
+global route is updated for the changed nets. Only the changed nets lose their
+wires. The stage writes this database, and the detailed route of those nets runs in
+a process of its own (``make eco_route``, ``flow/scripts/eco_route.tcl``), with the
+trunk held as fixed shapes, as in the route stage. The reserved tracks are then
+released, fill is placed again, and the slack is read once more from a fresh
+extraction.
+
+In runs r4 and r5 the detailed route ran inside the repair session, on every net of
+the block. The router reported a clean result, yet sign-off found 34,015 routing
+violations, 28,600 DRC markers beyond a stock block's and 46 M2 shapes of the
+database missing from the GDS, where the route stage's own route (run r3) was clean.
+The route therefore runs as the flow's route step does, in a fresh process on the
+written database.
 
 Floorplan
 ---------
@@ -555,29 +603,35 @@ four-input AOI and OAI cells. The masters are found from the library by query.
 Clock trunk
 ~~~~~~~~~~~
 
-A trunk net is any net of ``core_clk`` or ``ring_clk`` that has a clock buffer or
-inverter anywhere downstream, traced through clock gates. The root net from each
-clock port is therefore trunk whenever a clock buffer lies below it, and so is a net that
-feeds a clock gate whose output drives a buffer. Trunk nets route on M6 and M7 only,
-in minimum-width wire (double spacing is allowed, double width is not). The other
-clock nets are leaf nets, from the last buffer, inverter or gate to registers, clock
-gates and macro clock pins, and may use any signal layer. The trunk exists only
-once the tree is built, so its layers are set at routing. The same definition
-serves the routing layers and the rule check.
+A trunk net is any net of ``core_clk`` or ``ring_clk`` that feeds a clock buffer,
+inverter or clock gate, since each of those drives a net of the tree below it. Trunk
+nets route on M6 and M7 only, in minimum-width wire (double spacing is allowed,
+double width is not). The other clock nets are leaf nets, from the leaf drivers to
+register and macro clock pins, and may use any signal layer. A net that feeds clock
+cells and registers alike is split, with its registers behind a buffer of their own.
+The trunk exists only once the tree is built, so its layers are set at routing. The
+same definition serves the routing layers and the rule check.
 
 OpenROAD has no layer range for a single net. The global router gives the clock
-range (M6 to M7) to nets marked as clocks that clock no register, and the detailed
-router follows its guides. The tree builder's double-spacing rule is taken off the
-clock nets first, because it does not fit the three free M6 tracks of each four.
-Even so, run r1 left part of the trunk on M4 and M5 (the cause was not found), so
-once global routing ends every trunk guide below M6 is moved to M6 and M7. A short
-guide at a pin stays, and each trunk pin gets a guide on every layer up to M7 for
-its via stack. In run r2, with each moved guide on one layer only, the detailed
-router still stepped between two M6 tracks on M5 about two thousand times, because
-the vertical jog had no trunk layer inside the guide. Every trunk guide on M6 or M7
-therefore gets a twin of the same extent on the other layer, so that a jog can stay
-on M7. The repair stage after routing routes the trunk nets once more on these
-guides (see Repairs after routing).
+range (M6 to M7) to nets marked as clocks that clock no register, and after global
+routing every trunk guide below M6 is moved to M6 and M7, with a twin of the same
+extent on the other layer and a guide on every layer up to M7 over each pin for its
+via stack. The tree builder's double-spacing rule is taken off the clock nets,
+because it does not fit the three free M6 tracks of each four.
+
+Guides alone did not hold the trunk on M6 and M7. In runs r1 to r5 the detailed
+router, routing the trunk among every other net, left between 1,709 and 2,316 trunk
+shapes on M2 to M5. The trunk is therefore routed first and alone
+(``flow/scripts/trunk_route.tcl``). Every other signal net is made special for that
+route, so the router reads it as fixed, and M2 to M5 are blocked by obstructions
+everywhere except a window of 0.4 um around each trunk pin, which leaves room for
+the pin's via stack only. The obstructions are then removed and the other nets
+made regular again. For the route of every other net (``flow/scripts/route.tcl``),
+each trunk net is made special and carries a copy of its wires as special shapes,
+because the router reroutes every regular net that it reads. Once that route ends
+the copies are removed and the trunk nets are regular again, with the wires of the
+first route, so that extraction, LVS and sign-off timing read them like any other
+net. The repair route after the repairs holds the trunk in the same way.
 
 Rule check
 ~~~~~~~~~~
@@ -632,9 +686,11 @@ fakeram setup                              -50
 left for the corner select and the wire    647
 =========================================  ========
 
-The 5% derate takes about 30 ps of the remainder. Both macros are macro leaves of the
-clock tree, held to the same lead, so little skew is spent on this path. The fakeram views are typical
-only, so figures that rest on these paths are estimates.
+The derates take about 52 ps of the remainder: the 10% cell derate on the typical-only
+fakeram views adds about 22 ps to the clock to output, 5% on the logic and wire of
+the path about 14 ps, and the clock OCV between two macros on different spines about
+18 ps after the shared path is credited. The fakeram views are typical only, so
+figures that rest on these paths are estimates.
 
 Ports
 ~~~~~
@@ -664,20 +720,23 @@ core, so the L1 inputs arrive later and the L1 outputs must leave earlier.
 Skew and hold
 ~~~~~~~~~~~~~
 
-The skew limit of 80 ps covers all sinks in the core domain, macros included. It is
-shared out as follows.
-
-==============================================================  ==========
-share                                                           ps
-==============================================================  ==========
-macros clocked early against the registers that feed them (SS)  30 at most
-register tree, gated branches included                          45
-margin                                                          5
-==============================================================  ==========
+The skew limit of 80 ps covers all sinks in the core domain, macros included. Each
+macro is clocked between 0 and 30 ps ahead of the mean arrival at the registers
+that feed it, and with its lead it lies inside the range of the registers, so the
+limit is met when the register tree spans no more than 80 ps. The register leaves
+span about 60 ps at placement (trial p6h), which leaves about 20 ps for the
+difference between placement estimates and the routed, extracted tree. A register
+tree share of 45 ps, as planned for the balanced tree, is not met by the structure
+of the tree without delay cells.
 
 Each fakeram input needs 50 ps of hold at all corners, with 8 ps of hold
-uncertainty on top. The early macro clock gives up to 30 ps of it, and the rest is
-met with at most one delay cell per macro input.
+uncertainty on top. The macro lead is set at SS, and at FF it is about 0.6 times as
+large, less the OCV on the clock paths that the macro and its earliest feeding
+register do not share. A macro can therefore be clocked a few picoseconds after its
+earliest feeder at FF, and a register that feeds a macro input directly needs more
+than one ``HB`` delay cell (about 40 ps at FF) on that input. The repair after
+routing merges every chain into one delay cell where that meets hold, and the skew
+script reports every input that is left with more than one.
 
 Sizing parameter
 ----------------
