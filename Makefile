@@ -43,7 +43,7 @@ ci:
 GLC_FINAL_NETLIST = $(GLC_RESULTS)/6_final.v
 
 signoff: views
-	$(MAKE) -k signoff-run figures picture rule-check scan-check-final reset-x-check RESET_X_NETLIST=$(GLC_FINAL_NETLIST)
+	$(MAKE) -k signoff-run figures picture trunk-picture rule-check scan-check-final reset-x-check RESET_X_NETLIST=$(GLC_FINAL_NETLIST)
 
 signoff-run:
 	$(SIGNOFF) --out build/signoff/full

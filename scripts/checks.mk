@@ -120,14 +120,52 @@ figures-cases:
 	if [ $$status = 0 ]; then echo "figures-cases: every bad copy failed its check"; fi; \
 	exit $$status
 
-# layout picture
-# OpenROAD draws the final database off screen, and the picture is cut to a
-# 64-colour palette so it stays small in the repository.
-PICTURE ?= $(FIGURES_OUT)/routed.png
+# layout pictures
+# klayout draws both off screen: the layout from the stream file without the
+# supply straps and the M8 and M9 layers, and the clock trunk from the shapes
+# that OpenROAD reads out of the database. Each is cut to a 64-colour palette
+# so it stays small in the repository.
+PICTURE_GDS ?= $(CHECKS_RESULTS)/6_final.gds
+PICTURE_DB ?= $(FIGURES_DB)
+PICTURE_LEFS ?= $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x128.lef fakeram_256x64.lef fakeram7_64x28.lef)
+PICTURE_OUT ?= $(FIGURES_OUT)
+PICTURE_WIDTH ?= 1200
+TRUNK_PORTS ?= core_clk
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+PICTURE_SCRIPT = $(KLAYOUT_PYTHON) $(CHECKS_ROOT)/scripts/layout_picture.py
+PICTURE_CASES = $(CHECKS_ROOT)/build/picture_cases
 
-.PHONY: picture
+.PHONY: picture trunk-picture picture-cases
+
 picture:
-	mkdir -p $(dir $(PICTURE))
-	QT_QPA_PLATFORM=offscreen GLC_DB=$(FIGURES_DB) GLC_PICTURE=$(basename $(PICTURE))_full.png \
-	  openroad -no_init -no_splash -exit $(CHECKS_ROOT)/scripts/layout_picture.tcl
-	convert $(basename $(PICTURE))_full.png -colors 64 PNG8:$(PICTURE)
+	mkdir -p $(PICTURE_OUT)
+	$(PICTURE_SCRIPT) layout --gds $(PICTURE_GDS) --lef $(PICTURE_LEFS) --width $(PICTURE_WIDTH) \
+	  --out $(PICTURE_OUT)/routed_full.png
+	convert $(PICTURE_OUT)/routed_full.png -dither None -colors 64 PNG8:$(PICTURE_OUT)/routed.png
+
+trunk-picture:
+	mkdir -p $(PICTURE_OUT)
+	FLOW_HOME=$(FLOW_HOME) GLC_DB=$(PICTURE_DB) GLC_TRUNK_SHAPES=$(PICTURE_OUT)/trunk_shapes.txt \
+	  GLC_TRUNK_PORTS="$(TRUNK_PORTS)" openroad -no_init -no_splash -exit $(CHECKS_ROOT)/scripts/trunk_shapes.tcl
+	$(PICTURE_SCRIPT) trunk --shapes $(PICTURE_OUT)/trunk_shapes.txt --width $(PICTURE_WIDTH) \
+	  --oas $(PICTURE_OUT)/trunk.oas --out $(PICTURE_OUT)/trunk_full.png
+	convert $(PICTURE_OUT)/trunk_full.png -dither None -colors 64 PNG8:$(PICTURE_OUT)/trunk.png
+
+# missing inputs and inputs with nothing to draw, each of which must fail
+picture_case = if $(MAKE) --no-print-directory $(1) PICTURE_OUT=$(PICTURE_CASES)/$(2) $(3) \
+  > $(PICTURE_CASES)/$(2).log 2>&1; then echo "picture-cases: $(2) drew a picture"; status=1; \
+  elif ! grep -q "$(4)" $(PICTURE_CASES)/$(2).log; then echo "picture-cases: $(2) failed without \"$(4)\""; status=1; fi
+
+picture-cases:
+	rm -rf $(PICTURE_CASES)
+	mkdir -p $(PICTURE_CASES)
+	$(KLAYOUT_PYTHON) $(CHECKS_ROOT)/tests/cases/picture_cases.py $(PICTURE_CASES)
+	status=0; \
+	$(call picture_case,picture,no_gds,PICTURE_GDS=$(PICTURE_CASES)/missing.gds,FAIL no stream file); \
+	$(call picture_case,picture,empty_gds,PICTURE_GDS=$(PICTURE_CASES)/empty.gds,has no signal routing on M1 to M7); \
+	$(call picture_case,trunk-picture,no_db,PICTURE_DB=$(PICTURE_CASES)/missing.odb,FAIL no database); \
+	if $(PICTURE_SCRIPT) trunk --shapes $(PICTURE_CASES)/no_shapes.txt --out $(PICTURE_CASES)/no_shapes.png \
+	  > $(PICTURE_CASES)/no_shapes.log 2>&1; then echo "picture-cases: no_shapes drew a picture"; status=1; \
+	elif ! grep -q "holds no trunk shape" $(PICTURE_CASES)/no_shapes.log; then echo "picture-cases: no_shapes failed otherwise"; status=1; fi; \
+	if [ $$status = 0 ]; then echo "picture-cases: every bad input failed"; fi; \
+	exit $$status

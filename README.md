@@ -14,9 +14,9 @@ the tile.
 
 ![routed layout](runs/r5_routed.png)
 
-The picture is the routed block of run r5 as `make picture` draws it, with the M6 to M9 power straps over
-everything (macro row along the north edge in five facing pairs, logic band below, the interface pins on the south
-edge).
+The picture is the routed block of run r5 as the earlier OpenROAD generator drew it, with the M6 to M9 power
+straps over everything (macro row along the north edge in five facing pairs, logic band below, the interface pins
+on the south edge). `make picture` now draws the final GDS without the supply network.
 
 ## State
 
@@ -83,7 +83,7 @@ commit. The timing figures rest on the typical-only views of the fakeram macros 
 
 The project needs the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts in
 `$FLOW_HOME` with its ASAP7 platform, OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, Python 3 with
-pytest, Debian's `rumur` for `make model`, and ImageMagick's `convert` for `make picture`. Only `SIGNOFF PASS` from `signoff` counts as signed off.
+pytest, Debian's `rumur` for `make model`, and the klayout Python module (`$PYTHON_EXE`) and ImageMagick's `convert` for the layout pictures. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 ## Commands
 
@@ -92,11 +92,12 @@ pytest, Debian's `rumur` for `make model`, and ImageMagick's `convert` for `make
 | `make ci` | the test command: reference-model tests, the reset X check on the RTL, `signoff --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, and `signoff --early` on the placed database |
 | `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow into `build/flow`, stage by stage, to the final database and GDS (`eco` is the scripted repair of the routed database) |
 | `make views` | the hand-off views in `build/views` (GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC, pin order) |
-| `make signoff` | rebuilds the block from a clean checkout to GDS and the views, runs `signoff run` in full and the project's scripts: skew, SLVT share, outline, rule check, scan shift on the final database, four-state reset on the final netlist, and draws the layout picture |
-| `make picture` | the layout picture of the final database (`build/figures/routed.png`, drawn by OpenROAD off screen and cut to 64 colours), copied by hand into `runs/` for a recorded run |
+| `make signoff` | rebuilds the block from a clean checkout to GDS and the views, runs `signoff run` in full and the project's scripts: skew, SLVT share, outline, rule check, scan shift on the final database, four-state reset on the final netlist, and draws the layout and trunk pictures |
+| `make picture` | the layout picture of the final GDS (`build/figures/routed.png`, drawn by klayout off screen without the VDD and VSS shapes, M8, M9 and vias, and cut to 64 colours), copied by hand into `runs/` for a recorded run; `PICTURE_GDS=...` draws another stream file |
+| `make trunk-picture` | the core_clk trunk of the final database (`build/figures/trunk.png`) on the outline and macros, one colour per layer, with trunk routing below M6 drawn enlarged; `PICTURE_DB=...` reads another database |
 | `make bench`, `make mutants` | the sign-off function checks alone |
 | `make model` | the Murphi protocol models (about ten minutes, outside ci) |
-| `make figures-cases`, `make rule-check-cases`, `make scan-check-cases`, `make reset-x-cases` | each project check run on its bad copies, which must fail |
+| `make figures-cases`, `make rule-check-cases`, `make scan-check-cases`, `make reset-x-cases`, `make picture-cases` | each project check run on its bad copies, which must fail |
 
 Give every flow target the same `NUM_CORES` (8 for the recorded runs). A stage reruns when the content of its
 inputs or the command-line settings change, and the thread count is one of them, since it can move the results.
