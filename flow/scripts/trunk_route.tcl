@@ -14,14 +14,23 @@ set trunks [glc_trunk_nets]
 foreach net $trunks {
   set is_trunk([$net getName]) 1
 }
+# The router stops on a guide of a special net, so the held nets' guides are
+# kept aside and put back after this route.
 set held {}
+set kept {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && ![info exists is_trunk([$net getName])]} {
     $net setSpecial
     lappend held $net
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend kept [list $net [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+      odb::dbGuide_destroy $guide
+    }
   }
 }
-puts "trunk_route: [llength $trunks] trunk nets routed alone, [llength $held] nets held"
+puts "trunk_route: [llength $trunks] trunk nets routed alone, [llength $held] nets held, [llength $kept] guides kept aside"
 
 # M2 to M5 blocked outside the pin stacks
 # A window of 0.4 um around each trunk pin stays open for its via stack, inside
@@ -83,6 +92,14 @@ foreach obstruction $blocked {
 }
 foreach net $held {
   $net clearSpecial
+}
+foreach item $kept {
+  lassign $item net layer via_layer x1 y1 x2 y2 congested jumper connected
+  set box [odb::Rect]
+  $box init $x1 $y1 $x2 $y2
+  set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+  $guide setIsJumper $jumper
+  $guide setIsConnectedToTerm $connected
 }
 set unrouted {}
 foreach net $trunks {
