@@ -3,9 +3,6 @@ load_design 5_1_grt.odb 5_1_grt.sdc
 set scripts [file dirname [info script]]
 source [file join $scripts trunk.tcl]
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
 
 # trunk alone
 # Every other signal net is made special for this route, so the router reads
@@ -32,64 +29,14 @@ foreach net [$block getNets] {
 }
 puts "trunk_route: [llength $trunks] trunk nets routed alone, [llength $held] nets held, [llength $kept] guides kept aside"
 
-# M2 to M5 blocked outside the pin stacks
-# A window of 0.4 um around each trunk pin stays open for its via stack, inside
-# the 0.5 um that the rule check allows a stack.
-set margin [expr {int(0.4 * $dbu)}]
-set windows {}
-foreach net $trunks {
-  set boxes {}
-  foreach iterm [$net getITerms] {
-    lappend boxes [$iterm getBBox]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend boxes [$bterm getBBox]
-  }
-  foreach box $boxes {
-    lappend windows [list [expr {max([$die xMin], [$box xMin] - $margin)}] [expr {max([$die yMin], [$box yMin] - $margin)}] \
-      [expr {min([$die xMax], [$box xMax] + $margin)}] [expr {min([$die yMax], [$box yMax] + $margin)}]]
-  }
-}
-set edges [list [$die yMin] [$die yMax]]
-foreach window $windows {
-  lappend edges [lindex $window 1] [lindex $window 3]
-}
-set edges [lsort -integer -unique $edges]
-set blocked {}
-set layers [lmap name {M2 M3 M4 M5} {$tech findLayer $name}]
-for {set slab 0} {$slab < [llength $edges] - 1} {incr slab} {
-  set low [lindex $edges $slab]
-  set high [lindex $edges [expr {$slab + 1}]]
-  set open {}
-  foreach window $windows {
-    if {[lindex $window 1] < $high && [lindex $window 3] > $low} {
-      lappend open [list [lindex $window 0] [lindex $window 2]]
-    }
-  }
-  set x [$die xMin]
-  foreach interval [lsort -integer -index 0 $open] {
-    lassign $interval left right
-    if {$left > $x} {
-      foreach layer $layers {
-        lappend blocked [odb::dbObstruction_create $block $layer $x $low $left $high]
-      }
-    }
-    set x [expr {max($x, $right)}]
-  }
-  if {$x < [$die xMax]} {
-    foreach layer $layers {
-      lappend blocked [odb::dbObstruction_create $block $layer $x $low [$die xMax] $high]
-    }
-  }
-}
-puts "trunk_route: [llength $windows] pin windows, [llength $blocked] obstructions on M2 to M5"
-
+# trunk on its guides
+# The guides hold the trunk on M6 and M7 with a via stack at each pin. With M2
+# to M5 also blocked by obstructions outside 0.4 um windows at the pins, each
+# pass of the router took 14 minutes for the trunk alone and left 298
+# violations after two passes (run r7), so the guides alone steer it.
 detailed_route -output_drc $::env(REPORTS_DIR)/5_2_trunk_drc.rpt -droute_end_iter 64 -verbose 1
 
 # the trunk held for the full route
-foreach obstruction $blocked {
-  odb::dbObstruction_destroy $obstruction
-}
 foreach net $held {
   $net clearSpecial
 }
