@@ -622,11 +622,12 @@ because it does not fit the three free M6 tracks of each four.
 Guides alone did not hold the trunk on M6 and M7. In runs r1 to r5 the detailed
 router, routing the trunk among every other net, left between 1,709 and 2,316 trunk
 shapes on M2 to M5. The trunk is therefore routed first and alone
-(``flow/scripts/trunk_route.tcl``). Every other signal net is made special for that
-route, so the router reads it as fixed, and M2 to M5 are blocked by obstructions
-everywhere except a window of 0.4 um around each trunk pin, which leaves room for
-the pin's via stack only. The obstructions are then removed and the other nets
-made regular again. For the route of every other net (``flow/scripts/route.tcl``),
+(``flow/scripts/trunk_route.tcl``), on its guides. Every other signal net is made
+special for that route, so the router reads it as fixed, and its guides are kept
+aside and put back afterwards. With M2 to M5 also blocked outside a window of 0.4 um
+around each trunk pin, each router pass took 14 minutes for the trunk alone and
+violations remained after two passes, so the blocking was left out. For the route of
+every other net (``flow/scripts/route.tcl``),
 each trunk net is made special and carries a copy of its wires as special shapes,
 because the router reroutes every regular net that it reads. Once that route ends
 the copies are removed and the trunk nets are regular again, with the wires of the

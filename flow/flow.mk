@@ -59,14 +59,13 @@ GLC_CTS_INPUTS = $(GLC_STAMPS)/place $(GLC_SDC_USED) $(addprefix $(GLC_SCRIPTS)/
   clock_tree.tcl trunk.tcl trunk_layers.tcl scan_stitch.tcl cts_post.tcl)
 GLC_GRT_INPUTS = $(GLC_STAMPS)/cts $(addprefix $(GLC_SCRIPTS)/,rules.tcl grt_pre.tcl \
   trunk.tcl grt_post.tcl)
-GLC_TRUNK_ROUTE_INPUTS = $(GLC_STAMPS)/grt $(addprefix $(GLC_SCRIPTS)/,trunk.tcl trunk_route.tcl)
-GLC_ROUTE_INPUTS = $(GLC_STAMPS)/trunk_route $(addprefix $(GLC_SCRIPTS)/,trunk.tcl release_tracks.tcl route.tcl)
+GLC_ROUTE_INPUTS = $(GLC_STAMPS)/grt $(GLC_SCRIPTS)/release_tracks.tcl
 GLC_ECO_INPUTS = $(GLC_STAMPS)/route $(GLC_SDC_USED) $(addprefix $(GLC_SCRIPTS)/,rules.tcl \
   trunk.tcl macro_hold.tcl release_tracks.tcl eco.tcl)
-GLC_ECO_ROUTE_INPUTS = $(GLC_STAMPS)/eco $(addprefix $(GLC_SCRIPTS)/,trunk.tcl release_tracks.tcl eco_route.tcl)
+GLC_ECO_ROUTE_INPUTS = $(GLC_STAMPS)/eco $(addprefix $(GLC_SCRIPTS)/,release_tracks.tcl eco_route.tcl)
 GLC_FINAL_INPUTS = $(GLC_STAMPS)/eco_route $(GLC_SCRIPTS)/final_pre.tcl
 
-.PHONY: grt trunk_route route eco eco_route final
+.PHONY: grt route eco eco_route final
 
 cts: place
 	$(call glc_stage,cts,$(GLC_CTS_INPUTS),do-4_1_cts do-4_cts)
@@ -74,14 +73,8 @@ cts: place
 grt: cts
 	$(call glc_stage,grt,$(GLC_GRT_INPUTS),do-5_1_grt)
 
-# trunk first, alone and held fixed, then every other net
-# trunk_route.tcl writes 5_1_trunk.odb and route.tcl 5_2_route.odb, as the
-# flow's route step would.
-trunk_route: grt
-	$(call glc_stage,trunk_route,$(GLC_TRUNK_ROUTE_INPUTS),run RUN_SCRIPT=$(GLC_SCRIPTS)/trunk_route.tcl RUN_LOG_NAME_STEM=5_2_trunk_route)
-
-route: trunk_route
-	$(call glc_stage,route,$(GLC_ROUTE_INPUTS),run RUN_SCRIPT=$(GLC_SCRIPTS)/route.tcl RUN_LOG_NAME_STEM=5_2_route do-5_3_fillcell)
+route: grt
+	$(call glc_stage,route,$(GLC_ROUTE_INPUTS),do-5_2_route do-5_3_fillcell)
 
 # repairs on the routed database
 # eco.tcl reads 5_3_fillcell.odb and writes 5_4_eco.odb with the changed nets

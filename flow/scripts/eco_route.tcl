@@ -1,21 +1,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco.odb 5_4_eco.sdc
 set scripts [file dirname [info script]]
-source [file join $scripts trunk.tcl]
 set_propagated_clock [all_clocks]
 
 # the changed nets, with the flow's own router settings
-# The trunk is held as fixed shapes, except a trunk net that lost its wires.
-set held {}
-foreach net [glc_trunk_nets] {
-  if {[$net getWire] ne "NULL"} {
-    lappend held $net
-  }
-}
-puts "eco_route: [glc_hold_trunk $held] shapes of [llength $held] trunk nets held"
 detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
   -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
-glc_release_trunk $held
 source [file join $scripts release_tracks.tcl]
 if {![design_is_routed]} {
   error "eco_route: the design has unrouted nets"
