@@ -134,3 +134,50 @@ proc glc_trunk_guides {net} {
   }
   return $created
 }
+
+# trunk held as fixed shapes
+# The detailed router reroutes every regular net it reads, the trunk too, and
+# keeps only the shapes of special nets. While other nets are routed, each trunk
+# net is therefore special and carries a copy of its wires as special shapes.
+# Releasing it removes the copy, and the net keeps its own regular wires.
+proc glc_hold_trunk {nets} {
+  set shapes 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      error "trunk: [$net getName] has no wires to hold"
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    set iterator [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          lassign [$shape getViaXY] x y
+          odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+        incr shapes
+      }
+    }
+    $net setSpecial
+  }
+  return $shapes
+}
+
+proc glc_release_trunk {nets} {
+  foreach net $nets {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+  }
+}
