@@ -8,6 +8,7 @@ SIGNOFF := signoff run signoff/glc.toml
 all: place
 
 include flow/flow.mk
+include flow/views.mk
 -include scripts/checks.mk
 
 # protocol models, outside ci
@@ -43,7 +44,8 @@ ci:
 GLC_FINAL_NETLIST = $(GLC_RESULTS)/6_final.v
 
 signoff: views
-	$(MAKE) -k signoff-run figures picture trunk-picture rule-check scan-check-final reset-x-check RESET_X_NETLIST=$(GLC_FINAL_NETLIST)
+	$(MAKE) -k signoff-run figures picture trunk-picture rule-check scan-check-final reset-x-check spine-check model-check \
+	  RESET_X_NETLIST=$(GLC_FINAL_NETLIST)
 
 signoff-run:
 	$(SIGNOFF) --out build/signoff/full

@@ -290,6 +290,15 @@ floorplan check                        52% utilization within a point, 2:1 outli
 rule check                             the three counts of the manufacturability       ``rule-check``
 (``scripts/rule_check.py``)            rules on the routed block, and obstructions
                                        over reserved tracks in the abstract
+spine check                            two instances of the abstract: a drawn wire on  ``spine-check``
+(``scripts/spine_check.py``)           every reserved M6 and M7 track is clean under
+                                       the detailed router's rule check, and a few
+                                       spine nets route across clean
+timing model against the block         setup and hold at the inputs and clock to       ``model-check``
+(``scripts/model_check.tcl``,          output of the Liberty models at SS and FF
+``scripts/model_compare.py``)          beside the block's own timing; fails on an
+                                       unreadable or missing figure file, or a figure
+                                       the model lacks
 =====================================  ==============================================  ====================
 
 The skew script counts the clock pins of registers and macros. A clock gate's own

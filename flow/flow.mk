@@ -108,19 +108,3 @@ flow-check:
 
 flow-ci: global_place
 	$(call glc_checks,3_3_place_gp.odb)
-
-# hand-off views
-GLC_VIEWS = $(GLC_ROOT)/build/views
-
-.PHONY: views
-views: final
-	mkdir -p $(GLC_VIEWS)
-	for corner in slow fast; do \
-	  GLC_RESULTS=$(GLC_RESULTS) GLC_VIEWS=$(GLC_VIEWS) GLC_ROOT=$(GLC_ROOT) GLC_VIEW_CORNER=$$corner \
-	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(GLC_SCRIPTS)/views.tcl \
-	    > $(GLC_VIEWS)/views_$$corner.log 2>&1 || exit 1; \
-	done
-	cp $(GLC_RESULTS)/6_final.gds $(GLC_VIEWS)/glc.gds
-	cp $(GLC_RESULTS)/6_final.spef $(GLC_VIEWS)/glc.spef
-	cp $(GLC_ROOT)/flow/pin_order.txt $(GLC_VIEWS)/glc_pin_order.txt
-	ls -l $(GLC_VIEWS)

@@ -169,3 +169,68 @@ picture-cases:
 	elif ! grep -q "holds no trunk shape" $(PICTURE_CASES)/no_shapes.log; then echo "picture-cases: no_shapes failed otherwise"; status=1; fi; \
 	if [ $$status = 0 ]; then echo "picture-cases: every bad input failed"; fi; \
 	exit $$status
+
+# spine across two instances of the abstract
+SPINE_LEF ?= $(CHECKS_ROOT)/build/views/glc.lef
+SPINE_OUT ?= $(CHECKS_ROOT)/build/spine_check
+SPINE_CHECK = openroad -no_init -no_splash -threads 2 -python -exit $(CHECKS_ROOT)/scripts/spine_check.py
+
+.PHONY: spine-check spine-check-cases
+
+spine-check:
+	$(SPINE_CHECK) --lef $(SPINE_LEF) --out $(SPINE_OUT) > $(SPINE_OUT).log 2>&1; \
+	  status=$$?; grep "^spine_check" $(SPINE_OUT).log; exit $$status
+
+# an abstract with its middle reserved M6 track blocked must fail
+spine-check-cases:
+	mkdir -p $(SPINE_OUT)/cases
+	openroad -no_init -no_splash -python -exit $(CHECKS_ROOT)/tests/cases/spine_blocked.py $(SPINE_LEF) \
+	  $(SPINE_OUT)/cases/blocked.lef
+	$(SPINE_CHECK) --lef $(SPINE_OUT)/cases/blocked.lef --out $(SPINE_OUT)/cases/blocked \
+	  > $(SPINE_OUT)/cases/blocked.log 2>&1; \
+	  status=$$?; grep "^spine_check" $(SPINE_OUT)/cases/blocked.log; \
+	  test $$status = 1 && grep -q "violations on the drawn spine" $(SPINE_OUT)/cases/blocked.log
+
+# timing model against the block
+# The block is timed twice at each corner, as sign-off reads it and as the
+# model is written, and the model once in a wrapper of the block's ports.
+MODEL_CHECK_DB ?= $(CHECKS_RESULTS)/6_final.odb
+MODEL_CHECK_SPEF ?= $(basename $(MODEL_CHECK_DB)).spef
+MODEL_CHECK_VIEWS ?= $(CHECKS_ROOT)/build/views
+MODEL_CHECK_OUT ?= $(CHECKS_ROOT)/build/model_check
+MODEL_CHECK_CORNERS = slow fast
+model_check_env = FLOW_HOME=$(FLOW_HOME) GLC_CHECK_CORNER=$(1) GLC_CHECK_VIEW=$(2) GLC_CHECK_OUT=$(3) \
+  GLC_CHECK_DB=$(MODEL_CHECK_DB) GLC_CHECK_SPEF=$(MODEL_CHECK_SPEF) GLC_CHECK_WRAPPER=$(MODEL_CHECK_OUT)/glc_wrapper.v \
+  GLC_CHECK_MODEL=$(MODEL_CHECK_VIEWS)/glc_$(1).lib GLC_CHECK_BLOCK_FIGURES=$(MODEL_CHECK_OUT)/block_signoff_$(1).txt
+MODEL_COMPARE = $(PYTHON) $(CHECKS_ROOT)/scripts/model_compare.py --corners $(MODEL_CHECK_CORNERS)
+
+.PHONY: model-check model-check-cases
+
+model-check:
+	rm -rf $(MODEL_CHECK_OUT)
+	mkdir -p $(MODEL_CHECK_OUT)
+	for corner in $(MODEL_CHECK_CORNERS); do \
+	  for view in signoff characterized; do \
+	    $(call model_check_env,$$corner,$$view,$(MODEL_CHECK_OUT)/block_$${view}_$$corner.txt) openroad -no_init -no_splash -threads 2 -exit \
+	      $(CHECKS_ROOT)/scripts/model_check.tcl > $(MODEL_CHECK_OUT)/$${view}_$$corner.log 2>&1 || exit 2; \
+	  done; \
+	  $(call model_check_env,$$corner,model,$(MODEL_CHECK_OUT)/model_$$corner.txt) sta -no_init -no_splash -exit $(CHECKS_ROOT)/scripts/model_check.tcl \
+	    > $(MODEL_CHECK_OUT)/model_$$corner.log 2>&1 || exit 2; \
+	done
+	$(MODEL_COMPARE) --figures $(MODEL_CHECK_OUT) --report $(MODEL_CHECK_OUT)/model_compare.rpt
+
+# figure files with an unreadable line, a missing model and a lacking model must fail
+model-check-cases:
+	$(PYTHON) $(CHECKS_ROOT)/tests/cases/model_compare_bad.py $(MODEL_CHECK_OUT) $(MODEL_CHECK_OUT)/cases
+	status=0; \
+	for item in unreadable:2:"cannot be read" no_model:2:"is missing" lacking:1:"lacks"; do \
+	  name=$${item%%:*}; rest=$${item#*:}; expected=$${rest%%:*}; says=$${rest#*:}; \
+	  $(MODEL_COMPARE) --figures $(MODEL_CHECK_OUT)/cases/$$name > $(MODEL_CHECK_OUT)/cases/$$name.log 2>&1; \
+	  got=$$?; \
+	  if [ $$got = $$expected ] && grep -q "$$says" $(MODEL_CHECK_OUT)/cases/$$name.log; then \
+	    echo "model-check-cases: $$name failed as it must (exit $$got)"; \
+	  else \
+	    echo "model-check-cases: $$name gave exit $$got"; status=1; \
+	  fi; \
+	done; \
+	exit $$status

@@ -91,13 +91,15 @@ pytest, Debian's `rumur` for `make model`, and the klayout Python module (`$PYTH
 |---|---|
 | `make ci` | the test command: reference-model tests, the reset X check on the RTL, `signoff --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, and `signoff --early` on the placed database |
 | `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow into `build/flow`, stage by stage, to the final database and GDS (`eco` is the scripted repair of the routed database) |
-| `make views` | the hand-off views in `build/views` (GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC, pin order) |
+| `make views` | the hand-off views in `build/views` from the final database (GDS, LEF abstract, Liberty at SS, FF and TT, netlist, SPEF per corner, SDC per mode, pin order, rule-check report); `make views-build GLC_VIEW_DB=...` makes them from another routed database |
+| `make views-commit` | copies the views that integration reads first (LEF, Liberty, pin order, rule-check report) from `build/views` into `views/` |
+| `make spine-check`, `make model-check` | the spine laid and routed across two instances of the abstract, and the timing model's port figures against the block's own timing at SS and FF |
 | `make signoff` | rebuilds the block from a clean checkout to GDS and the views, runs `signoff run` in full and the project's scripts: skew, SLVT share, outline, rule check, scan shift on the final database, four-state reset on the final netlist, and draws the layout and trunk pictures |
 | `make picture` | the layout picture of the final GDS (`build/figures/routed.png`, drawn by klayout off screen without the VDD and VSS shapes, M8, M9 and vias, and cut to 64 colours), copied by hand into `runs/` for a recorded run; `PICTURE_GDS=...` draws another stream file |
 | `make trunk-picture` | the core_clk trunk of the final database (`build/figures/trunk.png`) on the outline and macros, one colour per layer, with trunk routing below M6 drawn enlarged; `PICTURE_DB=...` reads another database |
 | `make bench`, `make mutants` | the sign-off function checks alone |
 | `make model` | the Murphi protocol models (about ten minutes, outside ci) |
-| `make figures-cases`, `make rule-check-cases`, `make scan-check-cases`, `make reset-x-cases`, `make picture-cases` | each project check run on its bad copies, which must fail |
+| `make figures-cases`, `make rule-check-cases`, `make scan-check-cases`, `make reset-x-cases`, `make spine-check-cases`, `make model-check-cases`, `make picture-cases` | each project check run on its bad copies, which must fail |
 
 Give every flow target the same `NUM_CORES` (8 for the recorded runs). A stage reruns when the content of its
 inputs or the command-line settings change, and the thread count is one of them, since it can move the results.
