@@ -476,6 +476,14 @@ trunk held as fixed shapes, as in the route stage. The reserved tracks are then
 released, fill is placed again, and the slack is read once more from a fresh
 extraction.
 
+The repair after the tree and after global routing works on estimates. On the flow of
+commit 6a2073a (run r3's flow, rerun in this session), the repair after global routing
+left setup at +0.03 ps at SS and hold at +15.0 ps, and the extraction of the routed
+block read -12.8 ps of setup at SS and +1.1 ps of hold at FF. The estimates are
+therefore about 13 ps optimistic on both, which is the margin the tree and global
+route repairs need for the route stage to land within the signed-off limits. The
+repairs of run r7 still ran with 0 ps of setup margin and 15 ps of hold margin.
+
 In runs r4 and r5 the detailed route ran inside the repair session, on every net of
 the block. The router reported a clean result, yet sign-off found 34,015 routing
 violations, 28,600 DRC markers beyond a stock block's and 46 M2 shapes of the

@@ -120,3 +120,23 @@ standard-cell area at global placement, without the 14,923 um2 of macros.
      - 28,600 beyond stock (52,928 stock markers)
      - 7,684
      - 51,754 cells
+   * - p6
+     - e52d668, flow at 6a2073a up to placement, trial trees of 93b1b05 to 97c496f
+     - clock tree trials (see p6_clock_tree_design.rst)
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - not read
+   * - r6
+     - e52d668, flow at 93b1b05 from a clean checkout
+     - detailed route (stopped to free the machine for r7)
+     - +0.06 (global route estimate)
+     - 0
+     - +15.0 (global route estimate)
+     - 0
+     - not reached
+     - not measured
+     - not measured
