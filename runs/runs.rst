@@ -140,3 +140,23 @@ standard-cell area at global placement, without the 14,923 um2 of macros.
      - not reached
      - not measured
      - not measured
+   * - b1
+     - e52d668, flow at 6a2073a from a clean checkout, eco stage of 93b1b05
+     - eco stage (eco_route not run)
+     - -12.8 (eco's own extraction)
+     - -0.07
+     - +1.1 (eco's own extraction)
+     - 0
+     - 0 router violations
+     - not measured
+     - not measured
+   * - r7
+     - e52d668, flow at 97c496f from a clean checkout, route stages of 8b9d2d9 to e38fc56
+     - detailed route when recorded
+     - +0.002 (global route estimate)
+     - 0
+     - +15.0 (global route estimate)
+     - 0
+     - not reached
+     - not measured
+     - not measured

@@ -12,28 +12,33 @@ manufacturability rules (clock trunks on M6 and M7, padding on cells with five o
 and M7 track left free for the ray-core spine). The GPU carries 96 copies, so the outline and pin order are fixed by
 the tile.
 
-![routed layout](runs/r5_routed.png)
+![routed layout](runs/b1_routed.png)
 
-The picture is the routed block of run r5 as the earlier OpenROAD generator drew it, with the M6 to M9 power
-straps over everything (macro row along the north edge in five facing pairs, logic band below, the interface pins
-on the south edge). `make picture` now draws the final GDS without the supply network.
+The picture is the detailed route of the flow of commit 6a2073a (run b1, the balanced tree of r3), drawn by
+`make picture` from a stream file of its routed database without the supply network: the macro row along the north
+edge in five facing pairs with their read buses down the channels, the logic band below, and the interface pins on
+the south edge.
 
 ## State
 
-The block is routed to GDS at full size with the manufacturability rules in force, and `make signoff` has run
-as one command from a clean checkout (run r3, commit 9ccbb1a, 6,007 s). Runs r4 and r5 then continued in the same
-clone with the repair stage after routing (`make eco`): the flow of commit 7e6f294 up to routing and the repair
-stage of commit 4e42e2e (later commits change documents, a comment in `eco.tcl` and the sharing of cell-model code
-between two scripts). It is **not signed off**.
+It is **not signed off**, and release 1.0 is not made. The last full sign-off is run r5's (SIGNOFF FAIL: `slack`
+and `electrical` passed, `routing`, `drc` and `lvs` failed on the repair stage's in-session route). The table below
+still gives r5's figures.
 
-Run r5 met timing: its full `signoff run` passed `slack` and `electrical` in both modes at every corner, and the skew
-script passed with one delay cell at most on every macro input. But the repair stage routes the whole block again,
-and that route broke the layout checks that r3 passed: `routing` (34,015 violations that the router did not report),
-`drc` (28,600 markers, mostly V1 enclosure by M2) and `lvs` (46 database shapes on M2 missing from the GDS). The
-best layout for hand-off is therefore still r3's (clean DRC and LVS, setup -15.8 ps at SS and hold -0.6 ps at FF),
-and the repair stage's route is the next work. The misses stand in `signoff/pending`. RTL is frozen at commit
-e52d668: the routed runs called for no RTL change, and any later change needs a reason from a report, a review or
-a failing test, written in its commit.
+Since r5 the core clock tree is built by script from the floorplan (specification, Clock tree): a root, two
+spines, taps by column, groups, and leaf drivers that are buffers or cloned clock gates, with the macros on a branch
+of the same trunk and no delay chains. On the placement of trial p6h it has 353 clock buffers and 194 trunk nets
+(the balanced tree of r5 had 2,147 balancing cells and 2,549 trunk nets), a median insertion of about 270 ps at SS
+and register leaves from 236 to 296 ps. The clock plan was reviewed before its first run (design review, rows C1 to
+C12). The repair stage now writes its database and routes only the changed nets in a fresh process
+(`make eco_route`), because the in-session route of r4 and r5 broke the layout checks. A fourth attempt at the trunk
+rule routed the trunk alone before every other net; it reached zero violations, but the router then crashed on the
+nets held as special, so the route stage is the flow's own again (run r7 record).
+
+Run r7 (`make signoff` from a clean checkout of commit 97c496f, with the route fixes of commits 8b9d2d9 to e38fc56
+pulled into its clone) was in detailed routing when this was written; its figures are not in the table. The hand-off
+views, their checks (`make spine-check`, `make model-check`) and the integration notes are in place but were tried
+only on a routed database of the earlier tree (integration notes). RTL is frozen at commit e52d668.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -90,7 +95,7 @@ pytest, Debian's `rumur` for `make model`, and the klayout Python module (`$PYTH
 | command | what it does |
 |---|---|
 | `make ci` | the test command: reference-model tests, the reset X check on the RTL, `signoff --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, and `signoff --early` on the placed database |
-| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow into `build/flow`, stage by stage, to the final database and GDS (`eco` is the scripted repair of the routed database) |
+| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make eco_route`, `make final` | the flow into `build/flow`, stage by stage, to the final database and GDS (`eco` is the scripted repair of the routed database, `eco_route` routes its changed nets in a process of its own) |
 | `make views` | the hand-off views in `build/views` from the final database (GDS, LEF abstract, Liberty at SS, FF and TT, netlist, SPEF per corner, SDC per mode, pin order, rule-check report); `make views-build GLC_VIEW_DB=...` makes them from another routed database |
 | `make views-commit` | copies the views that integration reads first (LEF, Liberty, pin order, rule-check report) from `build/views` into `views/` |
 | `make spine-check`, `make model-check` | the spine laid and routed across two instances of the abstract, and the timing model's port figures against the block's own timing at SS and FF |
