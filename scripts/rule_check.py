@@ -460,8 +460,8 @@ def main():
         f"{len(block.getNets())} nets",
         "",
         "rules as applied",
-        f"  trunk nets: {len(trunks)} nets of {' and '.join(CLOCK_PORTS)} with a buffer or inverter below, "
-        f"through clock gates (CLK to GCLK)",
+        f"  trunk nets: {len(trunks)} nets of {' and '.join(CLOCK_PORTS)} that feed a clock buffer, inverter "
+        f"or clock gate (its CLK pin)",
         f"  buffers and inverters: core masters with one input and one output signal pin "
         f"({', '.join(buffers)} on the clock tree)",
         f"  via stack at a pin: a shape on {STACK_LAYERS[0]} to {STACK_LAYERS[-1]} (segment, patch, or via up to M6) "
