@@ -488,8 +488,12 @@ In runs r4 and r5 the detailed route ran inside the repair session, on every net
 the block. The router reported a clean result, yet sign-off found 34,015 routing
 violations, 28,600 DRC markers beyond a stock block's and 46 M2 shapes of the
 database missing from the GDS, where the route stage's own route (run r3) was clean.
-The route therefore runs as the flow's route step does, in a fresh process on the
-written database.
+The route was therefore moved into a process of its own. In run r7 that process, with
+every unchanged wire kept, read 819,546 violations in its first pass, about as many
+as the in-session route had read on run r2's database, so the session is not the
+cause: the router finds the route stage's own wires in violation once they are read
+back from the database. The cause was not found, and the repair route is a listed
+miss.
 
 Floorplan
 ---------

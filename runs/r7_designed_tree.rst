@@ -43,3 +43,35 @@ aside for the trunk route and put back afterwards.
 
 The route stage therefore went back to the flow's own detailed route of every net, with the trunk on its twin
 M6/M7 guides as in run r5.
+
+Route and repair
+----------------
+
+The flow's own detailed route (8 threads) ended without violations after 16 passes (20,175 after the first, 3,175
+after the second, 2,233 after the third), in 6,398 s from the start of the stage, part of it beside other work.
+The rule check on this routed database (``5_3_fillcell.odb``, before the repair) counted 542 trunk shapes off M6 and
+M7 among the 194 trunk nets (run r5: 1,709 among 2,549), mostly on the ring clock's tree and the macro branch; padding
+0 and reserved tracks 0.
+
+The repair stage (``eco.tcl`` of commit 97c496f, 427 s) read from its own extraction of the routed block::
+
+    eco before: slow setup -5.5 ps (tns -5.5), hold 9.0 ps
+    eco before: fast setup 207.4 ps (tns 0.0), hold 4.5 ps
+
+One endpoint missed setup, by 5.5 ps, where run b1 on the balanced tree read -12.8 ps (tns -74.8) and +1.1 ps of
+hold. The repair inserted 65 buffers on 38 nets for slew, resized 217 cells and inserted 6 buffers to a 30 ps setup
+margin (+30.1 ps by its estimate), added 10 hold buffers to an 8 ps margin, and merged the hold chains of 213 macro
+inputs into one delay cell each (run r5 merged 476). Nine inputs were left behind buffer chains that hold no hold
+cell. It wrote the database with 1,400 changed nets unrouted, and ``eco_route`` routed them in a fresh process, keeping
+every other wire. Its first pass read no violation over its first 20% and then 819,546 by 40%, about as many as the
+in-session route of run r2's database had read with the old wires kept (about 835,000). The fresh process is
+therefore not what clears them: the router finds the route stage's own wires in violation once they are read back
+from the database. At that rate the pass was a full reroute of the block, which would not have ended in the time
+left, so ``eco_route`` was stopped after 12 minutes.
+
+Final stage and sign-off on the route stage's database
+------------------------------------------------------
+
+The final stage (``do-finish do-gds``) then ran on the route stage's database as it was (``5_3_fillcell.odb`` copied
+to ``5_route.odb``), without the repair, so that the routed block of the new tree goes through sign-off as run r3's
+did.
