@@ -75,3 +75,64 @@ Final stage and sign-off on the route stage's database
 The final stage (``do-finish do-gds``) then ran on the route stage's database as it was (``5_3_fillcell.odb`` copied
 to ``5_route.odb``), without the repair, so that the routed block of the new tree goes through sign-off as run r3's
 did.
+
+The final stage took about seven minutes. ``signoff run`` then read (the checks in order of their end)::
+
+    PASS  lock, size, placement, structure, design, grid, bench, macros, crossings, equiv, coverage, parasitics
+    FAIL  electrical   10 of 13 items passed
+          fail slew/func/SS: 79 pins over; worst decoder_triangle_gate_gate_cell_clone_5/SE 0.3682 ns (at most 0.32)
+          fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[9]
+    PASS  corners
+    FAIL  slack        41 of 42 items passed
+          fail setup/func/SS: -0.005492 ns, lookup.compare_copy[3].address[1]$_DFFE_PP_/QN to
+            lookup.hit_primitive_base[8]$_DFF_P_/D; 1 of 21520 endpoints miss
+    PASS  gatesim
+    FAIL  lvs          7 of 8 items passed: nothing fails under the pending row glc:lvs
+    PASS  power, mutants, exceptions
+    FAIL  clocks       14 of 16 items passed
+          fail slew/func/TT: 60.448 ps (at most 60), decoder.vertex_lane[1].datapath.vertex[14]$_DFF_P_/CLK
+    PASS  constrained, sdc
+    FAIL  routing      6 of 7 items passed: nothing fails under the pending row glc:routing
+    PASS  ir           VDD 2.38%, VSS 2.60%
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst slack (ps)
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - ``func``
+     - -5.5
+     - +151.9
+     - +207.2
+     - +33.6
+     - +22.5
+     - +6.2
+   * - ``shift``
+     - +713.2
+     - +790.3
+     - +834.7
+     - +9.0
+     - +11.2
+     - +4.4
+
+The worst setup path (``r7_worst_setup.txt``) launches from a register on the west spine at 264 ps and captures at a
+register behind a cloned ``lookup.hit_gate`` on the east spine at 222 ps. The two clocks share only the root, so the
+common path credit is 8.5 ps, and the 42 ps by which the capture clock is early is the miss. The worst hold path at
+FF is in ``r7_worst_hold.txt``.
+
+The project's scripts on the final database: skew 63.2 ps over 9,513 registers and macros (pass), clock gates 183.7
+to 216.5 ps, ungated registers 211.4 to 264.1 ps; seven macros 1.4 to 19.3 ps early and six 4.5 to 16.7 ps after
+the flops that feed them (the tag RAMs the latest), which the skew script fails; 214 of 1,526 macro inputs behind
+more than one hold cell (fail, the merge of the repair stage being absent); SLVT 0%; outline and utilization
+53.38% (pass); rule check 542 trunk shapes off M6/M7, padding 0, reserved tracks 0, abstract 0 (fail on the trunk);
+scan shift of 17 chains without delays and with SDF at FF and SS (pass); four-state reset on the final netlist
+(pass). The hand-off views were built from this database with the scripts of commit e074864 and committed in
+``views/``.
+
+Not done in r7: the repair stage's route, and with it a database that meets setup, slew and the macro input rule;
+a release run.

@@ -152,11 +152,11 @@ standard-cell area at global placement, without the 14,923 um2 of macros.
      - not measured
    * - r7
      - e52d668, flow at 97c496f from a clean checkout, route stages of 8b9d2d9 to e38fc56
-     - detailed route when recorded
-     - +0.002 (global route estimate)
+     - GDS, full sign-off of the route stage's database (the repair route stopped)
+     - -5.5 (routed)
+     - -0.0055
+     - +6.2 (routed)
      - 0
-     - +15.0 (global route estimate)
-     - 0
-     - not reached
+     - see the r7 record
      - not measured
      - not measured

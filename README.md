@@ -12,56 +12,62 @@ manufacturability rules (clock trunks on M6 and M7, padding on cells with five o
 and M7 track left free for the ray-core spine). The GPU carries 96 copies, so the outline and pin order are fixed by
 the tile.
 
-![routed layout](runs/b1_routed.png)
+![routed layout](runs/r7_routed.png)
 
-The picture is the detailed route of the flow of commit 6a2073a (run b1, the balanced tree of r3), drawn by
-`make picture` from a stream file of its routed database without the supply network: the macro row along the north
-edge in five facing pairs with their read buses down the channels, the logic band below, and the interface pins on
-the south edge.
+The picture is the final GDS of run r7, drawn by `make picture` without the supply network: the macro row along the
+north edge in five facing pairs with their read buses down the channels, the logic band below, and the interface
+pins on the south edge. `runs/r7_trunk.png` shows the clock trunk of the same run, one colour per layer.
 
 ## State
 
-It is **not signed off**, and release 1.0 is not made. The last full sign-off is run r5's (SIGNOFF FAIL: `slack`
-and `electrical` passed, `routing`, `drc` and `lvs` failed on the repair stage's in-session route). The table below
-still gives r5's figures.
+It is **not signed off**, and release 1.0 is not made. The latest full sign-off is run r7's: `make signoff` from a
+clean checkout of commit 97c496f, with the route fixes of commits 8b9d2d9 to e38fc56 pulled into its clone, taken
+through the final stage and `signoff run` on the route stage's database without the repair stage (see below). It
+ended SIGNOFF FAIL on `slack` (one endpoint 5.5 ps short at SS), `electrical` (79 clock-gate SE pins over the
+slew limit and one scan input without a port buffer) and `clocks` (one clock pin 0.45 ps over 60 ps at TT).
+`routing` and `lvs` passed apart from their pending rows of r5, which no longer apply; every other check that ran
+passed. The misses stand in `signoff/pending` with their causes.
 
-Since r5 the core clock tree is built by script from the floorplan (specification, Clock tree): a root, two
-spines, taps by column, groups, and leaf drivers that are buffers or cloned clock gates, with the macros on a branch
-of the same trunk and no delay chains. On the placement of trial p6h it has 353 clock buffers and 194 trunk nets
-(the balanced tree of r5 had 2,147 balancing cells and 2,549 trunk nets), a median insertion of about 270 ps at SS
-and register leaves from 236 to 296 ps. The clock plan was reviewed before its first run (design review, rows C1 to
-C12). The repair stage now writes its database and routes only the changed nets in a fresh process
-(`make eco_route`), because the in-session route of r4 and r5 broke the layout checks. A fourth attempt at the trunk
-rule routed the trunk alone before every other net; it reached zero violations, but the router then crashed on the
-nets held as special, so the route stage is the flow's own again (run r7 record).
+The core clock tree is now built by script from the floorplan (specification, Clock tree): a root, two spines, taps
+by column, groups, and leaf drivers that are buffers or cloned clock gates, with the macros on a branch of the same
+trunk and no delay chains. In r7 it has 353 clock buffers and 194 trunk nets (r5: 2,147 balancing cells and 2,549
+trunk nets), an insertion of 211 to 275 ps at SS from the extracted layout, and 63.2 ps of skew over registers and
+macros. The plan was reviewed before its first run (design review, rows C1 to C12). The route stage of r7 needed no
+repair except on the one setup path and the slew misses: hold passed at every corner in both modes.
 
-Run r7 (`make signoff` from a clean checkout of commit 97c496f, with the route fixes of commits 8b9d2d9 to e38fc56
-pulled into its clone) was in detailed routing when this was written; its figures are not in the table. The hand-off
-views, their checks (`make spine-check`, `make model-check`) and the integration notes are in place but were tried
-only on a routed database of the earlier tree (integration notes). RTL is frozen at commit e52d668.
+The repair stage after routing was split so that the changed nets are routed in a fresh process
+(`make eco_route`). It repaired r7's misses by its own estimate, but the fresh process then read 819,546 violations
+in its first pass with the unchanged wires kept, as the in-session route of r2 had, so the cause is not the session
+and it was stopped (run r7 record). A fourth attempt at the trunk rule, the trunk routed alone before every other
+net, reached zero violations but crashed the router on the nets held as special; r7's route with the designed tree
+on twin guides cut the trunk shapes off M6/M7 from 1,709 to 542. The hand-off views in `views/` were built from r7's
+final database (the best routed database, not signed off), and the integration notes quote figures of an earlier
+test database where they say so. RTL is frozen at commit e52d668.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 943 ps at SS, uncertainty 28 ps, 5% OCV | +2.8 ps at SS, +146 ps at TT, +206 ps at FF (r3 without the repair stage: -15.8 ps at SS) | r5 |
-| hold | at FF, uncertainty 8 ps | +3.8 ps at FF, +8.3 ps at SS (r3: -0.6 ps at FF) | r5 |
-| shift mode | 10 ns, both clocks from the tester | setup +702 ps and hold +8.3 ps at SS, hold +3.8 ps at FF | r5 |
-| core skew | 80 ps, macros included | 63.9 ps (own script, registers and macros); sign-off clock skew 48 ps | r5 |
-| macro clock | at most 30 ps early | 2.0 ps late to 29.8 ps early against the flops that feed them | r5 |
-| macro input hold | at most one delay cell per input | one delay cell at most on every input (476 chains merged by the repair stage; 440 inputs over in r3) | r5 |
+| core clock, setup | 943 ps at SS, uncertainty 28 ps, 5% OCV | -5.5 ps at SS on 1 of 21,520 endpoints (missed), +152 ps at TT, +207 ps at FF | r7 |
+| hold | at FF, uncertainty 8 ps | +6.2 ps at FF, +22.5 ps at TT, +33.6 ps at SS | r7 |
+| shift mode | 10 ns, both clocks from the tester | setup +713 ps at SS; hold +4.4 ps at FF, +9.0 ps at SS | r7 |
+| core skew | 80 ps, macros included | 63.2 ps over 9,513 registers and macros (own script, extracted) | r7 |
+| clock insertion | about 250 ps at SS (the plan of the designed tree) | 211 to 275 ps at SS, 353 clock buffers, 194 trunk nets | r7 |
+| macro clock | 0 to 30 ps early against the flops that feed it | 1.4 to 19.3 ps early on 7 macros; 6 macros 4.5 to 16.7 ps late (missed) | r7 |
+| macro input hold | at most one delay cell per input | 214 of 1,526 inputs behind more than one hold cell (missed): the repair stage, which merges them, could not be routed | r7 |
 | hit latency | 6 cycles at most | 6 | bench, e52d668 |
 | hit throughput | 1000 triangles per 1000 cycles | 1000 | bench, e52d668 |
 | decode time | 8 cycles (two lanes) | 8 | bench, e52d668 |
-| outline | 2:1 at 52% starting utilization | die 292.864 x 146.432 um, core 290.682 x 144.18 um (41,911 um2), 51.92% at floorplan, 54.3% routed | r5 |
-| instances | about 50,000 plus 13 macros | 43,221 cells synthesized, 51,754 placed cells routed | r5 |
-| SLVT share | 25% of instances at most | 0% (LVT and RVT only) | r5 |
-| static IR drop | 3% per rail | 2.60% (18.2 mV) at 85.7 mW from the workload | r5 |
-| DRC, LVS | no class beyond a stock block's | r5: 28,600 DRC markers beyond a stock block's and 46 shapes missing from the GDS (missed); r3: DRC 0 (53,957 stock markers), LVS clean | r5, r3 |
-| rule check | zero trunk, padding and reserved-track faults | trunk shapes off M6/M7 1,709 (missed), padding 0, reserved tracks 0, abstract 0 | r5 |
-| scan shift, four-state reset | every chain shifts; no control output unknown | 17 chains pass without delays and with SDF delays at FF and SS; reset passes on the final netlist | r5 |
+| outline | 2:1 at 52% starting utilization | die 292.864 x 146.432 um, core 41,911 um2, 51.92% at floorplan, 53.38% routed | r7 |
+| SLVT share | 25% of instances at most | 0% (LVT and RVT only) | r7 |
+| static IR drop | 3% per rail | VDD 2.38%, VSS 2.60% | r7 |
+| slew and clock slew | Liberty and sign-off limits | 79 clock-gate SE pins over 320 ps at SS (missed); one clock pin at 60.45 ps at TT (missed) | r7 |
+| routing, LVS | clean | routing clean, LVS clean (each failed only on a pending row that no longer applies) | r7 |
+| DRC | no class beyond a stock block's | see the run r7 record | r7 |
+| rule check | zero trunk, padding and reserved-track faults | trunk shapes off M6/M7 542 (missed), padding 0, reserved tracks 0, abstract 0 | r7 |
+| scan shift, four-state reset | every chain shifts; no control output unknown | 17 chains pass without delays and with SDF delays at FF and SS; reset passes on the final netlist | r7 |
 
-Run r1 is commit ae452fe through every stage; run r2 repeats its routing with the hooks of commit 6dbdb14 and the
-fix of the next commit. Run r3 is `make signoff` from a clean checkout of commit 9ccbb1a; runs r4 and r5 continue its
-clone from the clock tree on (see State).
+Runs r1 to r5 and b1 are described in `runs/`. Run r7's figures come from its `signoff run` and the project's
+scripts on its final database; run r5 (the balanced tree with the in-session repair route) met setup and hold but
+failed routing, DRC and LVS.
 
 `LANES` is 2. The first full synthesis (run p1) gave 43,281 cells with the 13 macros and 96 clock gates.
 
