@@ -25,8 +25,8 @@ clean checkout of commit 97c496f, with the route fixes of commits 8b9d2d9 to e38
 through the final stage and `signoff run` on the route stage's database without the repair stage (see below). It
 ended SIGNOFF FAIL on `slack` (one endpoint 5.5 ps short at SS), `electrical` (79 clock-gate SE pins over the
 slew limit and one scan input without a port buffer) and `clocks` (one clock pin 0.45 ps over 60 ps at TT).
-`routing` and `lvs` passed apart from their pending rows of r5, which no longer apply; every other check that ran
-passed. The misses stand in `signoff/pending` with their causes.
+`routing`, `drc` and `lvs` passed apart from their pending rows of r5, which no longer apply, and `record` failed
+because the figures had moved from r5's; every other check that ran passed (22 in all). The misses stand in `signoff/pending` with their causes.
 
 The core clock tree is now built by script from the floorplan (specification, Clock tree): a root, two spines, taps
 by column, groups, and leaf drivers that are buffers or cloned clock gates, with the macros on a branch of the same
@@ -60,8 +60,7 @@ test database where they say so. RTL is frozen at commit e52d668.
 | SLVT share | 25% of instances at most | 0% (LVT and RVT only) | r7 |
 | static IR drop | 3% per rail | VDD 2.38%, VSS 2.60% | r7 |
 | slew and clock slew | Liberty and sign-off limits | 79 clock-gate SE pins over 320 ps at SS (missed); one clock pin at 60.45 ps at TT (missed) | r7 |
-| routing, LVS | clean | routing clean, LVS clean (each failed only on a pending row that no longer applies) | r7 |
-| DRC | no class beyond a stock block's | see the run r7 record | r7 |
+| routing, DRC, LVS | clean, no DRC class beyond a stock block's | routing clean, DRC nothing beyond a stock block's (53,095 stock markers in 16 rules), LVS clean; each failed only on a pending row of r5 that no longer applies | r7 |
 | rule check | zero trunk, padding and reserved-track faults | trunk shapes off M6/M7 542 (missed), padding 0, reserved tracks 0, abstract 0 | r7 |
 | scan shift, four-state reset | every chain shifts; no control output unknown | 17 chains pass without delays and with SDF delays at FF and SS; reset passes on the final netlist | r7 |
 
