@@ -108,7 +108,7 @@ pytest, Debian's `rumur` for `make model`, and the klayout Python module (`$PYTH
 | `make picture` | the layout picture of the final GDS (`build/figures/routed.png`, drawn by klayout off screen without the VDD and VSS shapes, M8, M9 and vias, and cut to 64 colours), copied by hand into `runs/` for a recorded run; `PICTURE_GDS=...` draws another stream file |
 | `make trunk-picture` | the core_clk trunk of the final database (`build/figures/trunk.png`) on the outline and macros, one colour per layer, with trunk routing below M6 drawn enlarged; `PICTURE_DB=...` reads another database |
 | `make bench`, `make mutants` | the sign-off function checks alone |
-| `make model` | the Murphi protocol models (about ten minutes, outside ci) |
+| `make model` | the Murphi protocol models (17 minutes on a loaded machine, outside ci) |
 | `make figures-cases`, `make rule-check-cases`, `make scan-check-cases`, `make reset-x-cases`, `make spine-check-cases`, `make model-check-cases`, `make picture-cases` | each project check run on its bad copies, which must fail |
 
 Give every flow target the same `NUM_CORES` (8 for the recorded runs). A stage reruns when the content of its
