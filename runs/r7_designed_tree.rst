@@ -101,7 +101,12 @@ The final stage took about seven minutes. ``signoff run`` then read (the checks 
     SIGNOFF FAIL glc (not signed off): 22 passed; failed: routing, drc, lvs, slack, clocks, electrical, record
 
 Routing, DRC and LVS are therefore clean on the designed tree's route; they failed only on the pending rows of run
-r5, which are now removed.
+r5, which are now removed. A second run, ``signoff run --record`` on the same build with the pending rows of this
+commit (slack, electrical, clocks and the rule check), read::
+
+    SIGNOFF OPEN glc (not signed off): 25 passed; open: slack, clocks, electrical
+
+and wrote ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1

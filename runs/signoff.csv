@@ -1,18 +1,19 @@
 name,figure,value
 glc,bench_decode_cycles,8
+glc,bench_encoded_hit_latency_cycles,28
 glc,bench_hit_latency_cycles,6
 glc,bench_hit_latency_decode_cycles,18
 glc,bench_hit_triangles_per_kcycle,1000
-glc,cell_area_um2,7684.43
+glc,cell_area_um2,7448.32
 glc,core_area_um2,41910.5
 glc,die_area_um2,42884.7
 glc,excepted_endpoints,641
 glc,exceptions,14
-glc,hold_slack_ns,0.003759
+glc,hold_slack_ns,0.00436
 glc,max_delays_ns,0.943
 glc,period_ns,0.943
-glc,power_mw,85.7007
-glc,setup_slack_ns,0.002779
+glc,power_mw,84.678
+glc,setup_slack_ns,-0.005492
 glc,synth_cells,43221
-glc,timed_endpoints,42425
-glc,wire_length_um,563009
+glc,timed_endpoints,43915
+glc,wire_length_um,558770

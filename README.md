@@ -24,7 +24,9 @@ It is **not signed off**, and release 1.0 is not made. The latest full sign-off 
 clean checkout of commit 97c496f, with the route fixes of commits 8b9d2d9 to e38fc56 pulled into its clone, taken
 through the final stage and `signoff run` on the route stage's database without the repair stage (see below). It
 ended SIGNOFF FAIL on `slack` (one endpoint 5.5 ps short at SS), `electrical` (79 clock-gate SE pins over the
-slew limit and one scan input without a port buffer) and `clocks` (one clock pin 0.45 ps over 60 ps at TT).
+slew limit and one scan input without a port buffer) and `clocks` (one clock pin 0.45 ps over 60 ps at TT). A
+second `signoff run --record` on the same build, with these three listed in `signoff/pending` and r5's stale rows
+removed, ended SIGNOFF OPEN with 25 checks passed and wrote `runs/signoff.csv`.
 `routing`, `drc` and `lvs` passed apart from their pending rows of r5, which no longer apply, and `record` failed
 because the figures had moved from r5's; every other check that ran passed (22 in all). The misses stand in `signoff/pending` with their causes.
 
