@@ -24,18 +24,20 @@ It is **not signed off**, and release 1.0 is not made. The latest full sign-off 
 clean checkout of commit 97c496f, with the route fixes of commits 8b9d2d9 to e38fc56 pulled into its clone, taken
 through the final stage and `signoff run` on the route stage's database without the repair stage (see below). It
 ended SIGNOFF FAIL on `slack` (one endpoint 5.5 ps short at SS), `electrical` (79 clock-gate SE pins over the
-slew limit and one scan input without a port buffer) and `clocks` (one clock pin 0.45 ps over 60 ps at TT). A
-second `signoff run --record` on the same build, with these three listed in `signoff/pending` and r5's stale rows
-removed, ended SIGNOFF OPEN with 25 checks passed and wrote `runs/signoff.csv`.
-`routing`, `drc` and `lvs` passed apart from their pending rows of r5, which no longer apply, and `record` failed
-because the figures had moved from r5's; every other check that ran passed (22 in all). The misses stand in `signoff/pending` with their causes.
+slew limit and one scan input without a port buffer) and `clocks` (one clock pin 0.45 ps over 60 ps at TT). `routing`, `drc` and `lvs` passed apart from their pending rows of r5, which no longer apply, and `record` failed
+because the figures had moved from r5's; every other check that ran passed (22 in all). A second
+`signoff run --record` on the same build, with the three misses listed in `signoff/pending` and r5's stale rows
+removed, ended SIGNOFF OPEN with 25 checks passed and wrote `runs/signoff.csv`. The misses stand in
+`signoff/pending` with their causes. At the current commit, `make signoff` runs the repair stage and its route
+after the route stage; that route did not finish in r7, so the one-command rebuild of this state was not completed.
 
 The core clock tree is now built by script from the floorplan (specification, Clock tree): a root, two spines, taps
 by column, groups, and leaf drivers that are buffers or cloned clock gates, with the macros on a branch of the same
 trunk and no delay chains. In r7 it has 353 clock buffers and 194 trunk nets (r5: 2,147 balancing cells and 2,549
 trunk nets), an insertion of 211 to 275 ps at SS from the extracted layout, and 63.2 ps of skew over registers and
 macros. The plan was reviewed before its first run (design review, rows C1 to C12). The route stage of r7 needed no
-repair except on the one setup path and the slew misses: hold passed at every corner in both modes.
+repair except on one setup path, the slew misses, the macro inputs behind more than one hold cell and the six
+macros clocked after their flops: hold passed at every corner in both modes.
 
 The repair stage after routing was split so that the changed nets are routed in a fresh process
 (`make eco_route`). It repaired r7's misses by its own estimate, but the fresh process then read 819,546 violations
