@@ -34,6 +34,7 @@ ci-function: model-test reset-x-rtl
 
 ci-flow: flow-ci
 	$(MAKE) early
+	$(MAKE) vt-swap-check
 
 ci:
 	$(MAKE) -j 2 --output-sync=target ci-function ci-flow

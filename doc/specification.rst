@@ -389,11 +389,11 @@ group          ``BUFx12f``, one for up to eight leaf drivers within   about 160
                48 um
 leaf driver    ``BUFx3`` or ``BUFx6f`` for up to 20 free registers    about 980
                within 24 um, or a clock gate (``ICGx2`` to
-               ``ICGx4``) for up to 12 of its own registers within
+               ``ICGx4``) for up to 10 of its own registers within
                24 um
-macro tap      ``BUFx6f`` under each half of the macro row, fed       2
-               from the spine
-macro group    ``BUFx3`` for two macros within 72 um                  8
+macro tap      ``BUFx6f`` or ``BUFx12f`` under each half of the macro   2
+               row, fed from the spine
+macro group    ``BUFx3`` to ``BUFx12f`` for two macros within 72 um      8
 macro leaf     ``BUFx4`` to ``BUFx12f`` beside each macro clock pin   13
 =============  =====================================================  ============
 
@@ -405,15 +405,28 @@ for its size. Macro clock pins lie on a branch of the same trunk, at the same de
 as the registers. The ring clock is small (196 sinks), and the tree builder builds
 its tree from the port.
 
-Skew is trimmed where it arises, by cell size. Each group buffer, and then each leaf
-driver, takes the next faster cell when its registers arrive more than a tolerance
-(8 ps for groups, 6 ps for leaves) after the median register leaf, and the next
-slower one when they arrive that much earlier. The sizes run in order of delay at
+Skew is trimmed where it arises, by cell size. Each macro tap, then each group
+buffer, and then each leaf driver, takes the next faster cell when its sinks arrive
+more than a tolerance (6 ps for macro taps and leaves, 8 ps for groups) after its aim,
+and the next slower one when they arrive that much earlier. A register driver aims at
+the median register leaf. The sizes run in order of delay at
 the loads met here (``BUFx3``, ``BUFx6f``, ``BUFx12f`` and ``ICGx2``, ``ICGx3``,
 ``ICGx4``), because ``BUFx4`` and ``BUFx8`` are slower than the size below them. No
 driver goes below the size that its load needs to keep the slew at a register clock
-pin under 60 ps at TT. A macro leaf aims at 15 ps ahead of the mean arrival at the
-registers that feed its macro. No delay cell is added to the tree.
+pin under 60 ps at TT. A macro's leaf, group and tap aim at 18 ps ahead of the mean
+arrival at the registers that feed the macro (a group or tap at the mean of its
+macros' aims). No delay cell is added to the tree.
+
+Two changes follow run r7. There a clock gate drove up to 12 registers, and one
+``ICGx4`` with 12 registers over 24 um gave 60.45 ps at a clock pin at TT, so a gate
+now drives 10 at most. Only the macro leaves aimed at the macro lead, and five macros
+stayed 4 to 13 ps after their feeders by the placement estimate with their leaves at
+the largest size, behind macro taps that were never sized; the macro taps and groups
+now aim at the macros too. On run r7's global-routed database the placement estimate
+of each macro's lead was within 4.1 ps of the lead read by the skew script on the
+final database with the final stage's extraction, for 11 of the 13 macros, and
+11.3 ps larger at most, and 3 ps larger on average; the aim of 18 ps (15 ps in run
+r7) puts the routed leads near the middle of the window.
 
 The trunk is every net from the port down to the nets that feed leaf drivers, clock
 gates included (see Clock trunk), about 190 nets.
@@ -443,57 +456,57 @@ registers, and the gate's own enable setup (about 87 ps at SS) on top. Every ena
 that reaches a cloned gate also fans out to all of its copies. The repair after the
 tree buffers these paths.
 
-Repairs after routing
----------------------
+Repairs before and after routing
+--------------------------------
 
-The last timing and slew misses are repaired on the routed database by a scripted
-stage (``make eco``, ``flow/scripts/eco.tcl``). It reads the routed and filled
-database, so it can run again without a new detailed route, and writes the database
-that the final stage reads.
+The block is repaired to margin before the detailed route, so that the route stage
+meets timing and the electrical limits by itself, and the stage after routing changes
+no wire.
 
-The stage removes the fill, puts the reserved-track obstructions back, extracts the
-parasitics with the kit's rules and reads them for each corner, and reads the
-project SDC with the tree built, in the order sign-off uses. Its slack then equals
-sign-off's (run r2: setup -19.4 ps and TNS -82.2 ps at SS, hold +1.4 ps at FF, and
-the same pin 0.65 ps over the slew limit). The repairs follow in this order.
+On the flow of commit 6a2073a (run b1, run r3's flow again), the repair after global
+routing left setup at +0.03 ps at SS and hold at +15.0 ps, and the extraction of the
+routed block read -12.8 ps of setup at SS and +1.1 ps of hold at FF: the estimates
+are about 13 ps optimistic on both. Run r7, repaired with 0 ps of setup margin, missed
+setup by 5.5 ps after routing, and 79 clock-gate SE pins that the global-route
+estimate held under 320 ps read up to 368 ps (15% over) once extracted. The repairs
+after the tree and after global routing therefore run with these margins
+(``flow/config.mk``).
 
 =====================  ==========================================================
-repair                 setting
+repair                 margin
 =====================  ==========================================================
-slew and capacitance   20% margin on the limits
-setup                  30 ps margin at SS, no buffer removed
-hold                   8 ps margin
-macro input hold       every input behind more than one hold cell, hold buffers of
-                       the step before included, gets exactly one ``HB`` delay cell
-                       in place of its chain, to a 10 ps margin
+setup                  20 ps at SS (tree and global route)
+hold                   15 ps at FF (tree and global route)
+slew and capacitance   20% on the limits (placement and global route)
+macro input hold       after the global-route repair, every macro input behind more
+                       than one hold cell gets exactly one ``HB`` delay cell in place
+                       of its chain, to the 15 ps hold margin
+                       (``flow/scripts/grt_post.tcl``, ``macro_hold.tcl``)
 =====================  ==========================================================
 
-New and resized cells are then legalized with every other cell locked, and the
-global route is updated for the changed nets. Only the changed nets lose their
-wires. The stage writes this database, and the detailed route of those nets runs in
-a process of its own (``make eco_route``, ``flow/scripts/eco_route.tcl``), with the
-trunk held as fixed shapes, as in the route stage. The reserved tracks are then
-released, fill is placed again, and the slack is read once more from a fresh
-extraction.
+Every data port meets a buffer and nothing else (``flow/scripts/grt_pre.tcl``): in
+run r7 placement had left ``scan_in[9]`` without one.
 
-The repair after the tree and after global routing works on estimates. On the flow of
-commit 6a2073a (run r3's flow, rerun in this session), the repair after global routing
-left setup at +0.03 ps at SS and hold at +15.0 ps, and the extraction of the routed
-block read -12.8 ps of setup at SS and +1.1 ps of hold at FF. The estimates are
-therefore about 13 ps optimistic on both, which is the margin the tree and global
-route repairs need for the route stage to land within the signed-off limits. The
-repairs of run r7 still ran with 0 ps of setup margin and 15 ps of hold margin.
+The stage after routing (``make eco``, ``flow/scripts/eco.tcl``) reads the routed and
+filled database, extracts the parasitics with the kit's rules and reads them for each
+corner, and reads the project SDC with the tree built, in the order sign-off uses; on
+run r7's route its slack equalled sign-off's (setup -5.5 ps at SS). It then swaps the
+threshold flavour of cells on the setup paths still short of a 10 ps margin
+(``repair_timing -sequence vt_swap``). An LVT and an RVT cell of one function share
+their layout and pins, and the stage stops if any swapped cell differs in size or pin
+shapes, so every wire stays valid and nothing is routed again. On run r7's routed
+database it swapped 10 cells and took setup at SS from -5.5 ps to +10.8 ps, hold
+unchanged. Hold, slew and capacitance misses that the extraction finds are reported
+and left to sign-off.
 
-In runs r4 and r5 the detailed route ran inside the repair session, on every net of
-the block. The router reported a clean result, yet sign-off found 34,015 routing
-violations, 28,600 DRC markers beyond a stock block's and 46 M2 shapes of the
-database missing from the GDS, where the route stage's own route (run r3) was clean.
-The route was therefore moved into a process of its own. In run r7 that process, with
-every unchanged wire kept, read 819,546 violations in its first pass, about as many
-as the in-session route had read on run r2's database, so the session is not the
-cause: the router finds the route stage's own wires in violation once they are read
-back from the database. The cause was not found, and the repair route is a listed
-miss.
+An incremental detailed route of repaired nets was tried three ways and is no longer
+part of the flow. In runs r4 and r5 it ran inside the repair session on every net of
+the block; the router reported a clean result, yet sign-off found 34,015 routing
+violations, 28,600 DRC markers beyond a stock block's and 46 M2 shapes of the database
+missing from the GDS, where the route stage's own route (run r3) was clean. In run r7
+it ran in a process of its own with every unchanged wire kept, and read 819,546
+violations in its first pass, about as many as the in-session route had read on run
+r2's database. The cause was not found.
 
 Floorplan
 ---------
@@ -748,8 +761,8 @@ large, less the OCV on the clock paths that the macro and its earliest feeding
 register do not share. A macro can therefore be clocked a few picoseconds after its
 earliest feeder at FF, and a register that feeds a macro input directly needs more
 than one ``HB`` delay cell (about 40 ps at FF) on that input. The repair after
-routing merges every chain into one delay cell where that meets hold, and the skew
-script reports every input that is left with more than one.
+global routing merges every chain into one delay cell where that meets hold, and the
+skew script reports every input that is left with more than one.
 
 Sizing parameter
 ----------------

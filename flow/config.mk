@@ -91,5 +91,13 @@ export POST_DETAIL_ROUTE_TCL = $(GLC_SCRIPTS)/release_tracks.tcl
 export PRE_FINAL_REPORT_TCL = $(GLC_SCRIPTS)/final_pre.tcl
 
 # repair
+# Global-route estimates read setup and hold about 13 ps better than the
+# routed, extracted block (run b1), and run r7 missed setup by 5.5 ps after a
+# global-route repair to 0 ps. The margins cover that gap, so that the route
+# stage itself meets timing. Slew and capacitance get a 20% margin at global
+# route for the same reason: 79 clock-gate SE pins read up to 15% over the limit
+# after routing in run r7.
 export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 20
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20

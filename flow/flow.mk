@@ -58,14 +58,12 @@ place: global_place
 GLC_CTS_INPUTS = $(GLC_STAMPS)/place $(GLC_SDC_USED) $(addprefix $(GLC_SCRIPTS)/,rules.tcl cts_pre.tcl \
   clock_tree.tcl trunk.tcl trunk_layers.tcl scan_stitch.tcl cts_post.tcl)
 GLC_GRT_INPUTS = $(GLC_STAMPS)/cts $(addprefix $(GLC_SCRIPTS)/,rules.tcl grt_pre.tcl \
-  trunk.tcl grt_post.tcl)
+  trunk.tcl macro_hold.tcl grt_post.tcl)
 GLC_ROUTE_INPUTS = $(GLC_STAMPS)/grt $(GLC_SCRIPTS)/release_tracks.tcl
-GLC_ECO_INPUTS = $(GLC_STAMPS)/route $(GLC_SDC_USED) $(addprefix $(GLC_SCRIPTS)/,rules.tcl \
-  trunk.tcl macro_hold.tcl release_tracks.tcl eco.tcl)
-GLC_ECO_ROUTE_INPUTS = $(GLC_STAMPS)/eco $(addprefix $(GLC_SCRIPTS)/,release_tracks.tcl eco_route.tcl)
-GLC_FINAL_INPUTS = $(GLC_STAMPS)/eco_route $(GLC_SCRIPTS)/final_pre.tcl
+GLC_ECO_INPUTS = $(GLC_STAMPS)/route $(GLC_SDC_USED) $(addprefix $(GLC_SCRIPTS)/,vt_swap.tcl eco.tcl)
+GLC_FINAL_INPUTS = $(GLC_STAMPS)/eco $(GLC_SCRIPTS)/final_pre.tcl
 
-.PHONY: grt route eco eco_route final
+.PHONY: grt route eco final
 
 cts: place
 	$(call glc_stage,cts,$(GLC_CTS_INPUTS),do-4_1_cts do-4_cts)
@@ -76,19 +74,15 @@ grt: cts
 route: grt
 	$(call glc_stage,route,$(GLC_ROUTE_INPUTS),do-5_2_route do-5_3_fillcell)
 
-# repairs on the routed database
-# eco.tcl reads 5_3_fillcell.odb and writes 5_4_eco.odb with the changed nets
-# unrouted, so the stage can run again on the same routed database. Their
-# detailed route runs in a fresh process, as the flow's route step does, and
-# writes 5_route.odb for the final stage.
+# repair on the routed database
+# eco.tcl reads 5_3_fillcell.odb, swaps the threshold flavour of cells on setup
+# paths that the extraction finds short (the layout and pins stay, so no wire
+# changes) and writes 5_route.odb for the final stage.
 eco: route
 	$(call glc_stage,eco,$(GLC_ECO_INPUTS),run RUN_SCRIPT=$(GLC_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 
-eco_route: eco
-	$(call glc_stage,eco_route,$(GLC_ECO_ROUTE_INPUTS),run RUN_SCRIPT=$(GLC_SCRIPTS)/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route)
-
 # final report, netlist and GDS
-final: eco_route
+final: eco
 	$(call glc_stage,final,$(GLC_FINAL_INPUTS),do-finish do-gds)
 
 # checks of the placed database

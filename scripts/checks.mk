@@ -234,3 +234,9 @@ model-check-cases:
 	  fi; \
 	done; \
 	exit $$status
+
+# the threshold-swap rule of the repair after routing: every RVT cell has an
+# LVT twin of the same layout, and cells of another size or other pins are refused
+.PHONY: vt-swap-check
+vt-swap-check:
+	FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit $(CHECKS_ROOT)/tests/cases/vt_swap_check.tcl

@@ -326,12 +326,15 @@ proc glc_tree_report {label} {
 }
 
 # skew trim
-# Skew is trimmed where it arises, by the size of the group buffers first and
-# then by the size of each leaf driver, never below the size that its load
-# needs. A driver whose registers arrive later than the median register leaf by
-# more than the tolerance gets the next faster cell, and an earlier one the
-# next slower. A macro leaf aims at the given lead ahead of the mean arrival at
-# the registers that feed the macro.
+# Skew is trimmed where it arises, by the size of the macro taps first, then of
+# the group buffers, and then of each leaf driver, never below the size that
+# its load needs. A driver whose sinks arrive later than its aim by more than
+# the tolerance gets the next faster cell, and an earlier one the next slower.
+# A register driver aims at the median register leaf, and a macro's drivers at
+# the given lead ahead of the mean arrival at the registers that feed the
+# macro. In run r7 only the macro leaves aimed so, and five macros stayed 4 to
+# 13 ps late by the placement estimate, their leaves at the largest size behind
+# a macro tap that was never sized.
 proc glc_driver_above {inst} {
   set input [$inst findITerm [expr {[$inst findITerm GCLK] ne "NULL" ? "CLK" : "A"}]]
   foreach iterm [[$input getNet] getITerms] {
@@ -409,28 +412,47 @@ proc glc_trim {level tolerance macro_lead passes} {
     set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 
     # mean arrival below each driver of the level, and its target
+    # A register driver aims at the median register leaf. A macro's drivers
+    # (its leaf, its group and its tap) aim at the macro's lead ahead of the
+    # registers that feed it, a group or tap at the mean of its macros' aims.
     array unset total
     array unset count
     array unset target
+    array unset aim
+    array unset aims
     foreach leaf $leaves {
       lassign $leaf driver macro arrival pins
-      if {$level eq "group"} {
-        set driver [glc_driver_above $driver]
-        if {$driver eq "" || ![string match *_group_* [$driver getName]]} {
-          continue
-        }
-      }
-      set name [$driver getName]
-      set total($name) [expr {[info exists total($name)] ? $total($name) + $arrival * $pins : $arrival * $pins}]
-      incr count($name) $pins
-      if {$macro && $level eq "leaf"} {
+      set macro_target ""
+      if {$macro} {
         set feeders ""
         foreach iterm [[glc_output_net $driver] getITerms] {
           if {[[[$iterm getInst] getMaster] isBlock]} {
             set feeders [glc_macro_feeders [$iterm getInst]]
           }
         }
-        set target($name) [expr {($feeders eq "" ? $median : $feeders) - $macro_lead}]
+        set macro_target [expr {($feeders eq "" ? $median : $feeders) - $macro_lead}]
+      }
+      if {$level eq "group"} {
+        set driver [glc_driver_above $driver]
+        if {$driver eq "" || ![string match *_group_* [$driver getName]]} {
+          continue
+        }
+      } elseif {$level eq "macro_tap"} {
+        if {!$macro} {
+          continue
+        }
+        set driver [glc_driver_above [glc_driver_above $driver]]
+        if {$driver eq "" || ![string match clock_macro_tap_* [$driver getName]]} {
+          continue
+        }
+      }
+      set name [$driver getName]
+      set total($name) [expr {[info exists total($name)] ? $total($name) + $arrival * $pins : $arrival * $pins}]
+      incr count($name) $pins
+      if {$macro} {
+        set aim($name) [expr {[info exists aim($name)] ? $aim($name) + $macro_target : $macro_target}]
+        incr aims($name)
+        set target($name) [expr {$aim($name) / $aims($name)}]
       } elseif {![info exists target($name)]} {
         set target($name) $median
       }

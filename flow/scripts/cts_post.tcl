@@ -9,8 +9,12 @@ glc_tree_report built
 # database, or the estimator stops on an inconsistent state.
 estimate_parasitics -placement
 source [file join $scripts trunk_layers.tcl]
-glc_trim group 8 15 3
-glc_trim leaf 6 15 4
+# Macros aim at 18 ps ahead of their feeders: on run r7 the extracted lead was
+# 3 ps smaller than the placement estimate on average, so the routed leads land
+# near the middle of the 0 to 30 ps window.
+glc_trim macro_tap 6 18 2
+glc_trim group 8 18 3
+glc_trim leaf 6 18 4
 detailed_placement
 glc_tree_report trimmed
 

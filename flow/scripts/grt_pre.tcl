@@ -45,26 +45,27 @@ foreach net [$block getNets] {
 }
 puts "grt_pre: non-default rule taken off $cleared clock nets"
 
-# scan outputs behind a buffer
-# The second stitch can leave a chain's last flop driving its scan_out pin and
-# functional logic on one net. Such a port gets a buffer of its own.
+# ports behind a buffer
+# Every data port meets a buffer and nothing else. The second stitch can leave
+# a chain's last flop driving its scan_out pin and functional logic on one net,
+# and in run r7 scan_in[9] met its first flop directly, since placement had
+# left that short net without a buffer.
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-set buffered 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT" || ![string match scan_out* [$bterm getName]]} {
-    continue
-  }
+proc glc_port_buffered {bterm} {
   set net [$bterm getNet]
-  set loads 0
-  set driver_is_buffer 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver_is_buffer [string match BUF* [[[$iterm getInst] getMaster] getName]]
-    } else {
-      incr loads
-    }
+  set others [$net getITerms]
+  if {[llength [$net getBTerms]] != 1 || [llength $others] != 1} {
+    return 0
   }
-  if {$loads == 0 && $driver_is_buffer} {
+  set iterm [lindex $others 0]
+  set pin [expr {[$bterm getIoType] eq "INPUT" ? "A" : "Y"}]
+  expr {[string match BUF* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq $pin}
+}
+set buffered {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getIoType] ni {INPUT OUTPUT}
+      || [$bterm getName] in {core_clk ring_clk} || [glc_port_buffered $bterm]} {
     continue
   }
   set name [string map {[ _ ] {}} [$bterm getName]]
@@ -72,17 +73,21 @@ foreach bterm [$block getBTerms] {
   set port_net [odb::dbNet_create $block ${name}_port]
   $bterm disconnect
   $bterm connect $port_net
-  [$buffer findITerm Y] connect $port_net
-  [$buffer findITerm A] connect $net
-  set pin [lindex [$bterm getBPins] 0]
-  set box [$pin getBBox]
-  $buffer setLocation [expr {[$box xMin] - 2000}] [$box yMin]
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm Y] connect $port_net
+    [$buffer findITerm A] connect $net
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [expr {max([$box xMin] - 2000, 0)}] [$box yMin]
   $buffer setPlacementStatus PLACED
-  incr buffered
+  lappend buffered [$bterm getName]
 }
 global_connect
 detailed_placement
-puts "grt_pre: $buffered scan outputs given a port buffer"
+puts "grt_pre: [llength $buffered] ports given a buffer: $buffered"
 
 # trunk on M6 and M7
 # Non-leaf clock nets take the clock range, and leaf nets the signal range.

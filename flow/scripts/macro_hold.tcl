@@ -146,6 +146,14 @@ proc glc_hold_fanout {inst} {
   return [lsort -unique $found]
 }
 
+# The resizer's commands stop on an inconsistent state (EST-0104) when nets
+# were edited directly since the last estimate and no extraction is read, as
+# at global route, so the whole block is estimated from placement again after
+# such edits.
+proc glc_refresh_parasitics {} {
+  estimate_parasitics -placement
+}
+
 proc glc_insert_delay_cell {pin cell} {
   sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins $pin \
     -buffer_name macro_hold -net_name macro_hold_net]
@@ -364,6 +372,7 @@ proc glc_merge_macro_hold_chains {margin} {
     dict set choice $name [lindex $cells $index]
   }
   set buffers {}
+  glc_refresh_parasitics
   dict for {name cell} $choice {
     set buffer [glc_insert_delay_cell [sta::find_pin $name] $cell]
     dict set buffers $name $buffer
@@ -382,10 +391,12 @@ proc glc_merge_macro_hold_chains {margin} {
   # delay cell from the net in front of the farthest hold cell of the chain,
   # which stays for its other loads. An odd number of inverters after that hold
   # cell is made up by a copy of the one nearest the source, placed at the
-  # source's driver. Inputs judged short of delay are tried too, since that
-  # judgement only bounds the delay removed.
+  # source's driver (beside the macro pin when the source is a port). Inputs
+  # judged short of delay are tried too, since that judgement only bounds the
+  # delay removed.
   set reasons {}
   set detached {}
+  set plans {}
   set serial 0
   foreach name [lsort [dict keys $unmerged]] {
     set pin [sta::find_pin $name]
@@ -410,17 +421,25 @@ proc glc_merge_macro_hold_chains {margin} {
       set driven [odb::dbNet_create $block macro_hold_inv_net$serial]
       [$inverter findITerm A] connect $source
       [$inverter findITerm Y] connect $driven
-    }
-    $iterm connect $driven
-    set buffer [glc_insert_delay_cell $pin [lindex $cells 0]]
-    if {$inverter ne ""} {
       set place [glc_net_driver $source]
-      if {$place eq ""} {
-        set place $buffer
+      if {$place ne ""} {
+        $inverter setLocation {*}[$place getLocation]
+      } else {
+        set box [$iterm getBBox]
+        $inverter setLocation [$box xMin] [$box yMin]
       }
-      $inverter setLocation {*}[$place getLocation]
       $inverter setPlacementStatus PLACED
     }
+    $iterm connect $driven
+    dict set plans $name [list $walk $source $net $inverter $driven]
+  }
+
+  # The pins are moved for all inputs first and the delay cells inserted after
+  # one estimate, since each estimate of the block takes seconds.
+  glc_refresh_parasitics
+  dict for {name plan} $plans {
+    lassign $plan walk source net inverter driven
+    set buffer [glc_insert_delay_cell [sta::find_pin $name] [lindex $cells 0]]
     lappend touched [$source getName] [$net getName] [$driven getName] [lindex [glc_cell_nets $buffer] 1]
     dict set detached $name [list $walk $source $net $inverter $buffer]
   }
@@ -541,6 +560,7 @@ proc glc_merge_macro_hold_chains {margin} {
   }
 
   # final sizes
+  glc_refresh_parasitics
   set short {}
   set used {}
   dict for {name buffer} $buffers {

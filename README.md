@@ -40,7 +40,7 @@ repair except on one setup path, the slew misses, the macro inputs behind more t
 macros clocked after their flops: hold passed at every corner in both modes.
 
 The repair stage after routing was split so that the changed nets are routed in a fresh process
-(`make eco_route`). It repaired r7's misses by its own estimate, but the fresh process then read 819,546 violations
+(`make eco_route`, since removed). It repaired r7's misses by its own estimate, but the fresh process then read 819,546 violations
 in its first pass with the unchanged wires kept, as the in-session route of r2 had, so the cause is not the session
 and it was stopped (run r7 record). A fourth attempt at the trunk rule, the trunk routed alone before every other
 net, reached zero violations but crashed the router on the nets held as special; r7's route with the designed tree
@@ -103,8 +103,8 @@ pytest, Debian's `rumur` for `make model`, and the klayout Python module (`$PYTH
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: reference-model tests, the reset X check on the RTL, `signoff --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, and `signoff --early` on the placed database |
-| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make eco_route`, `make final` | the flow into `build/flow`, stage by stage, to the final database and GDS (`eco` is the scripted repair of the routed database, `eco_route` routes its changed nets in a process of its own) |
+| `make ci` | the test command: reference-model tests, the reset X check on the RTL, `signoff --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff --early` on the placed database, and `make vt-swap-check` |
+| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow into `build/flow`, stage by stage, to the final database and GDS (`eco` is the scripted repair of the routed database: threshold swaps only, no new route) |
 | `make views` | the hand-off views in `build/views` from the final database (GDS, LEF abstract, Liberty at SS, FF and TT, netlist, SPEF per corner, SDC per mode, pin order, rule-check report); `make views-build GLC_VIEW_DB=...` makes them from another routed database |
 | `make views-commit` | copies the views that integration reads first (LEF, Liberty, pin order, rule-check report) from `build/views` into `views/` |
 | `make spine-check`, `make model-check` | the spine laid and routed across two instances of the abstract, and the timing model's port figures against the block's own timing at SS and FF |
@@ -113,6 +113,7 @@ pytest, Debian's `rumur` for `make model`, and the klayout Python module (`$PYTH
 | `make trunk-picture` | the core_clk trunk of the final database (`build/figures/trunk.png`) on the outline and macros, one colour per layer, with trunk routing below M6 drawn enlarged; `PICTURE_DB=...` reads another database |
 | `make bench`, `make mutants` | the sign-off function checks alone |
 | `make model` | the Murphi protocol models (17 minutes on a loaded machine, outside ci) |
+| `make vt-swap-check` | the threshold-swap rule of `make eco` on the kit's LEFs: every RVT cell has an LVT twin of the same size and pin shapes, and two cells of another size or other pins are refused (the check's own bad inputs) |
 | `make figures-cases`, `make rule-check-cases`, `make scan-check-cases`, `make reset-x-cases`, `make spine-check-cases`, `make model-check-cases`, `make picture-cases` | each project check run on its bad copies, which must fail |
 
 Give every flow target the same `NUM_CORES` (8 for the recorded runs). A stage reruns when the content of its
