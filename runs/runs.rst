@@ -160,3 +160,13 @@ standard-cell area at global placement, without the 14,923 um2 of macros.
      - see the r7 record
      - not measured
      - not measured
+   * - p7
+     - e52d668, flow of f682932 on run r7's placement and routed database
+     - tree and global route trials, and the repair after routing on r7's route (see p7_route_margins.rst)
+     - +18.1 (global route estimate, trial x3); +10.8 after the threshold swaps on r7's route (its own extraction)
+     - 0
+     - +15.0 (global route estimate, trial x3)
+     - not read
+     - not routed
+     - not measured
+     - not measured
