@@ -383,17 +383,17 @@ level          cell and place                                         count
 =============  =====================================================  ============
 root           ``BUFx16f`` in the middle of the band                  1
 spine          ``BUFx16f`` in the middle of each half of the band     2
-tap            ``BUFx12f`` for up to 12 groups of one of eight        19
+tap            ``BUFx12f`` for up to 12 groups of one of eight        22
                equal columns of the band
-group          ``BUFx12f``, one for up to eight leaf drivers within   about 160
+group          ``BUFx12f``, one for up to eight leaf drivers within   about 180
                48 um
-leaf driver    ``BUFx3`` or ``BUFx6f`` for up to 20 free registers    about 980
+leaf driver    ``BUFx3`` or ``BUFx6f`` for up to 20 free registers    about 1,160
                within 24 um, or a clock gate (``ICGx2`` to
                ``ICGx4``) for up to 10 of its own registers within
                24 um
-macro tap      ``BUFx6f`` or ``BUFx12f`` under each half of the macro   2
-               row, fed from the spine
-macro group    ``BUFx3`` to ``BUFx12f`` for two macros within 72 um      8
+macro tap      ``BUFx6f`` or ``BUFx12f`` under each half of the       2
+               macro row, fed from the spine
+macro group    ``BUFx3`` to ``BUFx12f`` for two macros within 72 um   8
 macro leaf     ``BUFx4`` to ``BUFx12f`` beside each macro clock pin   13
 =============  =====================================================  ============
 
@@ -429,7 +429,9 @@ final database with the final stage's extraction, for 11 of the 13 macros, and
 r7) puts the routed leads near the middle of the window.
 
 The trunk is every net from the port down to the nets that feed leaf drivers, clock
-gates included (see Clock trunk), about 190 nets.
+gates included (see Clock trunk), about 220 nets. The counts are those of run r8's
+tree stage (run r7, with up to 12 registers a gate: 19 taps, about 160 groups, 975
+leaf drivers, 194 trunk nets).
 
 Insertion and OCV
 ~~~~~~~~~~~~~~~~~

@@ -272,14 +272,16 @@ script                                 what it checks                           
 scan shift simulation                  a pattern shifted through each of the 17        ``scan-check``,
 (``scripts/scan_shift_check.py``)      chains comes out intact, chains traced from     ``scan-check-final``
                                        the netlist, none crossing a clock domain,
-                                       without delays and with SDF delays at FF and SS
+                                       without delays and with SDF delays at FF
+                                       and SS
 four-state reset simulation            in Icarus from an unknown start, no control     ``reset-x-check``
 (``scripts/reset_x_check.py``)         output is unknown after reset
 skew (``scripts/skew.tcl``)            skew over the register and macro clock pins of  ``skew``
                                        the core domain within 80 ps at SS, macros at
                                        most 30 ps ahead of the flops that feed them,
                                        delay cells on each macro input
-SLVT share (``scripts/slvt_share.py``) SLVT on at most 25% of instances               ``slvt-share``
+SLVT share                             SLVT on at most 25% of instances                ``slvt-share``
+(``scripts/slvt_share.py``)
 outline (``scripts/outline.py``)       2:1 outline on the 0.256 um grid, core area,    ``outline``
                                        utilization at floorplan and at the end
 floorplan check                        52% utilization within a point, 2:1 outline     in CI
@@ -299,6 +301,10 @@ timing model against the block         setup and hold at the inputs and clock to
 ``scripts/model_compare.py``)          beside the block's own timing; fails on an
                                        unreadable or missing figure file, or a figure
                                        the model lacks
+threshold-swap rule                    each RVT cell of the kit has an LVT twin of     ``vt-swap-check``
+(``tests/cases/vt_swap_check.tcl``)    the same size and pin shapes, so the repair     (in CI)
+                                       after routing keeps every wire; two cells of
+                                       another size or other pins are refused
 =====================================  ==============================================  ====================
 
 The skew script counts the clock pins of registers and macros. A clock gate's own
