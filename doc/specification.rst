@@ -646,20 +646,19 @@ extent on the other layer and a guide on every layer up to M7 over each pin for 
 via stack. The tree builder's double-spacing rule is taken off the clock nets,
 because it does not fit the three free M6 tracks of each four.
 
-Guides alone did not hold the trunk on M6 and M7. In runs r1 to r5 the detailed
-router, routing the trunk among every other net, left between 1,709 and 2,316 trunk
-shapes on M2 to M5. The trunk is therefore routed first and alone
-(``flow/scripts/trunk_route.tcl``), on its guides. Every other signal net is made
-special for that route, so the router reads it as fixed, and its guides are kept
-aside and put back afterwards. With M2 to M5 also blocked outside a window of 0.4 um
-around each trunk pin, each router pass took 14 minutes for the trunk alone and
-violations remained after two passes, so the blocking was left out. For the route of
-every other net (``flow/scripts/route.tcl``),
-each trunk net is made special and carries a copy of its wires as special shapes,
-because the router reroutes every regular net that it reads. Once that route ends
-the copies are removed and the trunk nets are regular again, with the wires of the
-first route, so that extraction, LVS and sign-off timing read them like any other
-net. The repair route after the repairs holds the trunk in the same way.
+Guides alone do not hold the trunk on M6 and M7: the detailed router, routing the
+trunk among every other net, steps onto M5 between M6 tracks. Runs r1 to r5 (the
+clock layer range, guides moved to M6 and M7, twin guides, on the balanced tree's
+2,549 trunk nets) left between 1,709 and 2,316 trunk shapes on M2 to M5, and run r7
+(twin guides on the designed tree's 194 trunk nets) 542. A fourth attempt routed the
+trunk first and alone, with every other signal net made special so that the router
+read it as fixed. With M2 to M5 also blocked outside a window of 0.4 um around each
+trunk pin, each router pass took 14 minutes for the trunk alone and violations
+remained after two passes. Without the blocking the trunk route reached zero
+violations in four passes, but the router then crashed writing pin access points for
+the nets held as special (signal 11 in ``dbITerm::setAccessPoint``, run r7 record).
+That attempt was removed, and the flow routes the trunk on its twin guides among
+every other net. The rule check's trunk count stays open (``signoff/pending``).
 
 Rule check
 ~~~~~~~~~~
