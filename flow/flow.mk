@@ -60,7 +60,7 @@ GLC_CTS_INPUTS = $(GLC_STAMPS)/place $(GLC_SDC_USED) $(addprefix $(GLC_SCRIPTS)/
 GLC_GRT_INPUTS = $(GLC_STAMPS)/cts $(addprefix $(GLC_SCRIPTS)/,rules.tcl grt_pre.tcl \
   trunk.tcl macro_hold.tcl grt_post.tcl)
 GLC_ROUTE_INPUTS = $(GLC_STAMPS)/grt $(GLC_SCRIPTS)/release_tracks.tcl
-GLC_ECO_INPUTS = $(GLC_STAMPS)/route $(GLC_SDC_USED) $(addprefix $(GLC_SCRIPTS)/,vt_swap.tcl eco.tcl)
+GLC_ECO_INPUTS = $(GLC_STAMPS)/route $(GLC_SDC_USED) $(addprefix $(GLC_SCRIPTS)/,port_nets.tcl vt_swap.tcl eco.tcl)
 GLC_FINAL_INPUTS = $(GLC_STAMPS)/eco $(GLC_SCRIPTS)/final_pre.tcl
 
 .PHONY: grt route eco final
@@ -75,9 +75,10 @@ route: grt
 	$(call glc_stage,route,$(GLC_ROUTE_INPUTS),do-5_2_route do-5_3_fillcell)
 
 # repair on the routed database
-# eco.tcl reads 5_3_fillcell.odb, swaps the threshold flavour of cells on setup
-# paths that the extraction finds short (the layout and pins stay, so no wire
-# changes) and writes 5_route.odb for the final stage.
+# eco.tcl reads 5_3_fillcell.odb, names each port's net after its port, swaps
+# the threshold flavour of cells on setup paths that the extraction finds short
+# (the layout and pins stay, so no wire changes) and writes 5_route.odb for the
+# final stage.
 eco: route
 	$(call glc_stage,eco,$(GLC_ECO_INPUTS),run RUN_SCRIPT=$(GLC_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 

@@ -2,6 +2,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set scripts [file dirname [info script]]
 set block [ord::get_db_block]
+source [file join $scripts port_nets.tcl]
+glc_name_port_nets
 
 # Repair on the routed block without routing again
 # The route stage is repaired to margin at the tree and at global route, so
