@@ -61,9 +61,10 @@ GLC_GRT_INPUTS = $(GLC_STAMPS)/cts $(addprefix $(GLC_SCRIPTS)/,rules.tcl grt_pre
   trunk.tcl macro_hold.tcl grt_post.tcl)
 GLC_ROUTE_INPUTS = $(GLC_STAMPS)/grt $(GLC_SCRIPTS)/release_tracks.tcl
 GLC_ECO_INPUTS = $(GLC_STAMPS)/route $(GLC_SDC_USED) $(addprefix $(GLC_SCRIPTS)/,port_nets.tcl vt_swap.tcl eco.tcl)
-GLC_FINAL_INPUTS = $(GLC_STAMPS)/eco $(GLC_SCRIPTS)/final_pre.tcl
+GLC_ENDS_INPUTS = $(GLC_STAMPS)/eco $(GLC_SCRIPTS)/wire_ends.py
+GLC_FINAL_INPUTS = $(GLC_STAMPS)/ends $(GLC_SCRIPTS)/final_pre.tcl
 
-.PHONY: grt route eco final
+.PHONY: grt route eco ends final
 
 cts: place
 	$(call glc_stage,cts,$(GLC_CTS_INPUTS),do-4_1_cts do-4_cts)
@@ -82,8 +83,15 @@ route: grt
 eco: route
 	$(call glc_stage,eco,$(GLC_ECO_INPUTS),run RUN_SCRIPT=$(GLC_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 
+# wire ends as the router drew them
+# wire_ends.py gives each short collinear path end of 5_route.odb the extension
+# that its metal has in the database, so that the DEF and the GDS streamed from it
+# draw the same metal (run r8: 49 wire ends on M2 missing from the GDS).
+ends: eco
+	$(call glc_stage,ends,$(GLC_ENDS_INPUTS),run RUN_SCRIPT=$(GLC_SCRIPTS)/wire_ends.py RUN_LOG_NAME_STEM=5_5_wire_ends)
+
 # final report, netlist and GDS
-final: eco
+final: ends
 	$(call glc_stage,final,$(GLC_FINAL_INPUTS),do-finish do-gds)
 
 # checks of the placed database
