@@ -33,7 +33,8 @@ def decode(wire):
         if op == D.PATH:
             ops.append((op, dict(layer=dec.getLayer(), type=dec.getWireType(), rule=None)))
         elif op == D.JUNCTION:
-            ops.append((op, dict(junction=dec.getJunctionValue(), type=dec.getWireType(), rule=None)))
+            ops.append((op, dict(junction=dec.getJunctionValue(), layer=dec.getLayer(), type=dec.getWireType(),
+                                 rule=None)))
         elif op == D.SHORT:
             ops.append((op, dict(junction=dec.getJunctionValue(), layer=dec.getLayer(),
                                  type=dec.getWireType(), rule=None)))
@@ -67,10 +68,9 @@ def fix_ends(ops, block):
     layer = None
     previous = None  # last point of the path and the op index that set it
     for index, (op, values) in enumerate(ops):
-        if op in (D.PATH, D.SHORT, D.VWIRE):
+        if op in (D.PATH, D.JUNCTION, D.SHORT, D.VWIRE):
+            # a branch starts on the layer of the point that it leaves
             layer = values["layer"]
-            previous = None
-        elif op == D.JUNCTION:
             previous = None
         elif op in (D.TECH_VIA, D.VIA):
             # the path goes on from the via on its other layer
