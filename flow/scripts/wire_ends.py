@@ -1,7 +1,7 @@
 """Wire ends written as the router drew them.
 
-The detailed router sometimes ends a path with a short collinear step after a
-pin point: a segment to point P, then a step of d < w/2 to the end point Q with
+The detailed router sometimes ends a path (or starts one) with a short collinear
+step after (before) a pin point: a segment to point P, then a step of d < w/2 to the end point Q with
 an extension e at Q (run r8: 49 such ends on M2, d = 3 nm, e = 0). The database
 draws each segment with its own half-width extension at P, so its metal reaches
 w/2 - d beyond Q, while DEF, and the GDS streamed from it, end the path at Q
@@ -66,13 +66,16 @@ def fix_ends(ops, block):
     """Extensions set at short collinear path ends; returns the count."""
     fixed = 0
     layer = None
-    previous = None  # last point of the path and the op index that set it
+    previous = None  # last point of the path
+    first = None  # the path's first point, while no other point has followed it
     for index, (op, values) in enumerate(ops):
         if op in (D.PATH, D.JUNCTION, D.SHORT, D.VWIRE):
             # a branch starts on the layer of the point that it leaves
             layer = values["layer"]
             previous = None
+            first = "next"
         elif op in (D.TECH_VIA, D.VIA):
+            first = None
             # the path goes on from the via on its other layer
             via = values["via"]
             bottom, top = via.getBottomLayer(), via.getTopLayer()
@@ -83,9 +86,23 @@ def fix_ends(ops, block):
             else:
                 layer = None
         elif op == D.POINT:
+            # the same step at a path's start: a first point with an extension
+            # short of the next segment's
+            if isinstance(first, int) and layer is not None:
+                start = ops[first][1]
+                sx, sy, ext = start["point"]
+                x, y = values["point"][:2]
+                if sx == x or sy == y:
+                    d = abs(x - sx) + abs(y - sy)
+                    half = layer.getWidth() // 2
+                    if 0 < d < half and ext < half - d:
+                        start["point"] = (sx, sy, half - d)
+                        fixed += 1
+            first = None
             previous = values["point"][:2]
         elif op == D.POINT_EXT:
             x, y, ext = values["point"]
+            first = index if first == "next" else None
             last = index == len(ops) - 1 or ops[index + 1][0] in (D.PATH, D.JUNCTION, D.SHORT, D.VWIRE, D.ITERM, D.BTERM)
             if previous is not None and layer is not None and last:
                 px, py = previous
