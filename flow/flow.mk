@@ -60,8 +60,8 @@ GLC_CTS_INPUTS = $(GLC_STAMPS)/place $(GLC_SDC_USED) $(addprefix $(GLC_SCRIPTS)/
 GLC_GRT_INPUTS = $(GLC_STAMPS)/cts $(addprefix $(GLC_SCRIPTS)/,rules.tcl grt_pre.tcl \
   trunk.tcl macro_hold.tcl grt_post.tcl)
 GLC_ROUTE_INPUTS = $(GLC_STAMPS)/grt $(GLC_SCRIPTS)/release_tracks.tcl
-GLC_ECO_INPUTS = $(GLC_STAMPS)/route $(GLC_SDC_USED) $(addprefix $(GLC_SCRIPTS)/,port_nets.tcl vt_swap.tcl eco.tcl)
-GLC_ENDS_INPUTS = $(GLC_STAMPS)/eco $(GLC_SCRIPTS)/wire_ends.py
+GLC_ECO_INPUTS = $(GLC_STAMPS)/route $(GLC_SDC_USED) $(addprefix $(GLC_SCRIPTS)/,vt_swap.tcl eco.tcl)
+GLC_ENDS_INPUTS = $(GLC_STAMPS)/eco $(GLC_SCRIPTS)/eco_apply.py
 GLC_FINAL_INPUTS = $(GLC_STAMPS)/ends $(GLC_SCRIPTS)/final_pre.tcl
 
 .PHONY: grt route eco ends final
@@ -76,19 +76,18 @@ route: grt
 	$(call glc_stage,route,$(GLC_ROUTE_INPUTS),do-5_2_route do-5_3_fillcell)
 
 # repair on the routed database
-# eco.tcl reads 5_3_fillcell.odb, names each port's net after its port, swaps
-# the threshold flavour of cells on setup paths that the extraction finds short
-# (the layout and pins stay, so no wire changes) and writes 5_route.odb for the
-# final stage.
+# eco.tcl extracts 5_3_fillcell.odb and finds the cells whose threshold flavour
+# to swap on setup paths short of margin (the layout and pins stay, so no wire
+# changes), and writes them as a list. Its own database is not written, since
+# the extraction orders every wire anew (run r8).
 eco: route
 	$(call glc_stage,eco,$(GLC_ECO_INPUTS),run RUN_SCRIPT=$(GLC_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 
-# wire ends as the router drew them
-# wire_ends.py gives each short collinear path end of 5_route.odb the extension
-# that its metal has in the database, so that the DEF and the GDS streamed from it
-# draw the same metal (run r8: 49 wire ends on M2 missing from the GDS).
+# the repair's edits on the routed database as the router wrote it
+# eco_apply.py reads 5_3_fillcell.odb, names each port's net after its port,
+# makes the swaps, and writes 5_route.odb for the final stage.
 ends: eco
-	$(call glc_stage,ends,$(GLC_ENDS_INPUTS),run RUN_SCRIPT=$(GLC_SCRIPTS)/wire_ends.py RUN_LOG_NAME_STEM=5_5_wire_ends)
+	$(call glc_stage,ends,$(GLC_ENDS_INPUTS),run RUN_SCRIPT=$(GLC_SCRIPTS)/eco_apply.py RUN_LOG_NAME_STEM=5_5_eco_apply)
 
 # final report, netlist and GDS
 final: ends

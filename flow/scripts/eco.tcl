@@ -2,8 +2,6 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set scripts [file dirname [info script]]
 set block [ord::get_db_block]
-source [file join $scripts port_nets.tcl]
-glc_name_port_nets
 
 # Repair on the routed block without routing again
 # The route stage is repaired to margin at the tree and at global route, so
@@ -90,8 +88,15 @@ glc_report after
 report_checks -path_delay max -corner slow -format full_clock_expanded
 report_checks -path_delay min -corner fast -format full_clock_expanded
 
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+# The session's database is not written: the extraction orders every wire
+# of the block anew, and a block written from it drew thousands of wire ends
+# short in its DEF and GDS (run r8: 23,302 V1 enclosure and 2,808 corner
+# spacing markers beyond a stock block's). The swaps are written as a list, and
+# eco_apply.py makes them on the routed database as the router wrote it.
+set swaps [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
+foreach inst [$block getInsts] {
+  if {[dict get $masters [$inst getName]] ne [$inst getMaster]} {
+    puts $swaps "[$inst getName] [[$inst getMaster] getName]"
+  }
+}
+close $swaps
