@@ -170,3 +170,14 @@ standard-cell area at global placement, without the 14,923 um2 of macros.
      - not routed
      - not measured
      - not measured
+   * - r8
+     - e52d668, flow at f682932 from a clean checkout through the route; repair and final stages of e689734
+     - GDS, full sign-off (SIGNOFF FAIL: routing and DRC from the repair stage's written database; fix e87c951 not
+       yet run through)
+     - +13.1 (routed)
+     - 0
+     - +5.6 (routed)
+     - 0
+     - 26,138 beyond stock (52,498 stock markers); the route stage's own database had 0 router violations
+     - 7,561
+     - 48,301 placed cells

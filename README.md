@@ -12,65 +12,68 @@ manufacturability rules (clock trunks on M6 and M7, padding on cells with five o
 and M7 track left free for the ray-core spine). The GPU carries 96 copies, so the outline and pin order are fixed by
 the tile.
 
-![routed layout](runs/r7_routed.png)
+![routed layout](runs/r8_routed.png)
 
-The picture is the final GDS of run r7, drawn by `make picture` without the supply network: the macro row along the
+The picture is the final GDS of run r8, drawn by `make picture` without the supply network: the macro row along the
 north edge in five facing pairs with their read buses down the channels, the logic band below, and the interface
-pins on the south edge. `runs/r7_trunk.png` shows the clock trunk of the same run, one colour per layer.
+pins on the south edge. `runs/r8_trunk.png` shows the clock trunk of the same run, one colour per layer.
 
 ## State
 
-It is **not signed off**, and release 1.0 is not made. The latest full sign-off is run r7's: `make signoff` from a
-clean checkout of commit 97c496f, with the route fixes of commits 8b9d2d9 to e38fc56 pulled into its clone, taken
-through the final stage and `signoff run` on the route stage's database without the repair stage (see below). It
-ended SIGNOFF FAIL on `slack` (one endpoint 5.5 ps short at SS), `electrical` (79 clock-gate SE pins over the
-slew limit and one scan input without a port buffer) and `clocks` (one clock pin 0.45 ps over 60 ps at TT). `routing`, `drc` and `lvs` passed apart from their pending rows of r5, which no longer apply, and `record` failed
-because the figures had moved from r5's; every other check that ran passed (22 in all). A second
-`signoff run --record` on the same build, with the three misses listed in `signoff/pending` and r5's stale rows
-removed, ended SIGNOFF OPEN with 25 checks passed and wrote `runs/signoff.csv`. The misses stand in
-`signoff/pending` with their causes. At the current commit, `make signoff` runs the repair stage and its route
-after the route stage; that route did not finish in r7, so the one-command rebuild of this state was not completed.
+It is **not signed off**, and release 1.0 is not made. The latest full sign-off is run r8's: `make signoff` from a
+clean checkout of commit f682932, with the repair and final stages run again in the same clone at e689734 (the
+stages through the route kept their inputs and did not rerun; runs/r8_route_stage.rst). It ended SIGNOFF FAIL with
+27 checks passed and three failed: `routing` (33,906 violations), `drc` (26,138 markers beyond a stock block's) and
+`clocks`, which failed only because its pending row of r7 no longer had anything under it (removed since). Slack,
+electrical, LVS, IR drop, clocks and every other check passed: setup +13.1 ps at SS, hold +5.6 ps at FF.
 
-The core clock tree is now built by script from the floorplan (specification, Clock tree): a root, two spines, taps
-by column, groups, and leaf drivers that are buffers or cloned clock gates, with the macros on a branch of the same
-trunk and no delay chains. In r7 it has 353 clock buffers and 194 trunk nets (r5: 2,147 balancing cells and 2,549
-trunk nets), an insertion of 211 to 275 ps at SS from the extracted layout, and 63.2 ps of skew over registers and
-macros. The plan was reviewed before its first run (design review, rows C1 to C12). The route stage of r7 needed no
-repair except on one setup path, the slew misses, the macro inputs behind more than one hold cell and the six
-macros clocked after their flops: hold passed at every corner in both modes.
+The routing and DRC faults are not the route's: the route stage's database had no router violation, and every wire
+of r8's final database differed from it. The repair stage wrote the database of its own session, whose extraction
+had ordered each wire into long paths and dropped the router's extensions and patches at the joints; runs r4 and r5
+failed the same three classes (routing, DRC, and wire ends missing from the GDS) for the same reason. Since commit
+e87c951 the repair stage writes no database: it lists threshold swaps, and `make ends` makes them on the route
+stage's database as the router wrote it, with the port nets renamed. That commit's `make signoff` was started in the
+same clone and had not ended when this state was written, so `signoff/pending` lists routing and DRC as open.
 
-The repair stage after routing was split so that the changed nets are routed in a fresh process
-(`make eco_route`, since removed). It repaired r7's misses by its own estimate, but the fresh process then read 819,546 violations
-in its first pass with the unchanged wires kept, as the in-session route of r2 had, so the cause is not the session
-and it was stopped (run r7 record). A fourth attempt at the trunk rule, the trunk routed alone before every other
-net, reached zero violations but crashed the router on the nets held as special; r7's route with the designed tree
-on twin guides cut the trunk shapes off M6/M7 from 1,709 to 542. The hand-off views in `views/` were built from r7's
-final database (the best routed database, not signed off), and the integration notes quote figures of an earlier
-test database where they say so. RTL is frozen at commit e52d668.
+The route stage now meets timing by itself. The repairs after the tree and after global routing keep 20 ps of setup
+margin, 15 ps of hold margin and a 20% slew and capacitance margin, for the 13 ps by which global-route estimates
+read better than extraction (run b1; in r8 they read 5.0 ps better on setup and 9.4 ps on hold); every data port gets
+a buffer; the macro-input hold chains are merged into one delay cell each before the detailed route. The repair after
+routing only swaps threshold flavours, since an LVT and an RVT cell share their layout and pins
+(`make vt-swap-check`); in r8 there was nothing to swap, and on r7's route it took setup from -5.5 to +10.8 ps with 10
+swaps (trial p7). The incremental repair route of runs r4 to r7 is gone.
+
+The core clock tree is built by script from the floorplan (specification, Clock tree): a root, two spines, 22 taps,
+about 180 groups and 1,157 leaf drivers that are buffers or cloned clock gates (10 registers a gate at most), with the
+macros on a branch of the same trunk and no delay chains; the macro taps, groups and leaves are sized to put each
+macro 18 ps ahead of the registers that feed it. In r8 it has 378 clock buffers and 220 trunk nets, 61.3 ps of skew
+and every macro inside its window. The trunk rule stays open with 631 trunk shapes off M6/M7 (four attempts).
+
+The hand-off views in `views/` were built from r8's final database at bee7497 by `make views` (not signed off) and
+are named under `[[rebuilt]]`. RTL is frozen at commit e52d668.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 943 ps at SS, uncertainty 28 ps, 5% OCV | -5.5 ps at SS on 1 of 21,520 endpoints (missed), +152 ps at TT, +207 ps at FF | r7 |
-| hold | at FF, uncertainty 8 ps | +6.2 ps at FF, +22.5 ps at TT, +33.6 ps at SS | r7 |
-| shift mode | 10 ns, both clocks from the tester | setup +713 ps at SS; hold +4.4 ps at FF, +9.0 ps at SS | r7 |
-| core skew | 80 ps, macros included | 63.2 ps over 9,513 registers and macros (own script, extracted) | r7 |
-| clock insertion | about 250 ps at SS (the plan of the designed tree) | 211 to 275 ps at SS, 353 clock buffers, 194 trunk nets | r7 |
-| macro clock | 0 to 30 ps early against the flops that feed it | 1.4 to 19.3 ps early on 7 macros; 6 macros 4.5 to 16.7 ps late (missed) | r7 |
-| macro input hold | at most one delay cell per input | 214 of 1,526 inputs behind more than one hold cell (missed): the repair stage, which merges them, could not be routed | r7 |
+| core clock, setup | 943 ps at SS, uncertainty 28 ps, 5% OCV | +13.1 ps at SS, +145.8 ps at TT, +199.8 ps at FF | r8 (e689734) |
+| hold | at FF, uncertainty 8 ps | +5.6 ps at FF, +22.1 ps at TT, +33.6 ps at SS | r8 (e689734) |
+| shift mode | 10 ns, both clocks from the tester | setup +716.8 ps at SS; hold +5.6 ps at FF, +6.1 ps at SS | r8 (e689734) |
+| core skew | 80 ps, macros included | 61.3 ps over 9,513 registers and macros (own script, extracted) | r8 (e689734) |
+| clock insertion | about 250 ps at SS (the plan of the designed tree) | 215.1 to 276.4 ps at SS (own script), 378 clock buffers, 220 trunk nets | r8 (e689734) |
+| macro clock | 0 to 30 ps early against the flops that feed it | all 13 macros 0.7 to 27.7 ps early | r8 (e689734) |
+| macro input hold | at most one delay cell per input | no input behind more than one hold cell | r8 (e689734) |
 | hit latency | 6 cycles at most | 6 | bench, e52d668 |
 | hit throughput | 1000 triangles per 1000 cycles | 1000 | bench, e52d668 |
 | decode time | 8 cycles (two lanes) | 8 | bench, e52d668 |
-| outline | 2:1 at 52% starting utilization | die 292.864 x 146.432 um, core 41,911 um2, 51.92% at floorplan, 53.38% routed | r7 |
-| SLVT share | 25% of instances at most | 0% (LVT and RVT only) | r7 |
-| static IR drop | 3% per rail | VDD 2.38%, VSS 2.60% | r7 |
-| slew and clock slew | Liberty and sign-off limits | 79 clock-gate SE pins over 320 ps at SS (missed); one clock pin at 60.45 ps at TT (missed) | r7 |
-| routing, DRC, LVS | clean, no DRC class beyond a stock block's | routing clean, DRC nothing beyond a stock block's (53,095 stock markers in 16 rules), LVS clean; each failed only on a pending row of r5 that no longer applies | r7 |
-| rule check | zero trunk, padding and reserved-track faults | trunk shapes off M6/M7 542 (missed), padding 0, reserved tracks 0, abstract 0 | r7 |
-| scan shift, four-state reset | every chain shifts; no control output unknown | 17 chains pass without delays and with SDF delays at FF and SS; reset passes on the final netlist | r7 |
+| outline | 2:1 at 52% starting utilization | die 292.864 x 146.432 um, core 41,911 um2, 51.92% at floorplan, 53.65% routed | r8 (e689734) |
+| SLVT share | 25% of instances at most | 0% (LVT and RVT only) | r8 (e689734) |
+| static IR drop | 3% per rail | VDD 2.38%, VSS 2.60% | r8 (e689734) |
+| slew and clock slew | Liberty and sign-off limits | electrical passed; worst clock slew 51.6 ps (limit 60 at TT) | r8 (e689734) |
+| routing, DRC, LVS | clean, no DRC class beyond a stock block's | LVS clean; routing 33,906 violations and DRC 26,138 markers beyond stock (missed), from the repair stage's written database, fixed in e87c951 and not yet run through | r8 (e689734) |
+| rule check | zero trunk, padding and reserved-track faults | trunk shapes off M6/M7 631 (missed), padding 0, reserved tracks 0, abstract 0 | r8 (bee7497 views) |
+| scan shift, four-state reset | every chain shifts; no control output unknown | not run on r8's final netlist; passed on r7's (17 chains without delays and with SDF at FF and SS; reset) | r7 |
 
-Runs r1 to r5 and b1 are described in `runs/`. Run r7's figures come from its `signoff run` and the project's
-scripts on its final database; run r5 (the balanced tree with the in-session repair route) met setup and hold but
-failed routing, DRC and LVS.
+Runs r1 to r8, p6, p7 and b1 are described in `runs/`. Run r8's figures come from its `signoff run` at e689734 and
+the project's scripts on its final database.
 
 `LANES` is 2. The first full synthesis (run p1) gave 43,281 cells with the 13 macros and 96 clock gates.
 
@@ -104,7 +107,7 @@ pytest, Debian's `rumur` for `make model`, and the klayout Python module (`$PYTH
 | command | what it does |
 |---|---|
 | `make ci` | the test command: reference-model tests, the reset X check on the RTL, `signoff --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff --early` on the placed database, and `make vt-swap-check` |
-| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow into `build/flow`, stage by stage, to the final database and GDS (`eco` is the scripted repair of the routed database: threshold swaps only, no new route) |
+| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make ends`, `make final` | the flow into `build/flow`, stage by stage, to the final database and GDS (`eco` is the scripted repair of the routed database: port net names and threshold swaps, no new route; `ends` gives short path ends the extension that their metal has, so that DEF and GDS draw it) |
 | `make views` | the hand-off views in `build/views` from the final database (GDS, LEF abstract, Liberty at SS, FF and TT, netlist, SPEF per corner, SDC per mode, pin order, rule-check report); `make views-build GLC_VIEW_DB=...` makes them from another routed database |
 | `make views-commit` | copies the views that integration reads first (LEF, Liberty, pin order, rule-check report) from `build/views` into `views/` |
 | `make spine-check`, `make model-check` | the spine laid and routed across two instances of the abstract, and the timing model's port figures against the block's own timing at SS and FF |
