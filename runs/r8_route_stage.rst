@@ -129,8 +129,16 @@ Fix (e87c951): ``eco.tcl`` writes no database, only the list of threshold swaps 
 (``make ends``) reads the route stage's database, renames the port nets, makes the swaps and writes ``5_route.odb``.
 On r8's route it changed the wires of no net but the four renamed ones (compared opcode by opcode), made a listed
 RVT-to-LVT swap in a test, and refused a swap to another size. ``wire_ends.py`` mended ends of the ordered wires only
-and is removed. ``make signoff`` at e87c951 was started in the same clone (eco onwards) and had not ended when this
-record was written.
+and is removed. ``make signoff`` at e87c951 was started in the same clone (eco onwards: eco 4 min, ends 5 s, final
+402 s; the final DEF is 73 MB with 49,864 routed nets, as r7's, against 41 MB at e689734) and had not ended when this
+record was written. Beside it, ``signoff run --only routing,drc,lvs,structure --out build/signoff/quick`` on its final
+database read::
+
+    PASS  structure    6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  routing      6 of 6 items passed
+
+and its DRC had not ended.
 
 Figures of the e689734 sign-off (``signoff run``, extracted)
 ------------------------------------------------------------
