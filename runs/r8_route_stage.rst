@@ -137,8 +137,10 @@ database read::
     PASS  structure    6 of 6 items passed
     PASS  lvs          7 of 7 items passed
     PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PARTIAL glc (not signed off): 4 passed
 
-and its DRC had not ended.
+The full sign-off of e87c951, the record and the release run were not reached in this session.
 
 Figures of the e689734 sign-off (``signoff run``, extracted)
 ------------------------------------------------------------

@@ -172,8 +172,8 @@ standard-cell area at global placement, without the 14,923 um2 of macros.
      - not measured
    * - r8
      - e52d668, flow at f682932 from a clean checkout through the route; repair and final stages of e689734
-     - GDS, full sign-off (SIGNOFF FAIL: routing and DRC from the repair stage's written database; fix e87c951 not
-       yet run through)
+     - GDS, full sign-off at e689734 (SIGNOFF FAIL: routing and DRC from the repair stage's written database); at e87c951 routing,
+       DRC, LVS and structure pass (partial run)
      - +13.1 (routed)
      - 0
      - +5.6 (routed)

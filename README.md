@@ -34,8 +34,9 @@ failed the same three classes (routing, DRC, and wire ends missing from the GDS)
 e87c951 the repair stage writes no database: it lists threshold swaps, and `make ends` makes them on the route
 stage's database as the router wrote it, with the port nets renamed. That commit's `make signoff` was started in the
 same clone and had not ended when this state was written; beside it, `signoff run --only routing,drc,lvs,structure`
-on its final database passed routing (6 of 6), LVS (7 of 7) and structure (6 of 6), and its DRC had not ended, so
-`signoff/pending` lists DRC as open.
+on its final database passed all four: routing (6 of 6), DRC (3 of 3, nothing beyond a stock block's), LVS (7 of 7)
+and structure (6 of 6). Every other check passed at e689734 on the same route. The block is therefore expected to
+sign off at e87c951, but no full sign-off of that commit has ended, and only `SIGNOFF PASS` counts.
 
 The route stage now meets timing by itself. The repairs after the tree and after global routing keep 20 ps of setup
 margin, 15 ps of hold margin and a 20% slew and capacitance margin, for the 13 ps by which global-route estimates
@@ -70,7 +71,7 @@ are named under `[[rebuilt]]`. RTL is frozen at commit e52d668.
 | SLVT share | 25% of instances at most | 0% (LVT and RVT only) | r8 (e689734) |
 | static IR drop | 3% per rail | VDD 2.38%, VSS 2.60% | r8 (e689734) |
 | slew and clock slew | Liberty and sign-off limits | electrical passed; worst clock slew 51.6 ps (limit 60 at TT) | r8 (e689734) |
-| routing, DRC, LVS | clean, no DRC class beyond a stock block's | at e689734: LVS clean, routing 33,906 violations and DRC 26,138 markers beyond stock (missed), from the repair stage's written database; at e87c951: routing and LVS clean, DRC not ended | r8 (e689734, e87c951 partial) |
+| routing, DRC, LVS | clean, no DRC class beyond a stock block's | at e689734: LVS clean, routing 33,906 violations and DRC 26,138 markers beyond stock (missed), from the repair stage's written database; at e87c951: routing, DRC (nothing beyond stock) and LVS clean in a partial sign-off | r8 (e689734, e87c951 partial) |
 | rule check | zero trunk, padding and reserved-track faults | trunk shapes off M6/M7 631 (missed), padding 0, reserved tracks 0, abstract 0 | r8 (bee7497 views) |
 | scan shift, four-state reset | every chain shifts; no control output unknown | not run on r8's final netlist; passed on r7's (17 chains without delays and with SDF at FF and SS; reset) | r7 |
 
