@@ -50,10 +50,11 @@ The core clock tree is built by script from the floorplan (specification, Clock 
 about 180 groups and 1,157 leaf drivers that are buffers or cloned clock gates (10 registers a gate at most), with the
 macros on a branch of the same trunk and no delay chains; the macro taps, groups and leaves are sized to put each
 macro 18 ps ahead of the registers that feed it. In r8 it has 378 clock buffers and 220 trunk nets, 61.3 ps of skew
-and every macro inside its window. The trunk rule stays open with 631 trunk shapes off M6/M7 (four attempts).
+and every macro inside its window. The trunk rule stays open with 638 trunk shapes off M6/M7 (four attempts).
 
-The hand-off views in `views/` were built from r8's final database at bee7497 by `make views` (not signed off) and
-are named under `[[rebuilt]]`. RTL is frozen at commit e52d668.
+The hand-off views in `views/` were built from r8's final databases by `make views` (not signed off): the LEF and
+Liberty models at bee7497, which the build at e87c951 reproduced within sign-off's tolerance, and the rule-check report
+at e87c951. They are named under `[[rebuilt]]`. RTL is frozen at commit e52d668.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -72,7 +73,7 @@ are named under `[[rebuilt]]`. RTL is frozen at commit e52d668.
 | static IR drop | 3% per rail | VDD 2.38%, VSS 2.60% | r8 (e689734) |
 | slew and clock slew | Liberty and sign-off limits | electrical passed; worst clock slew 51.6 ps (limit 60 at TT) | r8 (e689734) |
 | routing, DRC, LVS | clean, no DRC class beyond a stock block's | at e689734: LVS clean, routing 33,906 violations and DRC 26,138 markers beyond stock (missed), from the repair stage's written database; at e87c951: routing, DRC (nothing beyond stock) and LVS clean in a partial sign-off | r8 (e689734, e87c951 partial) |
-| rule check | zero trunk, padding and reserved-track faults | trunk shapes off M6/M7 631 (missed), padding 0, reserved tracks 0, abstract 0 | r8 (bee7497 views) |
+| rule check | zero trunk, padding and reserved-track faults | trunk shapes off M6/M7 638 (missed), padding 0, reserved tracks 0, abstract 0 | r8 (e87c951 views) |
 | scan shift, four-state reset | every chain shifts; no control output unknown | not run on r8's final netlist; passed on r7's (17 chains without delays and with SDF at FF and SS; reset) | r7 |
 
 Runs r1 to r8, p6, p7 and b1 are described in `runs/`. Run r8's figures come from its `signoff run` at e689734 and
