@@ -1,5 +1,5 @@
-r8: the route stage repaired to margin
-=======================================
+r8: the route stage repaired to margin, and release 1.0
+=======================================================
 
 Run r8 is ``make signoff NUM_CORES=12`` from a clean checkout of commit f682932 (RTL e52d668) in a clone of its
 own. Its sign-off found two faults of the netlist and the GDS that the stages after routing make; their fixes were
@@ -140,7 +140,28 @@ database read::
     PASS  drc          3 of 3 items passed
     SIGNOFF PARTIAL glc (not signed off): 4 passed
 
-The full sign-off of e87c951, the record and the release run were not reached in this session.
+Full sign-off, record and release (e87c951 flow)
+------------------------------------------------
+
+The ``make signoff`` of e87c951 built the views again: LEF and Liberty equalled those committed from bee7497, and
+the rule-check report differed (trunk 638 on the router's own wires, against 631 on e689734's reordered ones), so it
+was committed again (d91eebd), and that run's own sign-off was stopped. On the same build:
+
+- ``signoff run --record`` at d91eebd: ``SIGNOFF PASS glc: 29 passed; not applicable: frozen, antenna, levels,
+  faults, record``; it wrote ``runs/signoff.csv`` (committed as ee821da).
+- ``signoff run --release`` at ee821da: ``SIGNOFF PASS glc: 30 passed; not applicable: frozen, antenna, levels, faults``, with the release bars (report's
+  ``release`` true). This is release 1.0.
+- Project scripts on the final database (``make figures scan-check-final reset-x-check spine-check model-check``):
+  skew 61.3 ps and every macro 0.7 to 27.7 ps early, no macro input behind more than one hold cell, SLVT 0%, outline
+  pass (51.92%, 53.65% routed); scan shift of 17 chains without delays and with SDF at FF and SS passed
+  (4,482 ``scan_out`` cycles compared); four-state reset passed on the RTL and the final netlist; spine check passed
+  (8 spine nets routed across two instances of the abstract with 0 violations, 3 of them straight). The model comparison (``make model-check``, 40 rows at SS and FF) ran; as in r7, the model's input constraints equal
+  the block as written, clock to output is up to 15 ps later than the block at SS, and the earliest output arrival
+  is late by up to 106 ps at SS on ``fill_ready`` (``build/model_check/model_compare.rpt`` of the clone).
+
+The figures of the record and release runs equal those of the e689734 sign-off above, except routing (0 router
+violations) and DRC (0 beyond the 53,185 markers of rules that stock blocks break too; the deck ran on 90 of the
+die's 450 windows).
 
 Figures of the e689734 sign-off (``signoff run``, extracted)
 ------------------------------------------------------------

@@ -171,13 +171,13 @@ standard-cell area at global placement, without the 14,923 um2 of macros.
      - not measured
      - not measured
    * - r8
-     - e52d668, flow at f682932 from a clean checkout through the route; repair and final stages of e689734
-     - GDS, full sign-off at e689734 (SIGNOFF FAIL: routing and DRC from the repair stage's written database); at e87c951 routing,
-       DRC, LVS and structure pass (partial run)
+     - e52d668, flow at f682932 from a clean checkout through the route; repair and final stages of e87c951
+     - GDS, full sign-off: SIGNOFF FAIL at e689734 (routing and DRC from the repair stage's written database);
+       SIGNOFF PASS at d91eebd (record) and at ee821da (release 1.0)
      - +13.1 (routed)
      - 0
      - +5.6 (routed)
      - 0
-     - 26,138 beyond stock (52,498 stock markers); the route stage's own database had 0 router violations
+     - 0 beyond stock (53,185 stock markers, 90 of 450 windows); 0 router violations
      - 7,561
      - 48,301 placed cells

@@ -20,23 +20,25 @@ pins on the south edge. `runs/r8_trunk.png` shows the clock trunk of the same ru
 
 ## State
 
-It is **not signed off**, and release 1.0 is not made. The latest full sign-off is run r8's: `make signoff` from a
-clean checkout of commit f682932, with the repair and final stages run again in the same clone at e689734 (the
-stages through the route kept their inputs and did not rerun; runs/r8_route_stage.rst). It ended SIGNOFF FAIL with
-27 checks passed and three failed: `routing` (33,906 violations), `drc` (26,138 markers beyond a stock block's) and
-`clocks`, which failed only because its pending row of r7 no longer had anything under it (removed since). Slack,
-electrical, LVS, IR drop, clocks and every other check passed: setup +13.1 ps at SS, hold +5.6 ps at FF.
+It is **signed off**: release 1.0 is commit ee821da, tagged `v1.0` (release note: doc/release_1.0.rst).
+`signoff run signoff/glc.toml --release` on run r8's build with ee821da checked out ended
+`SIGNOFF PASS glc: 30 passed; not applicable: frozen, antenna, levels, faults`. One miss of the project's own rule
+check stands beside it, listed in `signoff/pending`: 638 clock trunk shapes off M6/M7 (four attempts; padding,
+reserved tracks and abstract read 0).
 
-The routing and DRC faults are not the route's: the route stage's database had no router violation, and every wire
-of r8's final database differed from it. The repair stage wrote the database of its own session, whose extraction
-had ordered each wire into long paths and dropped the router's extensions and patches at the joints; runs r4 and r5
-failed the same three classes (routing, DRC, and wire ends missing from the GDS) for the same reason. Since commit
-e87c951 the repair stage writes no database: it lists threshold swaps, and `make ends` makes them on the route
-stage's database as the router wrote it, with the port nets renamed. That commit's `make signoff` was started in the
-same clone and had not ended when this state was written; beside it, `signoff run --only routing,drc,lvs,structure`
-on its final database passed all four: routing (6 of 6), DRC (3 of 3, nothing beyond a stock block's), LVS (7 of 7)
-and structure (6 of 6). Every other check passed at e689734 on the same route. The block is therefore expected to
-sign off at e87c951, but no full sign-off of that commit has ended, and only `SIGNOFF PASS` counts.
+Run r8 is `make signoff NUM_CORES=12` from a clean checkout of commit f682932. Its sign-off found faults of the stages
+after routing, whose fixes (4f1a041 to e87c951) were pulled into the same clone, and `make signoff` ran again there
+from the repair stage on; each stage hashes the content of its inputs, so the stages through the route did not run
+again (runs/r8_route_stage.rst). The routed block is f682932's route; the repair and final stages and the views are
+the flow of e87c951, which ee821da changes only in documents, records, views and `runs/signoff.csv`. A
+`signoff run --record` on the same build (d91eebd) ended SIGNOFF PASS with 29 checks and wrote `runs/signoff.csv`.
+No single `make signoff` took a clean checkout of ee821da to the end.
+
+The main fault was the repair stage's: it wrote the database of its own session, whose extraction had ordered every
+wire into long paths and dropped the router's extensions and patches at the joints. That gave 33,906 routing
+violations, 26,138 DRC markers beyond a stock block's and wire ends missing from the GDS at e689734, and it was the
+cause of the same classes in runs r4 and r5. Since e87c951 the repair stage writes no database: it lists threshold
+swaps, and `make ends` makes them on the route stage's database as the router wrote it, with the port nets renamed.
 
 The route stage now meets timing by itself. The repairs after the tree and after global routing keep 20 ps of setup
 margin, 15 ps of hold margin and a 20% slew and capacitance margin, for the 13 ps by which global-route estimates
@@ -52,32 +54,34 @@ macros on a branch of the same trunk and no delay chains; the macro taps, groups
 macro 18 ps ahead of the registers that feed it. In r8 it has 378 clock buffers and 220 trunk nets, 61.3 ps of skew
 and every macro inside its window. The trunk rule stays open with 638 trunk shapes off M6/M7 (four attempts).
 
-The hand-off views in `views/` were built from r8's final databases by `make views` (not signed off): the LEF and
-Liberty models at bee7497, which the build at e87c951 reproduced within sign-off's tolerance, and the rule-check report
-at e87c951. They are named under `[[rebuilt]]`. RTL is frozen at commit e52d668.
+The hand-off views in `views/` were built from r8's final databases by `make views`: the LEF and Liberty models at
+bee7497, which the build at e87c951 reproduced within sign-off's tolerance (`rebuilt` passed in the release run), and
+the rule-check report at e87c951. They are named under `[[rebuilt]]`. RTL is frozen at commit e52d668.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 943 ps at SS, uncertainty 28 ps, 5% OCV | +13.1 ps at SS, +145.8 ps at TT, +199.8 ps at FF | r8 (e689734) |
-| hold | at FF, uncertainty 8 ps | +5.6 ps at FF, +22.1 ps at TT, +33.6 ps at SS | r8 (e689734) |
-| shift mode | 10 ns, both clocks from the tester | setup +716.8 ps at SS; hold +5.6 ps at FF, +6.1 ps at SS | r8 (e689734) |
-| core skew | 80 ps, macros included | 61.3 ps over 9,513 registers and macros (own script, extracted) | r8 (e689734) |
-| clock insertion | about 250 ps at SS (the plan of the designed tree) | 215.1 to 276.4 ps at SS (own script), 378 clock buffers, 220 trunk nets | r8 (e689734) |
-| macro clock | 0 to 30 ps early against the flops that feed it | all 13 macros 0.7 to 27.7 ps early | r8 (e689734) |
-| macro input hold | at most one delay cell per input | no input behind more than one hold cell | r8 (e689734) |
+| core clock, setup | 943 ps at SS, uncertainty 28 ps, 5% OCV | +13.1 ps at SS, +145.8 ps at TT, +199.8 ps at FF | r8 |
+| hold | at FF, uncertainty 8 ps | +5.6 ps at FF, +22.1 ps at TT, +33.6 ps at SS | r8 |
+| shift mode | 10 ns, both clocks from the tester | setup +716.8 ps at SS; hold +5.6 ps at FF, +6.1 ps at SS | r8 |
+| core skew | 80 ps, macros included | 61.3 ps over 9,513 registers and macros (own script, extracted) | r8 |
+| clock insertion | about 250 ps at SS (the plan of the designed tree) | 215.1 to 276.4 ps at SS (own script), 378 clock buffers, 220 trunk nets | r8 |
+| macro clock | 0 to 30 ps early against the flops that feed it | all 13 macros 0.7 to 27.7 ps early | r8 |
+| macro input hold | at most one delay cell per input | no input behind more than one hold cell | r8 |
 | hit latency | 6 cycles at most | 6 | bench, e52d668 |
 | hit throughput | 1000 triangles per 1000 cycles | 1000 | bench, e52d668 |
 | decode time | 8 cycles (two lanes) | 8 | bench, e52d668 |
-| outline | 2:1 at 52% starting utilization | die 292.864 x 146.432 um, core 41,911 um2, 51.92% at floorplan, 53.65% routed | r8 (e689734) |
-| SLVT share | 25% of instances at most | 0% (LVT and RVT only) | r8 (e689734) |
-| static IR drop | 3% per rail | VDD 2.38%, VSS 2.60% | r8 (e689734) |
-| slew and clock slew | Liberty and sign-off limits | electrical passed; worst clock slew 51.6 ps (limit 60 at TT) | r8 (e689734) |
-| routing, DRC, LVS | clean, no DRC class beyond a stock block's | at e689734: LVS clean, routing 33,906 violations and DRC 26,138 markers beyond stock (missed), from the repair stage's written database; at e87c951: routing, DRC (nothing beyond stock) and LVS clean in a partial sign-off | r8 (e689734, e87c951 partial) |
+| outline | 2:1 at 52% starting utilization | die 292.864 x 146.432 um, core 41,911 um2, 51.92% at floorplan, 53.65% routed | r8 |
+| SLVT share | 25% of instances at most | 0% (LVT and RVT only) | r8 |
+| static IR drop | 3% per rail | VDD 2.38%, VSS 2.60% | r8 |
+| slew and clock slew | Liberty and sign-off limits | electrical passed; worst clock slew 51.6 ps (limit 60 at TT) | r8 |
+| routing, DRC, LVS | clean, no DRC class beyond a stock block's | 0 router violations, DRC nothing beyond the 53,185 stock markers (90 of 450 windows), LVS clean | r8 (ee821da release) |
 | rule check | zero trunk, padding and reserved-track faults | trunk shapes off M6/M7 638 (missed), padding 0, reserved tracks 0, abstract 0 | r8 (e87c951 views) |
-| scan shift, four-state reset | every chain shifts; no control output unknown | not run on r8's final netlist; passed on r7's (17 chains without delays and with SDF at FF and SS; reset) | r7 |
+| scan shift, four-state reset | every chain shifts; no control output unknown | 17 chains pass without delays and with SDF at FF and SS; reset passes on the RTL and the final netlist | r8 (e87c951) |
+| views | spine crosses, models agree | spine check passes on the r8 abstract; model comparison at SS and FF run (doc/integration.rst) | r8 |
 
-Runs r1 to r8, p6, p7 and b1 are described in `runs/`. Run r8's figures come from its `signoff run` at e689734 and
-the project's scripts on its final database.
+Runs r1 to r8, p6, p7 and b1 are described in `runs/`. Run r8's figures come from its release run at ee821da (the
+timing, clock and IR figures equal those of its sign-off at e689734) and from the project's scripts on its final
+database at e87c951.
 
 `LANES` is 2. The first full synthesis (run p1) gave 43,281 cells with the 13 macros and 96 clock gates.
 
