@@ -159,7 +159,10 @@ was committed again (d91eebd), and that run's own sign-off was stopped. On the s
   the block as written, clock to output is up to 15 ps later than the block at SS, and the earliest output arrival
   is late by up to 106 ps at SS on ``fill_ready`` (``build/model_check/model_compare.rpt`` of the clone).
 
-The figures of the record and release runs equal those of the e689734 sign-off above, except routing (0 router
+The worst setup path at SS (``r8_worst_setup.txt``, +13.1 ps, ``lookup.allocation_target`` to
+``lookup.pending_entry[5].slot``) and the worst hold path at FF (``r8_worst_hold.txt``, +5.6 ps, a scan input behind
+a hold buffer in the assembly buffer) are excerpts of the release run's reports. The figures of the record and
+release runs equal those of the e689734 sign-off above, except routing (0 router
 violations) and DRC (0 beyond the 53,185 markers of rules that stock blocks break too; the deck ran on 90 of the
 die's 450 windows).
 
