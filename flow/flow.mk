@@ -85,9 +85,14 @@ eco: route
 
 # the repair's edits on the routed database as the router wrote it
 # eco_apply.py reads 5_3_fillcell.odb, names each port's net after its port,
-# makes the swaps, and writes 5_route.odb for the final stage.
+# makes the swaps, and writes 5_route.odb for the final stage. The flow's own
+# do-5_route.sdc copies the global-route stage's SDC to 5_route.sdc, which the
+# final stage reads; the swaps and net names change no constraint. (Until run
+# r9, the repair stage wrote that SDC itself, and a build that had kept it hid
+# its absence.)
 ends: eco
-	$(call glc_stage,ends,$(GLC_ENDS_INPUTS),run RUN_SCRIPT=$(GLC_SCRIPTS)/eco_apply.py RUN_LOG_NAME_STEM=5_5_eco_apply)
+	$(call glc_stage,ends,$(GLC_ENDS_INPUTS),run RUN_SCRIPT=$(GLC_SCRIPTS)/eco_apply.py RUN_LOG_NAME_STEM=5_5_eco_apply \
+	  do-5_route.sdc)
 
 # final report, netlist and GDS
 final: ends

@@ -115,7 +115,7 @@ pytest, Debian's `rumur` for `make model`, and the klayout Python module (`$PYTH
 | command | what it does |
 |---|---|
 | `make ci` | the test command: reference-model tests, the reset X check on the RTL, `signoff --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff --early` on the placed database, and `make vt-swap-check` |
-| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make ends`, `make final` | the flow into `build/flow`, stage by stage, to the final database and GDS (`eco` is the scripted repair of the routed database: port net names and threshold swaps, no new route; `ends` gives short path ends the extension that their metal has, so that DEF and GDS draw it) |
+| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make ends`, `make final` | the flow into `build/flow`, stage by stage, to the final database and GDS (`eco` is the scripted repair of the routed database: it extracts, times and lists threshold swaps, and writes no database; `ends` makes those swaps on the route stage's own database and names each port's net after its port, no new route) |
 | `make views` | the hand-off views in `build/views` from the final database (GDS, LEF abstract, Liberty at SS, FF and TT, netlist, SPEF per corner, SDC per mode, pin order, rule-check report); `make views-build GLC_VIEW_DB=...` makes them from another routed database |
 | `make views-commit` | copies the views that integration reads first (LEF, Liberty, pin order, rule-check report) from `build/views` into `views/` |
 | `make spine-check`, `make model-check` | the spine laid and routed across two instances of the abstract, and the timing model's port figures against the block's own timing at SS and FF |
@@ -127,6 +127,6 @@ pytest, Debian's `rumur` for `make model`, and the klayout Python module (`$PYTH
 | `make vt-swap-check` | the threshold-swap rule of `make eco` on the kit's LEFs: every RVT cell has an LVT twin of the same size and pin shapes, and two cells of another size or other pins are refused (the check's own bad inputs) |
 | `make figures-cases`, `make rule-check-cases`, `make scan-check-cases`, `make reset-x-cases`, `make spine-check-cases`, `make model-check-cases`, `make picture-cases` | each project check run on its bad copies, which must fail |
 
-Give every flow target the same `NUM_CORES` (8 for the recorded runs). A stage reruns when the content of its
+Give every flow target the same `NUM_CORES` (12 for runs r8 and later, 8 before). A stage reruns when the content of its
 inputs or the command-line settings change, and the thread count is one of them, since it can move the results.
 `build/` may be a link to a cache folder.
