@@ -55,11 +55,16 @@ RULE_CHECK_LEF ?= $(CHECKS_ROOT)/build/views/glc.lef
 RULE_CHECK_OUT = $(CHECKS_ROOT)/build/rule_check
 OPENROAD_PYTHON = openroad -no_init -no_splash -python -exit
 
-.PHONY: rule-check rule-check-cases
+.PHONY: rule-check rule-check-cases trunk-breakdown
 
 rule-check:
 	$(OPENROAD_PYTHON) $(CHECKS_ROOT)/scripts/rule_check.py --db $(RULE_CHECK_DB) --lef $(RULE_CHECK_LEF) \
 	  --out $(RULE_CHECK_OUT)/rule_check.rpt
+
+# the trunk count by layer and distance from a pin (a report, not a check)
+trunk-breakdown:
+	$(OPENROAD_PYTHON) $(CHECKS_ROOT)/scripts/trunk_breakdown.py --db $(RULE_CHECK_DB) \
+	  --out $(RULE_CHECK_OUT)/trunk_breakdown.rpt
 
 # one bad copy per rule, each caught on its own count
 rule-check-cases:
