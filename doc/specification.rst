@@ -660,6 +660,17 @@ the nets held as special (signal 11 in ``dbITerm::setAccessPoint``, run r7 recor
 That attempt was removed, and the flow routes the trunk on its twin guides among
 every other net. The rule check's trunk count stays open (``signoff/pending``).
 
+``make trunk-breakdown`` sorts the count by layer and by distance from the nearest
+pin of the net. On run r10's final database all 638 shapes lie within 5 um of a pin,
+437 of them within 1 um and 185 within 2 um; 304 are M3 segments, 123 M4 and 39 M2
+segments, 56 M5 segments, and the rest the vias between them (60 of them VIA56). The
+router therefore leaves most trunk pins' via stacks on M2 to M4 and climbs to M6 up
+to 2 um away, where the column above the pin is taken by other nets, and changes M6
+track on M5 where M7 is taken. The rule check's via-stack window (0.5 um around a
+pin) is not widened to meet the count. An attempt not yet made is to
+write each trunk pin's via stack into the net's wiring before the detailed route, so
+that the router meets the pins on M6 and M7 only.
+
 Rule check
 ~~~~~~~~~~
 

@@ -181,3 +181,23 @@ standard-cell area at global placement, without the 14,923 um2 of macros.
      - 0 beyond stock (53,185 stock markers, 90 of 450 windows); 0 router violations
      - 7,561
      - 48,301 placed cells
+   * - r9
+     - e52d668, flow of 56d2f84 from a clean checkout; ``ends`` and later of 3f561d1 in the same clone
+     - final stage stopped (no ``5_route.sdc``); after the fix, GDS and full sign-off: SIGNOFF PASS (30 passed)
+     - +13.1 (routed)
+     - 0
+     - +5.6 (routed)
+     - 0
+     - 0 beyond stock (53,185 stock markers, 90 of 450 windows); 0 router violations
+     - 7,561
+     - 48,301 placed cells
+   * - r10
+     - e52d668, flow of 3f561d1 from a clean checkout, one ``make signoff`` with no edit in the clone
+     - GDS, full sign-off: SIGNOFF PASS (30 passed); release run SIGNOFF PASS (30 passed, release 1.0.1)
+     - +13.1 (routed)
+     - 0
+     - +5.6 (routed)
+     - 0
+     - 0 beyond stock (53,185 stock markers, 90 of 450 windows); 0 router violations
+     - 7,561
+     - 48,301 placed cells

@@ -12,27 +12,28 @@ manufacturability rules (clock trunks on M6 and M7, padding on cells with five o
 and M7 track left free for the ray-core spine). The GPU carries 96 copies, so the outline and pin order are fixed by
 the tile.
 
-![routed layout](runs/r8_routed.png)
+![routed layout](runs/r10_routed.png)
 
-The picture is the final GDS of run r8, drawn by `make picture` without the supply network: the macro row along the
+The picture is the final GDS of run r10, drawn by `make picture` without the supply network: the macro row along the
 north edge in five facing pairs with their read buses down the channels, the logic band below, and the interface
-pins on the south edge. `runs/r8_trunk.png` shows the clock trunk of the same run, one colour per layer.
+pins on the south edge. `runs/r10_trunk.png` shows the clock trunk of the same run, one colour per layer.
 
 ## State
 
-It is **signed off**: release 1.0 is commit ee821da, tagged `v1.0` (release note: doc/release_1.0.rst).
-`signoff run signoff/glc.toml --release` on run r8's build with ee821da checked out ended
-`SIGNOFF PASS glc: 30 passed; not applicable: frozen, antenna, levels, faults`. One miss of the project's own rule
-check stands beside it, listed in `signoff/pending`: 638 clock trunk shapes off M6/M7 (four attempts; padding,
-reserved tracks and abstract read 0).
+It is **signed off**. Release 1.0.1 is commit 3f561d1, tagged `v1.0.1` (release note: doc/release_1.0.1.rst): run
+r10 is one `make signoff NUM_CORES=12` from a clean checkout of 3f561d1 with the locked limits beside it, with no
+edit in its clone, and its own `signoff run` ended `SIGNOFF PASS glc: 30 passed; not applicable: frozen, antenna,
+levels, faults`; `signoff run signoff/glc.toml --release` on that build ended
+`SIGNOFF PASS glc: 30 passed; not applicable: frozen, antenna, levels, faults` with the release bars in force. One miss of the
+project's own rule check stands beside it, listed in `signoff/pending`: 638 clock trunk shapes off M6/M7 (four
+attempts; padding, reserved tracks and abstract read 0). The table below comes from r10 (runs/r10_clean_checkout.rst).
 
-Run r8 is `make signoff NUM_CORES=12` from a clean checkout of commit f682932. Its sign-off found faults of the stages
-after routing, whose fixes (4f1a041 to e87c951) were pulled into the same clone, and `make signoff` ran again there
-from the repair stage on; each stage hashes the content of its inputs, so the stages through the route did not run
-again (runs/r8_route_stage.rst). The routed block is f682932's route; the repair and final stages and the views are
-the flow of e87c951, which ee821da changes only in documents, records, views and `runs/signoff.csv`. A
-`signoff run --record` on the same build (d91eebd) ended SIGNOFF PASS with 29 checks and wrote `runs/signoff.csv`.
-No single `make signoff` took a clean checkout of ee821da to the end.
+Release 1.0.1 holds the design of release 1.0 (commit ee821da, tagged `v1.0`, doc/release_1.0.rst), which was built
+in two steps (run r8: a clean checkout of f682932, then the fixes of the stages after routing pulled into the same
+clone). The one-command rebuild of 56d2f84 (run r9) stopped in the final stage on a missing `5_route.sdc`, which the
+repair stage had written until it stopped writing a database; r8's build still held the file. 3f561d1 has the `ends`
+stage copy it by the flow's own step. Runs r8, r9 and r10 give the same databases through the tree (byte for byte),
+the same route (0 violations, 560,953 um of wire, 592,268 vias) and the same sign-off figures.
 
 The main fault was the repair stage's: it wrote the database of its own session, whose extraction had ordered every
 wire into long paths and dropped the router's extensions and patches at the joints. That gave 33,906 routing
@@ -51,37 +52,38 @@ swaps (trial p7). The incremental repair route of runs r4 to r7 is gone.
 The core clock tree is built by script from the floorplan (specification, Clock tree): a root, two spines, 22 taps,
 about 180 groups and 1,157 leaf drivers that are buffers or cloned clock gates (10 registers a gate at most), with the
 macros on a branch of the same trunk and no delay chains; the macro taps, groups and leaves are sized to put each
-macro 18 ps ahead of the registers that feed it. In r8 it has 378 clock buffers and 220 trunk nets, 61.3 ps of skew
-and every macro inside its window. The trunk rule stays open with 638 trunk shapes off M6/M7 (four attempts).
+macro 18 ps ahead of the registers that feed it. In r10 (as in r8) it has 378 clock buffers and 220 trunk nets, 61.3 ps
+of skew and every macro inside its window. The trunk rule stays open with 638 trunk shapes off M6/M7 (four attempts),
+all within 5 um of a trunk pin (`make trunk-breakdown`, runs/r10_trunk_breakdown.txt).
 
 The hand-off views in `views/` were built from r8's final databases by `make views`: the LEF and Liberty models at
-bee7497, which the build at e87c951 reproduced within sign-off's tolerance (`rebuilt` passed in the release run), and
-the rule-check report at e87c951. They are named under `[[rebuilt]]`. RTL is frozen at commit e52d668.
+bee7497 and the rule-check report at e87c951. They are named under `[[rebuilt]]`. Run r10's build gave the same LEF,
+pin order and rule-check report byte for byte and Liberty models within 0.0011 ps of them (4 lines of each), and
+`rebuilt` passed in its release run. RTL is frozen at commit e52d668.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 943 ps at SS, uncertainty 28 ps, 5% OCV | +13.1 ps at SS, +145.8 ps at TT, +199.8 ps at FF | r8 |
-| hold | at FF, uncertainty 8 ps | +5.6 ps at FF, +22.1 ps at TT, +33.6 ps at SS | r8 |
-| shift mode | 10 ns, both clocks from the tester | setup +716.8 ps at SS; hold +5.6 ps at FF, +6.1 ps at SS | r8 |
-| core skew | 80 ps, macros included | 61.3 ps over 9,513 registers and macros (own script, extracted) | r8 |
-| clock insertion | about 250 ps at SS (the plan of the designed tree) | 215.1 to 276.4 ps at SS (own script), 378 clock buffers, 220 trunk nets | r8 |
-| macro clock | 0 to 30 ps early against the flops that feed it | all 13 macros 0.7 to 27.7 ps early | r8 |
-| macro input hold | at most one delay cell per input | no input behind more than one hold cell | r8 |
+| core clock, setup | 943 ps at SS, uncertainty 28 ps, 5% OCV | +13.1 ps at SS, +145.8 ps at TT, +199.8 ps at FF | r10 (3f561d1) |
+| hold | at FF, uncertainty 8 ps | +5.6 ps at FF, +22.1 ps at TT, +33.6 ps at SS | r10 (3f561d1) |
+| shift mode | 10 ns, both clocks from the tester | setup +716.8 ps at SS; hold +5.6 ps at FF, +6.1 ps at SS | r10 (3f561d1) |
+| core skew | 80 ps, macros included | 61.3 ps over 9,513 registers and macros (own script, extracted) | r10 (3f561d1) |
+| clock insertion | about 250 ps at SS (the plan of the designed tree) | 215.1 to 276.4 ps at SS (own script), 378 clock buffers, 220 trunk nets | r10 (3f561d1) |
+| macro clock | 0 to 30 ps early against the flops that feed it | all 13 macros 0.7 to 27.7 ps early | r10 (3f561d1) |
+| macro input hold | at most one delay cell per input | no input behind more than one hold cell | r10 (3f561d1) |
 | hit latency | 6 cycles at most | 6 | bench, e52d668 |
 | hit throughput | 1000 triangles per 1000 cycles | 1000 | bench, e52d668 |
 | decode time | 8 cycles (two lanes) | 8 | bench, e52d668 |
-| outline | 2:1 at 52% starting utilization | die 292.864 x 146.432 um, core 41,911 um2, 51.92% at floorplan, 53.65% routed | r8 |
-| SLVT share | 25% of instances at most | 0% (LVT and RVT only) | r8 |
-| static IR drop | 3% per rail | VDD 2.38%, VSS 2.60% | r8 |
-| slew and clock slew | Liberty and sign-off limits | electrical passed; worst clock slew 51.6 ps (limit 60 at TT) | r8 |
-| routing, DRC, LVS | clean, no DRC class beyond a stock block's | 0 router violations, DRC nothing beyond the 53,185 stock markers (90 of 450 windows), LVS clean | r8 (ee821da release) |
-| rule check | zero trunk, padding and reserved-track faults | trunk shapes off M6/M7 638 (missed), padding 0, reserved tracks 0, abstract 0 | r8 (e87c951 views) |
-| scan shift, four-state reset | every chain shifts; no control output unknown | 17 chains pass without delays and with SDF at FF and SS; reset passes on the RTL and the final netlist | r8 (e87c951) |
-| views | spine crosses, models agree | spine check passes on the r8 abstract; model comparison at SS and FF run (doc/integration.rst) | r8 |
+| outline | 2:1 at 52% starting utilization | die 292.864 x 146.432 um, core 41,911 um2, 51.92% at floorplan, 53.65% routed | r10 (3f561d1) |
+| SLVT share | 25% of instances at most | 0% (LVT and RVT only) | r10 (3f561d1) |
+| static IR drop | 3% per rail | VDD 2.38%, VSS 2.60% | r10 (3f561d1) |
+| slew and clock slew | Liberty and sign-off limits | electrical passed; worst clock slew 51.6 ps (limit 60 at TT) | r10 (3f561d1) |
+| routing, DRC, LVS | clean, no DRC class beyond a stock block's | 0 router violations, DRC nothing beyond the 53,185 stock markers (90 of 450 windows), LVS clean | r10 (3f561d1) |
+| rule check | zero trunk, padding and reserved-track faults | trunk shapes off M6/M7 638 (missed), padding 0, reserved tracks 0, abstract 0 | r10 (3f561d1) |
+| scan shift, four-state reset | every chain shifts; no control output unknown | 17 chains pass without delays and with SDF at FF and SS; reset passes on the RTL and the final netlist | r10 (3f561d1) |
+| views | spine crosses, models agree | spine check passes on the r10 abstract; model comparison at SS and FF run (doc/integration.rst) | r10 (3f561d1) |
 
-Runs r1 to r8, p6, p7 and b1 are described in `runs/`. Run r8's figures come from its release run at ee821da (the
-timing, clock and IR figures equal those of its sign-off at e689734) and from the project's scripts on its final
-database at e87c951.
+Runs r1 to r10, p6, p7 and b1 are described in `runs/`. The table's r10 figures come from its `make signoff` at
+3f561d1 (sign-off and the project's scripts on its final database) and its release run; they equal r8's.
 
 `LANES` is 2. The first full synthesis (run p1) gave 43,281 cells with the 13 macros and 96 clock gates.
 
