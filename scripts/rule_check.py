@@ -234,10 +234,25 @@ def wire_shapes(wire, cache, layers=None):
                 yield "segment", [(layer, shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())]
 
 
+def special_shapes(net, cache):
+    for swire in net.getSWires():
+        for sbox in swire.getWires():
+            if sbox.isVia():
+                via = sbox.getTechVia() or sbox.getBlockVia()
+                x, y = sbox.getViaXY()
+                yield "special via " + via.getName(), [(b[0], b[1] + x, b[2] + y, b[3] + x, b[4] + y)
+                                                       for b in via_boxes(via, cache)]
+            else:
+                layer = sbox.getTechLayer().getName()
+                yield "special", [(layer, sbox.xMin(), sbox.yMin(), sbox.xMax(), sbox.yMax())]
+
+
 def metal_boxes(boxes, metals):
     return [b for b in boxes if b[0] in metals]
 
 
+# A trunk net's special wiring counts as its routing, so the form in which a
+# flow holds the trunk can't hide a shape from the count.
 def check_trunk(block, tech, names, margin):
     metals = {layer.getName() for layer in tech.getLayers() if layer.getType() == "ROUTING"}
     offenders = []
@@ -248,13 +263,15 @@ def check_trunk(block, tech, names, margin):
     for name in names:
         net = block.findNet(name)
         wire = net.getWire()
+        special = list(special_shapes(net, cache))
         pins = [iterm.getBBox() for iterm in net.getITerms()] + [bterm.getBBox() for bterm in net.getBTerms()]
         pins = [(b.xMin(), b.yMin(), b.xMax(), b.yMax()) for b in pins]
-        if wire is None:
+        if wire is None and not special:
             if len(pins) > 1:
                 unrouted.append(name)
             continue
-        for kind, boxes in wire_shapes(wire, cache):
+        shapes = list(wire_shapes(wire, cache)) if wire is not None else []
+        for kind, boxes in shapes + special:
             metal = metal_boxes(boxes, metals)
             off = [b for b in metal if b[0] not in TRUNK_LAYERS]
             if not off:
@@ -461,7 +478,7 @@ def main():
         "",
         "rules as applied",
         f"  trunk nets: {len(trunks)} nets of {' and '.join(CLOCK_PORTS)} that feed a clock buffer, inverter "
-        f"or clock gate (its CLK pin)",
+        f"or clock gate (its CLK pin); their routed, fixed and special wiring is read",
         f"  buffers and inverters: core masters with one input and one output signal pin "
         f"({', '.join(buffers)} on the clock tree)",
         f"  via stack at a pin: a shape on {STACK_LAYERS[0]} to {STACK_LAYERS[-1]} (segment, patch, or via up to M6) "

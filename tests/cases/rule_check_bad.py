@@ -23,6 +23,8 @@ COUNTS = ("trunk segments off M6/M7", "padding violations", "shapes on reserved 
 # case, copy written, counts raised
 CASES = (
     ("trunk_m3", "trunk_m3.odb", {"trunk segments off M6/M7": 1}),
+    ("trunk_m3_fixed", "trunk_m3_fixed.odb", {"trunk segments off M6/M7": 1}),
+    ("trunk_m3_special", "trunk_m3_special.odb", {"trunk segments off M6/M7": 1}),
     ("padding", "padding.odb", {"padding violations": None}),
     ("wide_m6", "wide_m6.odb", {"shapes on reserved tracks": 1}),
     ("abstract_m7", "abstract_m7.lef", {"shapes on reserved tracks": 1, "abstract OBS on reserved tracks": 1}),
@@ -47,7 +49,9 @@ def far_from(box, boxes, distance):
 
 
 # trunk net with a stray M3 wire
-def add_trunk_wire(path, out):
+# The wire is written as routed or fixed wiring of the net, or as special
+# wiring, so that no form of the wire escapes the count.
+def add_trunk_wire(path, out, form="ROUTED"):
     import odb
     import rule_check
     database, block = load(path)
@@ -68,15 +72,21 @@ def add_trunk_wire(path, out):
             break
     else:
         raise RuntimeError(f"no place for a stray wire on {net.getName()}")
-    wire = net.getWire() or odb.dbWire_create(net)
-    encoder = odb.dbWireEncoder()
-    encoder.append(wire)
-    encoder.newPath(layer, "ROUTED")
-    encoder.addPoint(x, y)
-    encoder.addPoint(x, y + length)
-    encoder.end()
+    if form == "SPECIAL":
+        half = layer.getWidth() // 2
+        swire = odb.dbSWire_create(net, "ROUTED")
+        odb.dbSBox_create(swire, layer, x - half, y, x + half, y + length, "NONE")
+    else:
+        wire = net.getWire() or odb.dbWire_create(net)
+        encoder = odb.dbWireEncoder()
+        encoder.append(wire)
+        encoder.newPath(layer, form)
+        encoder.addPoint(x, y)
+        encoder.addPoint(x, y + length)
+        encoder.end()
     odb.write_db(database, out)
-    return f"{net.getName()}: M3 wire at x {x / dbu:.3f} um, y {y / dbu:.3f} to {(y + length) / dbu:.3f} um"
+    return f"{net.getName()}: {form.lower()} M3 wire at x {x / dbu:.3f} um, y {y / dbu:.3f} to " \
+           f"{(y + length) / dbu:.3f} um"
 
 
 # cell abutting a padded cell
@@ -164,6 +174,8 @@ def generate(arguments):
     paths = {name: os.path.join(arguments.out, copy) for name, copy, _ in CASES}
     notes = [
         add_trunk_wire(arguments.db, paths["trunk_m3"]),
+        add_trunk_wire(arguments.db, paths["trunk_m3_fixed"], "FIXED"),
+        add_trunk_wire(arguments.db, paths["trunk_m3_special"], "SPECIAL"),
         abut_padded(arguments.db, paths["padding"]),
         add_wide_strap(arguments.db, paths["wide_m6"]),
         add_abstract_obs(arguments.lef, paths["abstract_m7"], arguments.db),
