@@ -55,7 +55,7 @@ RULE_CHECK_LEF ?= $(CHECKS_ROOT)/build/views/glc.lef
 RULE_CHECK_OUT = $(CHECKS_ROOT)/build/rule_check
 OPENROAD_PYTHON = openroad -no_init -no_splash -python -exit
 
-.PHONY: rule-check rule-check-cases trunk-breakdown
+.PHONY: rule-check rule-check-cases trunk-breakdown wiring-case
 
 rule-check:
 	$(OPENROAD_PYTHON) $(CHECKS_ROOT)/scripts/rule_check.py --db $(RULE_CHECK_DB) --lef $(RULE_CHECK_LEF) \
@@ -65,6 +65,18 @@ rule-check:
 trunk-breakdown:
 	$(OPENROAD_PYTHON) $(CHECKS_ROOT)/scripts/trunk_breakdown.py --db $(RULE_CHECK_DB) \
 	  --out $(RULE_CHECK_OUT)/trunk_breakdown.rpt
+
+# how the detailed router treats wiring already in a database (a report, not a
+# check), on the flow's own small asap7 design gcd routed in a build folder
+WIRING_CASE_OUT = $(CHECKS_ROOT)/build/wiring_case
+WIRING_CASE_CONFIG = $(FLOW_HOME)/designs/asap7/gcd/config.mk
+
+wiring-case:
+	$(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(WIRING_CASE_CONFIG) \
+	  WORK_HOME=$(WIRING_CASE_OUT)/flow NUM_CORES=4 do-yosys-canonicalize do-yosys do-1_synth do-floorplan \
+	  do-place do-cts do-5_1_grt do-5_2_route
+	$(PYTHON) $(CHECKS_ROOT)/scripts/wiring_case.py --design-config $(WIRING_CASE_CONFIG) \
+	  --work $(WIRING_CASE_OUT)/flow --out $(WIRING_CASE_OUT)
 
 # one bad copy per rule, each caught on its own count
 rule-check-cases:
