@@ -305,6 +305,26 @@ blocks that has already completed a request is then a decoded hit. In a phase of
 such requests ``DECODED_HITS`` grows by one for each request, and with requests
 offered back to back and ``tri_ready`` high one triangle leaves each cycle.
 
+Replacement order
+-----------------
+
+The block holds up to 32 blocks decoded and two blocks in each set (``req_addr[5:0]``)
+of its encoded store. The order of replacement is given here for requests that come
+one at a time, each offered after the ``tri_last`` of the one before and with no miss
+outstanding, counted from the last flush or core reset.
+
+* The block keeps decoded the last 32 different blocks requested. A request to
+  another block is no decoded hit.
+* A request that counts as an encoded hit or sends a miss uses its block in the
+  encoded set. A decoded hit leaves the order of the set unchanged.
+* A miss to a set that holds two blocks replaces the one used less recently.
+
+For example, let blocks A and B of one set be held encoded, with A used after B. A
+miss to a third block C of that set then replaces B. The next request to the set does
+not miss if it is to A, and misses if it is to B, unless B is still among the last 32
+blocks requested. ``ENCODED_HITS`` and ``L1_MISSES`` show which requests used the
+encoded store.
+
 Requests that meet
 ------------------
 
@@ -333,12 +353,13 @@ it says the order is free, the bench must accept either result.
    * - three or more blocks in one set
      - A set holds two blocks. A miss that finds both ways fill-pending, or named by a
        waiting request or a decode, waits inside the block and retries. Each request
-       still returns the triangles of its own block. Which block is replaced, and so
-       which later request misses, is free.
+       still returns the triangles of its own block. With requests one at a time the
+       replacement order above holds. Otherwise which block is replaced, and so which
+       later request misses, is free.
    * - requests to more than 32 blocks
      - A decoded block that a waiting request, assembly or a read in flight names is
-       not replaced. Each request returns its own block. Which block is replaced is
-       free.
+       not replaced. Each request returns its own block. With requests one at a time
+       the replacement order above holds. Otherwise which block is replaced is free.
    * - a fill beat against a decoder read of the encoded store
      - The fill beat is written and the read is repeated later. ``fill_ready`` stays
        high.

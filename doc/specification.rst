@@ -228,25 +228,35 @@ on that slot and the block is not decoded twice at the same time. If the block i
 valid in the encoded store a decode is queued at once, and otherwise the decode
 follows the block's fill. A free slot is taken first. Otherwise the victim is the
 least recently used slot that is not decoding and that no pending request, hit on
-its way to assembly, assembly's current request or read in flight names. The victim
-candidates are registered a cycle ahead of the compare. When the request of the cycle
-before has just taken the candidate, a stand-in from the other half of the slots is
-used, so the choice is then not strictly the least recently used one. The slot is
-written in the cycle after the compare, and the compare forwards that write. The
-pending buffer has 8 entries and the store 32 slots, so a victim always exists, and
-waiting entries are dispatched oldest first.
+its way to assembly, assembly's current request or read in flight names. A slot is
+used each time a request to it is loaded into the hit register. The victim
+candidates are registered a cycle ahead of the compare. When the request of the
+cycle before has just taken the candidate, a stand-in from the other half of the
+slots is used, so the choice is then not strictly the least recently used one. The
+slot is written in the cycle after the compare, and the compare forwards that write.
+The pending buffer has 8 entries and the store 32 slots, so a victim always exists,
+and waiting entries are dispatched oldest first.
 
 A request whose block is not in the encoded store takes an encoded way and a miss
 register, sets the way's fill-pending bit and sends one miss. Later requests to the
 same block wait on that fill, and no second miss is sent for it. A way is a victim
 only if it is not fill-pending and no pending request, queued or running decode, or
 tag write in flight names its {set, way}. An invalid way is taken first, otherwise
-the least recently used one. The tag compare is registered, the way is decided a
-cycle later and the set state written a cycle after that, with every tag write
-forwarded into both stages. A miss that finds no eligible way or no free miss
-register waits in the pending buffer and retries. When the fill's last beat is
-written, the way becomes valid, the miss register is freed and the decode of the
-block is queued.
+the least recently used one. A way is used by each lookup that finds its block (an
+encoded hit) and by each lookup that allocates it to a miss. A decoded hit stops
+after its tag read, and fills and decodes use no way, so none of them changes the
+order of the set. The tag compare is registered, the way is decided a cycle later
+and the set state written a cycle after that, with every tag write forwarded into
+both stages. A miss that finds no eligible way or no free miss register waits in the
+pending buffer and retries. When the fill's last beat is written, the way becomes
+valid, the miss register is freed and the decode of the block is queued.
+
+When requests come one at a time, each offered after the one before has returned its
+last beat and with no fill outstanding, no stand-in is used, and nothing in flight
+names a slot or a way other than the most recently used one. Both stores then
+replace in strict least recently used order, so the decoded store holds the last 32
+different blocks requested. The interface chapter gives this order as seen at the
+ports.
 
 Flush
 -----

@@ -86,10 +86,19 @@ clock gate model.
        ``miss_ready`` and fills delayed and out of order.
      -
    * - ``collide``
-     - Many requests to one block, three blocks in one set with the decoder busy among
-       them, and slot reuse. Requests to 40 blocks one at a time find some only in the
-       encoded store, and the run prints ``encoded_hit_latency_cycles`` (28 at most
-       with two lanes).
+     - Opens with the replacement order of both stores, with requests one at a time
+       (``+test=lru`` runs this part alone). In each of the 64 sets two blocks fill
+       both ways, the first is used again as an encoded hit, and a third block misses.
+       The first block must then not miss, and the second must miss. The same follows
+       with the second block kept against a fourth. Each miss into a full set is
+       followed at once by a request to the block that it must keep, so every set
+       holds the same order whenever a way is chosen. A bench model of both orders
+       predicts each miss, and the counters read over the ring after each phase show
+       which requests reached the encoded store. Last, 33 blocks show that the
+       decoded store keeps the 32 used last. Then many requests to one block, three
+       blocks in one set with the decoder busy among them, and slot reuse. Requests
+       to 40 blocks one at a time find some only in the encoded store, and the run
+       prints ``encoded_hit_latency_cycles`` (28 at most with two lanes).
      - R1
    * - ``decode_edge``
      - A hit issued in each cycle around the start of a decode window.
@@ -121,6 +130,12 @@ clock gate model.
 The goals held by the sign-off command are ``hit_triangles_per_kcycle`` of at least
 1000 and ``hit_latency_cycles`` of at most 6. The bench is shown once to fail on a
 design that returns a wrong vertex.
+
+The command allows twelve runs, so the replacement order is part of ``collide`` and
+not a run of its own. It takes 29,186 core cycles, and run alone with ``+test=lru``
+it took 0.52 s. In the sign-off runs on 0d2fc6f (see Mutants and coverage) the
+``collide`` run took 1.49 s with it and 0.83 s without, against the 5 s budget of a
+run.
 
 Each run takes its seed from ``+seed=N`` (1 when none is given), which sets the
 random streams, the ring clock's offset and the node number.
@@ -201,19 +216,21 @@ Mutants and coverage
 --------------------
 
 The figures below come from
-``signoff run signoff/glc.toml --only lock,design,bench,coverage,mutants -j 2``,
-before the bench changes at 6a2073a and after them at ed1e536. Both runs draw the
-same mutants from the RTL frozen at e52d668, and mutant 102 is set aside by the
-command's rule for RAM pins in both.
+``signoff run signoff/glc.toml --only lock,design,bench,coverage,mutants``, run with
+``-j 2`` before the bench changes at 6a2073a and after them at ed1e536, and with
+``-j 4`` on 0d2fc6f before and after the replacement order was added to the
+``collide`` run (the last column). All four runs draw the same mutants from the RTL
+frozen at e52d668, and mutant 102 is set aside by the command's rule for RAM pins in
+each.
 
-=============================  ==================  ==================
-figure                         6a2073a             ed1e536
-=============================  ==================  ==================
-mutants, all modules           29 of 30 caught     29 of 30 caught
-mutants, control logic         16 of 20 caught     17 of 20 caught
-lines                          99.8% (1041/1043)   99.8% (1041/1043)
-branches                       99.6% (470/472)     99.6% (470/472)
-=============================  ==================  ==================
+=======================  =================  =================  =================  =================
+figure                   6a2073a            ed1e536            0d2fc6f            0d2fc6f, order
+=======================  =================  =================  =================  =================
+mutants, all modules     29 of 30 caught    29 of 30 caught    29 of 30 caught    29 of 30 caught
+mutants, control logic   16 of 20 caught    17 of 20 caught    17 of 20 caught    19 of 20 caught
+lines                    99.8% (1041/1043)  99.8% (1041/1043)  99.8% (1041/1043)  99.8% (1041/1043)
+branches                 99.6% (470/472)    99.6% (470/472)    99.6% (470/472)    99.6% (470/472)
+=======================  =================  =================  =================  =================
 
 Each survivor of the first run was answered as follows.
 
@@ -242,12 +259,11 @@ Each survivor of the first run was answered as follows.
    * - 91, 96
      - the LRU bit of one set of the encoded store written when that set is not
        decided (91, set 38), or never written (96, set 22)
-     - Neither changes a response, a count or the miss traffic of one block. Both
-       change only which valid way a miss replaces when both ways may be replaced.
-       The interface leaves that choice free for three or more blocks in one set, and
-       the bench must accept either result, so no test at the ports may catch them.
-       The least recently used order of the ways, which the specification states,
-       is therefore checked by no run, and both stay survivors.
+     - Better test. Both change only which valid way a miss replaces, which the
+       interface had left free. The specification now says which lookups use a way,
+       and the interface gives the order at the ports for requests one at a time.
+       The ``collide`` run checks it in every set, and both mutants are caught by
+       ``collide`` in the run on 0d2fc6f with the order (see below).
    * - 106
      - ``tri_none`` reset to 1 in ``glc_assembly``
      - ``tri_none`` is a data output, defined only while ``tri_valid`` is high. It is
@@ -259,6 +275,28 @@ Each survivor of the first run was answered as follows.
 The lines and the branch not reached are the decoder's ``default`` state arm, which
 no input reaches, and the scan bypass of ``glc_reset_sync``, which functional runs
 hold off.
+
+In the run on 0d2fc6f with the order, mutants 91 and 96 fail where the first block of
+their set misses after a third block has replaced a way:
+
+::
+
+  ERROR core cycle 10228: third block, then the first: block e3872526 of set 38 missed, though the encoded set held e3872526 5c58ffa6, least recently used first
+  ERROR core cycle 9126: third block, then the first: block c94bd516 of set 22 missed, though the encoded set held c94bd516 421daf96, least recently used first
+
+An earlier form of the sequence walked each phase over all sets and checked the kept
+blocks only in a later phase, and mutant 91 passed it. In that mutant the bit of set
+38 follows the lookups of other sets, and these happened to leave the right value.
+With the kept block requested at once after each miss, every set holds the same
+order whenever a way is chosen, and a value left by another set's lookup is then
+always the wrong one. A copy of the RTL with one fault in the order bit of one set
+was run with ``+test=lru`` for each of the 64 sets and six faults (write enable
+inverted, stuck at 0 or stuck at 1, written value inverted, stuck at 0 or stuck at
+1). All 384 failed, and the copy without a fault passed. The copy is not kept.
+
+The order is checked with one request at a time only. Overlapping requests, the
+stand-in slot and ways locked by requests in flight leave the choice free at the
+ports, and no run checks the order there.
 
 Project scripts
 ---------------
@@ -333,12 +371,15 @@ protocol models                                 both pass at c1fd2a0 (``make mod
                                                 lookup model on the retimed lookup at two
                                                 sizes, twelve planted variants fail
 top-level testbench                             present (twelve runs), all pass at ed1e536,
-                                                ``core_reset`` with ``+seed=12``
+                                                ``core_reset`` with ``+seed=12``, and on
+                                                0d2fc6f with the replacement order in
+                                                ``collide``
 core reset at a port sample                     bench race, fixed in the bench at ed1e536,
                                                 RTL unchanged
-mutants                                         in CI, 29 of 30 and 17 of 20 caught in the
-                                                default draw at ed1e536, four survivors
-                                                explained below
+mutants                                         in CI, 29 of 30 and 19 of 20 caught in the
+                                                default draw on 0d2fc6f with the
+                                                replacement order, two survivors (6 and
+                                                106) explained above
 coverage                                        in CI since RTL freeze, 99.8% of lines and
                                                 99.6% of branches at ed1e536
 unit benches (``tb/unit/``)                     assembly, control, decoder, ring node,

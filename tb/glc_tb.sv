@@ -897,6 +897,153 @@ module glc_tb;
     return pick >= set ? pick + 1 : pick;
   endfunction
 
+  // replacement order of both stores with one request at a time, least recently used first
+  int unsigned decoded_order [$];
+  int unsigned encoded_order [64][$];
+  int          order_decoded_hits;
+  int          order_encoded_hits;
+  int          order_misses;
+
+  // A request offered alone uses its block in the decoded store, and in its set of the
+  // encoded store only when it is no decoded hit.
+  task automatic ordered_request(input int unsigned address, input string where);
+    int serial;
+    int set;
+    int misses_before;
+    int found [$];
+    bit expect_miss;
+    bit missed;
+    string held;
+
+    set = int'(address[5:0]);
+    held = "";
+    foreach (encoded_order[set][entry])
+      held = {held, $sformatf(" %h", encoded_order[set][entry])};
+
+    expect_miss = 0;
+    found = decoded_order.find_first_index(entry) with (entry == address);
+    if (found.size() > 0) begin
+      decoded_order.delete(found[0]);
+      order_decoded_hits++;
+    end else begin
+      if (decoded_order.size() == 32)
+        void'(decoded_order.pop_front());
+      found = encoded_order[set].find_first_index(entry) with (entry == address);
+      if (found.size() > 0) begin
+        encoded_order[set].delete(found[0]);
+        order_encoded_hits++;
+      end else begin
+        if (encoded_order[set].size() == 2)
+          void'(encoded_order[set].pop_front());
+        expect_miss = 1;
+        order_misses++;
+      end
+      encoded_order[set].push_back(address);
+    end
+    decoded_order.push_back(address);
+
+    misses_before = miss_count_by_address.exists(address) ? miss_count_by_address[address] : 0;
+    issue(address, selecting_mask(address, 20), serial);
+    wait_idle();
+    missed = miss_count_by_address.exists(address) && miss_count_by_address[address] != misses_before;
+    if (missed && !expect_miss)
+      fail($sformatf("%s: block %h of set %0d missed, though the encoded set held%s, least recently used first",
+                     where, address, set, held));
+    if (!missed && expect_miss)
+      fail($sformatf("%s: block %h of set %0d did not miss, though the encoded set held%s, least recently used first",
+                     where, address, set, held == "" ? " nothing" : held));
+  endtask
+
+  task automatic order_start();
+    order_decoded_hits = 0;
+    order_encoded_hits = 0;
+    order_misses = 0;
+  endtask
+
+  task automatic order_check(input string where, inout logic [31:0] decoded, inout logic [31:0] encoded, inout logic [31:0] misses);
+    logic [31:0] decoded_now;
+    logic [31:0] encoded_now;
+    logic [31:0] misses_now;
+    settle();
+    read_counters(decoded_now, encoded_now, misses_now);
+    if (decoded_now - decoded != 32'(order_decoded_hits) || encoded_now - encoded != 32'(order_encoded_hits)
+        || misses_now - misses != 32'(order_misses))
+      fail($sformatf("%s: counters stepped by decoded %0d, encoded %0d, misses %0d; expected %0d, %0d, %0d", where,
+                     decoded_now - decoded, encoded_now - encoded, misses_now - misses,
+                     order_decoded_hits, order_encoded_hits, order_misses));
+    decoded = decoded_now;
+    encoded = encoded_now;
+    misses = misses_now;
+  endtask
+
+  // every set in turn, and with kept_on the block that the request before must have left in the set
+  task automatic order_phase(input string where, input int unsigned blocks [64], input int unsigned kept [64], input bit kept_on,
+                             inout logic [31:0] decoded, inout logic [31:0] encoded, inout logic [31:0] misses);
+    order_start();
+    for (int set = 0; set < 64; set++) begin
+      ordered_request(blocks[set], where);
+      if (kept_on)
+        ordered_request(kept[set], where);
+    end
+    order_check(where, decoded, encoded, misses);
+  endtask
+
+  // Each phase walks all 64 sets, so the decoded store holds no block that a later phase
+  // asks for and every request reaches the encoded store. Each miss into a full set is
+  // followed at once by a request to the block that it must keep, so every set holds the
+  // same order whenever a way is chosen, and an order bit taken from another set shows.
+  task automatic test_lru();
+    int unsigned first [64];
+    int unsigned second [64];
+    int unsigned third [64];
+    int unsigned fourth [64];
+    logic [31:0] decoded;
+    logic [31:0] encoded;
+    logic [31:0] misses;
+    longint started;
+    watchdog_cycles = core_cycle + 40000;
+    ring_traffic_percent = 20;
+    traffic_gap_percent = 0;
+    tri_ready_percent = 100;
+    stall_left = 0;
+    set_l1(0, 0, 100, 0);
+    started = core_cycle;
+
+    decoded_order.delete();
+    for (int set = 0; set < 64; set++) begin
+      encoded_order[set].delete();
+      first[set] = new_block(set, typical_block(random_range(1, 16)));
+      second[set] = new_block(set, typical_block(random_range(1, 16)));
+      third[set] = new_block(set, typical_block(random_range(1, 16)));
+      fourth[set] = new_block(set, typical_block(random_range(1, 16)));
+    end
+    settle();
+    read_counters(decoded, encoded, misses);
+
+    // the first block used again keeps it against the third and then the second
+    order_phase("first block", first, first, 0, decoded, encoded, misses);
+    order_phase("second block", second, first, 0, decoded, encoded, misses);
+    order_phase("first block used again", first, first, 0, decoded, encoded, misses);
+    order_phase("third block, then the first", third, first, 1, decoded, encoded, misses);
+    order_phase("second block again, then the first", second, first, 1, decoded, encoded, misses);
+
+    // the second block used again keeps it against the fourth and then the first
+    order_phase("second block used again", second, second, 0, decoded, encoded, misses);
+    order_phase("fourth block, then the second", fourth, second, 1, decoded, encoded, misses);
+    order_phase("first block again, then the second", first, second, 1, decoded, encoded, misses);
+
+    // 32 blocks decoded, the oldest used again, so the 33rd replaces the second oldest
+    order_start();
+    for (int set = 0; set < 32; set++)
+      ordered_request(first[set], "decoded store order");
+    ordered_request(first[0], "decoded store order");
+    ordered_request(first[32], "decoded store order");
+    ordered_request(first[0], "decoded store order");
+    ordered_request(first[1], "decoded store order");
+    order_check("decoded store order", decoded, encoded, misses);
+    $display("note: replacement order over 64 sets in %0d cycles", core_cycle - started);
+  endtask
+
   // one block from many requests, three blocks in one set with the decoder busy, slot reuse
   task automatic test_collide();
     int unsigned target;
@@ -916,7 +1063,7 @@ module glc_tb;
     logic [31:0] encoded;
     logic [31:0] misses;
     logic [31:0] value;
-    watchdog_cycles = 60000;
+    watchdog_cycles = core_cycle + 60000;
     ring_traffic_percent = 40;
     traffic_gap_percent = 0;
     tri_ready_percent = 90;
@@ -2109,7 +2256,11 @@ module glc_tb;
     case (test_name)
       "workload":    test_workload();
       "random":      test_random();
-      "collide":     test_collide();
+      "collide": begin
+        test_lru();
+        test_collide();
+      end
+      "lru":         test_lru();
       "decode_edge": test_decode_edge();
       "flush":       test_flush();
       "core_reset":  test_core_reset();
