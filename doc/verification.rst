@@ -133,7 +133,7 @@ design that returns a wrong vertex.
 
 The command allows twelve runs, so the replacement order is part of ``collide`` and
 not a run of its own. It takes 29,186 core cycles, and run alone with ``+test=lru``
-it took 0.52 s. In the sign-off runs on 0d2fc6f (see Mutants and coverage) the
+it took 0.52 s. In the sign-off runs on 0d2fc6f and 0ea7055 (see Mutants and coverage) the
 ``collide`` run took 1.49 s with it and 0.83 s without, against the 5 s budget of a
 run.
 
@@ -218,13 +218,13 @@ Mutants and coverage
 The figures below come from
 ``signoff run signoff/glc.toml --only lock,design,bench,coverage,mutants``, run with
 ``-j 2`` before the bench changes at 6a2073a and after them at ed1e536, and with
-``-j 4`` on 0d2fc6f before and after the replacement order was added to the
+``-j 4`` on 0d2fc6f, and on 0ea7055 where the replacement order opens the
 ``collide`` run (the last column). All four runs draw the same mutants from the RTL
 frozen at e52d668, and mutant 102 is set aside by the command's rule for RAM pins in
 each.
 
 =======================  =================  =================  =================  =================
-figure                   6a2073a            ed1e536            0d2fc6f            0d2fc6f, order
+figure                   6a2073a            ed1e536            0d2fc6f            0ea7055
 =======================  =================  =================  =================  =================
 mutants, all modules     29 of 30 caught    29 of 30 caught    29 of 30 caught    29 of 30 caught
 mutants, control logic   16 of 20 caught    17 of 20 caught    17 of 20 caught    19 of 20 caught
@@ -263,7 +263,7 @@ Each survivor of the first run was answered as follows.
        interface had left free. The specification now says which lookups use a way,
        and the interface gives the order at the ports for requests one at a time.
        The ``collide`` run checks it in every set, and both mutants are caught by
-       ``collide`` in the run on 0d2fc6f with the order (see below).
+       ``collide`` in the run on 0ea7055 (see below).
    * - 106
      - ``tri_none`` reset to 1 in ``glc_assembly``
      - ``tri_none`` is a data output, defined only while ``tri_valid`` is high. It is
@@ -276,7 +276,7 @@ The lines and the branch not reached are the decoder's ``default`` state arm, wh
 no input reaches, and the scan bypass of ``glc_reset_sync``, which functional runs
 hold off.
 
-In the run on 0d2fc6f with the order, mutants 91 and 96 fail where the first block of
+In the run on 0ea7055, mutants 91 and 96 fail where the first block of
 their set misses after a third block has replaced a way:
 
 ::
@@ -348,7 +348,9 @@ threshold-swap rule                    each RVT cell of the kit has an LVT twin 
 The skew script counts the clock pins of registers and macros. A clock gate's own
 clock pin sits above its branch, so it is listed apart and its enable is left to the
 clock-gating checks of sign-off. The rule check excuses a trunk shape off M6 and M7
-only when it lies within 0.5 um of the bounding box of a pin of its net.
+only when it lies within 0.5 um of the bounding box of a pin of its net. It reads a
+trunk net's routed, fixed and special wiring alike, and its bad copies hold a stray
+M3 wire in each of these forms.
 
 The four-state reset simulation passes on the RTL and on the netlists of the current
 RTL. An older netlist read X on ``tri_valid`` a few cycles after reset, where one
@@ -372,12 +374,12 @@ protocol models                                 both pass at c1fd2a0 (``make mod
                                                 sizes, twelve planted variants fail
 top-level testbench                             present (twelve runs), all pass at ed1e536,
                                                 ``core_reset`` with ``+seed=12``, and on
-                                                0d2fc6f with the replacement order in
+                                                0ea7055 with the replacement order in
                                                 ``collide``
 core reset at a port sample                     bench race, fixed in the bench at ed1e536,
                                                 RTL unchanged
 mutants                                         in CI, 29 of 30 and 19 of 20 caught in the
-                                                default draw on 0d2fc6f with the
+                                                default draw on 0ea7055 with the
                                                 replacement order, two survivors (6 and
                                                 106) explained above
 coverage                                        in CI since RTL freeze, 99.8% of lines and
