@@ -677,9 +677,31 @@ segments, 56 M5 segments, and the rest the vias between them (60 of them VIA56).
 router therefore leaves most trunk pins' via stacks on M2 to M4 and climbs to M6 up
 to 2 um away, where the column above the pin is taken by other nets, and changes M6
 track on M5 where M7 is taken. The rule check's via-stack window (0.5 um around a
-pin) is not widened to meet the count. An attempt not yet made is to
-write each trunk pin's via stack into the net's wiring before the detailed route, so
-that the router meets the pins on M6 and M7 only.
+pin) is not widened to meet the count.
+
+The trunk routed alone on a copy of the global-route database, with every other
+signal net removed, still leaves trunk shapes off M6/M7: 641 on 179 of the 220
+trunk nets against 638 on 185 in the block's route (r10's database, router at zero
+violations after four passes). The other nets are therefore not the cause. The
+router joins trunk pins 1 to 2 um apart on M2 and M3, which costs less than the
+climb to M6 and back (``clock_macro_tap_east_group_1_net`` joins its driver and two
+loads 1.6 and 2.2 um away with 1.7 um of M3 and 1.6 um of M2).
+
+``make wiring-case`` shows on the flow's gcd design how the detailed router treats
+wiring already in a database. FIXED wiring is held exactly (108 of 108 nets), ROUTED
+wiring is kept where it is clean (106 of 107), and a partly routed net is never
+completed (none of 107, with the router reporting zero violations). Via stacks written
+into a net's wiring before the detailed route would therefore leave the net open.
+
+Obstructing M2 to M5 outside a window around each trunk pin (``make trunk-trial``,
+``flow/scripts/trunk_route.tcl``) has not given a clean trunk. With the windows of
+one net merged, the route reached zero violations but 308 shapes remained, since the
+router joins close pins inside a merged window. With every window cut back to the
+midpoint between pins, 58 violations remained against the obstructions after six
+passes. Routing the nets in rounds, so that no two nets of one round have windows
+that meet, left 22 shorts against the obstructions after 64 passes on gcd's clock
+net of five pins. The windows cut between pins of one net leave its via stacks no
+room. The trunk is therefore routed among every other net as before.
 
 Rule check
 ~~~~~~~~~~

@@ -72,6 +72,25 @@ cts: place
 grt: cts
 	$(call glc_stage,grt,$(GLC_GRT_INPUTS),do-5_1_grt)
 
+# trunk routed alone on a copy of the global-route database (a trial, not a
+# stage of the flow); GLC_TRUNK_OBSTRUCT = 0 drops the pin windows, and a
+# rule check that finds trunk shapes off M6/M7 is reported, not an error
+GLC_TRUNK_OBSTRUCT ?= 1
+GLC_TRIAL_WORK = $(GLC_ROOT)/build/trunk_trial_$(GLC_TRUNK_OBSTRUCT)
+GLC_TRIAL_RESULTS = $(GLC_TRIAL_WORK)/results/asap7/glc/base
+
+.PHONY: trunk-trial
+trunk-trial:
+	rm -rf $(GLC_TRIAL_WORK) && mkdir -p $(GLC_TRIAL_RESULTS)
+	cp $(addprefix $(GLC_RESULTS)/,5_1_grt.odb 5_1_grt.sdc clock_period.txt) $(GLC_TRIAL_RESULTS)
+	$(GLC_ORFS) WORK_HOME=$(GLC_TRIAL_WORK) GLC_TRUNK_OBSTRUCT=$(GLC_TRUNK_OBSTRUCT) \
+	  GLC_TRUNK_ROUTE_ARGS="-drc_report_iter_step 1" run RUN_SCRIPT=$(GLC_SCRIPTS)/trunk_route.tcl RUN_LOG_NAME_STEM=5_1_trunk_route
+	openroad -no_init -no_splash -python -exit $(GLC_ROOT)/scripts/rule_check.py --db $(GLC_TRIAL_RESULTS)/5_1_trunk.odb \
+	  --lef $(GLC_ROOT)/views/glc.lef --out $(GLC_TRIAL_WORK)/rule_check.rpt \
+	  || [ $$? -eq 1 ]
+	openroad -no_init -no_splash -python -exit $(GLC_ROOT)/scripts/trunk_breakdown.py --db $(GLC_TRIAL_RESULTS)/5_1_trunk.odb \
+	  --out $(GLC_TRIAL_WORK)/trunk_breakdown.rpt
+
 route: grt
 	$(call glc_stage,route,$(GLC_ROUTE_INPUTS),do-5_2_route do-5_3_fillcell)
 

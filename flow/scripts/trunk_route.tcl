@@ -1,0 +1,294 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_1_grt.odb 5_1_grt.sdc
+set scripts [file dirname [info script]]
+source [file join $scripts trunk.tcl]
+set block [ord::get_db_block]
+
+# trunk nets alone
+# Every other signal net is destroyed in this copy, so the detailed router
+# meets only the trunk, the supply grid and the unconnected pins of the cells,
+# which it treats as obstructions. The trunk then finds its M6 and M7 tracks
+# and the column above each pin before any other net takes them.
+set trunks [glc_trunk_nets]
+set keep {}
+foreach net $trunks {
+  dict set keep [$net getName] 1
+}
+set removed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [dict exists $keep [$net getName]]} {
+    continue
+  }
+  odb::dbNet_destroy $net
+  incr removed
+}
+puts "trunk_route: [llength $trunks] trunk nets kept, $removed other nets removed"
+
+# lower layers only at the pins
+# Alone, the router still joins trunk pins a micron or two apart on M2 and
+# M3, since that costs less than the climb to M6 and back. M2 to M5 are
+# therefore obstructed everywhere except a window around each trunk pin, at
+# most the rule check's via-stack window (0.5 um), so every shape below M6
+# stays within the window of one pin of its own net.
+# - Two windows of one net that would meet are both cut back from the
+#   midpoint between the pins, along the axis that parts them most, leaving a
+#   gap that no wire crosses.
+# - Windows of two nets that would meet are not cut, since a clock cell's
+#   input and output pins lie a fraction of a micron apart and cut windows
+#   leave their vias no room. The two nets are routed in different rounds
+#   instead: the nets are coloured so that no two nets of one round have
+#   windows within the gap of each other, and each round routes its own nets
+#   with only their windows open, the nets of later rounds disconnected and
+#   the wiring of earlier rounds in place.
+set dbu [$block getDbUnitsPerMicron]
+set margin [expr {round(0.5 * $dbu)}]
+set gap [expr {round(0.04 * $dbu)}]
+set die [$block getDieArea]
+
+proc glc_cut_windows {pins margin gap die} {
+  set windows {}
+  foreach pin $pins {
+    lassign $pin x0 y0 x1 y1
+    lappend windows [list [expr {max($x0 - $margin, [$die xMin])}] [expr {max($y0 - $margin, [$die yMin])}] \
+      [expr {min($x1 + $margin, [$die xMax])}] [expr {min($y1 + $margin, [$die yMax])}]]
+  }
+  set count [llength $pins]
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $pins $i] ax0 ay0 ax1 ay1
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      lassign [lindex $pins $j] bx0 by0 bx1 by1
+      lassign [lindex $windows $i] wa0 wa1 wa2 wa3
+      lassign [lindex $windows $j] wb0 wb1 wb2 wb3
+      if {$wb0 >= $wa2 + $gap || $wa0 >= $wb2 + $gap || $wb1 >= $wa3 + $gap || $wa1 >= $wb3 + $gap} {
+        continue
+      }
+      set across [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
+      set along [expr {max($by0 - $ay1, $ay0 - $by1)}]
+      if {$across >= $along} {
+        if {$bx0 >= $ax1} {
+          set middle [expr {($ax1 + $bx0) / 2}]
+          set wa2 [expr {max($ax1, min($wa2, $middle - $gap / 2))}]
+          set wb0 [expr {min($bx0, max($wb0, $middle + $gap / 2))}]
+        } else {
+          set middle [expr {($bx1 + $ax0) / 2}]
+          set wb2 [expr {max($bx1, min($wb2, $middle - $gap / 2))}]
+          set wa0 [expr {min($ax0, max($wa0, $middle + $gap / 2))}]
+        }
+      } else {
+        if {$by0 >= $ay1} {
+          set middle [expr {($ay1 + $by0) / 2}]
+          set wa3 [expr {max($ay1, min($wa3, $middle - $gap / 2))}]
+          set wb1 [expr {min($by0, max($wb1, $middle + $gap / 2))}]
+        } else {
+          set middle [expr {($by1 + $ay0) / 2}]
+          set wb3 [expr {max($by1, min($wb3, $middle - $gap / 2))}]
+          set wa1 [expr {min($ay0, max($wa1, $middle + $gap / 2))}]
+        }
+      }
+      lset windows $i [list $wa0 $wa1 $wa2 $wa3]
+      lset windows $j [list $wb0 $wb1 $wb2 $wb3]
+    }
+  }
+  return $windows
+}
+
+# windows of each net, and the nets whose windows come within the gap
+set names {}
+set windows_of {}
+set near {}
+set round_of {}
+set terms_of {}
+set all {}
+foreach net $trunks {
+  set name [$net getName]
+  lappend names $name
+  set pins {}
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set box [$term getBBox]
+    lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  dict set windows_of $name [glc_cut_windows $pins $margin $gap $die]
+  dict set near $name {}
+  foreach window [dict get $windows_of $name] {
+    lappend all [concat $window [list $name]]
+  }
+}
+set all [lsort -integer -index 0 $all]
+set count [llength $all]
+for {set i 0} {$i < $count} {incr i} {
+  lassign [lindex $all $i] ax0 ay0 ax1 ay1 a
+  for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+    lassign [lindex $all $j] bx0 by0 bx1 by1 b
+    if {$bx0 >= $ax1 + $gap} {
+      break
+    }
+    if {$a eq $b || $by0 >= $ay1 + $gap || $ay0 >= $by1 + $gap || $ax0 >= $bx1 + $gap} {
+      continue
+    }
+    if {$b ni [dict get $near $a]} {
+      dict lappend near $a $b
+      dict lappend near $b $a
+    }
+  }
+}
+
+# colouring: nets with a port first (they keep their pins in every round),
+# then the nets with most neighbours, each taking the lowest free round
+proc glc_order {block near a b} {
+  set pa [llength [[$block findNet $a] getBTerms]]
+  set pb [llength [[$block findNet $b] getBTerms]]
+  if {$pa != $pb} {
+    return [expr {$pb - $pa}]
+  }
+  set da [llength [dict get $near $a]]
+  set db [llength [dict get $near $b]]
+  if {$da != $db} {
+    return [expr {$db - $da}]
+  }
+  return [string compare $a $b]
+}
+# GLC_TRUNK_OBSTRUCT = 0 routes every trunk net in one round with no
+# obstruction, the trunk alone as the only difference from the block's route
+set obstruct [expr {[info exists ::env(GLC_TRUNK_OBSTRUCT)] ? $::env(GLC_TRUNK_OBSTRUCT) : 1}]
+set rounds 0
+foreach name [lsort -command [list glc_order $block $near] $names] {
+  set taken {}
+  foreach other [dict get $near $name] {
+    if {[dict exists $round_of $other]} {
+      lappend taken [dict get $round_of $other]
+    }
+  }
+  set round 0
+  while {$round in $taken} {
+    incr round
+  }
+  if {$round > 0 && [llength [[$block findNet $name] getBTerms]] > 0} {
+    error "trunk_route: $name has a port and meets another port's net"
+  }
+  if {!$obstruct} {
+    set round 0
+  }
+  dict set round_of $name $round
+  set rounds [expr {max($rounds, $round + 1)}]
+}
+puts "trunk_route: [llength $names] trunk nets in $rounds rounds"
+
+# each net's pins, kept while it is disconnected
+foreach name $names {
+  set terms {}
+  foreach iterm [[$block findNet $name] getITerms] {
+    lappend terms $iterm
+  }
+  dict set terms_of $name $terms
+}
+
+proc glc_free_spans {windows low high left right} {
+  set spans {}
+  foreach window $windows {
+    lassign $window x0 y0 x1 y1
+    if {$y0 <= $low && $y1 >= $high} {
+      lappend spans [list $x0 $x1]
+    }
+  }
+  set blocked {}
+  set x $left
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span x0 x1
+    if {$x0 > $x} {
+      lappend blocked [list $x $x0]
+    }
+    set x [expr {max($x, $x1)}]
+  }
+  if {$x < $right} {
+    lappend blocked [list $x $right]
+  }
+  return $blocked
+}
+
+# obstructions on M2 to M5 outside the given windows
+proc glc_obstruct {block windows die} {
+  set edges [list [$die yMin] [$die yMax]]
+  foreach window $windows {
+    lappend edges [lindex $window 1] [lindex $window 3]
+  }
+  set edges [lsort -integer -unique $edges]
+  set rectangles {}
+  set open {}
+  foreach low [lrange $edges 0 end-1] high [lrange $edges 1 end] {
+    set next {}
+    foreach span [glc_free_spans $windows $low $high [$die xMin] [$die xMax]] {
+      if {[dict exists $open $span]} {
+        dict set next $span [dict get $open $span]
+        dict unset open $span
+      } else {
+        dict set next $span $low
+      }
+    }
+    dict for {span start} $open {
+      lappend rectangles [list [lindex $span 0] $start [lindex $span 1] $low]
+    }
+    set open $next
+  }
+  dict for {span start} $open {
+    lappend rectangles [list [lindex $span 0] $start [lindex $span 1] [lindex $edges end]]
+  }
+  set made {}
+  foreach name {M2 M3 M4 M5} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    foreach rectangle $rectangles {
+      lappend made [odb::dbObstruction_create $block $layer {*}$rectangle]
+    }
+  }
+  return $made
+}
+
+# rounds
+foreach name $names {
+  if {[dict get $round_of $name] > 0} {
+    foreach iterm [dict get $terms_of $name] {
+      $iterm disconnect
+    }
+  }
+}
+set report $::env(REPORTS_DIR)/5_1_trunk_drc.rpt
+set failed {}
+for {set round 0} {$round < $rounds} {incr round} {
+  set windows {}
+  set nets 0
+  foreach name $names {
+    if {[dict get $round_of $name] != $round} {
+      continue
+    }
+    incr nets
+    if {$round > 0} {
+      set net [$block findNet $name]
+      foreach iterm [dict get $terms_of $name] {
+        $iterm connect $net
+      }
+    }
+    set windows [concat $windows [dict get $windows_of $name]]
+  }
+  set obstructions {}
+  if {$obstruct} {
+    set obstructions [glc_obstruct $block $windows $die]
+  }
+  puts "trunk_route: round [expr {$round + 1}] of $rounds, $nets nets, [llength $windows] pin windows,\
+    [expr {[llength $obstructions] / 4}] obstructions on each of M2 to M5"
+  # GLC_TRUNK_ROUTE_ARGS adds router options, such as -drc_report_iter_step 1
+  # to keep every pass's violations
+  detailed_route -output_drc $report-$round -verbose 1 \
+    {*}[expr {[info exists ::env(GLC_TRUNK_ROUTE_ARGS)] ? $::env(GLC_TRUNK_ROUTE_ARGS) : ""}]
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  if {![file exists $report-$round] || [file size $report-$round] > 0} {
+    lappend failed [expr {$round + 1}]
+  }
+}
+write_db $::env(RESULTS_DIR)/5_1_trunk.odb
+write_def $::env(RESULTS_DIR)/5_1_trunk.def
+
+# the trunk is held fixed in the block's route, so it must be clean alone
+if {[llength $failed] > 0} {
+  error "trunk_route: rounds $failed end with violations, see $report-*"
+}
