@@ -31,8 +31,10 @@ attempts; padding, reserved tracks and abstract read 0). The table below comes f
 Release 1.1 is not made. Run r11, one `make signoff NUM_CORES=12` from a clean checkout of 2bd1cc0 (the replacement-order
 bench and the rule check that reads fixed and special wiring), built the same block as r10 (setup +13.1 ps at SS, hold
 +5.6 ps at FF, 560,950 um of wire) and ended `SIGNOFF FAIL` on `rebuilt` only: the committed rule-check report lacked
-the new line naming the wiring read. That report was rebuilt from r11 at 1fa9fbd; no full run has signed off 1fa9fbd
-yet. The trunk count is still 638 (runs/t1_trunk_trials.rst gives the trials and their cause).
+the new line naming the wiring read. That report was rebuilt from r11 at 1fa9fbd; no clean-checkout run has signed off 1fa9fbd
+yet. On r11's build, `signoff run signoff/glc.toml --release` at 1fa9fbd then ended `SIGNOFF PASS glc: 30 passed;
+not applicable: frozen, antenna, levels, faults` (setup +13.1 ps, hold +5.6 ps); it is not a one-command clean
+checkout, so no release is tagged from it. The trunk count is still 638 (runs/t1_trunk_trials.rst gives the trials and their cause).
 
 Release 1.0.1 holds the design of release 1.0 (commit ee821da, tagged `v1.0`, doc/release_1.0.rst), which was built
 in two steps (run r8: a clean checkout of f682932, then the fixes of the stages after routing pulled into the same
