@@ -55,7 +55,7 @@ RULE_CHECK_LEF ?= $(CHECKS_ROOT)/build/views/glc.lef
 RULE_CHECK_OUT = $(CHECKS_ROOT)/build/rule_check
 OPENROAD_PYTHON = openroad -no_init -no_splash -python -exit
 
-.PHONY: rule-check rule-check-cases trunk-breakdown wiring-case
+.PHONY: rule-check rule-check-cases trunk-breakdown wiring-case stack-case
 
 rule-check:
 	$(OPENROAD_PYTHON) $(CHECKS_ROOT)/scripts/rule_check.py --db $(RULE_CHECK_DB) --lef $(RULE_CHECK_LEF) \
@@ -77,6 +77,23 @@ wiring-case:
 	  do-place do-cts do-5_1_grt do-5_2_route
 	$(PYTHON) $(CHECKS_ROOT)/scripts/wiring_case.py --design-config $(WIRING_CASE_CONFIG) \
 	  --work $(WIRING_CASE_OUT)/flow --out $(WIRING_CASE_OUT)
+
+# the straight-stack method on the same small design (a report, not a check):
+# a FIXED via stack from M1 to M6 written at each trunk pin after global
+# routing, then the detailed route of every net; and the trunk routed alone
+# with the router's signal layers set to M6 and M7
+STACK_CASE_OUT = $(CHECKS_ROOT)/build/stack_case
+
+stack-case:
+	$(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(WIRING_CASE_CONFIG) \
+	  WORK_HOME=$(STACK_CASE_OUT)/flow NUM_CORES=4 do-yosys-canonicalize do-yosys do-1_synth do-floorplan \
+	  do-place do-cts do-5_1_grt
+	for mode in stacks layers; do \
+	  openroad -no_init -no_splash -threads 4 -python -exit $(CHECKS_ROOT)/scripts/stack_case.py --mode $$mode \
+	    --db $(STACK_CASE_OUT)/flow/results/asap7/gcd/base/5_1_grt.odb --port clk --out $(STACK_CASE_OUT) \
+	    > $(STACK_CASE_OUT)/stack_case_$$mode.log 2>&1 || { tail $(STACK_CASE_OUT)/stack_case_$$mode.log; exit 1; }; \
+	done
+	cat $(STACK_CASE_OUT)/stack_case.txt $(STACK_CASE_OUT)/stack_case_layers.txt
 
 # one bad copy per rule, each caught on its own count
 rule-check-cases:
