@@ -85,6 +85,7 @@ export POST_CTS_TCL = $(GLC_SCRIPTS)/cts_post.tcl
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(GLC_SCRIPTS)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(GLC_SCRIPTS)/grt_post.tcl
+export PRE_DETAIL_ROUTE_TCL = $(GLC_SCRIPTS)/route_pre.tcl
 export POST_DETAIL_ROUTE_TCL = $(GLC_SCRIPTS)/release_tracks.tcl
 
 # final report

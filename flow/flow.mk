@@ -27,8 +27,13 @@ GLC_FLOORPLAN_INPUTS = $(GLC_STAMPS)/synth $(GLC_ROOT)/flow/pin_order.txt \
 GLC_GLOBAL_PLACE_INPUTS = $(GLC_STAMPS)/floorplan $(addprefix $(GLC_SCRIPTS)/,rules.tcl scan_stitch.tcl)
 GLC_PLACE_INPUTS = $(GLC_STAMPS)/global_place $(GLC_SCRIPTS)/rules.tcl
 
-# run a stage: name, inputs, ORFS targets
+# run a stage: name, inputs, ORFS targets (glc_stage) or a command
+# (glc_stage_command)
 define glc_stage
+$(call glc_stage_command,$(1),$(2),$(GLC_ORFS) $(3))
+endef
+
+define glc_stage_command
 	@mkdir -p $(GLC_STAMPS)
 	@hash=$$( { echo '$(GLC_ORFS_VARS)'; cat $(2); } | sha256sum | cut -c1-64 ); \
 	if [ "$$hash" = "$$(cat $(GLC_STAMPS)/$(1) 2>/dev/null)" ]; then \
@@ -36,7 +41,7 @@ define glc_stage
 	else \
 	  rm -f $(GLC_STAMPS)/$(1); \
 	  start=$$(date +%s); \
-	  $(GLC_ORFS) $(3) && echo $$hash > $(GLC_STAMPS)/$(1) && \
+	  $(3) && echo $$hash > $(GLC_STAMPS)/$(1) && \
 	  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
 	fi
 endef
@@ -59,12 +64,14 @@ GLC_CTS_INPUTS = $(GLC_STAMPS)/place $(GLC_SDC_USED) $(addprefix $(GLC_SCRIPTS)/
   clock_tree.tcl trunk.tcl trunk_layers.tcl scan_stitch.tcl cts_post.tcl)
 GLC_GRT_INPUTS = $(GLC_STAMPS)/cts $(addprefix $(GLC_SCRIPTS)/,rules.tcl grt_pre.tcl \
   trunk.tcl macro_hold.tcl grt_post.tcl)
-GLC_ROUTE_INPUTS = $(GLC_STAMPS)/grt $(GLC_SCRIPTS)/release_tracks.tcl
+GLC_TRUNK_INPUTS = $(GLC_STAMPS)/grt $(addprefix $(GLC_SCRIPTS)/,trunk.tcl trunk_route.tcl trunk_wiring.tcl)
+GLC_ROUTE_INPUTS = $(GLC_STAMPS)/trunk $(addprefix $(GLC_SCRIPTS)/,trunk.tcl trunk_wiring.tcl route_pre.tcl \
+  release_tracks.tcl)
 GLC_ECO_INPUTS = $(GLC_STAMPS)/route $(GLC_SDC_USED) $(addprefix $(GLC_SCRIPTS)/,vt_swap.tcl eco.tcl)
 GLC_ENDS_INPUTS = $(GLC_STAMPS)/eco $(GLC_SCRIPTS)/eco_apply.py
 GLC_FINAL_INPUTS = $(GLC_STAMPS)/ends $(GLC_SCRIPTS)/final_pre.tcl
 
-.PHONY: grt route eco ends final
+.PHONY: grt trunk route eco ends final
 
 cts: place
 	$(call glc_stage,cts,$(GLC_CTS_INPUTS),do-4_1_cts do-4_cts)
@@ -72,26 +79,49 @@ cts: place
 grt: cts
 	$(call glc_stage,grt,$(GLC_GRT_INPUTS),do-5_1_grt)
 
-# trunk routed alone on a copy of the global-route database (a trial, not a
-# stage of the flow); GLC_TRUNK_OBSTRUCT = 0 drops the pin windows, and a
-# rule check that finds trunk shapes off M6/M7 is reported, not an error
+# the trunk's rounds, one flow run each, until the count that round 0 writes:
+# extra flow settings, results folder
+define glc_trunk_rounds
+( round=0; while :; do \
+  $(GLC_ORFS) $(1) GLC_TRUNK_ROUND=$$round run RUN_SCRIPT=$(GLC_SCRIPTS)/trunk_route.tcl \
+    RUN_LOG_NAME_STEM=5_1_trunk_route_$$round || exit 1; \
+  round=$$((round + 1)); \
+  [ $$round -lt $$(cat $(2)/5_1_trunk_rounds.txt) ] || break; \
+done )
+endef
+
+# the trunk stage as a trial, in a build folder of its own, with the rule check
+# and the breakdown on its trunk-only database; GLC_TRUNK_OBSTRUCT = 0 drops the
+# pin windows, GLC_TRUNK_MERGE sets the distance below which pins of one net
+# keep whole windows, and a rule check that finds trunk shapes off M6/M7 is
+# reported, not an error
 GLC_TRUNK_OBSTRUCT ?= 1
-GLC_TRIAL_WORK = $(GLC_ROOT)/build/trunk_trial_$(GLC_TRUNK_OBSTRUCT)
+GLC_TRUNK_MERGE ?= 0.3
+GLC_TRIAL_WORK = $(GLC_ROOT)/build/trunk_trial_$(GLC_TRUNK_OBSTRUCT)_$(GLC_TRUNK_MERGE)
 GLC_TRIAL_RESULTS = $(GLC_TRIAL_WORK)/results/asap7/glc/base
 
 .PHONY: trunk-trial
 trunk-trial:
 	rm -rf $(GLC_TRIAL_WORK) && mkdir -p $(GLC_TRIAL_RESULTS)
 	cp $(addprefix $(GLC_RESULTS)/,5_1_grt.odb 5_1_grt.sdc clock_period.txt) $(GLC_TRIAL_RESULTS)
-	$(GLC_ORFS) WORK_HOME=$(GLC_TRIAL_WORK) GLC_TRUNK_OBSTRUCT=$(GLC_TRUNK_OBSTRUCT) \
-	  GLC_TRUNK_ROUTE_ARGS="-drc_report_iter_step 1" run RUN_SCRIPT=$(GLC_SCRIPTS)/trunk_route.tcl RUN_LOG_NAME_STEM=5_1_trunk_route
+	$(call glc_trunk_rounds,WORK_HOME=$(GLC_TRIAL_WORK) GLC_TRUNK_OBSTRUCT=$(GLC_TRUNK_OBSTRUCT) \
+	  GLC_TRUNK_MERGE=$(GLC_TRUNK_MERGE) GLC_TRUNK_ROUTE_ARGS="-drc_report_iter_step 1",$(GLC_TRIAL_RESULTS))
 	openroad -no_init -no_splash -python -exit $(GLC_ROOT)/scripts/rule_check.py --db $(GLC_TRIAL_RESULTS)/5_1_trunk.odb \
 	  --lef $(GLC_ROOT)/views/glc.lef --out $(GLC_TRIAL_WORK)/rule_check.rpt \
 	  || [ $$? -eq 1 ]
 	openroad -no_init -no_splash -python -exit $(GLC_ROOT)/scripts/trunk_breakdown.py --db $(GLC_TRIAL_RESULTS)/5_1_trunk.odb \
 	  --out $(GLC_TRIAL_WORK)/trunk_breakdown.rpt
 
-route: grt
+# the trunk routed alone on a copy of the global-route database
+# trunk_route.tcl removes every other signal net in its copy and routes the
+# trunk nets in rounds, M2 to M5 open only in a window round each pin of the
+# round's nets (pins of one net closer than 0.3 um keep whole windows); it
+# writes 5_1_trunk.def and stops on any violation. The route stage appends that
+# wiring to the block as FIXED (route_pre.tcl).
+trunk: grt
+	$(call glc_stage_command,trunk,$(GLC_TRUNK_INPUTS),$(call glc_trunk_rounds,,$(GLC_RESULTS)))
+
+route: trunk
 	$(call glc_stage,route,$(GLC_ROUTE_INPUTS),do-5_2_route do-5_3_fillcell)
 
 # repair on the routed database

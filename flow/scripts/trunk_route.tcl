@@ -1,7 +1,19 @@
+# One round a run: GLC_TRUNK_ROUND (from 0) names the round. Round 0 reads the
+# global-route database, each later round the database of the round before.
+# The router keeps the obstructions it read at its first call for the rest of
+# a session (trial t2b: the second round's shorts lay on the first round's
+# obstructions, which had been removed from the database), so each round runs
+# in a session of its own.
+set this_round [expr {[info exists ::env(GLC_TRUNK_ROUND)] ? $::env(GLC_TRUNK_ROUND) : 0}]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_1_grt.odb 5_1_grt.sdc
+if {$this_round == 0} {
+  load_design 5_1_grt.odb 5_1_grt.sdc
+} else {
+  load_design 5_1_trunk_round_[expr {$this_round - 1}].odb 5_1_grt.sdc
+}
 set scripts [file dirname [info script]]
 source [file join $scripts trunk.tcl]
+source [file join $scripts trunk_wiring.tcl]
 set block [ord::get_db_block]
 
 # trunk nets alone
@@ -9,7 +21,29 @@ set block [ord::get_db_block]
 # meets only the trunk, the supply grid and the unconnected pins of the cells,
 # which it treats as obstructions. The trunk then finds its M6 and M7 tracks
 # and the column above each pin before any other net takes them.
-set trunks [glc_trunk_nets]
+# The trunk is found on the global-route database, in round 0, and its names
+# are kept for the later rounds: with the leaf nets gone, a net that feeds
+# only clock gates would no longer read as trunk.
+set names_file $::env(RESULTS_DIR)/5_1_trunk_nets.txt
+if {$this_round == 0} {
+  set trunks [glc_trunk_nets]
+  set handle [open $names_file w]
+  foreach net $trunks {
+    puts $handle [$net getName]
+  }
+  close $handle
+} else {
+  set handle [open $names_file]
+  set trunks {}
+  foreach name [split [string trim [read $handle]] "\n"] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "trunk_route: trunk net $name is missing from the round's database"
+    }
+    lappend trunks $net
+  }
+  close $handle
+}
 set keep {}
 foreach net $trunks {
   dict set keep [$net getName] 1
@@ -43,6 +77,13 @@ puts "trunk_route: [llength $trunks] trunk nets kept, $removed other nets remove
 set dbu [$block getDbUnitsPerMicron]
 set margin [expr {round(0.5 * $dbu)}]
 set gap [expr {round(0.04 * $dbu)}]
+# Two pins of one net closer than 0.3 um (GLC_TRUNK_MERGE, for trials) keep
+# their whole windows. Cut apart (trial t2a), a window between pins in
+# neighbouring rows left the via stacks too little room: the router stopped
+# at 6 shorts of M3 across the gap. A wire that joins two such pins reaches
+# at most 0.3 um plus a pin's height (0.08 to 0.2 um) past one of them, within
+# the rule check's 0.5 um window.
+set ::glc_trunk_merge [expr {round([expr {[info exists ::env(GLC_TRUNK_MERGE)] ? $::env(GLC_TRUNK_MERGE) : 0.3}] * $dbu)}]
 set die [$block getDieArea]
 
 proc glc_cut_windows {pins margin gap die} {
@@ -64,6 +105,9 @@ proc glc_cut_windows {pins margin gap die} {
       }
       set across [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
       set along [expr {max($by0 - $ay1, $ay0 - $by1)}]
+      if {max($across, $along) < $::glc_trunk_merge} {
+        continue
+      }
       if {$across >= $along} {
         if {$bx0 >= $ax1} {
           set middle [expr {($ax1 + $bx0) / 2}]
@@ -172,6 +216,9 @@ foreach name [lsort -command [list glc_order $block $near] $names] {
   set rounds [expr {max($rounds, $round + 1)}]
 }
 puts "trunk_route: [llength $names] trunk nets in $rounds rounds"
+foreach name $names {
+  puts "trunk_route: round [expr {[dict get $round_of $name] + 1}]: $name"
+}
 
 # each net's pins, kept while it is disconnected
 foreach name $names {
@@ -242,53 +289,73 @@ proc glc_obstruct {block windows die} {
   return $made
 }
 
-# rounds
+# this round
+# Nets of later rounds are disconnected while the round routes and connected
+# again before the database is written. Nets of earlier rounds hold their
+# wiring as FIXED.
+set report $::env(REPORTS_DIR)/5_1_trunk_drc.rpt
+set round $this_round
+if {$round >= $rounds} {
+  error "trunk_route: round [expr {$round + 1}] asked for, the trunk has $rounds"
+}
+set windows {}
+set nets 0
+set done {}
 foreach name $names {
-  if {[dict get $round_of $name] > 0} {
+  set net_round [dict get $round_of $name]
+  if {$net_round > $round} {
     foreach iterm [dict get $terms_of $name] {
       $iterm disconnect
     }
-  }
-}
-set report $::env(REPORTS_DIR)/5_1_trunk_drc.rpt
-set failed {}
-for {set round 0} {$round < $rounds} {incr round} {
-  set windows {}
-  set nets 0
-  foreach name $names {
-    if {[dict get $round_of $name] != $round} {
-      continue
-    }
+  } elseif {$net_round == $round} {
     incr nets
-    if {$round > 0} {
-      set net [$block findNet $name]
-      foreach iterm [dict get $terms_of $name] {
-        $iterm connect $net
-      }
-    }
+    lappend done $name
     set windows [concat $windows [dict get $windows_of $name]]
-  }
-  set obstructions {}
-  if {$obstruct} {
-    set obstructions [glc_obstruct $block $windows $die]
-  }
-  puts "trunk_route: round [expr {$round + 1}] of $rounds, $nets nets, [llength $windows] pin windows,\
-    [expr {[llength $obstructions] / 4}] obstructions on each of M2 to M5"
-  # GLC_TRUNK_ROUTE_ARGS adds router options, such as -drc_report_iter_step 1
-  # to keep every pass's violations
-  detailed_route -output_drc $report-$round -verbose 1 \
-    {*}[expr {[info exists ::env(GLC_TRUNK_ROUTE_ARGS)] ? $::env(GLC_TRUNK_ROUTE_ARGS) : ""}]
-  foreach obstruction $obstructions {
-    odb::dbObstruction_destroy $obstruction
-  }
-  if {![file exists $report-$round] || [file size $report-$round] > 0} {
-    lappend failed [expr {$round + 1}]
+  } elseif {[[$block findNet $name] getWireType] ne "FIXED"} {
+    error "trunk_route: $name of round [expr {$net_round + 1}] is not held as fixed"
   }
 }
-write_db $::env(RESULTS_DIR)/5_1_trunk.odb
-write_def $::env(RESULTS_DIR)/5_1_trunk.def
+set obstructions {}
+if {$obstruct} {
+  set obstructions [glc_obstruct $block $windows $die]
+}
+puts "trunk_route: round [expr {$round + 1}] of $rounds, $nets nets, [llength $windows] pin windows,\
+  [expr {[llength $obstructions] / 4}] obstructions on each of M2 to M5"
+# GLC_TRUNK_ROUTE_ARGS adds router options, such as -drc_report_iter_step 1
+# to keep every pass's violations
+file delete $report-$round
+detailed_route -output_drc $report-$round -verbose 1 \
+  {*}[expr {[info exists ::env(GLC_TRUNK_ROUTE_ARGS)] ? $::env(GLC_TRUNK_ROUTE_ARGS) : ""}]
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+set clean [expr {[file exists $report-$round] && [file size $report-$round] == 0}]
+
+# The round's wiring becomes FIXED. Left ROUTED, its shapes in its own windows
+# would lie under the next round's obstructions, and the router would count
+# each as a short and tear the net up again.
+write_def $::env(OBJECTS_DIR)/5_1_trunk_round_$round.def
+glc_fixed_wiring $::env(OBJECTS_DIR)/5_1_trunk_round_$round.def $done \
+  $::env(OBJECTS_DIR)/5_1_trunk_round_${round}_fixed.def
+foreach name $names {
+  if {[dict get $round_of $name] > $round} {
+    set net [$block findNet $name]
+    foreach iterm [dict get $terms_of $name] {
+      $iterm connect $net
+    }
+  }
+}
+write_db $::env(RESULTS_DIR)/5_1_trunk_round_$round.odb
+set handle [open $::env(RESULTS_DIR)/5_1_trunk_rounds.txt w]
+puts $handle $rounds
+close $handle
+puts "trunk_route: round [expr {$round + 1}] of $rounds: wiring of [llength $done] nets held as fixed"
+if {$round + 1 == $rounds} {
+  write_db $::env(RESULTS_DIR)/5_1_trunk.odb
+  write_def $::env(RESULTS_DIR)/5_1_trunk.def
+}
 
 # the trunk is held fixed in the block's route, so it must be clean alone
-if {[llength $failed] > 0} {
-  error "trunk_route: rounds $failed end with violations, see $report-*"
+if {!$clean} {
+  error "trunk_route: round [expr {$round + 1}] ends with violations, see $report-$round"
 }
