@@ -64,7 +64,8 @@ GLC_CTS_INPUTS = $(GLC_STAMPS)/place $(GLC_SDC_USED) $(addprefix $(GLC_SCRIPTS)/
   clock_tree.tcl trunk.tcl trunk_layers.tcl scan_stitch.tcl cts_post.tcl)
 GLC_GRT_INPUTS = $(GLC_STAMPS)/cts $(addprefix $(GLC_SCRIPTS)/,rules.tcl grt_pre.tcl \
   trunk.tcl macro_hold.tcl grt_post.tcl)
-GLC_TRUNK_INPUTS = $(GLC_STAMPS)/grt $(addprefix $(GLC_SCRIPTS)/,trunk.tcl trunk_route.tcl trunk_wiring.tcl)
+GLC_TRUNK_INPUTS = $(GLC_STAMPS)/grt $(addprefix $(GLC_SCRIPTS)/,trunk.tcl trunk_route.tcl trunk_wiring.tcl \
+  trunk_rounds.sh) $(GLC_ROOT)/scripts/rule_check.py
 GLC_ROUTE_INPUTS = $(GLC_STAMPS)/trunk $(addprefix $(GLC_SCRIPTS)/,trunk.tcl trunk_wiring.tcl route_pre.tcl \
   release_tracks.tcl)
 GLC_ECO_INPUTS = $(GLC_STAMPS)/route $(GLC_SDC_USED) $(addprefix $(GLC_SCRIPTS)/,vt_swap.tcl eco.tcl)
@@ -79,15 +80,10 @@ cts: place
 grt: cts
 	$(call glc_stage,grt,$(GLC_GRT_INPUTS),do-5_1_grt)
 
-# the trunk's rounds, one flow run each, until the count that round 0 writes:
-# extra flow settings, results folder
+# the trunk's rounds and repair rounds, one flow run each
+# (flow/scripts/trunk_rounds.sh): extra flow settings, results folder
 define glc_trunk_rounds
-( round=0; while :; do \
-  $(GLC_ORFS) $(1) GLC_TRUNK_ROUND=$$round run RUN_SCRIPT=$(GLC_SCRIPTS)/trunk_route.tcl \
-    RUN_LOG_NAME_STEM=5_1_trunk_route_$$round || exit 1; \
-  round=$$((round + 1)); \
-  [ $$round -lt $$(cat $(2)/5_1_trunk_rounds.txt) ] || break; \
-done )
+$(GLC_SCRIPTS)/trunk_rounds.sh $(2) $(GLC_ROOT) $(GLC_ORFS) $(1)
 endef
 
 # the trunk stage as a trial, in a build folder of its own, with the rule check

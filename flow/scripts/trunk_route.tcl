@@ -293,9 +293,25 @@ proc glc_obstruct {block windows die} {
 # Nets of later rounds are disconnected while the round routes and connected
 # again before the database is written. Nets of earlier rounds hold their
 # wiring as FIXED.
+# A repair round (GLC_TRUNK_REPAIR names one net) comes after the last
+# round: that net's wiring is removed and it is routed again alone, with only
+# its own windows open. Within a round, a net may pass through the window of
+# another net of the round; trial t2c left 3 shapes of clock_root_net on M5
+# inside the window of clock_tap_3_3_net's pin, more than 5 um from its own.
 set report $::env(REPORTS_DIR)/5_1_trunk_drc.rpt
 set round $this_round
-if {$round >= $rounds} {
+set repair [expr {[info exists ::env(GLC_TRUNK_REPAIR)] ? $::env(GLC_TRUNK_REPAIR) : ""}]
+if {$repair ne ""} {
+  if {$round < $rounds || $repair ni $names} {
+    error "trunk_route: repair of $repair asked for in round [expr {$round + 1}] of $rounds"
+  }
+  set net [$block findNet $repair]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  $net setWireType ROUTED
+  dict set round_of $repair $round
+} elseif {$round >= $rounds} {
   error "trunk_route: round [expr {$round + 1}] asked for, the trunk has $rounds"
 }
 set windows {}
@@ -350,7 +366,7 @@ set handle [open $::env(RESULTS_DIR)/5_1_trunk_rounds.txt w]
 puts $handle $rounds
 close $handle
 puts "trunk_route: round [expr {$round + 1}] of $rounds: wiring of [llength $done] nets held as fixed"
-if {$round + 1 == $rounds} {
+if {$round + 1 >= $rounds} {
   write_db $::env(RESULTS_DIR)/5_1_trunk.odb
   write_def $::env(RESULTS_DIR)/5_1_trunk.def
 }
