@@ -667,11 +667,11 @@ trunk pin, each router pass took 14 minutes for the trunk alone and violations
 remained after two passes. Without the blocking the trunk route reached zero
 violations in four passes, but the router then crashed writing pin access points for
 the nets held as special (signal 11 in ``dbITerm::setAccessPoint``, run r7 record).
-That attempt was removed, and the flow routes the trunk on its twin guides among
-every other net. The rule check's trunk count stays open (``signoff/pending``).
+That attempt was removed. Until commit 4ebb1db the flow routed the trunk on its twin
+guides among every other net; it now has a trunk stage of its own (below).
 
 ``make trunk-breakdown`` sorts the count by layer and by distance from the nearest
-pin of the net. On run r10's final database all 638 shapes lie within 5 um of a pin,
+pin of the net. On run r10's final database (the flow before the trunk stage) all 638 shapes lie within 5 um of a pin,
 437 of them within 1 um and 185 within 2 um; 304 are M3 segments, 123 M4 and 39 M2
 segments, 56 M5 segments, and the rest the vias between them (60 of them VIA56). The
 router therefore leaves most trunk pins' via stacks on M2 to M4 and climbs to M6 up
@@ -693,15 +693,48 @@ wiring is kept where it is clean (106 of 107), and a partly routed net is never
 completed (none of 107, with the router reporting zero violations). Via stacks written
 into a net's wiring before the detailed route would therefore leave the net open.
 
-Obstructing M2 to M5 outside a window around each trunk pin (``make trunk-trial``,
-``flow/scripts/trunk_route.tcl``) has not given a clean trunk. With the windows of
-one net merged, the route reached zero violations but 308 shapes remained, since the
-router joins close pins inside a merged window. With every window cut back to the
-midpoint between pins, 58 violations remained against the obstructions after six
-passes. Routing the nets in rounds, so that no two nets of one round have windows
-that meet, left 22 shorts against the obstructions after 64 passes on gcd's clock
-net of five pins. The windows cut between pins of one net leave its via stacks no
-room. The trunk is therefore routed among every other net as before.
+Obstructing M2 to M5 outside a window around each trunk pin first failed in every
+form tried (trials t1b to t2b, ``runs/t1_trunk_trials.rst`` and
+``runs/t2_trunk_trials.rst``): merged windows let the router join close pins inside
+them (308 shapes), windows cut back to the midpoint between two pins of one net left
+the via stacks too little room (58 violations in t1c; 6 shorts across the cut in
+t2a, at clock-gate pins in neighbouring rows 0.2 um apart), and rounds routed in one
+router session failed because the detailed router keeps the obstructions it read at
+its first call for the rest of the session (t2b: round 2's shorts lay on round 1's
+obstructions, already removed from the database). Via stacks written into the trunk
+nets' wiring before the route are kept but never joined (``make stack-case``), and
+the trunk routed alone with the signal layers set to M6 and M7 finds no path to the
+M1 pins (DRT-0255).
+
+The trunk stage (``make trunk``, between the global and the detailed route) routes
+the trunk so:
+
+- The trunk nets are routed alone on a copy of the global-route database, every other
+  signal net removed, so each finds its M6 and M7 tracks and the column above its
+  pins first.
+- Each pin has a window of 0.5 um (the rule check's via-stack window) round its
+  bounding box. M2 to M5 are obstructed everywhere else. Two windows of one net are
+  cut back from the midpoint between their pins, except where the pins are under
+  0.3 um apart: those keep whole windows, since a wire that joins them reaches at
+  most 0.3 um plus a pin's height (0.08 to 0.2 um) past one of them.
+- Nets whose windows meet are coloured into different rounds (6 rounds for the 220
+  trunk nets: 108, 27, 63, 17, 4 and 1 nets). Each round runs in a router session of
+  its own, with the nets of later rounds disconnected and the wiring of earlier
+  rounds held FIXED, since the router reports no violation between a fixed wire and
+  an obstruction.
+- A net of a round may still pass through the window of another net of the same
+  round. After the last round the rule check reads the trunk database, and each net
+  it names is routed again alone in a repair round, with only its own windows open
+  (two repair passes at most).
+- The route stage gives every trunk net that wiring as FIXED before the detailed
+  route of the other nets (``flow/scripts/route_pre.tcl``), which holds it exactly.
+
+On the global-route database of runs r12 and r13 the six rounds ended with 0
+violations after 4, 3, 31, 2, 2 and 2 passes and left 3 shapes, all of
+``clock_root_net``, on M5 inside a window of ``clock_tap_3_3_net`` (same round) more
+than 5 um from its own pins; one repair round took the count to 0 (trial t2c). The
+trunk stage took about 45 minutes at 10 threads in run r13, and a repair round about
+10 minutes.
 
 Rule check
 ~~~~~~~~~~
