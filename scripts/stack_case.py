@@ -118,6 +118,13 @@ def stack_point(iterm, rows):
     return x, y
 
 
+def write_report(folder, name, lines):
+    lines = lines + ["stack_case: a report of the router's behaviour, not a check"]
+    with open(os.path.join(folder, name), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+
+
 def route_on_upper_layers(design, block, trunk, arguments):
     # the trunk alone, with the router's signal layers set to M6 and M7
     names = {net.getName() for net in trunk}
@@ -140,10 +147,7 @@ def route_on_upper_layers(design, block, trunk, arguments):
     for net in trunk:
         lines.append(f"stack_case: layers: {net.getName()}: {statements(net)} wire statements, "
                      f"{upper_length(net) / block.getDbUnitsPerMicron():.2f} um on M6/M7")
-    lines.append("stack_case: a report of the router's behaviour, not a check")
-    with open(os.path.join(arguments.out, "stack_case_layers.txt"), "w") as handle:
-        handle.write("\n".join(lines) + "\n")
-    print("\n".join(lines))
+    write_report(arguments.out, "stack_case_layers.txt", lines)
     return 0
 
 
@@ -214,10 +218,7 @@ def main():
                      f"route, {length:.2f} um on M6/M7, router {'added wiring' if added else 'added nothing'}")
     lines.append(f"stack_case: {completed} of {len(trunk)} trunk nets gained wiring; router violations at the end "
                  f"{violations}")
-    lines.append("stack_case: a report of the router's behaviour, not a check")
-    with open(os.path.join(arguments.out, "stack_case.txt"), "w") as handle:
-        handle.write("\n".join(lines) + "\n")
-    print("\n".join(lines))
+    write_report(arguments.out, "stack_case.txt", lines)
     design.writeDb(os.path.join(arguments.out, "stack_case.odb"))
     return 0
 
