@@ -26,3 +26,55 @@ cells; DRC 0 beyond the 53,185 stock markers; skew script 61.3 ps; SLVT 0.00%; u
 
 Since r12 reproduces r10 to the figure, it is the clean-checkout sign-off of 7b3f81c; no release is tagged from it,
 since its rule check reads 638.
+
+Run r13 (4ebb1db, the trunk stage)
+----------------------------------
+
+A clean checkout of 4ebb1db, ``make signoff NUM_CORES=10``, no edit or pull in the clone, from 18:56 to 21:10 UTC
+(2 h 14 min, beside trials and run r13b). Stage times (s): synth 96, floorplan 69, global place 228, place 54, cts
+275, grt 363, trunk 2,412, route 1,847, eco 119, ends 3, final 231. The stages through ``grt`` are r12's.
+
+- Trunk stage: six rounds of 108, 27, 63, 17, 4 and 1 nets, each clean, with the same violations at every pass as
+  trial t2c (``runs/t2_trunk_trials.rst``). 4ebb1db has no repair round.
+- Route: ``route_pre`` gave all 220 trunk nets their trunk route as FIXED wiring; the router ended with 0
+  violations after seven passes (20,366, 2,247, 1,427, 71, 13, 13, 0), 559,542 um of wire (r12: 560,953) and
+  577,568 vias (r12: 592,268); M6 48,484 um and M7 9,491 um. The repair stage found nothing to swap.
+- ``make signoff``'s own ``signoff run`` ended ``SIGNOFF FAIL glc (not signed off): 29 passed; failed: rebuilt``.
+  ``rebuilt`` failed because the committed views are r8's: the LEF and the rule-check report differ, and the
+  Liberty models differ in about 2,000 entries each (the clock port's capacitance 13.37 against 13.63 fF at FF,
+  clock to output about 2.4 ps apart), as the clock port's net and the trunk now route otherwise. Every other
+  check passed.
+- Rule check: trunk 3 (all of ``clock_root_net``: one M5 segment and two VIA56, more than 5 um from its pins,
+  ``runs/r13_trunk_breakdown.txt``), padding 0, reserved tracks 0, abstract 0. The command ended with status 2 for
+  ``signoff-run`` (``rebuilt``) and ``rule-check``; every other target passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst slack (ps)
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - ``func``
+     - +14.8
+     - +148.9
+     - +202.4
+     - +33.8
+     - +21.7
+     - +8.6
+   * - ``shift``
+     - +716.7
+     - +792.7
+     - +836.6
+     - +2.2
+     - +8.4
+     - +8.6
+
+Clock: mean arrival 246.9 ps at SS (r12: 244.8), clock slew 51.2 ps, port skew 25.1 ps; the skew script reads the
+register and macro clock pins from 217.9 to 279.6 ps, 61.7 ps of skew (r12: 61.3), every macro 2.0 to 24.9 ps ahead
+of its feeders, no macro input behind more than one hold cell. IR drop 2.60% on the worse rail, power 85.30 mW,
+48,301 placed cells, 7,561 um2 of cells (as r12). DRC 0 beyond the 52,725 stock markers, LVS clean. Pictures:
+``r13_routed.png`` and ``r13_trunk.png`` (the three M5 shapes are the one white mark left of the core's middle).
