@@ -78,3 +78,61 @@ register and macro clock pins from 217.9 to 279.6 ps, 61.7 ps of skew (r12: 61.3
 of its feeders, no macro input behind more than one hold cell. IR drop 2.60% on the worse rail, power 85.30 mW,
 48,301 placed cells, 7,561 um2 of cells (as r12). DRC 0 beyond the 52,725 stock markers, LVS clean. Pictures:
 ``r13_routed.png`` and ``r13_trunk.png`` (the three M5 shapes are the one white mark left of the core's middle).
+
+Run r13b (cc2720d on r13's trunk rounds; not a clean checkout)
+--------------------------------------------------------------
+
+r13b shows the block with the trunk stage's repair round. It is not a clean-checkout run, and no release is made
+from it. It was built so:
+
+1. A clone of cc2720d, its ``build/flow`` a copy of r13's after r13's trunk stage (synthesis to the trunk's six
+   rounds). cc2720d's rounds are 4ebb1db's: ``trunk_route.tcl`` changed only in the repair branch and in writing
+   the trunk database after every round. The stamps of the stages through ``grt`` were written again for the
+   clone's paths, with the hash the flow computes (``flow/flow.mk``, ``glc_stage_command``), since the stamp hash
+   names the checkout's path.
+2. The rule check on r13's trunk database named one net, ``clock_root_net``; its repair round (``GLC_TRUNK_ROUND=6
+   GLC_TRUNK_REPAIR=clock_root_net``, 5 threads) ended with 0 violations after two passes (1, 0), and the rule
+   check on the trunk database then read 0. This is the step ``trunk_rounds.sh`` runs after the last round; it
+   was run by hand, and the trunk stage's stamp written with the flow's hash.
+3. ``make signoff NUM_CORES=10`` in the clone ran from the route on (route 2,574 s beside r13's sign-off, eco 88,
+   ends 2, final 188).
+
+Route: 0 violations after seven passes (20,366, 2,247, 1,427, 70, 13, 13, 0), 559,543 um of wire, 577,563 vias.
+``signoff run`` ended ``SIGNOFF FAIL glc (not signed off): 29 passed; failed: rebuilt``, ``rebuilt`` failing on
+the views of r8 as in r13. Its views are now the committed ones (``views/``).
+
+**Rule check: trunk 0, padding 0, reserved tracks 0, abstract 0** (``make rule-check`` in the run: PASS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst slack (ps)
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - ``func``
+     - +14.8
+     - +148.0
+     - +202.4
+     - +33.8
+     - +21.7
+     - +8.6
+   * - ``shift``
+     - +716.7
+     - +792.7
+     - +836.6
+     - +1.7
+     - +7.6
+     - +8.6
+
+Clock: mean arrival 246.9 ps at SS, clock slew 51.2 ps, port skew 25.1 ps; skew script 217.8 to 279.6 ps, 61.7 ps of
+skew, every macro 2.0 to 25.0 ps ahead of its feeders, no macro input behind more than one hold cell. IR drop 2.60% on
+the worse rail, power 85.30 mW, 48,301 placed cells, 7,561 um2 of cells, SLVT 0.00%, utilization 51.92% and 53.65%.
+DRC 0 beyond the 52,725 stock markers, LVS clean. Pictures: ``r13b_routed.png`` and ``r13b_trunk.png``.
+
+Against r12 (the flow before the trunk stage): setup at SS +1.7 ps, hold in ``shift`` at SS 4.4 ps less (+6.1 to
++1.7 ps, the tightest hold figure of the block), hold at FF 3.0 ps more; 1,410 um less wire and 14,705 fewer vias;
+the trunk's M6 and M7 wire 0.4 mm more.

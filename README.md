@@ -20,21 +20,31 @@ pins on the south edge. `runs/r10_trunk.png` shows the clock trunk of the same r
 
 ## State
 
-It is **signed off**. Release 1.0.1 is commit 3f561d1, tagged `v1.0.1` (release note: doc/release_1.0.1.rst): run
-r10 is one `make signoff NUM_CORES=12` from a clean checkout of 3f561d1 with the locked limits beside it, with no
-edit in its clone, and its own `signoff run` ended `SIGNOFF PASS glc: 30 passed; not applicable: frozen, antenna,
-levels, faults`; `signoff run signoff/glc.toml --release` on that build ended
-`SIGNOFF PASS glc: 30 passed; not applicable: frozen, antenna, levels, faults` with the release bars in force. One miss of the
-project's own rule check stands beside it, listed in `signoff/pending`: 638 clock trunk shapes off M6/M7 (four
-attempts; padding, reserved tracks and abstract read 0). The table below comes from r10 (runs/r10_clean_checkout.rst).
+It is **signed off** as release 1.0.1: commit 3f561d1, tagged `v1.0.1` (release note: doc/release_1.0.1.rst), run
+r10, one `make signoff NUM_CORES=12` from a clean checkout, `SIGNOFF PASS glc: 30 passed; not applicable: frozen,
+antenna, levels, faults`, and the same with `--release`. Beside it stood one miss of the project's own rule check:
+638 clock trunk shapes off M6/M7. The table below still gives r10's figures.
 
-Release 1.1 is not made. Run r11, one `make signoff NUM_CORES=12` from a clean checkout of 2bd1cc0 (the replacement-order
-bench and the rule check that reads fixed and special wiring), built the same block as r10 (setup +13.1 ps at SS, hold
-+5.6 ps at FF, 560,950 um of wire) and ended `SIGNOFF FAIL` on `rebuilt` only: the committed rule-check report lacked
-the new line naming the wiring read. That report was rebuilt from r11 at 1fa9fbd; no clean-checkout run has signed off 1fa9fbd
-yet. On r11's build, `signoff run signoff/glc.toml --release` at 1fa9fbd then ended `SIGNOFF PASS glc: 30 passed;
-not applicable: frozen, antenna, levels, faults` (setup +13.1 ps, hold +5.6 ps); it is not a one-command clean
-checkout, so no release is tagged from it. The trunk count is still 638 (runs/t1_trunk_trials.rst gives the trials and their cause).
+Release 1.1 is **not made**; the trunk count is closed on a build that is not yet a clean checkout:
+
+- Run r12, a clean checkout of 7b3f81c (the flow before the trunk stage), rebuilt r10's block to the figure and
+  ended `SIGNOFF PASS` (30 passed), its release run too; its rule check reads 638 (runs/r12_r13.rst).
+- The flow now has a trunk stage (4ebb1db, repair rounds cc2720d; specification, Clock trunk): the trunk nets are
+  routed alone on a copy of the global-route database, in rounds of one router session each, with M2 to M5 open only
+  in the rule check's 0.5 um window round each pin, and the route stage holds that wiring as FIXED. The trials that
+  led there are in runs/t2_trunk_trials.rst, the three methods of the trunk work in runs/t1_trunk_trials.rst and
+  runs/t2_stack_case.txt.
+- Run r13, a clean checkout of 4ebb1db (no repair round yet), routed with 0 violations and its `signoff run` failed
+  only `rebuilt`, since the committed views were r8's; its rule check reads **3** trunk shapes, all of
+  `clock_root_net`, on M5 inside another net's window.
+- Run r13b took r13's trunk rounds, added cc2720d's repair round by hand and ran `make signoff` from the route on. Its
+  rule check reads **trunk 0, padding 0, reserved tracks 0, abstract 0**; its `signoff run` failed only `rebuilt`, on
+  the same old views; setup +14.8 ps at SS, hold +8.6 ps at FF and +1.7 ps in `shift` at SS, skew 61.7 ps, IR drop
+  2.60%. The views in `views/` are now r13b's. r13b is not a clean checkout, so it signs nothing off.
+- Left for release 1.1: one `make signoff` from a clean checkout of the current commit (about 2 h 50 min at 10
+  threads, the trunk stage 40 to 50 minutes of it), which should rebuild r13b's block and views, then `signoff run
+  signoff/glc.toml --release` on that build, the tag `v1.1` and its release note. `signoff/pending` keeps the trunk
+  row until that run reads zero.
 
 Release 1.0.1 holds the design of release 1.0 (commit ee821da, tagged `v1.0`, doc/release_1.0.rst), which was built
 in two steps (run r8: a clean checkout of f682932, then the fixes of the stages after routing pulled into the same
@@ -61,13 +71,15 @@ The core clock tree is built by script from the floorplan (specification, Clock 
 about 180 groups and 1,157 leaf drivers that are buffers or cloned clock gates (10 registers a gate at most), with the
 macros on a branch of the same trunk and no delay chains; the macro taps, groups and leaves are sized to put each
 macro 18 ps ahead of the registers that feed it. In r10 (as in r8) it has 378 clock buffers and 220 trunk nets, 61.3 ps
-of skew and every macro inside its window. The trunk rule stays open with 638 trunk shapes off M6/M7 (four attempts),
-all within 5 um of a trunk pin (`make trunk-breakdown`, runs/r10_trunk_breakdown.txt).
+of skew and every macro inside its window. Routed among every other net, as up to r12, the trunk leaves 638 shapes off
+M6/M7, all within 5 um of a trunk pin (`make trunk-breakdown`, runs/r10_trunk_breakdown.txt); the trunk stage
+routes it first and alone (above), and r13b's route reads 0.
 
-The hand-off views in `views/` were built from r8's final databases by `make views`: the LEF and Liberty models at
-bee7497 and the rule-check report at e87c951. They are named under `[[rebuilt]]`. Run r10's build gave the same LEF,
-pin order and rule-check report byte for byte and Liberty models within 0.0011 ps of them (4 lines of each), and
-`rebuilt` passed in its release run. RTL is frozen at commit e52d668.
+The hand-off views in `views/` are r13b's, built by its `make views` (LEF, Liberty at SS, FF and TT, pin order, and a
+rule-check report that reads 0 / 0 / 0 / 0). They are named under `[[rebuilt]]`, so they are checked against the
+views of the next full sign-off. Release 1.0.1 holds r8's views (the LEF and Liberty models at bee7497, the rule-check
+report at e87c951), which r10 rebuilt byte for byte but for 4 Liberty lines each within 0.0011 ps. RTL is frozen at
+commit e52d668.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -86,11 +98,11 @@ pin order and rule-check report byte for byte and Liberty models within 0.0011 p
 | static IR drop | 3% per rail | VDD 2.38%, VSS 2.60% | r10 (3f561d1) |
 | slew and clock slew | Liberty and sign-off limits | electrical passed; worst clock slew 51.6 ps (limit 60 at TT) | r10 (3f561d1) |
 | routing, DRC, LVS | clean, no DRC class beyond a stock block's | 0 router violations, DRC nothing beyond the 53,185 stock markers (90 of 450 windows), LVS clean | r10 (3f561d1) |
-| rule check | zero trunk, padding and reserved-track faults | trunk shapes off M6/M7 638 (missed), padding 0, reserved tracks 0, abstract 0 | r10 (3f561d1) |
+| rule check | zero trunk, padding and reserved-track faults | trunk shapes off M6/M7 638 (missed), padding 0, reserved tracks 0, abstract 0; r13 (4ebb1db, clean checkout): trunk 3; r13b (cc2720d, not a clean checkout): 0 / 0 / 0 / 0 | r10 (3f561d1); r13, r13b |
 | scan shift, four-state reset | every chain shifts; no control output unknown | 17 chains pass without delays and with SDF at FF and SS; reset passes on the RTL and the final netlist | r10 (3f561d1) |
 | views | spine crosses, models agree | spine check passes on the r10 abstract; model comparison at SS and FF run (doc/integration.rst) | r10 (3f561d1) |
 
-Runs r1 to r10, p6, p7 and b1 are described in `runs/`. The table's r10 figures come from its `make signoff` at
+Runs r1 to r13b, p6, p7, b1 and the trials t1 and t2 are described in `runs/`. The table's r10 figures come from its `make signoff` at
 3f561d1 (sign-off and the project's scripts on its final database) and its release run; they equal r8's.
 
 `LANES` is 2. The first full synthesis (run p1) gave 43,281 cells with the 13 macros and 96 clock gates.
