@@ -5,7 +5,9 @@ The architecture plan was reviewed before design work by working concrete cases
 through it. Rows R1 to R12 are the faults found there. Rows S1 to S4 come from the
 review of the later change to the clock trunk, the abstract, and the flush and reset
 rules. Rows C1 to C12 come from the review of the clock tree built from the
-floorplan, on the trial database of p6e, before its first run. Each row gives the failing case, its severity, the fix that this design takes
+floorplan, on the trial database of p6e, before its first run. Rows T1 to T10 come from
+a reading of the trunk stage (cc2720d) against the requirements and the specification, after
+runs r13 and r13b and before any clean-checkout run of cc2720d; the reading ran nothing. Each row gives the failing case, its severity, the fix that this design takes
 (or why none is needed) and the test or run that covers it. Bench runs are named as
 the bench names them.
 
@@ -250,3 +252,80 @@ the bench names them.
      - minor
      - The trials are recorded as p6.
      - runs/p6_clock_tree_design.rst
+   * - T1
+     - The committed views come from run r13b, whose trunk repair round ran by hand at 5
+       threads on r13's rounds, with stamps written by hand. No clean build has shown
+       that the stage as committed gives the same trunk.
+     - must fix before release
+     - Open. A clean-checkout ``make signoff`` of the current commit, compared with
+       r13b's ``5_1_trunk.def`` and views (``rebuilt``); the trunk row stays pending.
+     - README, State
+   * - T2
+     - Pins of one net under 0.3 um apart keep whole windows, so the router may join
+       them on M2 to M5, and the rule check takes such a join as a via stack when it
+       lies within 0.5 um of one pin. The specification's table speaks of the via
+       stack at a pin.
+     - must fix before release
+     - Open. The check is to report lower-layer shapes that touch two pins of a net,
+       and the specification is to state whether that allowance stands.
+     - rule check (to be extended)
+   * - T3
+     - ``trunk_rounds.sh`` exits 0 after two repair passes without reading the
+       second pass's result, so the stage can pass with trunk shapes left.
+     - should fix
+     - Open. The rule check after routing still counts them (r13 read 3 this way).
+       The stage is to read the check once more and say the count.
+     - rule check in ``make signoff``
+   * - T4
+     - The repair pass reads net names from the rule-check report, which lists 20
+       shapes of each kind at most and whose header text it matches; the exit status
+       can't serve, since the trunk database still holds the reserved-track
+       obstructions. ``sort`` follows the locale.
+     - should fix
+     - Open. A trunk-only mode of the check that writes every offending net to a file.
+     - none yet
+   * - T5
+     - A round counts as clean when the router's report is empty, and opens are not
+       router violations. The wiring is copied between two databases with
+       ``dbWire::append``, whose behaviour across databases was not read for the
+       installed version.
+     - should fix
+     - The trunk was connected in r13 and r13b: the route stage's own check that every
+       net is routed passed, and sign-off's LVS passed. A count of copied segments and
+       a connection check per trunk net are still to be added.
+     - LVS in r13 and r13b
+   * - T6
+     - The last hold repair runs with the global route, before the trunk stage changes
+       the clock wiring. Hold in ``shift`` at SS fell from +6.1 ps (r12) to +1.7 ps
+       (r13b).
+     - should fix
+     - Open. Hold is met in r13 and r13b at every corner and mode. Timing the trunk's
+       extracted wiring after the stage, or routing the trunk before the repair, is
+       the fix to weigh.
+     - sign-off timing
+   * - T7
+     - ``GLC_TRUNK_OBSTRUCT``, ``GLC_TRUNK_MERGE`` and ``GLC_TRUNK_ROUTE_ARGS`` are read
+       from the environment but are not part of the stage's hash, so a leftover trial
+       setting could change the stage without a rerun.
+     - should fix
+     - Open. The ``trunk`` target is to refuse them or hash them.
+     - none yet
+   * - T8
+     - The flow finds trunk nets by Liberty's buffer and inverter flags, the rule check
+       by pin counts of the masters.
+     - note
+     - They agree on every run so far (220 trunk nets).
+     - rule check, trunk stage log
+   * - T9
+     - Trunk via stacks fixed before the other nets route could block the pins of clock
+       gates and leaf drivers.
+     - note
+     - None seen: the route of r13 and r13b ended with 0 violations.
+     - route stage
+   * - T10
+     - The stage hash holds ``NUM_CORES`` and the checkout's path, so either reruns the
+       flow from synthesis.
+     - note
+     - Stated. Trial t2c at 8 threads and r13 at 10 gave the same violations at every
+       pass.
+     - runs/t2_trunk_trials.rst
