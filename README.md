@@ -44,7 +44,10 @@ Release 1.1 is **not made**; the trunk count is closed on a build that is not ye
 - Left for release 1.1: one `make signoff` from a clean checkout of the current commit (about 2 h 50 min at 10
   threads, the trunk stage 40 to 50 minutes of it), which should rebuild r13b's block and views, then `signoff run
   signoff/glc.toml --release` on that build, the tag `v1.1` and its release note. `signoff/pending` keeps the trunk
-  row until that run reads zero.
+  row until that run reads zero. A reading of the trunk stage (doc/design_review.rst, rows T1 to T10) left two
+  must-fix rows open: that clean rebuild (T1), and joins of two close pins of one net below M6, which the rule
+  check accepts as via stacks when they lie within 0.5 um of one pin (T2); the rest are weaknesses of the stage's
+  own scripts, listed there.
 
 Release 1.0.1 holds the design of release 1.0 (commit ee821da, tagged `v1.0`, doc/release_1.0.rst), which was built
 in two steps (run r8: a clean checkout of f682932, then the fixes of the stages after routing pulled into the same
