@@ -136,3 +136,13 @@ DRC 0 beyond the 52,725 stock markers, LVS clean. Pictures: ``r13b_routed.png`` 
 Against r12 (the flow before the trunk stage): setup at SS +1.7 ps, hold in ``shift`` at SS 4.4 ps less (+6.1 to
 +1.7 ps, the tightest hold figure of the block), hold at FF 3.0 ps more; 1,410 um less wire and 14,705 fewer vias;
 the trunk's M6 and M7 wire 0.4 mm more.
+
+With its views committed (a1c8761) and pulled into r13b's clone, ``signoff run signoff/glc.toml --release --out
+build/signoff/release`` on r13b's build ended::
+
+    SIGNOFF PASS glc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with the report's ``release`` true and ``rebuilt`` passing on all 6 items. The project's scripts of r13b's ``make
+signoff`` passed: rule check (0 / 0 / 0 / 0), scan shift (17 chains, 3 runs, 4,482 ``scan_out`` cycles compared),
+four-state reset, spine check, model comparison, figures and pictures. Since r13b is not a clean checkout, this pass
+is a preview of release 1.1, and no tag is made from it.

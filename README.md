@@ -40,7 +40,9 @@ Release 1.1 is **not made**; the trunk count is closed on a build that is not ye
 - Run r13b took r13's trunk rounds, added cc2720d's repair round by hand and ran `make signoff` from the route on. Its
   rule check reads **trunk 0, padding 0, reserved tracks 0, abstract 0**; its `signoff run` failed only `rebuilt`, on
   the same old views; setup +14.8 ps at SS, hold +8.6 ps at FF and +1.7 ps in `shift` at SS, skew 61.7 ps, IR drop
-  2.60%. The views in `views/` are now r13b's. r13b is not a clean checkout, so it signs nothing off.
+  2.60%. The views in `views/` are now r13b's (a1c8761), and `signoff run signoff/glc.toml --release` on r13b's
+  build at a1c8761 ended `SIGNOFF PASS glc: 30 passed; not applicable: frozen, antenna, levels, faults`, `rebuilt`
+  included. r13b is not a clean checkout, so that pass is a preview and no release is tagged from it.
 - Left for release 1.1: one `make signoff` from a clean checkout of the current commit (about 2 h 50 min at 10
   threads, the trunk stage 40 to 50 minutes of it), which should rebuild r13b's block and views, then `signoff run
   signoff/glc.toml --release` on that build, the tag `v1.1` and its release note. `signoff/pending` keeps the trunk
