@@ -201,3 +201,34 @@ standard-cell area at global placement, without the 14,923 um2 of macros.
      - 0 beyond stock (53,185 stock markers, 90 of 450 windows); 0 router violations
      - 7,561
      - 48,301 placed cells
+   * - r12
+     - e52d668, flow of 7b3f81c from a clean checkout, one ``make signoff``
+     - GDS, full sign-off: SIGNOFF PASS (30 passed); release run SIGNOFF PASS; rule check trunk 638
+     - +13.1 (routed)
+     - 0
+     - +5.6 (routed)
+     - 0
+     - 0 beyond stock (53,185 stock markers); 0 router violations
+     - 7,561
+     - 48,301 placed cells
+   * - r13
+     - e52d668, flow of 4ebb1db (trunk stage) from a clean checkout, one ``make signoff``
+     - GDS, full sign-off: SIGNOFF FAIL on ``rebuilt`` only (r8's views); rule check trunk 3
+     - +14.8 (routed)
+     - 0
+     - +2.2 (routed, ``shift`` SS)
+     - 0
+     - 0 beyond stock (52,725 stock markers); 0 router violations
+     - 7,561
+     - 48,301 placed cells
+   * - r13b
+     - e52d668, flow of cc2720d on r13's trunk rounds (repair round by hand; not a clean checkout)
+     - GDS, full sign-off: SIGNOFF FAIL on ``rebuilt`` only; with its views committed (a1c8761), release run
+       SIGNOFF PASS (30 passed); rule check 0 / 0 / 0 / 0
+     - +14.8 (routed)
+     - 0
+     - +1.7 (routed, ``shift`` SS)
+     - 0
+     - 0 beyond stock (52,725 stock markers); 0 router violations
+     - 7,561
+     - 48,301 placed cells
