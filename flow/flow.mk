@@ -114,7 +114,13 @@ trunk-trial:
 # round's nets (pins of one net closer than 0.3 um keep whole windows); it
 # writes 5_1_trunk.def and stops on any violation. The route stage appends that
 # wiring to the block as FIXED (route_pre.tcl).
+# The trial settings are read by trunk_route.tcl from the environment but are
+# not part of the stage's hash, so the stage refuses them (they belong to
+# trunk-trial).
+GLC_TRUNK_TRIAL_SETTINGS = GLC_TRUNK_OBSTRUCT GLC_TRUNK_MERGE GLC_TRUNK_ROUTE_ARGS GLC_TRUNK_ROUND GLC_TRUNK_REPAIR
 trunk: grt
+	@set -- $(foreach v,$(GLC_TRUNK_TRIAL_SETTINGS),$(if $(filter environment% command,$(origin $(v))),$(v))); \
+	if [ $$# -gt 0 ]; then echo "trunk: trial settings $$* are set; the stage takes none (see trunk-trial)" >&2; exit 1; fi
 	$(call glc_stage_command,trunk,$(GLC_TRUNK_INPUTS),$(call glc_trunk_rounds,,$(GLC_RESULTS)))
 
 route: trunk

@@ -1,6 +1,9 @@
 """Check the routed glc block against the product's manufacturability rules.
 
 Run with: openroad -no_init -no_splash -python -exit scripts/rule_check.py [--db DB] [--lef LEF] [--out REPORT]
+    [--trunk-nets FILE]
+--trunk-nets writes the name of every trunk net with a shape off M6/M7 (or
+without routing), one a line in byte order, whatever the report lists.
 Exit status 0 when every count is zero, 1 when any is not, 2 when an input is
 missing or cannot be read.
 """
@@ -433,6 +436,7 @@ def main():
     parser.add_argument("--db", default=os.path.join(RESULTS, "6_final.odb"))
     parser.add_argument("--lef", default=os.path.join(ROOT, "build", "views", "glc.lef"))
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "rule_check", "rule_check.rpt"))
+    parser.add_argument("--trunk-nets", help="file for the names of every offending trunk net")
     arguments = parser.parse_args()
 
     start = time.time()
@@ -541,6 +545,10 @@ def main():
     os.makedirs(os.path.dirname(os.path.abspath(arguments.out)), exist_ok=True)
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
+    if arguments.trunk_nets:
+        names = sorted({offender[0] for offender in trunk_offenders} | set(unrouted))
+        with open(arguments.trunk_nets, "w") as handle:
+            handle.write("".join(f"{name}\n" for name in names))
     for label, value in counts:
         print(f"rule_check: {label} {value}")
     print(f"rule_check: {verdict}, report {arguments.out}")

@@ -5,8 +5,10 @@
 # GLC_TRUNK_ROUND (and GLC_TRUNK_REPAIR) and runs trunk_route.tcl. Round 0
 # writes the number of rounds. After the last, the rule check reads the trunk
 # database, and each net it names with shapes off M6/M7 is routed again alone
-# in a repair round; two such passes at most. Exit status 0 when every round
-# ended clean, 1 otherwise; the count left is the rule check's business.
+# in a repair round; two such passes at most, and a third read says the count
+# they left. Exit status 0 when every round ended clean, 1 otherwise or when
+# the check can't read the trunk; trunk shapes left after the second pass are
+# said here and counted again by the rule check of the routed block.
 set -u
 results=$1
 root=$2
@@ -20,27 +22,32 @@ while :; do
   [ "$round" -lt "$rounds" ] || break
 done
 
-for pass in 1 2; do
+# Each read writes every offending net to a file (the report lists 20 shapes a
+# kind at most); the third read only says what the second repair pass left.
+for pass in 1 2 3; do
   check=$results/5_1_trunk_check_$pass.rpt
+  named=$results/5_1_trunk_check_$pass.nets
+  rm -f "$named"
   openroad -no_init -no_splash -python -exit "$root/scripts/rule_check.py" --db "$results/5_1_trunk.odb" \
-    --lef "$root/views/glc.lef" --out "$check" > "$check.log" 2>&1
+    --lef "$root/views/glc.lef" --out "$check" --trunk-nets "$named" > "$check.log" 2>&1
   status=$?
-  if [ "$status" -gt 1 ] || [ ! -s "$check" ]; then
+  if [ "$status" -gt 1 ] || [ ! -s "$check" ] || [ ! -f "$named" ]; then
     echo "trunk_rounds: the rule check could not read the trunk (status $status, $check.log)" >&2
     exit 1
   fi
-  # net names of the trunk section, from its header to the next blank line
-  nets=$(awk '/^trunk segments off M6\/M7$/ {on = 1; next} on && /^$/ {exit} on {print $1}' "$check" | sort -u)
-  if [ -z "$nets" ]; then
-    echo "trunk_rounds: no trunk shape off M6/M7 after pass $((pass - 1)) of repair"
+  count=$(wc -l < "$named")
+  if [ "$count" -eq 0 ]; then
+    echo "trunk_rounds: no trunk shape off M6/M7 after repair pass $((pass - 1))"
     exit 0
   fi
-  echo "trunk_rounds: repair pass $pass for" $nets
-  for net in $nets; do
+  if [ "$pass" -eq 3 ]; then
+    echo "trunk_rounds: $count trunk nets keep shapes off M6/M7 after two repair passes ($named)" >&2
+    exit 0
+  fi
+  echo "trunk_rounds: repair pass $pass for $count nets:" $(cat "$named")
+  while read -r net; do
     "$@" GLC_TRUNK_ROUND=$round GLC_TRUNK_REPAIR=$net run RUN_SCRIPT=$root/flow/scripts/trunk_route.tcl \
-      RUN_LOG_NAME_STEM=5_1_trunk_route_$round || exit 1
+      RUN_LOG_NAME_STEM=5_1_trunk_route_$round < /dev/null || exit 1
     round=$((round + 1))
-  done
+  done < "$named"
 done
-echo "trunk_rounds: trunk shapes off M6/M7 remain after two repair passes ($check before the last)"
-exit 0
