@@ -55,7 +55,7 @@ RULE_CHECK_LEF ?= $(CHECKS_ROOT)/build/views/glc.lef
 RULE_CHECK_OUT = $(CHECKS_ROOT)/build/rule_check
 OPENROAD_PYTHON = openroad -no_init -no_splash -python -exit
 
-.PHONY: rule-check rule-check-cases trunk-breakdown wiring-case stack-case
+.PHONY: rule-check rule-check-cases trunk-breakdown trunk-joins trunk-joins-cases wiring-case stack-case
 
 rule-check:
 	$(OPENROAD_PYTHON) $(CHECKS_ROOT)/scripts/rule_check.py --db $(RULE_CHECK_DB) --lef $(RULE_CHECK_LEF) \
@@ -65,6 +65,19 @@ rule-check:
 trunk-breakdown:
 	$(OPENROAD_PYTHON) $(CHECKS_ROOT)/scripts/trunk_breakdown.py --db $(RULE_CHECK_DB) \
 	  --out $(RULE_CHECK_OUT)/trunk_breakdown.rpt
+
+# joins of two trunk pins below M6: allowed only between pins under 0.3 um
+# apart (shared via stack region), and a bad copy that must fail
+trunk-joins:
+	$(OPENROAD_PYTHON) $(CHECKS_ROOT)/scripts/trunk_joins.py --db $(RULE_CHECK_DB) \
+	  --out $(RULE_CHECK_OUT)/trunk_joins.rpt
+
+trunk-joins-cases:
+	mkdir -p $(RULE_CHECK_OUT)/cases
+	$(OPENROAD_PYTHON) $(CHECKS_ROOT)/tests/cases/trunk_joins_bad.py generate --db $(RULE_CHECK_DB) \
+	  --out $(RULE_CHECK_OUT)/cases/trunk_join.odb
+	$(PYTHON) $(CHECKS_ROOT)/tests/cases/trunk_joins_bad.py verify --db $(RULE_CHECK_DB) \
+	  --out $(RULE_CHECK_OUT)/cases/trunk_join.odb
 
 # how the detailed router treats wiring already in a database (a report, not a
 # check), on the flow's own small asap7 design gcd routed in a build folder
