@@ -266,15 +266,20 @@ the bench names them.
        lies within 0.5 um of one pin. The specification's table speaks of the via
        stack at a pin.
      - must fix before release
-     - Open. The check is to report lower-layer shapes that touch two pins of a net,
-       and the specification is to state whether that allowance stands.
-     - rule check (to be extended)
+     - Done at ae22bce. ``make trunk-joins`` reads each trunk net's M1 to M5 shapes
+       as connected groups and fails on any group joining pins that do not chain
+       under 0.3 um; the specification (Clock trunk, Rule check) states that the
+       shared via stack region of closer pins stands, and why. r13b: 104 joins, all
+       allowed (gaps up to 0.274 um); r12: 233 not allowed. Read strictly, the
+       requirement's "M6 and M7 only" would count the 104; listed in the README.
+     - trunk-joins check, its bad copy
    * - T3
      - ``trunk_rounds.sh`` exits 0 after two repair passes without reading the
        second pass's result, so the stage can pass with trunk shapes left.
      - should fix
-     - Open. The rule check after routing still counts them (r13 read 3 this way).
-       The stage is to read the check once more and say the count.
+     - Done at 00c59af: a third read says how many nets keep shapes off M6/M7 after
+       the second pass; the rule check after routing counts them too. Run on r13's
+       trunk database with no router (1 net left) and r13b's (0).
      - rule check in ``make signoff``
    * - T4
      - The repair pass reads net names from the rule-check report, which lists 20
@@ -282,8 +287,10 @@ the bench names them.
        can't serve, since the trunk database still holds the reserved-track
        obstructions. ``sort`` follows the locale.
      - should fix
-     - Open. A trunk-only mode of the check that writes every offending net to a file.
-     - none yet
+     - Done at 00c59af: ``rule_check.py --trunk-nets`` writes every offending net,
+       one a line in byte order, and the stage reads that file; the report is
+       unchanged.
+     - the same two runs
    * - T5
      - A round counts as clean when the router's report is empty, and opens are not
        router violations. The wiring is copied between two databases with
@@ -308,8 +315,10 @@ the bench names them.
        from the environment but are not part of the stage's hash, so a leftover trial
        setting could change the stage without a rerun.
      - should fix
-     - Open. The ``trunk`` target is to refuse them or hash them.
-     - none yet
+     - Done at 00c59af: the ``trunk`` target stops when any of them, or
+       ``GLC_TRUNK_ROUND`` or ``GLC_TRUNK_REPAIR``, is set on the command line or in
+       the environment. Seen with each set and with none.
+     - the target's own message
    * - T8
      - The flow finds trunk nets by Liberty's buffer and inverter flags, the rule check
        by pin counts of the masters.

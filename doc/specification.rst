@@ -717,6 +717,12 @@ the trunk so:
   cut back from the midpoint between their pins, except where the pins are under
   0.3 um apart: those keep whole windows, since a wire that joins them reaches at
   most 0.3 um plus a pin's height (0.08 to 0.2 um) past one of them.
+  Such pins share one via stack region, and the router may join them on M1 to M5
+  inside it: separate stacks for them found too little room (58 violations in
+  t1c; in t2a, 6 shorts across the cut at clock-gate pins in neighbouring rows
+  0.2 um apart). This allowance stands, and it is the only one: a join below M6
+  between pins that do not chain under 0.3 um counts against the trunk rule
+  (``make trunk-joins``, below).
 - Nets whose windows meet are coloured into different rounds (6 rounds for the 220
   trunk nets: 108, 27, 63, 17, 4 and 1 nets). Each round runs in a router session of
   its own, with the nets of later rounds disconnected and the wiring of earlier
@@ -755,6 +761,18 @@ shapes on reserved tracks    M6 and M7 shapes on a reserved track, or closer to 
 
 It also fails when the abstract has an M6 or M7 obstruction over a reserved track,
 and when it cannot read its input.
+
+A via stack at a pin is a shape on M1 to M5, or a via up to M6, whose whole
+rectangle lies within 0.5 um of the bounding box of one pin of its net. The rule
+check applies this to each shape on its own, so a chain of such shapes can join
+two close pins of one net below M6 and still pass. The trunk-joins check
+(``scripts/trunk_joins.py``) reads each net's M1 to M5 shapes as connected groups
+and lists every group that touches two or more pins of the net. A group is
+allowed only where its pins form a chain with every gap between pin bounding
+boxes under 0.3 um, the shared via stack region of the trunk stage; any other
+group fails the check. On run r13b's final database it found 104 groups, all
+allowed, with gaps of 0.061 to 0.274 um (median 0.220 um); on run r12's (the flow
+before the trunk stage) it found 256, 233 of them not allowed.
 
 Abstract
 ~~~~~~~~

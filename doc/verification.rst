@@ -330,6 +330,9 @@ floorplan check                        52% utilization within a point, 2:1 outli
 rule check                             the three counts of the manufacturability       ``rule-check``
 (``scripts/rule_check.py``)            rules on the routed block, and obstructions
                                        over reserved tracks in the abstract
+trunk joins                            no group of a trunk net's M1 to M5 shapes       ``trunk-joins``
+(``scripts/trunk_joins.py``)           joins two of its pins unless the pins chain     (not in
+                                       under 0.3 um (shared via stack region)          ``make signoff``)
 spine check                            two instances of the abstract: a drawn wire on  ``spine-check``
 (``scripts/spine_check.py``)           every reserved M6 and M7 track is clean under
                                        the detailed router's rule check, and a few
@@ -351,6 +354,11 @@ clock-gating checks of sign-off. The rule check excuses a trunk shape off M6 and
 only when it lies within 0.5 um of the bounding box of a pin of its net. It reads a
 trunk net's routed, fixed and special wiring alike, and its bad copies hold a stray
 M3 wire in each of these forms.
+
+The rule check takes each shape on its own, so a chain of short shapes near
+several close pins of one net passes it even where the chain joins two pins below
+M6. The trunk-joins check reads those groups whole. Its bad copy adds an M2 wire
+between two clock-gate pins of one trunk net 0.544 um apart, and must fail.
 
 The four-state reset simulation passes on the RTL and on the netlists of the current
 RTL. An older netlist read X on ``tri_valid`` a few cycles after reset, where one
