@@ -298,9 +298,11 @@ the bench names them.
        installed version.
      - should fix
      - The trunk was connected in r13 and r13b: the route stage's own check that every
-       net is routed passed, and sign-off's LVS passed. A count of copied segments and
-       a connection check per trunk net are still to be added.
-     - LVS in r13 and r13b
+       net is routed passed, and sign-off's LVS passed. ``make trunk-joins`` now also
+       checks that one group of each trunk net's metal shapes touches all its pins
+       (r13b: 220 of 220 connected; its bad copy, a clock gate moved 2.16 um off its
+       wiring, fails). A count of copied segments is not added.
+     - LVS in r13 and r13b, trunk-joins check
    * - T6
      - The last hold repair runs with the global route, before the trunk stage changes
        the clock wiring. Hold in ``shift`` at SS fell from +6.1 ps (r12) to +1.7 ps

@@ -332,7 +332,9 @@ rule check                             the three counts of the manufacturability
                                        over reserved tracks in the abstract
 trunk joins                            no group of a trunk net's M1 to M5 shapes       ``trunk-joins``
 (``scripts/trunk_joins.py``)           joins two of its pins unless the pins chain     (not in
-                                       under 0.3 um (shared via stack region)          ``make signoff``)
+                                       under 0.3 um (shared via stack region), and     ``make signoff``)
+                                       one group of each trunk net's metal shapes
+                                       touches all its pins
 spine check                            two instances of the abstract: a drawn wire on  ``spine-check``
 (``scripts/spine_check.py``)           every reserved M6 and M7 track is clean under
                                        the detailed router's rule check, and a few
@@ -358,7 +360,8 @@ M3 wire in each of these forms.
 The rule check takes each shape on its own, so a chain of short shapes near
 several close pins of one net passes it even where the chain joins two pins below
 M6. The trunk-joins check reads those groups whole. Its bad copy adds an M2 wire
-between two clock-gate pins of one trunk net 0.544 um apart, and must fail.
+between two clock-gate pins of one trunk net 0.544 um apart, and another moves a
+clock gate 2.16 um off its wiring; each must fail on its own net.
 
 The four-state reset simulation passes on the RTL and on the netlists of the current
 RTL. An older netlist read X on ``tri_valid`` a few cycles after reset, where one

@@ -66,18 +66,18 @@ trunk-breakdown:
 	$(OPENROAD_PYTHON) $(CHECKS_ROOT)/scripts/trunk_breakdown.py --db $(RULE_CHECK_DB) \
 	  --out $(RULE_CHECK_OUT)/trunk_breakdown.rpt
 
-# joins of two trunk pins below M6: allowed only between pins under 0.3 um
-# apart (shared via stack region), and a bad copy that must fail
+# joins of two trunk pins below M6, allowed only between pins under 0.3 um
+# apart (shared via stack region), and the connection of every trunk net; and
+# two bad copies, each of which must fail
 trunk-joins:
 	$(OPENROAD_PYTHON) $(CHECKS_ROOT)/scripts/trunk_joins.py --db $(RULE_CHECK_DB) \
 	  --out $(RULE_CHECK_OUT)/trunk_joins.rpt
 
 trunk-joins-cases:
-	mkdir -p $(RULE_CHECK_OUT)/cases
 	$(OPENROAD_PYTHON) $(CHECKS_ROOT)/tests/cases/trunk_joins_bad.py generate --db $(RULE_CHECK_DB) \
-	  --out $(RULE_CHECK_OUT)/cases/trunk_join.odb
+	  --out $(RULE_CHECK_OUT)/trunk_joins_cases
 	$(PYTHON) $(CHECKS_ROOT)/tests/cases/trunk_joins_bad.py verify --db $(RULE_CHECK_DB) \
-	  --out $(RULE_CHECK_OUT)/cases/trunk_join.odb
+	  --out $(RULE_CHECK_OUT)/trunk_joins_cases
 
 # how the detailed router treats wiring already in a database (a report, not a
 # check), on the flow's own small asap7 design gcd routed in a build folder

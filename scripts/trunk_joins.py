@@ -17,8 +17,13 @@ whole, and a join of such pins is listed but allowed. A join is allowed when
 its pins form a chain with every link under that distance; any other join
 fails the check.
 
+It also checks that each trunk net is connected: one group of its shapes on
+every metal layer must touch all its pins, or the net is listed and the check
+fails.
+
 Run with: openroad -no_init -no_splash -python -exit scripts/trunk_joins.py [--db DB] [--out REPORT]
-Exit status 0 when every join is allowed, 1 when any is not, 2 when the
+Exit status 0 when every join is allowed and every trunk net connected, 1
+otherwise, 2 when the
 database is missing or unreadable or has no trunk net.
 """
 
@@ -85,26 +90,44 @@ def groups(items):
     return list(result.values())
 
 
-def net_joins(net, cache, metals):
+def net_groups(net, cache, metals, layers):
+    """Connected groups of the net's shapes on the given metal layers, each as
+    (boxes, number of shapes, [(pin name, pin box)] touched)."""
     items = []
     shapes = list(rule_check.wire_shapes(net.getWire(), cache)) if net.getWire() is not None else []
     for _, boxes in shapes + list(rule_check.special_shapes(net, cache)):
-        lower = [b for b in rule_check.metal_boxes(boxes, metals) if b[0] in LOWER]
-        if lower:
-            items.append(lower)
+        kept = [b for b in rule_check.metal_boxes(boxes, metals) if b[0] in layers]
+        if kept:
+            items.append(kept)
     pins = pin_shapes(net)
-    joins = []
+    result = []
     for members in groups(items):
         boxes = [b for index in members for b in items[index]]
-        touched = sorted({(name, pin) for name, layers, pin in pins
-                          if any(b[0] in layers and touches(b, ("",) + pin) for b in boxes)})
+        touched = sorted({(name, pin) for name, pin_layers, pin in pins
+                          if any(b[0] in pin_layers and touches(b, ("",) + pin) for b in boxes)})
+        result.append((boxes, len(members), touched))
+    return result, pins
+
+
+def net_joins(net, cache, metals):
+    joins = []
+    for boxes, count, touched in net_groups(net, cache, metals, LOWER)[0]:
         if len(touched) > 1:
             outline = (min(b[1] for b in boxes), min(b[2] for b in boxes),
                        max(b[3] for b in boxes), max(b[4] for b in boxes))
             layers = "/".join(sorted({b[0] for b in boxes}))
-            joins.append(([name for name, _ in touched], layers, outline, len(members),
+            joins.append(([name for name, _ in touched], layers, outline, count,
                           widest_link([pin for _, pin in touched])))
     return joins
+
+
+def open_pins(net, cache, metals):
+    """Pins of the net outside the group of its shapes on every metal layer
+    that touches the most pins (none when one group holds them all)."""
+    found, pins = net_groups(net, cache, metals, metals)
+    best = max((touched for _, _, touched in found), key=len, default=[])
+    held = {name for name, _ in best}
+    return sorted(name for name, _, _ in pins if name not in held)
 
 
 def gap(a, b):
@@ -143,6 +166,7 @@ def main():
     dbu = block.getDbUnitsPerMicron()
     cache = {}
     found = []
+    unconnected = []
     routed = 0
     for name in trunks:
         net = block.findNet(name)
@@ -150,6 +174,9 @@ def main():
             routed += 1
         for join in net_joins(net, cache, metals):
             found.append((name,) + join)
+        missing = open_pins(net, cache, metals)
+        if missing:
+            unconnected.append((name, missing))
     limit = round(SHARED_STACK * dbu)
     far = [join for join in found if join[-1] >= limit]
     lines = [
@@ -161,6 +188,7 @@ def main():
         f"{len(found)}",
         f"  allowed, pins chained under {SHARED_STACK} um (shared via stack region): {len(found) - len(far)}",
         f"  not allowed, a link of {SHARED_STACK} um or more: {len(far)}",
+        f"trunk nets whose metal shapes do not join all their pins in one group: {len(unconnected)}",
         "",
         "joins not allowed",
     ]
@@ -173,14 +201,18 @@ def main():
     lines += [describe(join) for join in far]
     lines += ["", "joins allowed"]
     lines += [describe(join) for join in found if join not in far]
-    verdict = "FAIL" if far else "PASS"
+    lines += ["", "trunk nets not connected"]
+    lines += [f"  {name}: {', '.join(missing)} outside the group that holds the most pins"
+              for name, missing in unconnected]
+    verdict = "FAIL" if far or unconnected else "PASS"
     lines.append("")
     lines.append(f"result {verdict} in {time.time() - start:.0f} s")
     os.makedirs(os.path.dirname(os.path.abspath(arguments.out)), exist_ok=True)
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print(f"trunk_joins: {len(found)} joins, {len(far)} not allowed, {verdict}, report {arguments.out}")
-    return 1 if far else 0
+    print(f"trunk_joins: {len(found)} joins, {len(far)} not allowed, {len(unconnected)} nets not connected, "
+          f"{verdict}, report {arguments.out}")
+    return 1 if far or unconnected else 0
 
 
 if __name__ == "__main__":
