@@ -257,9 +257,10 @@ the bench names them.
        threads on r13's rounds, with stamps written by hand. No clean build has shown
        that the stage as committed gives the same trunk.
      - must fix before release
-     - Open. A clean-checkout ``make signoff`` of the current commit, compared with
-       r13b's ``5_1_trunk.def`` and views (``rebuilt``); the trunk row stays pending.
-     - README, State
+     - Done by run r14, ``make signoff NUM_CORES=10`` from a clean checkout of 00c59af:
+       its ``5_1_trunk.def`` is byte for byte r13b's, sign-off's ``rebuilt`` passed on
+       the committed views, and the rule check reads 0 / 0 / 0 / 0.
+     - runs/r14_release_1_1.rst
    * - T2
      - Pins of one net under 0.3 um apart keep whole windows, so the router may join
        them on M2 to M5, and the rule check takes such a join as a via stack when it

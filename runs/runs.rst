@@ -232,3 +232,14 @@ standard-cell area at global placement, without the 14,923 um2 of macros.
      - 0 beyond stock (52,725 stock markers); 0 router violations
      - 7,561
      - 48,301 placed cells
+   * - r14
+     - e52d668, clean checkout of 00c59af in one ``make signoff``; release 1.1 at a186e48 (``v1.1``)
+     - GDS, full sign-off: SIGNOFF PASS (30 passed), release run SIGNOFF PASS; rule check 0 / 0 / 0 / 0; trunk
+       joins 0 not allowed (``r14_release_1_1.rst``)
+     - +14.8 (routed)
+     - 0
+     - +1.7 (routed, ``shift`` SS)
+     - 0
+     - 0 beyond stock (52,725 stock markers); 0 router violations
+     - 7,561
+     - 48,301 placed cells

@@ -12,44 +12,42 @@ manufacturability rules (clock trunks on M6 and M7, padding on cells with five o
 and M7 track left free for the ray-core spine). The GPU carries 96 copies, so the outline and pin order are fixed by
 the tile.
 
-![routed layout](runs/r10_routed.png)
+![routed layout](runs/r14_routed.png)
 
-The picture is the final GDS of run r10, drawn by `make picture` without the supply network: the macro row along the
+The picture is the final GDS of run r14, drawn by `make picture` without the supply network: the macro row along the
 north edge in five facing pairs with their read buses down the channels, the logic band below, and the interface
-pins on the south edge. `runs/r10_trunk.png` shows the clock trunk of the same run, one colour per layer.
+pins on the south edge. `runs/r14_trunk.png` shows the clock trunk of the same run, one colour per layer.
 
 ## State
 
-It is **signed off** as release 1.0.1: commit 3f561d1, tagged `v1.0.1` (release note: doc/release_1.0.1.rst), run
-r10, one `make signoff NUM_CORES=12` from a clean checkout, `SIGNOFF PASS glc: 30 passed; not applicable: frozen,
-antenna, levels, faults`, and the same with `--release`. Beside it stood one miss of the project's own rule check:
-638 clock trunk shapes off M6/M7. The table below still gives r10's figures.
+It is **signed off** as release 1.1: commit a186e48, tagged `v1.1` (release note: doc/release_1.1.rst), run r14,
+one `make signoff NUM_CORES=10` from a clean checkout of 00c59af (the commits up to a186e48 change no input of a
+flow stage, and `make final` found every stage unchanged after the fast-forward), `SIGNOFF PASS glc: 30 passed; not
+applicable: frozen, antenna, levels, faults`, and the same with `--release` at a186e48. The project's rule check
+reads **trunk 0, padding 0, reserved tracks 0, abstract 0** on that routing, and every project script of `make
+signoff` passed (runs/r14_release_1_1.rst). The table below gives r14's figures.
 
-Release 1.1 is **not made**; the trunk count is closed on a build that is not yet a clean checkout:
+- The clock trunk is routed by a stage of its own (`make trunk`; specification, Clock trunk): the 220 trunk nets
+  alone on a copy of the global-route database, in rounds of one router session each, with M2 to M5 open only in
+  the rule check's 0.5 um window round each pin, then repair rounds for any net the rule check names; the route
+  stage holds that wiring as FIXED. r14's trunk database is byte for byte r13b's, and its views equal the
+  committed ones (sign-off's `rebuilt` passed).
+- Pins of one trunk net under 0.3 um apart share one via stack region, where the router may join them on M1 to M5.
+  The specification allows this, with its reason; `make trunk-joins` fails on any other join below M6 and on any
+  trunk net left unconnected. r14: 104 such regions, 0 joins not allowed, 220 of 220 nets connected. Read
+  strictly, the requirement's "M6 and M7 only" would count the 104, and the requirements do not settle it.
+- Against release 1.0.1 (r10): setup at SS +14.8 against +13.1 ps; hold in `shift` at SS +1.7 against +6.1 ps, now
+  the block's tightest hold figure, because the last hold repair runs before the trunk stage (design review T6,
+  open); hold at FF +8.6 against +5.6 ps; skew 61.7 against 61.3 ps; 1,410 um less wire.
+- The design review of the trunk stage (doc/design_review.rst, rows T1 to T10): T1 (clean rebuild) is closed by r14;
+  T2 (joins of close pins) by the specification's statement and the trunk-joins check; T3, T4 and T7 (the stage's
+  scripts) at 00c59af; T5 (connection) by the trunk-joins check and LVS; T6 (hold before the trunk stage) is open;
+  T8 to T10 are notes.
+- `signoff/pending` is empty. The trunk-joins check is run apart from `make signoff`.
 
-- Run r12, a clean checkout of 7b3f81c (the flow before the trunk stage), rebuilt r10's block to the figure and
-  ended `SIGNOFF PASS` (30 passed), its release run too; its rule check reads 638 (runs/r12_r13.rst).
-- The flow now has a trunk stage (4ebb1db, repair rounds cc2720d; specification, Clock trunk): the trunk nets are
-  routed alone on a copy of the global-route database, in rounds of one router session each, with M2 to M5 open only
-  in the rule check's 0.5 um window round each pin, and the route stage holds that wiring as FIXED. The trials that
-  led there are in runs/t2_trunk_trials.rst, the three methods of the trunk work in runs/t1_trunk_trials.rst and
-  runs/t2_stack_case.txt.
-- Run r13, a clean checkout of 4ebb1db (no repair round yet), routed with 0 violations and its `signoff run` failed
-  only `rebuilt`, since the committed views were r8's; its rule check reads **3** trunk shapes, all of
-  `clock_root_net`, on M5 inside another net's window.
-- Run r13b took r13's trunk rounds, added cc2720d's repair round by hand and ran `make signoff` from the route on. Its
-  rule check reads **trunk 0, padding 0, reserved tracks 0, abstract 0**; its `signoff run` failed only `rebuilt`, on
-  the same old views; setup +14.8 ps at SS, hold +8.6 ps at FF and +1.7 ps in `shift` at SS, skew 61.7 ps, IR drop
-  2.60%. The views in `views/` are now r13b's (a1c8761), and `signoff run signoff/glc.toml --release` on r13b's
-  build at a1c8761 ended `SIGNOFF PASS glc: 30 passed; not applicable: frozen, antenna, levels, faults`, `rebuilt`
-  included. r13b is not a clean checkout, so that pass is a preview and no release is tagged from it.
-- Left for release 1.1: one `make signoff` from a clean checkout of the current commit (about 2 h 50 min at 10
-  threads, the trunk stage 40 to 50 minutes of it), which should rebuild r13b's block and views, then `signoff run
-  signoff/glc.toml --release` on that build, the tag `v1.1` and its release note. `signoff/pending` keeps the trunk
-  row until that run reads zero. A reading of the trunk stage (doc/design_review.rst, rows T1 to T10) left two
-  must-fix rows open: that clean rebuild (T1), and joins of two close pins of one net below M6, which the rule
-  check accepts as via stacks when they lie within 0.5 um of one pin (T2); the rest are weaknesses of the stage's
-  own scripts, listed there.
+Release 1.0.1 (3f561d1, `v1.0.1`, doc/release_1.0.1.rst, run r10) signed off the same RTL with 638 trunk shapes
+off M6/M7 in its rule check. Runs r12 (its clean rebuild), r13 and r13b (the first runs of the trunk stage) are in
+runs/r12_r13.rst.
 
 Release 1.0.1 holds the design of release 1.0 (commit ee821da, tagged `v1.0`, doc/release_1.0.rst), which was built
 in two steps (run r8: a clean checkout of f682932, then the fixes of the stages after routing pulled into the same
@@ -78,37 +76,38 @@ macros on a branch of the same trunk and no delay chains; the macro taps, groups
 macro 18 ps ahead of the registers that feed it. In r10 (as in r8) it has 378 clock buffers and 220 trunk nets, 61.3 ps
 of skew and every macro inside its window. Routed among every other net, as up to r12, the trunk leaves 638 shapes off
 M6/M7, all within 5 um of a trunk pin (`make trunk-breakdown`, runs/r10_trunk_breakdown.txt); the trunk stage
-routes it first and alone (above), and r13b's route reads 0.
+routes it first and alone (above), and r14's route reads 0 (runs/r14_trunk_breakdown.txt).
 
-The hand-off views in `views/` are r13b's, built by its `make views` (LEF, Liberty at SS, FF and TT, pin order, and a
-rule-check report that reads 0 / 0 / 0 / 0). They are named under `[[rebuilt]]`, so they are checked against the
-views of the next full sign-off. Release 1.0.1 holds r8's views (the LEF and Liberty models at bee7497, the rule-check
+The hand-off views in `views/` (LEF, Liberty at SS, FF and TT, pin order, and a rule-check report that reads 0 / 0 /
+0 / 0) were committed from run r13b (a1c8761); run r14 rebuilt them byte for byte (the Liberty models with 0 entries
+differing). They are named under `[[rebuilt]]`, so they are checked against the views of every full sign-off. Release 1.0.1 holds r8's views (the LEF and Liberty models at bee7497, the rule-check
 report at e87c951), which r10 rebuilt byte for byte but for 4 Liberty lines each within 0.0011 ps. RTL is frozen at
 commit e52d668.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 943 ps at SS, uncertainty 28 ps, 5% OCV | +13.1 ps at SS, +145.8 ps at TT, +199.8 ps at FF | r10 (3f561d1) |
-| hold | at FF, uncertainty 8 ps | +5.6 ps at FF, +22.1 ps at TT, +33.6 ps at SS | r10 (3f561d1) |
-| shift mode | 10 ns, both clocks from the tester | setup +716.8 ps at SS; hold +5.6 ps at FF, +6.1 ps at SS | r10 (3f561d1) |
-| core skew | 80 ps, macros included | 61.3 ps over 9,513 registers and macros (own script, extracted) | r10 (3f561d1) |
-| clock insertion | about 250 ps at SS (the plan of the designed tree) | 215.1 to 276.4 ps at SS (own script), 378 clock buffers, 220 trunk nets | r10 (3f561d1) |
-| macro clock | 0 to 30 ps early against the flops that feed it | all 13 macros 0.7 to 27.7 ps early | r10 (3f561d1) |
-| macro input hold | at most one delay cell per input | no input behind more than one hold cell | r10 (3f561d1) |
+| core clock, setup | 943 ps at SS, uncertainty 28 ps, 5% OCV | +14.8 ps at SS, +148.0 ps at TT, +202.4 ps at FF | r14 (00c59af, release a186e48) |
+| hold | at FF, uncertainty 8 ps | +8.6 ps at FF, +21.7 ps at TT, +33.8 ps at SS | r14 |
+| shift mode | 10 ns, both clocks from the tester | setup +716.7 ps at SS; hold +1.7 ps at SS, +7.6 ps at TT, +8.6 ps at FF | r14 |
+| core skew | 80 ps, macros included | 61.7 ps over 9,513 registers and macros (own script, extracted); sign-off 61.7 ps | r14 |
+| clock insertion | about 250 ps at SS (the plan of the designed tree) | 217.8 to 279.6 ps at SS (own script), mean 246.9 ps (sign-off), 378 clock buffers, 220 trunk nets | r14 |
+| macro clock | 0 to 30 ps early against the flops that feed it | all 13 macros 2.0 to 25.0 ps early | r14 |
+| macro input hold | at most one delay cell per input | no input behind more than one hold cell | r14 |
 | hit latency | 6 cycles at most | 6 | bench, e52d668 |
 | hit throughput | 1000 triangles per 1000 cycles | 1000 | bench, e52d668 |
 | decode time | 8 cycles (two lanes) | 8 | bench, e52d668 |
-| outline | 2:1 at 52% starting utilization | die 292.864 x 146.432 um, core 41,911 um2, 51.92% at floorplan, 53.65% routed | r10 (3f561d1) |
-| SLVT share | 25% of instances at most | 0% (LVT and RVT only) | r10 (3f561d1) |
-| static IR drop | 3% per rail | VDD 2.38%, VSS 2.60% | r10 (3f561d1) |
-| slew and clock slew | Liberty and sign-off limits | electrical passed; worst clock slew 51.6 ps (limit 60 at TT) | r10 (3f561d1) |
-| routing, DRC, LVS | clean, no DRC class beyond a stock block's | 0 router violations, DRC nothing beyond the 53,185 stock markers (90 of 450 windows), LVS clean | r10 (3f561d1) |
-| rule check | zero trunk, padding and reserved-track faults | trunk shapes off M6/M7 638 (missed), padding 0, reserved tracks 0, abstract 0; r13 (4ebb1db, clean checkout): trunk 3; r13b (cc2720d, not a clean checkout): 0 / 0 / 0 / 0 | r10 (3f561d1); r13, r13b |
-| scan shift, four-state reset | every chain shifts; no control output unknown | 17 chains pass without delays and with SDF at FF and SS; reset passes on the RTL and the final netlist | r10 (3f561d1) |
-| views | spine crosses, models agree | spine check passes on the r10 abstract; model comparison at SS and FF run (doc/integration.rst) | r10 (3f561d1) |
+| outline | 2:1 at 52% starting utilization | die 292.864 x 146.432 um, core 41,911 um2, 51.92% at floorplan, 53.65% routed | r14 |
+| SLVT share | 25% of instances at most | 0% (LVT and RVT only) | r14 |
+| static IR drop | 3% per rail | VDD 2.38%, VSS 2.60% | r14 |
+| slew and clock slew | Liberty and sign-off limits | electrical passed; worst clock slew 51.2 ps (limit 60 at TT) | r14 |
+| routing, DRC, LVS | clean, no DRC class beyond a stock block's | 0 router violations, DRC nothing beyond the 52,725 stock markers (90 of 450 windows), LVS clean | r14 |
+| rule check | zero trunk, padding and reserved-track faults | trunk shapes off M6/M7 0, padding 0, reserved tracks 0, abstract 0; trunk joins: 104 shared via stack regions, 0 not allowed, 220 of 220 trunk nets connected (release 1.0.1, r10: trunk 638) | r14; trunk joins at a186e48 |
+| scan shift, four-state reset | every chain shifts; no control output unknown | 17 chains pass without delays and with SDF at FF and SS; reset passes on the RTL and the final netlist | r14 |
+| views | spine crosses, models agree | spine check passes on the r14 abstract; model comparison at SS and FF run (doc/integration.rst) | r14 |
 
-Runs r1 to r13b, p6, p7, b1 and the trials t1 and t2 are described in `runs/`. The table's r10 figures come from its `make signoff` at
-3f561d1 (sign-off and the project's scripts on its final database) and its release run; they equal r8's.
+Runs r1 to r14, p6, p7, b1 and the trials t1 and t2 are described in `runs/`. The table's r14 figures come from its
+`make signoff` of 00c59af (sign-off and the project's scripts on its final database) and its release run at
+a186e48; they equal r13b's.
 
 `LANES` is 2. The first full synthesis (run p1) gave 43,281 cells with the 13 macros and 96 clock gates.
 
