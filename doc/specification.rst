@@ -740,7 +740,8 @@ violations after 4, 3, 31, 2, 2 and 2 passes and left 3 shapes, all of
 ``clock_root_net``, on M5 inside a window of ``clock_tap_3_3_net`` (same round) more
 than 5 um from its own pins; one repair round took the count to 0 (trial t2c). The
 trunk stage took about 45 minutes at 10 threads in run r13, and a repair round about
-10 minutes.
+10 minutes. Run r14, a clean checkout of the stage with its repair rounds, did the
+same in one command (2,589 s), and its trunk database equals r13b's byte for byte.
 
 Rule check
 ~~~~~~~~~~
