@@ -45,7 +45,7 @@ ci:
 GLC_FINAL_NETLIST = $(GLC_RESULTS)/6_final.v
 
 signoff: views
-	$(MAKE) -k signoff-run figures picture trunk-picture rule-check scan-check-final reset-x-check spine-check model-check \
+	$(MAKE) -k signoff-run figures picture trunk-picture rule-check trunk-joins scan-check-final reset-x-check spine-check model-check \
 	  RESET_X_NETLIST=$(GLC_FINAL_NETLIST)
 
 signoff-run:

@@ -331,8 +331,8 @@ rule check                             the three counts of the manufacturability
 (``scripts/rule_check.py``)            rules on the routed block, and obstructions
                                        over reserved tracks in the abstract
 trunk joins                            no group of a trunk net's M1 to M5 shapes       ``trunk-joins``
-(``scripts/trunk_joins.py``)           joins two of its pins unless the pins chain     (not in
-                                       under 0.3 um (shared via stack region), and     ``make signoff``)
+(``scripts/trunk_joins.py``)           joins two of its pins unless the pins chain     (in ``make signoff``
+                                       under 0.3 um (shared via stack region), and     after release 1.1)
                                        one group of each trunk net's metal shapes
                                        touches all its pins
 spine check                            two instances of the abstract: a drawn wire on  ``spine-check``

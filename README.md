@@ -43,7 +43,8 @@ signoff` passed (runs/r14_release_1_1.rst). The table below gives r14's figures.
   T2 (joins of close pins) by the specification's statement and the trunk-joins check; T3, T4 and T7 (the stage's
   scripts) at 00c59af; T5 (connection) by the trunk-joins check and LVS; T6 (hold before the trunk stage) is open;
   T8 to T10 are notes.
-- `signoff/pending` is empty. The trunk-joins check is run apart from `make signoff`.
+- `signoff/pending` is empty. Release 1.1 ran the trunk-joins check apart from `make signoff`, which runs it from the
+  commit after the release on.
 
 Release 1.0.1 (3f561d1, `v1.0.1`, doc/release_1.0.1.rst, run r10) signed off the same RTL with 638 trunk shapes
 off M6/M7 in its rule check. Runs r12 (its clean rebuild), r13 and r13b (the first runs of the trunk stage) are in
@@ -145,11 +146,11 @@ pytest, Debian's `rumur` for `make model`, and the klayout Python module (`$PYTH
 | `make views` | the hand-off views in `build/views` from the final database (GDS, LEF abstract, Liberty at SS, FF and TT, netlist, SPEF per corner, SDC per mode, pin order, rule-check report); `make views-build GLC_VIEW_DB=...` makes them from another routed database |
 | `make views-commit` | copies the views that integration reads first (LEF, Liberty, pin order, rule-check report) from `build/views` into `views/` |
 | `make spine-check`, `make model-check` | the spine laid and routed across two instances of the abstract, and the timing model's port figures against the block's own timing at SS and FF |
-| `make signoff` | rebuilds the block from a clean checkout to GDS and the views, runs `signoff run` in full and the project's scripts: skew, SLVT share, outline, rule check, scan shift on the final database, four-state reset on the final netlist, and draws the layout and trunk pictures |
+| `make signoff` | rebuilds the block from a clean checkout to GDS and the views, runs `signoff run` in full and the project's scripts: skew, SLVT share, outline, rule check, trunk joins, scan shift on the final database, four-state reset on the final netlist, and draws the layout and trunk pictures |
 | `make picture` | the layout picture of the final GDS (`build/figures/routed.png`, drawn by klayout off screen without the VDD and VSS shapes, M8, M9 and vias, and cut to 64 colours), copied by hand into `runs/` for a recorded run; `PICTURE_GDS=...` draws another stream file |
 | `make trunk-picture` | the core_clk trunk of the final database (`build/figures/trunk.png`) on the outline and macros, one colour per layer, with trunk routing below M6 drawn enlarged; `PICTURE_DB=...` reads another database |
 | `make trunk-breakdown` | the rule check's trunk shapes off M6/M7 by layer and by distance from the nearest pin of their net (a report, `build/rule_check/trunk_breakdown.rpt`); `RULE_CHECK_DB=...` reads another database |
-| `make trunk-joins` | groups of a trunk net's M1 to M5 shapes that join two of its pins (`build/rule_check/trunk_joins.rpt`), allowed only where the pins chain under 0.3 um, and whether one group of each trunk net's metal shapes touches all its pins; not part of `make signoff` |
+| `make trunk-joins` | groups of a trunk net's M1 to M5 shapes that join two of its pins (`build/rule_check/trunk_joins.rpt`), allowed only where the pins chain under 0.3 um, and whether one group of each trunk net's metal shapes touches all its pins; part of `make signoff` after release 1.1 |
 | `make bench`, `make mutants` | the sign-off function checks alone |
 | `make model` | the Murphi protocol models (17 minutes on a loaded machine, outside ci) |
 | `make vt-swap-check` | the threshold-swap rule of `make eco` on the kit's LEFs: every RVT cell has an LVT twin of the same size and pin shapes, and two cells of another size or other pins are refused (the check's own bad inputs) |
