@@ -309,9 +309,14 @@ the bench names them.
        the clock wiring. Hold in ``shift`` at SS fell from +6.1 ps (r12) to +1.7 ps
        (r13b).
      - should fix
-     - Open. Hold is met in r13 and r13b at every corner and mode. Timing the trunk's
-       extracted wiring after the stage, or routing the trunk before the repair, is
-       the fix to weigh.
+     - Open. Hold is met in r13, r13b and r14 at every corner and mode. In r14's
+       release run the +1.7 ps (and +7.6 ps at TT) is the path from ``scan_in[14]``,
+       at the shift budget's 0 ps minimum input delay from the port registers'
+       clock, to the first flop of its chain, whose clock arrives 66 ps after that
+       reference; the worst hold between registers is +8.6 ps (``func`` and
+       ``shift`` at FF) and +33.8 ps in ``shift`` at SS. Timing the trunk's extracted
+       wiring after the stage, or routing the trunk before the repair, is the fix
+       to weigh.
      - sign-off timing
    * - T7
      - ``GLC_TRUNK_OBSTRUCT``, ``GLC_TRUNK_MERGE`` and ``GLC_TRUNK_ROUTE_ARGS`` are read

@@ -111,9 +111,12 @@ What is open
   pins chained under 0.3 um, the longest 2.3 um end to end across a chain of such pins. The specification allows
   them, and the rule check and the trunk-joins check pass them. Read strictly, "route on M6 and M7 only" would
   count them, and the requirements do not settle it.
-* Hold in ``shift`` at SS is +1.7 ps. The last hold repair runs with the global route, before the trunk stage
-  changes the clock wiring (design review T6); timing the trunk's extracted wiring after the stage, or routing the
-  trunk before the repair, is not yet tried.
+* Hold in ``shift`` at SS is +1.7 ps, on the path from ``scan_in[14]`` (at the shift budget's 0 ps minimum input
+  delay from the port registers' clock) to the first flop of its chain, whose clock arrives 66 ps after that
+  reference; at TT the same path reads +7.6 ps. The worst hold between registers is +8.6 ps (``func`` and ``shift``
+  at FF). The last hold repair runs with the global route, before the trunk stage changes the clock wiring (design
+  review T6); timing the trunk's extracted wiring after the stage, or routing the trunk before the repair, is not
+  yet tried. A tester or top that drives ``scan_in[14]`` must keep its hold at that port.
 * The trunk stage takes about 43 minutes at 10 threads, and its stamp holds ``NUM_CORES`` and the checkout's path,
   so either reruns the flow from synthesis (design review T10).
 * The trunk-joins check is not part of ``make signoff``; it was run on r14's database at a186e48.

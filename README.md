@@ -37,8 +37,9 @@ signoff` passed (runs/r14_release_1_1.rst). The table below gives r14's figures.
   trunk net left unconnected. r14: 104 such regions, 0 joins not allowed, 220 of 220 nets connected. Read
   strictly, the requirement's "M6 and M7 only" would count the 104, and the requirements do not settle it.
 - Against release 1.0.1 (r10): setup at SS +14.8 against +13.1 ps; hold in `shift` at SS +1.7 against +6.1 ps, now
-  the block's tightest hold figure, because the last hold repair runs before the trunk stage (design review T6,
-  open); hold at FF +8.6 against +5.6 ps; skew 61.7 against 61.3 ps; 1,410 um less wire.
+  the block's tightest hold figure (the path from `scan_in[14]` at the shift budget's 0 ps minimum input delay to
+  its chain's first flop), because the last hold repair runs before the trunk stage (design review T6, open); the
+  worst hold between registers is +8.6 ps at FF; hold at FF +8.6 against +5.6 ps; skew 61.7 against 61.3 ps; 1,410 um less wire.
 - The design review of the trunk stage (doc/design_review.rst, rows T1 to T10): T1 (clean rebuild) is closed by r14;
   T2 (joins of close pins) by the specification's statement and the trunk-joins check; T3, T4 and T7 (the stage's
   scripts) at 00c59af; T5 (connection) by the trunk-joins check and LVS; T6 (hold before the trunk stage) is open;
