@@ -51,7 +51,7 @@ Verdict
 
 **SIGNOFF PASS**: the release run ended ``SIGNOFF PASS glc: 30 passed; not applicable: frozen, antenna, levels,
 faults`` with the release bars in force (the report's ``release`` true), and r14's own ``signoff run`` ended the
-same. The project's scripts in ``make signoff`` passed, the command ended with status 0, and the rule check reads
+same. The project's scripts in ``make signoff`` passed (its log holds no make error; the exit status itself was not kept), and the rule check reads
 **trunk 0, padding 0, reserved tracks 0, abstract 0**.
 
 Figures of the release run
