@@ -25,7 +25,7 @@ Results
 
 with the release report's ``release`` true. ``rebuilt`` passed on all six committed views: the LEF, the pin order and
 the rule-check report equal the build's byte for byte, and the three Liberty models differ in 0 entries. Every
-project script in ``make signoff`` passed, and the command ended with status 0.
+project script in ``make signoff`` passed; its log holds no make error (the exit status itself was not kept).
 
 - Trunk stage: six rounds of 108, 27, 63, 17, 4 and 1 nets, each ending with 0 violations; the rule check on the
   trunk database then named ``clock_root_net``, whose repair round ended clean (1, then 0 violations), and the
