@@ -24,7 +24,8 @@ GLC_SCRIPTS = $(GLC_ROOT)/flow/scripts
 GLC_SYNTH_INPUTS = $(GLC_RTL_USED) $(GLC_SDC_USED) $(GLC_ROOT)/flow/config.mk
 GLC_FLOORPLAN_INPUTS = $(GLC_STAMPS)/synth $(GLC_ROOT)/flow/pin_order.txt \
   $(addprefix $(GLC_SCRIPTS)/,floorplan.tcl rules.tcl scan_swap.tcl macros.tcl banks.tcl pins.tcl pdn.tcl pdn_post.tcl)
-GLC_GLOBAL_PLACE_INPUTS = $(GLC_STAMPS)/floorplan $(addprefix $(GLC_SCRIPTS)/,rules.tcl scan_stitch.tcl)
+GLC_GLOBAL_PLACE_INPUTS = $(GLC_STAMPS)/floorplan $(addprefix $(GLC_SCRIPTS)/,rules.tcl global_place_post.tcl \
+  scan_stitch.tcl spares.tcl)
 GLC_PLACE_INPUTS = $(GLC_STAMPS)/global_place $(GLC_SCRIPTS)/rules.tcl
 
 # run a stage: name, inputs, ORFS targets (glc_stage) or a command
@@ -65,7 +66,7 @@ GLC_CTS_INPUTS = $(GLC_STAMPS)/place $(GLC_SDC_USED) $(addprefix $(GLC_SCRIPTS)/
 GLC_GRT_INPUTS = $(GLC_STAMPS)/cts $(addprefix $(GLC_SCRIPTS)/,rules.tcl grt_pre.tcl \
   trunk.tcl macro_hold.tcl grt_post.tcl)
 GLC_TRUNK_INPUTS = $(GLC_STAMPS)/grt $(addprefix $(GLC_SCRIPTS)/,trunk.tcl trunk_route.tcl trunk_wiring.tcl \
-  trunk_rounds.sh) $(GLC_ROOT)/scripts/rule_check.py
+  trunk_rounds.sh abstract.py) $(GLC_ROOT)/scripts/rule_check.py
 GLC_ROUTE_INPUTS = $(GLC_STAMPS)/trunk $(addprefix $(GLC_SCRIPTS)/,trunk.tcl trunk_wiring.tcl route_pre.tcl \
   release_tracks.tcl)
 GLC_ECO_INPUTS = $(GLC_STAMPS)/route $(GLC_SDC_USED) $(addprefix $(GLC_SCRIPTS)/,vt_swap.tcl eco.tcl)
@@ -103,7 +104,7 @@ trunk-trial:
 	$(call glc_trunk_rounds,WORK_HOME=$(GLC_TRIAL_WORK) GLC_TRUNK_OBSTRUCT=$(GLC_TRUNK_OBSTRUCT) \
 	  GLC_TRUNK_MERGE=$(GLC_TRUNK_MERGE) GLC_TRUNK_ROUTE_ARGS="-drc_report_iter_step 1",$(GLC_TRIAL_RESULTS))
 	openroad -no_init -no_splash -python -exit $(GLC_ROOT)/scripts/rule_check.py --db $(GLC_TRIAL_RESULTS)/5_1_trunk.odb \
-	  --lef $(GLC_ROOT)/views/glc.lef --out $(GLC_TRIAL_WORK)/rule_check.rpt \
+	  --lef $(GLC_TRIAL_RESULTS)/5_1_trunk.lef --out $(GLC_TRIAL_WORK)/rule_check.rpt \
 	  || [ $$? -eq 1 ]
 	openroad -no_init -no_splash -python -exit $(GLC_ROOT)/scripts/trunk_breakdown.py --db $(GLC_TRIAL_RESULTS)/5_1_trunk.odb \
 	  --out $(GLC_TRIAL_WORK)/trunk_breakdown.rpt

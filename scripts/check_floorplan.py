@@ -357,8 +357,14 @@ def scan_loads(net):
     return pins, ports
 
 
+def unused_spare(inst):
+    clock = inst.findITerm("CLK").getNet()
+    drivers = [i.getInst() for i in clock.getITerms() if i.isOutputSignal()] if clock else []
+    return inst.getName().startswith("spare_") and any(d.getMaster().getName().startswith("TIE") for d in drivers)
+
+
 def check_chains(block):
-    flops = [i for i in block.getInsts() if i.getMaster().getName().startswith("SDFH")]
+    flops = [i for i in block.getInsts() if i.getMaster().getName().startswith("SDFH") and not unused_spare(i)]
     tie = block.findNet("scan_si_tie")
     if tie is not None:
         note("scan chains are not stitched yet")

@@ -287,3 +287,27 @@ model-check-cases:
 .PHONY: vt-swap-check
 vt-swap-check:
 	FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit $(CHECKS_ROOT)/tests/cases/vt_swap_check.tcl
+
+# spare cell modules: kinds, ties, dont_touch, and the distance to them from
+# registers and macro pins; GLC_SPARE_OPTIONS takes --allow-used for an ECO's
+# database and --limit
+GLC_SPARE_DB ?= $(if $(GLC_RESULTS),$(GLC_RESULTS),$(CHECKS_RESULTS))/6_final.odb
+GLC_SPARE_OPTIONS ?=
+SPARES_OUT ?= $(CHECKS_ROOT)/build/spares
+
+.PHONY: spares spares-cases
+
+spares:
+	$(OPENROAD_PYTHON) $(CHECKS_ROOT)/scripts/spare_check.py --db $(GLC_SPARE_DB) --out $(SPARES_OUT)/spares.rpt \
+	  $(GLC_SPARE_OPTIONS)
+
+# one bad copy per fault, each of which must fail for its own fault alone; the
+# copies that could be made are checked even when one could not
+spares-cases:
+	rm -rf $(SPARES_OUT)/cases
+	status=0; \
+	$(OPENROAD_PYTHON) $(CHECKS_ROOT)/tests/cases/spare_check_bad.py generate --db $(GLC_SPARE_DB) \
+	  --out $(SPARES_OUT)/cases || status=1; \
+	$(PYTHON) $(CHECKS_ROOT)/tests/cases/spare_check_bad.py verify --db $(GLC_SPARE_DB) \
+	  --out $(SPARES_OUT)/cases || status=1; \
+	exit $$status

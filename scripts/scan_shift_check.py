@@ -212,6 +212,15 @@ def clock_root(netlist, net, cache):
 def trace_chains(netlist):
     problems = []
     scan_flops = {name for name, (master, pins) in netlist.cells.items() if "SI" in pins and "SE" in pins}
+    # unused spare flops have their clock pin on a tie cell and belong to no chain
+    spares = set()
+    for name in scan_flops:
+        clock = netlist.cells[name][1].get("CLK", [])
+        kind, source, _ = trace_back(netlist, clock[0]) if clock else ("none", "", 0)
+        if name.startswith("spare_") and (kind == "constant" or
+                                          (kind == "cell" and netlist.cells[source][0].startswith("TIE"))):
+            spares.add(name)
+    scan_flops -= spares
     other_flops = sorted(name for name, (master, pins) in netlist.cells.items()
                          if name not in scan_flops and re.match(r"(DFF|SDF|DHL|DLL)", master))
 

@@ -43,7 +43,7 @@ proc flop_output_driver {net} {
 # scan flops by domain
 set domains [dict create core_clk {} ring_clk {}]
 foreach inst [$block getInsts] {
-  if {![string match SDFHx* [[$inst getMaster] getName]]} {
+  if {![string match SDFHx* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set source [clock_source [$inst findITerm CLK]]

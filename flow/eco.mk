@@ -1,0 +1,86 @@
+# metal-only ECO on the base's final database
+# make eco-metal ECO=eco/NAME, where the folder holds rtl.patch (a patch of
+# rtl/ for patch -p1, which may be empty) and change.eco. The base is built
+# first and read only; the ECO is the flow variant eco_NAME (a folder name's
+# own eco_ prefix is not repeated).
+ECO ?=
+GLC_ECO_DIR = $(abspath $(ECO))
+GLC_ECO_NAME = $(patsubst eco_%,%,$(notdir $(GLC_ECO_DIR)))
+GLC_ECO_VARIANT = eco_$(GLC_ECO_NAME)
+GLC_ECO_RESULTS = $(GLC_WORK)/results/asap7/glc/$(GLC_ECO_VARIANT)
+GLC_ECO_BUILD = $(GLC_ROOT)/build/eco/$(GLC_ECO_NAME)
+GLC_ECO_ORFS = $(GLC_ORFS) FLOW_VARIANT=$(GLC_ECO_VARIANT)
+GLC_ECO_PYTHON = openroad -no_init -no_splash -python -exit
+
+# the patched RTL, synthesised with the base's settings
+GLC_ECO_SYNTH_INPUTS = $(GLC_STAMPS)/synth $(sort $(wildcard $(GLC_ROOT)/rtl/*.sv)) $(GLC_ECO_DIR)/rtl.patch \
+  $(GLC_ROOT)/design.json $(GLC_SCRIPTS)/eco_metal_design.py
+
+define glc_eco_synth
+rm -rf $(GLC_ECO_BUILD)/rtl && mkdir -p $(GLC_ECO_BUILD) && cp -r $(GLC_ROOT)/rtl $(GLC_ECO_BUILD)/rtl && \
+{ [ ! -s $(GLC_ECO_DIR)/rtl.patch ] || patch -p1 --no-backup-if-mismatch -d $(GLC_ECO_BUILD) < $(GLC_ECO_DIR)/rtl.patch; } && \
+$(PYTHON) $(GLC_SCRIPTS)/eco_metal_design.py $(GLC_ROOT) $(GLC_ECO_BUILD)/rtl $(GLC_ECO_BUILD)/design.json && \
+$(GLC_ECO_ORFS) GLC_RTL="$(GLC_ECO_BUILD)/rtl/*.sv" do-yosys-canonicalize do-yosys
+endef
+
+# the change on a copy of the base, routed by the flow's own route step
+# The apply step writes the copy with the change made as the route step's
+# input (5_1_grt.odb). The route step's hook then puts back the spine
+# obstructions and refuses a database in which any other net lacks wiring.
+# Fill, the final report and the GDS follow as in the base, and the result is
+# compared with the base, checked against the manufacturability rules and timed.
+GLC_ECO_METAL_INPUTS = $(GLC_STAMPS)/final $(GLC_STAMPS)/$(GLC_ECO_VARIANT)_synth $(GLC_ECO_DIR)/change.eco \
+  $(addprefix $(GLC_SCRIPTS)/,eco_metal_apply.tcl eco_metal_route_pre.tcl eco_metal_timing.tcl rules.tcl \
+  release_tracks.tcl final_pre.tcl abstract.py) \
+  $(addprefix $(GLC_ROOT)/scripts/,eco_wiring_compare.py rule_check.py trunk_joins.py)
+GLC_ECO_LOGS = $(GLC_WORK)/logs/asap7/glc/$(GLC_ECO_VARIANT)
+
+define glc_eco_metal
+rm -rf $(GLC_ECO_RESULTS) $(GLC_ECO_LOGS) $(GLC_WORK)/reports/asap7/glc/$(GLC_ECO_VARIANT) \
+  $(GLC_WORK)/objects/asap7/glc/$(GLC_ECO_VARIANT) $(GLC_ECO_BUILD)/checks && \
+mkdir -p $(GLC_ECO_RESULTS) $(GLC_ECO_LOGS) $(GLC_ECO_BUILD)/checks && \
+{ cp $(GLC_RESULTS)/6_final.odb $(GLC_ECO_RESULTS)/5_0_eco_base.odb && \
+  cp $(GLC_RESULTS)/6_final.sdc $(GLC_ECO_RESULTS)/5_0_eco_base.sdc && \
+  cp $(GLC_RESULTS)/6_final.spef $(GLC_ECO_RESULTS)/5_0_eco_base.spef && \
+  cp $(GLC_RESULTS)/6_final.sdc $(GLC_ECO_RESULTS)/5_1_grt.sdc && \
+  $(GLC_ECO_ORFS) run RUN_SCRIPT=$(GLC_SCRIPTS)/eco_metal_timing.tcl RUN_LOG_NAME_STEM=5_0_eco_timing \
+    GLC_ECO_TIMING_DB=5_0_eco_base GLC_ECO_TIMING_LABEL=before && \
+  $(GLC_ECO_ORFS) run RUN_SCRIPT=$(GLC_SCRIPTS)/eco_metal_apply.tcl RUN_LOG_NAME_STEM=5_1_eco_apply \
+    GLC_ECO_CHANGE=$(GLC_ECO_DIR)/change.eco && \
+  $(GLC_ECO_ORFS) PRE_DETAIL_ROUTE_TCL=$(GLC_SCRIPTS)/eco_metal_route_pre.tcl \
+    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds && \
+  $(GLC_ECO_ORFS) run RUN_SCRIPT=$(GLC_SCRIPTS)/eco_metal_timing.tcl RUN_LOG_NAME_STEM=6_eco_timing \
+    GLC_ECO_TIMING_DB=6_final GLC_ECO_TIMING_LABEL=after && \
+  $(GLC_ECO_PYTHON) $(GLC_ROOT)/scripts/eco_wiring_compare.py --base $(GLC_RESULTS)/6_final.odb \
+    --eco $(GLC_ECO_RESULTS)/6_final.odb --touched $(GLC_ECO_RESULTS)/5_1_eco_touched.txt \
+    --out $(GLC_ECO_BUILD)/checks/wiring_compare.rpt && \
+  $(GLC_ECO_PYTHON) $(GLC_SCRIPTS)/abstract.py --db $(GLC_ECO_RESULTS)/6_final.odb \
+    --out $(GLC_ECO_BUILD)/checks/glc.lef && \
+  $(GLC_ECO_PYTHON) $(GLC_ROOT)/scripts/rule_check.py --db $(GLC_ECO_RESULTS)/6_final.odb \
+    --lef $(GLC_ECO_BUILD)/checks/glc.lef --out $(GLC_ECO_BUILD)/checks/rule_check.rpt && \
+  $(GLC_ECO_PYTHON) $(GLC_ROOT)/scripts/trunk_joins.py --db $(GLC_ECO_RESULTS)/6_final.odb \
+    --out $(GLC_ECO_BUILD)/checks/trunk_joins.rpt; \
+} > $(GLC_ECO_LOGS)/eco_metal.log 2>&1 || { tail -n 40 $(GLC_ECO_LOGS)/eco_metal.log; false; }
+endef
+
+# what the stage did, from its logs
+define glc_eco_summary
+cd $(GLC_ECO_LOGS) && grep -h "^eco_metal" 5_1_eco_apply.log 5_2_route.log && \
+grep -h -E "Number of violations|^Took [0-9]+ seconds: detailed_route" 5_2_route.log && \
+grep -h "^eco_metal timing" 5_0_eco_timing.log 6_eco_timing.log && \
+grep -h -E "^(result|counts|  [a-z].*  +[0-9]+$$)" $(GLC_ECO_BUILD)/checks/rule_check.rpt && \
+grep -h -E "^(trunk nets|groups|  not allowed)" $(GLC_ECO_BUILD)/checks/trunk_joins.rpt && \
+grep -v "^  " $(GLC_ECO_BUILD)/checks/wiring_compare.rpt
+endef
+
+.PHONY: eco-metal eco-metal-summary
+
+eco-metal: final
+	@if [ -z "$(ECO)" ] || [ ! -f $(GLC_ECO_DIR)/change.eco ] || [ ! -f $(GLC_ECO_DIR)/rtl.patch ]; then \
+	  echo "eco-metal: ECO=DIR must name a folder with change.eco and rtl.patch" >&2; exit 1; fi
+	$(call glc_stage_command,$(GLC_ECO_VARIANT)_synth,$(GLC_ECO_SYNTH_INPUTS),$(glc_eco_synth))
+	$(call glc_stage_command,$(GLC_ECO_VARIANT)_metal,$(GLC_ECO_METAL_INPUTS),$(glc_eco_metal))
+	@$(MAKE) --no-print-directory eco-metal-summary ECO=$(ECO)
+
+eco-metal-summary:
+	@$(glc_eco_summary)

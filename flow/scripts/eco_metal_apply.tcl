@@ -1,0 +1,185 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_0_eco_base.odb 5_0_eco_base.sdc
+set scripts [file dirname [info script]]
+set block [ord::get_db_block]
+
+# change file
+# One statement a line: spare INSTANCE, net NAME, connect INSTANCE PIN NET.
+set statements {}
+set handle [open $::env(GLC_ECO_CHANGE)]
+set number 0
+while {[gets $handle line] >= 0} {
+  incr number
+  set words [regexp -all -inline {\S+} [lindex [split $line #] 0]]
+  if {[llength $words] == 0} {
+    continue
+  }
+  set expected [dict create spare 2 net 2 connect 4]
+  set keyword [lindex $words 0]
+  if {![dict exists $expected $keyword] || [llength $words] != [dict get $expected $keyword]} {
+    error "eco_metal: line $number of $::env(GLC_ECO_CHANGE) is not a statement: $line"
+  }
+  lappend statements [list $number {*}$words]
+}
+close $handle
+
+# spares
+# A spare is free when every input is on its module's tie net and no output
+# has a net.
+set spares {}
+foreach statement $statements {
+  lassign $statement number keyword name
+  if {$keyword ne "spare"} {
+    continue
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![string match spare_* $name]} {
+    error "eco_metal: line $number: $name is not a spare cell of the block"
+  }
+  if {![regexp {^(spare_\d+)_} $name -> module]} {
+    error "eco_metal: line $number: $name does not name its spare module"
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne "${module}_tie")} {
+      error "eco_metal: line $number: spare $name is in use, [[$iterm getMTerm] getName] is not on ${module}_tie"
+    }
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      error "eco_metal: line $number: spare $name is in use, [[$iterm getMTerm] getName] drives [[$iterm getNet] getName]"
+    }
+  }
+  if {$name in $spares} {
+    error "eco_metal: line $number: spare $name is declared twice"
+  }
+  lappend spares $name
+}
+
+# global router on the base's settings
+# The spine obstructions are put back first, so that neither router takes a
+# reserved track; the route step's own hook removes them after the route.
+source [file join $scripts rules.tcl]
+source $::env(FASTROUTE_TCL)
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_global_routing_layer_adjustment M6-M7 0.05
+global_route -start_incremental
+
+# new nets and pin moves
+set created {}
+set touched [dict create]
+foreach statement $statements {
+  lassign $statement number keyword name pin net_name
+  if {$keyword eq "net"} {
+    if {[$block findNet $name] ne "NULL"} {
+      error "eco_metal: line $number: net $name exists already"
+    }
+    odb::dbNet_create $block $name
+    lappend created $name
+    dict set touched $name 1
+    continue
+  }
+  if {$keyword ne "connect"} {
+    continue
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco_metal: line $number: no instance $name"
+  }
+  if {[string match spare_* $name] && $name ni $spares} {
+    error "eco_metal: line $number: spare $name is not declared"
+  }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+    error "eco_metal: line $number: $name has no signal pin $pin"
+  }
+  set net [$block findNet $net_name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    error "eco_metal: line $number: no signal net $net_name"
+  }
+  set old [$iterm getNet]
+  if {$old ne "NULL" && $old eq $net} {
+    error "eco_metal: line $number: $name/$pin is on $net_name already"
+  }
+
+  # dont_touch on spares and their tie nets is lifted for the move alone
+  set held {}
+  foreach object [list $inst $old $net] {
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend held $object
+    }
+  }
+  if {$old ne "NULL"} {
+    $iterm disconnect
+    dict set touched [$old getName] 1
+  }
+  $iterm connect $net
+  dict set touched $net_name 1
+  foreach object $held {
+    $object setDoNotTouch 1
+  }
+  puts "eco_metal: $name/$pin from [expr {$old eq "NULL" ? "no net" : [$old getName]}] to $net_name"
+}
+
+# drivers and loads
+proc glc_pin_counts {net} {
+  set drivers 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr drivers
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      incr drivers
+    } else {
+      incr loads
+    }
+  }
+  return [list $drivers $loads]
+}
+set failures {}
+foreach name [dict keys $touched] {
+  lassign [glc_pin_counts [$block findNet $name]] drivers loads
+  if {$drivers != 1 && ($loads > 0 || $name in $created)} {
+    lappend failures "$name has $drivers drivers and $loads loads"
+  } elseif {$name in $created && $loads == 0} {
+    lappend failures "$name, created by the change, has no load"
+  }
+}
+if {[llength $failures] > 0} {
+  error "eco_metal: [join $failures {; }]"
+}
+
+# touched nets lose their wiring
+# Every other net keeps its wiring as the base's route left it, the trunk
+# nets their FIXED wiring.
+set unwired 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {[$net getWireType] eq "FIXED"} {
+    error "eco_metal: $name is a trunk net with FIXED wiring, which a metal-only change must not move"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unwired
+  }
+}
+global_route -end_incremental
+
+set names [lsort [dict keys $touched]]
+foreach name $names {
+  set net [$block findNet $name]
+  if {[llength [$net getGuides]] == 0} {
+    error "eco_metal: the global route left $name without guides"
+  }
+}
+set handle [open $::env(RESULTS_DIR)/5_1_eco_touched.txt w]
+puts $handle [join $names \n]
+close $handle
+puts "eco_metal: spares taken: [expr {[llength $spares] ? [join $spares {, }] : {none}}]"
+puts "eco_metal: nets created: [expr {[llength $created] ? [join $created {, }] : {none}}]"
+puts "eco_metal: [llength $names] nets touched, $unwired of them unwired for the route: [join $names {, }]"
+
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
