@@ -67,13 +67,14 @@ GLC_GRT_INPUTS = $(GLC_STAMPS)/cts $(addprefix $(GLC_SCRIPTS)/,rules.tcl grt_pre
   trunk.tcl macro_hold.tcl grt_post.tcl)
 GLC_TRUNK_INPUTS = $(GLC_STAMPS)/grt $(addprefix $(GLC_SCRIPTS)/,trunk.tcl trunk_route.tcl trunk_wiring.tcl \
   trunk_rounds.sh abstract.py) $(GLC_ROOT)/scripts/rule_check.py
-GLC_ROUTE_INPUTS = $(GLC_STAMPS)/trunk $(addprefix $(GLC_SCRIPTS)/,trunk.tcl trunk_wiring.tcl route_pre.tcl \
+GLC_PORT_HOLD_INPUTS = $(GLC_STAMPS)/trunk $(GLC_SCRIPTS)/port_hold.tcl
+GLC_ROUTE_INPUTS = $(GLC_STAMPS)/port_hold $(addprefix $(GLC_SCRIPTS)/,trunk.tcl trunk_wiring.tcl route_pre.tcl \
   release_tracks.tcl)
 GLC_ECO_INPUTS = $(GLC_STAMPS)/route $(GLC_SDC_USED) $(addprefix $(GLC_SCRIPTS)/,vt_swap.tcl eco.tcl)
 GLC_ENDS_INPUTS = $(GLC_STAMPS)/eco $(GLC_SCRIPTS)/eco_apply.py
 GLC_FINAL_INPUTS = $(GLC_STAMPS)/ends $(GLC_SCRIPTS)/final_pre.tcl
 
-.PHONY: grt trunk route eco ends final
+.PHONY: grt trunk port_hold route eco ends final
 
 cts: place
 	$(call glc_stage,cts,$(GLC_CTS_INPUTS),do-4_1_cts do-4_cts)
@@ -124,7 +125,13 @@ trunk: grt
 	if [ $$# -gt 0 ]; then echo "trunk: trial settings $$* are set; the stage takes none (see trunk-trial)" >&2; exit 1; fi
 	$(call glc_stage_command,trunk,$(GLC_TRUNK_INPUTS),$(call glc_trunk_rounds,,$(GLC_RESULTS)))
 
-route: trunk
+# delay buffers for input ports short of hold, counted on a fresh global route
+# of the placement that the trunk stage routed (port_hold.tcl); the route stage
+# inserts them
+port_hold: trunk
+	$(call glc_stage,port_hold,$(GLC_PORT_HOLD_INPUTS),run RUN_SCRIPT=$(GLC_SCRIPTS)/port_hold.tcl RUN_LOG_NAME_STEM=5_1_port_hold)
+
+route: port_hold
 	$(call glc_stage,route,$(GLC_ROUTE_INPUTS),do-5_2_route do-5_3_fillcell)
 
 # repair on the routed database

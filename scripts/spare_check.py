@@ -108,7 +108,7 @@ def tie_driver(net):
 
 
 def net_loads(net, own):
-    return [iterm for iterm in net.getITerms() if iterm != own] + list(net.getBTerms())
+    return [iterm for iterm in net.getITerms() if iterm.getId() != own.getId()] + list(net.getBTerms())
 
 
 def centre(inst):
@@ -248,9 +248,8 @@ def check_cells(modules, allow_used, faults):
 
 
 # registers and their nearest spare flop
-def check_registers(block, modules, limit, faults):
+def check_registers(block, modules, limit, faults, cache):
     flops = [(index, centre(cells["dff"])) for index, cells in modules.items() if "dff" in cells]
-    cache = {}
     registers = []
     for inst in block.getInsts():
         if inst.getName().startswith("spare_") or not inst.getMaster().getName().startswith(REGISTER_PREFIXES):
@@ -261,18 +260,24 @@ def check_registers(block, modules, limit, faults):
     if not registers:
         raise InputError("database has no register (SDFH* or DFF* master)")
     for inst, domain, point, reach, index in registers:
-        if reach is None or reach > limit:
-            faults["register beyond limit"].append(inst.getName())
+        if reach is None:
+            faults["register beyond limit"].append(f"{inst.getName()}, no spare flop")
+        elif reach > limit:
+            faults["register beyond limit"].append(f"{inst.getName()} {reach / block.getDbUnitsPerMicron():.2f} um "
+                                                   f"from spare_{index}_dff")
     return registers
 
 
 # macro pin groups and their nearest module
-def pin_groups(block, dbu):
+def pin_groups(block, dbu, cache):
     stretch = round(STRETCH * dbu)
     groups = {}
+    domains = {}
     for inst in block.getInsts():
         if not inst.getMaster().isBlock():
             continue
+        clocks = [iterm for iterm in inst.getITerms() if iterm.getMTerm().getSigType() == "CLOCK"]
+        domains[inst.getName()] = clock_source(clocks[0], cache) if clocks else "none"
         box = inst.getBBox()
         for iterm in signal_iterms(inst):
             if iterm.getNet() is None:
@@ -291,7 +296,8 @@ def pin_groups(block, dbu):
         middle = ((outline[0] + outline[2]) // 2, (outline[1] + outline[3]) // 2)
         axis = "y" if side in ("west", "east") else "x"
         low, high = (outline[1], outline[3]) if axis == "y" else (outline[0], outline[2])
-        result.append((name, side, f"{axis} {microns(low, dbu)} to {microns(high, dbu)}", len(boxes), middle))
+        result.append((name, side, f"{axis} {microns(low, dbu)} to {microns(high, dbu)}", len(boxes), middle,
+                       domains[name]))
     return result
 
 
@@ -322,8 +328,9 @@ def main():
         if unplaced:
             raise InputError(f"database is not placed: {len(unplaced)} instances unplaced ({unplaced[0]} first)")
         modules, outside = read_spares(block)
-        registers = check_registers(block, modules, limit, faults)
-        groups = pin_groups(block, dbu)
+        cache = {}
+        registers = check_registers(block, modules, limit, faults, cache)
+        groups = pin_groups(block, dbu, cache)
     except InputError as error:
         print(f"spare_check: ERROR {error}", file=sys.stderr)
         return 2
@@ -350,12 +357,16 @@ def main():
     reaches = [r[3] for r in registers if r[3] is not None]
 
     measured_groups = []
-    for name, side, span, count, middle in groups:
+    macro_served = {index: {} for index in modules}
+    for name, side, span, count, middle, domain in groups:
         reach, index = min(((distance(middle, point), index) for index, point in centres.items()),
                            default=(None, None))
         measured_groups.append((reach, name, side, span, count, middle, index))
+        if index is not None:
+            macro_served[index][domain] = macro_served[index].get(domain, 0) + 1
         if reach is None or reach > limit:
-            faults["macro pins beyond limit"].append(f"{name} {side} edge, pins at {span} um")
+            faults["macro pins beyond limit"].append(f"{name} {side} edge, pins at {span} um" + (
+                f", {microns(reach, dbu)} um from module {index}" if reach is not None else ", no module"))
     measured_groups.sort(key=lambda g: -1 if g[0] is None else g[0], reverse=True)
 
     # report
@@ -376,11 +387,14 @@ def main():
         "  instances counted for the share: every one but taps, fill, decap and end caps (macros and tie cells "
         f"count), {counted}",
         f"  registers: {'* and '.join(REGISTER_PREFIXES)}* masters not named spare_, {len(registers)}; clock domain "
-        f"traced from CLK through buffers, inverters and clock gates to a port",
-        "  register distance: straight-line distance from the register's centre to the centre of the nearest spare flop",
+        "traced from CLK through buffers, inverters and clock gates to a port",
+        "  register distance: straight-line distance from the register's centre to the centre of the nearest "
+        "spare flop",
         f"  macro pin groups: signal pins with a net, by macro edge and {STRETCH:g} um stretch along it; straight-line "
         "distance from the group's midpoint to the nearest module centre (middle of the bounding box of its cells)",
-        "  module domain: the domain of the registers whose nearest spare flop is the module's",
+        "  module domain: the domain of the registers whose nearest spare flop is the module's; for a module "
+        "that is no register's nearest, that of the macros whose pin groups it is nearest to, else that of the "
+        "nearest register",
         "",
     ]
 
@@ -414,20 +428,24 @@ def main():
     lines.append("")
 
     lines.append("modules")
-    lines.append(f"  {'index':>5s}  {'centre (um)':18s}  {'domain':10s}  {'registers served':28s}  kinds")
+    lines.append(f"  {'index':>5s}  {'centre (um)':18s}  {'domain':10s}  {'registers served':32s}  kinds")
     for index in sorted(modules):
         present = [kind for kind in KINDS if kind in modules[index]]
         missing = [kind for kind in KINDS if kind not in modules[index]]
         kinds = "all" if not missing else " ".join(present) + " (missing " + " ".join(missing) + ")"
         counts = served[index]
+        groups_served = macro_served[index]
         if counts:
             domain = max(counts, key=counts.get)
             share = ", ".join(f"{d} {c}" for d, c in sorted(counts.items()))
+        elif groups_served:
+            domain = max(groups_served, key=groups_served.get)
+            share = f"0, nearest to {plural(sum(groups_served.values()), 'macro pin group')}"
         else:
             nearest = min(registers, key=lambda r: distance(r[2], centres[index]))
             domain = nearest[1]
-            share = "none (nearest register)"
-        lines.append(f"  {index:5d}  {point_text(centres[index], dbu):18s}  {domain:10s}  {share:28s}  {kinds}")
+            share = "0, domain of nearest register"
+        lines.append(f"  {index:5d}  {point_text(centres[index], dbu):18s}  {domain:10s}  {share:32s}  {kinds}")
     lines.append("")
 
     lines.append(f"registers farthest from a spare flop ({LISTED} worst)")
@@ -446,6 +464,8 @@ def main():
 
     if arguments.allow_used:
         lines.append("spares in use")
+        if not used:
+            lines.append("  none")
         for name, master, driving in used:
             lines.append(f"  {name} ({master}) " + ", ".join(f"{pin} drives {net} ({plural(loads, 'load')})"
                                                             for pin, net, loads in driving))

@@ -9,6 +9,49 @@ set scripts [file dirname [info script]]
 source [file join $scripts trunk.tcl]
 source [file join $scripts trunk_wiring.tcl]
 
+# port hold buffers
+# The port-hold stage names each load and its buffer count (port_hold.tcl).
+# Placed cells are locked while the buffers are legalised, since the trunk's
+# fixed wiring ends on the tree's pins.
+set block [ord::get_db_block]
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_route -start_incremental
+set added 0
+set file [open $::env(RESULTS_DIR)/5_1_port_hold.txt]
+while {[gets $file line] >= 0} {
+  lassign $line port instance pin count
+  set load [[$block findInst $instance] findITerm $pin]
+  for {set index 0} {$index < $count} {incr index} {
+    set name [string map {[ _ ] {}} $port]_hold_$index
+    set buffer [odb::dbInst_create $block $delay_master $name]
+    set net [odb::dbNet_create $block $name]
+    [$buffer findITerm A] connect [$load getNet]
+    $load disconnect
+    $load connect $net
+    [$buffer findITerm Y] connect $net
+    set box [[$load getInst] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+}
+close $file
+global_connect
+detailed_placement
+global_route -end_incremental
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "route_pre: $added port hold buffers"
+
 set names {}
 foreach net [glc_trunk_nets] {
   if {[$net getWire] ne "NULL"} {

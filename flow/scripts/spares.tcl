@@ -18,62 +18,110 @@ set spare_kinds {
 }
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
 
-# targets: registers and macro signal pins
-set targets {}
+# registers and macro pin groups
+# A macro's pin group is its signal pins within one 20 um stretch of the pin
+# edge, taken at their centre.
+set registers {}
+set groups [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
+    set origin [[$inst getBBox] yMin]
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
         continue
       }
       set box [$iterm getBBox]
-      lappend targets [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      dict lappend groups [list [$inst getName] [expr {($y - $origin) / (20 * $dbu)}]] \
+        [list [expr {([$box xMin] + [$box xMax]) / 2}] $y]
     }
   } elseif {[string match SDFH* [$master getName]] || [string match DFF* [$master getName]]} {
     set box [$inst getBBox]
-    lappend targets [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lappend registers [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
 }
-set targets [lsort -integer -index 1 [lsort -integer -index 0 $targets]]
-
-# one module per grid cell that holds targets, at their centroid
-# The grid is 32 x 20 um. Any target left farther than 16 um from every module
-# gets a module of its own, so that legalisation keeps every register and
-# macro pin within 20 um of one.
-set pitch_x [expr {32 * $dbu}]
-set pitch_y [expr {20 * $dbu}]
-set reach [expr {16 * $dbu}]
-set cells [dict create]
-foreach target $targets {
-  lassign $target x y
-  set key [list [expr {($x - [$core xMin]) / $pitch_x}] [expr {($y - [$core yMin]) / $pitch_y}]]
-  dict lappend cells $key $target
-}
-set anchors {}
-foreach key [lsort -dictionary [dict keys $cells]] {
+set targets $registers
+foreach key [lsort -dictionary [dict keys $groups]] {
+  set pins [dict get $groups $key]
   set sum_x 0
   set sum_y 0
-  set members [dict get $cells $key]
-  foreach target $members {
-    incr sum_x [lindex $target 0]
-    incr sum_y [lindex $target 1]
+  foreach pin $pins {
+    incr sum_x [lindex $pin 0]
+    incr sum_y [lindex $pin 1]
   }
-  lappend anchors [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+  lappend targets [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
 }
-set grid_modules [llength $anchors]
-foreach target $targets {
-  lassign $target x y
-  set near 0
+
+# modules on a grid over the registers
+# The grid is at most 25 x 20 um, so no point of the register area is more than
+# 16 um from a grid point; points with no register within 16 um are dropped.
+# Legalisation then keeps every register within 20 um of a module.
+set reach [expr {16 * $dbu}]
+proc glc_near {point anchors reach} {
   foreach anchor $anchors {
-    if {hypot([lindex $anchor 0] - $x, [lindex $anchor 1] - $y) <= $reach} {
-      set near 1
-      break
+    if {hypot([lindex $anchor 0] - [lindex $point 0], [lindex $anchor 1] - [lindex $point 1]) <= $reach} {
+      return 1
     }
   }
-  if {!$near} {
-    lappend anchors $target
+  return 0
+}
+set xs [lsort -integer [lmap point $registers {lindex $point 0}]]
+set ys [lsort -integer [lmap point $registers {lindex $point 1}]]
+set x0 [lindex $xs 0]
+set y0 [lindex $ys 0]
+set columns [expr {max(1, int(ceil(double([lindex $xs end] - $x0) / (25 * $dbu))))}]
+set rows [expr {max(1, int(ceil(double([lindex $ys end] - $y0) / (20 * $dbu))))}]
+set step_x [expr {double([lindex $xs end] - $x0) / $columns}]
+set step_y [expr {double([lindex $ys end] - $y0) / $rows}]
+set anchors {}
+for {set column 0} {$column < $columns} {incr column} {
+  for {set row 0} {$row < $rows} {incr row} {
+    set anchor [list [expr {int($x0 + ($column + 0.5) * $step_x)}] [expr {int($y0 + ($row + 0.5) * $step_y)}]]
+    if {[glc_near $anchor $registers $reach]} {
+      lappend anchors $anchor
+    }
   }
+}
+set grid_modules [llength $anchors]
+
+# modules for what the grid leaves
+# Each added module goes to the point, among the targets left and the
+# midpoints of pairs of them, that reaches the most of them, so that one module
+# serves the facing pins of a macro pair across their channel.
+set left {}
+foreach target [lsort -integer -index 1 [lsort -integer -index 0 $targets]] {
+  if {![glc_near $target $anchors $reach]} {
+    lappend left $target
+  }
+}
+while {[llength $left] > 0} {
+  set candidates $left
+  for {set i 0} {$i < [llength $left]} {incr i} {
+    lassign [lindex $left $i] xa ya
+    for {set j [expr {$i + 1}]} {$j < [llength $left]} {incr j} {
+      lassign [lindex $left $j] xb yb
+      if {hypot($xa - $xb, $ya - $yb) <= 2 * $reach} {
+        lappend candidates [list [expr {($xa + $xb) / 2}] [expr {($ya + $yb) / 2}]]
+      }
+    }
+  }
+  set best ""
+  set best_count 0
+  foreach candidate $candidates {
+    set count 0
+    foreach target $left {
+      if {hypot([lindex $candidate 0] - [lindex $target 0], [lindex $candidate 1] - [lindex $target 1]) <= $reach} {
+        incr count
+      }
+    }
+    if {$count > $best_count} {
+      set best $candidate
+      set best_count $count
+    }
+  }
+  lappend anchors $best
+  set left [lmap target $left {expr {[glc_near $target [list $best] $reach] ? [continue] : $target}}]
 }
 
 # module cells in a row at the anchor
@@ -84,6 +132,8 @@ set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
 set row_height [$site getHeight]
 set module 0
+set spares {}
+set tie_nets {}
 foreach anchor $anchors {
   lassign $anchor x y
   set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
@@ -110,11 +160,19 @@ foreach anchor $anchors {
   foreach inst $row_cells {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    $inst setDoNotTouch 1
     incr x [expr {[[$inst getMaster] getWidth] + $site_width}]
   }
-  $tie_net setDoNotTouch 1
+  lappend spares {*}$row_cells
+  lappend tie_nets $tie_net
   incr module
 }
+
+# supplies first, since global_connect skips dont_touch cells
 global_connect
+foreach inst $spares {
+  $inst setDoNotTouch 1
+}
+foreach net $tie_nets {
+  $net setDoNotTouch 1
+}
 puts "spares: $module modules ($grid_modules on the grid), [expr {$module * ([llength $spare_kinds] / 2 + 1)}] cells"
