@@ -499,6 +499,24 @@ macro input hold       after the global-route repair, every macro input behind m
 Every data port meets a buffer and nothing else (``flow/scripts/grt_pre.tcl``): in
 run r7 placement had left ``scan_in[9]`` without one.
 
+Each input port has a minimum input delay of 0 ps against the register nearest the
+mean clock arrival, and its first register may be clocked well after the mean
+(66 ps for the head of chain 14 in run r14). The global-route estimate reads a long
+port net slower than its extraction: in run r14 the net from ``scan_in[14]``'s port
+buffer to its chain head, 186 um long, read 33.7 fF and 59 ps of wire estimated and
+21.7 fF and 39 ps routed, so the repair before the trunk stage held that path at
+33.9 ps of estimated hold and sign-off read +1.7 ps at SS. A stage after the trunk
+stage (``make port_hold``, ``flow/scripts/port_hold.tcl``) therefore routes the
+placement globally afresh, in a session that keeps nothing, and finds the worst hold
+path of each input port. A port whose path ends on a net longer than 50 um with less
+than 40 ps of estimated hold, or on any net under the 15 ps hold margin, gets one
+``BUFx2_ASAP7_75t_R`` for each 10 ps short, four at most, where the path's end has
+three times that delay of setup to spare. The route stage inserts them at the end
+pin (``flow/scripts/route_pre.tcl``) with every placed cell locked, since the
+trunk's fixed wiring ends on the tree's pins, and routes them globally before the
+trunk wiring is added. On run r14's global-route database the stage named 22
+buffers at 11 port loads, seven of them chain heads.
+
 The stage after routing (``make eco``, ``flow/scripts/eco.tcl``) reads the routed and
 filled database, extracts the parasitics with the kit's rules and reads them for each
 corner, and reads the project SDC with the tree built, in the order sign-off uses; on
@@ -781,6 +799,105 @@ Abstract
 The LEF abstract shows on M6 and M7 the block's real shapes only. The obstructions
 over the reserved tracks are removed after routing, before the abstract is written,
 and no layer is covered whole. The top can then route the spine over the block.
+
+Spare cells
+-----------
+
+The block is placed 96 times in the GPU, so a logic fix after its base layers are
+frozen must be made in metal and vias only. Spare cells placed with the block carry
+such fixes. They sit in modules, each a row of cells on one tie cell, spread so
+that every register and every macro pin group has a module nearby.
+
+Module contents
+~~~~~~~~~~~~~~~
+
+A module holds the cells that the likely fixes of the lookup, decoder, assembly
+and ring node need: counter bits, enables, handshake flags and select logic.
+Every spare is an LVT cell, the flavour of the block's registers and most of its
+logic. The kit has no 2:1 multiplexer, so a select is built from the AO22 and an
+inverter.
+
+=========  ======================  ==================================================
+kind       cell                    typical use
+=========  ======================  ==================================================
+dff        ``SDFHx1_ASAP7_75t_L``  flag, counter or handshake register; a scan flop,
+                                   so that a register taken into use joins a chain
+nand2      ``NAND2x1_ASAP7_75t_L`` enable and decode terms
+nor2       ``NOR2x1_ASAP7_75t_L``  enable and decode terms
+inv0       ``INVx1_ASAP7_75t_L``   inversion, select of the AO22 multiplexer
+inv1       ``INVx1_ASAP7_75t_L``   inversion of a scan flop's ``QN``
+buf        ``BUFx2_ASAP7_75t_L``   hold delay, fan-out
+aoi21      ``AOI21x1_ASAP7_75t_L`` set and clear terms of a flag
+oai21      ``OAI21x1_ASAP7_75t_L`` set and clear terms of a flag
+ao22       ``AO22x1_ASAP7_75t_L``  2:1 multiplexer with ``inv0``
+xor2       ``XOR2x1_ASAP7_75t_L``  counter bit, compare
+tie        ``TIELOx1_ASAP7_75t_L`` holds every input of the module low
+=========  ======================  ==================================================
+
+Instances are named ``spare_<module>_<kind>`` and the tie net ``spare_<module>_tie``.
+
+Placement
+~~~~~~~~~
+
+The modules are placed after global placement (``flow/scripts/spares.tcl``) and
+legalised with the rest of the block. A grid of at most 25 x 20 um is laid over the
+extent of the registers, so that no point of it lies more than 16 um from a grid
+point, and a module goes to each grid point with a register within 16 um. The
+macro pins are taken in groups, the signal pins of one macro within one 20 um
+stretch of its pin edge. For every group and register still farther than 16 um
+from a module, a module goes to the point, among them and the midpoints of their
+pairs, that reaches the most of them. One module then serves the facing pins of a
+macro pair across their channel. Legalisation moves the cells a few micrometres, so
+the stated distance is 20 um: every register lies within 20 um of a spare flop, and
+every macro pin group within 20 um of a module centre.
+
+The grid follows the registers, so the ring node at the west edge of the band has
+modules of its own, whose nearest registers are in the ring clock's domain. A fix
+in that domain takes those.
+
+Ties and protection
+~~~~~~~~~~~~~~~~~~~
+
+Every input of a module's cells is on its tie net, the flop's ``CLK``, ``SE``, ``SI``
+and ``D`` included, and every output is left unconnected. The supply pins are
+connected first, since ``global_connect`` skips cells marked dont_touch. Then every
+spare and each tie net is marked dont_touch, so that no repair, buffer removal or
+resizing takes them.
+
+A spare flop's clock pin is tied, so it is no sink of the clock tree. The tree, its
+skew and the trunk nets are the same as without spares. A fix that takes a spare
+flop connects its ``CLK`` to a leaf net of its domain, driven by a leaf buffer or a
+clock gate. Such a net feeds only register and macro clock pins, so it stays a leaf
+net under the trunk rules.
+
+Spare flops are not on the scan chains. With a tied clock they could not shift, and
+a chain through them would need their clocks on the tree. A fix that takes a spare
+flop also stitches it into a chain of its domain in metal: its ``SI`` goes to the net
+that fed the next flop's ``SI``, that flop's ``SI`` goes to the spare's ``QN``, and its
+``SE`` to the chain's scan enable net. Every functional register, a fix's included,
+is then on a chain, and the block keeps its 17 chains. The scan stitch, the
+floorplan check and the scan shift check leave out spare flops whose clock is tied.
+
+Rules, area and report
+~~~~~~~~~~~~~~~~~~~~~~
+
+Spares are ordinary cells for the manufacturability rules. The scan flop and the
+AO22 have five signal pins and get padding, and spares have pins on M1 only, so no
+spare touches a reserved track. They count in the SLVT share (none is SLVT) and in
+utilization. The outline is derived from the synthesized netlist, which holds no
+spares, so it does not move, and the spares raise the utilization after placement.
+
+``make spares`` (``scripts/spare_check.py``) reads a database and reports the
+modules with their kinds, centres and clock domains, the count and share of spare
+cells, each register's distance to the nearest spare flop (maximum, mean, 95th
+percentile and the worst 20), and each macro pin group's distance to the nearest
+module centre. It fails (exit status 1) on a module that lacks a kind, a spare of
+another master or of SLVT, an input or flop clock not on a tie cell, a connected
+output, a spare or tie net without dont_touch, an unconnected supply pin, and a
+register or pin group beyond 20 um. It fails with status 2 on a database it cannot
+read. On a fix's database, ``--allow-used`` lists the spares in use instead of
+failing on their outputs. ``make spares-cases`` writes bad copies of a database, one
+for each fault, and fails unless each fails the check for its own reason.
 
 Timing budget
 -------------

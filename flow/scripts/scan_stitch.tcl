@@ -227,13 +227,13 @@ foreach {chain flops} $chains {
 
 # buffers left without loads
 # Repair may have buffered an old SI net, and such a buffer drives nothing once
-# the chains are stitched again after the tree.
+# the chains are stitched again after the tree. Spare buffers stay.
 set removed_buffers 0
 set found 1
 while {$found} {
   set found 0
   foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} {
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
       continue
     }
     set input_net [[$inst findITerm A] getNet]
