@@ -182,7 +182,7 @@ KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 PICTURE_SCRIPT = $(KLAYOUT_PYTHON) $(CHECKS_ROOT)/scripts/layout_picture.py
 PICTURE_CASES = $(CHECKS_ROOT)/build/picture_cases
 
-.PHONY: picture trunk-picture picture-cases
+.PHONY: picture trunk-picture spare-picture picture-cases
 
 picture:
 	mkdir -p $(PICTURE_OUT)
@@ -198,22 +198,41 @@ trunk-picture:
 	  --oas $(PICTURE_OUT)/trunk.oas --out $(PICTURE_OUT)/trunk_full.png
 	convert $(PICTURE_OUT)/trunk_full.png -dither None -colors 64 PNG8:$(PICTURE_OUT)/trunk.png
 
+# spare modules from the boxes that the spare check writes
+# A database that fails the check (exit 1) is still drawn, and one that
+# can't be read (exit 2) stops the target.
+spare-picture:
+	mkdir -p $(PICTURE_OUT)
+	rm -f $(PICTURE_OUT)/spare_shapes.txt
+	$(OPENROAD_PYTHON) $(CHECKS_ROOT)/scripts/spare_check.py --db $(GLC_SPARE_DB) --out $(PICTURE_OUT)/spares.rpt \
+	  --shapes $(PICTURE_OUT)/spare_shapes.txt $(GLC_SPARE_OPTIONS) || test $$? = 1
+	$(PICTURE_SCRIPT) spares --shapes $(PICTURE_OUT)/spare_shapes.txt --width $(PICTURE_WIDTH) \
+	  --out $(PICTURE_OUT)/spares_full.png
+	convert $(PICTURE_OUT)/spares_full.png -dither None -colors 64 PNG8:$(PICTURE_OUT)/spares.png
+
 # missing inputs and inputs with nothing to draw, each of which must fail
 picture_case = if $(MAKE) --no-print-directory $(1) PICTURE_OUT=$(PICTURE_CASES)/$(2) $(3) \
   > $(PICTURE_CASES)/$(2).log 2>&1; then echo "picture-cases: $(2) drew a picture"; status=1; \
   elif ! grep -q "$(4)" $(PICTURE_CASES)/$(2).log; then echo "picture-cases: $(2) failed without \"$(4)\""; status=1; fi
+picture_shapes_case = if $(PICTURE_SCRIPT) $(1) --shapes $(PICTURE_CASES)/$(2).txt --out $(PICTURE_CASES)/$(2).png \
+  > $(PICTURE_CASES)/$(2).log 2>&1; then echo "picture-cases: $(2) drew a picture"; status=1; \
+  elif ! grep -q "$(3)" $(PICTURE_CASES)/$(2).log; then echo "picture-cases: $(2) failed without \"$(3)\""; status=1; fi
 
 picture-cases:
 	rm -rf $(PICTURE_CASES)
 	mkdir -p $(PICTURE_CASES)
 	$(KLAYOUT_PYTHON) $(CHECKS_ROOT)/tests/cases/picture_cases.py $(PICTURE_CASES)
+	: > $(PICTURE_CASES)/empty_spares.txt
+	printf 'die 0 0 292.864 146.432\nlimit 20\n' > $(PICTURE_CASES)/no_spares.txt
 	status=0; \
 	$(call picture_case,picture,no_gds,PICTURE_GDS=$(PICTURE_CASES)/missing.gds,FAIL no stream file); \
 	$(call picture_case,picture,empty_gds,PICTURE_GDS=$(PICTURE_CASES)/empty.gds,has no signal routing on M1 to M7); \
 	$(call picture_case,trunk-picture,no_db,PICTURE_DB=$(PICTURE_CASES)/missing.odb,FAIL no database); \
-	if $(PICTURE_SCRIPT) trunk --shapes $(PICTURE_CASES)/no_shapes.txt --out $(PICTURE_CASES)/no_shapes.png \
-	  > $(PICTURE_CASES)/no_shapes.log 2>&1; then echo "picture-cases: no_shapes drew a picture"; status=1; \
-	elif ! grep -q "holds no trunk shape" $(PICTURE_CASES)/no_shapes.log; then echo "picture-cases: no_shapes failed otherwise"; status=1; fi; \
+	$(call picture_shapes_case,trunk,no_shapes,holds no trunk shape); \
+	$(call picture_case,spare-picture,no_spare_db,GLC_SPARE_DB=$(PICTURE_CASES)/missing.odb,is missing or unreadable); \
+	$(call picture_shapes_case,spares,missing_spares,FAIL no spare shape file); \
+	$(call picture_shapes_case,spares,empty_spares,is empty); \
+	$(call picture_shapes_case,spares,no_spares,holds no spare cell); \
 	if [ $$status = 0 ]; then echo "picture-cases: every bad input failed"; fi; \
 	exit $$status
 

@@ -3,6 +3,8 @@
 Run with the Python that carries the klayout module:
   layout_picture.py layout --gds GDS --lef LEF... --out PNG
   layout_picture.py trunk --shapes SHAPES --out PNG [--oas OAS]
+  layout_picture.py spares --shapes SHAPES --out PNG
+The spares shape file is the one that spare_check.py --shapes writes.
 Exit status 0 when a picture was drawn, 1 when an input is missing or nothing
 was drawn.
 """
@@ -26,6 +28,8 @@ MACRO = (1001, 0)
 CELL = (1002, 0)
 STACK = (1003, 0)
 LABEL = (1004, 0)
+SPARE = (1005, 0)
+REACH = (1006, 0)
 MARKER_OFFSET = 2000
 
 BACKGROUND = "#101418"
@@ -35,6 +39,8 @@ MACRO_FILL = 0x4a4e56
 MACRO_FRAME = 0x9aa0a8
 CELL_FILL = 0x343c47
 STACK_COLOUR = 0x8a8f98
+SPARE_COLOUR = 0xffe119
+REACH_COLOUR = 0x6fc8d8
 
 # routing colours, bottom layer first
 COLOURS = {
@@ -297,6 +303,84 @@ def trunk_picture(args):
           + f", {stacks} of them in via stacks at pins")
 
 
+# spare module picture from the boxes that spare_check.py writes
+def read_spare_shapes(path):
+    if not os.path.isfile(path):
+        raise InputError(f"no spare shape file at {path}")
+    die = None
+    limit = None
+    macros = []
+    modules = {}
+    with open(path) as handle:
+        lines = [(number, line.split()) for number, line in enumerate(handle, 1) if line.strip()]
+    if not lines:
+        raise InputError(f"spare shape file {path} is empty")
+    for number, fields in lines:
+        try:
+            if fields[0] == "die" and len(fields) == 5:
+                die = db.DBox(*(float(v) for v in fields[1:5]))
+            elif fields[0] == "limit" and len(fields) == 2:
+                limit = float(fields[1])
+            elif fields[0] == "macro" and len(fields) == 6:
+                macros.append(db.DBox(*(float(v) for v in fields[1:5])))
+            elif fields[0] == "spare" and len(fields) == 7:
+                modules.setdefault(int(fields[5]), []).append(db.DBox(*(float(v) for v in fields[1:5])))
+            else:
+                raise ValueError(fields[0])
+        except ValueError:
+            raise InputError(f"{path}:{number}: line not understood: {' '.join(fields)}")
+    if die is None or limit is None:
+        raise InputError(f"{path} gives no die area or no distance limit")
+    if not modules:
+        raise InputError(f"{path} holds no spare cell")
+    return die, limit, macros, modules
+
+
+def spare_picture(args):
+    die, limit, macros, modules = read_spare_shapes(args.shapes)
+    layout = db.Layout()
+    layout.dbu = 0.00025
+    top = layout.create_cell("glc_spares")
+    top.shapes(layout.layer(*OUTLINE)).insert(die)
+    for box in macros:
+        top.shapes(layout.layer(*MACRO)).insert(box)
+
+    # each module's cells grown into one marker
+    # The limit is drawn as the edge of the area within that distance of a
+    # module centre (the middle of its cells' bounding box, as in the check),
+    # because a circle per module would overlap its neighbours many times.
+    marker = db.Region()
+    reach = db.Region()
+    for boxes in modules.values():
+        middle = db.DBox()
+        for box in boxes:
+            marker.insert(box.enlarged(args.marker, args.marker).to_itype(layout.dbu))
+            middle += box
+        circle = db.DBox(middle.center(), middle.center()).enlarged(limit, limit)
+        reach.insert(db.DPolygon.ellipse(circle, 96).to_itype(layout.dbu))
+    area = db.Region(die.to_itype(layout.dbu))
+    reach = reach.merged() & area
+    top.shapes(layout.layer(*SPARE)).insert(marker.merged())
+    top.shapes(layout.layer(*REACH)).insert(reach)
+    beyond = area - reach
+    for box in macros:
+        beyond -= db.Region(box.to_itype(layout.dbu))
+    beyond_area = beyond.area() * layout.dbu ** 2
+
+    macro = Style(MACRO, MACRO_FILL, "macros", frame=MACRO_FRAME)
+    spare = Style(SPARE, SPARE_COLOUR, "spare modules")
+    edge = Style(REACH, REACH_COLOUR, f"{limit:g} um from a module centre", hollow=True)
+    styles = [macro, Style(OUTLINE, OUTLINE_COLOUR, hollow=True), edge, spare]
+    height = render(layout, top, styles, [macro, spare, edge], die, args.out, args.width)
+
+    cells = sum(len(boxes) for boxes in modules.values())
+    print(f"spares_picture: {args.out} ({args.width} x {height} px) from {args.shapes}")
+    print(f"spares_picture: {len(modules)} modules, {cells} spare cells grown {args.marker:g} um, "
+          f"{len(macros)} macros")
+    print(f"spares_picture: {beyond_area:.1f} um2 outside the macros is beyond {limit:g} um "
+          "of every module centre")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     modes = parser.add_subparsers(dest="mode", required=True)
@@ -307,15 +391,20 @@ def main():
     trunk.add_argument("--shapes", required=True)
     trunk.add_argument("--oas")
     trunk.add_argument("--marker", type=float, default=0.5, help="growth of trunk routing below M6, um")
-    for mode in (layout, trunk):
+    spares = modes.add_parser("spares")
+    spares.add_argument("--shapes", required=True)
+    spares.add_argument("--marker", type=float, default=2.0, help="growth of the spare cell boxes, um")
+    for mode in (layout, trunk, spares):
         mode.add_argument("--out", required=True)
         mode.add_argument("--width", type=int, default=1200)
     args = parser.parse_args()
     try:
         if args.mode == "layout":
             layout_picture(args)
-        else:
+        elif args.mode == "trunk":
             trunk_picture(args)
+        else:
+            spare_picture(args)
     except InputError as error:
         print(f"{args.mode}_picture: FAIL {error}", file=sys.stderr)
         return 1

@@ -1,9 +1,15 @@
 """Report and check the spare cell modules of a placed or routed glc database.
 
 Run with: openroad -no_init -no_splash -python -exit scripts/spare_check.py [--db DB] [--out REPORT]
-    [--limit UM] [--allow-used]
+    [--limit UM] [--allow-used] [--shapes FILE]
 --allow-used is for the result of a metal-only ECO: a spare whose output drives
 a net is listed as in use, and its inputs and clock are not held to the tie.
+--shapes also writes the boxes that layout_picture.py draws, one per line in um:
+  die X0 Y0 X1 Y1
+  limit UM
+  macro X0 Y0 X1 Y1 NAME
+  spare X0 Y0 X1 Y1 MODULE KIND
+It is written whenever the check reaches a verdict, PASS or FAIL.
 Exit status 0 when no fault is found, 1 when any is, 2 when the database is
 missing, cannot be read or is not placed.
 """
@@ -307,12 +313,34 @@ def module_centre(cells):
             (min(b.yMin() for b in boxes) + max(b.yMax() for b in boxes)) // 2)
 
 
+# boxes for the picture
+def write_shapes(path, block, modules, limit):
+    dbu = block.getDbUnitsPerMicron()
+
+    def box_text(box):
+        return " ".join(f"{value / dbu:.4f}" for value in (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+
+    lines = [f"die {box_text(block.getDieArea())}", f"limit {limit:g}"]
+    macros = sorted((inst for inst in block.getInsts() if inst.getMaster().isBlock()), key=lambda inst: inst.getName())
+    for inst in macros:
+        lines.append(f"macro {box_text(inst.getBBox())} {inst.getName()}")
+    for index in sorted(modules):
+        for kind in KINDS:
+            if kind in modules[index]:
+                lines.append(f"spare {box_text(modules[index][kind].getBBox())} {index} {kind}")
+    os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return len(macros)
+
+
 def main():
     parser = argparse.ArgumentParser(description="spare cell modules of the block")
     parser.add_argument("--db", default=os.path.join(RESULTS, "6_final.odb"))
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "spares", "spares.rpt"))
     parser.add_argument("--limit", type=float, default=LIMIT, help="distance limit in um")
     parser.add_argument("--allow-used", action="store_true", help="list spares that drive a net as in use")
+    parser.add_argument("--shapes", help="also write the die, macro and spare boxes for the picture")
     arguments = parser.parse_args()
 
     start = time.time()
@@ -486,6 +514,8 @@ def main():
     os.makedirs(os.path.dirname(os.path.abspath(arguments.out)), exist_ok=True)
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
+    if arguments.shapes:
+        macros = write_shapes(arguments.shapes, block, modules, arguments.limit)
 
     print(f"spare_check: {len(modules)} modules, {spares} spare cells, {100.0 * spares / counted:.2f}% of "
           f"{counted} instances")
@@ -501,6 +531,9 @@ def main():
     for name in failed:
         print(f"spare_check: fault {name} {len(faults[name])}")
     print(f"spare_check: {verdict}, report {arguments.out}")
+    if arguments.shapes:
+        print(f"spare_check: die, {plural(macros, 'macro')} and {plural(spares, 'spare cell')} written to "
+              f"{arguments.shapes}")
     return 1 if failed else 0
 
 
