@@ -14,6 +14,7 @@ source [file join $scripts trunk_wiring.tcl]
 # Placed cells are locked while the buffers are legalised, since the trunk's
 # fixed wiring ends on the tree's pins.
 set block [ord::get_db_block]
+source [file join $scripts rules.tcl]
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set locked {}
 foreach inst [$block getInsts] {
@@ -23,13 +24,13 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
-set added 0
+set added {}
 set file [open $::env(RESULTS_DIR)/5_1_port_hold.txt]
 while {[gets $file line] >= 0} {
   lassign $line port instance pin count
   set load [[$block findInst $instance] findITerm $pin]
   for {set index 0} {$index < $count} {incr index} {
-    set name [string map {[ _ ] {}} $port]_hold_$index
+    set name port_hold_[llength $added]
     set buffer [odb::dbInst_create $block $delay_master $name]
     set net [odb::dbNet_create $block $name]
     [$buffer findITerm A] connect [$load getNet]
@@ -39,7 +40,7 @@ while {[gets $file line] >= 0} {
     set box [[$load getInst] getBBox]
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
-    incr added
+    lappend added [list $buffer [$box xMin] [$box yMin]]
   }
 }
 close $file
@@ -50,7 +51,13 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-puts "route_pre: $added port hold buffers"
+set moved 0.0
+foreach entry $added {
+  lassign $entry buffer x y
+  lassign [$buffer getLocation] x_placed y_placed
+  set moved [expr {max($moved, double(abs($x_placed - $x) + abs($y_placed - $y)) / [$block getDbUnitsPerMicron])}]
+}
+puts [format "route_pre: %d port hold buffers, placed at most %.1f um from their loads" [llength $added] $moved]
 
 set names {}
 foreach net [glc_trunk_nets] {

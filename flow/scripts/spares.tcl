@@ -15,6 +15,7 @@ set spare_kinds {
   oai21 OAI21x1_ASAP7_75t_L
   ao22 AO22x1_ASAP7_75t_L
   xor2 XOR2x1_ASAP7_75t_L
+  hb HB4xp67_ASAP7_75t_R
 }
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
 
@@ -85,43 +86,58 @@ for {set column 0} {$column < $columns} {incr column} {
 }
 set grid_modules [llength $anchors]
 
+# denser cover over the ring node
+# The ring node's registers share the west end of the band with the fill
+# registers, so they get modules within 10 um as well, for fixes in the ring
+# clock's domain.
+set ring_reach [expr {10 * $dbu}]
+set ring_registers {}
+foreach inst [$block getInsts] {
+  if {[string match ring_node.* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend ring_registers [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+
 # modules for what the grid leaves
 # Each added module goes to the point, among the targets left and the
 # midpoints of pairs of them, that reaches the most of them, so that one module
 # serves the facing pins of a macro pair across their channel.
-set left {}
-foreach target [lsort -integer -index 1 [lsort -integer -index 0 $targets]] {
-  if {![glc_near $target $anchors $reach]} {
-    lappend left $target
+foreach {cover distance} [list $targets $reach $ring_registers $ring_reach] {
+  set left {}
+  foreach target [lsort -integer -index 1 [lsort -integer -index 0 $cover]] {
+    if {![glc_near $target $anchors $distance]} {
+      lappend left $target
+    }
   }
-}
-while {[llength $left] > 0} {
-  set candidates $left
-  for {set i 0} {$i < [llength $left]} {incr i} {
-    lassign [lindex $left $i] xa ya
-    for {set j [expr {$i + 1}]} {$j < [llength $left]} {incr j} {
-      lassign [lindex $left $j] xb yb
-      if {hypot($xa - $xb, $ya - $yb) <= 2 * $reach} {
-        lappend candidates [list [expr {($xa + $xb) / 2}] [expr {($ya + $yb) / 2}]]
+  while {[llength $left] > 0} {
+    set candidates $left
+    for {set i 0} {$i < [llength $left]} {incr i} {
+      lassign [lindex $left $i] xa ya
+      for {set j [expr {$i + 1}]} {$j < [llength $left]} {incr j} {
+        lassign [lindex $left $j] xb yb
+        if {hypot($xa - $xb, $ya - $yb) <= 2 * $distance} {
+          lappend candidates [list [expr {($xa + $xb) / 2}] [expr {($ya + $yb) / 2}]]
+        }
       }
     }
-  }
-  set best ""
-  set best_count 0
-  foreach candidate $candidates {
-    set count 0
-    foreach target $left {
-      if {hypot([lindex $candidate 0] - [lindex $target 0], [lindex $candidate 1] - [lindex $target 1]) <= $reach} {
-        incr count
+    set best ""
+    set best_count 0
+    foreach candidate $candidates {
+      set count 0
+      foreach target $left {
+        if {hypot([lindex $candidate 0] - [lindex $target 0], [lindex $candidate 1] - [lindex $target 1]) <= $distance} {
+          incr count
+        }
+      }
+      if {$count > $best_count} {
+        set best $candidate
+        set best_count $count
       }
     }
-    if {$count > $best_count} {
-      set best $candidate
-      set best_count $count
-    }
+    lappend anchors $best
+    set left [lmap target $left {expr {[glc_near $target [list $best] $distance] ? [continue] : $target}}]
   }
-  lappend anchors $best
-  set left [lmap target $left {expr {[glc_near $target [list $best] $reach] ? [continue] : $target}}]
 }
 
 # module cells in a row at the anchor
