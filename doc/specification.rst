@@ -814,8 +814,20 @@ Module contents
 A module holds the cells that the likely fixes of the lookup, decoder, assembly
 and ring node need: counter bits, enables, handshake flags and select logic.
 Every spare is an LVT cell, the flavour of the block's registers and most of its
-logic. The kit has no 2:1 multiplexer, so a select is built from the AO22 and an
-inverter.
+logic, but the delay cell, which is RVT for the larger delay. The kit has no 2:1
+multiplexer, so a select is built from the AO22 and an inverter, and a module has no
+tie-high cell, so a constant 1 costs an inverter.
+
+A module serves a single-bit control fix: one flag, counter bit or handshake
+register with its next-state and select logic, as in the trial of the metal-only
+stage (below). A fix that needs two registers or two XOR terms takes a second
+module, 20 to 25 um away, and a select across a bus (an address or a data field)
+needs one AO22 per bit and is not covered. The cells are x1 drives: at SS a NAND2
+takes about 30 to 45 ps and an XOR2 or AO22 about 35 to 50 ps, so a fix of three or
+four gates needs about 150 ps of setup slack. In the ring clock's 5 ns domain that
+is always there. In the core domain a fix must lie off the paths within 150 ps of
+the 943 ps period, since a metal change can neither resize a cell nor swap its
+threshold flavour.
 
 =========  ======================  ==================================================
 kind       cell                    typical use
@@ -831,6 +843,8 @@ aoi21      ``AOI21x1_ASAP7_75t_L`` set and clear terms of a flag
 oai21      ``OAI21x1_ASAP7_75t_L`` set and clear terms of a flag
 ao22       ``AO22x1_ASAP7_75t_L``  2:1 multiplexer with ``inv0``
 xor2       ``XOR2x1_ASAP7_75t_L``  counter bit, compare
+hb         ``HB4xp67_ASAP7_75t_R`` hold delay, above all on a macro input, which needs
+                                   50 ps of hold at every corner
 tie        ``TIELOx1_ASAP7_75t_L`` holds every input of the module low
 =========  ======================  ==================================================
 
@@ -851,9 +865,9 @@ macro pair across their channel. Legalisation moves the cells a few micrometres,
 the stated distance is 20 um: every register lies within 20 um of a spare flop, and
 every macro pin group within 20 um of a module centre.
 
-The grid follows the registers, so the ring node at the west edge of the band has
-modules of its own, whose nearest registers are in the ring clock's domain. A fix
-in that domain takes those.
+The ring node's registers share the west end of the band with the fill registers,
+so they are covered again at 10 um, which adds modules among them for fixes in
+the ring clock's domain.
 
 Ties and protection
 ~~~~~~~~~~~~~~~~~~~

@@ -53,6 +53,7 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [dict exists $keep [$net getName]]} {
     continue
   }
+  $net setDoNotTouch 0
   odb::dbNet_destroy $net
   incr removed
 }
