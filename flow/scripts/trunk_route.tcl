@@ -48,6 +48,10 @@ set keep {}
 foreach net $trunks {
   dict set keep [$net getName] 1
 }
+# the spares are protected in the block, not in this copy
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
 set removed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [dict exists $keep [$net getName]]} {
