@@ -66,7 +66,7 @@ GLC_CTS_INPUTS = $(GLC_STAMPS)/place $(GLC_SDC_USED) $(addprefix $(GLC_SCRIPTS)/
 GLC_GRT_INPUTS = $(GLC_STAMPS)/cts $(addprefix $(GLC_SCRIPTS)/,rules.tcl grt_pre.tcl \
   trunk.tcl macro_hold.tcl grt_post.tcl)
 GLC_TRUNK_INPUTS = $(GLC_STAMPS)/grt $(addprefix $(GLC_SCRIPTS)/,trunk.tcl trunk_route.tcl trunk_wiring.tcl \
-  trunk_rounds.sh abstract.py) $(GLC_ROOT)/scripts/rule_check.py
+  trunk_rounds.sh) $(GLC_ROOT)/scripts/rule_check.py
 GLC_PORT_HOLD_INPUTS = $(GLC_STAMPS)/trunk $(GLC_SCRIPTS)/port_hold.tcl
 GLC_ROUTE_INPUTS = $(GLC_STAMPS)/port_hold $(addprefix $(GLC_SCRIPTS)/,trunk.tcl trunk_wiring.tcl route_pre.tcl \
   release_tracks.tcl)
@@ -105,7 +105,7 @@ trunk-trial:
 	$(call glc_trunk_rounds,WORK_HOME=$(GLC_TRIAL_WORK) GLC_TRUNK_OBSTRUCT=$(GLC_TRUNK_OBSTRUCT) \
 	  GLC_TRUNK_MERGE=$(GLC_TRUNK_MERGE) GLC_TRUNK_ROUTE_ARGS="-drc_report_iter_step 1",$(GLC_TRIAL_RESULTS))
 	openroad -no_init -no_splash -python -exit $(GLC_ROOT)/scripts/rule_check.py --db $(GLC_TRIAL_RESULTS)/5_1_trunk.odb \
-	  --lef $(GLC_TRIAL_RESULTS)/5_1_trunk.lef --out $(GLC_TRIAL_WORK)/rule_check.rpt \
+	  --no-abstract --out $(GLC_TRIAL_WORK)/rule_check.rpt \
 	  || [ $$? -eq 1 ]
 	openroad -no_init -no_splash -python -exit $(GLC_ROOT)/scripts/trunk_breakdown.py --db $(GLC_TRIAL_RESULTS)/5_1_trunk.odb \
 	  --out $(GLC_TRIAL_WORK)/trunk_breakdown.rpt

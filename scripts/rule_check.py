@@ -437,6 +437,8 @@ def main():
     parser.add_argument("--lef", default=os.path.join(ROOT, "build", "views", "glc.lef"))
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "rule_check", "rule_check.rpt"))
     parser.add_argument("--trunk-nets", help="file for the names of every offending trunk net")
+    parser.add_argument("--no-abstract", action="store_true",
+                        help="read no abstract; the abstract count is then not made and the result is not a pass")
     arguments = parser.parse_args()
 
     start = time.time()
@@ -444,7 +446,7 @@ def main():
         database, block = load_database(arguments.db)
         tech = database.getTech()
         dbu = block.getDbUnitsPerMicron()
-        abstract = read_abstract(arguments.lef, block.getName())
+        abstract = [] if arguments.no_abstract else read_abstract(arguments.lef, block.getName())
         tracks = reserved_tracks(block, tech)
         trunks, buffers = trunk_nets(block)
         margin = round(STACK_MARGIN * dbu)
@@ -456,7 +458,7 @@ def main():
         print(f"rule_check: ERROR {error}", file=sys.stderr)
         return 2
 
-    abstract_count = track_counts.get("abstract", 0)
+    abstract_count = "not read" if arguments.no_abstract else track_counts.get("abstract", 0)
     counts = [
         ("trunk segments off M6/M7", len(trunk_offenders)),
         ("padding violations", len(padding_offenders)),
@@ -476,7 +478,7 @@ def main():
         "",
         "inputs",
         f"  database   {os.path.abspath(arguments.db)}",
-        f"  abstract   {os.path.abspath(arguments.lef)}",
+        f"  abstract   {'none (--no-abstract)' if arguments.no_abstract else os.path.abspath(arguments.lef)}",
         f"  technology {tech.getName()} at {dbu} dbu per um, {len(block.getInsts())} instances, "
         f"{len(block.getNets())} nets",
         "",
@@ -540,6 +542,8 @@ def main():
     lines.append("")
     failed = any(value for _, value in counts)
     verdict = "FAIL" if failed or unrouted else "PASS"
+    if arguments.no_abstract and not unrouted and not any(value for _, value in counts[:3]):
+        verdict = "INCOMPLETE (no abstract read)"
     lines.append(f"result {verdict} in {time.time() - start:.0f} s")
 
     os.makedirs(os.path.dirname(os.path.abspath(arguments.out)), exist_ok=True)

@@ -22,19 +22,17 @@ while :; do
   [ "$round" -lt "$rounds" ] || break
 done
 
-# the rule check reads an abstract of the trunk database, written here
-abstract=$results/5_1_trunk.lef
-openroad -no_init -no_splash -python -exit "$root/flow/scripts/abstract.py" --db "$results/5_1_trunk.odb" \
-  --out "$abstract" > "$abstract.log" 2>&1 || { echo "trunk_rounds: no abstract of the trunk ($abstract.log)" >&2; exit 1; }
-
 # Each read writes every offending net to a file (the report lists 20 shapes a
 # kind at most); the third read only says what the second repair pass left.
+# The check reads no abstract here: the committed one belongs to another build,
+# and the trunk database can have none while the reserved tracks are still
+# obstructed (abstract.py refuses it, run r16).
 for pass in 1 2 3; do
   check=$results/5_1_trunk_check_$pass.rpt
   named=$results/5_1_trunk_check_$pass.nets
   rm -f "$named"
   openroad -no_init -no_splash -python -exit "$root/scripts/rule_check.py" --db "$results/5_1_trunk.odb" \
-    --lef "$abstract" --out "$check" --trunk-nets "$named" > "$check.log" 2>&1
+    --no-abstract --out "$check" --trunk-nets "$named" > "$check.log" 2>&1
   status=$?
   if [ "$status" -gt 1 ] || [ ! -s "$check" ] || [ ! -f "$named" ]; then
     echo "trunk_rounds: the rule check could not read the trunk (status $status, $check.log)" >&2
