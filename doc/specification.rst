@@ -848,7 +848,9 @@ hb         ``HB4xp67_ASAP7_75t_R`` hold delay, above all on a macro input, which
 tie        ``TIELOx1_ASAP7_75t_L`` holds every input of the module low
 =========  ======================  ==================================================
 
-Instances are named ``spare_<module>_<kind>`` and the tie net ``spare_<module>_tie``.
+Instances are named ``spare_<module>_<kind>``. The tie net is made as
+``spare_<module>_tie`` and renamed ``spare_<module>_tie_net`` on the routed database
+(``make ends``), since a Verilog netlist cannot hold a wire and a cell of one name.
 
 Placement
 ~~~~~~~~~

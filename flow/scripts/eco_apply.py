@@ -6,6 +6,8 @@ writes 5_route.odb:
   behind a port on a new net and leaves the port's old net, which may bear the
   port's name, behind the buffer; a netlist written from the database then joins
   the two by name, as sign-off's structure check found on run r8);
+- a net that bears an instance's name is renamed, since a netlist cannot hold
+  both;
 - each listed cell takes its other threshold flavour, which must have the same
   size and pin shapes, so that every wire stays valid.
 Nothing else is read or written, so the wires stay as the router wrote them:
@@ -45,6 +47,29 @@ def name_port_nets(block):
               (f", the net of that name now {other.getName()}" if other is not None else ""))
         renamed += 1
     print(f"eco_apply: {renamed} port nets renamed")
+
+
+def name_nets_apart(block):
+    # A Verilog netlist cannot hold a wire and a cell of one name, and the spare
+    # modules name their tie cell and its net alike (sign-off's netlist read
+    # stopped on spare_0_tie).
+    renamed = 0
+    for net in block.getNets():
+        name = net.getName()
+        if block.findInst(name) is None:
+            continue
+        free = f"{name}_net"
+        serial = 0
+        while block.findNet(free) is not None or block.findInst(free) is not None:
+            serial += 1
+            free = f"{name}_net_{serial}"
+        protected = net.isDoNotTouch()
+        net.setDoNotTouch(False)
+        if not net.rename(free):
+            raise RuntimeError(f"eco_apply: net {name} could not be renamed to {free}")
+        net.setDoNotTouch(protected)
+        renamed += 1
+    print(f"eco_apply: {renamed} nets that bore an instance's name renamed")
 
 
 def pin_shapes(master):
@@ -87,6 +112,7 @@ def main():
     odb.read_db(db, os.path.join(results, "5_3_fillcell.odb"))
     block = db.getChip().getBlock()
     name_port_nets(block)
+    name_nets_apart(block)
     apply_swaps(db, block, os.path.join(results, "5_4_eco_swaps.txt"))
     odb.write_db(db, os.path.join(results, "5_route.odb"))
     print("eco_apply: 5_route.odb written")

@@ -32,7 +32,7 @@ while {[gets $file line] >= 0} {
   for {set index 0} {$index < $count} {incr index} {
     set name port_hold_[llength $added]
     set buffer [odb::dbInst_create $block $delay_master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm A] connect [$load getNet]
     $load disconnect
     $load connect $net
