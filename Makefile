@@ -9,6 +9,7 @@ all: place
 
 include flow/flow.mk
 include flow/views.mk
+include flow/eco.mk
 -include scripts/checks.mk
 
 # protocol models, outside ci
@@ -45,11 +46,13 @@ ci:
 GLC_FINAL_NETLIST = $(GLC_RESULTS)/6_final.v
 
 signoff: views
-	$(MAKE) -k signoff-run figures picture trunk-picture rule-check trunk-joins scan-check-final reset-x-check spine-check model-check \
+	$(MAKE) -k signoff-run figures picture trunk-picture spare-picture rule-check trunk-joins spares scan-check-final reset-x-check \
+	  spine-check model-check \
 	  RESET_X_NETLIST=$(GLC_FINAL_NETLIST)
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
 signoff-run:
-	$(SIGNOFF) --out build/signoff/full
+	$(SIGNOFF) $(SIGNOFF_ARGS) --out build/signoff/full
 
 clean:
 	rm -rf build/*

@@ -24,20 +24,25 @@ $(GLC_ECO_ORFS) GLC_RTL="$(GLC_ECO_BUILD)/rtl/*.sv" do-yosys-canonicalize do-yos
 endef
 
 # the change on a copy of the base, routed by the flow's own route step
+# Only the layout files of the variant are cleared: its synthesis results
+# (1_*) are the ECO's netlist.
 # The apply step writes the copy with the change made as the route step's
 # input (5_1_grt.odb). The route step's hook then puts back the spine
 # obstructions and refuses a database in which any other net lacks wiring.
+# eco_metal_route.sh runs both, again when the router stops on a pin without
+# an access point.
 # Fill, the final report and the GDS follow as in the base, and the result is
 # compared with the base, checked against the manufacturability rules and timed.
 GLC_ECO_METAL_INPUTS = $(GLC_STAMPS)/final $(GLC_STAMPS)/$(GLC_ECO_VARIANT)_synth $(GLC_ECO_DIR)/change.eco \
-  $(addprefix $(GLC_SCRIPTS)/,eco_metal_apply.tcl eco_metal_route_pre.tcl eco_metal_timing.tcl rules.tcl \
+  $(wildcard $(GLC_ECO_DIR)/access.txt) \
+  $(addprefix $(GLC_SCRIPTS)/,eco_metal_apply.tcl eco_metal_route.sh eco_metal_route_pre.tcl eco_metal_timing.tcl rules.tcl \
   release_tracks.tcl final_pre.tcl abstract.py) \
   $(addprefix $(GLC_ROOT)/scripts/,eco_wiring_compare.py rule_check.py trunk_joins.py)
 GLC_ECO_LOGS = $(GLC_WORK)/logs/asap7/glc/$(GLC_ECO_VARIANT)
 
 define glc_eco_metal
-rm -rf $(GLC_ECO_RESULTS) $(GLC_ECO_LOGS) $(GLC_WORK)/reports/asap7/glc/$(GLC_ECO_VARIANT) \
-  $(GLC_WORK)/objects/asap7/glc/$(GLC_ECO_VARIANT) $(GLC_ECO_BUILD)/checks && \
+rm -rf $(GLC_ECO_RESULTS)/5_* $(GLC_ECO_RESULTS)/6_* $(GLC_ECO_LOGS)/5_* $(GLC_ECO_LOGS)/6_* \
+  $(GLC_ECO_LOGS)/eco_metal.log $(GLC_ECO_BUILD)/checks && \
 mkdir -p $(GLC_ECO_RESULTS) $(GLC_ECO_LOGS) $(GLC_ECO_BUILD)/checks && \
 { cp $(GLC_RESULTS)/6_final.odb $(GLC_ECO_RESULTS)/5_0_eco_base.odb && \
   cp $(GLC_RESULTS)/6_final.sdc $(GLC_ECO_RESULTS)/5_0_eco_base.sdc && \
@@ -45,14 +50,13 @@ mkdir -p $(GLC_ECO_RESULTS) $(GLC_ECO_LOGS) $(GLC_ECO_BUILD)/checks && \
   cp $(GLC_RESULTS)/6_final.sdc $(GLC_ECO_RESULTS)/5_1_grt.sdc && \
   $(GLC_ECO_ORFS) run RUN_SCRIPT=$(GLC_SCRIPTS)/eco_metal_timing.tcl RUN_LOG_NAME_STEM=5_0_eco_timing \
     GLC_ECO_TIMING_DB=5_0_eco_base GLC_ECO_TIMING_LABEL=before && \
-  $(GLC_ECO_ORFS) run RUN_SCRIPT=$(GLC_SCRIPTS)/eco_metal_apply.tcl RUN_LOG_NAME_STEM=5_1_eco_apply \
-    GLC_ECO_CHANGE=$(GLC_ECO_DIR)/change.eco && \
-  $(GLC_ECO_ORFS) PRE_DETAIL_ROUTE_TCL=$(GLC_SCRIPTS)/eco_metal_route_pre.tcl \
-    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds && \
+  $(GLC_SCRIPTS)/eco_metal_route.sh $(GLC_ECO_RESULTS) $(GLC_ECO_LOGS) $(GLC_ROOT) $(GLC_ECO_DIR)/change.eco \
+    $(GLC_ECO_ORFS) && \
+  $(GLC_ECO_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds && \
   $(GLC_ECO_ORFS) run RUN_SCRIPT=$(GLC_SCRIPTS)/eco_metal_timing.tcl RUN_LOG_NAME_STEM=6_eco_timing \
     GLC_ECO_TIMING_DB=6_final GLC_ECO_TIMING_LABEL=after && \
   $(GLC_ECO_PYTHON) $(GLC_ROOT)/scripts/eco_wiring_compare.py --base $(GLC_RESULTS)/6_final.odb \
-    --eco $(GLC_ECO_RESULTS)/6_final.odb --touched $(GLC_ECO_RESULTS)/5_1_eco_touched.txt \
+    --eco $(GLC_ECO_RESULTS)/6_final.odb --rerouted $(GLC_ECO_RESULTS)/5_1_eco_rerouted.txt \
     --out $(GLC_ECO_BUILD)/checks/wiring_compare.rpt && \
   $(GLC_ECO_PYTHON) $(GLC_SCRIPTS)/abstract.py --db $(GLC_ECO_RESULTS)/6_final.odb \
     --out $(GLC_ECO_BUILD)/checks/glc.lef && \
@@ -65,7 +69,7 @@ endef
 
 # what the stage did, from its logs
 define glc_eco_summary
-cd $(GLC_ECO_LOGS) && grep -h "^eco_metal" 5_1_eco_apply.log 5_2_route.log && \
+cd $(GLC_ECO_LOGS) && grep -h "^eco_metal" 5_1_eco_apply.log 5_2_route.log eco_metal.log && \
 grep -h -E "Number of violations|^Took [0-9]+ seconds: detailed_route" 5_2_route.log && \
 grep -h "^eco_metal timing" 5_0_eco_timing.log 6_eco_timing.log && \
 grep -h -E "^(result|counts|  [a-z].*  +[0-9]+$$)" $(GLC_ECO_BUILD)/checks/rule_check.rpt && \
@@ -84,3 +88,56 @@ eco-metal: final
 
 eco-metal-summary:
 	@$(glc_eco_summary)
+
+# three bad copies of the base (a trunk net, a supply wire, a moved filler),
+# each of which must fail the wiring comparison
+GLC_ECO_CASES = $(GLC_ROOT)/build/eco/compare_cases
+
+.PHONY: eco-wiring-compare-cases
+eco-wiring-compare-cases:
+	rm -rf $(GLC_ECO_CASES)
+	$(GLC_ECO_PYTHON) $(GLC_ROOT)/tests/cases/eco_wiring_compare_bad.py generate --db $(GLC_RESULTS)/6_final.odb \
+	  --out $(GLC_ECO_CASES)
+	$(PYTHON) $(GLC_ROOT)/tests/cases/eco_wiring_compare_bad.py verify --db $(GLC_RESULTS)/6_final.odb \
+	  --out $(GLC_ECO_CASES)
+
+# each change file in tests/cases/eco_change_bad must stop the apply step with
+# the message on its "# expected:" line, on a base copy with spare modules 0
+# and 1, the second one in use (tests/cases/eco_change_bad.py)
+GLC_ECO_CHANGE_CASES = $(GLC_ROOT)/tests/cases/eco_change_bad
+GLC_ECO_CASES_RESULTS = $(GLC_WORK)/results/asap7/glc/eco_cases
+GLC_ECO_CASES_LOGS = $(GLC_WORK)/logs/asap7/glc/eco_cases
+
+.PHONY: eco-change-cases
+eco-change-cases:
+	rm -rf $(GLC_ECO_CASES_RESULTS) $(GLC_ECO_CASES_LOGS)
+	mkdir -p $(GLC_ECO_CASES_RESULTS) $(GLC_ECO_CASES_LOGS)
+	$(GLC_ECO_PYTHON) $(GLC_ECO_CHANGE_CASES).py $(GLC_RESULTS)/6_final.odb $(GLC_ECO_CASES_RESULTS)/5_0_eco_base.odb
+	cp $(GLC_RESULTS)/6_final.sdc $(GLC_ECO_CASES_RESULTS)/5_0_eco_base.sdc
+	status=0; \
+	for change in $(GLC_ECO_CHANGE_CASES)/*.eco; do \
+	  name=$$(basename $$change .eco); \
+	  expected=$$(sed -n 's/^# expected: //p' $$change); \
+	  if $(GLC_ORFS) FLOW_VARIANT=eco_cases run RUN_SCRIPT=$(GLC_SCRIPTS)/eco_metal_apply.tcl RUN_LOG_NAME_STEM=$$name \
+	    GLC_ECO_CHANGE=$$change > /dev/null 2>&1; then \
+	    echo "eco-change-cases: $$name was applied"; status=1; \
+	  elif ! grep -q -F "$$expected" $(GLC_ECO_CASES_LOGS)/$$name.log; then \
+	    echo "eco-change-cases: $$name failed without \"$$expected\""; status=1; \
+	  else \
+	    echo "eco-change-cases: $$name failed as it must"; \
+	  fi; \
+	done; \
+	exit $$status
+
+# scan, reset and spares on the ECO's result
+# Sign-off compares the function with scan held off, so the chains and the
+# four-state reset are simulated on the changed netlist, and the spares taken
+# into use are listed.
+.PHONY: eco-metal-checks
+eco-metal-checks:
+	$(PYTHON) $(GLC_ROOT)/scripts/scan_shift_check.py --odb $(GLC_ECO_RESULTS)/6_final.odb \
+	  --spef $(GLC_ECO_RESULTS)/6_final.spef --out $(GLC_ECO_BUILD)/checks/scan
+	$(PYTHON) $(GLC_ROOT)/scripts/reset_x_check.py --netlist $(GLC_ECO_RESULTS)/6_final.v \
+	  --out $(GLC_ECO_BUILD)/checks/reset_x
+	$(GLC_ECO_PYTHON) $(GLC_ROOT)/scripts/spare_check.py --db $(GLC_ECO_RESULTS)/6_final.odb --allow-used \
+	  --out $(GLC_ECO_BUILD)/checks/spares.rpt

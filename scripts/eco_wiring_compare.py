@@ -1,13 +1,14 @@
 """Compare a metal-only ECO's routed database with the base it started from.
 
 Run with: openroad -no_init -no_splash -python -exit scripts/eco_wiring_compare.py --base BASE.odb --eco ECO.odb
-    --touched NETS.txt --out REPORT
-NETS.txt names the nets that the change gave or took a pin, one a line. Every
-other net's wiring, every supply net's special wiring and every cell is
+    --rerouted NETS.txt --out REPORT
+NETS.txt names the nets whose wiring the ECO took off for the route (the nets
+that the change gave or took a pin, and any unwired for pin access), one a
+line. Every other net's wiring, every supply net's special wiring and every cell is
 compared by geometry (the order of the router's paths does not count).
-Exit status 0 when no cell changed, every touched net is routed and the trunk
+Exit status 0 when no cell changed, every rerouted net is routed and the trunk
 nets and supply nets are unchanged, 1 when any of that fails, 2 when an input
-is missing or cannot be read. Untouched signal nets that the router moved are
+is missing or cannot be read. Other signal nets that the router moved are
 listed, and do not fail.
 """
 
@@ -97,14 +98,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--base", required=True)
     parser.add_argument("--eco", required=True)
-    parser.add_argument("--touched", required=True)
+    parser.add_argument("--rerouted", required=True)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
-    if not os.path.isfile(arguments.touched):
-        raise InputError(f"net list {arguments.touched} is missing")
-    with open(arguments.touched) as handle:
-        touched = {line.strip() for line in handle if line.strip()}
+    if not os.path.isfile(arguments.rerouted):
+        raise InputError(f"net list {arguments.rerouted} is missing")
+    with open(arguments.rerouted) as handle:
+        rerouted = {line.strip() for line in handle if line.strip()}
     base = load(arguments.base)
     eco = load(arguments.eco)
     failures = []
@@ -128,32 +129,32 @@ def main():
     cache = {}
     base_nets = {net.getName(): net for net in base.getNets() if not net.isSpecial()}
     eco_nets = {net.getName(): net for net in eco.getNets() if not net.isSpecial()}
-    missing = sorted(touched - set(eco_nets))
+    missing = sorted(rerouted - set(eco_nets))
     if missing:
-        failures.append(f"{len(missing)} touched nets are not in the ECO database, first {missing[0]}")
-    rerouted = []
+        failures.append(f"{len(missing)} rerouted nets are not in the ECO database, first {missing[0]}")
+    rows = []
     unrouted = []
-    for name in sorted(touched & set(eco_nets)):
+    for name in sorted(rerouted & set(eco_nets)):
         shapes, layers = wire_shapes(eco_nets[name], cache)
         pins = len(eco_nets[name].getITerms()) + len(eco_nets[name].getBTerms())
         if not shapes and pins > 1:
             unrouted.append(name)
         old = sum(wire_shapes(base_nets[name], cache)[0].values()) if name in base_nets else 0
-        rerouted.append(f"  {name}: {pins} pins, {old} shapes in the base, {sum(shapes.values())} now on "
+        rows.append(f"  {name}: {pins} pins, {old} shapes in the base, {sum(shapes.values())} now on "
                         f"{layer_text(layers)}")
-    lines.append(f"touched nets: {len(touched)}, {len(unrouted)} without wiring")
-    lines.extend(rerouted)
+    lines.append(f"rerouted nets: {len(rerouted)}, {len(unrouted)} without wiring")
+    lines.extend(rows)
     if unrouted:
-        failures.append(f"{len(unrouted)} touched nets have no wiring, first {unrouted[0]}")
+        failures.append(f"{len(unrouted)} rerouted nets have no wiring, first {unrouted[0]}")
 
-    gone = sorted(set(base_nets) - set(eco_nets) - touched)
-    new = sorted(set(eco_nets) - set(base_nets) - touched)
+    gone = sorted(set(base_nets) - set(eco_nets) - rerouted)
+    new = sorted(set(eco_nets) - set(base_nets) - rerouted)
     if gone or new:
         failures.append(f"{len(gone)} nets lost and {len(new)} nets gained outside the change")
     changed = []
     trunk_changed = []
     trunk_count = 0
-    for name in sorted(set(base_nets) & set(eco_nets) - touched):
+    for name in sorted(set(base_nets) & set(eco_nets) - rerouted):
         old_net = base_nets[name]
         new_net = eco_nets[name]
         trunk = old_net.getWireType() == "FIXED"
@@ -173,7 +174,7 @@ def main():
             trunk_changed.append(text + (f", new shapes off M6/M7 on {layer_text(off)}" if off else ""))
         else:
             changed.append(text)
-    lines.append(f"untouched nets: {len(base_nets) - len(touched & set(base_nets))}, "
+    lines.append(f"other nets: {len(base_nets) - len(rerouted & set(base_nets))}, "
                  f"{len(changed)} with wiring moved by the router")
     lines.extend(changed[:LISTED])
     if len(changed) > LISTED:

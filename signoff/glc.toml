@@ -1,4 +1,4 @@
-include = "signoff/glc.limits.toml"
+include = ["signoff/glc.limits.toml", "signoff/glc.design.toml"]
 design = "design.json"
 patience = 4
 
@@ -23,48 +23,3 @@ built = "build/views/glc_pin_order.txt"
 [[rebuilt]]
 committed = "views/glc_rule_check.rpt"
 built = "build/views/glc_rule_check.rpt"
-
-# scan flops are swapped in after floorplanning and stitched into 17 chains
-# after placement and again after the clock tree
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the scan chains exist only in the layout; the RTL ties scan_out low and leaves scan_in unread"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/glc.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/glc.sdc"]
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["sram/fakeram_256x128.sv"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["sram/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeram7_64x28"
-model = ["sram/fakeram7_64x28.sv"]
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n"]
-modes = ["func"]
-reason = "the core reset is asserted asynchronously and released through glc_reset_sync in each clock domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["lookup.flush_acknowledge", "ring_node.control", "ring_node.flush_send", "ring_node.snapshot_acknowledge", "ring_node.snapshot_request"]
-reason = "four-phase handshake signals, each held until its acknowledge returns, enter the other domain through glc_sync two-flop synchronisers"
-
-[[crossing]]
-scheme = "qualified"
-from = ["ring_node.snapshot"]
-to = ["ring_node.shadow"]
-reason = "the counter snapshot is held from the snapshot request until its acknowledge, and the shadow loads only on the synchronised request"

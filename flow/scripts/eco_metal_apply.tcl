@@ -39,9 +39,11 @@ foreach statement $statements {
   if {![regexp {^(spare_\d+)_} $name -> module]} {
     error "eco_metal: line $number: $name does not name its spare module"
   }
+  set tie_cell [$block findInst ${module}_tie]
+  set tie_net [expr {$tie_cell eq "NULL" ? "NULL" : [[$tie_cell findITerm L] getNet]}]
   foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne "${module}_tie")} {
-      error "eco_metal: line $number: spare $name is in use, [[$iterm getMTerm] getName] is not on ${module}_tie"
+    if {[$iterm isInputSignal] && ($tie_net eq "NULL" || [$iterm getNet] ne $tie_net)} {
+      error "eco_metal: line $number: spare $name is in use, [[$iterm getMTerm] getName] is not on the net of ${module}_tie"
     }
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
       error "eco_metal: line $number: spare $name is in use, [[$iterm getMTerm] getName] drives [[$iterm getNet] getName]"
@@ -152,11 +154,30 @@ if {[llength $failures] > 0} {
   error "eco_metal: [join $failures {; }]"
 }
 
+# nets of pins that an earlier route found without access (eco_metal_route.sh)
+set access {}
+if {[info exists ::env(GLC_ECO_ACCESS)] && [file exists $::env(GLC_ECO_ACCESS)]} {
+  set handle [open $::env(GLC_ECO_ACCESS)]
+  foreach pin [split [string trim [read $handle]] \n] {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco_metal: pin $pin of the access list is not in the block"
+    }
+    set name [[$iterm getNet] getName]
+    if {![dict exists $touched $name] && $name ni $access} {
+      lappend access $name
+    }
+  }
+  close $handle
+}
+
 # touched nets lose their wiring
 # Every other net keeps its wiring as the base's route left it, the trunk
 # nets their FIXED wiring.
 set unwired 0
-foreach name [dict keys $touched] {
+foreach name [concat [dict keys $touched] $access] {
   set net [$block findNet $name]
   if {[$net getWireType] eq "FIXED"} {
     error "eco_metal: $name is a trunk net with FIXED wiring, which a metal-only change must not move"
@@ -175,11 +196,27 @@ foreach name $names {
     error "eco_metal: the global route left $name without guides"
   }
 }
-set handle [open $::env(RESULTS_DIR)/5_1_eco_touched.txt w]
-puts $handle [join $names \n]
+# fill out for the route
+# The base was routed before it was filled, so the route runs on the unfilled
+# block as the base's did, and the flow's fill step puts back the same fill.
+set fill 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    incr fill
+  }
+}
+remove_fillers
+puts "eco_metal: $fill fill cells taken out for the route"
+
+set handle [open $::env(RESULTS_DIR)/5_1_eco_rerouted.txt w]
+puts $handle [join [lsort [concat $names $access]] \n]
 close $handle
 puts "eco_metal: spares taken: [expr {[llength $spares] ? [join $spares {, }] : {none}}]"
 puts "eco_metal: nets created: [expr {[llength $created] ? [join $created {, }] : {none}}]"
-puts "eco_metal: [llength $names] nets touched, $unwired of them unwired for the route: [join $names {, }]"
+puts "eco_metal: [llength $names] nets touched: [join $names {, }]"
+if {[llength $access] > 0} {
+  puts "eco_metal: [llength $access] untouched nets unwired for pin access: [join $access {, }]"
+}
+puts "eco_metal: $unwired nets unwired for the route"
 
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb

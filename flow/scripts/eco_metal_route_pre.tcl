@@ -3,10 +3,11 @@ set scripts [file dirname [info script]]
 source [file join $scripts rules.tcl]
 
 # only the change's nets without wiring
-# The apply step took the wiring off the nets that gained or lost a pin, and
-# the router must find every other net as the base's route left it.
-set handle [open $::env(RESULTS_DIR)/5_1_eco_touched.txt]
-set touched [split [string trim [read $handle]] \n]
+# The apply step took the wiring off the nets that gained or lost a pin (and
+# the nets of pins listed for access), and the router must find every other
+# net as the base's route left it.
+set handle [open $::env(RESULTS_DIR)/5_1_eco_rerouted.txt]
+set rerouted [split [string trim [read $handle]] \n]
 close $handle
 set unwired {}
 set held 0
@@ -16,13 +17,13 @@ foreach net [$block getNets] {
   }
   if {[$net getWire] eq "NULL"} {
     lappend unwired [$net getName]
-  } elseif {[$net getName] ni $touched} {
+  } elseif {[$net getName] ni $rerouted} {
     incr held
   }
 }
 set strays {}
 foreach name $unwired {
-  if {$name ni $touched} {
+  if {$name ni $rerouted} {
     lappend strays $name
   }
 }
