@@ -7,7 +7,11 @@ review of the later change to the clock trunk, the abstract, and the flush and r
 rules. Rows C1 to C12 come from the review of the clock tree built from the
 floorplan, on the trial database of p6e, before its first run. Rows T1 to T10 come from
 a reading of the trunk stage (cc2720d) against the requirements and the specification, after
-runs r13 and r13b and before any clean-checkout run of cc2720d; the reading ran nothing. Each row gives the failing case, its severity, the fix that this design takes
+runs r13 and r13b and before any clean-checkout run of cc2720d; the reading ran nothing. Rows E1 to E20 come
+from a reading of the spare cells, the port hold stage and the metal-only ECO stage
+against the requirements and the specification, at commit 96ae2da with the ECO stage
+in progress, before the first full run with spares; that reading ran only two small
+database probes on run r14's final database and a parse of the kit's Liberty files. Each row gives the failing case, its severity, the fix that this design takes
 (or why none is needed) and the test or run that covers it. Bench runs are named as
 the bench names them.
 
@@ -346,3 +350,320 @@ the bench names them.
      - Stated. Trial t2c at 8 threads and r13 at 10 gave the same violations at every
        pass.
      - runs/t2_trunk_trials.rst
+   * - E1
+     - The second scan stitch after the tree removes every ``BUF*`` whose output
+       drives nothing (``scan_stitch.tcl``, "buffers left without loads"). Every
+       ``spare_<k>_buf`` is such a buffer. A build of 153c4ad stopped in the tree
+       stage with ``[ERROR ODB-0362] Attempt to destroy dont_touch instance
+       spare_60_buf`` (cts.tcl line 90, the POST CTS hook). ``scan_stitch.tcl`` is
+       unchanged at 96ae2da, so a build of the head stops the same way. Without
+       dont_touch, the loop would instead delete all spare buffers without a
+       word.
+     - serious
+     - Done at 93d307e: the loop keeps dont_touch cells. Run r16 built the tree with
+       every spare kind in place (``make spares``).
+     - ``make cts`` on a clean checkout; ``make spares`` on ``4_1_cts.odb`` reads
+       "kind missing 0"
+   * - E2
+     - The route stage legalises the port hold buffers without padding.
+       ``set_placement_padding`` lives in the session, not in the database.
+       ``rules.tcl`` is sourced by ``grt_pre.tcl``, ``cts_pre.tcl`` and
+       ``eco_metal_route_pre.tcl``, but not by ``route_pre.tcl``. Each
+       ``BUFx2_ASAP7_75t_R`` is dropped at the lower-left corner of its load,
+       which is a padded ``SDFHx1`` for the seven chain heads of r14. The nearest
+       free site is then the flop's padding site, so the rule check's padding
+       count goes above 0. ``check_placement -verbose`` can't see it.
+       ``detailed_placement`` may also move a buffer up to 500 sites or 100 rows
+       (27 um) with nothing reported.
+     - serious
+     - Done at 640f3d6: ``route_pre.tcl`` sources the rules before legalising, and
+       reports the buffers' displacement (r16: 55 buffers, at most 1.1 um from their
+       loads).
+     - rule check after a route with the 22 buffers that r14's global-route
+       database gave; a run without padding must show at least one padding
+       violation
+   * - E3
+     - ``[frozen]`` in ``signoff/glc_eco.toml`` holds the wrong layers and has no
+       except list. ``signoff help logic``: the check holds "what [frozen] names"
+       unchanged, and ``layers`` names "wires, vias and fill on them". The help's
+       example freezes met1 and via, the lower layers. Listing M1 to M7 freezes
+       exactly the layers every metal-only fix changes (``eco_swap`` reroutes
+       ``_12871_`` and ``_00534_`` on M2 to M5). It leaves V7, M8, V8 and M9
+       (the supply mesh) unheld. ``keep`` also holds ``clock_tree``, and the help
+       says an added flop must be listed under except. ``eco_trial`` adds
+       ``spare_K_dff`` as a sink of ``clknet_4_0__leaf_ring_clk``.
+     - serious
+     - Done before the first trial: sign-off reads ``layers`` as the layers that must
+       not change, so ``glc_eco.toml`` names V7, M8, V8 and M9. The trial's own
+       configuration lists its spare flop under ``except``.
+     - ``signoff run signoff/glc_eco.toml -D eco=swap --only frozen`` passes, and
+       a copy with one M8 strap moved fails it; ``eco_trial`` passes ``frozen``
+       with the except list
+   * - E4
+     - Nothing checks scan or reset on an ECO. Sign-off does not trace chains.
+       ``eco-metal`` runs only the rule check, ``trunk_joins`` and the wiring
+       comparison. ``make signoff`` builds no ECO, although the requirements
+       include ECOs in it. ``scan_shift_check.py`` and ``check_floorplan.py``
+       treat any ``spare_*`` whose CLK traces to a tie as unused, even when its
+       QN drives logic. ``spare_check.py --allow-used`` skips every input check
+       on a spare whose output drives a net. Two failing cases:
+
+       - A change that leaves out the two scan lines of ``eco_trial``
+         (``spare_K_dff SI/SE``, neighbour SI) passes every check the stage runs.
+         Equivalence holds ``scan_en`` at 0 under ``[[inserted]]``, so it can't
+         see the loss.
+       - A fix that leaves out the flop's reset term gives X on
+         ``ring_out_data[0]`` after reset. No four-state run on the ECO netlist
+         would show it.
+     - serious
+     - Partly done: ``make eco-metal-checks`` runs the scan shift, the four-state
+       reset and the spare check with ``--allow-used`` on a change's result. The
+       chain checks still call a spare unused by its tied clock, and ``make signoff``
+       builds no ECO, since the trial is not part of the release. Open.
+     - bad copies of ``eco_trial/change.eco`` without the scan lines, without
+       the CLK line and with ``spare_K_ao22 A1`` on the tie; each must fail its
+       check
+   * - E5
+     - A fix on a macro input can't meet hold from a module. Every fakeram input
+       needs 50 ps of hold plus 8 ps of uncertainty at every corner. A register
+       that feeds a macro needs more than one ``HB`` cell, about 40 ps at FF
+       (Skew and hold). The only delay cell in a module is ``BUFx2_ASAP7_75t_L``,
+       11 to 16 ps at FF with 1.44 to 2.88 fF and 5 to 20 ps input slew (FF Liberty). Example: a fix
+       that reroutes a vertex bank address bit from the index table through a
+       select. It loses that bit's ``HB`` cell and needs three or four modules'
+       buffers chained over 60 to 80 um. The modules placed for macro pin groups
+       therefore cannot serve the pins they are placed for.
+     - serious
+     - Done at 640f3d6: each module holds an ``HB4xp67_ASAP7_75t_R`` delay cell.
+     - ``make spares`` lists each module's kinds; a trial change on one bank
+       address pin through ``eco-metal`` and sign-off hold at FF
+   * - E6
+     - Each module has one flop, one XOR2 and one AO22. On r14's register extent
+       (280.8 x 59.1 um) the grid is 12 x 3, with modules 23.4 um apart in x and
+       19.7 um in y. ``eco_trial`` needs one flop and 10 of the 18 gates of two
+       modules for a single read-only bit with reset and read select. Fixes that
+       do not fit:
+
+       - Any fix with two flops (a 2-bit counter, a two-flop ``glc_sync``, a
+         request/acknowledge pair) or two XOR2s takes a second module 20 to
+         23 um away. The register to that second flop is then up to about 35 um.
+       - A bus select (8 bits of a vertex bank address, a 12-bit delta field,
+         one bit of each 96-bit corner) needs one AO22 per bit, so 8 to 12
+         modules over 100 to 250 um.
+
+       The specification says the modules cover the "select logic" of lookup,
+       decoder and assembly. A module is about 1.3 um2 of cells (Liberty areas)
+       plus padding, and 50 modules take about 70 um2, 0.17% of the 41,940 um2
+       core.
+     - moderate
+     - Stated, not changed: the specification (Spare cells) says a module serves a
+       single-bit control fix and that a select across a bus is not covered. The
+       count stays near 1% of the instances.
+     - ``make spares`` reports, for each register, the free flops and XOR2s
+       within 20 um (at least 2); ``map.py``-style dry runs of a 2-bit counter
+       and a synchroniser
+   * - E7
+     - The ring node has no modules of its own. In r14, 190 of the 196 ring
+       registers lie at x 1.9 to 25 um, y 20 to 55 um. They share the two
+       25 x 20 um cells there with 381 core registers (274 core and 118 ring,
+       107 core and 72 ring). ``spare_check.py`` gives a module the majority
+       domain of the registers it serves, so these modules read ``core_clk``.
+       About two grid modules lie within 20 um of the ring logic, and the fill
+       registers next to it compete for them. ``eco_trial`` takes modules K and
+       L, possibly both. A second ring fix then has no module closer than about
+       25 um east. One ring leaf net (``clknet_4_10__leaf_ring_clk``) spans
+       54 um.
+     - moderate
+     - Done at 640f3d6: the ring node's registers are covered again at 10 um, which
+       added four modules among them.
+     - ``make spares`` on the next base; ``map.py`` on that base after
+       ``eco_trial``, counting the free modules left near the ring
+   * - E8
+     - At 943 ps, the gates limit a fix, not the 20 um. Wire adds about
+       0.2 ps/um: in r14, the 186 um ``scan_in[14]`` net read 39 ps routed. An x1
+       LVT spare gate at SS with 20 ps input slew and 5.8 to 11.5 fF takes 28 to
+       43 ps (NAND2x1 rise), 34 to 49 ps (XOR2x1) or 37 to 52 ps (AO22x1). A
+       four-gate next state like ``eco_trial``'s (nor2, nand2, xor2, ao22) adds
+       about 150 ps. The core closed at +14.8 ps at SS (r13 and r13b), and a
+       metal change can't resize a cell or swap its threshold flavour (an
+       implant layer). A core fix in any cone with less than about 150 ps to
+       spare is therefore infeasible. The trial sits in the 5 ns ring domain and
+       does not show this.
+     - moderate
+     - Stated in the specification (Spare cells): about 150 ps of setup slack for a
+       fix of three or four x1 gates at SS, always there in the ring domain. No core-
+       domain trial was run. Open.
+     - a core-domain trial (for example an enable term on a decoder counter)
+       through ``eco-metal`` and sign-off timing at SS
+   * - E9
+     - A used spare flop disturbs its leaf net and can't get hold delay.
+       ``eco_metal_apply.tcl`` destroys the whole wiring of every touched net,
+       since the router never completes a partly routed net (``make
+       wiring-case``). A spare flop's CLK therefore reroutes its leaf net: up to
+       20 registers in a 24 um cluster, plus up to 20 um of new wire and
+       0.46 fF. The leaf driver was trimmed to the smallest size that keeps
+       60 ps of slew at TT, and r14's worst register hold is +8.6 ps at FF. A
+       data input to the spare flop from a register on an earlier leaf (leaves
+       span about 60 ps at SS, about 36 ps at FF) needs hold delay. Metal can
+       give only module ``BUFx2`` cells of 11 to 16 ps at FF.
+       ``eco_metal_timing.tcl`` prints figures in the flow mode and never fails.
+     - moderate
+     - Open. The trial takes its flop's clock from the leaf net of its chain
+       neighbour, and sign-off times hold and the clock slew of the result. The stage
+       does not stop on its own timing.
+     - the core-domain trial of E8; sign-off hold at FF and the clocks check
+   * - E10
+     - ``eco_trial`` will fail crossings and may fail equivalence. The flop reads
+       ``ring_node.snapshot[36]`` (core domain) under ``shadow_capture``. The
+       qualified ``[[crossing]]`` in ``glc.design.toml`` has ``to =
+       ["ring_node.shadow"]`` only, and ``glc_eco.toml`` adds nothing. The RTL
+       register ``ring_node.triangles_sent_high`` is ``spare_K_dff`` in the
+       layout. The help says renamed registers are handled, but in equiv an
+       undecided point fails, and the trial README says none of this was run.
+     - moderate
+     - Done for the trial: ``signoff/glc_eco_trial.toml`` adds a qualified crossing
+       for the spare flop. Equivalence matches the spare flop with the RTL register
+       in the trial's sign-off run.
+     - ``signoff run signoff/glc_eco.toml -D eco=trial --only
+       equiv,rtl,crossings``
+   * - E11
+     - The ECO has no test and no targets of its own. ``eco.mk`` applies only
+       ``rtl.patch``, and ``eco_trial/tb.patch`` is applied by nothing.
+       ``eco_metal_design.py`` swaps only the RTL files in ``design.json``.
+       ``glc_eco.toml`` adds no ``[[goal]]`` or ``[[extra_bench]]``. The
+       requirements ask for any test change as a patch that make applies, and
+       for the ECO's own targets. The trial's sign-off would run only benches
+       that "cannot observe the change" (trial README).
+     - moderate
+     - Open. ``tb.patch`` (a directed check in the ring node's unit bench) is applied
+       and run by hand only; the trial's sign-off runs the top-level bench, which
+       cannot reach bit 32 of the count.
+     - the ECO's bench run: base RTL fails (5 errors on register 3, as the
+       README states), patched RTL passes
+   * - E12
+     - Nothing ties a change file to the taped-out base, and ECOs don't stack.
+
+       - ``eco-metal`` depends on ``final`` and copies whatever ``6_final.odb``
+         the build holds. ``[[rebuilt]]`` is in ``glc.toml``, not in
+         ``glc.design.toml``, so the ECO's sign-off never shows that it started
+         from the released views.
+       - Change files name nets that repair created (``net12299`` scan enable,
+         ``net11499``/``net11500`` reset copies, ``net604``). A base rebuilt with
+         another placement (spares alone moved cells) can give those names to
+         other nets. ``eco_swap/change.eco`` has no generator and no expected old
+         net. ``connect`` takes a pin from whatever net it is on.
+       - A second ECO starts from the base, and ``map.py`` then picks modules
+         that the first ECO already uses.
+     - moderate
+     - Open. The change file names the base's nets, and ``map.py`` regenerates it on
+       a new base; no hash of the base is checked.
+     - ``eco-change-cases`` with a wrong "from" net and a wrong base hash
+   * - E13
+     - The port hold stage buffers one endpoint per port and measures only the
+       last net. ``port_hold.tcl`` takes the single worst min path from each
+       port, so ``tri_ready``, ``miss_ready``, ``req_valid`` and ``fill_valid``,
+       which fan out to several registers, get one endpoint buffered. The next
+       endpoint (maybe also long and under 40 ps) is left, and nothing times
+       again. The 50 um test reads only the endpoint net. Where the
+       global-route repair put a hold buffer beside the load, that net is short
+       and the long one lies upstream. r14's error was about 20 ps on 186 um
+       (0.11 ps/um), so a 250 um port path estimated at 25 ps (skipped, since it
+       is over 15 ps) can sign off below 0.
+     - moderate
+     - Done at 640f3d6: every path end of a port under 40 ps is visited, and the
+       distance is taken from the port to the end.
+     - on r14's global-route database, the per-endpoint list beside sign-off's
+       hold at SS and FF in ``shift`` for the same endpoints
+   * - E14
+     - The buffer step, the setup guard and the corners are not derived.
+
+       - The count assumes 10 ps per ``BUFx2_ASAP7_75t_R``. The Liberty gives
+         17.1 to 19.4 ps at FF and 29.9 to 35.2 ps at SS with 20 ps slew and
+         1.44 to 2.88 fF.
+       - The setup guard of 3 x 10 ps per buffer roughly equals one buffer's SS
+         delay. It leaves none of the flow's 20 ps setup margin.
+       - The 40 ps target rests on one SS case (33.9 ps estimated, +1.7 ps
+         signed). At FF, sign-off reads the minimum-RC extraction while the
+         estimate keeps the platform's one layer RC, so the wire's optimism at
+         FF is larger and was never measured.
+       - The session loads ``5_1_grt.sdc``, whose reference register was picked
+         at the global-route stage. Sign-off picks the register nearest the mean
+         on the final extraction.
+     - moderate
+     - Partly done at 640f3d6: the setup guard uses 35 ps a buffer (SS) plus the
+       flow's setup margin. The 40 ps target still rests on run r14's one case; r16's
+       sign-off gives the per-corner result.
+     - r14: ``port_hold`` estimate against sign-off port hold, per corner
+   * - E15
+     - The router can move wiring that the stage has no way to hold.
+       ``signoff help closing``: "The router also moves neighbours and the clock
+       trunks; wire type FIXED and dont_touch change nothing". It also says
+       DRT-1231 on untouched nets is cured by destroying their wires too.
+       ``eco_metal_route_pre.tcl`` refuses any unwired net outside the change.
+       ``eco_wiring_compare.py`` fails a changed trunk net (r14 has 220 FIXED
+       nets, so that guard is live) but only lists moved untouched nets. A route
+       that moves one trunk net therefore stops the ECO with no way forward.
+       The working tree has already met DRT-1231 and now removes fill for the
+       route. The fill step must then put back the same fill, same names
+       included, since the comparison and ``base_layers`` compare cells by name.
+     - moderate
+     - The ``eco_swap`` development run moved no untouched net and no trunk net; the
+       comparison fails on any trunk or supply change. The held route from DEF was
+       not built. Open.
+     - ``eco_swap`` through ``eco-metal``: 0 moved, 220 of 220 trunk nets
+       unchanged, fill identical
+   * - E16
+     - The tie nets carry many pins, live and unused together. Each
+       ``TIELOx1_ASAP7_75t_L`` drives 23 input pins, about 19 fF by the SS pin
+       capacitances. ``TIELOx1`` has no ``max_capacitance``, so no electrical
+       limit applies and the load is harmless. After ``eco_trial``,
+       ``spare_K_tie`` still holds the B inputs of the used
+       ``spare_K_ao22`` (an AND2) and the unused K cells. When a later fix takes
+       ``spare_K_inv0``, the whole tie net is unwired and rerouted, including
+       that live constant. A fix needing a logic 1 spends an inverter, because
+       there is no ``TIEHI``.
+     - minor
+     - Stated in the specification: no tie-high cell in a module. Not otherwise
+       changed.
+     - apply log of a second trial on the same module
+   * - E17
+     - A spare gate on a clock net makes a new trunk net. If a fix connects a
+       spare ``buf``, ``inv`` or gate input to a leaf clock net, that net feeds a
+       buffer or inverter and is trunk by the specification's definition. The
+       apply step routes it as ROUTED on any layer, and the rule check fails
+       only after the full route.
+     - minor
+     - Open: the apply step refuses a pin of a trunk net but not a spare input on a
+       leaf clock net; the rule check of the result catches a new trunk net.
+     - a bad change file in ``tests/cases/eco_change_bad``
+   * - E18
+     - ``spares.tcl`` and ``spare_check.py`` define a macro pin group and its
+       centre differently. The script keys on the y stretch and takes the mean
+       of the pin centres. The check keys on side and stretch and takes the
+       middle of the group's bounding box. Where clock, address and control pins
+       bunch at one end of a 20 um stretch, the two centres differ by up to
+       about 10 um, so a module placed within 16 um can read over 20 um. A
+       module's centre is the bounding box of its cells, so a module whose XOR2
+       legalisation moved far away still passes.
+     - minor
+     - Open: the two definitions differ by at most the placement reach; r16's check
+       reads every group within 20 um.
+     - ``spares-cases`` with one module's ``xor2`` moved 15 um
+   * - E19
+     - ``make spares`` runs in neither ``make signoff`` nor CI, so the 20 um
+       reach, the ties and dont_touch are never held on a built block. With
+       ``--allow-used``, register distances still count used spare flops.
+     - minor
+     - Done: ``make signoff`` runs ``spares`` and ``spare-picture``.
+     - ``make signoff`` output
+   * - E20
+     - ``port_hold.tcl`` calls ``[$endpoint getNet]`` (line 63) before its NULL
+       test (line 69), so a path ending on an output port would crash the stage.
+       No such path exists today. In the flow mode, ``scan_en`` and
+       ``test_mode`` are timed with a minimum input delay of 0 and can get
+       buffers that neither sign-off mode needs, since both hold them by case
+       analysis.
+     - minor
+     - Done at 640f3d6: the NULL test comes first, and scan_en and test_mode are
+       skipped.
+     - port_hold log

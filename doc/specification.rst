@@ -915,6 +915,83 @@ read. On a fix's database, ``--allow-used`` lists the spares in use instead of
 failing on their outputs. ``make spares-cases`` writes bad copies of a database, one
 for each fault, and fails unless each fails the check for its own reason.
 
+Metal-only changes
+------------------
+
+A fix made after the base layers are frozen changes metal and vias only. It is
+made on the base's final database from ``make final``, which the change reads and
+never writes. A production fix lives in ``eco/NAME/``, and the trial of the stage
+in ``tests/cases/eco_trial/``, each as two files:
+
+==============  ================================================================
+file            contents
+==============  ================================================================
+``rtl.patch``   the RTL change as a patch of ``rtl/`` for ``patch -p1``, empty when
+                the function does not change
+``change.eco``  the netlist edit, one statement a line, ``#`` starting a comment
+==============  ================================================================
+
+============================  ======================================================
+statement                     meaning
+============================  ======================================================
+``spare INSTANCE``            the change takes this spare cell; only declared spares
+                              may be connected, and each must be free (every input on
+                              its module's tie net, no net on its outputs)
+``net NAME``                  a new signal net
+``connect INSTANCE PIN NET``  the pin leaves its net and joins NET, an existing net
+                              or one made by ``net``
+============================  ======================================================
+
+No cell is added, removed, moved or resized. The apply step stops on an unknown
+instance, pin or net, on a spare that is not declared or already in use, on a
+touched net without exactly one driver, on a new net without a driver or a load,
+and on a pin of a trunk net. ``make eco-change-cases`` shows it stopping on each
+bad change file in ``tests/cases/eco_change_bad/``.
+
+``make eco-metal ECO=DIR`` builds the base if needed and runs two stages in the
+flow variant ``eco_NAME``, each rerun only when the hash of its inputs changes.
+The first copies ``rtl/`` to ``build/eco/NAME/rtl``, applies the patch there and
+synthesises the copy with the base's settings, so that its netlist is the new
+function's, and writes ``build/eco/NAME/design.json`` with the patched files. The
+second copies the base's final database, SDC and SPEF, times the base, makes the
+change (``flow/scripts/eco_metal_apply.tcl``), takes the wiring off every net that
+gains or loses a pin, routes those nets globally, takes the fill out and hands the
+database to the flow's own route step. Every other net keeps its wiring, the trunk
+its FIXED wiring, and the route step's hook restores the spine obstructions and
+stops on any other net without wiring. The flow's fill, final report and GDS steps
+follow as in the base, and the result is timed again.
+
+The route step is the flow's own, because a detailed route inside a hand-made
+session left 34,015 routing violations on this block (runs r4 and r5). The router
+can still stop on a pin of an untouched net (DRT-1231, no access point) although
+the base's route reached it. ``flow/scripts/eco_metal_route.sh`` then unwires that
+net as well, applies the change again from the base's copy and routes again, four
+times at most. The pins found are listed in the variant's ``5_1_eco_access.txt``,
+and an ``access.txt`` beside the change file unwires them from the first route on.
+The route sweeps the whole block in each pass, about 13 minutes a pass on 4
+threads, however small the change.
+
+``scripts/eco_wiring_compare.py`` then holds the result to the base. It fails when
+any cell differs (fill included), a touched net has no wiring, a trunk net's
+wiring or wire type changes, or the special wiring of VDD or VSS changes, and it
+lists the untouched nets that the router rerouted. ``make
+eco-wiring-compare-cases`` shows it failing on three bad copies (a trunk net with
+an M5 wire, a missing VSS strap, a moved filler). The rule check, on the change's
+own abstract, and the trunk-joins check follow. ``make eco-metal-checks`` runs the
+scan shift and the four-state reset on the changed netlist and lists the spares in
+use, because sign-off compares the function with scan held off.
+
+``signoff/glc_eco.toml`` signs off a change with ``-D eco=NAME``. It includes the
+locked limits and the design tables of the base (``signoff/glc.design.toml``),
+reads the change's design description, netlist, database and GDS, and freezes the
+result against the base's final database: base layers (every cell and filler in
+its place), pin shapes, pin order, outline, ports and the clock tree. Sign-off
+reads ``layers`` as the layers that must not change, so it names the supply
+grid's V7, M8, V8 and M9, and the change may route on M1 to M7. A change that takes
+a spare flop adds a clock sink and a register, so it has a configuration of its
+own that lists the flop under ``except`` with its reason and adds what its
+crossings need (``signoff/glc_eco_trial.toml`` for the trial).
+
 Timing budget
 -------------
 
