@@ -44,6 +44,7 @@ KINDS = {
     "oai21": "OAI21x1",
     "ao22": "AO22x1",
     "xor2": "XOR2x1",
+    "hb": "HB4xp67",
     "tie": "TIELOx1",
 }
 SPARE_NAME = re.compile(r"^spare_(\d+)_([a-z0-9]+)$")
