@@ -4,16 +4,16 @@ glc,bench_encoded_hit_latency_cycles,28
 glc,bench_hit_latency_cycles,6
 glc,bench_hit_latency_decode_cycles,18
 glc,bench_hit_triangles_per_kcycle,1000
-glc,cell_area_um2,7560.87
+glc,cell_area_um2,7633.15
 glc,core_area_um2,41910.5
 glc,die_area_um2,42884.7
 glc,excepted_endpoints,641
 glc,exceptions,14
-glc,hold_slack_ns,0.005577
+glc,hold_slack_ns,0.008641
 glc,max_delays_ns,0.943
 glc,period_ns,0.943
-glc,power_mw,85.3106
-glc,setup_slack_ns,0.013089
+glc,power_mw,85.2124
+glc,setup_slack_ns,0.016726
 glc,synth_cells,43221
-glc,timed_endpoints,44281
-glc,wire_length_um,560953
+glc,timed_endpoints,44269
+glc,wire_length_um,560069
