@@ -35,7 +35,7 @@ endef
 # compared with the base, checked against the manufacturability rules and timed.
 GLC_ECO_METAL_INPUTS = $(GLC_STAMPS)/final $(GLC_STAMPS)/$(GLC_ECO_VARIANT)_synth $(GLC_ECO_DIR)/change.eco \
   $(wildcard $(GLC_ECO_DIR)/access.txt) \
-  $(addprefix $(GLC_SCRIPTS)/,eco_metal_apply.tcl eco_metal_route.sh eco_metal_route_pre.tcl eco_metal_timing.tcl rules.tcl \
+  $(addprefix $(GLC_SCRIPTS)/,eco_metal_apply.tcl eco_metal_route.sh eco_metal_route_pre.tcl eco_metal_fill.py eco_metal_timing.tcl rules.tcl \
   release_tracks.tcl final_pre.tcl abstract.py) \
   $(addprefix $(GLC_ROOT)/scripts/,eco_wiring_compare.py rule_check.py trunk_joins.py)
 GLC_ECO_LOGS = $(GLC_WORK)/logs/asap7/glc/$(GLC_ECO_VARIANT)
@@ -52,7 +52,10 @@ mkdir -p $(GLC_ECO_RESULTS) $(GLC_ECO_LOGS) $(GLC_ECO_BUILD)/checks && \
     GLC_ECO_TIMING_DB=5_0_eco_base GLC_ECO_TIMING_LABEL=before && \
   $(GLC_SCRIPTS)/eco_metal_route.sh $(GLC_ECO_RESULTS) $(GLC_ECO_LOGS) $(GLC_ROOT) $(GLC_ECO_DIR)/change.eco \
     $(GLC_ECO_ORFS) && \
-  $(GLC_ECO_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds && \
+  $(GLC_ECO_ORFS) do-5_3_fillcell && \
+  $(GLC_ECO_ORFS) run RUN_SCRIPT=$(GLC_SCRIPTS)/eco_metal_fill.py RUN_LOG_NAME_STEM=5_3_eco_fill \
+    GLC_ECO_BASE=$(GLC_RESULTS)/6_final.odb && \
+  $(GLC_ECO_ORFS) do-5_route do-5_route.sdc do-finish do-gds && \
   $(GLC_ECO_ORFS) run RUN_SCRIPT=$(GLC_SCRIPTS)/eco_metal_timing.tcl RUN_LOG_NAME_STEM=6_eco_timing \
     GLC_ECO_TIMING_DB=6_final GLC_ECO_TIMING_LABEL=after && \
   $(GLC_ECO_PYTHON) $(GLC_ROOT)/scripts/eco_wiring_compare.py --base $(GLC_RESULTS)/6_final.odb \
