@@ -514,8 +514,9 @@ than 40 ps of estimated hold, or on any net under the 15 ps hold margin, gets on
 three times that delay of setup to spare. The route stage inserts them at the end
 pin (``flow/scripts/route_pre.tcl``) with every placed cell locked, since the
 trunk's fixed wiring ends on the tree's pins, and routes them globally before the
-trunk wiring is added. On run r14's global-route database the stage named 22
-buffers at 11 port loads, seven of them chain heads.
+trunk wiring is added. On run r16 the stage named 55 buffers at 33 port path
+ends, the route stage placed them at most 1.1 um from their loads, and sign-off read
++25.4 ps of hold in ``shift`` at SS, where release 1.1 read +1.7 ps.
 
 The stage after routing (``make eco``, ``flow/scripts/eco.tcl``) reads the routed and
 filled database, extracts the parasitics with the kit's rules and reads them for each
@@ -865,7 +866,10 @@ from a module, a module goes to the point, among them and the midpoints of their
 pairs, that reaches the most of them. One module then serves the facing pins of a
 macro pair across their channel. Legalisation moves the cells a few micrometres, so
 the stated distance is 20 um: every register lies within 20 um of a spare flop, and
-every macro pin group within 20 um of a module centre.
+every macro pin group within 20 um of a module centre. On run r16 this gave 54
+modules (35 on the grid, 15 for macro pin groups, 4 over the ring node) and 648
+cells, 1.32% of the block's instances. Its final database reads every register
+within 15.2 um of a spare flop and every pin group within 16.6 um of a module.
 
 The ring node's registers share the west end of the band with the fill registers,
 so they are covered again at 10 um, which adds modules among them for fixes in
@@ -901,7 +905,8 @@ Spares are ordinary cells for the manufacturability rules. The scan flop and the
 AO22 have five signal pins and get padding, and spares have pins on M1 only, so no
 spare touches a reserved track. They count in the SLVT share (none is SLVT) and in
 utilization. The outline is derived from the synthesized netlist, which holds no
-spares, so it does not move, and the spares raise the utilization after placement.
+spares, so it does not move, and the spares raise the utilization after placement (run r16: 51.92% at floorplan,
+54.18% routed, against 53.65% routed in run r14).
 
 ``make spares`` (``scripts/spare_check.py``) reads a database and reports the
 modules with their kinds, centres and clock domains, the count and share of spare

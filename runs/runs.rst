@@ -243,3 +243,26 @@ standard-cell area at global placement, without the 14,923 um2 of macros.
      - 0 beyond stock (52,725 stock markers); 0 router violations
      - 7,561
      - 48,301 placed cells
+   * - r15
+     - e52d668, flow of 153c4ad (first spare modules), clean checkout
+     - stopped in the tree stage: 97 modules, 1,067 spare cells, supplies unconnected (``global_connect`` skips
+       dont_touch cells); not routed (``r16_release_1_2.rst``)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+     - not counted
+   * - r16
+     - e52d668, clean checkout of 96ae2da carried forward to b829706 in one clone (spares, port hold stage, ECO
+       stage); release 1.2
+     - GDS, full sign-off with ``--record``: SIGNOFF PASS (29 passed); release run at b829706; rule check
+       0 / 0 / 0 / 0; trunk joins 0 not allowed; 54 spare modules (``r16_release_1_2.rst``)
+     - +16.7 (routed)
+     - 0
+     - +8.6 (routed, FF); ``shift`` SS +25.4
+     - 0
+     - 0 beyond stock (53,252 stock markers); 0 router violations
+     - 7,633
+     - 48,980 placed cells
