@@ -12,8 +12,22 @@ read_sdc $::env(SDC_FILE)
 # unconstrained endpoints and other setup faults
 # Inputs without an input delay are left out, because the asynchronous reset is
 # bounded by set_max_delay alone.
-if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks]} {
+# Unused spare flops have their clock pin on a tie cell, so their clock pins are
+# the only unclocked ones allowed; every other line of the report is a fault.
+if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -loops -generated_clocks]} {
   lappend failures "check_setup reports faults"
+}
+set unclocked {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[llength [get_property $pin clocks]] == 0} {
+    set name [get_full_name $pin]
+    if {![regexp {^spare_\d+_dff/CLK$} $name]} {
+      lappend unclocked $name
+    }
+  }
+}
+if {[llength $unclocked] > 0} {
+  lappend failures "[llength $unclocked] clock pins without a clock, among them [lrange $unclocked 0 2]"
 }
 
 set block [ord::get_db_block]
