@@ -102,7 +102,15 @@ skew 66.3 against 61.7 ps, 526 um more wire.
 ECO trial
 ---------
 
-The trial is recorded in ``runs/r16_release_1_2.rst`` (ECO trial).
+The trial (``tests/cases/eco_trial``) adds ring register 0x03, bit 32 of the triangle count, in 11 spares of
+modules 1 and 52, one of them the spare flop, stitched into the ring chain. ``make eco-metal`` on r16's final
+database rerouted 27 nets in 1,522 s (route 981 s, 0 violations) and moved no other net, no cell, no filler, no
+trunk or supply shape. The rule check read 0 / 0 / 0 / 0, trunk joins passed, and the stage's timing did not move
+(setup SS +16.7 ps, hold FF +8.6 ps). ``signoff run signoff/glc_eco_trial.toml`` ended ``SIGNOFF PASS
+glc-eco-trial: 29 passed`` with ``frozen``, ``equiv``, ``rtl``, routing, DRC, LVS and timing passing, and
+``make eco-metal-checks`` passed (scan with the ring chain at 195 flops, reset, spares in use). A first run of the
+stage failed its wiring comparison on one refilled filler; the cause and fix are in ``runs/r16_release_1_2.rst``.
+The trial is not released.
 
 What is open
 ------------

@@ -110,3 +110,41 @@ violations with no pin-access retry and no other net moved, but its wiring compa
 The flow's fill step had refilled ``FILLER_69_1868`` in LVT, where the base holds RVT: the base's repair stage
 swapped a neighbour's flavour after the base was filled. Since 1fa81e3 the stage gives every refilled filler the
 base's master (``flow/scripts/eco_metal_fill.py``), and the trial was run again.
+
+The second ``make eco-metal ECO=tests/cases/eco_trial NUM_CORES=10`` at 1fa81e3 took 1,522 s (the patched RTL's
+synthesis, 111 s, was current from the first). The detailed route took 981 s, 89 violations after its first pass
+and 0 after the second, with no pin-access retry::
+
+    eco_metal_fill: FILLER_69_1868 back to FILLERxp5_ASAP7_75t_R from the refill's choice
+    eco_wiring_compare: cells: 159832 in the base, 0 added, 0 removed, 0 resized, 0 moved or turned (fill included)
+    eco_wiring_compare: rerouted nets: 27, 0 without wiring
+    eco_wiring_compare: other nets: 50167, 0 with wiring moved by the router
+    eco_wiring_compare: trunk nets (FIXED wiring in the base): 220, 0 changed
+    eco_wiring_compare: special net VDD: 55762 shapes, 0 gone, 0 new
+    eco_wiring_compare: special net VSS: 56549 shapes, 0 gone, 0 new
+    eco_wiring_compare: result PASS
+
+The rule check on the change's own abstract read trunk 0, padding 0, reserved tracks 0, abstract 0, and the trunk
+joins 113 allowed, 0 not allowed, 220 of 220 connected. The 11 spares taken are ``spare_1_dff``, ``_nor2``,
+``_nand2``, ``_xor2``, ``_ao22``, ``_aoi21`` and ``spare_52_nor2``, ``_nand2``, ``_oai21``, ``_aoi21``, ``_ao22``.
+The stage's own timing (extracted, each corner read apart, flow mode) did not move:
+
+=================  ==========  ==========
+corner             before      after
+=================  ==========  ==========
+setup SS           +16.7 ps    +16.7 ps
+hold SS            +25.4 ps    +25.4 ps
+setup FF           +206.1 ps   +206.1 ps
+hold FF            +8.6 ps     +8.6 ps
+=================  ==========  ==========
+
+The trial's sign-off, ``signoff run signoff/glc_eco_trial.toml --record -j 8`` on the second result, ended::
+
+    SIGNOFF PASS glc-eco-trial: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``frozen`` held base layers (every cell and filler), pins, pin order, outline, ports, the clock tree but for the
+spare flop's new sink (its ``except``) and V7 to M9 equal to the base, and ``equiv`` and ``rtl`` proved the layout
+against the patched RTL (the spare flop matched ``ring_node.triangles_sent_high``). ``make eco-metal-checks``:
+scan shift passed on 17 chains, the ring chain 195 flops with the spare flop in it; the four-state reset passed on the RTL and the changed netlist; the spare check (--allow-used) passed with 11 spares in use. The trial's figures were recorded in ``runs/signoff.csv`` under ``glc-eco-trial``. The trial is not
+released, and its directed bench test (``tb.patch``) is not part of its sign-off.
+

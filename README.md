@@ -38,7 +38,7 @@ clean checkout. The rule check reads **trunk 0, padding 0, reserved tracks 0, ab
 - **Metal-only changes** (specification, Metal-only changes; doc/integration.rst, Metal-only fixes): `make eco-metal
   ECO=DIR` applies a change file to a copy of the base's final database, reroutes only the touched nets through
   the flow's own route step, and compares the result with the base; `signoff/glc_eco.toml` signs a change off.
-  The trial (`tests/cases/eco_trial`, not released) is recorded in runs/r16_release_1_2.rst.
+  The trial (`tests/cases/eco_trial`, not released: ring register 0x03 in 11 spares, one a flop) rerouted 27 nets, moved nothing else and ended `SIGNOFF PASS glc-eco-trial: 29 passed` (runs/r16_release_1_2.rst).
 - **Hold for the top:** a port hold stage after the trunk stage puts delay buffers on port paths that the
   global-route estimate reads too fast; r16 placed 55. Every hold figure is at least +6 ps in both modes at SS, TT
   and FF, ports included: the worst is +8.6 ps at FF between registers, and `shift` at SS rose from +1.7 ps
