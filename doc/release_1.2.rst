@@ -129,5 +129,8 @@ What is open
   FF was not measured apart.
 * Fakeram views are typical only, so timing is an estimate; flat top timing has not been run; the spine was
   checked across two instances.
+* CI's placement check (``flow/scripts/ci_check.tcl``) at the tag fails on the spare flops' tied clocks; from
+  1dda8df it allows exactly the unused spare flops' clock pins, and CI with an empty HOME passed on a clean clone of
+  1dda8df. That exclusion has not been shown failing on a bad input.
 * Repeated code: the guarded child-process runner appears in ``rule_check.py``, ``spare_check.py`` and
   ``eco_wiring_compare.py``.
