@@ -202,9 +202,26 @@ The reset column names the reset that returns each register to its value. Other
 registers read 0. A write to a read-only or unknown register is ignored and answered.
 The four counters are 32 bits wide and wrap. A request that finds its block
 fill-pending or missing counts in neither hit counter. ``counter_enable`` at 0
-stops the four counters, while ``DECODE_CYCLES`` is updated whatever its value. With two
-or three lanes ``DECODE_CYCLES`` reads 8 once a block has been decoded, and 16 with
-one lane.
+stops the four counters and holds ``DECODE_CYCLES``, so that software which clears the
+enable reads five measurement registers that no longer move. With two or three lanes
+``DECODE_CYCLES`` reads 8 once a block has been decoded with the enable at 1, and 16
+with one lane.
+
+Release 1.3 changed one mode of ``DECODE_CYCLES``: its update while ``counter_enable``
+is 0, which up to release 1.2 went on whatever the enable. Its reset, width, read path,
+snapshot and its update while the enable is 1 are unchanged. A decode window counts
+when the enable, as the core domain sees it, is 1 in the ``core_clk`` cycle after the
+window's last vertex-store write, in which the window's span reaches the ring node.
+``DECODE_CYCLES`` then takes the span if it is larger. A window that ends while the
+enable is 0 never counts, also not after the enable returns to 1. With ``T`` the ring
+edge that answers the write to ``CONTROL`` and ``B`` the end of the bound of the next
+section (8 ``core_clk`` cycles plus 3 ``ring_clk`` cycles after ``T``), each window
+dated by its last vertex-store write:
+
+* Clearing the enable: a window that ends before ``T`` counts, one that ends after
+  ``B`` does not, and one that ends between ``T`` and ``B`` may count.
+* Setting the enable: a window that ends after ``B`` counts, one that ends before
+  ``T`` does not, and one that ends between ``T`` and ``B`` may count.
 
 Counter reads come from shadows in the ring domain, refreshed by a periodic snapshot.
 A counter read returns the count of some instant within the 16 ring cycles before it

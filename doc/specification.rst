@@ -205,7 +205,10 @@ in which it starts its lanes, P = 4 cycles before its first write, and holds it
 until its last write. Assembly issues no index read in a cycle in which the request
 is high. The lead must be at least two cycles, so that the index and vertex reads
 already in flight complete before the first write. The index and vertex writes of
-one block share one window of 8 cycles (16 with one lane).
+one block share one window of 8 cycles (16 with one lane). The decoder gives the ring
+node each window's span with a one-cycle ``decode_done`` in the cycle after its last
+write, and ``DECODE_CYCLES`` takes the span only when ``counter_enable`` is 1 in that
+cycle (interface, Ring node, Registers; since release 1.3).
 
 The store request may rise only while assembly yields. After each window, assembly
 keeps the store until the request that it held at the end of the window has issued

@@ -9,13 +9,20 @@ GLC_STAMPS = $(GLC_WORK)/stamps
 # DFFHQx4 has no scan twin, which leaves DFFHQNx1 for every flop.
 GLC_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# The base layers are release 1.2's and are built from its RTL, kept in base/rtl.
+# rtl/ holds the product's function; the metal-only change of eco/decode_hold
+# brings the base's layout to it (flow/eco.mk). GLC_RTL=rtl/*.sv builds the
+# product RTL from scratch, as a base-layer revision would.
+GLC_BASE_RTL = $(GLC_ROOT)/base/rtl/*.sv
+GLC_RTL ?= $(GLC_BASE_RTL)
+
 GLC_ORFS_VARS = DESIGN_CONFIG=$(GLC_ROOT)/flow/config.mk WORK_HOME=$(GLC_WORK) NUM_CORES=$(NUM_CORES) \
-  DONT_USE_CELLS="$(GLC_DONT_USE)" $(if $(GLC_RTL),GLC_RTL="$(GLC_RTL)") $(if $(GLC_SDC),GLC_SDC=$(GLC_SDC))
+  DONT_USE_CELLS="$(GLC_DONT_USE)" GLC_RTL="$(GLC_RTL)" $(if $(GLC_SDC),GLC_SDC=$(GLC_SDC))
 # the flow's own targets run one at a time, also under make -j
 GLC_ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) $(GLC_ORFS_VARS)
 
 GLC_SDC_USED = $(if $(GLC_SDC),$(GLC_SDC),$(GLC_ROOT)/constraints/glc.sdc)
-GLC_RTL_USED = $(sort $(wildcard $(if $(GLC_RTL),$(GLC_RTL),$(GLC_ROOT)/rtl/*.sv)))
+GLC_RTL_USED = $(sort $(wildcard $(GLC_RTL)))
 GLC_SCRIPTS = $(GLC_ROOT)/flow/scripts
 
 # stage inputs

@@ -20,6 +20,8 @@ WAYS = 2
 MISS_REGISTERS = 4
 PENDING_ENTRIES = 8
 COUNTER_MASK = 0xFFFFFFFF
+# decode window, first to last vertex-store write counted inclusively, by lane count
+WINDOW_CYCLES = {1: 16, 2: 8, 3: 8}
 
 SIGN_BIT = 0x80000000
 EXPONENT_MASK = 0x7F800000
@@ -317,7 +319,8 @@ class Cache:
     other request to the block waits on the slot.
     """
 
-    def __init__(self):
+    def __init__(self, lanes=2):
+        self.window_cycles = WINDOW_CYCLES[lanes]
         self.block_enable = True
         self.counter_enable = True
         self.flush_requested = False
@@ -334,6 +337,8 @@ class Cache:
         self.decode_queue = deque()
         self.issued_misses = deque()
         self.counters = {"decoded_hits": 0, "encoded_hits": 0, "l1_misses": 0, "triangles_sent": 0}
+        # DECODE_CYCLES: the longest window that ended with counter_enable at 1
+        self.decode_cycles = 0
         self.use_clock = 0
         self._advance()
 
@@ -424,6 +429,8 @@ class Cache:
         assert way.valid and not way.fill_pending
         assert way.tag == slot.address >> SET_BITS and slot.address % SETS == set_index
         slot.block = decode_block(way.data)
+        if self.counter_enable:
+            self.decode_cycles = max(self.decode_cycles, self.window_cycles)
         slot.state = "decoded"
         slot.stage = "decoded"
         for entry in self._waiting("slot"):

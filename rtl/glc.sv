@@ -332,6 +332,7 @@ module glc #(
     .event_miss       (event_miss),
     .event_triangle   (event_triangle),
     .decode_span      (decode_span),
+    .decode_done      (done_valid),
     .block_enable     (block_enable),
     .flush_request    (flush_request),
     .flush_acknowledge(flush_acknowledge)

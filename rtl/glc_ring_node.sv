@@ -18,6 +18,7 @@ module glc_ring_node (
   input  logic        event_miss,
   input  logic        event_triangle,
   input  logic [4:0]  decode_span,
+  input  logic        decode_done,
 
   output logic        block_enable,
   output logic        flush_request,
@@ -88,7 +89,8 @@ module glc_ring_node (
       counts.encoded_hits <= counts.encoded_hits + 32'(encoded_hit_seen);
       counts.l1_misses <= counts.l1_misses + 32'(miss_seen);
       counts.triangles_sent <= counts.triangles_sent + 32'(triangle_seen);
-      if (decode_span > counts.decode_cycles) begin
+      // a window counts when counter_enable is 1 in the cycle in which its span arrives
+      if (counter_enable && decode_done && decode_span > counts.decode_cycles) begin
         counts.decode_cycles <= decode_span;
       end
     end

@@ -330,3 +330,17 @@ spares-cases:
 	$(PYTHON) $(CHECKS_ROOT)/tests/cases/spare_check_bad.py verify --db $(GLC_SPARE_DB) \
 	  --out $(SPARES_OUT)/cases || status=1; \
 	exit $$status
+
+# mutants of the DECODE_CYCLES update term on the bench's decode_hold test; a list
+# whose mutant changes nothing the bench sees must fail the check
+TERM_MUTANTS_OUT = $(CHECKS_ROOT)/build/term_mutants
+.PHONY: term-mutants term-mutants-cases
+term-mutants:
+	$(PYTHON) $(CHECKS_ROOT)/scripts/term_mutants.py --mutants $(CHECKS_ROOT)/tests/cases/decode_hold_mutants.txt \
+	  --test decode_hold --out $(TERM_MUTANTS_OUT)/list -j $(NUM_CORES)
+
+term-mutants-cases:
+	mkdir -p $(TERM_MUTANTS_OUT)
+	$(PYTHON) $(CHECKS_ROOT)/scripts/term_mutants.py --mutants $(CHECKS_ROOT)/tests/cases/decode_hold_mutants_bad.txt \
+	  --test decode_hold --out $(TERM_MUTANTS_OUT)/bad -j 2 > $(TERM_MUTANTS_OUT)/bad.log 2>&1; \
+	  test $$? = 1 && grep -q "^reordered  SURVIVED" $(TERM_MUTANTS_OUT)/bad.log

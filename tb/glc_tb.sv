@@ -1241,6 +1241,56 @@ module glc_tb;
     check_counters("decode_edge");
   endtask
 
+  // DECODE_CYCLES held by counter_enable (interface, Ring node, Registers): a decode window
+  // counts only when the enable is 1 at its end, so after a core reset with the enable
+  // cleared a decode leaves the register at 0, and the first decode after the enable is set
+  // again brings it to the window's length
+  task automatic test_decode_hold();
+    int unsigned first;
+    int unsigned second;
+    int serial;
+    logic [31:0] value;
+    watchdog_cycles = 60000;
+    ring_traffic_percent = 0;
+    traffic_gap_percent = 0;
+    tri_ready_percent = 100;
+    set_l1(0, 4, 100, 0);
+
+    core_reset(12.0);
+    cycles(8);
+    read_register(REG_DECODE_CYCLES, value);
+    if (value != 0)
+      fail($sformatf("DECODE_CYCLES reads %0d after a core reset", value));
+    // counter_enable 0, block_enable 1, in effect after the interface's bound
+    write_register(REG_CONTROL, 32'h1);
+    ring_master.wait_cycles(3);
+    cycles(8);
+    first = new_block(5, typical_block(16));
+    issue(first, 16'hFFFF, serial);
+    wait_done(serial);
+    settle();
+    read_register(REG_DECODE_CYCLES, value);
+    if (value != 0)
+      fail($sformatf("DECODE_CYCLES moved from 0 to %0d on a decode with counter_enable low", value));
+
+    write_register(REG_CONTROL, 32'h3);
+    ring_master.wait_cycles(3);
+    cycles(8);
+    settle();
+    read_register(REG_DECODE_CYCLES, value);
+    if (value != 0)
+      fail($sformatf("DECODE_CYCLES moved from 0 to %0d when counter_enable was set, with no decode since", value));
+    second = new_block(9, typical_block(16));
+    issue(second, 16'hFFFF, serial);
+    wait_done(serial);
+    settle();
+    read_register(REG_DECODE_CYCLES, value);
+    if (value != 8 && value != 16)
+      fail($sformatf("DECODE_CYCLES reads %0d after a decode with counter_enable high; a window is 8 cycles with two or three lanes, 16 with one", value));
+    $display("FIGURE decode_hold_cycles %0d", value);
+    check_counters("decode_hold");
+  endtask
+
   task automatic write_flush_checked(input string where);
     int write_ticket;
     int read_ticket;
@@ -2261,7 +2311,11 @@ module glc_tb;
         test_collide();
       end
       "lru":         test_lru();
-      "decode_edge": test_decode_edge();
+      "decode_edge": begin
+        test_decode_edge();
+        test_decode_hold();
+      end
+      "decode_hold": test_decode_hold();
       "flush":       test_flush();
       "core_reset":  test_core_reset();
       "ring_reset":  test_ring_reset();

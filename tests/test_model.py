@@ -357,6 +357,25 @@ def test_hit_kinds_and_counters():
     assert cache.counters["decoded_hits"] == 2
 
 
+def test_decode_cycles_held_by_counter_enable():
+    # interface, Ring node, Registers: a window counts only when the enable is 1 at its end
+    cache = Cache()
+    cache.counter_enable = False
+    assert cache.request(10, 0xFFFF, 1) == "miss"
+    cache.fill(cache.take_misses()[0][0], block_for(10))
+    cache.decode()
+    assert cache.decode_cycles == 0
+    cache.counter_enable = True
+    assert cache.decode_cycles == 0
+    assert cache.request(74, 0xFFFF, 2) == "miss"
+    cache.fill(cache.take_misses()[0][0], block_for(74))
+    cache.decode()
+    assert cache.decode_cycles == 8
+    cache.reset()
+    assert cache.decode_cycles == 0
+    assert Cache(lanes=1).window_cycles == 16
+
+
 def test_encoded_hit_after_slot_eviction():
     cache = Cache()
     for address in range(33):

@@ -43,6 +43,7 @@ module glc_ring_node_tb;
   logic        event_miss = 1'b0;
   logic        event_triangle = 1'b0;
   logic [4:0]  decode_span = '0;
+  logic        decode_done = 1'b0;
   logic        block_enable;
   logic        flush_request;
   logic        flush_acknowledge = 1'b0;
@@ -65,6 +66,7 @@ module glc_ring_node_tb;
     .event_miss       (event_miss),
     .event_triangle   (event_triangle),
     .decode_span      (decode_span),
+    .decode_done      (decode_done),
     .block_enable     (block_enable),
     .flush_request    (flush_request),
     .flush_acknowledge(flush_acknowledge)
@@ -165,6 +167,15 @@ module glc_ring_node_tb;
   endtask
 
   // a counter read must match the count of an instant within 16 ring cycles
+  // a decode window ends: its span arrives with decode_done high for one core cycle
+  task automatic end_window(input logic [4:0] span);
+    @(negedge clock);
+    decode_span = span;
+    decode_done = 1'b1;
+    @(negedge clock);
+    decode_done = 1'b0;
+  endtask
+
   task automatic check_decoded_hits();
     logic [31:0] data;
     realtime     answered;
@@ -231,7 +242,10 @@ module glc_ring_node_tb;
     expect_read(7'h07, 32'h0);
 
     // counters and their age
-    decode_span = 5'd8;
+    decode_span = 5'd12;
+    repeat (20) @(posedge ring_clock);
+    expect_read(7'h08, 32'd0);
+    end_window(5'd8);
     events_on = 1'b1;
     repeat (200) check_decoded_hits();
     events_on = 1'b0;
@@ -239,7 +253,7 @@ module glc_ring_node_tb;
     expect_read(7'h04, sent_decoded);
     expect_read(7'h07, sent_triangles);
     expect_read(7'h08, 32'd8);
-    decode_span = 5'd3;
+    end_window(5'd3);
     repeat (20) @(posedge ring_clock);
     expect_read(7'h08, 32'd8);
 
@@ -248,13 +262,20 @@ module glc_ring_node_tb;
     repeat (5) @(posedge ring_clock);
     data = sent_decoded;
     events_on = 1'b1;
+    end_window(5'd16);
     repeat (20) @(posedge ring_clock);
     events_on = 1'b0;
     repeat (20) @(posedge ring_clock);
     expect_read(7'h04, data);
+    expect_read(7'h08, 32'd8);
     ring_write(7'h00, 32'h3);
     repeat (5) @(posedge ring_clock);
     sent_decoded = data;
+    repeat (20) @(posedge ring_clock);
+    expect_read(7'h08, 32'd8);
+    end_window(5'd16);
+    repeat (20) @(posedge ring_clock);
+    expect_read(7'h08, 32'd16);
 
     // flush, and a write that joins it
     flushes_before = flushes_done;
