@@ -32,6 +32,7 @@ early: global_place
 # ci runs the function checks beside the flow
 ci-function: model-test reset-x-rtl
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
+	$(MAKE) --no-print-directory term-mutants term-mutants-cases NUM_CORES=4
 
 ci-flow: flow-ci
 	$(MAKE) early

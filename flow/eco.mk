@@ -37,7 +37,9 @@ endef
 # compared with the base, checked against the manufacturability rules and timed.
 GLC_ECO_METAL_INPUTS = $(GLC_STAMPS)/final $(GLC_STAMPS)/$(GLC_ECO_VARIANT)_synth $(GLC_ECO_DIR)/change.eco \
   $(wildcard $(GLC_ECO_DIR)/access.txt) \
-  $(addprefix $(GLC_SCRIPTS)/,eco_metal_apply.tcl eco_metal_route.sh eco_metal_route_pre.tcl eco_metal_fill.py eco_metal_timing.tcl rules.tcl \
+  $(wildcard $(GLC_ECO_DIR)/timing.txt) $(GLC_ROOT)/eco/spares_used.txt \
+  $(addprefix $(GLC_SCRIPTS)/,eco_metal_apply.tcl eco_metal_route.sh eco_metal_route_pre.tcl eco_metal_fill.py eco_metal_timing.tcl \
+  eco_metal_timing.sh view_libraries.tcl rules.tcl \
   release_tracks.tcl final_pre.tcl abstract.py) \
   $(addprefix $(GLC_ROOT)/scripts/,eco_wiring_compare.py rule_check.py trunk_joins.py)
 GLC_ECO_LOGS = $(GLC_WORK)/logs/asap7/glc/$(GLC_ECO_VARIANT)
@@ -50,16 +52,16 @@ mkdir -p $(GLC_ECO_RESULTS) $(GLC_ECO_LOGS) $(GLC_ECO_BUILD)/checks && \
   cp $(GLC_RESULTS)/6_final.sdc $(GLC_ECO_RESULTS)/5_0_eco_base.sdc && \
   cp $(GLC_RESULTS)/6_final.spef $(GLC_ECO_RESULTS)/5_0_eco_base.spef && \
   cp $(GLC_RESULTS)/6_final.sdc $(GLC_ECO_RESULTS)/5_1_grt.sdc && \
-  $(GLC_ECO_ORFS) run RUN_SCRIPT=$(GLC_SCRIPTS)/eco_metal_timing.tcl RUN_LOG_NAME_STEM=5_0_eco_timing \
-    GLC_ECO_TIMING_DB=5_0_eco_base GLC_ECO_TIMING_LABEL=before && \
+  $(GLC_SCRIPTS)/eco_metal_timing.sh before $(GLC_ECO_RESULTS)/5_0_eco_base.odb $(GLC_SDC_USED) $(GLC_ECO_LOGS) \
+    "$(wildcard $(GLC_ECO_DIR)/timing.txt)" > $(GLC_ECO_LOGS)/eco_timing_before.txt && \
   $(GLC_SCRIPTS)/eco_metal_route.sh $(GLC_ECO_RESULTS) $(GLC_ECO_LOGS) $(GLC_ROOT) $(GLC_ECO_DIR)/change.eco \
     $(GLC_ECO_ORFS) && \
   $(GLC_ECO_ORFS) do-5_3_fillcell && \
   $(GLC_ECO_ORFS) run RUN_SCRIPT=$(GLC_SCRIPTS)/eco_metal_fill.py RUN_LOG_NAME_STEM=5_3_eco_fill \
     GLC_ECO_BASE=$(GLC_RESULTS)/6_final.odb && \
   $(GLC_ECO_ORFS) do-5_route do-5_route.sdc do-finish do-gds && \
-  $(GLC_ECO_ORFS) run RUN_SCRIPT=$(GLC_SCRIPTS)/eco_metal_timing.tcl RUN_LOG_NAME_STEM=6_eco_timing \
-    GLC_ECO_TIMING_DB=6_final GLC_ECO_TIMING_LABEL=after && \
+  $(GLC_SCRIPTS)/eco_metal_timing.sh after $(GLC_ECO_RESULTS)/6_final.odb $(GLC_SDC_USED) $(GLC_ECO_LOGS) \
+    "$(wildcard $(GLC_ECO_DIR)/timing.txt)" --check > $(GLC_ECO_LOGS)/eco_timing_after.txt && \
   $(GLC_ECO_PYTHON) $(GLC_ROOT)/scripts/eco_wiring_compare.py --base $(GLC_RESULTS)/6_final.odb \
     --eco $(GLC_ECO_RESULTS)/6_final.odb --rerouted $(GLC_ECO_RESULTS)/5_1_eco_rerouted.txt \
     --out $(GLC_ECO_BUILD)/checks/wiring_compare.rpt && \
@@ -76,7 +78,7 @@ endef
 define glc_eco_summary
 cd $(GLC_ECO_LOGS) && grep -h "^eco_metal" 5_1_eco_apply.log 5_2_route.log eco_metal.log && \
 grep -h -E "Number of violations|^Took [0-9]+ seconds: detailed_route" 5_2_route.log && \
-grep -h "^eco_metal timing" 5_0_eco_timing.log 6_eco_timing.log && \
+grep -h -v ": point" eco_timing_before.txt eco_timing_after.txt && \
 grep -h -E "^(result|counts|  [a-z].*  +[0-9]+$$)" $(GLC_ECO_BUILD)/checks/rule_check.rpt && \
 grep -h -E "^(trunk nets|groups|  not allowed)" $(GLC_ECO_BUILD)/checks/trunk_joins.rpt && \
 grep -v "^  " $(GLC_ECO_BUILD)/checks/wiring_compare.rpt
@@ -108,7 +110,9 @@ eco-wiring-compare-cases:
 
 # each change file in tests/cases/eco_change_bad must stop the apply step with
 # the message on its "# expected:" line, on a base copy with spare modules 0
-# and 1, the second one in use (tests/cases/eco_change_bad.py)
+# and 1, the second one in use (tests/cases/eco_change_bad.py). @BASE@ stands for
+# the copy's hash, and spares_used.txt there records spare_0_nor2 as taken by
+# another change.
 GLC_ECO_CHANGE_CASES = $(GLC_ROOT)/tests/cases/eco_change_bad
 GLC_ECO_CASES_RESULTS = $(GLC_WORK)/results/asap7/glc/eco_cases
 GLC_ECO_CASES_LOGS = $(GLC_WORK)/logs/asap7/glc/eco_cases
@@ -119,12 +123,13 @@ eco-change-cases:
 	mkdir -p $(GLC_ECO_CASES_RESULTS) $(GLC_ECO_CASES_LOGS)
 	$(GLC_ECO_PYTHON) $(GLC_ECO_CHANGE_CASES).py $(GLC_RESULTS)/6_final.odb $(GLC_ECO_CASES_RESULTS)/5_0_eco_base.odb
 	cp $(GLC_RESULTS)/6_final.sdc $(GLC_ECO_CASES_RESULTS)/5_0_eco_base.sdc
-	status=0; \
-	for change in $(GLC_ECO_CHANGE_CASES)/*.eco; do \
-	  name=$$(basename $$change .eco); \
-	  expected=$$(sed -n 's/^# expected: //p' $$change); \
+	status=0; hash=$$(sha256sum $(GLC_ECO_CASES_RESULTS)/5_0_eco_base.odb | cut -c1-64); \
+	for case in $(GLC_ECO_CHANGE_CASES)/*.eco; do \
+	  name=$$(basename $$case .eco); \
+	  change=$(GLC_ECO_CASES_RESULTS)/$$name.eco; sed "s/@BASE@/$$hash/" $$case > $$change; \
+	  expected=$$(sed -n 's/^# expected: //p' $$case); \
 	  if $(GLC_ORFS) FLOW_VARIANT=eco_cases run RUN_SCRIPT=$(GLC_SCRIPTS)/eco_metal_apply.tcl RUN_LOG_NAME_STEM=$$name \
-	    GLC_ECO_CHANGE=$$change > /dev/null 2>&1; then \
+	    GLC_ECO_CHANGE=$$change GLC_ECO_USED=$(GLC_ECO_CHANGE_CASES)/spares_used.txt GLC_ECO_NAME=cases > /dev/null 2>&1; then \
 	    echo "eco-change-cases: $$name was applied"; status=1; \
 	  elif ! grep -q -F "$$expected" $(GLC_ECO_CASES_LOGS)/$$name.log; then \
 	    echo "eco-change-cases: $$name failed without \"$$expected\""; status=1; \

@@ -181,3 +181,24 @@ flow-check:
 
 flow-ci: global_place
 	$(call glc_checks,3_3_place_gp.odb)
+	$(MAKE) --no-print-directory ci-check-cases
+
+# two bad copies of the placed database, each of which must fail the placement
+# check's clock pin test: a spare flop in use with its clock tied, and a
+# functional flop without a clock (tests/cases/ci_check_bad.py)
+GLC_CI_CASES = $(GLC_WORK)/results/asap7/glc/ci_cases
+.PHONY: ci-check-cases
+ci-check-cases:
+	rm -rf $(GLC_CI_CASES) $(GLC_WORK)/logs/asap7/glc/ci_cases && mkdir -p $(GLC_CI_CASES)
+	openroad -no_init -no_splash -python -exit $(GLC_ROOT)/tests/cases/ci_check_bad.py \
+	  $(GLC_RESULTS)/3_3_place_gp.odb $(GLC_CI_CASES)
+	status=0; for case in spare_in_use unclocked; do \
+	  if $(GLC_ORFS) FLOW_VARIANT=ci_cases run RUN_SCRIPT=$(GLC_SCRIPTS)/ci_check.tcl RUN_LOG_NAME_STEM=$$case \
+	    GLC_CHECK_DB=$$case.odb > /dev/null 2>&1; then \
+	    echo "ci-check-cases: $$case passed the check"; status=1; \
+	  elif ! grep -q "clock pins without a clock" $(GLC_WORK)/logs/asap7/glc/ci_cases/$$case.log; then \
+	    echo "ci-check-cases: $$case failed without \"clock pins without a clock\""; status=1; \
+	  else \
+	    echo "ci-check-cases: $$case failed as it must"; \
+	  fi; \
+	done; exit $$status

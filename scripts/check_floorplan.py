@@ -358,9 +358,22 @@ def scan_loads(net):
 
 
 def unused_spare(inst):
-    clock = inst.findITerm("CLK").getNet()
-    drivers = [i.getInst() for i in clock.getITerms() if i.isOutputSignal()] if clock else []
-    return inst.getName().startswith("spare_") and any(d.getMaster().getName().startswith("TIE") for d in drivers)
+    """A spare with every input on a tie cell and no output driving a net; a spare
+    flop with any input or its output in use is a functional register."""
+    if not inst.getName().startswith("spare_"):
+        return False
+    for iterm in inst.getITerms():
+        if iterm.getMTerm().getSigType() in ("POWER", "GROUND"):
+            continue
+        net = iterm.getNet()
+        if iterm.isOutputSignal():
+            if net is not None and any(i.isInputSignal() for i in net.getITerms()):
+                return False
+        elif iterm.isInputSignal():
+            drivers = [i.getInst() for i in net.getITerms() if i.isOutputSignal()] if net else []
+            if not any(d.getMaster().getName().startswith("TIE") for d in drivers):
+                return False
+    return True
 
 
 def check_chains(block):

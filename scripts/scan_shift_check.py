@@ -212,13 +212,21 @@ def clock_root(netlist, net, cache):
 def trace_chains(netlist):
     problems = []
     scan_flops = {name for name, (master, pins) in netlist.cells.items() if "SI" in pins and "SE" in pins}
-    # unused spare flops have their clock pin on a tie cell and belong to no chain
+    # An unused spare flop has every input on a tie cell and its QN driving nothing;
+    # it belongs to no chain. A spare flop with any input or its QN in use is a
+    # functional register and must be on a chain, whatever its clock.
+    def tied(nets):
+        if not nets:
+            return True
+        kind, source, _ = trace_back(netlist, nets[0])
+        return kind == "constant" or (kind == "cell" and netlist.cells[source][0].startswith("TIE"))
+
     spares = set()
     for name in scan_flops:
-        clock = netlist.cells[name][1].get("CLK", [])
-        kind, source, _ = trace_back(netlist, clock[0]) if clock else ("none", "", 0)
-        if name.startswith("spare_") and (kind == "constant" or
-                                          (kind == "cell" and netlist.cells[source][0].startswith("TIE"))):
+        pins = netlist.cells[name][1]
+        inputs = [pins.get(pin, []) for pin in ("CLK", "D", "SI", "SE")]
+        output_loads = [load for net in pins.get("QN", []) for load in netlist.loads.get(net, [])]
+        if name.startswith("spare_") and all(tied(nets) for nets in inputs) and not output_loads:
             spares.add(name)
     scan_flops -= spares
     other_flops = sorted(name for name, (master, pins) in netlist.cells.items()

@@ -56,7 +56,7 @@ def run(name, text, replacement, test, out):
     models = sorted(str(p) for p in (ROOT / "sram").glob("*.sv")) + sorted(str(p) for p in (ROOT / "sim").glob("*.sv"))
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "--top-module", "glc_tb",
-               "-j", "2", "--Mdir", str(folder / "obj"), "-o", "bench", f"-I{ROOT / 'tb'}", f"-I{rtl}",
+               "-j", "4", "--output-groups", "4", "--output-split-cfuncs", "1000", "--Mdir", str(folder / "obj"), "-o", "bench", f"-I{ROOT / 'tb'}", f"-I{rtl}",
                *models, *files, *bench]
     try:
         build = subprocess.run(command, cwd=folder, capture_output=True, text=True, timeout=BUILD_SECONDS)

@@ -13,15 +13,49 @@ read_sdc $::env(SDC_FILE)
 # Inputs without an input delay are left out, because the asynchronous reset is
 # bounded by set_max_delay alone.
 # Unused spare flops have their clock pin on a tie cell, so their clock pins are
-# the only unclocked ones allowed; every other line of the report is a fault.
+# the only unclocked ones allowed: a spare flop whose every input is on a tie
+# cell and whose QN drives nothing. A spare flop in use, with any input off the
+# tie or its QN driving a net, is held to a clock like any register. Every other
+# line of the report is a fault (tests/cases/ci_check_bad.py shows both).
 if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -loops -generated_clocks]} {
   lappend failures "check_setup reports faults"
 }
+proc glc_unused_spare_flop {inst} {
+  if {![regexp {^spare_\d+_dff$} [$inst getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+        return 0
+      }
+    } elseif {[$iterm isInputSignal]} {
+      set tied 0
+      if {$net ne "NULL"} {
+        foreach driver [$net getITerms] {
+          if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+            set tied 1
+          }
+        }
+      }
+      if {!$tied} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
 set unclocked {}
+set block [ord::get_db_block]
 foreach pin [get_pins -hierarchical */CLK] {
   if {[llength [get_property $pin clocks]] == 0} {
     set name [get_full_name $pin]
-    if {![regexp {^spare_\d+_dff/CLK$} $name]} {
+    set inst [$block findInst [string range $name 0 end-4]]
+    if {$inst eq "NULL" || ![glc_unused_spare_flop $inst]} {
       lappend unclocked $name
     }
   }

@@ -4,24 +4,66 @@ set scripts [file dirname [info script]]
 set block [ord::get_db_block]
 
 # change file
-# One statement a line: spare INSTANCE, net NAME, connect INSTANCE PIN NET.
+# One statement a line: base SHA256 (the base's final database, exactly once),
+# spare INSTANCE, net NAME, connect INSTANCE PIN NET [from OLD_NET], and
+# tie INSTANCE PIN for a spare's input that the change leaves on its module's
+# tie net on purpose.
 set statements {}
 set handle [open $::env(GLC_ECO_CHANGE)]
 set number 0
+set base_hashes {}
 while {[gets $handle line] >= 0} {
   incr number
   set words [regexp -all -inline {\S+} [lindex [split $line #] 0]]
   if {[llength $words] == 0} {
     continue
   }
-  set expected [dict create spare 2 net 2 connect 4]
+  set expected [dict create base {2} spare {2} net {2} connect {4 6} tie {3}]
   set keyword [lindex $words 0]
-  if {![dict exists $expected $keyword] || [llength $words] != [dict get $expected $keyword]} {
+  if {![dict exists $expected $keyword] || [llength $words] ni [dict get $expected $keyword] ||
+      ([llength $words] == 6 && [lindex $words 4] ne "from")} {
     error "eco_metal: line $number of $::env(GLC_ECO_CHANGE) is not a statement: $line"
+  }
+  if {$keyword eq "base"} {
+    lappend base_hashes [lindex $words 1]
+    continue
   }
   lappend statements [list $number {*}$words]
 }
 close $handle
+
+# the base named by the change file
+# The stage copies the base's 6_final.odb to 5_0_eco_base.odb; its hash must be
+# the one the change file was generated on.
+if {[llength $base_hashes] != 1} {
+  error "eco_metal: the change file must name its base exactly once (a base line), it has [llength $base_hashes]"
+}
+set base_hash [lindex [exec sha256sum $::env(RESULTS_DIR)/5_0_eco_base.odb] 0]
+if {$base_hash ne [lindex $base_hashes 0]} {
+  error "eco_metal: the change file was generated on base [lindex $base_hashes 0], but this base is $base_hash"
+}
+puts "eco_metal: base $base_hash as the change file names"
+
+# spares that released changes took (eco/spares_used.txt: CHANGE SPARE a line)
+set recorded [dict create]
+if {[info exists ::env(GLC_ECO_USED)] && $::env(GLC_ECO_USED) ne ""} {
+  if {![file exists $::env(GLC_ECO_USED)]} {
+    error "eco_metal: the record of used spares $::env(GLC_ECO_USED) does not exist"
+  }
+  set handle [open $::env(GLC_ECO_USED)]
+  while {[gets $handle line] >= 0} {
+    set words [regexp -all -inline {\S+} [lindex [split $line #] 0]]
+    if {[llength $words] == 0} {
+      continue
+    }
+    if {[llength $words] != 2} {
+      error "eco_metal: $::env(GLC_ECO_USED): not 'CHANGE SPARE': $line"
+    }
+    dict set recorded [lindex $words 1] [lindex $words 0]
+  }
+  close $handle
+}
+set change_name [expr {[info exists ::env(GLC_ECO_NAME)] ? $::env(GLC_ECO_NAME) : ""}]
 
 # spares
 # A spare is free when every input is on its module's tie net and no output
@@ -52,6 +94,9 @@ foreach statement $statements {
   if {$name in $spares} {
     error "eco_metal: line $number: spare $name is declared twice"
   }
+  if {[dict exists $recorded $name] && [dict get $recorded $name] ne $change_name} {
+    error "eco_metal: line $number: spare $name is recorded as used by the released change [dict get $recorded $name]"
+  }
   lappend spares $name
 }
 
@@ -68,7 +113,10 @@ global_route -start_incremental
 set created {}
 set touched [dict create]
 foreach statement $statements {
-  lassign $statement number keyword name pin net_name
+  lassign $statement number keyword name pin net_name from old_name
+  if {$keyword eq "tie"} {
+    continue
+  }
   if {$keyword eq "net"} {
     if {[$block findNet $name] ne "NULL"} {
       error "eco_metal: line $number: net $name exists already"
@@ -99,6 +147,9 @@ foreach statement $statements {
   set old [$iterm getNet]
   if {$old ne "NULL" && $old eq $net} {
     error "eco_metal: line $number: $name/$pin is on $net_name already"
+  }
+  if {$from eq "from" && ($old eq "NULL" || [$old getName] ne $old_name)} {
+    error "eco_metal: line $number: $name/$pin is on [expr {$old eq "NULL" ? "no net" : [$old getName]}], not on $old_name"
   }
 
   # dont_touch on spares and their tie nets is lifted for the move alone
@@ -152,6 +203,66 @@ foreach name [dict keys $touched] {
 }
 if {[llength $failures] > 0} {
   error "eco_metal: [join $failures {; }]"
+}
+
+# spares taken: no input left on the tie net unless a tie line names it, and a
+# spare flop stitched into a chain (SI and SE off the tie, and the SI pin of
+# another scan flop moved to its QN by the change)
+set ties {}
+foreach statement $statements {
+  lassign $statement number keyword name pin
+  if {$keyword eq "tie"} {
+    if {$name ni $spares} {
+      error "eco_metal: line $number: tie names $name, which is not a declared spare"
+    }
+    lappend ties $name/$pin
+  }
+}
+proc glc_spare_tie_net {block name} {
+  regexp {^(spare_\d+)_} $name -> module
+  return [[[$block findInst ${module}_tie] findITerm L] getNet]
+}
+foreach name $spares {
+  set inst [$block findInst $name]
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set tie_net [glc_spare_tie_net $block $name]
+  foreach pin {SI SE CLK} {
+    if {[[$inst findITerm $pin] getNet] eq $tie_net} {
+      error "eco_metal: spare flop $name has its $pin on the tie net: a flop taken into use joins a chain of its domain"
+    }
+  }
+  set qn [[$inst findITerm QN] getNet]
+  set next {}
+  if {$qn ne "NULL"} {
+    foreach iterm [$qn getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend next [[$iterm getInst] getName]
+      }
+    }
+  }
+  if {[llength $next] != 1} {
+    error "eco_metal: spare flop $name drives [llength $next] SI pins, and a flop taken into use feeds the next flop of its chain"
+  }
+  puts "eco_metal: spare flop $name ahead of [lindex $next 0] in its chain"
+}
+foreach name $spares {
+  set inst [$block findInst $name]
+  set tie_net [glc_spare_tie_net $block $name]
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set on_tie [expr {[$iterm getNet] eq $tie_net}]
+    if {$on_tie && "$name/$pin" ni $ties} {
+      error "eco_metal: spare $name input $pin is left on the tie net and no tie line names it"
+    }
+    if {!$on_tie && "$name/$pin" in $ties} {
+      error "eco_metal: spare $name input $pin is named by a tie line but connected"
+    }
+  }
 }
 
 # nets of pins that an earlier route found without access (eco_metal_route.sh)

@@ -17,11 +17,13 @@ root=$3
 change=$4
 shift 4
 access=$results/5_1_eco_access.txt
+# the change's name, for the record of spares that released changes took
+name=$(basename "$(dirname "$change")"); name=${name#eco_}
 known=$(dirname "$change")/access.txt
 if [ -f "$known" ]; then cp "$known" "$access"; else : > "$access"; fi
 for attempt in 1 2 3 4; do
   "$@" run RUN_SCRIPT=$root/flow/scripts/eco_metal_apply.tcl RUN_LOG_NAME_STEM=5_1_eco_apply \
-    GLC_ECO_CHANGE=$change GLC_ECO_ACCESS=$access || exit 1
+    GLC_ECO_CHANGE=$change GLC_ECO_ACCESS=$access GLC_ECO_USED=$root/eco/spares_used.txt GLC_ECO_NAME=$name || exit 1
   if "$@" PRE_DETAIL_ROUTE_TCL=$root/flow/scripts/eco_metal_route_pre.tcl do-5_2_route; then
     echo "eco_metal_route: route $attempt ended, $(wc -l < "$access") nets unwired for pin access"
     exit 0

@@ -7,16 +7,15 @@ spare_K and spare_L.
 """
 
 import argparse
-import gzip
 import math
-import os
-import re
 import sys
 from pathlib import Path
 
 import odb
 
-LIBERTY_DIR = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lib/NLDM"
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent.parent.parent / "scripts"))
+from eco_map import (LIBERTY_DIR, Design, base_name, centroid, change_text, file_hash, free_modules,  # noqa: E402
+                     liberty_functions, nearest, recorded_used, truth_tables)
 
 # anchors, by their names in the synthesised netlist
 # Bit 36 of the shadow and of the snapshot is triangles_sent[31] of the packed counter struct.
@@ -32,162 +31,6 @@ RING_CLOCK_PORT = "ring_clk"
 # spare cells of the two modules: K holds the register, L the read path
 FLAG_KINDS = ["dff", "nor2", "nand2", "xor2", "ao22", "aoi21"]
 READ_KINDS = ["nor2", "nand2", "oai21", "aoi21", "ao22"]
-
-SEQUENTIAL = re.compile(r"^(SDF|DFF|ICG|DHL|DLL|ASYNC)")
-
-
-def base_name(master):
-    return master.split("_ASAP7")[0]
-
-
-def liberty_functions(directory):
-    functions = {}
-    files = sorted(directory.glob("asap7sc7p5t_*_RVT_TT_*.lib*"))
-    if not files:
-        sys.exit(f"map: no ASAP7 Liberty files in {directory}")
-    for path in files:
-        opener = gzip.open if path.suffix == ".gz" else open
-        cell = pin = None
-        with opener(path, "rt") as handle:
-            for line in handle:
-                match = re.match(r"\s*(cell|pin)\s*\(\s*\"?(\w+)|\s*(function)\s*:\s*\"([^\"]*)\"", line)
-                if not match:
-                    continue
-                key, value = (match.group(1), match.group(2)) if match.group(1) else (match.group(3), match.group(4))
-                if key == "cell":
-                    cell = base_name(value.strip())
-                elif key == "pin":
-                    pin = value.strip()
-                elif cell and pin:
-                    functions[(cell, pin)] = value.strip()
-    return functions
-
-
-class Design:
-    """Connectivity and places of one database, with pin moves laid over it."""
-
-    def __init__(self, block, functions):
-        self.functions = functions
-        self.dbu = block.getDbUnitsPerMicron()
-        self.insts = {}
-        self.places = {}
-        for inst in block.getInsts():
-            pins = {}
-            for iterm in inst.getITerms():
-                mterm = iterm.getMTerm()
-                if mterm.getSigType() in ("POWER", "GROUND"):
-                    continue
-                net = iterm.getNet()
-                pins[mterm.getName()] = (net.getName() if net else None, iterm.isOutputSignal())
-            name = inst.getName().replace("\\", "")
-            self.insts[name] = (inst.getMaster().getName(), pins)
-            box = inst.getBBox()
-            self.places[name] = ((box.xMin() + box.xMax()) / 2 / self.dbu, (box.yMin() + box.yMax()) / 2 / self.dbu)
-        self.ports = {}
-        for bterm in block.getBTerms():
-            net = bterm.getNet()
-            if net:
-                self.ports[net.getName()] = bterm.getName()
-        self.index()
-
-    def index(self):
-        self.driver = {}
-        self.loads = {}
-        for name, (master, pins) in self.insts.items():
-            for pin, (net, output) in pins.items():
-                if net is None:
-                    continue
-                if output:
-                    self.driver[net] = (name, pin)
-                else:
-                    self.loads.setdefault(net, []).append((name, pin))
-
-    def net(self, inst, pin):
-        if inst not in self.insts:
-            sys.exit(f"map: no instance {inst} in the database")
-        return self.insts[inst][1][pin][0]
-
-    def connect(self, inst, pin, net):
-        output = self.insts[inst][1][pin][1]
-        self.insts[inst][1][pin] = (net, output)
-
-    def combinational(self, inst):
-        master = self.insts[inst][0]
-        return not SEQUENTIAL.match(master) and (base_name(master), "Y") in self.functions
-
-    def distance(self, point, net):
-        places = [self.places[name] for name, _ in self.loads.get(net, [])]
-        if net in self.driver:
-            places.append(self.places[self.driver[net][0]])
-        return min(math.dist(point, place) for place in places) if places else math.inf
-
-    def evaluate(self, net, leaves, memo, depth=16):
-        """Truth table of net over the leaf nets, or None when its cone leaves them."""
-        if net in leaves:
-            return leaves[net]
-        if net in memo:
-            return memo[net]
-        memo[net] = None
-        if net not in self.driver or depth == 0:
-            return None
-        inst, pin = self.driver[net]
-        master, pins = self.insts[inst]
-        function = self.functions.get((base_name(master), pin))
-        if SEQUENTIAL.match(master) or function is None:
-            return None
-        full = leaves["#full"]
-        values = {}
-        for name in set(re.findall(r"[A-Za-z_]\w*", function)):
-            value = self.evaluate(pins[name][0], leaves, memo, depth - 1) if name in pins else None
-            if value is None:
-                return None
-            values[name] = value
-        expression = re.sub(r"[A-Za-z_]\w*", lambda m: f"v['{m.group(0)}']", function)
-        expression = expression.replace("!", "~").replace("*", "&").replace("+", "|")
-        memo[net] = eval(expression, {}, {"v": values}) & full
-        return memo[net]
-
-    def search(self, seeds, leaves, target, depth):
-        """Nets within depth gates after the seeds whose function is the target."""
-        found = []
-        frontier = list(seeds)
-        seen = set()
-        memo = {}
-        for _ in range(depth + 1):
-            following = []
-            for net in frontier:
-                if net is None or net in seen:
-                    continue
-                seen.add(net)
-                if self.evaluate(net, leaves, memo) == target:
-                    found.append(net)
-                for inst, _ in self.loads.get(net, []):
-                    if self.combinational(inst):
-                        following += [out for out, output in self.insts[inst][1].values() if output]
-            frontier = following
-        return found
-
-
-def truth_tables(names):
-    """Exhaustive patterns, bit j of leaf i being bit i of j."""
-    size = 1 << len(names)
-    full = (1 << size) - 1
-    leaves = {"#full": full}
-    for position, name in enumerate(names):
-        half = 1 << position
-        unit = ((1 << half) - 1) << half
-        leaves[name] = unit * (full // ((1 << (2 * half)) - 1))
-    return leaves
-
-
-def nearest(design, candidates, point, what):
-    if not candidates:
-        sys.exit(f"map: no net in the database carries {what}")
-    return min(candidates, key=lambda net: (design.distance(point, net), net))
-
-
-def centroid(points):
-    return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
 
 
 def ring_chain(design):
@@ -224,28 +67,6 @@ def clock_root(design, net):
     return None
 
 
-def free_modules(design, kinds):
-    modules = {}
-    for name in design.insts:
-        match = re.fullmatch(r"spare_(\d+)_(\w+)", name)
-        if match:
-            modules.setdefault(int(match.group(1)), {})[match.group(2)] = name
-    free = {}
-    for number, cells in modules.items():
-        tie = design.insts[cells["tie"]][1].get("L", (None, True))[0] if "tie" in cells else None
-        usable = all(kind in cells for kind in kinds)
-        for kind in kinds:
-            if not usable:
-                break
-            for net, output in design.insts[cells[kind]][1].values():
-                if (output and net is not None) or (not output and net != tie):
-                    usable = False
-        if usable:
-            free[number] = design.places[cells["dff"]] if "dff" in cells else centroid(
-                [design.places[cell] for cell in cells.values()])
-    return free
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--db", required=True, type=Path)
@@ -269,8 +90,9 @@ def main():
     # modules
     flag_point = centroid([design.places[name] for name in (SHADOW_TOP, SNAPSHOT_TOP, ACKNOWLEDGE, REQUEST, CORE_RESET)])
     read_point = design.places[READ_BIT]
-    flag_modules = {} if args.placeholders else free_modules(design, FLAG_KINDS)
-    read_modules = {} if args.placeholders else free_modules(design, READ_KINDS)
+    used = recorded_used(change="trial")
+    flag_modules = {} if args.placeholders else free_modules(design, FLAG_KINDS, exclude=used)
+    read_modules = {} if args.placeholders else free_modules(design, READ_KINDS, exclude=used)
     pairs = [(math.dist(flag_modules[flag], flag_point) + math.dist(read_modules[read], read_point), flag, read)
              for flag in flag_modules for read in read_modules if read != flag]
     if args.placeholders or not pairs:
@@ -367,7 +189,7 @@ def main():
         ("scan, between the neighbour and the flop before it", [
             (k + "dff", "SI", neighbour_scan),
             (k + "dff", "SE", scan_enable),
-            (neighbour, "SI", "eco_triangles_sent_high_n"),
+            (neighbour, "SI", "eco_triangles_sent_high_n", neighbour_scan),
         ]),
         ("read of register 0x03 into read data bit 0", [
             (k + "aoi21", "A1", bits[34]),
@@ -393,14 +215,14 @@ def main():
             (l + "ao22", "B1", read_data),
             (l + "ao22", "B2", read_data),
             (l + "ao22", "Y", "eco_read_data0"),
-            (READ_BIT, "D", "eco_read_data0"),
+            (READ_BIT, "D", "eco_read_data0", read_data),
         ]),
     ]
 
     # the change laid over the database and simulated
     if flag_module != "K":
         for _, group in connections:
-            for inst, pin, net in group:
+            for inst, pin, net, *_ in group:
                 design.connect(inst, pin, net)
         design.index()
         high_n = "eco_triangles_sent_high_n"
@@ -423,21 +245,16 @@ def main():
         print(f"map: simulated with the change: next state and read data bit 0 as specified, ring chain of {len(shifted)} flops",
               file=sys.stderr)
 
-    lines = [
-        f"# TRIANGLES_SENT_HIGH (ring register 0x03), bit 32 of the triangle count, in spares",
-        f"# generated by tests/cases/eco_trial/map.py from {args.db.name}"
+    header = [
+        "TRIANGLES_SENT_HIGH (ring register 0x03), bit 32 of the triangle count, in spares",
+        f"generated by tests/cases/eco_trial/map.py from {args.db.name}"
         + (", modules to be chosen on the base with spares" if flag_module == "K" else ""),
-        f"# ring chain neighbour {neighbour.replace('[', chr(92) + '[').replace(']', chr(92) + ']')}, leaf clock {clock}",
-        "",
+        f"ring chain neighbour {neighbour.replace('[', chr(92) + '[').replace(']', chr(92) + ']')}, leaf clock {clock}",
     ]
-    lines += [f"spare {k}{kind}" for kind in FLAG_KINDS] + [f"spare {l}{kind}" for kind in READ_KINDS] + [""]
-    lines += [f"net {name:34s} # {meaning}" for name, meaning in new_nets.items()]
-    for title, group in connections:
-        lines += ["", f"# {title}"]
-        for inst, pin, net in group:
-            name = inst if inst.startswith("spare_") else inst.replace("[", "\\[").replace("]", "\\]")
-            lines.append(f"connect {name} {pin} {net}")
-    text = "\n".join(lines) + "\n"
+    spares = [f"{k}{kind}" for kind in FLAG_KINDS] + [f"{l}{kind}" for kind in READ_KINDS]
+    # K's AO22 is an AND2: its B inputs stay low on the module's tie net
+    ties = [(k + "ao22", "B1"), (k + "ao22", "B2")]
+    text = change_text(header, file_hash(args.db), spares, new_nets, connections, ties)
     if args.out:
         args.out.write_text(text)
     sys.stdout.write(text)
