@@ -416,10 +416,16 @@ the bench names them.
          ``ring_out_data[0]`` after reset. No four-state run on the ECO netlist
          would show it.
      - serious
-     - Partly done: ``make eco-metal-checks`` runs the scan shift, the four-state
-       reset and the spare check with ``--allow-used`` on a change's result. The
-       chain checks still call a spare unused by its tied clock, and ``make signoff``
-       builds no ECO, since the trial is not part of the release. Open.
+     - Done for release 1.3: ``make signoff`` builds the released change
+       (``eco/decode_hold``) and runs the scan shift, the four-state reset and the
+       spare check (``--used eco/spares_used.txt``: recorded spares must be in use,
+       every other spare tied) on its layout. The scan shift check, the floorplan
+       check and CI's placement check call a spare flop unused only when every input
+       is tied and its ``QN`` drives nothing. The apply step stops on a used spare
+       flop without its scan lines and on a used spare's input left on the tie
+       without a ``tie`` line (``make eco-change-cases``: ``missing_scan``,
+       ``tie_left``); CI's clock-pin test fails on a spare flop in use with a tied
+       clock and on an unclocked register (``make ci-check-cases``).
      - bad copies of ``eco_trial/change.eco`` without the scan lines, without
        the CLK line and with ``spare_K_ao22 A1`` on the tie; each must fail its
        check
@@ -490,9 +496,11 @@ the bench names them.
        spare is therefore infeasible. The trial sits in the 5 ns ring domain and
        does not show this.
      - moderate
-     - Stated in the specification (Spare cells): about 150 ps of setup slack for a
-       fix of three or four x1 gates at SS, always there in the ring domain. No core-
-       domain trial was run. Open.
+     - Done for release 1.3: the change ``eco/decode_hold`` is a core-domain fix in
+       five spares of module 53. The register's cone was read at SS before choosing
+       (``eco/decode_hold/README.rst``): the term goes in after the compare, where the
+       keep select has +501.8 ps and bit 4 +262.4 ps on r16. Figures after the change
+       are in ``doc/release_1.3.rst``.
      - a core-domain trial (for example an enable term on a decoder counter)
        through ``eco-metal`` and sign-off timing at SS
    * - E9
@@ -508,9 +516,11 @@ the bench names them.
        give only module ``BUFx2`` cells of 11 to 16 ps at FF.
        ``eco_metal_timing.tcl`` prints figures in the flow mode and never fails.
      - moderate
-     - Open. The trial takes its flop's clock from the leaf net of its chain
-       neighbour, and sign-off times hold and the clock slew of the result. The stage
-       does not stop on its own timing.
+     - Done: the stage times the base and its result by itself, each corner (SS,
+       TT, FF) in each mode in a session of its own, and stops on negative setup at
+       SS or hold under +6 ps at any corner (``flow/scripts/eco_metal_timing.sh``).
+       A used spare flop still can't get more hold delay than a module's ``BUFx2``
+       and ``HB4`` give; release 1.3 takes no flop.
      - the core-domain trial of E8; sign-off hold at FF and the clocks check
    * - E10
      - ``eco_trial`` will fail crossings and may fail equivalence. The flop reads
@@ -535,9 +545,11 @@ the bench names them.
        for the ECO's own targets. The trial's sign-off would run only benches
        that "cannot observe the change" (trial README).
      - moderate
-     - Open. ``tb.patch`` (a directed check in the ring node's unit bench) is applied
-       and run by hand only; the trial's sign-off runs the top-level bench, which
-       cannot reach bit 32 of the count.
+     - Done for release 1.3: the change is in ``rtl/``, and its directed test is in
+       the top-level bench (``decode_hold``, in the ``decode_edge`` run), which the
+       release's sign-off runs; it fails on release 1.2's RTL and passes on the new.
+       ``make term-mutants`` kills six mutants of the new term in CI. For the trial,
+       ``tb.patch`` is still run by hand only.
      - the ECO's bench run: base RTL fails (5 errors on register 3, as the
        README states), patched RTL passes
    * - E12
@@ -555,8 +567,14 @@ the bench names them.
        - A second ECO starts from the base, and ``map.py`` then picks modules
          that the first ECO already uses.
      - moderate
-     - Open. The change file names the base's nets, and ``map.py`` regenerates it on
-       a new base; no hash of the base is checked.
+     - Done: a change file names its base by the SHA-256 of ``6_final.odb`` and each
+       moved pin of a base cell by the net it leaves, and the apply step stops on
+       either mismatch (``make eco-change-cases``: ``wrong_base``, ``no_base``,
+       ``wrong_from``). The ECO stage first holds the base to release 1.2's
+       (``make base-check``, ``base/v1_2.manifest``). ``eco/spares_used.txt``
+       records the spares that released changes took; the map scripts skip them and
+       the apply step refuses them to another change (``recorded_used``). The
+       released views are rebuilt from the changed layout under ``[[rebuilt]]``.
      - ``eco-change-cases`` with a wrong "from" net and a wrong base hash
    * - E13
      - The port hold stage buffers one endpoint per port and measures only the

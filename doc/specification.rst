@@ -898,8 +898,11 @@ a chain through them would need their clocks on the tree. A fix that takes a spa
 flop also stitches it into a chain of its domain in metal: its ``SI`` goes to the net
 that fed the next flop's ``SI``, that flop's ``SI`` goes to the spare's ``QN``, and its
 ``SE`` to the chain's scan enable net. Every functional register, a fix's included,
-is then on a chain, and the block keeps its 17 chains. The scan stitch, the
-floorplan check and the scan shift check leave out spare flops whose clock is tied.
+is then on a chain, and the block keeps its 17 chains. The scan stitch leaves out
+every spare flop (it runs before any change). The floorplan check, the scan shift
+check and CI's placement check leave out only unused spare flops, whose every input
+is on a tie cell and whose ``QN`` drives nothing; a spare flop with its clock tied but
+any input or its output in use is a register that must be clocked and chained.
 
 Rules, area and report
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -928,46 +931,85 @@ Metal-only changes
 
 A fix made after the base layers are frozen changes metal and vias only. It is
 made on the base's final database from ``make final``, which the change reads and
-never writes. A production fix lives in ``eco/NAME/``, and the trial of the stage
-in ``tests/cases/eco_trial/``, each as two files:
+never writes. The base layers are release 1.2's: the flow builds them from release
+1.2's RTL, kept in ``base/rtl``, while ``rtl/`` holds the product's function. A
+production fix lives in ``eco/NAME/``, and the trial of the stage in
+``tests/cases/eco_trial/``, each with these files:
 
 ==============  ================================================================
 file            contents
 ==============  ================================================================
-``rtl.patch``   the RTL change as a patch of ``rtl/`` for ``patch -p1``, empty when
-                the function does not change
-``change.eco``  the netlist edit, one statement a line, ``#`` starting a comment
+``rtl.patch``   the RTL change as a patch of the base's RTL (``base/rtl``, as
+                ``rtl/``) for ``patch -p1``, empty when the function does not change
+``change.eco``  the netlist edit, one statement a line, ``#`` starting a comment,
+                written by the change's own script (``map.py``)
+``timing.txt``  optional: pins whose worst paths the stage reports before and after
 ==============  ================================================================
 
-============================  ======================================================
-statement                     meaning
-============================  ======================================================
-``spare INSTANCE``            the change takes this spare cell; only declared spares
-                              may be connected, and each must be free (every input on
-                              its module's tie net, no net on its outputs)
-``net NAME``                  a new signal net
-``connect INSTANCE PIN NET``  the pin leaves its net and joins NET, an existing net
-                              or one made by ``net``
-============================  ======================================================
+======================================  ============================================
+statement                               meaning
+======================================  ============================================
+``base SHA256``                         the SHA-256 of the base's ``6_final.odb``
+                                        that the file was generated on, exactly once
+``spare INSTANCE``                      the change takes this spare cell; only
+                                        declared spares may be connected, and each
+                                        must be free (every input on its module's tie
+                                        net, no net on its outputs)
+``net NAME``                            a new signal net
+``connect INSTANCE PIN NET``            the pin leaves its net and joins NET, an
+                                        existing net or one made by ``net``
+``connect INSTANCE PIN NET from OLD``   as above, and the pin must be on OLD in the
+                                        base (written for every pin of a base cell)
+``tie INSTANCE PIN``                    an input of a declared spare that stays on
+                                        its module's tie net, low, on purpose
+======================================  ============================================
 
-No cell is added, removed, moved or resized. The apply step stops on an unknown
-instance, pin or net, on a spare that is not declared or already in use, on a
-touched net without exactly one driver, on a new net without a driver or a load,
-and on a pin of a trunk net. ``make eco-change-cases`` shows it stopping on each
-bad change file in ``tests/cases/eco_change_bad/``.
+No cell is added, removed, moved or resized. The apply step stops on a change file
+whose base hash is not the base's, on an unknown instance, pin or net, on a spare
+that is not declared, already in use, or recorded in ``eco/spares_used.txt`` for
+another released change, on a pin that is not on its ``from`` net, on a touched net
+without exactly one driver, on a new net without a driver or a load, and on a pin of
+a trunk net. It also stops on a spare taken into use with an input left on the tie
+net that no ``tie`` line names, and on a spare flop that is not stitched into a
+chain (its ``SI``, ``SE`` or ``CLK`` on the tie, or its ``QN`` not feeding exactly
+one ``SI``). ``make eco-change-cases`` shows it stopping on each bad change file in
+``tests/cases/eco_change_bad/``.
+
+``eco/spares_used.txt`` records the spares that released changes took, one
+``CHANGE SPARE`` a line. The map scripts (``scripts/eco_map.py``) pick only from the
+others, the apply step refuses them to any other change, and the release's spare
+check (``make spares`` with ``--used``) holds each recorded spare to being in use and
+every other spare to its tie.
 
 ``make eco-metal ECO=DIR`` builds the base if needed and runs two stages in the
 flow variant ``eco_NAME``, each rerun only when the hash of its inputs changes.
-The first copies ``rtl/`` to ``build/eco/NAME/rtl``, applies the patch there and
+The first copies the base's RTL to ``build/eco/NAME/rtl``, applies the patch there and
 synthesises the copy with the base's settings, so that its netlist is the new
 function's, and writes ``build/eco/NAME/design.json`` with the patched files. The
-second copies the base's final database, SDC and SPEF, times the base, makes the
-change (``flow/scripts/eco_metal_apply.tcl``), takes the wiring off every net that
+second first holds the base to release 1.2's (``make base-check``, below) and stops
+when it differs. It then copies the base's final database, SDC and SPEF, times the
+base, makes the change (``flow/scripts/eco_metal_apply.tcl``), takes the wiring off every net that
 gains or loses a pin, routes those nets globally, takes the fill out and hands the
 database to the flow's own route step. Every other net keeps its wiring, the trunk
 its FIXED wiring, and the route step's hook restores the spine obstructions and
 stops on any other net without wiring. The flow's fill, final report and GDS steps
 follow as in the base, and the result is timed again.
+
+The stage times the base before and the result after the change by itself
+(``flow/scripts/eco_metal_timing.sh``): each corner (SS, TT, FF) in each mode
+(``func``, ``shift``) in an OpenSTA session of its own, on the extracted SPEF, with
+the points of ``timing.txt``. It stops on negative setup at SS or hold under +6 ps at
+any corner, in either mode. Sign-off remains the judge of timing; the stage's figures
+are its own check.
+
+``make base-check`` (``scripts/base_check.py``) holds the base to
+``base/v1_2.manifest``, written once from the v1.2 tag and its build (run r16): the
+SHA-256 of every file that a base stage reads (``base/rtl`` standing for release
+1.2's ``rtl/``), the thread count and the excluded cells that the stage stamps hash,
+the versions of OpenROAD and Yosys, and the SHA-256 of the final database, netlist
+and GDS (the GDS with its library and structure dates set to zero). A stamp hashes
+the checkout's paths as well, so the manifest, not the stamps, is what is compared
+across checkouts.
 
 The route step is the flow's own, because a detailed route inside a hand-made
 session left 34,015 routing violations on this block (runs r4 and r5). The router
@@ -999,6 +1041,15 @@ grid's V7, M8, V8 and M9, and the change may route on M1 to M7. A change that ta
 a spare flop adds a clock sink and a register, so it has a configuration of its
 own that lists the flop under ``except`` with its reason and adds what its
 crossings need (``signoff/glc_eco_trial.toml`` for the trial).
+
+Release 1.3 is the first released change: ``eco/decode_hold`` holds ``DECODE_CYCLES``
+while ``counter_enable`` is 0 (interface, Ring node, Registers). ``base/rtl`` with its
+``rtl.patch`` is ``rtl/`` byte for byte (``make product-patch`` writes the patch and
+``make product-patch-check`` compares the ECO's copy). ``make signoff`` builds the
+base, runs the ECO stage on it, builds the views from the changed layout and signs
+it off with ``signoff/glc_eco_decode_hold.toml``, which freezes the base as above and
+holds the committed views equal to the rebuilt ones. The change takes five gates of
+spare module 53 and no flop (``eco/decode_hold/README.rst``).
 
 Timing budget
 -------------

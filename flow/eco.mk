@@ -28,6 +28,8 @@ endef
 # the change on a copy of the base, routed by the flow's own route step
 # Only the layout files of the variant are cleared: its synthesis results
 # (1_*) are the ECO's netlist.
+# The stage first holds the base to release 1.2's (base-check); a base that
+# differs stops it. The change file names the base's hash as well.
 # The apply step writes the copy with the change made as the route step's
 # input (5_1_grt.odb). The route step's hook then puts back the spine
 # obstructions and refuses a database in which any other net lacks wiring.
@@ -37,7 +39,8 @@ endef
 # compared with the base, checked against the manufacturability rules and timed.
 GLC_ECO_METAL_INPUTS = $(GLC_STAMPS)/final $(GLC_STAMPS)/$(GLC_ECO_VARIANT)_synth $(GLC_ECO_DIR)/change.eco \
   $(wildcard $(GLC_ECO_DIR)/access.txt) \
-  $(wildcard $(GLC_ECO_DIR)/timing.txt) $(GLC_ROOT)/eco/spares_used.txt \
+  $(wildcard $(GLC_ECO_DIR)/timing.txt) $(GLC_ROOT)/eco/spares_used.txt $(GLC_ROOT)/base/v1_2.manifest \
+  $(GLC_ROOT)/scripts/base_check.py \
   $(addprefix $(GLC_SCRIPTS)/,eco_metal_apply.tcl eco_metal_route.sh eco_metal_route_pre.tcl eco_metal_fill.py eco_metal_timing.tcl \
   eco_metal_timing.sh view_libraries.tcl rules.tcl \
   release_tracks.tcl final_pre.tcl abstract.py) \
@@ -48,11 +51,12 @@ define glc_eco_metal
 rm -rf $(GLC_ECO_RESULTS)/5_* $(GLC_ECO_RESULTS)/6_* $(GLC_ECO_LOGS)/5_* $(GLC_ECO_LOGS)/6_* \
   $(GLC_ECO_LOGS)/eco_metal.log $(GLC_ECO_BUILD)/checks && \
 mkdir -p $(GLC_ECO_RESULTS) $(GLC_ECO_LOGS) $(GLC_ECO_BUILD)/checks && \
-{ cp $(GLC_RESULTS)/6_final.odb $(GLC_ECO_RESULTS)/5_0_eco_base.odb && \
+{ $(GLC_BASE_CHECK) && \
+  cp $(GLC_RESULTS)/6_final.odb $(GLC_ECO_RESULTS)/5_0_eco_base.odb && \
   cp $(GLC_RESULTS)/6_final.sdc $(GLC_ECO_RESULTS)/5_0_eco_base.sdc && \
   cp $(GLC_RESULTS)/6_final.spef $(GLC_ECO_RESULTS)/5_0_eco_base.spef && \
   cp $(GLC_RESULTS)/6_final.sdc $(GLC_ECO_RESULTS)/5_1_grt.sdc && \
-  $(GLC_SCRIPTS)/eco_metal_timing.sh before $(GLC_ECO_RESULTS)/5_0_eco_base.odb $(GLC_SDC_USED) $(GLC_ECO_LOGS) \
+  FLOW_HOME=$(FLOW_HOME) $(GLC_SCRIPTS)/eco_metal_timing.sh before $(GLC_ECO_RESULTS)/5_0_eco_base.odb $(GLC_SDC_USED) $(GLC_ECO_LOGS) \
     "$(wildcard $(GLC_ECO_DIR)/timing.txt)" > $(GLC_ECO_LOGS)/eco_timing_before.txt && \
   $(GLC_SCRIPTS)/eco_metal_route.sh $(GLC_ECO_RESULTS) $(GLC_ECO_LOGS) $(GLC_ROOT) $(GLC_ECO_DIR)/change.eco \
     $(GLC_ECO_ORFS) && \
@@ -60,7 +64,7 @@ mkdir -p $(GLC_ECO_RESULTS) $(GLC_ECO_LOGS) $(GLC_ECO_BUILD)/checks && \
   $(GLC_ECO_ORFS) run RUN_SCRIPT=$(GLC_SCRIPTS)/eco_metal_fill.py RUN_LOG_NAME_STEM=5_3_eco_fill \
     GLC_ECO_BASE=$(GLC_RESULTS)/6_final.odb && \
   $(GLC_ECO_ORFS) do-5_route do-5_route.sdc do-finish do-gds && \
-  $(GLC_SCRIPTS)/eco_metal_timing.sh after $(GLC_ECO_RESULTS)/6_final.odb $(GLC_SDC_USED) $(GLC_ECO_LOGS) \
+  FLOW_HOME=$(FLOW_HOME) $(GLC_SCRIPTS)/eco_metal_timing.sh after $(GLC_ECO_RESULTS)/6_final.odb $(GLC_SDC_USED) $(GLC_ECO_LOGS) \
     "$(wildcard $(GLC_ECO_DIR)/timing.txt)" --check > $(GLC_ECO_LOGS)/eco_timing_after.txt && \
   $(GLC_ECO_PYTHON) $(GLC_ROOT)/scripts/eco_wiring_compare.py --base $(GLC_RESULTS)/6_final.odb \
     --eco $(GLC_ECO_RESULTS)/6_final.odb --rerouted $(GLC_ECO_RESULTS)/5_1_eco_rerouted.txt \
@@ -76,7 +80,7 @@ endef
 
 # what the stage did, from its logs
 define glc_eco_summary
-cd $(GLC_ECO_LOGS) && grep -h "^eco_metal" 5_1_eco_apply.log 5_2_route.log eco_metal.log && \
+cd $(GLC_ECO_LOGS) && grep -h "^base_check" eco_metal.log && grep -h "^eco_metal" 5_1_eco_apply.log 5_2_route.log eco_metal.log && \
 grep -h -E "Number of violations|^Took [0-9]+ seconds: detailed_route" 5_2_route.log && \
 grep -h -v ": point" eco_timing_before.txt eco_timing_after.txt && \
 grep -h -E "^(result|counts|  [a-z].*  +[0-9]+$$)" $(GLC_ECO_BUILD)/checks/rule_check.rpt && \
@@ -169,3 +173,10 @@ product-patch:
 product-patch-check:
 	diff -r $(GLC_ROOT)/build/eco/decode_hold/rtl $(GLC_ROOT)/rtl
 	@echo "product-patch-check: the ECO's patched RTL is rtl/"
+
+# the record of used spares lists exactly the spares of the released change file
+.PHONY: spares-used-check
+spares-used-check:
+	diff <(sed -n 's/^spare //p' $(GLC_PRODUCT_ECO)/change.eco | sort) \
+	  <(awk '!/^#/ && $$1 == "decode_hold" { print $$2 }' $(GLC_ROOT)/eco/spares_used.txt | sort)
+	@echo "spares-used-check: eco/spares_used.txt lists the spares of eco/decode_hold/change.eco"

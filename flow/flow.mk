@@ -202,3 +202,23 @@ ci-check-cases:
 	    echo "ci-check-cases: $$case failed as it must"; \
 	  fi; \
 	done; exit $$status
+
+# the base layers against release 1.2's (scripts/base_check.py): every file a
+# base stage reads, the settings its stamps hash, the tools, and the final
+# database, netlist and GDS, against base/v1_2.manifest. The ECO stage runs it
+# first, and a base that differs stops it.
+GLC_BASE_INPUT_FILES = $(filter-out $(GLC_STAMPS)/%,$(sort $(GLC_SYNTH_INPUTS) $(GLC_FLOORPLAN_INPUTS) \
+  $(GLC_GLOBAL_PLACE_INPUTS) $(GLC_PLACE_INPUTS) $(GLC_CTS_INPUTS) $(GLC_GRT_INPUTS) $(GLC_TRUNK_INPUTS) \
+  $(GLC_PORT_HOLD_INPUTS) $(GLC_ROUTE_INPUTS) $(GLC_ECO_INPUTS) $(GLC_ENDS_INPUTS) $(GLC_FINAL_INPUTS)))
+GLC_BASE_SETTINGS = --setting NUM_CORES=$(NUM_CORES) --setting 'DONT_USE_CELLS=$(GLC_DONT_USE)'
+GLC_BASE_CHECK = $(PYTHON) $(GLC_ROOT)/scripts/base_check.py check --manifest $(GLC_ROOT)/base/v1_2.manifest \
+  --results $(GLC_RESULTS) $(GLC_BASE_SETTINGS) --inputs $(GLC_BASE_INPUT_FILES)
+
+.PHONY: base-check base-manifest
+base-check: final
+	$(GLC_BASE_CHECK)
+
+# written once, from the v1.2 tag and a build of it (GLC_WORK of that build)
+base-manifest:
+	$(PYTHON) $(GLC_ROOT)/scripts/base_check.py write --manifest $(GLC_ROOT)/base/v1_2.manifest --tag v1.2 \
+	  --results $(GLC_RESULTS) $(GLC_BASE_SETTINGS) --inputs $(GLC_BASE_INPUT_FILES)

@@ -30,6 +30,7 @@ STACK = (1003, 0)
 LABEL = (1004, 0)
 SPARE = (1005, 0)
 REACH = (1006, 0)
+USED = (1007, 0)
 MARKER_OFFSET = 2000
 
 BACKGROUND = "#101418"
@@ -41,6 +42,7 @@ CELL_FILL = 0x343c47
 STACK_COLOUR = 0x8a8f98
 SPARE_COLOUR = 0xffe119
 REACH_COLOUR = 0x6fc8d8
+USED_COLOUR = 0xe6194b
 
 # routing colours, bottom layer first
 COLOURS = {
@@ -311,6 +313,7 @@ def read_spare_shapes(path):
     limit = None
     macros = []
     modules = {}
+    used = []
     with open(path) as handle:
         lines = [(number, line.split()) for number, line in enumerate(handle, 1) if line.strip()]
     if not lines:
@@ -323,8 +326,11 @@ def read_spare_shapes(path):
                 limit = float(fields[1])
             elif fields[0] == "macro" and len(fields) == 6:
                 macros.append(db.DBox(*(float(v) for v in fields[1:5])))
-            elif fields[0] == "spare" and len(fields) == 7:
-                modules.setdefault(int(fields[5]), []).append(db.DBox(*(float(v) for v in fields[1:5])))
+            elif fields[0] == "spare" and (len(fields) == 7 or (len(fields) == 8 and fields[7] == "used")):
+                box = db.DBox(*(float(v) for v in fields[1:5]))
+                modules.setdefault(int(fields[5]), []).append(box)
+                if len(fields) == 8:
+                    used.append(box)
             else:
                 raise ValueError(fields[0])
         except ValueError:
@@ -333,11 +339,11 @@ def read_spare_shapes(path):
         raise InputError(f"{path} gives no die area or no distance limit")
     if not modules:
         raise InputError(f"{path} holds no spare cell")
-    return die, limit, macros, modules
+    return die, limit, macros, modules, used
 
 
 def spare_picture(args):
-    die, limit, macros, modules = read_spare_shapes(args.shapes)
+    die, limit, macros, modules, used = read_spare_shapes(args.shapes)
     layout = db.Layout()
     layout.dbu = 0.00025
     top = layout.create_cell("glc_spares")
@@ -362,6 +368,11 @@ def spare_picture(args):
     reach = reach.merged() & area
     top.shapes(layout.layer(*SPARE)).insert(marker.merged())
     top.shapes(layout.layer(*REACH)).insert(reach)
+    # spares that released changes took, drawn over their modules
+    taken = db.Region()
+    for box in used:
+        taken.insert(box.enlarged(args.marker, args.marker).to_itype(layout.dbu))
+    top.shapes(layout.layer(*USED)).insert(taken.merged())
     beyond = area - reach
     for box in macros:
         beyond -= db.Region(box.to_itype(layout.dbu))
@@ -370,13 +381,15 @@ def spare_picture(args):
     macro = Style(MACRO, MACRO_FILL, "macros", frame=MACRO_FRAME)
     spare = Style(SPARE, SPARE_COLOUR, "spare modules")
     edge = Style(REACH, REACH_COLOUR, f"{limit:g} um from a module centre", hollow=True)
-    styles = [macro, Style(OUTLINE, OUTLINE_COLOUR, hollow=True), edge, spare]
-    height = render(layout, top, styles, [macro, spare, edge], die, args.out, args.width)
+    taken_style = Style(USED, USED_COLOUR, "spares in use")
+    styles = [macro, Style(OUTLINE, OUTLINE_COLOUR, hollow=True), edge, spare, taken_style]
+    legend = [macro, spare, edge] + ([taken_style] if used else [])
+    height = render(layout, top, styles, legend, die, args.out, args.width)
 
     cells = sum(len(boxes) for boxes in modules.values())
     print(f"spares_picture: {args.out} ({args.width} x {height} px) from {args.shapes}")
     print(f"spares_picture: {len(modules)} modules, {cells} spare cells grown {args.marker:g} um, "
-          f"{len(macros)} macros")
+          f"{len(used)} of them in use, {len(macros)} macros")
     print(f"spares_picture: {beyond_area:.1f} um2 outside the macros is beyond {limit:g} um "
           "of every module centre")
 

@@ -1,9 +1,12 @@
 """Report and check the spare cell modules of a placed or routed glc database.
 
 Run with: openroad -no_init -no_splash -python -exit scripts/spare_check.py [--db DB] [--out REPORT]
-    [--limit UM] [--allow-used] [--shapes FILE]
+    [--limit UM] [--allow-used | --used FILE] [--shapes FILE]
 --allow-used is for the result of a metal-only ECO: a spare whose output drives
 a net is listed as in use, and its inputs and clock are not held to the tie.
+--used FILE is for a released layout: the record of spares that released changes
+took (eco/spares_used.txt, CHANGE SPARE a line). A listed spare must drive a net and
+is listed as in use; every other spare is held to the tie as without an ECO.
 --shapes also writes the boxes that layout_picture.py draws, one per line in um:
   die X0 Y0 X1 Y1
   limit UM
@@ -64,6 +67,7 @@ FAULTS = (
     "input not tied",
     "flop clock not tied",
     "output connected",
+    "recorded spare not in use",
     "no dont_touch",
     "supply pin unconnected",
     "register beyond limit",
@@ -189,7 +193,7 @@ def read_spares(block):
     return modules, outside
 
 
-def check_cells(modules, allow_used, faults):
+def check_cells(modules, allow_used, faults, recorded=None):
     used = []
     tie_nets = {}
     for index in sorted(modules):
@@ -225,7 +229,9 @@ def check_cells(modules, allow_used, faults):
                 net = iterm.getNet()
                 if net is not None and net_loads(net, iterm):
                     driving.append((iterm.getMTerm().getName(), net.getName(), len(net_loads(net, iterm))))
-            if driving and allow_used:
+            if recorded is not None and name in recorded and not driving:
+                faults["recorded spare not in use"].append(f"{name} drives no net")
+            if driving and (allow_used or (recorded is not None and name in recorded)):
                 used.append((name, master, driving))
                 continue
             for pin, net_name, loads in driving:
@@ -315,7 +321,7 @@ def module_centre(cells):
 
 
 # boxes for the picture
-def write_shapes(path, block, modules, limit):
+def write_shapes(path, block, modules, limit, used=()):
     dbu = block.getDbUnitsPerMicron()
 
     def box_text(box):
@@ -328,7 +334,9 @@ def write_shapes(path, block, modules, limit):
     for index in sorted(modules):
         for kind in KINDS:
             if kind in modules[index]:
-                lines.append(f"spare {box_text(modules[index][kind].getBBox())} {index} {kind}")
+                inst = modules[index][kind]
+                lines.append(f"spare {box_text(inst.getBBox())} {index} {kind}"
+                             + (" used" if inst.getName() in used else ""))
     os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -340,7 +348,9 @@ def main():
     parser.add_argument("--db", default=os.path.join(RESULTS, "6_final.odb"))
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "spares", "spares.rpt"))
     parser.add_argument("--limit", type=float, default=LIMIT, help="distance limit in um")
-    parser.add_argument("--allow-used", action="store_true", help="list spares that drive a net as in use")
+    choice = parser.add_mutually_exclusive_group()
+    choice.add_argument("--allow-used", action="store_true", help="list spares that drive a net as in use")
+    choice.add_argument("--used", help="record of the spares that released changes took")
     parser.add_argument("--shapes", help="also write the die, macro and spare boxes for the picture")
     arguments = parser.parse_args()
 
@@ -376,7 +386,20 @@ def main():
         faults["no spare cells"].append(f"no instance named spare_<k>_<kind> among {counted} counted instances")
     for inst in outside:
         faults["name outside the convention"].append(f"{inst.getName()} ({inst.getMaster().getName()})")
-    used, tie_net_count = check_cells(modules, arguments.allow_used, faults)
+    recorded = None
+    if arguments.used:
+        if not os.path.isfile(arguments.used):
+            print(f"spare_check: ERROR no record of used spares at {arguments.used}", file=sys.stderr)
+            return 2
+        recorded = set()
+        for line in open(arguments.used):
+            words = line.split("#")[0].split()
+            if len(words) == 2:
+                recorded.add(words[1])
+            elif words:
+                print(f"spare_check: ERROR {arguments.used}: not 'CHANGE SPARE': {line.strip()}", file=sys.stderr)
+                return 2
+    used, tie_net_count = check_cells(modules, arguments.allow_used, faults, recorded)
 
     centres = {index: module_centre(cells) for index, cells in modules.items()}
     served = {index: {} for index in modules}
@@ -447,7 +470,7 @@ def main():
                      f"beyond {arguments.limit:g} um {len(faults['macro pins beyond limit'])}")
     else:
         lines.append(f"  macro pin groups         {len(measured_groups)}, not measured, the database has no module")
-    if arguments.allow_used:
+    if arguments.allow_used or arguments.used:
         lines.append(f"  spares in use            {len(used)}")
     lines.append("")
 
@@ -491,7 +514,7 @@ def main():
                      f"{point_text(middle, dbu)}" + (f", module {index}" if index is not None else ""))
     lines.append("")
 
-    if arguments.allow_used:
+    if arguments.allow_used or arguments.used:
         lines.append("spares in use")
         if not used:
             lines.append("  none")
@@ -516,7 +539,7 @@ def main():
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     if arguments.shapes:
-        macros = write_shapes(arguments.shapes, block, modules, arguments.limit)
+        macros = write_shapes(arguments.shapes, block, modules, arguments.limit, {name for name, _, _ in used})
 
     print(f"spare_check: {len(modules)} modules, {spares} spare cells, {100.0 * spares / counted:.2f}% of "
           f"{counted} instances")
@@ -527,7 +550,7 @@ def main():
     if group_reaches:
         print(f"spare_check: macro pin group to module worst {microns(max(group_reaches), dbu)} um, "
               f"{len(faults['macro pins beyond limit'])} of {len(measured_groups)} beyond {arguments.limit:g} um")
-    if arguments.allow_used:
+    if arguments.allow_used or arguments.used:
         print(f"spare_check: {len(used)} spares in use")
     for name in failed:
         print(f"spare_check: fault {name} {len(faults[name])}")

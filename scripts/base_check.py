@@ -1,0 +1,160 @@
+"""The base layers against release 1.2's: inputs, settings, tools and results.
+
+Run with:
+  python3 scripts/base_check.py check --manifest base/v1_2.manifest --results DIR \
+      --setting NAME=VALUE ... --inputs FILE ...
+  python3 scripts/base_check.py write --manifest base/v1_2.manifest --results DIR --tag v1.2 \
+      --setting NAME=VALUE ... --inputs FILE ...
+
+A stage's stamp hashes its inputs together with the checkout's paths, so stamps can't
+be compared across checkouts. The manifest holds instead, for the base's build:
+  input PATH SHA256     every file that a base stage reads (flow/flow.mk's stage
+                        inputs), as release 1.2 committed it; base/rtl/NAME stands
+                        for release 1.2's rtl/NAME
+  setting NAME VALUE    the flow settings that the stamps hash (thread count,
+                        excluded cells)
+  tool NAME VERSION     openroad and yosys
+  result FILE SHA256    the final database, netlist and GDS of the base, the GDS
+                        with its library and structure dates set to zero
+'write' takes the inputs from the tag (git show) and the results from a build of it.
+'check' compares the checkout and a build with the manifest, prints every
+difference and exits 1 on any; a missing file, tool or entry is a difference.
+"""
+
+import argparse
+import hashlib
+import struct
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+RESULTS = ["6_final.odb", "6_final.v", "6_final.gds"]
+
+
+def digest_bytes(data):
+    return hashlib.sha256(data).hexdigest()
+
+
+def digest_file(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for chunk in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(chunk)
+    return digest.hexdigest()
+
+
+def digest_gds(path):
+    """SHA-256 of a GDS stream with the dates of BGNLIB and BGNSTR set to zero."""
+    data = bytearray(Path(path).read_bytes())
+    position = 0
+    while position + 4 <= len(data):
+        length, kind = struct.unpack_from(">HB", data, position)
+        if length < 4:
+            raise ValueError(f"{path}: record of length {length} at byte {position}")
+        if kind in (0x01, 0x05) and length == 28:
+            data[position + 4:position + 28] = bytes(24)
+        position += length
+        if kind == 0x04:          # ENDLIB
+            break
+    return digest_bytes(bytes(data))
+
+
+def result_digest(path):
+    return digest_gds(path) if path.suffix == ".gds" else digest_file(path)
+
+
+def tool_versions():
+    versions = {}
+    for name, command in (("openroad", ["openroad", "-version"]), ("yosys", ["yosys", "-V"])):
+        try:
+            output = subprocess.run(command, capture_output=True, text=True, timeout=60).stdout.strip()
+        except (OSError, subprocess.TimeoutExpired) as error:
+            sys.exit(f"base_check: FAIL {name} did not report its version ({error})")
+        versions[name] = output.splitlines()[-1].strip() if output else ""
+        if not versions[name]:
+            sys.exit(f"base_check: FAIL {name} printed no version")
+    return versions
+
+
+def relative(path):
+    return str(Path(path).resolve().relative_to(ROOT))
+
+
+def tag_digest(tag, path):
+    source = "rtl/" + path[len("base/rtl/"):] if path.startswith("base/rtl/") else path
+    shown = subprocess.run(["git", "-C", str(ROOT), "show", f"{tag}:{source}"], capture_output=True)
+    if shown.returncode != 0:
+        sys.exit(f"base_check: {tag} has no {source}")
+    return digest_bytes(shown.stdout)
+
+
+def entries(args, from_tag):
+    found = {}
+    for path in sorted(set(relative(p) for p in args.inputs if "/stamps/" not in p)):
+        found[("input", path)] = tag_digest(args.tag, path) if from_tag else (
+            digest_file(ROOT / path) if (ROOT / path).is_file() else "missing")
+    for setting in args.setting:
+        name, _, value = setting.partition("=")
+        found[("setting", name)] = value
+    for name, version in tool_versions().items():
+        found[("tool", name)] = version
+    for name in RESULTS:
+        path = Path(args.results) / name
+        found[("result", name)] = result_digest(path) if path.is_file() else "missing"
+    return found
+
+
+def read_manifest(path):
+    found = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        words = line.split(" ", 2)
+        if len(words) != 3:
+            sys.exit(f"base_check: line {number} of {path} is not 'KIND NAME VALUE': {line}")
+        found[(words[0], words[1])] = words[2]
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("action", choices=["check", "write"])
+    parser.add_argument("--manifest", required=True, type=Path)
+    parser.add_argument("--results", required=True)
+    parser.add_argument("--tag", default="v1.2")
+    parser.add_argument("--setting", action="append", default=[])
+    parser.add_argument("--inputs", nargs="+", required=True)
+    args = parser.parse_args()
+
+    if args.action == "write":
+        found = entries(args, from_tag=True)
+        lines = [f"# generated by scripts/base_check.py write from tag {args.tag} and its build's results",
+                 "# (make base-manifest); the base layers of every later release must equal these"]
+        lines += [f"{kind} {name} {value}" for (kind, name), value in sorted(found.items())]
+        args.manifest.write_text("\n".join(lines) + "\n")
+        print(f"base_check: {len(found)} entries written to {args.manifest}")
+        return
+
+    wanted = read_manifest(args.manifest)
+    found = entries(args, from_tag=False)
+    differences = []
+    for key in sorted(set(wanted) | set(found)):
+        kind, name = key
+        if key not in found:
+            differences.append(f"{kind} {name}: in the manifest, not in this build's list")
+        elif key not in wanted:
+            differences.append(f"{kind} {name}: not in the manifest")
+        elif found[key] != wanted[key]:
+            differences.append(f"{kind} {name}: {found[key]}, the manifest has {wanted[key]}")
+    counts = {kind: sum(1 for k, _ in wanted if k == kind) for kind in ("input", "setting", "tool", "result")}
+    print("base_check: compared " + ", ".join(f"{count} {kind}s" for kind, count in counts.items())
+          + f" with {args.manifest.name}")
+    for line in differences:
+        print(f"base_check: DIFFERS {line}")
+    print(f"base_check: {'FAIL' if differences else 'PASS'} base layers "
+          + ("differ from release 1.2's" if differences else "are release 1.2's"))
+    sys.exit(1 if differences else 0)
+
+
+main()
