@@ -180,3 +180,25 @@ spares-used-check:
 	diff <(sed -n 's/^spare //p' $(GLC_PRODUCT_ECO)/change.eco | sort) \
 	  <(awk '!/^#/ && $$1 == "decode_hold" { print $$2 }' $(GLC_ROOT)/eco/spares_used.txt | sort)
 	@echo "spares-used-check: eco/spares_used.txt lists the spares of eco/decode_hold/change.eco"
+
+# the stage's own timing check on two bad inputs, each of which must fail it: a
+# SPEF with the keep select of DECODE_CYCLES at 1000 times its capacitance (setup
+# misses at SS) and a database that does not exist (no session ends)
+GLC_ECO_TIMING_CASES = $(GLC_ROOT)/build/eco/timing_cases
+.PHONY: eco-timing-cases
+eco-timing-cases:
+	rm -rf $(GLC_ECO_TIMING_CASES) && mkdir -p $(GLC_ECO_TIMING_CASES)
+	$(PYTHON) $(GLC_ROOT)/tests/cases/eco_timing_bad.py $(GLC_RESULTS)/6_final.odb _35112_ $(GLC_ECO_TIMING_CASES)
+	status=0; \
+	for case in slow:"FAIL setup" missing:"a session failed"; do \
+	  name=$${case%%:*}; says=$${case#*:}; \
+	  FLOW_HOME=$(FLOW_HOME) $(GLC_SCRIPTS)/eco_metal_timing.sh $$name $(GLC_ECO_TIMING_CASES)/$$name.odb \
+	    $(GLC_SDC_USED) $(GLC_ECO_TIMING_CASES) "" --check > $(GLC_ECO_TIMING_CASES)/$$name.log 2>&1; \
+	  got=$$?; \
+	  if [ $$got = 1 ] && grep -q "$$says" $(GLC_ECO_TIMING_CASES)/$$name.log; then \
+	    echo "eco-timing-cases: $$name failed as it must"; \
+	  else \
+	    echo "eco-timing-cases: $$name gave exit $$got without \"$$says\""; status=1; \
+	  fi; \
+	done; \
+	exit $$status
