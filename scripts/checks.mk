@@ -344,3 +344,23 @@ term-mutants-cases:
 	$(PYTHON) $(CHECKS_ROOT)/scripts/term_mutants.py --mutants $(CHECKS_ROOT)/tests/cases/decode_hold_mutants_bad.txt \
 	  --test decode_hold --out $(TERM_MUTANTS_OUT)/bad -j 2 > $(TERM_MUTANTS_OUT)/bad.log 2>&1; \
 	  test $$? = 1 && grep -q "^reordered  SURVIVED" $(TERM_MUTANTS_OUT)/bad.log
+
+# the built abstract's pins, size and pin order against release 1.2's (from the
+# v1.2 tag), and a copy with one VDD strap shortened, which must fail
+ABSTRACT_RELEASED_TAG ?= v1.2
+ABSTRACT_OUT = $(CHECKS_ROOT)/build/abstract_compare
+.PHONY: abstract-compare abstract-compare-cases
+abstract-compare:
+	mkdir -p $(ABSTRACT_OUT)
+	git -C $(CHECKS_ROOT) show $(ABSTRACT_RELEASED_TAG):views/glc.lef > $(ABSTRACT_OUT)/released.lef
+	$(PYTHON) $(CHECKS_ROOT)/scripts/abstract_compare.py --released $(ABSTRACT_OUT)/released.lef \
+	  --built $(CHECKS_ROOT)/build/views/glc.lef
+
+abstract-compare-cases:
+	mkdir -p $(ABSTRACT_OUT)
+	git -C $(CHECKS_ROOT) show $(ABSTRACT_RELEASED_TAG):views/glc.lef > $(ABSTRACT_OUT)/released.lef
+	sed '0,/^        RECT /s/^        RECT \([0-9.]*\) \([0-9.]*\) \([0-9.]*\) \([0-9.]*\) ;/        RECT \1 \2 \3 1.000 ;/' \
+	  $(ABSTRACT_OUT)/released.lef > $(ABSTRACT_OUT)/moved_pin.lef
+	$(PYTHON) $(CHECKS_ROOT)/scripts/abstract_compare.py --released $(ABSTRACT_OUT)/released.lef \
+	  --built $(ABSTRACT_OUT)/moved_pin.lef > $(ABSTRACT_OUT)/moved_pin.log; \
+	  test $$? = 1 && grep -q "DIFFERS pin" $(ABSTRACT_OUT)/moved_pin.log
