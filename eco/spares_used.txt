@@ -7,3 +7,4 @@ decode_hold spare_53_inv0
 decode_hold spare_53_inv1
 decode_hold spare_53_ao22
 decode_hold spare_53_nand2
+decode_hold spare_16_buf
