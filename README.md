@@ -93,9 +93,11 @@ Open items are listed in doc/release_1.2.rst; `signoff/pending` is empty. The fi
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file, top `glc` |
+| `rtl/` | SystemVerilog RTL of the product, one module per file, top `glc` |
+| `base/` | release 1.2's RTL (`base/rtl`), from which the flow builds the base layers, and the manifest of release 1.2's base (`base/v1_2.manifest`) |
+| `eco/` | released metal-only changes (`eco/decode_hold`) and the record of the spares they took (`eco/spares_used.txt`) |
 | `sram/`, `sim/` | simulation models of the fakeram macros (writes overwrite) and of the clock-gate cell |
-| `tb/` | self-checking top-level testbench, twelve runs |
+| `tb/` | self-checking top-level testbench, twelve runs (the `decode_edge` run includes the `decode_hold` test) |
 | `model/` | Python reference model and the Murphi protocol models |
 | `constraints/` | SDC for the modes `func` and `shift` and for the flow |
 | `flow/` | OpenROAD-flow-scripts configuration, floorplan, rules, pins, power grid and scan scripts, pin-order file |
@@ -115,14 +117,18 @@ pytest, Debian's `rumur` for `make model`, and the klayout Python module (`$PYTH
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: reference-model tests, the reset X check on the RTL, `signoff --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff --early` on the placed database, and `make vt-swap-check` |
+| `make ci` | the test command: reference-model tests, the reset X check on the RTL, `signoff --only lock,design,bench,coverage,mutants`, `make term-mutants term-mutants-cases`, the base flow through global placement with its checks and `make ci-check-cases`, `signoff --early` on the placed database, and `make vt-swap-check` |
 | `make place`, `make cts`, `make grt`, `make trunk`, `make port_hold`, `make route`, `make eco`, `make ends`, `make final` | the flow into `build/flow`, stage by stage, to the final database and GDS (`eco` is the scripted repair of the routed database: it extracts, times and lists threshold swaps, and writes no database; `ends` makes those swaps on the route stage's own database and names each port's net after its port and every net apart from any instance, no new route) |
 | `make views` | the hand-off views in `build/views` from the final database (GDS, LEF abstract, Liberty at SS, FF and TT, netlist, SPEF per corner, SDC per mode, pin order, rule-check report); `make views-build GLC_VIEW_DB=...` makes them from another routed database |
 | `make views-commit` | copies the views that integration reads first (LEF, Liberty, pin order, rule-check report) from `build/views` into `views/` |
 | `make spine-check`, `make model-check` | the spine laid and routed across two instances of the abstract, and the timing model's port figures against the block's own timing at SS and FF |
-| `make signoff` | rebuilds the block from a clean checkout to GDS and the views, runs `signoff run` in full (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) and the project's scripts: skew, SLVT share, outline, rule check, trunk joins, spares, scan shift on the final database, four-state reset on the final netlist, and draws the layout, trunk and spare pictures |
+| `make signoff` | the release from a clean checkout: the base layers from `base/rtl` (release 1.2's RTL) to GDS, `make base-check` against `base/v1_2.manifest`, the released metal-only change `eco/decode_hold` (`make eco-metal`), `make product-patch-check` and `make spares-used-check`, the views from the changed layout, `signoff run signoff/glc_eco_decode_hold.toml` in full (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) and the project's scripts on the changed layout: skew, SLVT share, outline, rule check, trunk joins, spares (with the record of used spares), scan shift, four-state reset, spine check, model comparison, the abstract against release 1.2's, and the layout, trunk and spare pictures |
 | `make spares`, `make spare-picture` | the spare modules of a database (`GLC_SPARE_DB`, default the final one): kinds, ties, dont_touch, distances to registers and macro pin groups; and their picture |
-| `make eco-metal ECO=DIR` | a metal-only change on the base's final database (DIR holds `rtl.patch` and `change.eco`), written as the flow variant `eco_NAME`; `make eco-metal-checks ECO=DIR` runs the scan shift, the four-state reset and the spare check on it; sign off with `signoff run signoff/glc_eco.toml -D eco=NAME` |
+| `make eco-metal ECO=DIR` | a metal-only change on the base's final database (DIR holds `rtl.patch`, a patch of `base/rtl`, `change.eco` and optionally `timing.txt`), written as the flow variant `eco_NAME`; the stage first holds the base to release 1.2's and stops on its own timing (setup under 0 at SS, hold under +6 ps anywhere); `make eco-metal-checks ECO=DIR` runs the scan shift, the four-state reset and the spare check on it; sign off with `signoff run signoff/glc_eco.toml -D eco=NAME` (release 1.3: `signoff/glc_eco_decode_hold.toml`) |
+| `make base-check` | the base's stage inputs, settings, tools and final database, netlist and GDS against `base/v1_2.manifest` (release 1.2's, written by `make base-manifest` from the v1.2 tag and run r16) |
+| `make product-patch`, `make product-patch-check` | writes `eco/decode_hold/rtl.patch` (`base/rtl` to `rtl/`), and checks that the ECO's patched copy is `rtl/` |
+| `make term-mutants`, `make term-mutants-cases` | six mutants of the `DECODE_CYCLES` update term, each of which must fail the bench's `decode_hold` test; and a list whose mutant changes nothing, which must fail the check (both in `make ci`) |
+| `make eco-change-cases`, `make eco-timing-cases`, `make ci-check-cases`, `make abstract-compare-cases` | the ECO apply step on its bad change files, the ECO stage's timing check on a slowed SPEF and a missing database, CI's clock-pin test on two bad placements (in `make ci`), the abstract comparison on a moved pin; each must fail |
 | `make picture` | the layout picture of the final GDS (`build/figures/routed.png`, drawn by klayout off screen without the VDD and VSS shapes, M8, M9 and vias, and cut to 64 colours), copied by hand into `runs/` for a recorded run; `PICTURE_GDS=...` draws another stream file |
 | `make trunk-picture` | the core_clk trunk of the final database (`build/figures/trunk.png`) on the outline and macros, one colour per layer, with trunk routing below M6 drawn enlarged; `PICTURE_DB=...` reads another database |
 | `make trunk-breakdown` | the rule check's trunk shapes off M6/M7 by layer and by distance from the nearest pin of their net (a report, `build/rule_check/trunk_breakdown.rpt`); `RULE_CHECK_DB=...` reads another database |
