@@ -115,7 +115,7 @@ eco-wiring-compare-cases:
 # each change file in tests/cases/eco_change_bad must stop the apply step with
 # the message on its "# expected:" line, on a base copy with spare modules 0
 # and 1, the second one in use (tests/cases/eco_change_bad.py). @BASE@ stands for
-# the copy's hash, and spares_used.txt there records spare_0_nor2 as taken by
+# the copy's digest (the SHA-256 of its DEF), and spares_used.txt there records spare_0_nor2 as taken by
 # another change.
 GLC_ECO_CHANGE_CASES = $(GLC_ROOT)/tests/cases/eco_change_bad
 GLC_ECO_CASES_RESULTS = $(GLC_WORK)/results/asap7/glc/eco_cases
@@ -127,7 +127,7 @@ eco-change-cases:
 	mkdir -p $(GLC_ECO_CASES_RESULTS) $(GLC_ECO_CASES_LOGS)
 	$(GLC_ECO_PYTHON) $(GLC_ECO_CHANGE_CASES).py $(GLC_RESULTS)/6_final.odb $(GLC_ECO_CASES_RESULTS)/5_0_eco_base.odb
 	cp $(GLC_RESULTS)/6_final.sdc $(GLC_ECO_CASES_RESULTS)/5_0_eco_base.sdc
-	status=0; hash=$$(sha256sum $(GLC_ECO_CASES_RESULTS)/5_0_eco_base.odb | cut -c1-64); \
+	status=0; hash=$$(cat $(GLC_ECO_CASES_RESULTS)/5_0_eco_base.odb.digest); \
 	for case in $(GLC_ECO_CHANGE_CASES)/*.eco; do \
 	  name=$$(basename $$case .eco); \
 	  change=$(GLC_ECO_CASES_RESULTS)/$$name.eco; sed "s/@BASE@/$$hash/" $$case > $$change; \

@@ -14,8 +14,11 @@ be compared across checkouts. The manifest holds instead, for the base's build:
   setting NAME VALUE    the flow settings that the stamps hash (thread count,
                         excluded cells)
   tool NAME VERSION     openroad and yosys
-  result FILE SHA256    the final database, netlist and GDS of the base, the GDS
-                        with its library and structure dates set to zero
+  result FILE SHA256    the final database, netlist and GDS of the base: the
+                        database as the DEF that OpenDB writes from it (its bytes
+                        hold pin access data in an order that varies between
+                        builds), the GDS with its library and structure dates set
+                        to zero
 'write' takes the inputs from the tag (git show) and the results from a build of it.
 'check' compares the checkout and a build with the manifest, prints every
 difference and exits 1 on any; a missing file, tool or entry is a difference.
@@ -23,9 +26,11 @@ difference and exits 1 on any; a missing file, tool or entry is a difference.
 
 import argparse
 import hashlib
+import os
 import struct
 import subprocess
 import sys
+import tempfile
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -60,8 +65,36 @@ def digest_gds(path):
     return digest_bytes(bytes(data))
 
 
+def digest_odb(path):
+    """SHA-256 of the DEF that OpenDB writes from the database (scripts/eco_map.py).
+
+    Two builds of the same inputs order the database's pin access data differently,
+    so its bytes differ while its DEF, with every cell, net and wire, is equal."""
+    code = ("import sys; sys.path.insert(0, %r); import odb; from eco_map import layout_digest; "
+            "d = odb.dbDatabase.create(); odb.read_db(d, %r); print('digest', layout_digest(d.getChip().getBlock()))"
+            % (str(ROOT / "scripts"), str(path)))
+    with tempfile.NamedTemporaryFile("w", suffix=".py", delete=False) as handle:
+        handle.write(code)
+        script = handle.name
+    try:
+        result = subprocess.run(["openroad", "-no_init", "-no_splash", "-python", "-exit", script],
+                                capture_output=True, text=True, timeout=900)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        sys.exit(f"base_check: FAIL the DEF of {path} could not be written ({error})")
+    finally:
+        os.unlink(script)
+    found = [line.split()[1] for line in result.stdout.splitlines() if line.startswith("digest ")]
+    if result.returncode != 0 or len(found) != 1:
+        sys.exit(f"base_check: FAIL the DEF of {path} could not be written: {result.stdout[-300:]}{result.stderr[-300:]}")
+    return found[0]
+
+
 def result_digest(path):
-    return digest_gds(path) if path.suffix == ".gds" else digest_file(path)
+    if path.suffix == ".gds":
+        return digest_gds(path)
+    if path.suffix == ".odb":
+        return digest_odb(path)
+    return digest_file(path)
 
 
 def tool_versions():

@@ -46,11 +46,23 @@ def liberty_functions(directory=LIBERTY_DIR):
     return functions
 
 
-def file_hash(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as handle:
-        for chunk in iter(lambda: handle.read(1 << 20), b""):
-            digest.update(chunk)
+def layout_digest(block):
+    """SHA-256 of the DEF that OpenDB writes from the block.
+
+    The .odb's bytes are no identity: two builds of release 1.2 from the same inputs
+    (runs r16 and r17) gave the same cells, nets, guides and DEF, but pin access data in
+    another order. The DEF holds the placement, connectivity and every wire.
+    """
+    import odb
+    import tempfile
+    with tempfile.TemporaryDirectory() as folder:
+        path = os.path.join(folder, "base.def")
+        if not odb.write_def(block, path):
+            sys.exit("map: OpenDB could not write the base's DEF")
+        digest = hashlib.sha256()
+        with open(path, "rb") as handle:
+            for chunk in iter(lambda: handle.read(1 << 20), b""):
+                digest.update(chunk)
     return digest.hexdigest()
 
 

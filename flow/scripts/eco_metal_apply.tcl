@@ -33,12 +33,16 @@ while {[gets $handle line] >= 0} {
 close $handle
 
 # the base named by the change file
-# The stage copies the base's 6_final.odb to 5_0_eco_base.odb; its hash must be
-# the one the change file was generated on.
+# The stage copies the base's 6_final.odb to 5_0_eco_base.odb. Its digest, the
+# SHA-256 of the DEF that OpenDB writes from it before any change, must be the
+# one the change file was generated on (scripts/eco_map.py, layout_digest).
 if {[llength $base_hashes] != 1} {
   error "eco_metal: the change file must name its base exactly once (a base line), it has [llength $base_hashes]"
 }
-set base_hash [lindex [exec sha256sum $::env(RESULTS_DIR)/5_0_eco_base.odb] 0]
+set base_def $::env(RESULTS_DIR)/5_0_eco_base.def
+write_def $base_def
+set base_hash [lindex [exec sha256sum $base_def] 0]
+file delete $base_def
 if {$base_hash ne [lindex $base_hashes 0]} {
   error "eco_metal: the change file was generated on base [lindex $base_hashes 0], but this base is $base_hash"
 }

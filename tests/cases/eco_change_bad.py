@@ -8,6 +8,7 @@ B input on a functional net, so that it reads as a spare in use.
 """
 
 import sys
+from pathlib import Path
 
 import odb
 
@@ -54,6 +55,12 @@ def main():
     used.setDoNotTouch(True)
     odb.write_db(database, out)
     print(f"eco_change_bad: {used.getName()}/B on {functional.getName()}, written to {out}")
+    # the copy's digest, which the good base lines of the bad change files carry
+    sys.path.insert(0, str(Path(__file__).resolve().parent.parent.parent / "scripts"))
+    from eco_map import layout_digest
+    copy = odb.dbDatabase.create()
+    odb.read_db(copy, out)
+    Path(out + ".digest").write_text(layout_digest(copy.getChip().getBlock()) + "\n")
 
 
 main()

@@ -14,7 +14,7 @@ from pathlib import Path
 import odb
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent.parent.parent / "scripts"))
-from eco_map import (LIBERTY_DIR, Design, base_name, centroid, change_text, file_hash, free_modules,  # noqa: E402
+from eco_map import (layout_digest, LIBERTY_DIR, Design, base_name, centroid, change_text, free_modules,  # noqa: E402
                      liberty_functions, nearest, recorded_used, truth_tables)
 
 # anchors, by their names in the synthesised netlist
@@ -254,7 +254,7 @@ def main():
     spares = [f"{k}{kind}" for kind in FLAG_KINDS] + [f"{l}{kind}" for kind in READ_KINDS]
     # K's AO22 is an AND2: its B inputs stay low on the module's tie net
     ties = [(k + "ao22", "B1"), (k + "ao22", "B2")]
-    text = change_text(header, file_hash(args.db), spares, new_nets, connections, ties)
+    text = change_text(header, layout_digest(database.getChip().getBlock()), spares, new_nets, connections, ties)
     if args.out:
         args.out.write_text(text)
     sys.stdout.write(text)
