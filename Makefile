@@ -60,7 +60,12 @@ signoff:
 	$(MAKE) eco-metal ECO=$(GLC_RELEASE_ECO)
 	$(MAKE) product-patch-check spares-used-check
 	$(MAKE) views-build GLC_VIEW_DB=$(GLC_RELEASE_RESULTS)/6_final.odb
-	$(MAKE) -k signoff-run figures picture trunk-picture spare-picture rule-check trunk-joins spares scan-check-final \
+	$(MAKE) -k signoff-run release-checks
+
+# the project's checks on the changed layout and its views
+.PHONY: release-checks
+release-checks:
+	$(MAKE) -k figures picture trunk-picture spare-picture rule-check trunk-joins spares scan-check-final \
 	  reset-x-check spine-check model-check abstract-compare $(GLC_RELEASE_CHECKS)
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
