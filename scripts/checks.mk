@@ -364,3 +364,18 @@ abstract-compare-cases:
 	$(PYTHON) $(CHECKS_ROOT)/scripts/abstract_compare.py --released $(ABSTRACT_OUT)/released.lef \
 	  --built $(ABSTRACT_OUT)/moved_pin.lef > $(ABSTRACT_OUT)/moved_pin.log; \
 	  test $$? = 1 && grep -q "DIFFERS pin" $(ABSTRACT_OUT)/moved_pin.log
+
+# the bench on release 1.2's RTL (base/rtl in a copy of the committed tree): the
+# decode_edge run, which holds the decode_hold test, must fail with the test's message
+BENCH_BASE = $(CHECKS_ROOT)/build/bench_base
+.PHONY: bench-base-rtl
+bench-base-rtl:
+	rm -rf $(BENCH_BASE) && mkdir -p $(BENCH_BASE)/tree
+	git -C $(CHECKS_ROOT) archive HEAD | tar -x -C $(BENCH_BASE)/tree
+	rm -rf $(BENCH_BASE)/tree/rtl && cp -r $(CHECKS_ROOT)/base/rtl $(BENCH_BASE)/tree/rtl
+	cd $(BENCH_BASE)/tree && signoff run signoff/glc.toml --only design,bench --out $(BENCH_BASE)/signoff \
+	  > $(BENCH_BASE)/bench.log 2>&1; test $$? = 1
+	grep "fail run/" $(BENCH_BASE)/bench.log; test $$(grep -c "fail run/" $(BENCH_BASE)/bench.log) = 1
+	grep -q "fail run/test=decode_edge: BENCH FAIL: 1 errors, first: DECODE_CYCLES moved from 0 to 8 on a decode with counter_enable low" \
+	  $(BENCH_BASE)/bench.log
+	@echo "bench-base-rtl: release 1.2's RTL fails the decode_hold test, and only it"
