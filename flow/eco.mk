@@ -202,3 +202,10 @@ eco-timing-cases:
 	  fi; \
 	done; \
 	exit $$status
+
+# the layers on which a change altered wiring, for the integration notes
+.PHONY: eco-layers
+eco-layers:
+	$(GLC_ECO_PYTHON) $(GLC_ROOT)/scripts/eco_layers.py --base $(GLC_RESULTS)/6_final.odb \
+	  --eco $(GLC_ECO_RESULTS)/6_final.odb --rerouted $(GLC_ECO_RESULTS)/5_1_eco_rerouted.txt \
+	  --out $(GLC_ECO_BUILD)/checks/layers.rpt
