@@ -1,0 +1,101 @@
+Release 1.3
+===========
+
+Release 1.3 of Coppersmith-GLC is commit df9490d, tagged ``v1.3``. It is the block's first functional change made
+in metal only: ``counter_enable`` at 0 now also holds ``DECODE_CYCLES``. The base layers are release 1.2's
+(``v1.2``, b829706, ``doc/release_1.2.rst``), rebuilt from release 1.2's RTL by the same stages and settings and
+shown equal to it; the change is made in spare cells on M1 to M6 and the vias between them. The outline, the pin
+shapes and the pin order are unchanged.
+
+The change and why
+------------------
+
+Up to release 1.2, ``counter_enable`` at 0 stopped the four counters while ``DECODE_CYCLES`` went on updating.
+Software that clears the enable to read a consistent set of measurements found one of the five registers still
+moving. Now (interface, Ring node, Registers):
+
+* a decode window counts when ``counter_enable``, as the core domain sees it, is 1 in the cycle after the
+  window's last vertex-store write, in which its span reaches the ring node; ``DECODE_CYCLES`` then takes the
+  span if it is larger;
+* a window that ends while the enable is 0 never counts, also not after the enable returns to 1;
+* at the edges of the enables' bound (8 ``core_clk`` plus 3 ``ring_clk`` cycles after the ring edge ``T`` that
+  answers the write to ``CONTROL``): a window that ends before ``T`` counts as the old value says, one that ends
+  after the bound counts as the new value says, and one that ends between may count either way.
+
+The register's reset, width, read path, snapshot, and its behaviour with the enable at 1 are unchanged. The RTL
+change (``rtl/``; ``eco/decode_hold/rtl.patch`` from ``base/rtl``) is the update term ``counter_enable &&
+decode_done && decode_span > count`` and the ring node's new input ``decode_done``, the decoder's ``done_valid``.
+The enable alone would not do: the decoder holds the span of its last window, so a window that ended with the
+enable at 0 would count as soon as the enable returned.
+
+Verification of the function:
+
+* The top-level bench's ``decode_hold`` test (run in the ``decode_edge`` run, so that the bench keeps 12 runs):
+  after a core reset it clears the enable, decodes a block and reads 0, sets the enable and reads 0 again, decodes
+  another block and reads 8. On release 1.2's RTL the bench fails in that run and no other (``DECODE_CYCLES moved
+  from 0 to 8 on a decode with counter_enable low``; ``make bench-base-rtl``); on ``rtl/`` it passes (16 of 16
+  items). The goals hold: 1000 triangles per 1000 cycles, hit latency 6, decode window 8.
+* ``make term-mutants``: six mutants of the new term (the enable or ``decode_done`` dropped, inverted or ORed in)
+  each fail the test; in CI, with ``make term-mutants-cases`` showing the check fail on a list whose mutant
+  changes nothing.
+* The reference model (``decode_cycles``, ``Cache(lanes=...)``) and the ring node's unit bench follow the rule.
+
+How it was made
+---------------
+
+* **Base.** The flow builds the base layers from ``base/rtl`` (release 1.2's RTL, kept beside ``rtl/``), and the
+  ECO stage first runs ``make base-check``: the SHA-256 of every file that a base stage reads, the thread count
+  (10) and the excluded cells, the OpenROAD and Yosys versions, and the base's final database (as the DEF that
+  OpenDB writes from it), netlist and GDS (dates zeroed), against ``base/v1_2.manifest`` written from the v1.2
+  tag and run r16. A base that differs stops the stage. A clean build of the v1.2 tag in another folder (run r17)
+  passed it; its ``.odb`` bytes differ from r16's in the order of pin access data, which is why the database is
+  compared as DEF (``runs/r19_release_1_3.rst``).
+* **Timing point.** The register's cone was read at SS on r16 before choosing. The term goes in after the
+  compare, where the cone has room for x1 spares: the keep select of bits 0 to 3 (``_35112_``, the compare
+  chain's last MAJ, +501.8 ps) becomes ``keep | !(counter_enable & decode_done)`` in an AO22 used as an OR2, and
+  bit 4's ``!span_4`` input becomes ``!(span_4 & counter_enable & decode_done)`` in a NAND2 with an inverter
+  (+262.4 ps, the worst path being the reset's). At the compare's inputs the term would take five gates and at
+  the D pins five multiplexers. After the change (r19): through the keep select {KEEP_AFTER} ps, through the new
+  AO22 {AO22_AFTER} ps, into bit 4 {NAND_AFTER} ps.
+* **Spares used** (``eco/spares_used.txt``): ``spare_53_nor2``, ``_inv0``, ``_inv1``, ``_ao22``, ``_nand2``
+  (module 53, among the ring node's registers) and ``spare_16_buf`` beside ``decoder.done_valid``. No flop, so
+  no chain and no clock sink changes.
+* **Attempts.** The first (run r18) read ``done_valid``'s ``QN`` at the ring node: 115 um more wire on a net that
+  feeds the lookup's critical paths, and the stage's own timing stopped it at -65.9 ps at SS. The second buffers
+  ``decode_done`` through module 16's buffer beside the register and closed; it is the released change.
+* **Nets rerouted:** 12 (six new, four existing signal nets that gained or lost pins, two tie nets); every other
+  net, the 220 trunk nets and both supplies unchanged, fill identical (wiring comparison PASS). Altered wiring
+  lies on M1 to M6 and VIA12 to VIA56 (``make eco-layers``).
+* **Change file.** Written by ``eco/decode_hold/map.py`` from the base and the synthesised new RTL; it names the
+  base by its DEF digest and each moved pin of a base cell by the net it leaves, and the ECO stage checks both.
+
+Figures against 1.2
+-------------------
+
+{FIGURES}
+
+Guards added
+------------
+
+* The ECO stage stops on a change file for another base, a pin that is not on its stated net, a spare recorded
+  for another released change, a used spare input left on the tie without a ``tie`` line, a used spare flop
+  without its scan lines, and on its own timing (setup under 0 at SS, hold under +6 ps at any corner, either
+  mode). ``make eco-change-cases`` (13 bad change files) and ``make eco-timing-cases`` (a slowed SPEF, a
+  missing database) show each failing.
+* The chain checks and CI's placement check call a spare flop unused only when every input is tied and its
+  ``QN`` drives nothing; ``make ci-check-cases`` shows CI's clock-pin test failing on a used spare flop with a
+  tied clock and on an unclocked register (in CI).
+* ``make signoff`` builds the change as part of the release and runs the project's checks on the changed layout,
+  the spare check with the record of used spares, and the abstract against release 1.2's.
+
+Design review rows closed
+-------------------------
+
+E4 (scan and reset on an ECO, the chain checks, ``make signoff`` building the ECO), E8 (a core-domain change, made
+and timed), E9 (the stage stops on its own timing), E11 (the change's own test in the released bench) and E12 (the
+base hash, ``from`` nets and the record of used spares) are done for this release (``doc/design_review.rst``).
+
+What is open
+------------
+
+{OPEN}
