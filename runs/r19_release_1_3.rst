@@ -98,8 +98,8 @@ went from +501.8 to +447.9 ps; through the new AO22 (``spare_53_ao22``) it is +3
 The D pins' worst paths are still the reset's (+262.3 to +327.2 ps).
 
 The views were rebuilt from r18's database (``make views-build``) and committed (df9490d): the abstract's pins,
-size and pin order equal release 1.2's (``abstract_compare: PASS``), its obstructions differ where the 12 nets
-run, and 2,479 value rows of the SS model changed, by at most 3.8 ps. ``signoff run
+size and pin order equal release 1.2's (``abstract_compare: PASS``), 11 of its obstruction rectangles on M5 and M6
+differ where the 12 nets run, and 2,479 value rows of the SS model changed, by at most 3.8 ps. ``signoff run
 signoff/glc_eco_decode_hold.toml -j 4`` on r18 (without ``--record``) passed every check but ``record``, which
 found no row for the configuration yet::
 
