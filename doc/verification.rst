@@ -101,7 +101,12 @@ clock gate model.
        prints ``encoded_hit_latency_cycles`` (28 at most with two lanes).
      - R1
    * - ``decode_edge``
-     - A hit issued in each cycle around the start of a decode window.
+     - A hit issued in each cycle around the start of a decode window. Then the
+       ``decode_hold`` test (release 1.3; interface, Ring node, Registers): after a core
+       reset, ``counter_enable`` cleared, a block decoded and ``DECODE_CYCLES`` still 0,
+       the enable set and the register still 0 with no decode since, another block
+       decoded and the register 8. Release 1.2's RTL fails it (``make bench-base-rtl``),
+       and six mutants of the new term fail it (``make term-mutants``, in CI).
      - R4, R5
    * - ``flush``
      - A flush in traffic, and requests after its completion miss.
