@@ -98,4 +98,21 @@ base hash, ``from`` nets and the record of used spares) are done for this releas
 What is open
 ------------
 
-{OPEN}
+* **ECOs don't stack.** The ECO stage starts every change from the base's final database, so a second released
+  change is made as one change file and one patch that hold both. The trial (``tests/cases/eco_trial``) still
+  applies to the base but not on top of this release.
+* **Spares.** Modules serve single-bit control fixes; a select across a bus is not covered. A core-domain fix on a
+  net that feeds critical paths needs a module buffer beside its driver, as this one did; nothing picks that
+  buffer automatically but this change's ``map.py``.
+* **Base RTL as a copy.** ``base/rtl`` is a full copy of release 1.2's RTL (the ``duplicates`` tool lists it);
+  it could be derived from ``rtl/`` by reversing ``eco/decode_hold/rtl.patch``. Kept as a copy so that the base's
+  stage inputs are plain files that the manifest compares.
+* **Base identity.** ``.odb`` files of two builds differ in the order of pin access data, so the base is compared
+  as DEF, netlist and GDS with zeroed dates; a difference that a DEF does not hold would not be seen.
+* **Stage timing against sign-off.** The ECO stage's own hold in ``shift`` reads +28.7 ps at SS and +7.3 ps at FF
+  on the base where sign-off reads +25.4 and +8.6 ps (another port and case setup); sign-off is the judge.
+* Still open from release 1.2: "M6 and M7 only" read strictly would count the 113 shared via stack regions of the
+  trunk; the fakeram views are typical only; flat top timing was not run; design review rows E15, E17 and E18.
+* ``duplicates``: the guarded child-process runner is repeated in ``rule_check.py``, ``spare_check.py`` and
+  ``eco_wiring_compare.py``; ``base_check.py`` and ``eco_map.py`` each hash a file (six lines).
+* No ``tool:`` rows exist, so none were retried; ``signoff/pending`` is empty.

@@ -32,6 +32,10 @@ r17 built release 1.2 from its tag in a clone at another path, by the same stage
   41111bc7… against 10ad3cfe…), nor is the GDS, whose library and structure dates differ. With those dates
   set to zero the GDS streams are equal.
 
+The ECO stage of ``eco/decode_hold`` at c17efc0 on r17's base (``make eco-metal``, 1,503 s) passed its base check
+and its change file's digest, and gave a ``6_final.def`` and ``6_final.v`` equal byte for byte to r18's (below),
+and views (``make views-build``) equal to the committed ones.
+
 So the base's identity is its DEF, not its ``.odb``: ``scripts/base_check.py`` compares the SHA-256 of the DEF
 that OpenDB writes from ``6_final.odb``, of ``6_final.v`` and of the GDS with zeroed dates, with every base
 stage input, the thread count, the excluded cells and the tool versions, against ``base/v1_2.manifest`` (written
