@@ -266,3 +266,26 @@ standard-cell area at global placement, without the 14,923 um2 of macros.
      - 0 beyond stock (53,252 stock markers); 0 router violations
      - 7,633
      - 48,980 placed cells
+   * - r17
+     - e52d668 (``base/rtl``), clean clone of ``v1.2`` (b829706) in another folder; then the ECO stage of
+       ``eco/decode_hold`` at c17efc0 on it
+     - GDS; ``make base-check`` PASS against r16 (DEF, netlist and GDS with zeroed dates equal, ``.odb`` bytes
+       not); the change on it gave r18's DEF, netlist and views (``r19_release_1_3.rst``)
+     - not signed off (equal to r16 by DEF)
+     - 0
+     - not signed off
+     - 0
+     - not signed off
+     - 7,633
+     - 48,980 placed cells
+   * - r18
+     - ``rtl/`` of 12d7733 (DECODE_CYCLES held by ``counter_enable``) in spares on r16's base; two attempts
+     - attempt 1 stopped by the stage's own timing (-65.9 ps at SS on ``done_valid``'s net); attempt 2: GDS, 12
+       nets rerouted, nothing else moved; sign-off 30 passed, ``record`` not yet written (``r19_release_1_3.rst``)
+     - +16.7 (routed)
+     - 0
+     - +8.6 (routed, FF); ``shift`` SS +25.4
+     - 0
+     - 0 beyond stock (53,262 stock markers); 0 router violations
+     - 7,633
+     - 48,980 placed cells
