@@ -55,8 +55,9 @@ How it was made
   chain's last MAJ, +501.8 ps) becomes ``keep | !(counter_enable & decode_done)`` in an AO22 used as an OR2, and
   bit 4's ``!span_4`` input becomes ``!(span_4 & counter_enable & decode_done)`` in a NAND2 with an inverter
   (+262.4 ps, the worst path being the reset's). At the compare's inputs the term would take five gates and at
-  the D pins five multiplexers. After the change (r19): through the keep select {KEEP_AFTER} ps, through the new
-  AO22 {AO22_AFTER} ps, into bit 4 {NAND_AFTER} ps.
+  the D pins five multiplexers. After the change (r19): through the keep select +447.9 ps (from +501.8),
+  through the new AO22 +399.1 ps, into bit 4 through the new NAND2 +533.2 ps; hold at FF through them +83.9 and
+  +38.5 ps.
 * **Spares used** (``eco/spares_used.txt``): ``spare_53_nor2``, ``_inv0``, ``_inv1``, ``_ao22``, ``_nand2``
   (module 53, among the ring node's registers) and ``spare_16_buf`` beside ``decoder.done_valid``. No flop, so
   no chain and no clock sink changes.
@@ -72,7 +73,38 @@ How it was made
 Figures against 1.2
 -------------------
 
-{FIGURES}
+From the release run r19 (``runs/r19_release_1_3.rst``), sign-off on the extracted changed layout, against
+release 1.2 (run r16):
+
+=====================  ================================  ================================
+figure                 1.3 (r19)                         1.2 (r16)
+=====================  ================================  ================================
+setup ``func``         SS +16.7, TT +152.4, FF +206.2    SS +16.7, TT +152.2, FF +206.2
+setup ``shift``        SS +715.3, TT +791.7, FF +835.9   SS +715.3, TT +791.7, FF +835.9
+hold ``func``          SS +33.4, TT +21.1, FF +8.6       SS +33.4, TT +21.1, FF +8.6
+hold ``shift``         SS +25.4, TT +21.1, FF +8.6       SS +25.4, TT +21.1, FF +8.6
+core skew              66.3 ps                           66.3 ps
+IR drop                VDD 2.38%, VSS 2.60%              VDD 2.38%, VSS 2.60%
+utilization routed     54.18%                            54.18%
+wire                   560,209 um                        560,069 um
+power                  85.21 mW                          85.21 mW
+rule check             0 / 0 / 0 / 0                     0 / 0 / 0 / 0
+trunk joins            113 allowed, 0 not allowed        113 allowed, 0 not allowed
+=====================  ================================  ================================
+
+Every hold figure is at least +6 ps in both modes at every corner. Router 0 violations, DRC nothing beyond the
+53,262 stock markers, LVS clean.
+
+How it was built
+----------------
+
+Run r19: one ``make signoff NUM_CORES=10 SIGNOFF_ARGS=--record`` on a clean clone of df9490d, start to end
+without a stop or a change, exit status 0 (8,587 s); it built the base, the change, the views and ran sign-off
+(``SIGNOFF PASS glc-eco-decode-hold: 30 passed``) and every project check. ``signoff run
+signoff/glc_eco_decode_hold.toml --release`` on that build: **SIGNOFF PASS glc-eco-decode-hold: 31 passed; not
+applicable: antenna, levels, faults**, ``release`` true. ``.ci/run`` with an empty HOME passed on a clean clone of
+df9490d before the tag was set. The development runs r17 (the base rebuilt from ``v1.2``) and r18 (the change on
+r16's base, two attempts) came before it and were not carried into it.
 
 Guards added
 ------------

@@ -119,4 +119,74 @@ the vias VIA12 to VIA56; M7, V6 and above are untouched.
 r19: the release run
 --------------------
 
-(filled in from the run)
+r19 is a clean clone of df9490d (tagged ``v1.3`` after the run) with its own ``build/``. One ``make signoff
+NUM_CORES=10 SIGNOFF_ARGS=--record`` ran start to end without a stop or a change and ended with **exit status 0**
+after 8,587 s. Then ``signoff run signoff/glc_eco_decode_hold.toml --release --out build/signoff/release`` on that
+build ended with exit status 0 after 500 s. The machine ran r17's ECO and CI beside it for part of the time.
+
+Stage times: synthesis 118 s, floorplan 72 s, global placement 251 s, placement 75 s, tree 278 s, global route
+379 s, trunk 2,455 s, port hold 102 s, route 1,830 s, repair 91 s, ends 3 s, final 201 s; the change's synthesis
+85 s and its metal stage 1,113 s (detailed route 747 s: 97 violations after the first pass, 0 after the fourth).
+
+The ECO stage::
+
+    base_check: compared 47 inputs, 2 settings, 2 tools, 3 results with v1_2.manifest
+    base_check: PASS base layers are release 1.2's
+    eco_metal: spares taken: spare_16_buf, spare_53_nor2, spare_53_inv0, spare_53_inv1, spare_53_ao22, spare_53_nand2
+    eco_metal: 12 nets touched: _00596_, _00597_, _02177_, _35112_, eco_decode_count, eco_decode_count_n,
+      eco_decode_done_n, eco_decode_keep, eco_decode_span4, eco_decode_span4_count_n, spare_16_tie_net, spare_53_tie_net
+    eco_metal_fill: FILLER_69_1868 back to FILLERxp5_ASAP7_75t_R from the refill's choice
+    cells: 159832 in the base, 0 added, 0 removed, 0 resized, 0 moved or turned (fill included)
+    rerouted nets: 12, 0 without wiring
+    other nets: 50177, 0 with wiring moved by the router
+    trunk nets (FIXED wiring in the base): 220, 0 changed
+    special net VDD: 55762 shapes, 0 gone, 0 new
+    special net VSS: 56549 shapes, 0 gone, 0 new
+    result PASS
+
+Its own timing equals r18's (table above), and its ``6_final.def`` equals r18's and its base's ``6_final.def``
+r16's and r17's, byte for byte. Rule check 0 / 0 / 0 / 0; trunk joins 113 allowed, 0 not allowed, 220 of 220
+connected.
+
+Sign-off with ``--record`` (in ``make signoff``)::
+
+    SIGNOFF PASS glc-eco-decode-hold: 30 passed; not applicable: antenna, levels, faults, record
+
+The release run::
+
+    SIGNOFF PASS glc-eco-decode-hold: 31 passed; not applicable: antenna, levels, faults
+
+with ``release`` true in its report and ``record`` within 2% of the rows just written. ``frozen``: base layers,
+pins, pin order, outline, ports, clock tree, V7, M8, V8 and M9 with 0 changes against r19's own base; ``equiv``:
+9,696 of 9,696 registers and 417 of 417 outputs against ``rtl/``; ``rebuilt``: the committed views equal the ones
+built from the changed layout. The project's checks in the same ``make signoff`` passed: product patch (the
+patched copy is ``rtl/``), the record of used spares, scan shift (17 chains, 4,482 ``scan_out`` cycles, zero
+delay and SDF), four-state reset on the RTL and the changed netlist, spares with the record (6 in use, every other
+spare tied), rule check, trunk joins, spine check, model comparison (40 rows), abstract against release 1.2's
+(pins, size, pin order equal), skew 66.3 ps, SLVT 0%, outline, and the pictures.
+
+=====================  ================================  ================================
+figure                 r19 (release 1.3)                 r16 (release 1.2)
+=====================  ================================  ================================
+setup ``func``         SS +16.7, TT +152.4, FF +206.2    SS +16.7, TT +152.2, FF +206.2
+setup ``shift``        SS +715.3, TT +791.7, FF +835.9   SS +715.3, TT +791.7, FF +835.9
+hold ``func``          SS +33.4, TT +21.1, FF +8.6       SS +33.4, TT +21.1, FF +8.6
+hold ``shift``         SS +25.4, TT +21.1, FF +8.6       SS +25.4, TT +21.1, FF +8.6
+core skew              66.3 ps                           66.3 ps
+insertion at SS        mean 252.2 ps                     mean 252.1 ps
+clock slew, port skew  55.0 ps, 27.8 ps                  55.0 ps, 27.8 ps
+IR drop                VDD 2.38%, VSS 2.60%              VDD 2.38%, VSS 2.60%
+wire, vias             560,209 um, 579,878               560,069 um, 579,800
+DRC                    0 beyond 53,262 stock markers     0 beyond 53,252
+cells                  48,980 placed, 7,633 um2          48,980, 7,633 um2
+utilization routed     54.18%                            54.18%
+power                  85.21 mW                          85.21 mW
+rule check             0 / 0 / 0 / 0                     0 / 0 / 0 / 0
+trunk joins            113 allowed, 0 not allowed        113 allowed, 0 not allowed
+=====================  ================================  ================================
+
+The ``record`` rows are in ``runs/signoff.csv`` under ``glc-eco-decode-hold``. Every hold figure is at least +6 ps in both modes at all three corners. Pictures:
+``r19_routed.png`` (the final GDS), ``r19_trunk.png`` and ``r19_spares.png``, where the spares in use (module 53
+among the ring node's registers, module 16's buffer in the decoder) are drawn in red.
+
+CI: ``.ci/run`` with an empty HOME on a clean clone of df9490d ended with status 0 in 896 s, before the tag was set.

@@ -289,3 +289,16 @@ standard-cell area at global placement, without the 14,923 um2 of macros.
      - 0 beyond stock (53,262 stock markers); 0 router violations
      - 7,633
      - 48,980 placed cells
+   * - r19
+     - ``rtl/`` of df9490d on the base of ``base/rtl`` (e52d668); clean clone of df9490d, one uninterrupted
+       ``make signoff NUM_CORES=10 SIGNOFF_ARGS=--record``; release 1.3
+     - GDS of base and change; sign-off SIGNOFF PASS (30 passed), ``--release`` SIGNOFF PASS (31 passed); base
+       check PASS; 12 nets rerouted, nothing else moved; rule check 0 / 0 / 0 / 0; trunk joins 0 not allowed
+       (``r19_release_1_3.rst``)
+     - +16.7 (routed)
+     - 0
+     - +8.6 (routed, FF); ``shift`` SS +25.4
+     - 0
+     - 0 beyond stock (53,262 stock markers); 0 router violations
+     - 7,633
+     - 48,980 placed cells

@@ -12,81 +12,83 @@ manufacturability rules (clock trunks on M6 and M7, padding on cells with five o
 and M7 track left free for the ray-core spine). The GPU carries 96 copies, so the outline and pin order are fixed by
 the tile.
 
-![routed layout](runs/r16_routed.png)
+![routed layout](runs/r19_routed.png)
 
-The picture is the final GDS of run r16, drawn by `make picture` without the supply network: the macro row along the
-north edge in five facing pairs with their read buses down the channels, the logic band below, and the interface
-pins on the south edge. `runs/r16_trunk.png` shows the clock trunk of the same run, one colour per layer, and
-`runs/r16_spares.png` the 54 spare modules with the 20 um edge of their reach.
+The picture is the final GDS of run r19 (release 1.3), drawn by `make picture` without the supply network: the
+macro row along the north edge in five facing pairs with their read buses down the channels, the logic band below,
+and the interface pins on the south edge. `runs/r19_trunk.png` shows the clock trunk of the same run, one colour
+per layer, and `runs/r19_spares.png` the 54 spare modules with the 20 um edge of their reach and, in red, the six
+spares that release 1.3 took.
 
 ## State
 
-It is **signed off** as release 1.2: commit b829706, tagged `v1.2` (release note: doc/release_1.2.rst), run r16.
-The release run `signoff run signoff/glc.toml --release` at b829706 ended `SIGNOFF PASS glc: 30 passed; not
-applicable: frozen, antenna, levels, faults` with `release` true. Run r16 is one clean clone of 96ae2da whose
-stages were built by `make signoff NUM_CORES=10`, restarted five times after fixes of faults that the spares
-brought and carried forward in the same clone; its last `make signoff NUM_CORES=10 SIGNOFF_ARGS=--record` at
-7c1af7c found every stage current, passed sign-off (29 passed, the record written) and every project script, and
-ended with exit status 0 (runs/r16_release_1_2.rst). It is therefore not one uninterrupted `make signoff` from a
-clean checkout. The rule check reads **trunk 0, padding 0, reserved tracks 0, abstract 0**.
+It is **signed off** as release 1.3: commit df9490d, tagged `v1.3` (release note: doc/release_1.3.rst), run r19.
+Release 1.3 holds `DECODE_CYCLES` while `counter_enable` is 0 (interface, Ring node, Registers), made in metal only
+on release 1.2's base layers. Run r19 is one `make signoff NUM_CORES=10 SIGNOFF_ARGS=--record` on a clean clone of
+df9490d, run start to end without a stop or a change, exit status 0: it built the base from `base/rtl`, held it to
+release 1.2's (`base-check` PASS), made the change, built the views from the changed layout, signed it off
+(`SIGNOFF PASS glc-eco-decode-hold: 30 passed`) and ran every project check. `signoff run
+signoff/glc_eco_decode_hold.toml --release` on that build ended `SIGNOFF PASS glc-eco-decode-hold: 31 passed; not
+applicable: antenna, levels, faults` with `release` true. CI (`.ci/run`, empty HOME) passed on a clean clone of
+df9490d before the tag. The rule check reads **trunk 0, padding 0, reserved tracks 0, abstract 0**
+(runs/r19_release_1_3.rst).
 
-- **Spare cells** (specification, Spare cells): 54 modules of a scan flop, ten gates, an `HB4` delay cell and a tie
-  cell, 648 cells (1.32% of the instances), placed after global placement on a grid over the registers, at the
-  macro pin groups left over and among the ring node's registers. Every register lies within 15.2 um of a spare
-  flop and every macro pin group within 16.6 um of a module (`make spares`, limit 20 um). They are tied,
-  dont_touch, off the clock tree and off the scan chains.
-- **Metal-only changes** (specification, Metal-only changes; doc/integration.rst, Metal-only fixes): `make eco-metal
-  ECO=DIR` applies a change file to a copy of the base's final database, reroutes only the touched nets through
-  the flow's own route step, and compares the result with the base; `signoff/glc_eco.toml` signs a change off.
-  The trial (`tests/cases/eco_trial`, not released: ring register 0x03 in 11 spares, one a flop) rerouted 27 nets, moved nothing else and ended `SIGNOFF PASS glc-eco-trial: 29 passed` (runs/r16_release_1_2.rst).
-- **Hold for the top:** a port hold stage after the trunk stage puts delay buffers on port paths that the
-  global-route estimate reads too fast; r16 placed 55. Every hold figure is at least +6 ps in both modes at SS, TT
-  and FF, ports included: the worst is +8.6 ps at FF between registers, and `shift` at SS rose from +1.7 ps
-  (release 1.1, `scan_in[14]`) to +25.4 ps.
-- The trunk stage, the trunk joins check and the hand-off views are as in release 1.1; the views follow r16's
-  layout, and the abstract's pins, size and pin order equal release 1.1's (only obstructions differ).
-- Open items are listed in doc/release_1.2.rst (What is open) and in the design review (rows E4, E8, E9, E11,
-  E12, E15, E17, E18); `signoff/pending` is empty.
+- **The change** (eco/decode_hold): a decode window counts only when the enable is 1 at its end. Five gates of
+  spare module 53 and the buffer of module 16, 12 nets rerouted on M1 to M6 (vias VIA12 to VIA56), nothing else
+  moved, fill identical, trunk and supplies unchanged. `frozen` holds base layers, pins, pin order, outline, ports,
+  clock tree and V7 to M9; `equiv` proves the layout against `rtl/`. The directed `decode_hold` test fails on
+  release 1.2's RTL (`make bench-base-rtl`) and passes on `rtl/`; six mutants of the new term fail it in CI.
+- **The base** is release 1.2's: `make base-check` compares every base stage input, the thread count, the tools and
+  the final DEF, netlist and GDS (dates zeroed) with `base/v1_2.manifest`; a rebuild of the v1.2 tag in another
+  folder (run r17) passed it.
+- **Timing point:** the term goes in after the compare (keep select +501.8 ps before, +447.9 ps after at SS). The
+  first attempt, reading `done_valid` at the ring node, was stopped by the ECO stage's own timing at -65.9 ps; the
+  second buffers it beside its register.
+- Open items are listed in doc/release_1.3.rst (What is open) and in the design review (rows E15, E17, E18);
+  `signoff/pending` is empty.
 
-Release 1.1 (a186e48, `v1.1`, doc/release_1.1.rst, run r14) is the same design without spares or the port hold
+Release 1.2 (b829706, `v1.2`, doc/release_1.2.rst, run r16) is the base layers with the function before this
+change; its layout is the base of release 1.3. Release 1.1 (a186e48, `v1.1`, doc/release_1.1.rst, run r14) is the design without spares or the port hold
 stage. Releases 1.0.1 (3f561d1, `v1.0.1`, run r10) and 1.0 (ee821da, `v1.0`, run r8) are described in their
-release notes; runs r1 to r16 are in `runs/`.
+release notes; runs r1 to r19 are in `runs/`.
 
 The core clock tree is built by script from the floorplan (specification, Clock tree): a root, two spines, 22 taps,
 about 180 groups and some 1,150 leaf drivers that are buffers or cloned clock gates, with the macros on a branch of
 the same trunk. The clock trunk is routed by a stage of its own (`make trunk`; specification, Clock trunk): the 220
 trunk nets alone on a copy of the global-route database, with M2 to M5 open only round each pin, held as FIXED
-wiring in the route stage. Pins of one trunk net under 0.3 um apart share one via stack region (113 in r16), which
-`make trunk-joins` allows and the requirements do not settle. RTL is frozen at commit e52d668.
+wiring in the route stage. Pins of one trunk net under 0.3 um apart share one via stack region (113 in r19), which
+`make trunk-joins` allows and the requirements do not settle. The base layers' RTL is frozen at commit e52d668 (`base/rtl`); the one change since, release 1.3's, is in `rtl/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 943 ps at SS, uncertainty 28 ps, 5% OCV | +16.7 ps at SS, +152.2 ps at TT, +206.2 ps at FF | r16 |
-| hold | at least +6 ps everywhere (margin for the top), uncertainty 8 ps | `func`: +33.4 ps at SS, +21.1 ps at TT, +8.6 ps at FF | r16 |
-| shift mode | 10 ns, both clocks from the tester | setup +715.3 ps at SS; hold +25.4 ps at SS, +21.1 ps at TT, +8.6 ps at FF | r16 |
-| core skew | 80 ps, macros included | 66.3 ps over 9,513 registers and macros (own script, extracted) | r16 |
-| clock insertion | about 250 ps at SS (the plan of the designed tree) | 221.1 to 287.3 ps at SS (own script), mean 252.1 ps (sign-off), 220 trunk nets | r16 |
-| macro clock | 0 to 30 ps early against the flops that feed it | all 13 macros 5.7 to 24.9 ps early | r16 |
-| macro input hold | at most one delay cell per input | no input behind more than one hold cell | r16 |
-| hit latency | 6 cycles at most | 6 | bench, e52d668 |
-| hit throughput | 1000 triangles per 1000 cycles | 1000 | bench, e52d668 |
-| decode time | 8 cycles (two lanes) | 8 | bench, e52d668 |
-| outline | 2:1 at 52% starting utilization | die 292.864 x 146.432 um, core 41,911 um2, 51.92% at floorplan, 54.18% routed | r16 |
-| spare cells | about 1% of the instances, every register and macro pin group within about 20 um | 54 modules, 648 cells (1.32%); registers at most 15.2 um from a spare flop, macro pin groups at most 16.6 um from a module | r16 |
-| SLVT share | 25% of instances at most | 0% (LVT and RVT only) | r16 |
-| static IR drop | 3% per rail | VDD 2.38%, VSS 2.60% | r16 |
-| slew and clock slew | Liberty and sign-off limits | electrical passed; worst clock slew 55.0 ps (limit 60 at TT) | r16 |
-| routing, DRC, LVS | clean, no DRC class beyond a stock block's | 0 router violations, DRC nothing beyond the 53,252 stock markers, LVS clean | r16 |
-| rule check | zero trunk, padding and reserved-track faults | trunk shapes off M6/M7 0, padding 0, reserved tracks 0, abstract 0; trunk joins: 113 shared via stack regions, 0 not allowed, 220 of 220 connected | r16 |
-| scan shift, four-state reset | every chain shifts; no control output unknown | 17 chains pass without delays and with SDF at FF and SS; reset passes on the final netlist | r16 |
-| views | spine crosses, models agree | spine check passes on the r16 abstract; model comparison at SS and FF run (40 rows) | r16 |
+| core clock, setup | 943 ps at SS, uncertainty 28 ps, 5% OCV | +16.7 ps at SS, +152.4 ps at TT, +206.2 ps at FF | r19 |
+| hold | at least +6 ps everywhere (margin for the top), uncertainty 8 ps | `func`: +33.4 ps at SS, +21.1 ps at TT, +8.6 ps at FF | r19 |
+| shift mode | 10 ns, both clocks from the tester | setup +715.3 ps at SS; hold +25.4 ps at SS, +21.1 ps at TT, +8.6 ps at FF | r19 |
+| core skew | 80 ps, macros included | 66.3 ps over 9,513 registers and macros (own script, extracted) | r19 |
+| clock insertion | about 250 ps at SS (the plan of the designed tree) | 221.1 to 287.3 ps at SS (own script), mean 252.1 ps (sign-off), 220 trunk nets | r19 |
+| macro clock | 0 to 30 ps early against the flops that feed it | all 13 macros 5.7 to 24.9 ps early | r19 |
+| macro input hold | at most one delay cell per input | no input behind more than one hold cell | r19 |
+| metal-only change | base layers of release 1.2, change in spares | `frozen` 0 changes; 12 nets rerouted on M1 to M6; 6 spares taken; `DECODE_CYCLES` held by `counter_enable` (bench `decode_hold` passes, fails on release 1.2's RTL) | r19 |
+| hit latency | 6 cycles at most | 6 | bench, r19 |
+| hit throughput | 1000 triangles per 1000 cycles | 1000 | bench, r19 |
+| decode time | 8 cycles (two lanes) | 8 | bench, r19 |
+| outline | 2:1 at 52% starting utilization | die 292.864 x 146.432 um, core 41,911 um2, 51.92% at floorplan, 54.18% routed | r19 |
+| spare cells | about 1% of the instances, every register and macro pin group within about 20 um | 54 modules, 648 cells (1.32%); registers at most 15.2 um from a spare flop, macro pin groups at most 16.6 um from a module | r19 |
+| SLVT share | 25% of instances at most | 0% (LVT and RVT only) | r19 |
+| static IR drop | 3% per rail | VDD 2.38%, VSS 2.60% | r19 |
+| slew and clock slew | Liberty and sign-off limits | electrical passed; worst clock slew 55.0 ps (limit 60 at TT) | r19 |
+| routing, DRC, LVS | clean, no DRC class beyond a stock block's | 0 router violations, DRC nothing beyond the 53,262 stock markers, LVS clean | r19 |
+| rule check | zero trunk, padding and reserved-track faults | trunk shapes off M6/M7 0, padding 0, reserved tracks 0, abstract 0; trunk joins: 113 shared via stack regions, 0 not allowed, 220 of 220 connected | r19 |
+| scan shift, four-state reset | every chain shifts; no control output unknown | 17 chains pass without delays and with SDF at FF and SS; reset passes on the final netlist | r19 |
+| views | spine crosses, models agree | spine check passes on the r19 abstract; model comparison at SS and FF run (40 rows) | r19 |
 
-The table's r16 figures come from its sign-off with `--record` at 7c1af7c and the project's scripts on its final
-database (runs/r16_release_1_2.rst).
+The table's r19 figures come from its sign-off with `--record` and its `--release` run, both on the build of
+df9490d, and the project's scripts on its changed layout (runs/r19_release_1_3.rst). Most equal release 1.2's
+(run r16), since the change touches 12 nets.
 
 `LANES` is 2. The first full synthesis (run p1) gave 43,281 cells with the 13 macros and 96 clock gates.
 
-Open items are listed in doc/release_1.2.rst; `signoff/pending` is empty. The figures come from the runs in
+Open items are listed in doc/release_1.3.rst; `signoff/pending` is empty. The figures come from the runs in
 `runs/`, each named there with its commit. The timing figures rest on the typical-only views of the fakeram macros and are estimates.
 
 ## Layout of the repository
