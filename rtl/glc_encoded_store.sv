@@ -79,10 +79,23 @@ module glc_encoded_store (
   for (genvar way = 0; way < 2; way++) begin : tag_ram
     logic [27:0] read_data;
     logic forward;
+    logic tag_enable;
+    logic tag_clock;
+
+    // The macro is clocked only in cycles that access it. Its view charges
+    // the clock pin's energy on every edge, whatever the chip enable.
+    assign tag_enable = (tag_write_valid && tag_write_way == 1'(way)) || lookup_read_valid;
+
+    glc_clock_gate tag_gate (
+      .clock(clock),
+      .enable(tag_enable),
+      .test_enable(scan_enable),
+      .gated_clock(tag_clock)
+    );
 
     glc_sram_64x28 tags (
-      .clock(clock),
-      .chip_enable((tag_write_valid && tag_write_way == 1'(way)) || lookup_read_valid),
+      .clock(tag_clock),
+      .chip_enable(tag_enable),
       .write_enable(tag_write_valid && tag_write_way == 1'(way)),
       .address(tag_write_valid ? tag_write_set : lookup_read_set),
       .write_data({2'b00, tag_write_tag}),
@@ -440,12 +453,22 @@ module glc_encoded_store (
 
   for (genvar bank = 0; bank < 4; bank++) begin : encoded_bank
     logic write_here;
+    logic bank_enable;
+    logic bank_clock;
 
     assign write_here = fill_write && fill_beat[0] == 1'(bank / 2);
+    assign bank_enable = write_here || encoded_read_grant;
+
+    glc_clock_gate bank_gate (
+      .clock(clock),
+      .enable(bank_enable),
+      .test_enable(scan_enable),
+      .gated_clock(bank_clock)
+    );
 
     glc_sram_256x128 data (
-      .clock(clock),
-      .chip_enable(write_here || encoded_read_grant),
+      .clock(bank_clock),
+      .chip_enable(bank_enable),
       .write_enable(write_here),
       .address(write_here ? {fill_set, fill_way, fill_beat[1]} : encoded_read_row),
       .write_data(fill_write_data[128 * (bank % 2) +: 128]),

@@ -122,20 +122,33 @@ proc glc_build_core_tree {columns cluster_size gate_cluster_size diameter group_
   set diameter [expr {$diameter * [$block getDbUnitsPerMicron]}]
 
   # sinks of the port net
+  # A gate that clocks one macro alone takes the place of that macro's leaf
+  # buffer.
   set registers {}
   set gates {}
   set macros {}
+  array set macro_gate {}
   foreach iterm [$port_net getITerms] {
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock]} {
       lappend macros $iterm
     } elseif {[$inst findITerm GCLK] ne "NULL"} {
-      lappend gates $inst
+      set gate_sinks [lmap sink [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$sink isOutputSignal]} continue
+        set sink
+      }]
+      if {[llength $gate_sinks] == 1 && [[[[lindex $gate_sinks 0] getInst] getMaster] isBlock]} {
+        lappend macros [lindex $gate_sinks 0]
+        set macro_gate([[[lindex $gate_sinks 0] getInst] getName]) $inst
+      } else {
+        lappend gates $inst
+      }
     } else {
       lappend registers $iterm
     }
   }
-  puts "clock_tree: core_clk drives [llength $registers] registers, [llength $gates] clock gates and [llength $macros] macros"
+  puts "clock_tree: core_clk drives [llength $registers] registers, [llength $gates] clock gates and\
+    [llength $macros] macros, [array size macro_gate] of them behind a gate of their own"
 
   # leaf drivers of the free registers
   set drivers {}
@@ -248,6 +261,16 @@ proc glc_build_core_tree {columns cluster_size gate_cluster_size diameter group_
       glc_feed $group [[$macro_tap findITerm Y] getNet]
       foreach iterm $pair {
         lassign [glc_position $iterm] x y
+        set macro_name [[$iterm getInst] getName]
+        if {[info exists macro_gate($macro_name)]} {
+          set gate $macro_gate($macro_name)
+          replace_cell [$gate getName] [glc_leaf_size ICG 1]
+          $gate setLocation [expr {int($x)}] [expr {int($y)}]
+          $gate setPlacementStatus PLACED
+          [$gate findITerm CLK] disconnect
+          [$gate findITerm CLK] connect [[$group findITerm Y] getNet]
+          continue
+        }
         set leaf [glc_place_buffer clock_macro_[glc_clock_name [$iterm getInst]] BUFx6f_ASAP7_75t_L $x $y]
         glc_feed $leaf [[$group findITerm Y] getNet]
         glc_move_sinks [list $iterm] [[$leaf findITerm Y] getNet]
