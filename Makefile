@@ -11,6 +11,7 @@ include flow/flow.mk
 include flow/views.mk
 include flow/eco.mk
 -include scripts/checks.mk
+include scripts/power.mk
 
 # protocol models, outside ci
 model:

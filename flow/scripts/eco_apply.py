@@ -118,4 +118,5 @@ def main():
     print("eco_apply: 5_route.odb written")
 
 
-main()
+if __name__ == "__main__":
+    main()
