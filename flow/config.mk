@@ -27,7 +27,7 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # run control
-export NUM_CORES ?= 4
+export NUM_CORES ?= 10
 export SKIP_REPORT_METRICS = 1
 
 # synthesis

@@ -1,6 +1,7 @@
 GLC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 4
+# release thread count, held by the base manifest, since it can move the results
+NUM_CORES ?= 10
 GLC_WORK ?= $(GLC_ROOT)/build/flow
 GLC_RESULTS = $(GLC_WORK)/results/asap7/glc/base
 GLC_STAMPS = $(GLC_WORK)/stamps
@@ -9,12 +10,8 @@ GLC_STAMPS = $(GLC_WORK)/stamps
 # DFFHQx4 has no scan twin, which leaves DFFHQNx1 for every flop.
 GLC_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# The base layers are release 1.2's and are built from its RTL, kept in base/rtl.
-# rtl/ holds the product's function; the metal-only change of eco/decode_hold
-# brings the base's layout to it (flow/eco.mk). GLC_RTL=rtl/*.sv builds the
-# product RTL from scratch, as a base-layer revision would.
-GLC_BASE_RTL = $(GLC_ROOT)/base/rtl/*.sv
-GLC_RTL ?= $(GLC_BASE_RTL)
+# base layers from the product RTL
+GLC_RTL ?= $(GLC_ROOT)/rtl/*.sv
 
 GLC_ORFS_VARS = DESIGN_CONFIG=$(GLC_ROOT)/flow/config.mk WORK_HOME=$(GLC_WORK) NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(GLC_DONT_USE)" GLC_RTL="$(GLC_RTL)" $(if $(GLC_SDC),GLC_SDC=$(GLC_SDC))
@@ -203,22 +200,23 @@ ci-check-cases:
 	  fi; \
 	done; exit $$status
 
-# the base layers against release 1.2's (scripts/base_check.py): every file a
+# the base layers against the release's (scripts/base_check.py): every file a
 # base stage reads, the settings its stamps hash, the tools, and the final
-# database, netlist and GDS, against base/v1_2.manifest. The ECO stage runs it
+# database, netlist and GDS, against base/v2_0.manifest. The ECO stage runs it
 # first, and a base that differs stops it.
+GLC_BASE_MANIFEST = $(GLC_ROOT)/base/v2_0.manifest
 GLC_BASE_INPUT_FILES = $(filter-out $(GLC_STAMPS)/%,$(sort $(GLC_SYNTH_INPUTS) $(GLC_FLOORPLAN_INPUTS) \
   $(GLC_GLOBAL_PLACE_INPUTS) $(GLC_PLACE_INPUTS) $(GLC_CTS_INPUTS) $(GLC_GRT_INPUTS) $(GLC_TRUNK_INPUTS) \
   $(GLC_PORT_HOLD_INPUTS) $(GLC_ROUTE_INPUTS) $(GLC_ECO_INPUTS) $(GLC_ENDS_INPUTS) $(GLC_FINAL_INPUTS)))
 GLC_BASE_SETTINGS = --setting NUM_CORES=$(NUM_CORES) --setting 'DONT_USE_CELLS=$(GLC_DONT_USE)'
-GLC_BASE_CHECK = $(PYTHON) $(GLC_ROOT)/scripts/base_check.py check --manifest $(GLC_ROOT)/base/v1_2.manifest \
+GLC_BASE_CHECK = $(PYTHON) $(GLC_ROOT)/scripts/base_check.py check --manifest $(GLC_BASE_MANIFEST) \
   --results $(GLC_RESULTS) $(GLC_BASE_SETTINGS) --inputs $(GLC_BASE_INPUT_FILES)
 
 .PHONY: base-check base-manifest
 base-check: final
 	$(GLC_BASE_CHECK)
 
-# written once, from the v1.2 tag and a build of it (GLC_WORK of that build)
-base-manifest:
-	$(PYTHON) $(GLC_ROOT)/scripts/base_check.py write --manifest $(GLC_ROOT)/base/v1_2.manifest --tag v1.2 \
+# written from the release run's build, on its committed checkout
+base-manifest: final
+	$(PYTHON) $(GLC_ROOT)/scripts/base_check.py write --manifest $(GLC_BASE_MANIFEST) \
 	  --results $(GLC_RESULTS) $(GLC_BASE_SETTINGS) --inputs $(GLC_BASE_INPUT_FILES)
