@@ -1,5 +1,5 @@
 SHELL := /bin/bash
-NUM_CORES ?= 4
+NUM_CORES ?= 10
 PYTHON ?= /usr/bin/python3
 SIGNOFF := signoff run signoff/glc.toml
 
@@ -43,27 +43,17 @@ ci:
 	$(MAKE) -j 2 --output-sync=target ci-function ci-flow
 
 # sign-off from a clean checkout
-# The released layout is release 1.2's base layers with the metal-only change
-# of eco/decode_hold (release 1.3). make signoff builds the base from base/rtl,
-# holds it to release 1.2's (base-check, inside the ECO stage), makes the
-# change, checks that its patched RTL is rtl/, builds the views from the changed
-# layout, and runs the release configuration's sign-off and every project check
-# on the changed layout; make fails when any of them fails.
-GLC_RELEASE_ECO = eco/decode_hold
-GLC_RELEASE_RESULTS = $(GLC_WORK)/results/asap7/glc/eco_decode_hold
-SIGNOFF_RELEASE := signoff run signoff/glc_eco_decode_hold.toml
-GLC_FINAL_NETLIST = $(GLC_RELEASE_RESULTS)/6_final.v
-GLC_RELEASE_CHECKS = CHECKS_RESULTS=$(GLC_RELEASE_RESULTS) RESET_X_NETLIST=$(GLC_FINAL_NETLIST) \
-  FIGURES_FLOORPLAN=$(GLC_RESULTS)/2_floorplan.odb GLC_SPARE_DB=$(GLC_RELEASE_RESULTS)/6_final.odb \
-  GLC_SPARE_OPTIONS="--used $(GLC_ROOT)/eco/spares_used.txt"
+# The release is the base layers built from rtl/ to GDS, the views, the full
+# sign-off and the project's checks on the base's layout; make fails when any
+# of them fails.
+GLC_RELEASE_CHECKS = CHECKS_RESULTS=$(GLC_RESULTS) RESET_X_NETLIST=$(GLC_RESULTS)/6_final.v \
+  GLC_SPARE_DB=$(GLC_RESULTS)/6_final.odb GLC_SPARE_OPTIONS="--used $(GLC_ROOT)/eco/spares_used.txt"
 
 signoff:
-	$(MAKE) eco-metal ECO=$(GLC_RELEASE_ECO)
-	$(MAKE) product-patch-check spares-used-check
-	$(MAKE) views-build GLC_VIEW_DB=$(GLC_RELEASE_RESULTS)/6_final.odb
+	$(MAKE) views
 	$(MAKE) -k signoff-run release-checks
 
-# the project's checks on the changed layout and its views
+# the project's checks on the base's layout and its views
 .PHONY: release-checks
 release-checks:
 	$(MAKE) -k figures picture trunk-picture spare-picture rule-check trunk-joins spares scan-check-final \
@@ -71,7 +61,7 @@ release-checks:
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
 signoff-run:
-	$(SIGNOFF_RELEASE) $(SIGNOFF_ARGS) --out build/signoff/full
+	$(SIGNOFF) $(SIGNOFF_ARGS) --out build/signoff/full
 
 clean:
 	rm -rf build/*

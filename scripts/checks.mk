@@ -345,37 +345,25 @@ term-mutants-cases:
 	  --test decode_hold --out $(TERM_MUTANTS_OUT)/bad -j 2 > $(TERM_MUTANTS_OUT)/bad.log 2>&1; \
 	  test $$? = 1 && grep -q "^reordered  SURVIVED" $(TERM_MUTANTS_OUT)/bad.log
 
-# the built abstract's pins, size and pin order against release 1.2's (from the
-# v1.2 tag), and a copy with one VDD strap shortened, which must fail
-ABSTRACT_RELEASED_TAG ?= v1.2
+# the built abstract's pins, size and pin order against release 1.3's, whose
+# committed abstract is kept in views/reference (make abstract-reference copies
+# it from df9490d), and a copy of it with one pin shape moved, which must fail
+ABSTRACT_REFERENCE = $(CHECKS_ROOT)/views/reference/glc_v1_3.lef
 ABSTRACT_OUT = $(CHECKS_ROOT)/build/abstract_compare
-.PHONY: abstract-compare abstract-compare-cases
+.PHONY: abstract-compare abstract-compare-cases abstract-reference
 abstract-compare:
-	mkdir -p $(ABSTRACT_OUT)
-	git -C $(CHECKS_ROOT) show $(ABSTRACT_RELEASED_TAG):views/glc.lef > $(ABSTRACT_OUT)/released.lef
-	$(PYTHON) $(CHECKS_ROOT)/scripts/abstract_compare.py --released $(ABSTRACT_OUT)/released.lef \
+	$(PYTHON) $(CHECKS_ROOT)/scripts/abstract_compare.py --released $(ABSTRACT_REFERENCE) \
 	  --built $(CHECKS_ROOT)/build/views/glc.lef
 
 abstract-compare-cases:
 	mkdir -p $(ABSTRACT_OUT)
-	git -C $(CHECKS_ROOT) show $(ABSTRACT_RELEASED_TAG):views/glc.lef > $(ABSTRACT_OUT)/released.lef
 	sed '0,/^        RECT /s/^        RECT \([0-9.]*\) \([0-9.]*\) \([0-9.]*\) \([0-9.]*\) ;/        RECT \1 \2 \3 1.000 ;/' \
-	  $(ABSTRACT_OUT)/released.lef > $(ABSTRACT_OUT)/moved_pin.lef
-	$(PYTHON) $(CHECKS_ROOT)/scripts/abstract_compare.py --released $(ABSTRACT_OUT)/released.lef \
+	  $(ABSTRACT_REFERENCE) > $(ABSTRACT_OUT)/moved_pin.lef
+	$(PYTHON) $(CHECKS_ROOT)/scripts/abstract_compare.py --released $(ABSTRACT_REFERENCE) \
 	  --built $(ABSTRACT_OUT)/moved_pin.lef > $(ABSTRACT_OUT)/moved_pin.log; \
 	  test $$? = 1 && grep -q "DIFFERS pin" $(ABSTRACT_OUT)/moved_pin.log
 
-# the bench on release 1.2's RTL (base/rtl in a copy of the committed tree): the
-# decode_edge run, which holds the decode_hold test, must fail with the test's message
-BENCH_BASE = $(CHECKS_ROOT)/build/bench_base
-.PHONY: bench-base-rtl
-bench-base-rtl:
-	rm -rf $(BENCH_BASE) && mkdir -p $(BENCH_BASE)/tree
-	git -C $(CHECKS_ROOT) archive HEAD | tar -x -C $(BENCH_BASE)/tree
-	rm -rf $(BENCH_BASE)/tree/rtl && cp -r $(CHECKS_ROOT)/base/rtl $(BENCH_BASE)/tree/rtl
-	cd $(BENCH_BASE)/tree && signoff run signoff/glc.toml --only design,bench --out $(BENCH_BASE)/signoff \
-	  > $(BENCH_BASE)/bench.log 2>&1; test $$? = 1
-	grep "fail run/" $(BENCH_BASE)/bench.log; test $$(grep -c "fail run/" $(BENCH_BASE)/bench.log) = 1
-	grep -q "fail run/test=decode_edge: BENCH FAIL: 1 errors, first: DECODE_CYCLES moved from 0 to 8 on a decode with counter_enable low" \
-	  $(BENCH_BASE)/bench.log
-	@echo "bench-base-rtl: release 1.2's RTL fails the decode_hold test, and only it"
+abstract-reference:
+	{ echo "# release 1.3's committed abstract (views/glc.lef at df9490d, tag v1.3), copied by make abstract-reference"; \
+	  git -C $(CHECKS_ROOT) show df9490d:views/glc.lef; } > $(ABSTRACT_REFERENCE).new
+	mv $(ABSTRACT_REFERENCE).new $(ABSTRACT_REFERENCE)
