@@ -1,8 +1,10 @@
 # metal-only ECO on the base's final database
-# make eco-metal ECO=eco/NAME, where the folder holds rtl.patch (a patch of the
-# base's RTL, base/rtl, for patch -p1 from a folder that holds it as rtl/; it
-# may be empty) and change.eco. The base is built first and read only; the ECO
-# is the flow variant eco_NAME (a folder name's own eco_ prefix is not
+# make eco-metal ECO=eco/NAME, where the folder holds change.eco, rtl.patch (a
+# patch of rtl/ for patch -p1 from the repository root, empty when the function
+# does not change) and optionally tb.patch (a patch of tb/). rtl/ and tb/ are
+# never edited for a change, since the base manifest hashes rtl/: the patches
+# go to a copy in build/eco/NAME. The base is built first and read only; the
+# ECO is the flow variant eco_NAME (a folder name's own eco_ prefix is not
 # repeated).
 ECO ?=
 GLC_ECO_DIR = $(abspath $(ECO))
@@ -14,22 +16,25 @@ GLC_ECO_ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) $(filter-out GL
   FLOW_VARIANT=$(GLC_ECO_VARIANT)
 GLC_ECO_PYTHON = openroad -no_init -no_splash -python -exit
 
-# the patched RTL, synthesised with the base's settings
-GLC_ECO_SYNTH_INPUTS = $(GLC_STAMPS)/synth $(GLC_RTL_USED) $(GLC_ECO_DIR)/rtl.patch \
-  $(GLC_ROOT)/design.json $(GLC_SCRIPTS)/eco_metal_design.py
+# the patched copy, synthesised with the base's settings
+GLC_ECO_TB = $(sort $(shell find $(GLC_ROOT)/tb -type f))
+GLC_ECO_SYNTH_INPUTS = $(GLC_STAMPS)/synth $(GLC_RTL_USED) $(GLC_ECO_TB) $(GLC_ECO_DIR)/rtl.patch \
+  $(wildcard $(GLC_ECO_DIR)/tb.patch) $(GLC_ROOT)/design.json $(GLC_SCRIPTS)/eco_metal_design.py
 
 define glc_eco_synth
-rm -rf $(GLC_ECO_BUILD)/rtl && mkdir -p $(GLC_ECO_BUILD)/rtl && cp $(GLC_RTL_USED) $(GLC_ECO_BUILD)/rtl && \
+rm -rf $(GLC_ECO_BUILD)/rtl $(GLC_ECO_BUILD)/tb && mkdir -p $(GLC_ECO_BUILD)/rtl && \
+cp $(GLC_RTL_USED) $(GLC_ECO_BUILD)/rtl && cp -r $(GLC_ROOT)/tb $(GLC_ECO_BUILD)/tb && \
 { [ ! -s $(GLC_ECO_DIR)/rtl.patch ] || patch -p1 --no-backup-if-mismatch -d $(GLC_ECO_BUILD) < $(GLC_ECO_DIR)/rtl.patch; } && \
-$(PYTHON) $(GLC_SCRIPTS)/eco_metal_design.py $(GLC_ROOT) $(GLC_ECO_BUILD)/rtl $(GLC_ECO_BUILD)/design.json && \
+{ [ ! -f $(GLC_ECO_DIR)/tb.patch ] || patch -p1 --no-backup-if-mismatch -d $(GLC_ECO_BUILD) < $(GLC_ECO_DIR)/tb.patch; } && \
+$(PYTHON) $(GLC_SCRIPTS)/eco_metal_design.py $(GLC_ROOT) $(GLC_ECO_BUILD) $(GLC_ECO_BUILD)/design.json && \
 $(GLC_ECO_ORFS) GLC_RTL="$(GLC_ECO_BUILD)/rtl/*.sv" do-yosys-canonicalize do-yosys
 endef
 
 # the change on a copy of the base, routed by the flow's own route step
 # Only the layout files of the variant are cleared: its synthesis results
 # (1_*) are the ECO's netlist.
-# The stage first holds the base to release 1.2's (base-check); a base that
-# differs stops it. The change file names the base's hash as well.
+# The stage first holds the base to the release's manifest (base-check); a
+# base that differs stops it. The change file names the base's hash as well.
 # The apply step writes the copy with the change made as the route step's
 # input (5_1_grt.odb). The route step's hook then puts back the spine
 # obstructions and refuses a database in which any other net lacks wiring.
@@ -39,7 +44,7 @@ endef
 # compared with the base, checked against the manufacturability rules and timed.
 GLC_ECO_METAL_INPUTS = $(GLC_STAMPS)/final $(GLC_STAMPS)/$(GLC_ECO_VARIANT)_synth $(GLC_ECO_DIR)/change.eco \
   $(wildcard $(GLC_ECO_DIR)/access.txt) \
-  $(wildcard $(GLC_ECO_DIR)/timing.txt) $(GLC_ROOT)/eco/spares_used.txt $(GLC_ROOT)/base/v1_2.manifest \
+  $(wildcard $(GLC_ECO_DIR)/timing.txt) $(GLC_ROOT)/eco/spares_used.txt $(GLC_BASE_MANIFEST) \
   $(GLC_ROOT)/scripts/base_check.py \
   $(addprefix $(GLC_SCRIPTS)/,eco_metal_apply.tcl eco_metal_route.sh eco_metal_route_pre.tcl eco_metal_fill.py eco_metal_timing.tcl \
   eco_metal_timing.sh view_libraries.tcl rules.tcl \
@@ -88,11 +93,17 @@ grep -h -E "^(trunk nets|groups|  not allowed)" $(GLC_ECO_BUILD)/checks/trunk_jo
 grep -v "^  " $(GLC_ECO_BUILD)/checks/wiring_compare.rpt
 endef
 
-.PHONY: eco-metal eco-metal-summary
+.PHONY: eco-metal eco-metal-ready eco-metal-summary
 
-eco-metal: final
+# the change's files and the base manifest, before hours of base build
+eco-metal-ready:
 	@if [ -z "$(ECO)" ] || [ ! -f $(GLC_ECO_DIR)/change.eco ] || [ ! -f $(GLC_ECO_DIR)/rtl.patch ]; then \
 	  echo "eco-metal: ECO=DIR must name a folder with change.eco and rtl.patch" >&2; exit 1; fi
+	@if [ ! -f $(GLC_BASE_MANIFEST) ]; then \
+	  echo "eco-metal: FAIL no base manifest $(GLC_BASE_MANIFEST); make base-manifest writes it from the release run" >&2; \
+	  exit 1; fi
+
+eco-metal: eco-metal-ready final
 	$(call glc_stage_command,$(GLC_ECO_VARIANT)_synth,$(GLC_ECO_SYNTH_INPUTS),$(glc_eco_synth))
 	$(call glc_stage_command,$(GLC_ECO_VARIANT)_metal,$(GLC_ECO_METAL_INPUTS),$(glc_eco_metal))
 	@$(MAKE) --no-print-directory eco-metal-summary ECO=$(ECO)
@@ -156,39 +167,15 @@ eco-metal-checks:
 	$(GLC_ECO_PYTHON) $(GLC_ROOT)/scripts/spare_check.py --db $(GLC_ECO_RESULTS)/6_final.odb --allow-used \
 	  --out $(GLC_ECO_BUILD)/checks/spares.rpt
 
-# the product's RTL change as the patch of the base's RTL that the ECO stage
-# applies (eco/decode_hold/rtl.patch, written here and committed), and the check
-# that the patched copy the stage synthesised is rtl/ byte for byte
-GLC_PRODUCT_ECO = $(GLC_ROOT)/eco/decode_hold
-.PHONY: product-patch product-patch-check
-product-patch:
-	rm -rf $(GLC_ROOT)/build/product_patch && mkdir -p $(GLC_ROOT)/build/product_patch/a/rtl $(GLC_ROOT)/build/product_patch/b
-	cp $(GLC_RTL_USED) $(GLC_ROOT)/build/product_patch/a/rtl
-	cp -r $(GLC_ROOT)/rtl $(GLC_ROOT)/build/product_patch/b/rtl
-	{ echo "Generated by 'make product-patch' (flow/eco.mk): base/rtl to rtl/, applied by the ECO stage with patch -p1."; \
-	  cd $(GLC_ROOT)/build/product_patch && diff -ruN a/rtl b/rtl | sed -E 's/^(---|\+\+\+) ([^\t]+)\t.*/\1 \2/'; \
-	  test $${PIPESTATUS[0]} = 1; } > $(GLC_PRODUCT_ECO)/rtl.patch.new
-	mv $(GLC_PRODUCT_ECO)/rtl.patch.new $(GLC_PRODUCT_ECO)/rtl.patch
-
-product-patch-check:
-	diff -r $(GLC_ROOT)/build/eco/decode_hold/rtl $(GLC_ROOT)/rtl
-	@echo "product-patch-check: the ECO's patched RTL is rtl/"
-
-# the record of used spares lists exactly the spares of the released change file
-.PHONY: spares-used-check
-spares-used-check:
-	diff <(sed -n 's/^spare //p' $(GLC_PRODUCT_ECO)/change.eco | sort) \
-	  <(awk '!/^#/ && $$1 == "decode_hold" { print $$2 }' $(GLC_ROOT)/eco/spares_used.txt | sort)
-	@echo "spares-used-check: eco/spares_used.txt lists the spares of eco/decode_hold/change.eco"
-
 # the stage's own timing check on two bad inputs, each of which must fail it: a
-# SPEF with the keep select of DECODE_CYCLES at 1000 times its capacitance (setup
-# misses at SS) and a database that does not exist (no session ends)
+# SPEF with the net into a DECODE_CYCLES register at 1000 times its capacitance
+# (setup misses at SS) and a database that does not exist (no session ends)
 GLC_ECO_TIMING_CASES = $(GLC_ROOT)/build/eco/timing_cases
 .PHONY: eco-timing-cases
 eco-timing-cases:
 	rm -rf $(GLC_ECO_TIMING_CASES) && mkdir -p $(GLC_ECO_TIMING_CASES)
-	$(PYTHON) $(GLC_ROOT)/tests/cases/eco_timing_bad.py $(GLC_RESULTS)/6_final.odb _35112_ $(GLC_ECO_TIMING_CASES)
+	$(PYTHON) $(GLC_ROOT)/tests/cases/eco_timing_bad.py $(GLC_RESULTS)/6_final.odb 'ring_node.counts[1]/D' \
+	  $(GLC_ECO_TIMING_CASES)
 	status=0; \
 	for case in slow:"FAIL setup" missing:"a session failed"; do \
 	  name=$${case%%:*}; says=$${case#*:}; \

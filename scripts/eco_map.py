@@ -2,8 +2,8 @@
 
 Imported, not run. Connectivity and places of an OpenDB block, the kit's Liberty
 functions, exhaustive truth tables over leaf nets, the free spare modules, the base's
-hash, and the change file's text. Used by eco/decode_hold/map.py and
-tests/cases/eco_trial/map.py.
+hash, and the change file's text. Used by each change's map.py (eco/NAME/map.py,
+tests/cases/eco_trial/map.py).
 """
 
 import gzip

@@ -1,11 +1,13 @@
 """Bad inputs for the ECO stage's own timing check (flow/scripts/eco_metal_timing.sh).
 
-Run with: python3 tests/cases/eco_timing_bad.py BASE.odb NET OUT_DIR
+Run with: python3 tests/cases/eco_timing_bad.py BASE.odb REGISTER/PIN OUT_DIR
 
 Writes OUT_DIR/slow.odb, a copy of the database, and OUT_DIR/slow.spef, its SPEF
-with every ground capacitance of NET multiplied by 1000 (about 1.2 pF on a net of
-1.2 fF), so that the paths through NET miss setup at SS. make eco-timing-cases runs the
-check on it, and on a database that does not exist, and each must fail.
+with every ground capacitance of the net on REGISTER/PIN multiplied by 1000, so that
+the paths into that pin miss setup at SS. REGISTER is the register's RTL name, and
+the synthesis suffix after its '$' may be anything, so the case finds its net on any
+base. make eco-timing-cases runs the check on it, and on a database that does not
+exist, and each must fail.
 """
 
 import re
@@ -15,15 +17,24 @@ from pathlib import Path
 
 
 def main():
-    base, net, out = Path(sys.argv[1]), sys.argv[2], Path(sys.argv[3])
+    base, point, out = Path(sys.argv[1]), sys.argv[2], Path(sys.argv[3])
+    register, _, pin = point.rpartition("/")
     out.mkdir(parents=True, exist_ok=True)
     spef = base.with_suffix(".spef").read_text()
-    index = re.search(rf"^\*(\d+) {re.escape(net)}$", spef, re.M)
-    if index is None:
-        sys.exit(f"eco_timing_bad: {net} is not in the SPEF's name map")
-    start = spef.find(f"\n*D_NET *{index.group(1)} ")
-    if start < 0:
-        sys.exit(f"eco_timing_bad: no *D_NET section for {net}")
+
+    names = {}
+    section = spef[spef.find("*NAME_MAP"):spef.find("\n*D_NET")]
+    for index, name in re.findall(r"^\*(\d+) (\S+)$", section, re.M):
+        names.setdefault(name.replace("\\", ""), index)
+    found = [index for name, index in names.items() if name.startswith(register + "$")]
+    if len(found) != 1:
+        sys.exit(f"eco_timing_bad: {len(found)} instances named {register}$... in the SPEF's name map")
+
+    match = re.search(rf"\n\*D_NET \*(\d+) [^\n]*\n\*CONN\n(?:\*[IP] [^\n]*\n)*?\*I \*{found[0]}:{pin} I ", spef)
+    if match is None:
+        sys.exit(f"eco_timing_bad: no *D_NET section holds {register}/{pin}")
+    start = match.start()
+    net = next((name for name, index in names.items() if index == match.group(1)), match.group(1))
     cap = spef.find("\n*CAP\n", start)
     end = spef.find("\n*RES\n", cap)
     lines = spef[cap + 6:end].split("\n")
@@ -36,7 +47,7 @@ def main():
     text = spef[:cap + 6] + "\n".join(scaled) + spef[end:]
     (out / "slow.spef").write_text(text)
     shutil.copy(base, out / "slow.odb")
-    print(f"eco_timing_bad: {len(scaled)} capacitances of {net} multiplied by 1000 in {out / 'slow.spef'}")
+    print(f"eco_timing_bad: {len(scaled)} capacitances of {net} ({register}/{pin}) multiplied by 1000 in {out / 'slow.spef'}")
 
 
 main()

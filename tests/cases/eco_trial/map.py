@@ -17,15 +17,16 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent.parent.parent / "s
 from eco_map import (layout_digest, LIBERTY_DIR, Design, base_name, centroid, change_text, free_modules,  # noqa: E402
                      liberty_functions, nearest, recorded_used, truth_tables)
 
-# anchors, by their names in the synthesised netlist
+# anchors, by their register names in the synthesised netlist
 # Bit 36 of the shadow and of the snapshot is triangles_sent[31] of the packed counter struct.
-SHADOW_TOP = "ring_node.shadow[36]$_SDFFE_PP0P_"
-SNAPSHOT_TOP = "ring_node.snapshot[36]$_DFF_P_"
-ACKNOWLEDGE = "ring_node.snapshot_acknowledge$_SDFF_PP0_"
-REQUEST = "ring_node.ring_sync.data_out[0]$_DFF_P_"
-CORE_RESET = "ring_node.core_reset_ring$_DFF_P_"
-READ_BIT = "ring_node.ring_out_data[0]$_DFFE_PP_"
-RING_CHAIN_PORT = "scan_in[16]"
+# The cell type that synthesis appends after '$' is not matched, since it changes with
+# the enables and resets that a base's RTL gives the register.
+SHADOW_TOP = "ring_node.shadow[36]"
+SNAPSHOT_TOP = "ring_node.snapshot[36]"
+ACKNOWLEDGE = "ring_node.snapshot_acknowledge"
+REQUEST = "ring_node.ring_sync.data_out[0]"
+CORE_RESET = "ring_node.core_reset_ring"
+READ_BIT = "ring_node.ring_out_data[0]"
 RING_CLOCK_PORT = "ring_clk"
 
 # spare cells of the two modules: K holds the register, L the read path
@@ -33,9 +34,7 @@ FLAG_KINDS = ["dff", "nor2", "nand2", "xor2", "ao22", "aoi21"]
 READ_KINDS = ["nor2", "nand2", "oai21", "aoi21", "ao22"]
 
 
-def ring_chain(design):
-    """Scan flops of the ring chain in shift order, with the net on each SI pin."""
-    net = next((net for net, port in design.ports.items() if port == RING_CHAIN_PORT), None)
+def trace_chain(design, net):
     chain = []
     while net is not None:
         loads = design.loads.get(net, [])
@@ -48,9 +47,17 @@ def ring_chain(design):
             net = design.net(buffers[0], "Y")
         else:
             break
-    if not chain:
-        sys.exit(f"map: no scan chain starts at {RING_CHAIN_PORT}")
     return chain
+
+
+def ring_chain(design, member):
+    """Scan flops of the chain that holds member in shift order, with the net on each SI pin."""
+    for net, port in sorted(design.ports.items(), key=lambda item: item[1]):
+        if port.startswith("scan_in["):
+            chain = trace_chain(design, net)
+            if any(flop == member for flop, _ in chain):
+                return chain
+    sys.exit(f"map: no scan chain from a scan_in port holds {member}")
 
 
 def clock_root(design, net):
@@ -78,18 +85,20 @@ def main():
     database = odb.dbDatabase.create()
     odb.read_db(database, str(args.db))
     design = Design(database.getChip().getBlock(), liberty_functions(args.liberty))
+    shadow_top, snapshot_top, acknowledge, request, core_reset, read_bit = (
+        design.register(name) for name in (SHADOW_TOP, SNAPSHOT_TOP, ACKNOWLEDGE, REQUEST, CORE_RESET, READ_BIT))
 
     # register outputs
-    shadow_n = design.net(SHADOW_TOP, "QN")
-    snapshot_n = design.net(SNAPSHOT_TOP, "QN")
-    acknowledge_n = design.net(ACKNOWLEDGE, "QN")
-    request_n = design.net(REQUEST, "QN")
-    core_reset_n = design.net(CORE_RESET, "QN")
-    read_data = design.net(READ_BIT, "D")
+    shadow_n = design.net(shadow_top, "QN")
+    snapshot_n = design.net(snapshot_top, "QN")
+    acknowledge_n = design.net(acknowledge, "QN")
+    request_n = design.net(request, "QN")
+    core_reset_n = design.net(core_reset, "QN")
+    read_data = design.net(read_bit, "D")
 
     # modules
-    flag_point = centroid([design.places[name] for name in (SHADOW_TOP, SNAPSHOT_TOP, ACKNOWLEDGE, REQUEST, CORE_RESET)])
-    read_point = design.places[READ_BIT]
+    flag_point = centroid([design.places[name] for name in (shadow_top, snapshot_top, acknowledge, request, core_reset)])
+    read_point = design.places[read_bit]
     used = recorded_used(change="trial")
     flag_modules = {} if args.placeholders else free_modules(design, FLAG_KINDS, exclude=used)
     read_modules = {} if args.placeholders else free_modules(design, READ_KINDS, exclude=used)
@@ -138,7 +147,7 @@ def main():
                             read_point, "packet_op[0] || !packet_mine")
 
     # scan neighbour on the ring chain, sharing its leaf clock
-    chain = ring_chain(design)
+    chain = ring_chain(design, shadow_top)
     candidates = []
     for flop, scan_net in chain:
         clock = design.net(flop, "CLK")
@@ -215,7 +224,7 @@ def main():
             (l + "ao22", "B1", read_data),
             (l + "ao22", "B2", read_data),
             (l + "ao22", "Y", "eco_read_data0"),
-            (READ_BIT, "D", "eco_read_data0", read_data),
+            (read_bit, "D", "eco_read_data0", read_data),
         ]),
     ]
 
@@ -239,7 +248,7 @@ def main():
         expected = leaves[read_data] | (read3 & leaves[read_reset_n] & ~leaves[high_n] & full)
         if design.evaluate("eco_read_data0", leaves, {}) != expected:
             sys.exit("map: the change does not give read data bit 0")
-        shifted = [flop for flop, _ in ring_chain(design)]
+        shifted = [flop for flop, _ in ring_chain(design, shadow_top)]
         if len(shifted) != len(chain) + 1 or shifted.index(k + "dff") + 1 != shifted.index(neighbour):
             sys.exit("map: the spare flop is not in the ring chain ahead of its neighbour")
         print(f"map: simulated with the change: next state and read data bit 0 as specified, ring chain of {len(shifted)} flops",
