@@ -685,3 +685,17 @@ the bench names them.
      - Done at 640f3d6: the NULL test comes first, and scan_en and test_mode are
        skipped.
      - port_hold log
+   * - P3
+     - Release 1.3's pattern carried onto release 2.0: the base is built from a copy
+       of the RTL, and a released metal-only change edits ``rtl/`` and ``tb/``. The
+       RTL is then kept twice, the locked bench would have to change for a metal
+       fix, and a trial that leaves ``rtl/`` alone hides both.
+     - serious
+     - Done: the flow builds the base from ``rtl/``, which the manifest
+       (``base/v2_0.manifest``, written from the release run) hashes and no
+       metal-only change edits. A change's RTL and test edits are patches in
+       ``eco/NAME`` that make applies to a copy in ``build/eco/NAME``, and its
+       sign-off judges the layout against that copy. ``base/rtl`` and release 1.3's
+       change stay at its commit.
+     - the trial's run through the stage on release 2.0's base, with its patches
+       applied to a copy (``tests/cases/eco_trial/README.rst``)

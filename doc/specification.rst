@@ -931,16 +931,19 @@ Metal-only changes
 
 A fix made after the base layers are frozen changes metal and vias only. It is
 made on the base's final database from ``make final``, which the change reads and
-never writes. The base layers are release 1.2's: the flow builds them from release
-1.2's RTL, kept in ``base/rtl``, while ``rtl/`` holds the product's function. A
-production fix lives in ``eco/NAME/``, and the trial of the stage in
-``tests/cases/eco_trial/``, each with these files:
+never writes. The flow builds the base layers from ``rtl/``, and a metal-only change
+never edits ``rtl/`` or ``tb/``. Its RTL and test edits are patches that the stage
+applies to a copy, so that make can always rebuild the frozen base from the
+checkout and the locked bench stays as it is. A production fix lives in
+``eco/NAME/``, and the trial of the stage in ``tests/cases/eco_trial/``, each with
+these files:
 
 ==============  ================================================================
 file            contents
 ==============  ================================================================
-``rtl.patch``   the RTL change as a patch of the base's RTL (``base/rtl``, as
-                ``rtl/``) for ``patch -p1``, empty when the function does not change
+``rtl.patch``   the RTL change as a patch of ``rtl/`` for ``patch -p1`` from the
+                repository root, empty when the function does not change
+``tb.patch``    optional: the test change as a patch of ``tb/``, in the same form
 ``change.eco``  the netlist edit, one statement a line, ``#`` starting a comment,
                 written by the change's own script (``map.py``)
 ``timing.txt``  optional: pins whose worst paths the stage reports before and after
@@ -976,18 +979,19 @@ one ``SI``). ``make eco-change-cases`` shows it stopping on each bad change file
 ``tests/cases/eco_change_bad/``.
 
 ``eco/spares_used.txt`` records the spares that released changes took, one
-``CHANGE SPARE`` a line. The map scripts (``scripts/eco_map.py``) pick only from the
+``CHANGE SPARE`` a line. It starts empty on each new base. The map scripts (``scripts/eco_map.py``) pick only from the
 others, the apply step refuses them to any other change, and the release's spare
 check (``make spares`` with ``--used``) holds each recorded spare to being in use and
 every other spare to its tie.
 
 ``make eco-metal ECO=DIR`` builds the base if needed and runs two stages in the
 flow variant ``eco_NAME``, each rerun only when the hash of its inputs changes.
-The first copies the base's RTL to ``build/eco/NAME/rtl``, applies the patch there and
-synthesises the copy with the base's settings, so that its netlist is the new
-function's, and writes ``build/eco/NAME/design.json`` with the patched files. The
-second first holds the base to release 1.2's (``make base-check``, below) and stops
-when it differs. It then copies the base's final database, SDC and SPEF, times the
+The first copies ``rtl/`` and ``tb/`` to ``build/eco/NAME``, applies the patches
+there and synthesises the copy with the base's settings, so that its netlist is the
+new function's. It writes ``build/eco/NAME/design.json``, which reads every RTL file
+and each bench file that ``tb.patch`` changed from the copy. The second first holds
+the base to the release's manifest (``make base-check``, below) and stops when it
+differs. It then copies the base's final database, SDC and SPEF, times the
 base, makes the change (``flow/scripts/eco_metal_apply.tcl``), takes the wiring off every net that
 gains or loses a pin, routes those nets globally, takes the fill out and hands the
 database to the flow's own route step. Every other net keeps its wiring, the trunk
@@ -1003,13 +1007,14 @@ any corner, in either mode. Sign-off remains the judge of timing; the stage's fi
 are its own check.
 
 ``make base-check`` (``scripts/base_check.py``) holds the base to
-``base/v1_2.manifest``, written once from the v1.2 tag and its build (run r16): the
-SHA-256 of every file that a base stage reads (``base/rtl`` standing for release
-1.2's ``rtl/``), the thread count and the excluded cells that the stage stamps hash,
-the versions of OpenROAD and Yosys, and the SHA-256 of the final database, netlist
-and GDS (the GDS with its library and structure dates set to zero). A stamp hashes
-the checkout's paths as well, so the manifest, not the stamps, is what is compared
-across checkouts.
+``base/v2_0.manifest``. It holds the SHA-256 of every file that a base stage reads
+(``rtl/`` among them), the thread count and the excluded cells that the stage stamps
+hash, the versions of OpenROAD and Yosys, and the SHA-256 of the final database,
+netlist and GDS (the GDS with its library and structure dates set to zero). A stamp
+hashes the checkout's paths as well, so the manifest, not the stamps, is what is
+compared across checkouts. ``make base-manifest`` writes it from the release run's
+build, and refuses a checkout whose inputs differ from its commit. Until the file is
+committed, the base check fails and the ECO stage stops before it builds anything.
 
 The route step is the flow's own, because a detailed route inside a hand-made
 session left 34,015 routing violations on this block (runs r4 and r5). The router
@@ -1037,19 +1042,19 @@ reads the change's design description, netlist, database and GDS, and freezes th
 result against the base's final database: base layers (every cell and filler in
 its place), pin shapes, pin order, outline, ports and the clock tree. Sign-off
 reads ``layers`` as the layers that must not change, so it names the supply
-grid's V7, M8, V8 and M9, and the change may route on M1 to M7. A change that takes
-a spare flop adds a clock sink and a register, so it has a configuration of its
-own that lists the flop under ``except`` with its reason and adds what its
-crossings need (``signoff/glc_eco_trial.toml`` for the trial).
+grid's V7, M8, V8 and M9, and the change may route on M1 to M7. ``equiv`` and
+``rtl`` judge the layout against the patched copy. A change that takes a spare flop
+adds a clock sink and a register, so it has a configuration of its own that lists
+the flop under ``except`` with its reason and adds what its crossings need. The
+trial needs one, and it is written when the trial's change file is made on the
+release's base.
 
-Release 1.3 is the first released change: ``eco/decode_hold`` holds ``DECODE_CYCLES``
-while ``counter_enable`` is 0 (interface, Ring node, Registers). ``base/rtl`` with its
-``rtl.patch`` is ``rtl/`` byte for byte (``make product-patch`` writes the patch and
-``make product-patch-check`` compares the ECO's copy). ``make signoff`` builds the
-base, runs the ECO stage on it, builds the views from the changed layout and signs
-it off with ``signoff/glc_eco_decode_hold.toml``, which freezes the base as above and
-holds the committed views equal to the rebuilt ones. The change takes five gates of
-spare module 53 and no flop (``eco/decode_hold/README.rst``).
+Release 1.3 made ``DECODE_CYCLES`` hold while ``counter_enable`` is 0 (interface, Ring
+node, Registers) in metal on release 1.2's base layers. It built that base from a copy
+of release 1.2's RTL and edited ``rtl/`` and ``tb/`` for the change. Release 2.0 takes
+the change into new base layers built from ``rtl/``. The copy, the change's folder and
+release 1.2's manifest remain at release 1.3's commit, from which ``make signoff``
+rebuilds release 1.3.
 
 Timing budget
 -------------
