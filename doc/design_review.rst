@@ -698,4 +698,5 @@ the bench names them.
        sign-off judges the layout against that copy. ``base/rtl`` and release 1.3's
        change stay at its commit.
      - the trial's run through the stage on release 2.0's base, with its patches
-       applied to a copy (``tests/cases/eco_trial/README.rst``)
+       applied to a copy (``tests/cases/eco_trial/README.rst``); not run until that
+       base is built

@@ -96,14 +96,15 @@ Open items are listed in doc/release_1.3.rst; `signoff/pending` is empty. The fi
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL of the product, one module per file, top `glc` |
-| `base/` | release 1.2's RTL (`base/rtl`), from which the flow builds the base layers, and the manifest of release 1.2's base (`base/v1_2.manifest`) |
-| `eco/` | released metal-only changes (`eco/decode_hold`) and the record of the spares they took (`eco/spares_used.txt`) |
+| `base/` | the manifest of the release's base layers (`base/v2_0.manifest`, written by `make base-manifest` from the release run), which a metal-only change finds its base equal to |
+| `eco/` | released metal-only changes, a folder each with its change file and its patches of `rtl/` and `tb/` (none yet on release 2.0's base), and the record of the spares they took (`eco/spares_used.txt`, empty) |
 | `sram/`, `sim/` | simulation models of the fakeram macros (writes overwrite) and of the clock-gate cell |
 | `tb/` | self-checking top-level testbench, twelve runs (the `decode_edge` run includes the `decode_hold` test) |
 | `model/` | Python reference model and the Murphi protocol models |
 | `constraints/` | SDC for the modes `func` and `shift` and for the flow |
 | `flow/` | OpenROAD-flow-scripts configuration, floorplan, rules, pins, power grid and scan scripts, pin-order file |
-| `signoff/` | sign-off configurations (the block, its design tables, metal-only changes and the ECO trial), the locked limits and the pending list |
+| `signoff/` | sign-off configurations (the release `glc.toml`, its design tables, metal-only changes and the power estimate), the locked limits and the pending list |
+| `views/` | the hand-off views that integration reads first (abstract, Liberty, pin order, rule-check report), and release 1.3's abstract in `views/reference` for `make abstract-compare` |
 | `scripts/` | own checks: floorplan targets, four-state reset and scan shift simulations, skew, SLVT share, outline, rule check |
 | `doc/` | specification, interface, unit interfaces, design review, integration notes, verification plan |
 | `runs/` | table of runs, their records and the layout picture |
@@ -124,11 +125,11 @@ pytest, Debian's `rumur` for `make model`, and the klayout Python module (`$PYTH
 | `make views` | the hand-off views in `build/views` from the final database (GDS, LEF abstract, Liberty at SS, FF and TT, netlist, SPEF per corner, SDC per mode, pin order, rule-check report); `make views-build GLC_VIEW_DB=...` makes them from another routed database |
 | `make views-commit` | copies the views that integration reads first (LEF, Liberty, pin order, rule-check report) from `build/views` into `views/` |
 | `make spine-check`, `make model-check` | the spine laid and routed across two instances of the abstract, and the timing model's port figures against the block's own timing at SS and FF |
-| `make signoff` | the release from a clean checkout: the base layers from `base/rtl` (release 1.2's RTL) to GDS, `make base-check` against `base/v1_2.manifest`, the released metal-only change `eco/decode_hold` (`make eco-metal`), `make product-patch-check` and `make spares-used-check`, the views from the changed layout, `signoff run signoff/glc_eco_decode_hold.toml` in full (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) and the project's scripts on the changed layout: skew, SLVT share, outline, rule check, trunk joins, spares (with the record of used spares), scan shift, four-state reset, spine check, model comparison, the abstract against release 1.2's, and the layout, trunk and spare pictures |
+| `make signoff` | the release from a clean checkout: the base layers from `rtl/` to GDS, `make views`, `signoff run signoff/glc.toml` in full (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) and the project's scripts on the base's layout: skew, SLVT share, outline, rule check, trunk joins, spares (with the record of used spares), scan shift, four-state reset, spine check, model comparison, the abstract against release 1.3's, and the layout, trunk and spare pictures |
 | `make spares`, `make spare-picture` | the spare modules of a database (`GLC_SPARE_DB`, default the final one): kinds, ties, dont_touch, distances to registers and macro pin groups; and their picture |
-| `make eco-metal ECO=DIR` | a metal-only change on the base's final database (DIR holds `rtl.patch`, a patch of `base/rtl`, `change.eco` and optionally `timing.txt`), written as the flow variant `eco_NAME`; the stage first holds the base to release 1.2's and stops on its own timing (setup under 0 at SS, hold under +6 ps anywhere); `make eco-metal-checks ECO=DIR` runs the scan shift, the four-state reset and the spare check on it; sign off with `signoff run signoff/glc_eco.toml -D eco=NAME` (release 1.3: `signoff/glc_eco_decode_hold.toml`) |
-| `make base-check` | the base's stage inputs, settings, tools and final database, netlist and GDS against `base/v1_2.manifest` (release 1.2's, written by `make base-manifest` from the v1.2 tag and run r16) |
-| `make product-patch`, `make product-patch-check` | writes `eco/decode_hold/rtl.patch` (`base/rtl` to `rtl/`), and checks that the ECO's patched copy is `rtl/` |
+| `make eco-metal ECO=DIR` | a metal-only change on the base's final database, written as the flow variant `eco_NAME`. DIR holds `change.eco`, `rtl.patch` (a patch of `rtl/`), and optionally `tb.patch` (a patch of `tb/`) and `timing.txt`. The patches are applied to a copy in `build/eco/NAME`, never to `rtl/` or `tb/`. The stage first holds the base to `base/v2_0.manifest`, stops at once when that file is missing, and stops on its own timing (setup under 0 at SS, hold under +6 ps anywhere). `make eco-metal-checks ECO=DIR` runs the scan shift, the four-state reset and the spare check on it. Sign off with `signoff run signoff/glc_eco.toml -D eco=NAME`, which judges the layout against the patched copy |
+| `make base-check`, `make base-manifest` | the base's stage inputs, settings, tools and final database, netlist and GDS against `base/v2_0.manifest`; and that manifest written from the release run's build, on a checkout whose inputs equal its commit |
+| `make abstract-compare`, `make abstract-reference` | the built abstract's pins, size and pin order against release 1.3's (`views/reference/glc_v1_3.lef`, part of `make signoff`); and that copy written again from df9490d |
 | `make term-mutants`, `make term-mutants-cases` | six mutants of the `DECODE_CYCLES` update term, each of which must fail the bench's `decode_hold` test; and a list whose mutant changes nothing, which must fail the check (both in `make ci`) |
 | `make eco-change-cases`, `make eco-timing-cases`, `make ci-check-cases`, `make abstract-compare-cases` | the ECO apply step on its bad change files, the ECO stage's timing check on a slowed SPEF and a missing database, CI's clock-pin test on two bad placements (in `make ci`), the abstract comparison on a moved pin; each must fail |
 | `make picture` | the layout picture of the final GDS (`build/figures/routed.png`, drawn by klayout off screen without the VDD and VSS shapes, M8, M9 and vias, and cut to 64 colours), copied by hand into `runs/` for a recorded run; `PICTURE_GDS=...` draws another stream file |
@@ -140,6 +141,12 @@ pytest, Debian's `rumur` for `make model`, and the klayout Python module (`$PYTH
 | `make vt-swap-check` | the threshold-swap rule of `make eco` on the kit's LEFs: every RVT cell has an LVT twin of the same size and pin shapes, and two cells of another size or other pins are refused (the check's own bad inputs) |
 | `make figures-cases`, `make rule-check-cases`, `make trunk-joins-cases`, `make scan-check-cases`, `make reset-x-cases`, `make spine-check-cases`, `make model-check-cases`, `make picture-cases` | each project check run on its bad copies, which must fail |
 
-Give every flow target the same `NUM_CORES` (12 for runs r8 and later, 8 before). A stage reruns when the content of its
-inputs or the command-line settings change, and the thread count is one of them, since it can move the results.
-`build/` may be a link to a cache folder.
+Every flow target runs with `NUM_CORES=10` unless told otherwise. That is the release's thread count, with which runs r12
+to r19 were built (r8 and r10 used 12). A stage reruns when the content of its inputs or the command-line settings
+change, and the thread count is one of them, since it can move the results. The base check holds it too. CI sets
+a count of its own, since it builds no base to compare. `build/` may be a link to a cache folder.
+
+## Release 1.3
+
+Release 1.3 is rebuilt from its own commit, where its RTL copy, its metal-only change and release 1.2's manifest
+remain: `git checkout v1.3` (df9490d) and `make signoff NUM_CORES=10`.
