@@ -379,6 +379,18 @@ the test enable so that gated registers shift. They gate the staging register
 halves and other wide registers that load rarely (decoded tag entries and pending
 entries). The gates sit below the trunk taps.
 
+The four encoded banks and the two tag RAMs are each clocked through a gate of
+their own, whose enable is the macro's chip enable, so that a macro sees a clock
+edge only in a cycle that reads or writes it. The gate is transparent while the
+clock is low, so the enable must meet the gate's setup at the rising edge, as the
+chip enable meets the macro's. With the clock stopped the macro keeps its read
+data, where an ungated macro with the chip enable low leaves it undefined, and no
+unit reads a macro's data in a cycle after it was not accessed. In scan shift the
+test enable opens the gates, so the macros are clocked as before. The macros have
+no reset, so no gate needs to open during reset. The gates save power that the
+macros' views charge at their clock pins (see Power). The vertex banks and the
+index table stay ungated (see Power).
+
 The chains are stitched twice. After global placement they follow the placement
 alone. Once the clock tree is built they are stitched again with the flops of each
 leaf clock net kept together, so that a chain moves to another clock branch only
@@ -407,7 +419,12 @@ leaf driver    ``BUFx3`` or ``BUFx6f`` for up to 20 free registers    about 1,16
 macro tap      ``BUFx6f`` or ``BUFx12f`` under each half of the       2
                macro row, fed from the spine
 macro group    ``BUFx3`` to ``BUFx12f`` for two macros within 72 um   8
-macro leaf     ``BUFx4`` to ``BUFx12f`` beside each macro clock pin   13
+macro leaf     ``BUFx4`` to ``BUFx12f`` beside each ungated macro    7
+               clock pin
+gate tap       ``BUFx12f`` under each half of the macro row for the   1
+               gated macros, fed from the spine
+macro gate     the macro's own gate (``ICGx4``, ``ICGx5p33DC`` or    6
+               ``ICGx8DC``, LVT) beside its clock pin
 =============  =====================================================  ============
 
 Free and gated registers lie at the same depth, four cells below the root. A clock
@@ -415,7 +432,11 @@ gate whose registers spread wider than one cluster is cloned, one copy for each
 cluster, each copy with the same enable and test enable, and each copy is placed
 at the middle of its registers. A cluster of five registers or fewer is never cut
 for its size. Macro clock pins lie on a branch of the same trunk, at the same depth
-as the registers. The ring clock is small (196 sinks), and the tree builder builds
+as the registers. A gated macro's gate stands in for the macro group and leaf
+buffers, one level higher, because a gate is slower than a buffer at the same
+load (an ``ICGx4`` 37 ps slower than a ``BUFx12f`` at 23 fF at SS). With the group
+buffer kept above it, one tag RAM's gate at the fastest size was clocked 3 ps after
+the tag RAM's feeders by the placement estimate. The ring clock is small (196 sinks), and the tree builder builds
 its tree from the port.
 
 Skew is trimmed where it arises, by cell size. Each macro tap, then each group

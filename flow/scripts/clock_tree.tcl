@@ -78,10 +78,14 @@ proc glc_clusters {objects limit diameter} {
 # Each ladder runs from slow to fast at the loads met here; BUFx4 and BUFx8
 # are left out, since each is slower than the size below it. The smallest
 # size for a load keeps the slew at the register pins under 60 ps at TT.
+# A macro's own gate drives one 25 fF clock pin, where ICGx4 (RVT) is 37 ps
+# slower than BUFx12f at SS, so its ladder holds the LVT gates with the
+# stronger clock stage (ICGx8DC is within 3 ps of BUFx12f there).
 set ::glc_ladders {
   BUF {BUFx3_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
   ICG {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R}
   MACRO {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+  MACRO_ICG {ICGx4_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 }
 
 proc glc_leaf_step {kind sinks} {
@@ -243,11 +247,34 @@ proc glc_build_core_tree {columns cluster_size gate_cluster_size diameter group_
   # macro taps
   # Each macro has a leaf buffer beside its clock pin, fed from a group buffer
   # of its pair, so that it lies as deep as the registers' leaf drivers.
+  # A macro behind its own gate hangs on a gate tap of its half, so that the
+  # gate stands in for both the group buffer and the leaf buffer: with a group
+  # buffer above it, a tag RAM's gate at the fastest size was still clocked
+  # 3 ps after the tag RAM's feeders by the placement estimate.
   foreach iterm $macros {
     lassign [glc_position $iterm] x y
-    lappend macro_sinks([expr {$x < $middle ? "west" : "east"}]) $iterm
+    set side [expr {$x < $middle ? "west" : "east"}]
+    if {[info exists macro_gate([[$iterm getInst] getName])]} {
+      lappend gated_sinks($side) $iterm
+    } else {
+      lappend macro_sinks($side) $iterm
+    }
   }
   foreach side {west east} {
+    if {[info exists gated_sinks($side)]} {
+      lassign [glc_centroid $gated_sinks($side)] x y
+      set gate_tap [glc_place_buffer clock_macro_gate_tap_$side BUFx12f_ASAP7_75t_L $x $y]
+      glc_feed $gate_tap $spine_net($side)
+      foreach iterm $gated_sinks($side) {
+        lassign [glc_position $iterm] x y
+        set gate $macro_gate([[$iterm getInst] getName])
+        replace_cell [$gate getName] [lindex [dict get $::glc_ladders MACRO_ICG] 1]
+        $gate setLocation [expr {int($x)}] [expr {int($y)}]
+        $gate setPlacementStatus PLACED
+        [$gate findITerm CLK] disconnect
+        [$gate findITerm CLK] connect [[$gate_tap findITerm Y] getNet]
+      }
+    }
     if {![info exists macro_sinks($side)]} {
       continue
     }
@@ -261,16 +288,6 @@ proc glc_build_core_tree {columns cluster_size gate_cluster_size diameter group_
       glc_feed $group [[$macro_tap findITerm Y] getNet]
       foreach iterm $pair {
         lassign [glc_position $iterm] x y
-        set macro_name [[$iterm getInst] getName]
-        if {[info exists macro_gate($macro_name)]} {
-          set gate $macro_gate($macro_name)
-          replace_cell [$gate getName] [glc_leaf_size ICG 1]
-          $gate setLocation [expr {int($x)}] [expr {int($y)}]
-          $gate setPlacementStatus PLACED
-          [$gate findITerm CLK] disconnect
-          [$gate findITerm CLK] connect [[$group findITerm Y] getNet]
-          continue
-        }
         set leaf [glc_place_buffer clock_macro_[glc_clock_name [$iterm getInst]] BUFx6f_ASAP7_75t_L $x $y]
         glc_feed $leaf [[$group findITerm Y] getNet]
         glc_move_sinks [list $iterm] [[$leaf findITerm Y] getNet]
@@ -366,6 +383,15 @@ proc glc_driver_above {inst} {
     }
   }
   return ""
+}
+
+proc glc_drives_macro {inst} {
+  foreach iterm [[glc_output_net $inst] getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc glc_sink_count {inst} {
@@ -487,7 +513,7 @@ proc glc_trim {level tolerance macro_lead passes} {
       set arrival [expr {$total($name) / $count($name)}]
       set master [[$inst getMaster] getName]
       if {[$inst findITerm GCLK] ne "NULL"} {
-        set kind ICG
+        set kind [expr {[glc_drives_macro $inst] ? "MACRO_ICG" : "ICG"}]
       } elseif {[string match clock_macro_* $name] && ![string match clock_macro_tap_* $name]} {
         set kind MACRO
       } else {
@@ -496,7 +522,7 @@ proc glc_trim {level tolerance macro_lead passes} {
       set ladder [dict get $::glc_ladders $kind]
       if {[string match clock_macro_tap_* $name]} {
         set floor 0
-      } elseif {$kind eq "MACRO"} {
+      } elseif {$kind in {MACRO MACRO_ICG}} {
         set floor 0
       } elseif {$level eq "group"} {
         set floor 1

@@ -232,11 +232,15 @@ proc glc_merge_macro_hold_chains {margin} {
   foreach pin [all_registers -clock_pins] {
     dict set ::glc_sequential [[[sta::sta_to_db_pin $pin] getInst] getName] 1
   }
+  # A clock gate's enable has a hold check of its own, so a gate ends a cone
+  # as a register does.
   set macros {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       dict set ::glc_sequential [$inst getName] 1
       lappend macros $inst
+    } elseif {[$inst findITerm GCLK] ne "NULL"} {
+      dict set ::glc_sequential [$inst getName] 1
     }
   }
 
