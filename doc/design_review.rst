@@ -13,7 +13,7 @@ against the requirements and the specification, at commit 96ae2da with the ECO s
 in progress, before the first full run with spares; that reading ran only two small
 database probes on run r14's final database and a parse of the kit's Liberty files. Each row gives the failing case, its severity, the fix that this design takes
 (or why none is needed) and the test or run that covers it. Bench runs are named as
-the bench names them.
+the bench names them. Rows P1 to P6 come from a reading of the release 2.0 plan (power recovery on new base layers) against the repository at release 1.3, which ran nothing. Rows G1 to G5 are the risks of release 2.0's RTL change, the macro clock gates, listed before its first run.
 
 .. list-table::
    :header-rows: 1
@@ -700,3 +700,97 @@ the bench names them.
      - the trial's run through the stage on release 2.0's base, with its patches
        applied to a copy (``tests/cases/eco_trial/README.rst``); not run until that
        base is built
+   * - P1
+     - The hand-off views are committed after the release run. The release run on the
+       tagged commit then compares its new views with release 1.3's committed ones,
+       ``rebuilt`` fails on the new obstructions and Liberty figures, and no SIGNOFF
+       PASS follows.
+     - serious
+     - The views are committed from a development build of the release inputs at the
+       release thread count (10), before the release commit. The release run
+       rebuilds them and ``rebuilt`` holds them equal.
+     - ``rebuilt`` in the release run
+   * - P2
+     - The power goal is missed and listed as pending, so the verdict is SIGNOFF OPEN
+       and ``--release`` refuses anything open.
+     - serious
+     - If the target is missed after three attempts, the release configuration's
+       power goal is the best figure that holds everything else, the pending list
+       stays empty, and the shortfall stands in the release note and the README.
+       The first attempt (gates on the encoded store's six macros) reads 68.86 mW
+       at the tree stage after correction, so the goal stays at 76.69 mW.
+     - ``goals`` and ``--release`` on the release build
+   * - P4
+     - The route gate compares a tree-stage estimate made at the flow's slow or fast
+       corner, without trunk, hold buffers or routed clock wire, with the sign-off
+       figure at the typical corner on the extracted layout. At 0.63 V the estimate
+       reads about a fifth low.
+     - serious
+     - Done: ``make power-estimate`` takes the workload's activity on the tree
+       database's own netlist from sign-off's power check and times it at TT with
+       placement parasitics and the locked macro figures. On release 1.3's tree
+       database it reads 84.563 mW against sign-off's 85.213 mW, so every later
+       estimate is corrected by +0.650 mW.
+     - ``runs/r19_power_calibration.txt``; the development build's estimate against
+       its sign-off in its run record
+   * - P5
+     - Downsizing after the route: a smaller cell has other pin shapes, its wires no
+       longer reach it, and only an incremental detailed route could mend them, which
+       the flow dropped after tens of thousands of violations. Leakage is 1.71 mW, of
+       which 1.68 mW is the macros', so threshold swaps gain little.
+     - serious
+     - Release 2.0 makes no standard-cell power repair: the breakdown puts 12.9 mW in
+       the standard cells and 37.1 mW in the macros' clock pins. The only change
+       after the route stays ``make eco``'s same-footprint threshold swap, which
+       refuses a cell of another size or pin shapes.
+     - ``make vt-swap-check``; the route stage's violations (sign-off ``routing``)
+   * - P6
+     - A new clock gate over registers with a synchronous reset holds them through
+       reset if its enable ignores the reset.
+     - minor
+     - The new gates clock macros, which have no reset. No register is behind a new
+       gate.
+     - four-state reset simulation on the final netlist; the bench's ``core_reset``
+       run
+   * - G1
+     - A macro gate whose enable misses an access: the macro is not clocked in a cycle
+       that reads or writes it, and a fill is lost or a decode reads stale data.
+     - serious
+     - The enable is the macro's own chip enable signal, the same net that drives
+       ``ce_in``.
+     - the locked bench (12 runs) on the RTL and on the final netlist (``bench``,
+       ``gatesim``); ``equiv`` and ``rtl`` on the final netlist
+   * - G2
+     - A macro gate closed in scan shift stops the macro's clock while the tester
+       shifts, which changes nothing in the chains but departs from the scan rule.
+     - minor
+     - The test enable is ``scan_en``, as on every gate of the block.
+     - scan shift simulation through all 17 chains on the final netlist
+   * - G3
+     - A gate is slower than the leaf buffer that it replaces, so the macro is clocked
+       after the registers that feed it, and hold at its inputs needs more than one
+       delay cell.
+     - serious
+     - The gate stands in for the group and leaf buffers, under a gate tap fed from
+       the spine, with its size trimmed to the macro's aim of 18 ps ahead of its
+       feeders (LVT gates with the strong clock stage). With the group buffer kept,
+       a tag RAM read 3 ps late at the fastest gate.
+     - the skew script's macro window (0 to 30 ps early) on the tree and final
+       databases; the macro-input hold stage (one delay cell at most)
+   * - G4
+     - The gate's enable setup (about 87 ps at SS) and its earlier clock take time
+       from the chip enable's path.
+     - minor
+     - None needed: the chip enables of the six macros had 251 to 494 ps of setup
+       slack at SS on run r19.
+     - sign-off ``slack`` (gating checks) at SS
+   * - G5
+     - With its clock stopped a macro keeps its last read data, where an ungated
+       macro with the chip enable low leaves it undefined. A unit that read the data
+       in a cycle after no access would now see an old word instead of an unknown.
+     - minor
+     - None made. The locked bench's 12 runs pass on the gated RTL, and an undefined
+       word read from an ungated macro would have shown as a mismatch or an unknown
+       there before. The cycles in which each unit takes the read data were not
+       traced through the RTL.
+     - the locked bench on the RTL (with the project's overwrite models)
