@@ -685,21 +685,6 @@ the bench names them. Rows P1 to P6 come from a reading of the release 2.0 plan 
      - Done at 640f3d6: the NULL test comes first, and scan_en and test_mode are
        skipped.
      - port_hold log
-   * - P3
-     - Release 1.3's pattern carried onto release 2.0: the base is built from a copy
-       of the RTL, and a released metal-only change edits ``rtl/`` and ``tb/``. The
-       RTL is then kept twice, the locked bench would have to change for a metal
-       fix, and a trial that leaves ``rtl/`` alone hides both.
-     - serious
-     - Done: the flow builds the base from ``rtl/``, which the manifest
-       (``base/v2_0.manifest``, written from the release run) hashes and no
-       metal-only change edits. A change's RTL and test edits are patches in
-       ``eco/NAME`` that make applies to a copy in ``build/eco/NAME``, and its
-       sign-off judges the layout against that copy. ``base/rtl`` and release 1.3's
-       change stay at its commit.
-     - the trial's run through the stage on release 2.0's base, with its patches
-       applied to a copy (``tests/cases/eco_trial/README.rst``); not run until that
-       base is built
    * - P1
      - The hand-off views are committed after the release run. The release run on the
        tagged commit then compares its new views with release 1.3's committed ones,
@@ -720,6 +705,21 @@ the bench names them. Rows P1 to P6 come from a reading of the release 2.0 plan 
        The first attempt (gates on the encoded store's six macros) reads 68.86 mW
        at the tree stage after correction, so the goal stays at 76.69 mW.
      - ``goals`` and ``--release`` on the release build
+   * - P3
+     - Release 1.3's pattern carried onto release 2.0: the base is built from a copy
+       of the RTL, and a released metal-only change edits ``rtl/`` and ``tb/``. The
+       RTL is then kept twice, the locked bench would have to change for a metal
+       fix, and a trial that leaves ``rtl/`` alone hides both.
+     - serious
+     - Done: the flow builds the base from ``rtl/``, which the manifest
+       (``base/v2_0.manifest``, written from the release run) hashes and no
+       metal-only change edits. A change's RTL and test edits are patches in
+       ``eco/NAME`` that make applies to a copy in ``build/eco/NAME``, and its
+       sign-off judges the layout against that copy. ``base/rtl`` and release 1.3's
+       change stay at its commit.
+     - the trial's run through the stage on release 2.0's base, with its patches
+       applied to a copy (``tests/cases/eco_trial/README.rst``); not run until that
+       base is built
    * - P4
      - The route gate compares a tree-stage estimate made at the flow's slow or fast
        corner, without trunk, hold buffers or routed clock wire, with the sign-off
