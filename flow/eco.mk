@@ -168,8 +168,8 @@ eco-metal-checks:
 	  --out $(GLC_ECO_BUILD)/checks/spares.rpt
 
 # the stage's own timing check on two bad inputs, each of which must fail it: a
-# SPEF with the net into a DECODE_CYCLES register at 1000 times its capacitance
-# (setup misses at SS) and a database that does not exist (no session ends)
+# SPEF with the net into a DECODE_CYCLES register at 2 pF (setup misses at SS)
+# and a database that does not exist (no session ends)
 GLC_ECO_TIMING_CASES = $(GLC_ROOT)/build/eco/timing_cases
 .PHONY: eco-timing-cases
 eco-timing-cases:

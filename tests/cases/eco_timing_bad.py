@@ -3,8 +3,10 @@
 Run with: python3 tests/cases/eco_timing_bad.py BASE.odb REGISTER/PIN OUT_DIR
 
 Writes OUT_DIR/slow.odb, a copy of the database, and OUT_DIR/slow.spef, its SPEF
-with every ground capacitance of the net on REGISTER/PIN multiplied by 1000, so that
-the paths into that pin miss setup at SS. REGISTER is the register's RTL name, and
+with the ground capacitance of the net on REGISTER/PIN scaled to 2 pF in all, so that
+the paths into that pin miss setup at SS. A fixed total is used rather than a factor,
+because a short net into one D pin holds only tens of aF and a factor of 1000 left
+setup at SS positive on run r19's base. REGISTER is the register's RTL name, and
 the synthesis suffix after its '$' may be anything, so the case finds its net on any
 base. make eco-timing-cases runs the check on it, and on a database that does not
 exist, and each must fail.
@@ -14,6 +16,8 @@ import re
 import shutil
 import sys
 from pathlib import Path
+
+TOTAL_PF = 2.0
 
 
 def main():
@@ -37,17 +41,24 @@ def main():
     net = next((name for name, index in names.items() if index == match.group(1)), match.group(1))
     cap = spef.find("\n*CAP\n", start)
     end = spef.find("\n*RES\n", cap)
+    if not re.search(r"^\*C_UNIT 1 PF$", spef, re.M):
+        sys.exit("eco_timing_bad: the SPEF's capacitance unit is not 1 PF")
     lines = spef[cap + 6:end].split("\n")
+    grounded = [number for number, line in enumerate(lines) if len(line.split()) == 3]
+    total = sum(float(lines[number].split()[2]) for number in grounded)
+    if not grounded or total <= 0:
+        sys.exit(f"eco_timing_bad: the net on {register}/{pin} has no ground capacitance")
     scaled = []
     for line in lines:
         words = line.split()
         if len(words) == 3:
-            words[2] = f"{float(words[2]) * 1000:g}"
+            words[2] = f"{float(words[2]) * TOTAL_PF / total:g}"
         scaled.append(" ".join(words))
     text = spef[:cap + 6] + "\n".join(scaled) + spef[end:]
     (out / "slow.spef").write_text(text)
     shutil.copy(base, out / "slow.odb")
-    print(f"eco_timing_bad: {len(scaled)} capacitances of {net} ({register}/{pin}) multiplied by 1000 in {out / 'slow.spef'}")
+    print(f"eco_timing_bad: {len(grounded)} ground capacitances of {net} ({register}/{pin}), {total:g} pF in all, "
+          f"scaled to {TOTAL_PF:g} pF in {out / 'slow.spef'}")
 
 
 main()
