@@ -45,6 +45,7 @@ export GLC_SCAN_EXCLUDE = *reset_sync*
 export GLC_UTILIZATION = 0.52
 export GLC_ASPECT = 2
 export GLC_CORE_MARGIN = 1.08
+export GLC_TILE_HEIGHT = 146.432
 export GLC_CHANNEL = 20
 export PRE_FLOORPLAN_TCL = $(GLC_SCRIPTS)/floorplan.tcl
 export FOOTPRINT_TCL = $(GLC_SCRIPTS)/rules.tcl

@@ -31,6 +31,14 @@ set margin $::env(GLC_CORE_MARGIN)
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
 set height [expr {(6.0 * $margin + sqrt(36.0 * $margin * $margin - 8.0 * (4.0 * $margin * $margin - $core_target))) / 4.0}]
 set height [expr {ceil($height / 0.256 - 1e-9) * 0.256}]
+
+# The tile is fixed from release 1.0 on, since the GPU places the block 96
+# times. The height above is then only reported: release 2.0's six macro clock
+# gates, 28 um2, would have grown it by one step of the grid.
+if {[info exists ::env(GLC_TILE_HEIGHT)] && $::env(GLC_TILE_HEIGHT) ne ""} {
+  puts [format "floorplan: %.3f um of height at the target utilization, tile height %.3f um" $height $::env(GLC_TILE_HEIGHT)]
+  set height $::env(GLC_TILE_HEIGHT)
+}
 set width [expr {$::env(GLC_ASPECT) * $height}]
 set core_area [expr {($width - 2 * $margin) * ($height - 2 * $margin)}]
 
