@@ -367,3 +367,16 @@ abstract-reference:
 	{ echo "# release 1.3's committed abstract (views/glc.lef at df9490d, tag v1.3), copied by make abstract-reference"; \
 	  git -C $(CHECKS_ROOT) show df9490d:views/glc.lef; } > $(ABSTRACT_REFERENCE).new
 	mv $(ABSTRACT_REFERENCE).new $(ABSTRACT_REFERENCE)
+
+# power breakdown of a sign-off folder's power check, make signoff's by default
+# (a report, whose totals must lie within 1% of the folder's power_mw), and two
+# bad copies of the folder, without instances.tsv and with every other row of
+# it, each of which must fail
+POWER_DIR ?= $(CHECKS_ROOT)/build/signoff/full
+BREAKDOWN_OUT ?= $(CHECKS_ROOT)/build/power
+.PHONY: power-breakdown power-breakdown-cases
+power-breakdown:
+	$(PYTHON) $(CHECKS_ROOT)/scripts/power_breakdown.py --power-dir $(POWER_DIR) --out $(BREAKDOWN_OUT) --threads 4
+
+power-breakdown-cases:
+	$(PYTHON) $(CHECKS_ROOT)/tests/cases/power_breakdown_bad.py --power-dir $(POWER_DIR) --out $(BREAKDOWN_OUT)/cases
