@@ -105,8 +105,8 @@ clock gate model.
        ``decode_hold`` test (release 1.3; interface, Ring node, Registers): after a core
        reset, ``counter_enable`` cleared, a block decoded and ``DECODE_CYCLES`` still 0,
        the enable set and the register still 0 with no decode since, another block
-       decoded and the register 8. Release 1.2's RTL fails it (``make bench-base-rtl``),
-       and six mutants of the new term fail it (``make term-mutants``, in CI).
+       decoded and the register 8. Release 1.2's RTL failed it (run at release 1.3,
+       commit df9490d), and six mutants of the new term fail it (``make term-mutants``, in CI).
      - R4, R5
    * - ``flush``
      - A flush in traffic, and requests after its completion miss.
