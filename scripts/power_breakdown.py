@@ -35,7 +35,7 @@ LOADS = ("register", "macro", "gate", "buffer")
 
 HEADERS = {
     "cells.tsv": "instance cell kind internal_w switching_w leakage_w clock_internal_w",
-    "sinks.tsv": "instance kind source leaf_driver gate clock_rate output_rate output_duty",
+    "sinks.tsv": "instance kind source leaf_driver gate clock_rate output_rate output_duty enable_duty",
     "gates.tsv": "gate cell enable_rate enable_duty clock_rate gated_rate",
     "clock_nets.tsv": "net driver driver_cell source level register_pins macro_pins gate_pins buffer_pins "
                       "register_cap_f macro_cap_f gate_cap_f buffer_cap_f pin_cap_f wire_cap_f wire_um",
@@ -161,9 +161,10 @@ def load_data(data_dir):
             "clock": number(clock_part, where) * 1e3 if clock_part else 0.0,
         }
     sinks = {}
-    for where, (name, kind, source, _, gate, clock_rate, output_rate, _) in tables["sinks.tsv"]:
+    for where, (name, kind, source, _, gate, clock_rate, output_rate, _, enable_duty) in tables["sinks.tsv"]:
         sinks[name] = {"kind": kind, "source": source, "gate": gate,
-                       "clock_rate": number(clock_rate, where), "output_rate": number(output_rate, where)}
+                       "clock_rate": number(clock_rate, where), "output_rate": number(output_rate, where),
+                       "enable": number(enable_duty, where) if enable_duty else None}
     gates = {}
     for where, (name, _, _, enable_duty, clock_rate, gated_rate) in tables["gates.tsv"]:
         gates[name] = {"enable": number(enable_duty, where),
@@ -367,6 +368,23 @@ def class_section(check, cells, total):
         ""]
 
 
+def macro_section(check, cells, sinks):
+    rows = []
+    totals = [0.0, 0.0, 0.0]
+    for name in sorted(name for name, cell in cells.items() if cell["kind"] == "macro"):
+        cell = cells[name]
+        enable = sinks[name]["enable"]
+        idle = cell["clock"] * (1.0 - enable) if enable is not None else 0.0
+        locked = check["figures"][cell["cell"]]
+        rows.append([name, cell["cell"], f"{enable:.3f}" if enable is not None else "-", mw(cell["clock"]), mw(idle),
+                     mw(locked)])
+        totals = [totals[0] + cell["clock"], totals[1] + idle, totals[2] + locked]
+    rows.append(["total", "", ""] + [mw(value) for value in totals])
+    return ["macros (the Liberty clock pin charge comes on every clock edge whatever ce_in, and idle is that power",
+            "on the cycles with ce_in low)"] + \
+        table(["macro", "cell", "ce_in duty", "Liberty clock pin mW", "idle mW", "locked mW"], rows) + [""]
+
+
 def unit_section(check, cells, units, rules, total):
     rows = collections.OrderedDict((label, [0.0] * 6) for label in ROWS)
     counts = collections.OrderedDict((label, collections.Counter()) for label in ROWS)
@@ -566,6 +584,7 @@ def build_report(power_dir, limits_path, check, cells, sinks, gates, nets, units
     per_gate = gate_rows(cells, sinks, gates)
     lines += total_section(check, total)
     lines += class_section(check, cells, total)
+    lines += macro_section(check, cells, sinks)
     lines += unit_section(check, cells, units, rules, total)
     lines += gating_section(cells, sinks, per_gate)
     lines += tree_section(cells, gates, nets)

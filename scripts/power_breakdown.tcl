@@ -182,7 +182,7 @@ proc pin_activity {inst pin_name} {
 
 # registers and macros on the tree
 set sinks [open $data_dir/sinks.tsv w]
-puts $sinks "instance\tkind\tsource\tleaf_driver\tgate\tclock_rate\toutput_rate\toutput_duty"
+puts $sinks [join {instance kind source leaf_driver gate clock_rate output_rate output_duty enable_duty} \t]
 set unclocked 0
 foreach name [lsort [array names sink]] {
   set iterm [$db_inst($name) findITerm $sink($name)]
@@ -205,14 +205,18 @@ foreach name [lsort [array names sink]] {
   }
   set output_rate 0
   set output_duty 0
+  set enable_duty ""
   if {$kind($name) eq "register"} {
     foreach pin [get_pins -of_objects $sta_inst($name)] {
       if {[get_property $pin direction] eq "output"} {
         lassign [get_property $pin activity] output_rate output_duty
       }
     }
+  } elseif {[$db_inst($name) findITerm ce_in] ne "NULL"} {
+    set enable_duty [lindex [pin_activity $sta_inst($name) ce_in] 1]
   }
-  puts $sinks [join [list $name $kind($name) $source $leaf $gate $clock_rate $output_rate $output_duty] \t]
+  puts $sinks [join [list $name $kind($name) $source $leaf $gate $clock_rate $output_rate $output_duty \
+    $enable_duty] \t]
 }
 close $sinks
 if {$unclocked > 0} {
