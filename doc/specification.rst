@@ -563,6 +563,57 @@ it ran in a process of its own with every unchanged wire kept, and read 819,546
 violations in its first pass, about as many as the in-session route had read on run
 r2's database. The cause was not found.
 
+Power
+-----
+
+Power is judged at TT on the bench's workload run (sustained hits at one triangle a
+cycle, with misses and decodes), at the signed-off period, with extracted
+parasitics. Each macro is taken at its view's power plus the figure of the
+specification's power budget (3 mW per 256x128, 2 mW per 256x64, 0.5 mW per
+64x28).
+
+The fakeram views charge 1.345 pJ at the clock pin on each clock edge, whether the
+chip enable is high or not, which is 2.85 mW per macro at 1.06 GHz. On release 1.3
+(run r19, 85.21 mW) the macros took 72.32 mW: 33.00 mW of fixed figures, 37.08 mW at
+their clock pins, 1.68 mW of leakage and 0.56 mW at their other pins. The standard
+cells took 12.89 mW.
+
+=====================================  =========  ==============================
+part (run r19)                         mW         note
+=====================================  =========  ==============================
+macros, fixed figures                  33.00      not the design's to change
+macros, clock pins                     37.08      27.37 on cycles with the chip
+                                                  enable low
+macros, leakage and other pins         2.24
+clock network                          5.36       buffers, gates and their nets
+register clock pins                    3.59       2.78 on free registers
+register data and logic                3.90
+standard-cell leakage                  0.04
+=====================================  =========  ==============================
+
+Release 2.0 gates the clocks of the macros that are idle most of the time: the four
+encoded banks (chip enable high in 3.3% of the workload's cycles) and the two tag
+RAMs (7%), whose clock pins spent 16.3 mW on idle cycles (see Scan and clock
+gating). The vertex banks (enabled in 36 to 44% of cycles) and the index table (73%)
+stay ungated. A vertex bank's chip enable depends on the index table's read data in
+the same cycle, and had 151 to 266 ps of setup slack at SS on run r19, the index
+table's 104 ps. A gate's enable setup of about 87 ps and its earlier clock would take
+most of that, for another 11 mW that the target does not need.
+
+The standard cells hold little to win against the 8.5 mW that release 2.0 must save.
+The largest free register group that loads while its value holds is ``lookup.age``
+(496 registers, 0.61 mW at the clock pins), and the 20 largest such groups together
+spend about 1.5 mW. Standard-cell leakage is 0.04 mW at TT, so threshold swaps gain
+nothing worth a run. The breakdown is ``make power-breakdown`` on a sign-off folder
+(run r19's: ``runs/r19_power_breakdown.txt``).
+
+Ideas are judged at the clock tree stage with ``make power-estimate``: sign-off's
+power check is run on the tree database for the workload's activity on that
+netlist, and stops at extraction because nothing is routed. The estimate then times
+that activity at TT with placement parasitics and the fixed figures. On run r19's
+tree database it read 84.56 mW against sign-off's 85.21 mW, so every estimate is
+corrected by +0.65 mW (``runs/r19_power_calibration.txt``).
+
 Floorplan
 ---------
 
