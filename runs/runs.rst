@@ -302,3 +302,16 @@ standard-cell area at global placement, without the 14,923 um2 of macros.
      - 0 beyond stock (53,262 stock markers); 0 router violations
      - 7,633
      - 48,980 placed cells
+   * - r20
+     - ``rtl/`` of 0cc5e7e (release 2.0: the six encoded-store macros behind clock gates); flow inputs of
+       495f836, development build in the working checkout at 10 threads, started four times
+       (``r20_power_dev.rst``)
+     - GDS and views; sign-off SIGNOFF PASS (29 passed), power 68.89 mW against 85.21; rule check 0 / 0 / 0 / 0;
+       trunk joins 0 not allowed; hold +0.6 ps at FF, under the +6 ps target; 53 spare modules
+     - +10.1 (routed)
+     - 0
+     - +0.6 (routed, FF); ``shift`` SS +28.8
+     - 0
+     - 0 beyond stock (53,211 stock markers); 0 router violations
+     - 7,678
+     - 49,103 instances at the spare check
