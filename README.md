@@ -12,84 +12,77 @@ manufacturability rules (clock trunks on M6 and M7, padding on cells with five o
 and M7 track left free for the ray-core spine). The GPU carries 96 copies, so the outline and pin order are fixed by
 the tile.
 
-![routed layout](runs/r19_routed.png)
+![routed layout](runs/r20_routed.png)
 
-The picture is the final GDS of run r19 (release 1.3), drawn by `make picture` without the supply network: the
-macro row along the north edge in five facing pairs with their read buses down the channels, the logic band below,
-and the interface pins on the south edge. `runs/r19_trunk.png` shows the clock trunk of the same run, one colour
-per layer, and `runs/r19_spares.png` the 54 spare modules with the 20 um edge of their reach and, in red, the six
-spares that release 1.3 took.
+The picture is the final GDS of development run r20 (release 2.0's inputs), drawn by `make picture` without the
+supply network: the macro row along the north edge in five facing pairs with their read buses down the channels,
+the logic band below, and the interface pins on the south edge.
 
 ## State
 
-It is **signed off** as release 1.3: commit df9490d, tagged `v1.3` (release note: doc/release_1.3.rst), run r19.
-Release 1.3 holds `DECODE_CYCLES` while `counter_enable` is 0 (interface, Ring node, Registers), made in metal only
-on release 1.2's base layers. Run r19 is one `make signoff NUM_CORES=10 SIGNOFF_ARGS=--record` on a clean clone of
-df9490d, run start to end without a stop or a change, exit status 0: it built the base from `base/rtl`, held it to
-release 1.2's (`base-check` PASS), made the change, built the views from the changed layout, signed it off
-(`SIGNOFF PASS glc-eco-decode-hold: 30 passed`) and ran every project check. `signoff run
-signoff/glc_eco_decode_hold.toml --release` on that build ended `SIGNOFF PASS glc-eco-decode-hold: 31 passed; not
-applicable: antenna, levels, faults` with `release` true. CI (`.ci/run`, empty HOME) passed on a clean clone of
-df9490d before the tag. The rule check reads **trunk 0, padding 0, reserved tracks 0, abstract 0**
-(runs/r19_release_1_3.rst).
+The signed-off release is **1.3**: commit df9490d, tagged `v1.3` (doc/release_1.3.rst, run r19, 85.21 mW).
 
-- **The change** (eco/decode_hold): a decode window counts only when the enable is 1 at its end. Five gates of
-  spare module 53 and the buffer of module 16, 12 nets rerouted on M1 to M6 (vias VIA12 to VIA56), nothing else
-  moved, fill identical, trunk and supplies unchanged. `frozen` holds base layers, pins, pin order, outline, ports,
-  clock tree and V7 to M9; `equiv` proves the layout against `rtl/`. The directed `decode_hold` test fails on
-  release 1.2's RTL (`make bench-base-rtl`) and passes on `rtl/`; six mutants of the new term fail it in CI.
-- **The base** is release 1.2's: `make base-check` compares every base stage input, the thread count, the tools and
-  the final DEF, netlist and GDS (dates zeroed) with `base/v1_2.manifest`; a rebuild of the v1.2 tag in another
-  folder (run r17) passed it.
-- **Timing point:** the term goes in after the compare (keep select +501.8 ps before, +447.9 ps after at SS). The
-  first attempt, reading `done_valid` at the ring node, was stopped by the ECO stage's own timing at -65.9 ps; the
-  second buffers it beside its register.
-- Open items are listed in doc/release_1.3.rst (What is open) and in the design review (rows E15, E17, E18);
-  `signoff/pending` is empty.
+**Release 2.0 is in progress and not signed off as a release.** It is a full-layer revision for power: new base
+layers built from `rtl/` (which now holds release 1.3's change), the same tile and pin order, the same speed, and
+the clocks of the four encoded banks and the two tag RAMs gated by their chip enables (specification, Scan and
+clock gating, Power). Development run r20 (flow inputs of 495f836, built in the working checkout at the release's
+10 threads; runs/r20_power_dev.rst) ended `SIGNOFF PASS glc: 29 passed` with **power 68.89 mW, 19.2% below
+release 1.3** (goal at most 76.69 mW), and its hand-off views are committed (18089d9). Two of the release's own
+targets are missed on r20 and stand in `signoff/pending`:
 
-Release 1.2 (b829706, `v1.2`, doc/release_1.2.rst, run r16) is the base layers with the function before this
-change; its layout is the base of release 1.3. Release 1.1 (a186e48, `v1.1`, doc/release_1.1.rst, run r14) is the design without spares or the port hold
-stage. Releases 1.0.1 (3f561d1, `v1.0.1`, run r10) and 1.0 (ee821da, `v1.0`, run r8) are described in their
-release notes; runs r1 to r19 are in `runs/`.
+- **hold at FF is +0.6 ps** in both modes, under the specification's +6 ps, on the fill data into encoded bank
+  0's write data (bank 3: +4.8 ps; every other macro input +6.6 ps or more). Sign-off's own bar (0 ps) passes. The
+  cause is read in the run record; the fix is not yet made.
+- **53 spare modules**, one fewer than release 1.3's 54, because the module count followed the placement. The
+  spare script now places at least 54 (a floor added after r20, not yet in a full run).
 
-The core clock tree is built by script from the floorplan (specification, Clock tree): a root, two spines, 22 taps,
-about 180 groups and some 1,150 leaf drivers that are buffers or cloned clock gates, with the macros on a branch of
-the same trunk. The clock trunk is routed by a stage of its own (`make trunk`; specification, Clock trunk): the 220
-trunk nets alone on a copy of the global-route database, with M2 to M5 open only round each pin, held as FIXED
-wiring in the route stage. Pins of one trunk net under 0.3 um apart share one via stack region (113 in r19), which
-`make trunk-joins` allows and the requirements do not settle. The base layers' RTL is frozen at commit e52d668 (`base/rtl`); the one change since, release 1.3's, is in `rtl/`.
+Not yet run for release 2.0: the release run (`make signoff` with no settings on a clean checkout of the tagged
+commit, then `--release`), the base manifest `base/v2_0.manifest` written from it, and the trial change
+(`tests/cases/eco_trial`) through the metal-only stage on the new base.
+
+Where the power went (run r19, `make power-breakdown`, runs/r19_power_breakdown.txt): 72.32 mW in the macros, of
+which 33.00 mW are the fixed figures of the specification and 37.08 mW the fakeram views' clock pin energy on
+every edge, 27.37 mW of it in cycles with the chip enable low; 12.89 mW in the standard cells. Gating the six
+macros that are idle in 93 to 97% of the workload's cycles took their clock pins from 17.12 to 0.79 mW. The
+standard cells are unchanged (12.92 mW). The tree-stage estimate (`make power-estimate`, calibrated on r19's own
+tree database, runs/r19_power_calibration.txt) read 68.96 mW for r20, 0.07 mW from its sign-off.
+
+The core clock tree is built by script from the floorplan (specification, Clock tree): a root, two spines, taps,
+group buffers and some 1,200 leaf drivers that are buffers or cloned clock gates, with the ungated macros on a
+branch of the same trunk and the gated macros' own gates on a gate tap of their half. The clock trunk is routed by
+a stage of its own (`make trunk`; specification, Clock trunk). Pins of one trunk net under 0.3 um apart share one
+via stack region (104 in r20), which `make trunk-joins` allows and the requirements do not settle.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 943 ps at SS, uncertainty 28 ps, 5% OCV | +16.7 ps at SS, +152.4 ps at TT, +206.2 ps at FF | r19 |
-| hold | at least +6 ps everywhere (margin for the top), uncertainty 8 ps | `func`: +33.4 ps at SS, +21.1 ps at TT, +8.6 ps at FF | r19 |
-| shift mode | 10 ns, both clocks from the tester | setup +715.3 ps at SS; hold +25.4 ps at SS, +21.1 ps at TT, +8.6 ps at FF | r19 |
-| core skew | 80 ps, macros included | 66.3 ps over 9,513 registers and macros (own script, extracted) | r19 |
-| clock insertion | about 250 ps at SS (the plan of the designed tree) | 221.1 to 287.3 ps at SS (own script), mean 252.1 ps (sign-off), 220 trunk nets | r19 |
-| macro clock | 0 to 30 ps early against the flops that feed it | all 13 macros 5.7 to 24.9 ps early | r19 |
-| macro input hold | at most one delay cell per input | no input behind more than one hold cell | r19 |
-| metal-only change | base layers of release 1.2, change in spares | `frozen` 0 changes; 12 nets rerouted on M1 to M6; 6 spares taken; `DECODE_CYCLES` held by `counter_enable` (bench `decode_hold` passes, fails on release 1.2's RTL) | r19 |
-| hit latency | 6 cycles at most | 6 | bench, r19 |
-| hit throughput | 1000 triangles per 1000 cycles | 1000 | bench, r19 |
-| decode time | 8 cycles (two lanes) | 8 | bench, r19 |
-| outline | 2:1 at 52% starting utilization | die 292.864 x 146.432 um, core 41,911 um2, 51.92% at floorplan, 54.18% routed | r19 |
-| spare cells | about 1% of the instances, every register and macro pin group within about 20 um | 54 modules, 648 cells (1.32%); registers at most 15.2 um from a spare flop, macro pin groups at most 16.6 um from a module | r19 |
-| SLVT share | 25% of instances at most | 0% (LVT and RVT only) | r19 |
-| static IR drop | 3% per rail | VDD 2.38%, VSS 2.60% | r19 |
-| slew and clock slew | Liberty and sign-off limits | electrical passed; worst clock slew 55.0 ps (limit 60 at TT) | r19 |
-| routing, DRC, LVS | clean, no DRC class beyond a stock block's | 0 router violations, DRC nothing beyond the 53,262 stock markers, LVS clean | r19 |
-| rule check | zero trunk, padding and reserved-track faults | trunk shapes off M6/M7 0, padding 0, reserved tracks 0, abstract 0; trunk joins: 113 shared via stack regions, 0 not allowed, 220 of 220 connected | r19 |
-| scan shift, four-state reset | every chain shifts; no control output unknown | 17 chains pass without delays and with SDF at FF and SS; reset passes on the final netlist | r19 |
-| views | spine crosses, models agree | spine check passes on the r19 abstract; model comparison at SS and FF run (40 rows) | r19 |
+| power | release 2.0: at most 76.69 mW (10% below release 1.3's 85.21 mW), TT, workload, fixed macro figures | 68.89 mW (macros 55.98, standard cells 12.92) | r20 |
+| core clock, setup | 943 ps at SS, uncertainty 28 ps, 5% OCV | +10.1 ps at SS, +156.8 ps at TT, +213.1 ps at FF | r20 |
+| hold | at least +6 ps everywhere (margin for the top), uncertainty 8 ps | `func`: +28.8 ps at SS, +19.2 ps at TT, **+0.6 ps at FF (missed)** | r20 |
+| shift mode | 10 ns, both clocks from the tester | setup +712.2 ps at SS; hold +28.8 ps at SS, +19.2 ps at TT, **+0.6 ps at FF (missed)** | r20 |
+| core skew | 80 ps, macros included | 66.2 ps over 9,513 registers and macros (own script, extracted) | r20 |
+| clock insertion | about 250 ps at SS (the plan of the designed tree) | 224.3 to 290.5 ps at SS (own script), mean 250.6 ps (sign-off), 235 trunk nets | r20 |
+| macro clock | 0 to 30 ps early against the flops that feed it | all 13 macros 4.7 to 13.6 ps early | r20 |
+| hit latency | 6 cycles at most | 6 | bench, r20 |
+| hit throughput | 1000 triangles per 1000 cycles | 1000 | bench, r20 |
+| decode time | 8 cycles (two lanes) | 8 | bench, r20 |
+| `DECODE_CYCLES` held by `counter_enable` | release 1.3's function | bench `decode_hold` passes | bench, r20 |
+| outline | 2:1 at 52% starting utilization, the tile of release 1.3 | die 292.864 x 146.432 um, core 41,911 um2, 52.07% at floorplan, 54.28% routed; abstract's pins, size and pin order equal release 1.3's | r20 |
+| spare cells | 54 modules (release 1.3's), every register and macro pin group within about 20 um | **53 modules (missed)**, 636 cells (1.30%); registers at most 15.5 um from a spare flop, macro pin groups at most 16.4 um from a module; none in use | r20 |
+| SLVT share | 25% of instances at most | 0% (LVT and RVT only) | r20 |
+| static IR drop | 3% per rail | VDD 0.75%, VSS 0.73% | r20 |
+| slew and clock slew | Liberty and sign-off limits | electrical passed; worst clock slew 50.2 ps (limit 60 at TT) | r20 |
+| routing, DRC, LVS | clean, no DRC class beyond a stock block's | 0 router violations, DRC nothing beyond the 53,211 stock markers, LVS clean | r20 |
+| rule check | zero trunk, padding and reserved-track faults | trunk shapes off M6/M7 0, padding 0, reserved tracks 0, abstract 0; trunk joins 104, 0 not allowed | r20 |
+| scan shift, four-state reset | every chain shifts; no control output unknown | 17 chains pass without delays and with SDF; reset passes on the final netlist | r20 |
+| views | spine crosses | spine check passes on the r20 abstract | r20 |
 
-The table's r19 figures come from its sign-off with `--record` and its `--release` run, both on the build of
-df9490d, and the project's scripts on its changed layout (runs/r19_release_1_3.rst). Most equal release 1.2's
-(run r16), since the change touches 12 nets.
+The r20 figures come from its sign-off with `--record` (runs/signoff.csv) and the project's scripts on its final
+database (runs/r20_power_dev.rst). Release 1.3's figures are in doc/release_1.3.rst. The timing and power figures
+rest on the typical-only views of the fakeram macros and are estimates; the power saved by the macro gates rests
+on those views charging the clock pin on every edge, which a real macro that gates its own clock by its chip
+enable would partly do itself.
 
-`LANES` is 2. The first full synthesis (run p1) gave 43,281 cells with the 13 macros and 96 clock gates.
-
-Open items are listed in doc/release_1.3.rst; `signoff/pending` is empty. The figures come from the runs in
-`runs/`, each named there with its commit. The timing figures rest on the typical-only views of the fakeram macros and are estimates.
+`LANES` is 2.
 
 ## Layout of the repository
 
