@@ -106,8 +106,10 @@ What is open
   feeding flop (behind a clone of ``encoded_store.fill_gate``) is clocked at
   141.2 ps and the bank at 160.8 ps at FF, so the gated bank is 20 ps late against
   that flop at FF while it is 10.3 ps early against the mean of its feeders at SS.
-  The macro-input hold stage had held these inputs at its 15 ps margin by the
-  global-route estimate. The fix, not yet made, belongs before the route: a larger
+  On the macro's side the west gate tap drives the six gates over the west half
+  of the macro row (56 fF, 46.4 ps at FF), a wire-heavy stage whose delay shrinks
+  less from SS to FF than the cells on the register's side. The hold repair had held
+  these inputs at its 15 ps margin by the global-route estimate. The fix, not yet made, belongs before the route: a larger
   hold margin on the inputs of gated macros in that stage, or a larger lead for
   gated macros.
 * The spare placement gives 53 modules on this placement, one fewer than release
