@@ -950,6 +950,11 @@ The ring node's registers share the west end of the band with the fill registers
 so they are covered again at 10 um, which adds modules among them for fixes in
 the ring clock's domain.
 
+The count that these rules give follows the placement: release 2.0's development
+run r20 got 53. The block keeps at least release 1.3's 54 modules
+(``GLC_SPARE_MODULES``), so where the rules give fewer, each further module goes to
+the register farthest from every module.
+
 Ties and protection
 ~~~~~~~~~~~~~~~~~~~
 

@@ -69,6 +69,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62
 export PRE_GLOBAL_PLACE_TCL = $(GLC_SCRIPTS)/rules.tcl
 export POST_GLOBAL_PLACE_TCL = $(GLC_SCRIPTS)/global_place_post.tcl
+export GLC_SPARE_MODULES = 54
 export PRE_RESIZE_TCL = $(GLC_SCRIPTS)/rules.tcl
 export PRE_DETAIL_PLACE_TCL = $(GLC_SCRIPTS)/rules.tcl
 

@@ -140,6 +140,28 @@ foreach {cover distance} [list $targets $reach $ring_registers $ring_reach] {
   }
 }
 
+# at least the module count of release 1.3
+# The count above follows the placement, so a new placement can give fewer.
+# Each added module goes to the register farthest from every module, where a
+# fix would otherwise run longest.
+set least $::env(GLC_SPARE_MODULES)
+set covering_modules [llength $anchors]
+while {[llength $anchors] < $least} {
+  set best ""
+  set best_distance -1
+  foreach register $registers {
+    set distance inf
+    foreach anchor $anchors {
+      set distance [expr {min($distance, hypot([lindex $anchor 0] - [lindex $register 0], [lindex $anchor 1] - [lindex $register 1]))}]
+    }
+    if {$distance > $best_distance} {
+      set best $register
+      set best_distance $distance
+    }
+  }
+  lappend anchors $best
+}
+
 # module cells in a row at the anchor
 # Cells go side by side from the anchor's site, one site apart for the padding
 # rule; detailed placement legalises them with the rest. Every input is on the
@@ -191,4 +213,5 @@ foreach inst $spares {
 foreach net $tie_nets {
   $net setDoNotTouch 1
 }
-puts "spares: $module modules ($grid_modules on the grid), [expr {$module * ([llength $spare_kinds] / 2 + 1)}] cells"
+puts "spares: $module modules ($grid_modules on the grid, [expr {$module - $covering_modules}] added to reach $least),\
+  [expr {$module * ([llength $spare_kinds] / 2 + 1)}] cells"
