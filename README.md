@@ -74,7 +74,7 @@ via stack region (104 in r20), which `make trunk-joins` allows and the requireme
 | routing, DRC, LVS | clean, no DRC class beyond a stock block's | 0 router violations, DRC nothing beyond the 53,211 stock markers, LVS clean | r20 |
 | rule check | zero trunk, padding and reserved-track faults | trunk shapes off M6/M7 0, padding 0, reserved tracks 0, abstract 0; trunk joins 104, 0 not allowed | r20 |
 | scan shift, four-state reset | every chain shifts; no control output unknown | 17 chains pass without delays and with SDF; reset passes on the final netlist | r20 |
-| views | spine crosses | spine check passes on the r20 abstract | r20 |
+| views | spine crosses, models agree | spine check passes on the r20 abstract; model comparison at SS and FF run | r20 |
 
 The r20 figures come from its sign-off with `--record` (runs/signoff.csv) and the project's scripts on its final
 database (runs/r20_power_dev.rst). Release 1.3's figures are in doc/release_1.3.rst. The timing and power figures
