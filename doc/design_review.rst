@@ -702,8 +702,9 @@ the bench names them. Rows P1 to P6 come from a reading of the release 2.0 plan 
      - If the target is missed after three attempts, the release configuration's
        power goal is the best figure that holds everything else, the pending list
        stays empty, and the shortfall stands in the release note and the README.
-       The first attempt (gates on the encoded store's six macros) reads 68.86 mW
-       at the tree stage after correction, so the goal stays at 76.69 mW.
+       The first attempt (gates on the encoded store's six macros) read 68.96 mW
+       at the tree stage after correction and 68.89 mW at sign-off on development
+       run r20, so the goal stays at 76.69 mW.
      - ``goals`` and ``--release`` on the release build
    * - P3
      - Release 1.3's pattern carried onto release 2.0: the base is built from a copy
