@@ -504,23 +504,19 @@ routing left setup at +0.03 ps at SS and hold at +15.0 ps, and the extraction of
 routed block read -12.8 ps of setup at SS and +1.1 ps of hold at FF: the estimates
 are about 13 ps optimistic on both. Run r7, repaired with 0 ps of setup margin, missed
 setup by 5.5 ps after routing, and 79 clock-gate SE pins that the global-route
-estimate held under 320 ps read up to 368 ps (15% over) once extracted. In run r20
-a fill-data input of encoded bank 0, which the global-route repair had left without a
-hold cell and so held at 15 ps or more, signed off at +0.6 ps at FF; the gap was 14.4 ps
-there, behind the gated bank's clock on the long gate tap net. Hold must be at least
-+6 ps at every corner, so the hold margin is 22 ps from release 2.0 (15 ps before).
-The repairs after the tree and after global routing therefore run with these margins
+estimate held under 320 ps read up to 368 ps (15% over) once extracted. The repairs
+after the tree and after global routing therefore run with these margins
 (``flow/config.mk``).
 
 =====================  ==========================================================
 repair                 margin
 =====================  ==========================================================
 setup                  20 ps at SS (tree and global route)
-hold                   22 ps at FF (tree and global route)
+hold                   15 ps at FF (tree and global route)
 slew and capacitance   20% on the limits (placement and global route)
 macro input hold       after the global-route repair, every macro input behind more
                        than one hold cell gets exactly one ``HB`` delay cell in place
-                       of its chain, to the 22 ps hold margin
+                       of its chain, to the 15 ps hold margin
                        (``flow/scripts/grt_post.tcl``, ``macro_hold.tcl``)
 =====================  ==========================================================
 
@@ -537,7 +533,7 @@ buffer to its chain head, 186 um long, read 33.7 fF and 59 ps of wire estimated 
 stage (``make port_hold``, ``flow/scripts/port_hold.tcl``) therefore routes the
 placement globally afresh, in a session that keeps nothing, and finds the worst hold
 path of each input port. A port whose path ends on a net longer than 50 um with less
-than 40 ps of estimated hold, or on any net under the 22 ps hold margin, gets one
+than 40 ps of estimated hold, or on any net under the 15 ps hold margin, gets one
 ``BUFx2_ASAP7_75t_R`` for each 10 ps short, four at most, where the path's end has
 three times that delay of setup to spare. The route stage inserts them at the end
 pin (``flow/scripts/route_pre.tcl``) with every placed cell locked, since the

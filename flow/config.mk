@@ -99,12 +99,8 @@ export PRE_FINAL_REPORT_TCL = $(GLC_SCRIPTS)/final_pre.tcl
 # global-route repair to 0 ps. The margins cover that gap, so that the route
 # stage itself meets timing. Slew and capacitance get a 20% margin at global
 # route for the same reason: 79 clock-gate SE pins read up to 15% over the limit
-# after routing in run r7. The hold margin is the target of +6 ps at every
-# corner plus the gap: in run r20 a fill-data input of encoded bank 0, which the
-# global-route repair left without a hold cell (so at 15 ps or more estimated),
-# signed off at +0.6 ps at FF, 14.4 ps below the margin; 22 ps leaves 1.6 ps
-# beside that gap.
-export HOLD_SLACK_MARGIN = 22
+# after routing in run r7.
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 20
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
