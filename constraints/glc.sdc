@@ -118,6 +118,20 @@ if {$mode eq "flow"} {
     set_output_delay {*}$core -min 0 $core_scan_out
     set_output_delay {*}$ring -max 2000 $ring_scan_out
     set_output_delay {*}$ring -min 0 $ring_scan_out
+
+    # The six gated macros (the encoded banks and the tag RAMs) hang on the gate taps, long wire-heavy
+    # nets that the placement and global-route estimates read faster than the extraction does. In run
+    # r20 the repair held fill data into encoded bank 0 at its 15 ps hold margin or more by the
+    # estimate, and sign-off read +0.6 ps at FF, under the +6 ps target. The flow therefore repairs
+    # hold into these macros with 8 ps more uncertainty than the clock's (a pin's uncertainty
+    # replaces the clock's). This tightens the flow's repair only: no sign-off mode reads it.
+    set gated_macro_clocks [get_pins -quiet -of_objects \
+        [get_cells -quiet {encoded_store.encoded_bank*.data.macro encoded_store.tag_ram*.tags.macro}] \
+        -filter "name == clk"]
+    if {[llength $gated_macro_clocks] != 6} {
+        error "glc.sdc: [llength $gated_macro_clocks] gated macro clock pins found, 6 expected"
+    }
+    set_clock_uncertainty -hold 16 $gated_macro_clocks
 }
 
 # core reset

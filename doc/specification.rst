@@ -508,6 +508,16 @@ estimate held under 320 ps read up to 368 ps (15% over) once extracted. The repa
 after the tree and after global routing therefore run with these margins
 (``flow/config.mk``).
 
+The six gated macros hang on the gate taps, long wire-heavy nets that the estimates
+read faster than the extraction. In run r20 fill data into encoded bank 0, which the
+global-route repair had held at 15 ps of hold or more (it put no hold cell there),
+signed off at +0.6 ps at FF, 14.4 ps less. A hold margin of 22 ps for the whole block
+was tried next: the tree stage then found 7,495 endpoints under it and inserted 8,528
+hold buffers, against 1,945 at 15 ps, and the run was stopped there. The flow's own
+SDC mode (``constraints/glc.sdc``, mode ``flow``) instead gives the clock pins of the
+six gated macros a hold uncertainty of 16 ps in place of the clock's 8 ps, so that
+the repairs hold their inputs 8 ps further out; no sign-off mode reads it.
+
 =====================  ==========================================================
 repair                 margin
 =====================  ==========================================================
@@ -518,6 +528,8 @@ macro input hold       after the global-route repair, every macro input behind m
                        than one hold cell gets exactly one ``HB`` delay cell in place
                        of its chain, to the 15 ps hold margin
                        (``flow/scripts/grt_post.tcl``, ``macro_hold.tcl``)
+gated macro inputs     16 ps of hold uncertainty at the six gated macros' clock pins
+                       in place of 8 ps (flow SDC mode only)
 =====================  ==========================================================
 
 Every data port meets a buffer and nothing else (``flow/scripts/grt_pre.tcl``): in
