@@ -6,11 +6,11 @@ set block [ord::get_db_block]
 # Repair on the routed block without routing again
 # The route stage is repaired to margin at the tree and at global route, so
 # that the routed block meets timing by itself. This stage only swaps the
-# threshold voltage of cells on setup paths that the extraction still finds
-# short, since a swap between the LVT and RVT flavours of a cell keeps its
-# layout and pins, and every wire stays valid. Anything else that the
-# extraction finds (hold, slew, capacitance) is reported here and left to
-# sign-off. An incremental detailed route of repaired nets was tried in runs r4,
+# threshold voltage of cells on setup paths (RVT to LVT) and on hold paths
+# (LVT to RVT) that the extraction still finds short, since a swap between the
+# LVT and RVT flavours of a cell keeps its layout and pins, and every wire stays
+# valid. Anything else that the extraction finds (slew, capacitance) is
+# reported here and left to sign-off. An incremental detailed route of repaired nets was tried in runs r4,
 # r5 and r7 and never finished clean on this block (run r7 record).
 
 # fillers out before any timing
@@ -34,6 +34,16 @@ foreach corner $::env(CORNERS) {
 set ::clock_tree_built 1
 read_sdc [file normalize [file join $scripts .. .. constraints glc.sdc]]
 set_propagated_clock [all_clocks]
+
+# The flow's SDC mode holds the gated macros' inputs 8 ps further out for the
+# estimates' sake (constraints/glc.sdc). On the extraction the clock's own hold
+# uncertainty applies, as in sign-off.
+set gated_macro_clocks [get_pins -quiet -of_objects \
+  [get_cells -quiet {encoded_store.encoded_bank*.data.macro encoded_store.tag_ram*.tags.macro}] -filter "name == clk"]
+if {[llength $gated_macro_clocks] != 6} {
+  error "eco: [llength $gated_macro_clocks] gated macro clock pins found, 6 expected"
+}
+unset_clock_uncertainty -hold $gated_macro_clocks
 
 proc glc_report {label} {
   foreach corner $::env(CORNERS) {
@@ -59,6 +69,16 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M6-M7 0.05
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin 10 -repair_tns 100 -verbose
+
+# threshold swaps on hold paths
+# Hold must be at least +6 ps at every corner; the extraction here read within
+# 0.1 ps of sign-off at FF in run r20. Paths under 8 ps at FF get LVT cells
+# swapped to RVT where setup through the cell keeps the 10 ps setup margin
+# (hold_swap.tcl). In run r21 the route left 13 macro write-data inputs under
+# 8 ps at FF (4.2 ps the worst), each fed straight from an LVT register.
+source [file join $scripts hold_swap.tcl]
+set hold_swaps [glc_hold_swaps 8.0 10.0]
+puts "eco: [llength $hold_swaps] cells swapped to RVT on hold paths"
 global_route -end_incremental
 
 # Every swapped cell must keep its size and pin shapes, or its wires would no
