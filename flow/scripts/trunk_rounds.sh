@@ -5,7 +5,8 @@
 # GLC_TRUNK_ROUND (and GLC_TRUNK_REPAIR) and runs trunk_route.tcl. Round 0
 # writes the number of rounds. After the last, the rule check reads the trunk
 # database, and each net it names with shapes off M6/M7 is routed again alone
-# in a repair round; two such passes at most, and a third read says the count
+# in a repair round; two such passes at most (the second with the windows of
+# close pins cut apart as well), and a third read says the count
 # they left. Exit status 0 when every round ended clean, 1 otherwise or when
 # the check can't read the trunk; trunk shapes left after the second pass are
 # said here and counted again by the rule check of the routed block.
@@ -48,8 +49,14 @@ for pass in 1 2 3; do
     exit 0
   fi
   echo "trunk_rounds: repair pass $pass for $count nets:" $(cat "$named")
+  # The second pass cuts the windows of pins under 0.3 um apart too. Kept whole,
+  # two clock-gate pins 0.54 um wide, 0.11 um apart across and 0.23 um along,
+  # were joined on M2 by a wire across both, 0.66 um past either pin (run r21,
+  # clock_tap_1_group_1_net), in the main round and again in the first pass.
+  merge=""
+  [ "$pass" -eq 1 ] || merge="GLC_TRUNK_MERGE=0"
   while read -r net; do
-    "$@" GLC_TRUNK_ROUND=$round GLC_TRUNK_REPAIR=$net run RUN_SCRIPT=$root/flow/scripts/trunk_route.tcl \
+    "$@" GLC_TRUNK_ROUND=$round GLC_TRUNK_REPAIR=$net $merge run RUN_SCRIPT=$root/flow/scripts/trunk_route.tcl \
       RUN_LOG_NAME_STEM=5_1_trunk_route_$round < /dev/null || exit 1
     round=$((round + 1))
   done < "$named"
