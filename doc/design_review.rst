@@ -743,7 +743,8 @@ the bench names them. Rows P1 to P6 come from a reading of the release 2.0 plan 
      - Release 2.0 makes no standard-cell power repair: the breakdown puts 12.9 mW in
        the standard cells and 37.1 mW in the macros' clock pins. The only change
        after the route stays ``make eco``'s same-footprint threshold swap, which
-       refuses a cell of another size or pin shapes.
+       refuses a cell of another size or pin shapes; from run r21 it swaps RVT to
+       LVT on setup paths and LVT to RVT on hold paths under 8 ps at FF.
      - ``make vt-swap-check``; the route stage's violations (sign-off ``routing``)
    * - P6
      - A new clock gate over registers with a synchronous reset holds them through
@@ -776,8 +777,17 @@ the bench names them. Rows P1 to P6 come from a reading of the release 2.0 plan 
        the spine, with its size trimmed to the macro's aim of 18 ps ahead of its
        feeders (LVT gates with the strong clock stage). With the group buffer kept,
        a tag RAM read 3 ps late at the fastest gate.
+       Hold into the gated macros: run r20 signed off fill data into encoded bank 0
+       at +0.6 ps at FF, 14.4 ps under the global-route estimate, which reads the
+       gate tap nets fast. The flow's SDC mode now gives the six gated macros' clock
+       pins 16 ps of hold uncertainty in place of 8 (run r21: their inputs +8.5 ps
+       or more at FF), and the ECO stage swaps LVT registers to RVT on paths under
+       8 ps at FF (run r21: 13 ungated macro write-data inputs from +4.2 to +8.2 ps
+       or more). A 22 ps hold margin for the whole block was tried first and
+       stopped at the tree stage (8,528 hold buffers against 1,945).
      - the skew script's macro window (0 to 30 ps early) on the tree and final
-       databases; the macro-input hold stage (one delay cell at most)
+       databases; the macro-input hold stage (one delay cell at most); sign-off
+       hold at FF in both modes
    * - G4
      - The gate's enable setup (about 87 ps at SS) and its earlier clock take time
        from the chip enable's path.

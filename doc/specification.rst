@@ -563,8 +563,16 @@ threshold flavour of cells on the setup paths still short of a 10 ps margin
 their layout and pins, and the stage stops if any swapped cell differs in size or pin
 shapes, so every wire stays valid and nothing is routed again. On run r7's routed
 database it swapped 10 cells and took setup at SS from -5.5 ps to +10.8 ps, hold
-unchanged. Hold, slew and capacitance misses that the extraction finds are reported
-and left to sign-off.
+unchanged. From release 2.0 it also swaps LVT cells to RVT on hold paths under 8 ps at
+FF (the +6 ps target and 2 ps), one cell of a path at a time, launching register
+included, where the endpoint's hold improves and setup through the cell keeps the
+10 ps margin at SS (``flow/scripts/hold_swap.tcl``); paths from ``scan_en`` and
+``test_mode``, which only the flow's SDC mode times, are left out, and the gated
+macros' flow-only hold uncertainty is taken off, since the extraction is what
+sign-off reads. On run r21's routed block it swapped 13 registers that feed macro
+write data straight, and FF hold went from +4.2 to +8.2 ps with setup at SS unchanged.
+Slew and capacitance misses that the extraction finds are reported and left to
+sign-off.
 
 An incremental detailed route of repaired nets was tried three ways and is no longer
 part of the flow. In runs r4 and r5 it ran inside the repair session on every net of
@@ -837,7 +845,12 @@ the trunk so:
 - A net of a round may still pass through the window of another net of the same
   round. After the last round the rule check reads the trunk database, and each net
   it names is routed again alone in a repair round, with only its own windows open
-  (two repair passes at most).
+  (two repair passes at most). The second pass cuts apart the windows of its pins
+  under 0.3 um apart as well: the join allowance assumes short pins, and in run r21
+  two clock-gate ``CLK`` pins 0.54 um wide, 0.11 um apart across and 0.23 um along,
+  were joined on M2 by a wire across both, 0.66 um past either pin, in the main round
+  and in the first pass. With the windows cut that net routed alone with 0 violations
+  and no shape off M6/M7.
 - The route stage gives every trunk net that wiring as FIXED before the detailed
   route of the other nets (``flow/scripts/route_pre.tcl``), which holds it exactly.
 
