@@ -73,7 +73,7 @@ GLC_TRUNK_INPUTS = $(GLC_STAMPS)/grt $(addprefix $(GLC_SCRIPTS)/,trunk.tcl trunk
   trunk_rounds.sh) $(GLC_ROOT)/scripts/rule_check.py
 GLC_PORT_HOLD_INPUTS = $(GLC_STAMPS)/trunk $(GLC_SCRIPTS)/port_hold.tcl
 GLC_ROUTE_INPUTS = $(GLC_STAMPS)/port_hold $(addprefix $(GLC_SCRIPTS)/,trunk.tcl trunk_wiring.tcl route_pre.tcl \
-  release_tracks.tcl)
+  macro_hold.tcl macro_hold_shared.tcl release_tracks.tcl)
 GLC_ECO_INPUTS = $(GLC_STAMPS)/route $(GLC_SDC_USED) $(addprefix $(GLC_SCRIPTS)/,vt_swap.tcl hold_swap.tcl eco.tcl)
 GLC_ENDS_INPUTS = $(GLC_STAMPS)/eco $(GLC_SCRIPTS)/eco_apply.py
 GLC_FINAL_INPUTS = $(GLC_STAMPS)/ends $(GLC_SCRIPTS)/final_pre.tcl
