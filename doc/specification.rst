@@ -530,7 +530,29 @@ macro input hold       after the global-route repair, every macro input behind m
                        (``flow/scripts/grt_post.tcl``, ``macro_hold.tcl``)
 gated macro inputs     16 ps of hold uncertainty at the six gated macros' clock pins
                        in place of 8 ps (flow SDC mode only)
+shared hold cells      before the detailed route, a macro input still behind more
+                       than one hold cell loses the hold cells that feed only such
+                       inputs; the one that other ends share is sized up to the
+                       15 ps margin within 10 ps of setup at SS, or taken out when
+                       its other ends keep the margin without it, and the input
+                       then gets one delay cell of its own
+                       (``flow/scripts/route_pre.tcl``, ``macro_hold_shared.tcl``)
+long port nets         the first port hold buffer of a path stands half way
+                       between the net's driver and the load when they are more
+                       than 100 um apart (``route_pre.tcl``)
 =====================  ==========================================================
+
+The last two rows came from the first sign-off of run r23 (a clean checkout of
+f13656d): the repairs after the tree, held 8 ps further out at the gated macros,
+had put hold cells on register outputs that feed a gated macro's address and
+other ends too, and four macro inputs stayed behind two hold cells (tag RAM 0's
+``addr_in[1]`` and ``addr_in[4]``, the encoded banks 2 and 3's ``addr_in[0]``),
+which the macro-input hold stage leaves where a hold cell is shared. The same run
+read 348 ps of slew at SS (limit 320 ps) at the input of ``scan_in[1]``'s first
+port hold buffer, 196 um from the port buffer at the east edge. Run on r23's
+global-route database alone, the route stage's new step left no macro input behind
+more than one hold cell (18.3 to 20.0 ps of hold at FF in the flow's SDC mode) and
+split 6 port paths.
 
 Every data port meets a buffer and nothing else (``flow/scripts/grt_pre.tcl``): in
 run r7 placement had left ``scan_in[9]`` without one.
