@@ -693,7 +693,10 @@ the bench names them. Rows P1 to P6 come from a reading of the release 2.0 plan 
      - serious
      - The views are committed from a development build of the release inputs at the
        release thread count (10), before the release commit. The release run
-       rebuilds them and ``rebuilt`` holds them equal.
+       rebuilds them and ``rebuilt`` holds them equal. In run r23 the views of the
+       first pass (those of development run r22) no longer held once the route
+       stage changed; the views were committed from r23's own build (59cac30) and
+       its sign-off run again on that commit.
      - ``rebuilt`` in the release run
    * - P2
      - The power goal is missed and listed as pending, so the verdict is SIGNOFF OPEN
@@ -785,6 +788,12 @@ the bench names them. Rows P1 to P6 come from a reading of the release 2.0 plan 
        8 ps at FF (run r21: 13 ungated macro write-data inputs from +4.2 to +8.2 ps
        or more). A 22 ps hold margin for the whole block was tried first and
        stopped at the tree stage (8,528 hold buffers against 1,945).
+       The larger hold uncertainty put hold cells on register outputs that feed a
+       gated macro's address and other ends too, and run r23's first sign-off
+       found four macro inputs behind two hold cells. The route stage now takes
+       out the hold cells that feed only such inputs and sizes or takes out the
+       shared one (``flow/scripts/macro_hold_shared.tcl``); run r23 rebuilt from
+       the route stage read 0 such inputs and +8.1 ps of hold at FF.
      - the skew script's macro window (0 to 30 ps early) on the tree and final
        databases; the macro-input hold stage (one delay cell at most); sign-off
        hold at FF in both modes

@@ -315,3 +315,40 @@ standard-cell area at global placement, without the 14,923 um2 of macros.
      - 0 beyond stock (53,211 stock markers); 0 router violations
      - 7,678
      - 49,103 instances at the spare check
+   * - r21
+     - ``rtl/`` of 0cc5e7e; flow inputs of b8774cf (gated macros' flow-only hold uncertainty), development build
+       in the working checkout at 10 threads (``r21_r22_hold_trunk.rst``)
+     - GDS; not signed off; ECO-stage extraction FF hold +4.2 to +8.2 ps after 13 hold swaps; rule check FAIL, 1
+       trunk segment off M6/M7 (an M2 join of two clock-gate pins); 54 spare modules
+     - +10.1 (ECO-stage extraction)
+     - not signed off
+     - +8.2 (ECO-stage extraction, FF)
+     - 0
+     - not signed off
+     - not read
+     - not read
+   * - r22
+     - ``rtl/`` of 0cc5e7e; flow inputs of 677dcda (trunk stage's cut-window repair pass), development build in
+       the working checkout at 10 threads (``r21_r22_hold_trunk.rst``)
+     - GDS and views (f13656d); not signed off; rule check 0 / 0 / 0 / 0
+     - +10.4 (ECO-stage extraction)
+     - not signed off
+     - +8.2 (ECO-stage extraction, FF)
+     - 0
+     - not signed off
+     - not read
+     - not read
+   * - r23
+     - ``rtl/`` of 0cc5e7e; clean clone, ``make signoff SIGNOFF_ARGS=--record`` at f13656d, again at 7c3a4ac
+       (route stage onwards) and at 59cac30 (views committed; no stage reran); release 2.0
+       (``r23_release_2_0.rst``)
+     - GDS and views; sign-off SIGNOFF PASS (29 passed), power 68.87 mW; rule check 0 / 0 / 0 / 0; trunk joins 0
+       not allowed; 54 spare modules; no macro input behind more than one hold cell. First pass: ``electrical``
+       failed (348 ps slew at one port hold buffer) and 4 macro inputs behind two hold cells
+     - +11.7 (routed)
+     - 0
+     - +8.1 (routed, FF); ``shift`` SS +28.6
+     - 0
+     - 0 beyond stock (52,750 stock markers); 0 router violations
+     - 7,686
+     - 49,256 instances at the spare check

@@ -12,75 +12,75 @@ manufacturability rules (clock trunks on M6 and M7, padding on cells with five o
 and M7 track left free for the ray-core spine). The GPU carries 96 copies, so the outline and pin order are fixed by
 the tile.
 
-![routed layout](runs/r20_routed.png)
+![routed layout](runs/r23_routed.png)
 
-The picture is the final GDS of development run r20 (release 2.0's inputs), drawn by `make picture` without the
+The picture is the final GDS of run r23, the release build of release 2.0, drawn by `make picture` without the
 supply network: the macro row along the north edge in five facing pairs with their read buses down the channels,
 the logic band below, and the interface pins on the south edge.
 
 ## State
 
-The signed-off release is **1.3**: commit df9490d, tagged `v1.3` (doc/release_1.3.rst, run r19, 85.21 mW).
+The signed-off release is **2.0**: the commit tagged `v2.0` (doc/release_2.0.rst, run r23). Release 1.3
+(df9490d, `v1.3`, run r19, 85.21 mW) is the one before it.
 
-**Release 2.0 is in progress and not signed off as a release.** It is a full-layer revision for power: new base
-layers built from `rtl/` (which now holds release 1.3's change), the same tile and pin order, the same speed, and
-the clocks of the four encoded banks and the two tag RAMs gated by their chip enables (specification, Scan and
-clock gating, Power). Development run r20 (flow inputs of 495f836, built in the working checkout at the release's
-10 threads; runs/r20_power_dev.rst) ended `SIGNOFF PASS glc: 29 passed` with **power 68.89 mW, 19.2% below
-release 1.3** (goal at most 76.69 mW), and its hand-off views are committed (18089d9). Two of the release's own
-targets are missed on r20 and stand in `signoff/pending`:
+Release 2.0 is a full-layer revision for power: new base layers built from `rtl/` (which holds release 1.3's
+change), the same tile and pin order, the same speed, and the clocks of the four encoded banks and the two tag RAMs
+gated by their chip enables (specification, Scan and clock gating, Power). Its release run r23 (a clean clone at
+the release's 10 threads; runs/r23_release_2_0.rst) ended `SIGNOFF PASS` with **power 68.87 mW, 19.2% below
+release 1.3** (goal at most 76.69 mW), hold at FF +8.1 ps and 54 spare modules, and `signoff/pending` is empty.
+The run took three passes in one clone: the first, on f13656d, failed sign-off's slew check on one port path and
+the project's one-delay-cell rule on four macro inputs; the route stage was mended (7c3a4ac), the second pass
+rebuilt from the route stage, and its views were committed (59cac30) before the last pass signed off. It is not one
+uninterrupted build from an empty folder: the stages before the route stage ran once, at f13656d, whose inputs to
+them equal the release commit's.
 
-- **hold at FF is +0.6 ps** in both modes, under the specification's +6 ps, on the fill data into encoded bank
-  0's write data (bank 3: +4.8 ps; every other macro input +6.6 ps or more). Sign-off's own bar (0 ps) passes. The
-  cause is read in the run record; the fix is not yet made.
-- **53 spare modules**, one fewer than release 1.3's 54, because the module count followed the placement. The
-  spare script now places at least 54 (a floor added after r20, not yet in a full run).
+The base manifest `base/v2_0.manifest` is written from that build. The trial change (`tests/cases/eco_trial`) has not run through the
+metal-only stage on this base: its mapping script stops on r23's final database (`map: no net in the database
+carries packet_register[6:3] != 0`, also when it searches eight gates deep instead of three), so the change
+file could not be written for the new base.
 
-Not yet run for release 2.0: the release run (`make signoff` with no settings on a clean checkout of the tagged
-commit, then `--release`), the base manifest `base/v2_0.manifest` written from it, and the trial change
-(`tests/cases/eco_trial`) through the metal-only stage on the new base.
-
-Where the power went (run r19, `make power-breakdown`, runs/r19_power_breakdown.txt): 72.32 mW in the macros, of
-which 33.00 mW are the fixed figures of the specification and 37.08 mW the fakeram views' clock pin energy on
-every edge, 27.37 mW of it in cycles with the chip enable low; 12.89 mW in the standard cells. Gating the six
-macros that are idle in 93 to 97% of the workload's cycles took their clock pins from 17.12 to 0.79 mW. The
-standard cells are unchanged (12.92 mW). The tree-stage estimate (`make power-estimate`, calibrated on r19's own
-tree database, runs/r19_power_calibration.txt) read 68.96 mW for r20, 0.07 mW from its sign-off.
+Where the power went (`make power-breakdown`): on release 1.3 (run r19, runs/r19_power_breakdown.txt) 72.32 mW
+was in the macros, of which 33.00 mW are the fixed figures of the specification and 37.08 mW the fakeram views'
+clock pin energy on every edge, 27.37 mW of it in cycles with the chip enable low; 12.89 mW was in the standard
+cells. Gating the six macros that are idle in 93 to 97% of the workload's cycles took the macros to 55.95 mW
+(runs/r23_power_breakdown.txt); the standard cells are 12.92 mW. The tree-stage estimate (`make
+power-estimate`, calibrated on r19's own tree database, runs/r19_power_calibration.txt) read 68.96 mW for
+development run r20, 0.07 mW from its sign-off.
 
 The core clock tree is built by script from the floorplan (specification, Clock tree): a root, two spines, taps,
 group buffers and some 1,200 leaf drivers that are buffers or cloned clock gates, with the ungated macros on a
 branch of the same trunk and the gated macros' own gates on a gate tap of their half. The clock trunk is routed by
 a stage of its own (`make trunk`; specification, Clock trunk). Pins of one trunk net under 0.3 um apart share one
-via stack region (104 in r20), which `make trunk-joins` allows and the requirements do not settle.
+via stack region (111 in r23), which `make trunk-joins` allows and the requirements do not settle.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| power | release 2.0: at most 76.69 mW (10% below release 1.3's 85.21 mW), TT, workload, fixed macro figures | 68.89 mW (macros 55.98, standard cells 12.92) | r20 |
-| core clock, setup | 943 ps at SS, uncertainty 28 ps, 5% OCV | +10.1 ps at SS, +156.8 ps at TT, +213.1 ps at FF | r20 |
-| hold | at least +6 ps everywhere (margin for the top), uncertainty 8 ps | `func`: +28.8 ps at SS, +19.2 ps at TT, **+0.6 ps at FF (missed)** | r20 |
-| shift mode | 10 ns, both clocks from the tester | setup +712.2 ps at SS; hold +28.8 ps at SS, +19.2 ps at TT, **+0.6 ps at FF (missed)** | r20 |
-| core skew | 80 ps, macros included | 66.2 ps over 9,513 registers and macros (own script, extracted) | r20 |
-| clock insertion | about 250 ps at SS (the plan of the designed tree) | 224.3 to 290.5 ps at SS (own script), mean 250.6 ps (sign-off), 235 trunk nets | r20 |
-| macro clock | 0 to 30 ps early against the flops that feed it | all 13 macros 4.7 to 13.6 ps early | r20 |
-| hit latency | 6 cycles at most | 6 | bench, r20 |
-| hit throughput | 1000 triangles per 1000 cycles | 1000 | bench, r20 |
-| decode time | 8 cycles (two lanes) | 8 | bench, r20 |
-| `DECODE_CYCLES` held by `counter_enable` | release 1.3's function | bench `decode_hold` passes | bench, r20 |
-| outline | 2:1 at 52% starting utilization, the tile of release 1.3 | die 292.864 x 146.432 um, core 41,911 um2, 52.07% at floorplan, 54.28% routed; abstract's pins, size and pin order equal release 1.3's | r20 |
-| spare cells | 54 modules (release 1.3's), every register and macro pin group within about 20 um | **53 modules (missed)**, 636 cells (1.30%); registers at most 15.5 um from a spare flop, macro pin groups at most 16.4 um from a module; none in use | r20 |
-| SLVT share | 25% of instances at most | 0% (LVT and RVT only) | r20 |
-| static IR drop | 3% per rail | VDD 0.75%, VSS 0.73% | r20 |
-| slew and clock slew | Liberty and sign-off limits | electrical passed; worst clock slew 50.2 ps (limit 60 at TT) | r20 |
-| routing, DRC, LVS | clean, no DRC class beyond a stock block's | 0 router violations, DRC nothing beyond the 53,211 stock markers, LVS clean | r20 |
-| rule check | zero trunk, padding and reserved-track faults | trunk shapes off M6/M7 0, padding 0, reserved tracks 0, abstract 0; trunk joins 104, 0 not allowed | r20 |
-| scan shift, four-state reset | every chain shifts; no control output unknown | 17 chains pass without delays and with SDF; reset passes on the final netlist | r20 |
-| views | spine crosses, models agree | spine check passes on the r20 abstract; model comparison at SS and FF run | r20 |
+| power | release 2.0: at most 76.69 mW (10% below release 1.3's 85.21 mW), TT, workload, fixed macro figures | 68.87 mW (macros 55.95, standard cells 12.92) | r23 |
+| core clock, setup | 943 ps at SS, uncertainty 28 ps, 5% OCV | +11.7 ps at SS, +154.3 ps at TT, +218.8 ps at FF | r23 |
+| hold | at least +6 ps everywhere (margin for the top), uncertainty 8 ps | `func`: +28.6 ps at SS, +22.3 ps at TT, +8.1 ps at FF | r23 |
+| shift mode | 10 ns, both clocks from the tester | setup +610.0 ps at SS; hold +28.6 ps at SS, +22.3 ps at TT, +8.1 ps at FF | r23 |
+| core skew | 80 ps, macros included | 61.4 ps over 9,513 registers and macros (own script, extracted) | r23 |
+| clock insertion | about 250 ps at SS (the plan of the designed tree) | 209.6 to 271.0 ps at SS (own script), mean 241.2 ps at the port registers (sign-off), 224 trunk nets | r23 |
+| macro clock | 0 to 30 ps early against the flops that feed it; at most one delay cell per macro input | all 13 macros 5.0 to 15.7 ps early; no macro input behind more than one hold cell | r23 |
+| hit latency | 6 cycles at most | 6 | bench, r23 |
+| hit throughput | 1000 triangles per 1000 cycles | 1000 | bench, r23 |
+| decode time | 8 cycles (two lanes) | 8 | bench, r23 |
+| `DECODE_CYCLES` held by `counter_enable` | release 1.3's function | bench `decode_hold` passes | bench, r23 |
+| outline | 2:1 at 52% starting utilization, the tile of release 1.3 | die 292.864 x 146.432 um, core 41,911 um2, 52.07% at floorplan, 53.94% routed; abstract's pins, size and pin order equal release 1.3's | r23 |
+| spare cells | 54 modules (release 1.3's), every register and macro pin group within about 20 um | 54 modules, 648 cells (1.32%); registers at most 16.72 um from a spare flop, macro pin groups at most 16.59 um from a module; none in use | r23 |
+| SLVT share | 25% of instances at most | 0% (LVT and RVT only) | r23 |
+| static IR drop | 3% per rail | VDD 0.75%, VSS 0.73% | r23 |
+| slew and clock slew | Liberty and sign-off limits | electrical passed (worst data slew 280 ps at SS, limit 320); worst clock slew 53.1 ps (limit 60 at TT) | r23 |
+| routing, DRC, LVS | clean, no DRC class beyond a stock block's | 0 router violations, DRC nothing beyond the 52,750 stock markers, on the 90 of 450 windows that the deck runs; LVS clean | r23 |
+| rule check | zero trunk, padding and reserved-track faults | trunk shapes off M6/M7 0, padding 0, reserved tracks 0, abstract 0; trunk joins 111, 0 not allowed | r23 |
+| scan shift, four-state reset | every chain shifts; no control output unknown | 17 chains pass without delays and with SDF; reset passes on the final netlist | r23 |
+| views | spine crosses, models agree | spine check passes on the r23 abstract; model comparison at SS and FF run | r23 |
 
-The r20 figures come from its sign-off with `--record` (runs/signoff.csv) and the project's scripts on its final
-database (runs/r20_power_dev.rst). Release 1.3's figures are in doc/release_1.3.rst. The timing and power figures
-rest on the typical-only views of the fakeram macros and are estimates; the power saved by the macro gates rests
-on those views charging the clock pin on every edge, which a real macro that gates its own clock by its chip
-enable would partly do itself.
+The r23 figures come from its sign-off with `--record` (runs/signoff.csv) and the project's scripts on its final
+database (runs/r23_release_2_0.rst, doc/release_2.0.rst). Release 1.3's figures are in doc/release_1.3.rst. The
+timing and power figures rest on the typical-only views of the fakeram macros and are estimates; the power saved
+by the macro gates rests on those views charging the clock pin on every edge, which a real macro that gates its own
+clock by its chip enable would partly do itself.
 
 `LANES` is 2.
 
