@@ -171,7 +171,8 @@ Base layers and the metal-only stage
 * **Trial.** The trial change (``tests/cases/eco_trial``) has not run through the metal-only stage on this base.
   ``map.py`` on run r23's final database stops with ``map: no net in the database carries packet_register[6:3]
   != 0``: the read decode that the change's module L takes is not one net of the new base within three gates of
-  ``ring_in_data[35]`` (nor within eight, tried once), so no change file was written. The stage's own bad-input
+  ``ring_in_data[35]`` (nor within eight, tried once; a probe ten gates deep found no OR or NOR of any two to four
+  of those bits), so no change file was written. The stage's own bad-input
   cases and the base check were not run on the new base either.
 
 Other changes
