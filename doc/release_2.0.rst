@@ -1,7 +1,7 @@
 Release 2.0
 ===========
 
-Release 2.0 of Coppersmith-GLC is the commit tagged ``v2.0``. It is a full-layer revision for power:
+Release 2.0 of Coppersmith-GLC is commit 4ded965, tagged ``v2.0``. It is a full-layer revision for power:
 new base layers built from ``rtl/``, which holds release 1.3's change, in the same tile (outline, pins, pin
 order), at the same speed (943 ps at SS), with the clocks of the four encoded banks and the two tag RAMs gated by
 their chip enables. Sign-off's ``power_mw`` is **68.87 mW**, 19.2% below release 1.3's 85.21 mW (goal
@@ -60,7 +60,7 @@ step                                  tree-stage estimate, corrected (mW)       
 ====================================  ==========================================  ==========================
 release 1.3 (r19)                     85.21 (84.56 + 0.65, the calibration)       85.21
 macro gates (development run r20)     68.96                                       68.89
-hold fixes (release run r23)      not estimated                               68.87
+hold fixes (release run r23)          not estimated                               68.87
 ====================================  ==========================================  ==========================
 
 The calibration (design review P4) is ``make power-estimate`` on r19's own tree database: 84.56 mW against
@@ -150,7 +150,8 @@ Run r23 (``runs/r23_release_2_0.rst``) is a clean clone at the Makefile's defaul
    sign-off ended ``SIGNOFF PASS glc: 29 passed`` with every project check passing.
 
 The release commit adds only documents, the record ``runs/signoff.csv`` and ``base/v2_0.manifest`` to 59cac30;
-``signoff run signoff/glc.toml --release`` ran on it in the same clone. The stages before the route stage were
+``signoff run signoff/glc.toml --release`` ran on it in the same clone and ended ``SIGNOFF PASS glc: 30 passed``;
+``make base-check`` there passed (49 inputs, 2 settings, 2 tools and 3 results equal ``base/v2_0.manifest``). The stages before the route stage were
 therefore built once, at f13656d, whose inputs to them equal the release's; the release is not one uninterrupted
 build from an empty folder. CI (``.ci/run`` with an empty ``HOME``) passed on 59cac30 and on the release commit.
 

@@ -403,29 +403,29 @@ The core tree is built by script from the floorplan (``flow/scripts/clock_tree.t
 before the tree builder runs. All registers and macros lie in the logic band and
 along the south edge of the macro row, so the tree runs along the band.
 
-=============  =====================================================  ============
-level          cell and place                                         count
-=============  =====================================================  ============
-root           ``BUFx16f`` in the middle of the band                  1
-spine          ``BUFx16f`` in the middle of each half of the band     2
-tap            ``BUFx12f`` for up to 12 groups of one of eight        22
+=============  =======================================================  ============
+level          cell and place                                           count
+=============  =======================================================  ============
+root           ``BUFx16f`` in the middle of the band                    1
+spine          ``BUFx16f`` in the middle of each half of the band       2
+tap            ``BUFx12f`` for up to 12 groups of one of eight          22
                equal columns of the band
-group          ``BUFx12f``, one for up to eight leaf drivers within   about 180
+group          ``BUFx12f``, one for up to eight leaf drivers within     about 180
                48 um
-leaf driver    ``BUFx3`` or ``BUFx6f`` for up to 20 free registers    about 1,160
+leaf driver    ``BUFx3`` or ``BUFx6f`` for up to 20 free registers      about 1,160
                within 24 um, or a clock gate (``ICGx2`` to
                ``ICGx4``) for up to 10 of its own registers within
                24 um
-macro tap      ``BUFx6f`` or ``BUFx12f`` under each half of the       2
+macro tap      ``BUFx6f`` or ``BUFx12f`` under each half of the         2
                macro row, fed from the spine
-macro group    ``BUFx3`` to ``BUFx12f`` for two macros within 72 um   8
-macro leaf     ``BUFx4`` to ``BUFx12f`` beside each ungated macro    7
+macro group    ``BUFx3`` to ``BUFx12f`` for two macros within 72 um     8
+macro leaf     ``BUFx4`` to ``BUFx12f`` beside each ungated macro       7
                clock pin
-gate tap       ``BUFx12f`` under each half of the macro row for the   1
+gate tap       ``BUFx12f`` under each half of the macro row for the     1
                gated macros, fed from the spine
-macro gate     the macro's own gate (``ICGx4``, ``ICGx5p33DC`` or    6
+macro gate     the macro's own gate (``ICGx4``, ``ICGx5p33DC`` or       6
                ``ICGx8DC``, LVT) beside its clock pin
-=============  =====================================================  ============
+=============  =======================================================  ============
 
 Free and gated registers lie at the same depth, four cells below the root. A clock
 gate whose registers spread wider than one cluster is cloned, one copy for each
@@ -952,24 +952,24 @@ is always there. In the core domain a fix must lie off the paths within 150 ps o
 the 943 ps period, since a metal change can neither resize a cell nor swap its
 threshold flavour.
 
-=========  ======================  ==================================================
-kind       cell                    typical use
-=========  ======================  ==================================================
-dff        ``SDFHx1_ASAP7_75t_L``  flag, counter or handshake register; a scan flop,
-                                   so that a register taken into use joins a chain
-nand2      ``NAND2x1_ASAP7_75t_L`` enable and decode terms
-nor2       ``NOR2x1_ASAP7_75t_L``  enable and decode terms
-inv0       ``INVx1_ASAP7_75t_L``   inversion, select of the AO22 multiplexer
-inv1       ``INVx1_ASAP7_75t_L``   inversion of a scan flop's ``QN``
-buf        ``BUFx2_ASAP7_75t_L``   hold delay, fan-out
-aoi21      ``AOI21x1_ASAP7_75t_L`` set and clear terms of a flag
-oai21      ``OAI21x1_ASAP7_75t_L`` set and clear terms of a flag
-ao22       ``AO22x1_ASAP7_75t_L``  2:1 multiplexer with ``inv0``
-xor2       ``XOR2x1_ASAP7_75t_L``  counter bit, compare
-hb         ``HB4xp67_ASAP7_75t_R`` hold delay, above all on a macro input, which needs
-                                   50 ps of hold at every corner
-tie        ``TIELOx1_ASAP7_75t_L`` holds every input of the module low
-=========  ======================  ==================================================
+=========  =======================  ==================================================
+kind       cell                     typical use
+=========  =======================  ==================================================
+dff        ``SDFHx1_ASAP7_75t_L``   flag, counter or handshake register; a scan flop,
+                                    so that a register taken into use joins a chain
+nand2      ``NAND2x1_ASAP7_75t_L``  enable and decode terms
+nor2       ``NOR2x1_ASAP7_75t_L``   enable and decode terms
+inv0       ``INVx1_ASAP7_75t_L``    inversion, select of the AO22 multiplexer
+inv1       ``INVx1_ASAP7_75t_L``    inversion of a scan flop's ``QN``
+buf        ``BUFx2_ASAP7_75t_L``    hold delay, fan-out
+aoi21      ``AOI21x1_ASAP7_75t_L``  set and clear terms of a flag
+oai21      ``OAI21x1_ASAP7_75t_L``  set and clear terms of a flag
+ao22       ``AO22x1_ASAP7_75t_L``   2:1 multiplexer with ``inv0``
+xor2       ``XOR2x1_ASAP7_75t_L``   counter bit, compare
+hb         ``HB4xp67_ASAP7_75t_R``  hold delay, above all on a macro input, which needs
+                                    50 ps of hold at every corner
+tie        ``TIELOx1_ASAP7_75t_L``  holds every input of the module low
+=========  =======================  ==================================================
 
 Instances are named ``spare_<module>_<kind>``. The tie net is made as
 ``spare_<module>_tie`` and renamed ``spare_<module>_tie_net`` on the routed database

@@ -16,6 +16,9 @@ second    7c3a4ac     the route stage and everything after it (74 min with sign-
                       were development run r22's; every project check passed
 third     59cac30     the views of the second pass committed, ``signoff/pending`` emptied; no stage reran.
                       Sign-off ``SIGNOFF PASS glc: 29 passed``; every project check passed
+release   4ded965     documents, ``runs/signoff.csv`` and ``base/v2_0.manifest`` added; ``signoff run signoff/glc.toml
+                      --release``: ``SIGNOFF PASS glc: 30 passed`` (12 min); ``make base-check`` PASS. CI on a clean
+                      clone of 4ded965 with an empty ``HOME``: passed (13 min). Tagged ``v2.0``
 ========  ==========  ==============================================================================================
 
 First pass: what failed

@@ -20,7 +20,7 @@ the logic band below, and the interface pins on the south edge.
 
 ## State
 
-The signed-off release is **2.0**: the commit tagged `v2.0` (doc/release_2.0.rst, run r23). Release 1.3
+The signed-off release is **2.0**: commit 4ded965, tagged `v2.0` (doc/release_2.0.rst, run r23). Release 1.3
 (df9490d, `v1.3`, run r19, 85.21 mW) is the one before it.
 
 Release 2.0 is a full-layer revision for power: new base layers built from `rtl/` (which holds release 1.3's
@@ -34,7 +34,9 @@ rebuilt from the route stage, and its views were committed (59cac30) before the 
 uninterrupted build from an empty folder: the stages before the route stage ran once, at f13656d, whose inputs to
 them equal the release commit's.
 
-The base manifest `base/v2_0.manifest` is written from that build. The trial change (`tests/cases/eco_trial`) has not run through the
+On 4ded965, in the same clone, `signoff run signoff/glc.toml --release` ended `SIGNOFF PASS glc: 30 passed`,
+`make base-check` passed against `base/v2_0.manifest` (written from that build by `make base-manifest`), and CI
+(`.ci/run` with an empty `HOME`, clean clone) passed. The trial change (`tests/cases/eco_trial`) has not run through the
 metal-only stage on this base: its mapping script stops on r23's final database (`map: no net in the database
 carries packet_register[6:3] != 0`, also when it searches eight gates deep instead of three), so the change
 file could not be written for the new base.
