@@ -206,3 +206,6 @@ What is open
   the route stage for them.
 * The power figures, the saving included, rest on the typical-only fakeram views and are estimates.
 * Sign-off's DRC deck runs on 90 of the die's 450 windows; the other windows were not checked.
+* ``flow/scripts/macro_hold_shared.tcl`` repeats 11 lines of ``macro_hold.tcl`` (the set of registers, macros and
+  clock gates that end a cone). Folding them into one procedure edits a base-stage input, which the base manifest
+  hashes, so it waits for the next full-layer revision.
