@@ -151,7 +151,9 @@ Run r23 (``runs/r23_release_2_0.rst``) is a clean clone at the Makefile's defaul
 
 The release commit adds only documents, the record ``runs/signoff.csv`` and ``base/v2_0.manifest`` to 59cac30;
 ``signoff run signoff/glc.toml --release`` ran on it in the same clone and ended ``SIGNOFF PASS glc: 30 passed``;
-``make base-check`` there passed (49 inputs, 2 settings, 2 tools and 3 results equal ``base/v2_0.manifest``). The stages before the route stage were
+``make base-check`` there passed (49 inputs, 2 settings, 2 tools and 3 results equal ``base/v2_0.manifest``), and
+``make signoff SIGNOFF_ARGS=--record`` there passed too (no stage reran; ``SIGNOFF PASS glc: 29 passed``, every
+project check passed, ``runs/signoff.csv`` unchanged). The stages before the route stage were
 therefore built once, at f13656d, whose inputs to them equal the release's; the release is not one uninterrupted
 build from an empty folder. CI (``.ci/run`` with an empty ``HOME``) passed on 59cac30 and on the release commit.
 

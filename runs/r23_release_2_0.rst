@@ -18,7 +18,9 @@ third     59cac30     the views of the second pass committed, ``signoff/pending`
                       Sign-off ``SIGNOFF PASS glc: 29 passed``; every project check passed
 release   4ded965     documents, ``runs/signoff.csv`` and ``base/v2_0.manifest`` added; ``signoff run signoff/glc.toml
                       --release``: ``SIGNOFF PASS glc: 30 passed`` (12 min); ``make base-check`` PASS. CI on a clean
-                      clone of 4ded965 with an empty ``HOME``: passed (13 min). Tagged ``v2.0``
+                      clone of 4ded965 with an empty ``HOME``: passed (13 min). Tagged ``v2.0``. Then ``make
+                      signoff SIGNOFF_ARGS=--record`` on 4ded965: no stage reran, ``SIGNOFF PASS glc: 29 passed``,
+                      every project check passed, record unchanged (28 min)
 ========  ==========  ==============================================================================================
 
 First pass: what failed

@@ -35,7 +35,9 @@ uninterrupted build from an empty folder: the stages before the route stage ran 
 them equal the release commit's.
 
 On 4ded965, in the same clone, `signoff run signoff/glc.toml --release` ended `SIGNOFF PASS glc: 30 passed`,
-`make base-check` passed against `base/v2_0.manifest` (written from that build by `make base-manifest`), and CI
+`make base-check` passed against `base/v2_0.manifest` (written from that build by `make base-manifest`), a plain
+`make signoff SIGNOFF_ARGS=--record` there passed (no stage reran, `SIGNOFF PASS glc: 29 passed`, every project
+check passed, the record unchanged), and CI
 (`.ci/run` with an empty `HOME`, clean clone) passed. The trial change (`tests/cases/eco_trial`) has not run through the
 metal-only stage on this base: its mapping script stops on r23's final database (`map: no net in the database
 carries packet_register[6:3] != 0`, also when it searches eight gates deep instead of three), so the change
