@@ -146,6 +146,7 @@ module glc #(
   logic flush_request;
   logic flush_acknowledge;
   logic event_decoded_hit;
+  logic [2:0] event_waiting_hits;
   logic event_encoded_hit;
   logic event_miss;
   logic event_triangle;
@@ -197,6 +198,7 @@ module glc #(
     .flush_request      (flush_request),
     .flush_acknowledge  (flush_acknowledge),
     .event_decoded_hit  (event_decoded_hit),
+    .event_waiting_hits (event_waiting_hits),
     .event_encoded_hit  (event_encoded_hit),
     .event_miss         (event_miss)
   );
@@ -315,27 +317,28 @@ module glc #(
   );
 
   glc_ring_node ring_node (
-    .clock            (core_clk),
-    .reset            (reset_ring),
-    .scan_enable      (scan_en),
-    .core_reset_n     (core_rst_n),
-    .test_mode        (test_mode),
-    .ring_clock       (ring_clk),
-    .ring_reset_n     (ring_rst_n),
-    .ring_node_id     (ring_node_id),
-    .ring_in_valid    (ring_in_valid),
-    .ring_in_data     (ring_in_data),
-    .ring_out_valid   (ring_out_valid),
-    .ring_out_data    (ring_out_data),
-    .event_decoded_hit(event_decoded_hit),
-    .event_encoded_hit(event_encoded_hit),
-    .event_miss       (event_miss),
-    .event_triangle   (event_triangle),
-    .decode_span      (decode_span),
-    .decode_done      (done_valid),
-    .block_enable     (block_enable),
-    .flush_request    (flush_request),
-    .flush_acknowledge(flush_acknowledge)
+    .clock             (core_clk),
+    .reset             (reset_ring),
+    .scan_enable       (scan_en),
+    .core_reset_n      (core_rst_n),
+    .test_mode         (test_mode),
+    .ring_clock        (ring_clk),
+    .ring_reset_n      (ring_rst_n),
+    .ring_node_id      (ring_node_id),
+    .ring_in_valid     (ring_in_valid),
+    .ring_in_data      (ring_in_data),
+    .ring_out_valid    (ring_out_valid),
+    .ring_out_data     (ring_out_data),
+    .event_decoded_hit (event_decoded_hit),
+    .event_waiting_hits(event_waiting_hits),
+    .event_encoded_hit (event_encoded_hit),
+    .event_miss        (event_miss),
+    .event_triangle    (event_triangle),
+    .decode_span       (decode_span),
+    .decode_done       (done_valid),
+    .block_enable      (block_enable),
+    .flush_request     (flush_request),
+    .flush_acknowledge (flush_acknowledge)
   );
 
   // chains are stitched in the flow

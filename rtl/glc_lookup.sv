@@ -53,6 +53,7 @@ module glc_lookup (
   input  logic        flush_request,
   output logic        flush_acknowledge,
   output logic        event_decoded_hit,
+  output logic [2:0]  event_waiting_hits,
   output logic        event_encoded_hit,
   output logic        event_miss
 );
@@ -1034,7 +1035,10 @@ module glc_lookup (
   assign pending_bound = pending_count + {3'b000, request_valid} + {3'b000, req_ready};
   assign room = pending_bound < 4'd8;
   assign room_after_dispatch = pending_bound < 4'd9;
-  assign intake = block_enable && !(flush_request && !flush_acknowledge);
+  // Intake resumes only when the request falls, not at the clear. The ring node
+  // joins FLUSH writes until it has seen the acknowledge, and a block fetched in
+  // that time would outlive a joined write.
+  assign intake = block_enable && !flush_request;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -1045,8 +1049,10 @@ module glc_lookup (
   end
 
   // counter events
-  // a slot counts as a decoded hit once its block is whole in the encoded store, and a
-  // request that finds the slot still waiting for a way or a fill counts in neither counter
+  // A request that finds its block decoding counts as a decoded hit once the
+  // allocating entry's encoded lookup has hit, and in neither counter while the
+  // block waits for a fill. One that arrives while that lookup is still open is
+  // held against the allocating entry and counted when the lookup returns.
   always_comb begin
     queued_slots = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -1056,12 +1062,71 @@ module glc_lookup (
     end
   end
 
+  logic [ENTRIES-1:0] entry_open;
+  logic [ENTRIES-1:0] entry_was_open;
+  logic [ENTRIES-1:0] waiter_arrived;
+  logic [ENTRIES-1:0] lookup_returned;
+  logic [ENTRIES-1:0] lookup_returned_hit;
+  logic [2:0]  entry_waiters [ENTRIES];
+  logic [2:0]  waiting_hits;
+
+  // the arrival is taken from last_match a cycle later, so the compare drives no new load
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : waiting_requests
+    logic [SLOTS-1:0] own_slot;
+    logic returned;
+
+    always_comb begin
+      own_slot = '0;
+      own_slot[entry_slot[entry]] = 1'b1;
+    end
+
+    assign entry_open[entry] = entry_valid[entry]
+      && (entry_state[entry] == LOOKUP || entry_state[entry] == LOOKING || entry_state[entry] == PARKED);
+    assign returned = entry_open[entry] && decision_valid && decision_entry == entry
+      && (lookup_hit || lookup_allocate);
+    assign waiter_arrived[entry] = entry_was_open[entry] && |(last_match & own_slot);
+
+    always_ff @(posedge clock) begin
+      if (reset) begin
+        entry_was_open[entry] <= 1'b0;
+        lookup_returned[entry] <= 1'b0;
+        lookup_returned_hit[entry] <= 1'b0;
+      end else begin
+        entry_was_open[entry] <= entry_open[entry];
+        lookup_returned[entry] <= returned;
+        lookup_returned_hit[entry] <= returned && lookup_hit;
+      end
+    end
+
+    always_ff @(posedge clock) begin
+      if (reset || lookup_returned[entry]) begin
+        entry_waiters[entry] <= '0;
+      end else begin
+        entry_waiters[entry] <= entry_waiters[entry] + {2'b00, waiter_arrived[entry]};
+      end
+    end
+
+    waiters_bounded: assert property (@(posedge clock) disable iff (reset)
+      !waiter_arrived[entry] || entry_waiters[entry] != 3'd7);
+  end
+
+  always_comb begin
+    waiting_hits = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (lookup_returned_hit[entry]) begin
+        waiting_hits = waiting_hits | (entry_waiters[entry] + {2'b00, waiter_arrived[entry]});
+      end
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (reset) begin
       event_decoded_hit <= 1'b0;
+      event_waiting_hits <= '0;
       event_encoded_hit <= 1'b0;
     end else begin
       event_decoded_hit <= request_valid && |(slot_match & slot_countable);
+      event_waiting_hits <= waiting_hits;
       event_encoded_hit <= decision_valid && lookup_hit;
     end
   end

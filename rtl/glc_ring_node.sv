@@ -14,6 +14,7 @@ module glc_ring_node (
   output logic [47:0] ring_out_data,
 
   input  logic        event_decoded_hit,
+  input  logic [2:0]  event_waiting_hits,
   input  logic        event_encoded_hit,
   input  logic        event_miss,
   input  logic        event_triangle,
@@ -59,19 +60,19 @@ module glc_ring_node (
   );
 
   // event capture
-  logic decoded_hit_seen;
+  logic [3:0] decoded_hits_seen;
   logic encoded_hit_seen;
   logic miss_seen;
   logic triangle_seen;
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      decoded_hit_seen <= 1'b0;
+      decoded_hits_seen <= '0;
       encoded_hit_seen <= 1'b0;
       miss_seen <= 1'b0;
       triangle_seen <= 1'b0;
     end else begin
-      decoded_hit_seen <= event_decoded_hit && counter_enable;
+      decoded_hits_seen <= counter_enable ? {3'b000, event_decoded_hit} + {1'b0, event_waiting_hits} : '0;
       encoded_hit_seen <= event_encoded_hit && counter_enable;
       miss_seen <= event_miss && counter_enable;
       triangle_seen <= event_triangle && counter_enable;
@@ -85,7 +86,7 @@ module glc_ring_node (
     if (reset) begin
       counts <= '0;
     end else begin
-      counts.decoded_hits <= counts.decoded_hits + 32'(decoded_hit_seen);
+      counts.decoded_hits <= counts.decoded_hits + 32'(decoded_hits_seen);
       counts.encoded_hits <= counts.encoded_hits + 32'(encoded_hit_seen);
       counts.l1_misses <= counts.l1_misses + 32'(miss_seen);
       counts.triangles_sent <= counts.triangles_sent + 32'(triangle_seen);

@@ -48,6 +48,7 @@ module glc_control_tb;
   logic         flush_request = 1'b0;
   logic         flush_acknowledge;
   logic         event_decoded_hit;
+  logic [2:0]   event_waiting_hits;
   logic         event_encoded_hit;
   logic         event_miss;
   logic         miss_valid;
@@ -108,6 +109,7 @@ module glc_control_tb;
     .flush_request       (flush_request),
     .flush_acknowledge   (flush_acknowledge),
     .event_decoded_hit   (event_decoded_hit),
+    .event_waiting_hits  (event_waiting_hits),
     .event_encoded_hit   (event_encoded_hit),
     .event_miss          (event_miss)
   );
@@ -459,7 +461,7 @@ module glc_control_tb;
 
   always @(posedge clock) begin
     if (!reset) begin
-      decoded_events += int'(event_decoded_hit);
+      decoded_events += int'(event_decoded_hit) + int'(event_waiting_hits);
       encoded_events += int'(event_encoded_hit);
       miss_events += int'(event_miss);
     end

@@ -39,6 +39,7 @@ module glc_ring_node_tb;
   logic        ring_out_valid;
   logic [47:0] ring_out_data;
   logic        event_decoded_hit = 1'b0;
+  logic [2:0]  event_waiting_hits = '0;
   logic        event_encoded_hit = 1'b0;
   logic        event_miss = 1'b0;
   logic        event_triangle = 1'b0;
@@ -49,27 +50,28 @@ module glc_ring_node_tb;
   logic        flush_acknowledge = 1'b0;
 
   glc_ring_node dut (
-    .clock            (clock),
-    .reset            (reset),
-    .scan_enable      (1'b0),
-    .core_reset_n     (core_rst_n),
-    .test_mode        (1'b0),
-    .ring_clock       (ring_clock),
-    .ring_reset_n     (ring_rst_n),
-    .ring_node_id     (ring_node_id),
-    .ring_in_valid    (ring_in_valid),
-    .ring_in_data     (ring_in_data),
-    .ring_out_valid   (ring_out_valid),
-    .ring_out_data    (ring_out_data),
-    .event_decoded_hit(event_decoded_hit),
-    .event_encoded_hit(event_encoded_hit),
-    .event_miss       (event_miss),
-    .event_triangle   (event_triangle),
-    .decode_span      (decode_span),
-    .decode_done      (decode_done),
-    .block_enable     (block_enable),
-    .flush_request    (flush_request),
-    .flush_acknowledge(flush_acknowledge)
+    .clock             (clock),
+    .reset             (reset),
+    .scan_enable       (1'b0),
+    .core_reset_n      (core_rst_n),
+    .test_mode         (1'b0),
+    .ring_clock        (ring_clock),
+    .ring_reset_n      (ring_rst_n),
+    .ring_node_id      (ring_node_id),
+    .ring_in_valid     (ring_in_valid),
+    .ring_in_data      (ring_in_data),
+    .ring_out_valid    (ring_out_valid),
+    .ring_out_data     (ring_out_data),
+    .event_decoded_hit (event_decoded_hit),
+    .event_waiting_hits(event_waiting_hits),
+    .event_encoded_hit (event_encoded_hit),
+    .event_miss        (event_miss),
+    .event_triangle    (event_triangle),
+    .decode_span       (decode_span),
+    .decode_done       (decode_done),
+    .block_enable      (block_enable),
+    .flush_request     (flush_request),
+    .flush_acknowledge (flush_acknowledge)
   );
 
   int errors = 0;
@@ -91,8 +93,8 @@ module glc_ring_node_tb;
       sent_decoded = 0;
       sent_triangles = 0;
     end
-    if (!reset && event_decoded_hit) begin
-      sent_decoded++;
+    if (!reset) begin
+      sent_decoded += int'(event_decoded_hit) + int'(event_waiting_hits);
     end
     if (!reset && event_triangle) begin
       sent_triangles++;
@@ -104,6 +106,7 @@ module glc_ring_node_tb;
       void'(history_time.pop_front());
     end
     event_decoded_hit <= events_on && $urandom_range(0, 2) == 0;
+    event_waiting_hits <= events_on && $urandom_range(0, 7) == 0 ? 3'($urandom_range(1, 7)) : 3'd0;
     event_triangle <= events_on && $urandom_range(0, 1) == 0;
   end
 
