@@ -184,9 +184,11 @@ reg      name                access  reset       contents
                                                  ``counter_enable``, other bits read 0
 0x01     ``FLUSH``           rw      0 (ring)    write bit 0 = 1 requests a flush, a write
                                                  with bit 0 = 0 does nothing. Bit 0 reads 1
-                                                 while a flush is requested or under way.
-0x04     ``DECODED_HITS``    ro      0 (core)    requests whose block was in a slot,
-                                                 decoded or decoding, at their first lookup
+                                                 while a flush is requested or under way,
+                                                 other bits read 0.
+0x04     ``DECODED_HITS``    ro      0 (core)    requests whose block was in a slot at
+                                                 their first lookup, decoded, or decoding
+                                                 with its fill complete
 0x05     ``ENCODED_HITS``    ro      0 (core)    requests whose block was in no slot but
                                                  valid in the encoded store at their first
                                                  lookup
@@ -233,15 +235,20 @@ Enables and flush
 While ``block_enable`` is 0, ``req_ready`` is low. Requests already accepted
 complete, and misses and fills go on. A change of either enable takes effect within
 8 ``core_clk`` cycles plus 3 ``ring_clk`` cycles of the ring edge that answers the
-write.
+write. After a write that sets ``block_enable``, an idle block with no flush requested
+has ``req_ready`` high by the end of that bound.
 
 A write of 1 to ``FLUSH`` bit 0 starts a flush. Within 8 ``core_clk`` cycles plus 3
 ``ring_clk`` cycles of the answer, ``req_ready`` falls. Requests accepted before then
 finish with all their triangles sent, and outstanding fills finish. The block then
-drops all decoded and encoded blocks at once, ``FLUSH`` reads 0, and
-requests are accepted again. A request accepted after ``FLUSH`` reads 0 finds no
-block from before the flush, so the first request to each block misses. The counters
-are not cleared. A write of 1 while ``FLUSH`` reads 1 joins the flush under way.
+drops all decoded and encoded blocks at once, ``FLUSH`` reads 0, and requests are
+accepted again. No request is accepted between the drop and the last ring edge at
+which a read of ``FLUSH`` returns 1, and with ``block_enable`` at 1 ``req_ready`` is
+high within 4 ``core_clk`` cycles of that edge. A request accepted after ``FLUSH``
+reads 0 finds no block from before the flush, so the first request to each block
+misses. The counters are not cleared. A write of 1 while ``FLUSH`` reads 1 joins the
+flush under way, and a request accepted after ``FLUSH`` reads 0 finds no block fetched
+before that write.
 
 Resets
 ------
@@ -251,7 +258,9 @@ Core reset alone
 
 ``core_rst_n`` low resets all core registers. ``req_ready`` and ``fill_ready`` are
 low from the moment ``core_rst_n`` falls until at most 6 ``core_clk`` cycles after it
-rises. ``tri_valid`` and ``miss_valid`` are low from the first ``core_clk`` edge in
+rises, counted from the first ``core_clk`` edge after the rise. From the sixth edge on
+``fill_ready`` is high, and so is ``req_ready`` when ``block_enable`` is 1 and no flush is
+requested. ``tri_valid`` and ``miss_valid`` are low from the first ``core_clk`` edge in
 reset until the first request after it. Nothing accepted before the reset is
 answered after it. The traversal unit, the intersection unit and L1 are reset with
 the block, so no transfer is in flight across the reset and no fill arrives for a
@@ -384,6 +393,10 @@ it says the order is free, the bench must accept either result.
      - The hit is delayed by at most the window and its lead of four cycles, 12
        cycles with two lanes, and no triangle is lost or changed. After each window assembly
        finishes the request it holds before the next window, so hits are not starved.
+       While decodes run back to back, a hit waits at most one decoder service period
+       (10 + P cycles, 18 + P with one lane, P = 4 as in the specification's Sizing
+       parameter section) for itself and one for each request that assembly serves
+       before it.
    * - a flush against traffic
      - Requests accepted before ``req_ready`` falls complete, possibly as hits, and
        outstanding fills complete before the stores are dropped. Which requests are
@@ -408,7 +421,7 @@ it says the order is free, the bench must accept either result.
        reset is low. A flush requested before the reset may or may not be carried out.
    * - a flush written during or just after a core reset
      - It is held on the ring side and carried out once the core is out of reset.
-       ``FLUSH`` reads 1 until then. Requests accepted between the end of the reset
+       When it starts is free. ``FLUSH`` reads 1 until then. Requests accepted between the end of the reset
        and the start of the flush complete before the stores are dropped.
    * - a core reset during a flush
      - The flush is carried out again after the reset, and ``FLUSH`` reads 1 until it

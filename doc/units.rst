@@ -108,11 +108,26 @@ that a pending entry or ``hit_*`` names, as a victim. ``assembly_busy`` stays hi
 until the last triangle has left the port, so a flush that waits for it also drains
 the output queue.
 
-Events for the counters (one-cycle pulses from ``glc_lookup``):
-``event_decoded_hit`` (a request found its block decoded or decoding),
-``event_encoded_hit`` (a request found it in the encoded store), ``event_miss``
-(a miss request was sent to L1). Each accepted request gives exactly one of the
-first two or one ``event_miss`` at its first lookup. A retry counts nothing.
+Events for the counters (from ``glc_lookup``):
+
+========================  =====  ===========================================================
+signal                    width  meaning
+========================  =====  ===========================================================
+``event_decoded_hit``     1      a request found its block in a slot, decoded, or decoding
+                                 with the allocating request's encoded lookup returned as a
+                                 hit
+``event_waiting_hits``    3      the number of requests that found the block decoding while
+                                 the allocating request's lookup was still open, given once
+                                 in the cycle after that lookup returns a hit
+``event_encoded_hit``     1      a request found its block in no slot and valid in the
+                                 encoded store
+``event_miss``            1      a miss request was sent to L1
+========================  =====  ===========================================================
+
+Each accepted request is counted once in one of these, except one that finds its block
+fill-pending or waits on a lookup that returns a miss, which is counted in none. A
+retry counts nothing. ``DECODED_HITS`` adds ``event_decoded_hit`` and
+``event_waiting_hits``.
 
 Control from the ring (core side, synchronised): ``block_enable`` (level; while low
 ``req_ready`` is low), ``flush_request`` (four-phase request level) and
@@ -182,7 +197,7 @@ glc_ring_node
 
 Contains the ring side (packets, registers, shadows) on ``ring_clk`` and the core
 side (counters, snapshot sender, flush handshake, enable synchronisers) on
-``core_clk``. Core-side inputs are the four event pulses, ``tri_valid && tri_ready``
+``core_clk``. Core-side inputs are the four counter events, ``tri_valid && tri_ready``
 and ``decode_span``. Outputs to the core are ``block_enable``, ``counter_enable``
 (applied inside the node) and ``flush_request``, with ``flush_acknowledge`` back.
 The triangle event is ``event_triangle``, which the top drives with ``tri_valid &&

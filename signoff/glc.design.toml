@@ -34,8 +34,13 @@ reason = "the core reset is asserted asynchronously and released through glc_res
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["lookup.flush_acknowledge", "ring_node.control", "ring_node.flush_send", "ring_node.snapshot_acknowledge", "ring_node.snapshot_request"]
+from = ["lookup.flush_acknowledge", "ring_node.flush_send", "ring_node.snapshot_acknowledge", "ring_node.snapshot_request"]
 reason = "four-phase handshake signals, each held until its acknowledge returns, enter the other domain through glc_sync two-flop synchronisers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring_node.control"]
+reason = "the two CONTROL bits are independent quasi-static levels, each held for at least one ring period, and each is synchronised on its own by a glc_sync two-flop synchroniser"
 
 [[crossing]]
 scheme = "qualified"
