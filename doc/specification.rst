@@ -265,12 +265,12 @@ Flush
 -----
 
 A flush stops intake (``req_ready`` low), lets the accepted requests finish with all
-their triangles sent and the outstanding fills finish, then clears all slot valid
-bits and all encoded valid bits in one cycle. It then reports completion. Intake
-resumes only when the request falls, after the ring side has taken the completion,
-because until then a ``FLUSH`` write joins the flush under way and a block fetched in
-that time would survive it. The request comes from the ring over a four-phase handshake, described under
-clock-domain crossings below.
+their triangles sent and the outstanding fills finish, then clears all slot valid bits
+and all encoded valid bits in one cycle. It then reports completion. Intake resumes
+only when the request falls, after the ring side has taken the completion, because
+until then a ``FLUSH`` write joins the flush under way and a block fetched in that
+time would survive it. The request comes from the ring over a four-phase handshake,
+described under clock-domain crossings below.
 
 Clocks
 ------
@@ -1191,9 +1191,9 @@ Core paths
 The core period is 943 ps at SS with 28 ps of setup uncertainty and 5% OCV. This
 allows about 25 to 30 gate levels between flops. All ports are registered inside.
 Inputs go to a flop or through a few gates (``tri_ready`` and ``miss_ready`` may gate
-one level of logic), and outputs come from flops (``req_ready``, ``fill_ready``, ``tri_valid`` and
-``miss_valid`` may be a flop ANDed with the reset synchroniser output). SRAM read data feeds only the logic that the hit
-table allows.
+one level of logic), and outputs come from flops (``req_ready``, ``fill_ready``,
+``tri_valid`` and ``miss_valid`` may be a flop ANDed with the reset synchroniser
+output). SRAM read data feeds only the logic that the hit table allows.
 
 The tightest path runs from macro to macro, from the index table's read data to the
 vertex banks' address pins.
