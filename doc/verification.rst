@@ -213,9 +213,12 @@ CI runs ``signoff run --only lock,design,bench`` on every landing, with mutants 
 first landing whose bench passes and coverage from RTL freeze. It also runs the flow
 through global placement, which fails on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply, then the early check on
-the placed database and the floorplan check. ``make signoff`` rebuilds the block from
-a clean checkout to GDS and runs all checks and the scripts below. It runs outside
-CI.
+the placed database and the floorplan check. A supply counts as unconnected when a
+supply pin is off its net, when a macro has no V4 cut of VDD or VSS, or when
+``check_power_grid`` finds a grid shape or a cell supply pin that does not reach the
+M9 pins on a copy of the placement legalised in memory. ``make signoff`` rebuilds the
+block from a clean checkout to GDS and runs all checks and the scripts below. It runs
+outside CI.
 
 Mutants and coverage
 --------------------

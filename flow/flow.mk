@@ -180,21 +180,28 @@ flow-ci: global_place
 	$(call glc_checks,3_3_place_gp.odb)
 	$(MAKE) --no-print-directory ci-check-cases
 
-# two bad copies of the placed database, each of which must fail the placement
-# check's clock pin test: a spare flop in use with its clock tied, and a
-# functional flop without a clock (tests/cases/ci_check_bad.py)
+# three bad copies of the placed database (tests/cases/ci_check_bad.py), each of
+# which must fail the placement check on its own fault: a spare flop in use with
+# its clock tied and a functional flop without a clock fail the clock pin test,
+# and a VDD followpin rail cut off from the M5 straps fails the grid check. The
+# copies are checked side by side, because the grid check takes over a minute.
 GLC_CI_CASES = $(GLC_WORK)/results/asap7/glc/ci_cases
+GLC_CI_CASE_NAMES = spare_in_use unclocked floating_rail
 .PHONY: ci-check-cases
 ci-check-cases:
 	rm -rf $(GLC_CI_CASES) $(GLC_WORK)/logs/asap7/glc/ci_cases && mkdir -p $(GLC_CI_CASES)
 	openroad -no_init -no_splash -python -exit $(GLC_ROOT)/tests/cases/ci_check_bad.py \
 	  $(GLC_RESULTS)/3_3_place_gp.odb $(GLC_CI_CASES)
-	status=0; for case in spare_in_use unclocked; do \
-	  if $(GLC_ORFS) FLOW_VARIANT=ci_cases run RUN_SCRIPT=$(GLC_SCRIPTS)/ci_check.tcl RUN_LOG_NAME_STEM=$$case \
-	    GLC_CHECK_DB=$$case.odb > /dev/null 2>&1; then \
+	for case in $(GLC_CI_CASE_NAMES); do \
+	  { $(GLC_ORFS) FLOW_VARIANT=ci_cases run RUN_SCRIPT=$(GLC_SCRIPTS)/ci_check.tcl RUN_LOG_NAME_STEM=$$case \
+	    GLC_CHECK_DB=$$case.odb > /dev/null 2>&1; echo $$? > $(GLC_CI_CASES)/$$case.status; } & \
+	done; wait
+	status=0; for case in $(GLC_CI_CASE_NAMES); do \
+	  case $$case in floating_rail) fault="supply VDD grid disconnected" ;; *) fault="clock pins without a clock" ;; esac; \
+	  if [ "$$(cat $(GLC_CI_CASES)/$$case.status)" = 0 ]; then \
 	    echo "ci-check-cases: $$case passed the check"; status=1; \
-	  elif ! grep -q "clock pins without a clock" $(GLC_WORK)/logs/asap7/glc/ci_cases/$$case.log; then \
-	    echo "ci-check-cases: $$case failed without \"clock pins without a clock\""; status=1; \
+	  elif ! grep -q "$$fault" $(GLC_WORK)/logs/asap7/glc/ci_cases/$$case.log; then \
+	    echo "ci-check-cases: $$case failed without \"$$fault\""; status=1; \
 	  else \
 	    echo "ci-check-cases: $$case failed as it must"; \
 	  fi; \

@@ -99,8 +99,9 @@ foreach inst $macros {
 
 # supplies
 # Every supply pin must be on its net and every macro must have V4 cuts of
-# both nets over it. The grid's own connectivity check only means something
-# once the cells sit on rows, so it runs on a legal placement.
+# both nets over it. check_power_grid needs every cell on a row, which global
+# placement does not give, so the cells are legalised in memory first, as the
+# detail-place step does it, and the database is not written.
 set unconnected 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
@@ -146,10 +147,33 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-if {![catch {check_placement}]} {
+source_step_tcl PRE DETAIL_PLACE
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+if {[catch {detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]} message]} {
+  lappend failures "supply grids not checked, detailed_placement failed: $message"
+} elseif {[catch {check_placement} message]} {
+  lappend failures "supply grids not checked, the legalised copy fails check_placement: $message"
+} else {
   foreach net_name {VDD VSS} {
-    if {[catch {check_power_grid -net $net_name} message]} {
-      lappend failures "supply $net_name: $message"
+    set report $::env(REPORTS_DIR)/[file rootname $::env(GLC_CHECK_DB)]_grid_$net_name.rpt
+    file delete -force $report
+    if {![catch {check_power_grid -net $net_name -error_file $report} result] && $result == 1} {
+      continue
+    }
+    set shapes 0
+    set pins 0
+    if {[file exists $report]} {
+      set channel [open $report]
+      set violations [read $channel]
+      close $channel
+      set shapes [regexp -all {violation type: Unconnected shape} $violations]
+      set pins [regexp -all {violation type: Unconnected instance} $violations]
+    }
+    if {$shapes + $pins > 0} {
+      lappend failures "supply $net_name grid disconnected, $shapes shapes and $pins cell pins do not reach its pins ($report)"
+    } else {
+      lappend failures "supply $net_name grid not checked, check_power_grid stopped with $result"
     }
   }
 }

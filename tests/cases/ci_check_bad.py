@@ -8,6 +8,12 @@ Writes two copies, each of which must fail the check with "clock pins without a 
   unclocked.odb     a functional scan flop with its CLK moved to module 0's tie net.
 The check allows an unclocked CLK only on a spare flop whose every input is tied and
 whose QN drives nothing.
+
+A third copy must fail with "supply VDD grid disconnected":
+  floating_rail.odb the highest VDD followpin rail that spans the core without its via
+                    stacks up to the M5 straps, so its cells keep their supply pins on
+                    VDD and every macro keeps its V4 cuts, but the rail reaches no M6
+                    or M7 line.
 """
 
 import sys
@@ -54,6 +60,39 @@ def main():
     pin.connect(tie)
     odb.write_db(database, str(out / "unclocked.odb"))
     print(f"ci_check_bad: {victim.getName()}/CLK on {tie.getName()}, written to {out / 'unclocked.odb'}")
+
+    database = odb.dbDatabase.create()
+    odb.read_db(database, base)
+    block = database.getChip().getBlock()
+    grid = block.findNet("VDD").getSWires()[0]
+    rails = {}
+    for box in grid.getWires():
+        if not box.isVia() and box.getTechLayer().getName() == "M2" and box.getWireShapeType() == "FOLLOWPIN":
+            rails.setdefault((box.yMin(), box.yMax()), []).append((box.xMin(), box.xMax()))
+    core = block.getCoreArea()
+    spanning = [rail for rail, segments in rails.items()
+                if len(segments) == 1 and segments[0][0] <= core.xMin() and segments[0][1] >= core.xMax()]
+    if not spanning:
+        sys.exit("ci_check_bad: no VDD followpin rail spans the core")
+    low, high = max(spanning)
+    left, right = rails[(low, high)][0]
+    removed = []
+    for box in grid.getWires():
+        if box.isVia():
+            via = box.getBlockVia() or box.getTechVia()
+            x, y = box.getViaXY()
+            if via.getBottomLayer().getName() in ("M2", "M3", "M4") and left <= x <= right and low <= y <= high:
+                removed.append(box)
+        elif box.getTechLayer().getName() == "M3" and box.yMin() < high and box.yMax() > low:
+            removed.append(box)
+    if not removed:
+        sys.exit(f"ci_check_bad: the VDD rail at {low} has no vias to remove")
+    for box in removed:
+        odb.dbSBox.destroy(box)
+    odb.write_db(database, str(out / "floating_rail.odb"))
+    dbu = block.getDbUnitsPerMicron()
+    print(f"ci_check_bad: VDD rail at y = {(low + high) / 2 / dbu:.3f} um without its {len(removed)} via and M3 shapes,"
+          f" written to {out / 'floating_rail.odb'}")
 
 
 main()
