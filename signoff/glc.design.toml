@@ -47,3 +47,9 @@ scheme = "qualified"
 from = ["ring_node.snapshot"]
 to = ["ring_node.shadow"]
 reason = "the counter snapshot is held from the snapshot request until its acknowledge, and the shadow loads only on the synchronised request"
+
+# directed runs on the joined flush and on requests that meet an open lookup
+[[extra_bench]]
+top = "glc_flush_count_tb"
+files = ["tb/glc_tb_pkg.sv", "tb/unit/glc_flush_count_tb.sv"]
+plusargs = ["+test=flush_join", "+test=flush_join +seed=2", "+test=count_adjacent", "+test=count_retry"]
