@@ -145,6 +145,50 @@ run.
 Each run takes its seed from ``+seed=N`` (1 when none is given), which sets the
 random streams, the ring clock's offset and the node number.
 
+Flush and counter bench
+-----------------------
+
+``tb/unit/glc_flush_count_tb.sv`` is a second bench of the top with its own L1 model
+and ring driver. It checks every beat against the block contents that L1 held, and
+the counters against the exact steps that the interface gives. Its four runs are an
+``[[extra_bench]]`` of the sign-off configuration, so the coverage and mutants checks
+run them and CI with them. The ``bench`` check and a ``--release`` run do not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - what it shows
+   * - ``flush_join``, also with ``+seed=2``
+     - Twelve steps, each with a request to block Z in flight when ``FLUSH`` is
+       written. A request to a cold block X is offered as soon as ``req_ready`` falls.
+       When X's fill completes, L1 gives X new contents and ``FLUSH`` is written again
+       at the next ring edge, up to 1.9 ns after it. Once ``FLUSH`` reads 0, X and Z
+       must miss and return the new contents. Each step delays Z's fill by one more
+       core cycle, so the drop falls at many phases of ``ring_clk``. The run also
+       holds the two bounds of Interface, Enables and flush: no request is accepted
+       while ``FLUSH`` reads 1 after ``req_ready`` falls, and ``req_ready`` is high
+       within 4 ``core_clk`` cycles of the last ring edge at which ``FLUSH`` reads 1.
+   * - ``count_adjacent``
+     - Block X valid in the encoded store and in no slot, a request A to X and a
+       request B to X 1, 2, 3, 4 and 8 cycles later. ``ENCODED_HITS`` and
+       ``DECODED_HITS`` must each grow by 1 and ``L1_MISSES`` by 0.
+   * - ``count_retry``
+     - A request M to a cold block of another set, A to X 1 to 5 cycles later, so that
+       A's tag read meets M's tag write and is retried, and B to X 1 or 2 cycles after
+       A, and (3, 6) and (3, 7). All three counters must grow by 1.
+
+On the RTL before the flush and counter repairs (5ac5959's parent) all four runs
+fail. ``flush_join`` accepts a request after ``req_ready`` has fallen while ``FLUSH``
+still reads 1, and in steps 2, 3, 7 and 8 of the first seed the second write is
+joined and X returns its old contents. ``count_adjacent`` reads ``DECODED_HITS`` +0
+for B 1 or 2 cycles after A, and ``count_retry`` +0 in all 12 cases. On 5ac5959 all
+four pass, ``flush_join`` also for seeds 1 to 24 and the counter runs for seeds 1 to 5.
+The second ``FLUSH`` write counts as joined when ``FLUSH`` reads 0 one ring cycle after
+it, since the bench cannot see inside the design, and the sweep does not reach drops
+between 4.0 and 5.0 ns after a ring edge.
+
 Core reset at a port sample
 ---------------------------
 
@@ -230,6 +274,14 @@ The figures below come from
 ``collide`` run (the last column). All four runs draw the same mutants from the RTL
 frozen at e52d668, and mutant 102 is set aside by the command's rule for RAM pins in
 each.
+
+On 4306ee7, with the flush and counter repairs in the RTL and the flush and counter
+bench as an extra bench, the same command with ``-j 4`` caught 29 of 30 mutants over
+all modules and 19 of 20 in control logic, with survivors 6 and 106 as before and
+102 set aside. The repairs change the draw in ``glc_lookup`` (mutant 29 now falls in
+``entry_waiters`` and is caught). Lines reached 99.8% (1066 of 1068) and branches
+99.6% (478 of 480). The command notes that a release binds the design's own bench
+alone, which catches the same mutants and reaches the same coverage.
 
 =======================  =================  =================  =================  =================
 figure                   6a2073a            ed1e536            0d2fc6f            0ea7055
@@ -404,7 +456,9 @@ mutants                                         in CI, 29 of 30 and 19 of 20 cau
 coverage                                        in CI since RTL freeze, 99.8% of lines and
                                                 99.6% of branches at ed1e536
 unit benches (``tb/unit/``)                     assembly, control, decoder, ring node,
-                                                smoke test of the top
+                                                smoke test of the top, and the flush and
+                                                counter bench, an extra bench in sign-off
+                                                and CI, all four runs pass on 4306ee7
 sign-off configuration                          present, early run passes on the placed
                                                 database
 floorplan check                                 present, in CI
