@@ -1132,13 +1132,13 @@ the points of ``timing.txt``. It stops on negative setup at SS or hold under +6 
 any corner, in either mode. Sign-off remains the judge of timing; the stage's figures
 are its own check.
 
-``make base-check`` (``scripts/base_check.py``) holds the base to
-``base/v2_0.manifest``. It holds the SHA-256 of every file that a base stage reads
-(``rtl/`` among them), the thread count and the excluded cells that the stage stamps
-hash, the versions of OpenROAD and Yosys, and the SHA-256 of the final database,
-netlist and GDS (the GDS with its library and structure dates set to zero). A stamp
-hashes the checkout's paths as well, so the manifest, not the stamps, is what is
-compared across checkouts. ``make base-manifest`` writes it from the release run's
+``make base-check`` (``scripts/base_check.py``) holds the base to the release's
+manifest (``base/v2_1.manifest``). It holds the SHA-256 of every file that a base
+stage reads (``rtl/`` among them), the thread count and the excluded cells that the
+stage stamps hash, the versions of OpenROAD and Yosys, and the SHA-256 of the final
+database, netlist and GDS (the GDS with its library and structure dates set to zero).
+A stamp hashes the checkout's paths as well, so the manifest, not the stamps, is what
+is compared across checkouts. ``make base-manifest`` writes it from the release run's
 build, and refuses a checkout whose inputs differ from its commit. Until the file is
 committed, the base check fails and the ECO stage stops before it builds anything.
 
