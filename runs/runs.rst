@@ -352,3 +352,16 @@ standard-cell area at global placement, without the 14,923 um2 of macros.
      - 0 beyond stock (52,750 stock markers); 0 router violations
      - 7,686
      - 49,256 instances at the spare check
+   * - r24
+     - ``rtl/`` of 5ac5959 (flush and counter repairs); clean clone, ``make signoff SIGNOFF_ARGS=--record`` at
+       5ac5959 (stopped after the views) and at 0fd92c5 (views committed; no stage reran)
+       (``r24_flush_counters.rst``)
+     - GDS and views; sign-off SIGNOFF PASS (29 passed), power 68.97 mW; rule check 0 / 0 / 0 / 0. Project
+       checks ``figures`` (4 macro inputs behind two hold cells) and ``trunk-joins`` (1 join not allowed) failed
+     - +12.3 (routed)
+     - 0
+     - +8.3 (routed, FF); ``shift`` SS +24.8
+     - 0
+     - 0 beyond stock (53,021 stock markers); 0 router violations
+     - 7,726
+     - 49,564 placed cells at sign-off

@@ -12,10 +12,10 @@ manufacturability rules (clock trunks on M6 and M7, padding on cells with five o
 and M7 track left free for the ray-core spine). The GPU carries 96 copies, so the outline and pin order are fixed by
 the tile.
 
-![routed layout](runs/r23_routed.png)
+![routed layout](runs/r24_routed.png)
 
-The picture is the final GDS of run r23, the release build of release 2.0, drawn by `make picture` without the
-supply network: the macro row along the north edge in five facing pairs with their read buses down the channels,
+The picture is the final GDS of run r24 (0fd92c5), the base layers with the flush and counter repairs, drawn by
+`make picture` without the supply network: the macro row along the north edge in five facing pairs with their read buses down the channels,
 the logic band below, and the interface pins on the south edge.
 
 ## State
@@ -23,25 +23,32 @@ the logic band below, and the interface pins on the south edge.
 The signed-off release is **2.0**: commit 4ded965, tagged `v2.0` (doc/release_2.0.rst, run r23). Release 1.3
 (df9490d, `v1.3`, run r19, 85.21 mW) is the one before it.
 
-Release 2.0 is a full-layer revision for power: new base layers built from `rtl/` (which holds release 1.3's
-change), the same tile and pin order, the same speed, and the clocks of the four encoded banks and the two tag RAMs
-gated by their chip enables (specification, Scan and clock gating, Power). Its release run r23 (a clean clone at
-the release's 10 threads; runs/r23_release_2_0.rst) ended `SIGNOFF PASS` with **power 68.87 mW, 19.2% below
-release 1.3** (goal at most 76.69 mW), hold at FF +8.1 ps and 54 spare modules, and `signoff/pending` is empty.
-The run took three passes in one clone: the first, on f13656d, failed sign-off's slew check on one port path and
-the project's one-delay-cell rule on four macro inputs; the route stage was mended (7c3a4ac), the second pass
-rebuilt from the route stage, and its views were committed (59cac30) before the last pass signed off. It is not one
-uninterrupted build from an empty folder: the stages before the route stage ran once, at f13656d, whose inputs to
-them equal the release commit's.
+After release 2.0, `rtl/` holds two repairs (5ac5959; interface, Enables and flush and Registers). Intake now
+waits for the flush request to fall, so a `FLUSH` write that the ring node joins after the drop covers every
+block fetched before it. A request that finds its block decoding while the allocating request's encoded lookup
+is still open is counted when that lookup returns, as a decoded hit when it hits. CI's supply-grid check now
+runs on a copy of the global placement legalised in memory and fails on a cut followpin rail (e2f10e8). The flush
+and counter bench (`tb/unit/glc_flush_count_tb.sv`) fails on release 2.0's RTL and passes on the repaired RTL;
+it is an extra bench in the sign-off configuration, so the coverage and mutants checks run it in sign-off and CI.
 
-On 4ded965, in the same clone, `signoff run signoff/glc.toml --release` ended `SIGNOFF PASS glc: 30 passed`,
-`make base-check` passed against `base/v2_0.manifest` (written from that build by `make base-manifest`), a plain
-`make signoff SIGNOFF_ARGS=--record` there passed (no stage reran, `SIGNOFF PASS glc: 29 passed`, every project
-check passed, the record unchanged), and CI
-(`.ci/run` with an empty `HOME`, clean clone) passed. The trial change (`tests/cases/eco_trial`) has not run through the
-metal-only stage on this base: its mapping script stops on r23's final database (`map: no net in the database
-carries packet_register[6:3] != 0`, also when it searches eight gates deep instead of three), so the change
-file could not be written for the new base.
+New base layers with the repairs were built in run r24 (runs/r24_flush_counters.rst), a clean clone at 10
+threads. On 0fd92c5, with its views committed, `signoff run signoff/glc.toml` ended **`SIGNOFF PASS glc: 29
+passed`** with power 68.97 mW, setup at SS +12.3 ps, hold at FF +8.3 ps and the rule check at 0 / 0 / 0 / 0,
+and CI passed on a clean clone of 0fd92c5 with an empty `HOME`. **`make signoff` still fails there on two of the
+project's own checks**, so r24 is not tagged as a release:
+
+* `figures`: four address inputs of encoded banks 2 and 3 are behind two hold cells, against the plan's one
+  delay cell per macro input. The route stage's shared-hold step keeps a hold cell that bank 1's input needs and
+  cannot clear the others behind it.
+* `trunk-joins`: one join below M6 on `clock_tap_3_group_18_net` links two pins 0.598 um apart (allowed under
+  0.3 um), and the script sees two of that net's pins outside its main group of shapes, although sign-off's
+  routing and LVS checks find no open net.
+
+Both need the route or trunk stage run again; neither was repaired. `base/v2_1.manifest` is written from r24's
+build, so the metal-only stage holds its base to r24's layout; `base/v2_0.manifest` stays for release 2.0's base,
+which the stage checks at 4ded965. The trial change (`tests/cases/eco_trial`) has not run through the metal-only
+stage on release 2.0's or r24's base: its mapping script stops on r23's final database (`map: no net in the
+database carries packet_register[6:3] != 0`), so no change file was written for either.
 
 Where the power went (`make power-breakdown`): on release 1.3 (run r19, runs/r19_power_breakdown.txt) 72.32 mW
 was in the macros, of which 33.00 mW are the fixed figures of the specification and 37.08 mW the fakeram views'
@@ -55,33 +62,35 @@ The core clock tree is built by script from the floorplan (specification, Clock 
 group buffers and some 1,200 leaf drivers that are buffers or cloned clock gates, with the ungated macros on a
 branch of the same trunk and the gated macros' own gates on a gate tap of their half. The clock trunk is routed by
 a stage of its own (`make trunk`; specification, Clock trunk). Pins of one trunk net under 0.3 um apart share one
-via stack region (111 in r23), which `make trunk-joins` allows and the requirements do not settle.
+via stack region (106 in r24), which `make trunk-joins` allows and the requirements do not settle.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| power | release 2.0: at most 76.69 mW (10% below release 1.3's 85.21 mW), TT, workload, fixed macro figures | 68.87 mW (macros 55.95, standard cells 12.92) | r23 |
-| core clock, setup | 943 ps at SS, uncertainty 28 ps, 5% OCV | +11.7 ps at SS, +154.3 ps at TT, +218.8 ps at FF | r23 |
-| hold | at least +6 ps everywhere (margin for the top), uncertainty 8 ps | `func`: +28.6 ps at SS, +22.3 ps at TT, +8.1 ps at FF | r23 |
-| shift mode | 10 ns, both clocks from the tester | setup +610.0 ps at SS; hold +28.6 ps at SS, +22.3 ps at TT, +8.1 ps at FF | r23 |
-| core skew | 80 ps, macros included | 61.4 ps over 9,513 registers and macros (own script, extracted) | r23 |
-| clock insertion | about 250 ps at SS (the plan of the designed tree) | 209.6 to 271.0 ps at SS (own script), mean 241.2 ps at the port registers (sign-off), 224 trunk nets | r23 |
-| macro clock | 0 to 30 ps early against the flops that feed it; at most one delay cell per macro input | all 13 macros 5.0 to 15.7 ps early; no macro input behind more than one hold cell | r23 |
-| hit latency | 6 cycles at most | 6 | bench, r23 |
-| hit throughput | 1000 triangles per 1000 cycles | 1000 | bench, r23 |
-| decode time | 8 cycles (two lanes) | 8 | bench, r23 |
-| `DECODE_CYCLES` held by `counter_enable` | release 1.3's function | bench `decode_hold` passes | bench, r23 |
-| outline | 2:1 at 52% starting utilization, the tile of release 1.3 | die 292.864 x 146.432 um, core 41,911 um2, 52.07% at floorplan, 53.94% routed; abstract's pins, size and pin order equal release 1.3's | r23 |
-| spare cells | 54 modules (release 1.3's), every register and macro pin group within about 20 um | 54 modules, 648 cells (1.32%); registers at most 16.72 um from a spare flop, macro pin groups at most 16.59 um from a module; none in use | r23 |
-| SLVT share | 25% of instances at most | 0% (LVT and RVT only) | r23 |
-| static IR drop | 3% per rail | VDD 0.75%, VSS 0.73% | r23 |
-| slew and clock slew | Liberty and sign-off limits | electrical passed (worst data slew 280 ps at SS, limit 320); worst clock slew 53.1 ps (limit 60 at TT) | r23 |
-| routing, DRC, LVS | clean, no DRC class beyond a stock block's | 0 router violations, DRC nothing beyond the 52,750 stock markers, on the 90 of 450 windows that the deck runs; LVS clean | r23 |
-| rule check | zero trunk, padding and reserved-track faults | trunk shapes off M6/M7 0, padding 0, reserved tracks 0, abstract 0; trunk joins 111, 0 not allowed | r23 |
-| scan shift, four-state reset | every chain shifts; no control output unknown | 17 chains pass without delays and with SDF; reset passes on the final netlist | r23 |
-| views | spine crosses, models agree | spine check passes on the r23 abstract; model comparison at SS and FF run | r23 |
+| power | release 2.0: at most 76.69 mW (10% below release 1.3's 85.21 mW), TT, workload, fixed macro figures | 68.97 mW (macros 55.97, standard cells 13.00) | r24 |
+| core clock, setup | 943 ps at SS, uncertainty 28 ps, 5% OCV | +12.3 ps at SS, +158.6 ps at TT, +217.2 ps at FF | r24 |
+| hold | at least +6 ps everywhere (margin for the top), uncertainty 8 ps | `func`: +34.4 ps at SS, +20.9 ps at TT, +8.3 ps at FF | r24 |
+| shift mode | 10 ns, both clocks from the tester | setup +697.6 ps at SS; hold +24.8 ps at SS, +20.9 ps at TT, +8.3 ps at FF | r24 |
+| core skew | 80 ps, macros included | 64.2 ps over 9,567 registers and macros (own script, extracted) | r24 |
+| clock insertion | about 250 ps at SS (the plan of the designed tree) | 222.3 to 286.5 ps at SS (own script), mean 249.2 ps at the port registers (sign-off), 218 trunk nets | r24 |
+| macro clock | 0 to 30 ps early against the flops that feed it; at most one delay cell per macro input | all 13 macros 4.7 to 17.1 ps early; **four address inputs of encoded banks 2 and 3 behind two hold cells (project check fails)** | r24 |
+| hit latency | 6 cycles at most | 6 | bench, r24 |
+| hit throughput | 1000 triangles per 1000 cycles | 1000 | bench, r24 |
+| decode time | 8 cycles (two lanes) | 8 | bench, r24 |
+| `DECODE_CYCLES` held by `counter_enable` | release 1.3's function | bench `decode_hold` passes | bench, r24 |
+| joined flush, hit counters | interface, Enables and flush and Registers | flush and counter bench: all four runs pass (fail on release 2.0's RTL) | 4306ee7, r24 |
+| outline | 2:1 at 52% starting utilization, the tile of release 1.3 | die 292.864 x 146.432 um, core 41,911 um2, 52.21% at floorplan, 54.04% routed; abstract's pins, size and pin order equal release 1.3's | r24 |
+| spare cells | 54 modules (release 1.3's), every register and macro pin group within about 20 um | 54 modules, 648 cells (1.31%); registers at most 15.35 um from a spare flop, macro pin groups at most 16.80 um from a module; none in use | r24 |
+| SLVT share | 25% of instances at most | 0% (LVT and RVT only) | r24 |
+| static IR drop | 3% per rail | VDD 0.78%, VSS 0.73% | r24 |
+| slew and clock slew | Liberty and sign-off limits | electrical passed (worst data slew 313.5 ps at SS, limit 320); worst clock slew 49.6 ps | r24 |
+| routing, DRC, LVS | clean, no DRC class beyond a stock block's | 0 router violations, DRC nothing beyond the 53,021 stock markers, on the 90 of 450 windows that the deck runs; LVS clean | r24 |
+| rule check | zero trunk, padding and reserved-track faults | trunk shapes off M6/M7 0, padding 0, reserved tracks 0, abstract 0; **trunk joins 106, 1 not allowed, 1 net seen in two groups (project check fails)** | r24 |
+| scan shift, four-state reset | every chain shifts; no control output unknown | 17 chains pass without delays and with SDF; reset passes on RTL and the final netlist | r24 |
+| views | spine crosses, models agree | spine check passes on the r24 abstract; model comparison at SS and FF run (40 rows) | r24 |
 
-The r23 figures come from its sign-off with `--record` (runs/signoff.csv) and the project's scripts on its final
-database (runs/r23_release_2_0.rst, doc/release_2.0.rst). Release 1.3's figures are in doc/release_1.3.rst. The
+The r24 figures come from its sign-off on 0fd92c5 with `--record` (runs/signoff.csv) and the project's scripts on
+its final database (runs/r24_flush_counters.rst). Release 2.0's figures are in doc/release_2.0.rst and
+Release 1.3's figures are in doc/release_1.3.rst. The
 timing and power figures rest on the typical-only views of the fakeram macros and are estimates; the power saved
 by the macro gates rests on those views charging the clock pin on every edge, which a real macro that gates its own
 clock by its chip enable would partly do itself.
@@ -93,7 +102,7 @@ clock by its chip enable would partly do itself.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL of the product, one module per file, top `glc` |
-| `base/` | the manifest of the release's base layers (`base/v2_0.manifest`, written by `make base-manifest` from the release run), which a metal-only change finds its base equal to |
+| `base/` | the manifest of the current base layers (`base/v2_1.manifest`, written by `make base-manifest` from run r24's build), which a metal-only change finds its base equal to, and release 2.0's (`base/v2_0.manifest`, read by the stage at 4ded965) |
 | `eco/` | released metal-only changes, a folder each with its change file and its patches of `rtl/` and `tb/` (none yet on release 2.0's base), and the record of the spares they took (`eco/spares_used.txt`, empty) |
 | `sram/`, `sim/` | simulation models of the fakeram macros (writes overwrite) and of the clock-gate cell |
 | `tb/` | self-checking top-level testbench, twelve runs (the `decode_edge` run includes the `decode_hold` test) |
@@ -124,8 +133,8 @@ pytest, Debian's `rumur` for `make model`, and the klayout Python module (`$PYTH
 | `make spine-check`, `make model-check` | the spine laid and routed across two instances of the abstract, and the timing model's port figures against the block's own timing at SS and FF |
 | `make signoff` | the release from a clean checkout: the base layers from `rtl/` to GDS, `make views`, `signoff run signoff/glc.toml` in full (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) and the project's scripts on the base's layout: skew, SLVT share, outline, rule check, trunk joins, spares (with the record of used spares), scan shift, four-state reset, spine check, model comparison, the abstract against release 1.3's, and the layout, trunk and spare pictures |
 | `make spares`, `make spare-picture` | the spare modules of a database (`GLC_SPARE_DB`, default the final one): kinds, ties, dont_touch, distances to registers and macro pin groups; and their picture |
-| `make eco-metal ECO=DIR` | a metal-only change on the base's final database, written as the flow variant `eco_NAME`. DIR holds `change.eco`, `rtl.patch` (a patch of `rtl/`), and optionally `tb.patch` (a patch of `tb/`) and `timing.txt`. The patches are applied to a copy in `build/eco/NAME`, never to `rtl/` or `tb/`. The stage first holds the base to `base/v2_0.manifest`, stops at once when that file is missing, and stops on its own timing (setup under 0 at SS, hold under +6 ps anywhere). `make eco-metal-checks ECO=DIR` runs the scan shift, the four-state reset and the spare check on it. Sign off with `signoff run signoff/glc_eco.toml -D eco=NAME`, which judges the layout against the patched copy |
-| `make base-check`, `make base-manifest` | the base's stage inputs, settings, tools and final database, netlist and GDS against `base/v2_0.manifest`; and that manifest written from the release run's build, on a checkout whose inputs equal its commit |
+| `make eco-metal ECO=DIR` | a metal-only change on the base's final database, written as the flow variant `eco_NAME`. DIR holds `change.eco`, `rtl.patch` (a patch of `rtl/`), and optionally `tb.patch` (a patch of `tb/`) and `timing.txt`. The patches are applied to a copy in `build/eco/NAME`, never to `rtl/` or `tb/`. The stage first holds the base to `base/v2_1.manifest`, stops at once when that file is missing, and stops on its own timing (setup under 0 at SS, hold under +6 ps anywhere). `make eco-metal-checks ECO=DIR` runs the scan shift, the four-state reset and the spare check on it. Sign off with `signoff run signoff/glc_eco.toml -D eco=NAME`, which judges the layout against the patched copy |
+| `make base-check`, `make base-manifest` | the base's stage inputs, settings, tools and final database, netlist and GDS against `base/v2_1.manifest`; and that manifest written from the release run's build, on a checkout whose inputs equal its commit |
 | `make abstract-compare`, `make abstract-reference` | the built abstract's pins, size and pin order against release 1.3's (`views/reference/glc_v1_3.lef`, part of `make signoff`); and that copy written again from df9490d |
 | `make term-mutants`, `make term-mutants-cases` | six mutants of the `DECODE_CYCLES` update term, each of which must fail the bench's `decode_hold` test; and a list whose mutant changes nothing, which must fail the check (both in `make ci`) |
 | `make eco-change-cases`, `make eco-timing-cases`, `make ci-check-cases`, `make abstract-compare-cases` | the ECO apply step on its bad change files, the ECO stage's timing check on a slowed SPEF and a missing database, CI's placement check on three bad placements, two for its clock-pin test and one with a VDD followpin rail cut off the grid (in `make ci`), the abstract comparison on a moved pin; each must fail |
