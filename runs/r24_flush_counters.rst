@@ -20,7 +20,9 @@ second    0fd92c5     the views of the first pass committed; no stage reran. Sig
 ========  ==========  ==============================================================================================
 
 CI (``.ci/run`` with an empty ``HOME``, a clean clone of 0fd92c5) passed in 35 min on a loaded machine, with the
-supply-grid check on the legalised copy and its three bad placements.
+supply-grid check on the legalised copy and its three bad placements. On 1460817, which adds the record, the
+manifest and documents, ``signoff run signoff/glc.toml --release`` in the same clone ended ``SIGNOFF PASS glc: 30
+passed`` (20 min), and ``make base-check`` passed against ``base/v2_1.manifest``.
 
 Figures
 -------

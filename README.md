@@ -34,7 +34,9 @@ it is an extra bench in the sign-off configuration, so the coverage and mutants 
 New base layers with the repairs were built in run r24 (runs/r24_flush_counters.rst), a clean clone at 10
 threads. On 0fd92c5, with its views committed, `signoff run signoff/glc.toml` ended **`SIGNOFF PASS glc: 29
 passed`** with power 68.97 mW, setup at SS +12.3 ps, hold at FF +8.3 ps and the rule check at 0 / 0 / 0 / 0,
-and CI passed on a clean clone of 0fd92c5 with an empty `HOME`. **`make signoff` still fails there on two of the
+and CI passed on a clean clone of 0fd92c5 with an empty `HOME`. On 1460817 in the same clone, `signoff run
+signoff/glc.toml --release` ended `SIGNOFF PASS glc: 30 passed` and `make base-check` passed against
+`base/v2_1.manifest` (49 inputs, 2 settings, 2 tools and 3 results equal). **`make signoff` still fails there on two of the
 project's own checks**, so r24 is not tagged as a release:
 
 * `figures`: four address inputs of encoded banks 2 and 3 are behind two hold cells, against the plan's one
