@@ -88,10 +88,17 @@ The project's ``trunk-joins`` check::
     clock_tap_3_group_18_net: lookup_slot_entry_11_result_gate_gate_cell_clone_4/CLK, lookup_slot_entry_30_result_gate_gate_cell_clone_5/CLK outside the group that holds the most pins
 
 One trunk net of the lookup's result gates has a join below M6 between two pins 0.598 um apart, over the 0.3 um
-allowance, and the script finds two of its pins outside the group of shapes that holds the most pins. Sign-off's
-routing and LVS checks find no open net, so the net is connected; why the script sees the shapes as two groups
-was not traced. The trunk stage itself ended clean (``trunk_rounds: no trunk shape off M6/M7 after repair pass
-0``) and the rule check counts 0 trunk shapes off M6/M7.
+allowance, and the script finds two of its pins outside the group of shapes that holds the most pins. The net's
+groups, printed with the script's own functions on the final database after the run, show why::
+
+    8 shapes on M1/M2/M3: lookup_slot_entry_10_..._clone_5/CLK, lookup_slot_entry_11_..._clone_4/CLK, lookup_slot_entry_30_..._clone_5/CLK
+    42 shapes on M1 to M7: clock_tap_3_group_18/Y, lookup_slot_entry_10_..._clone_5/CLK, and three more pins
+
+The router reached the pins of slot entries 11 and 30 by a branch on M1 to M3 that starts at the pin of slot
+entry 10, so those two pins hang on another cell's pin shape and not on a via stack of their own from the trunk.
+That is why sign-off's routing and LVS checks find no open net, and why the rule check, which takes every shape
+within 0.5 um of a pin as a via stack, counts 0 trunk shapes off M6/M7. The trunk stage itself ended clean
+(``trunk_rounds: no trunk shape off M6/M7 after repair pass 0``); the branch was made by the route stage.
 
 Neither failure was repaired in this run: each needs the route stage or the trunk stage run again, and both are
 listed as open in the README.

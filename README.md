@@ -42,9 +42,9 @@ project's own checks**, so r24 is not tagged as a release:
 * `figures`: four address inputs of encoded banks 2 and 3 are behind two hold cells, against the plan's one
   delay cell per macro input. The route stage's shared-hold step keeps a hold cell that bank 1's input needs and
   cannot clear the others behind it.
-* `trunk-joins`: one join below M6 on `clock_tap_3_group_18_net` links two pins 0.598 um apart (allowed under
-  0.3 um), and the script sees two of that net's pins outside its main group of shapes, although sign-off's
-  routing and LVS checks find no open net.
+* `trunk-joins`: on `clock_tap_3_group_18_net` the router reached two clock-gate pins by an M1 to M3 branch from
+  a third gate's pin (pins 0.598 um apart, allowed under 0.3 um), so they hang on that pin's shape and not on
+  via stacks of their own. Sign-off's routing and LVS checks see the net connected.
 
 Both need the route or trunk stage run again; neither was repaired. `base/v2_1.manifest` is written from r24's
 build, so the metal-only stage holds its base to r24's layout; `base/v2_0.manifest` stays for release 2.0's base,
