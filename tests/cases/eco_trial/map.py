@@ -2,8 +2,8 @@
 
 Run with: openroad -python -exit tests/cases/eco_trial/map.py --db DB [--out FILE] [--placeholders]
 
-Without free spare modules, or with --placeholders, the two modules are written as
-spare_K and spare_L.
+Without free spare modules, or with --placeholders, the three modules are written as
+spare_K, spare_L and spare_M.
 """
 
 import argparse
@@ -29,9 +29,11 @@ CORE_RESET = "ring_node.core_reset_ring"
 READ_BIT = "ring_node.ring_out_data[0]"
 RING_CLOCK_PORT = "ring_clk"
 
-# spare cells of the two modules: K holds the register, L the read path
+# spare cells of the three modules: K holds the register, L the read path, M the
+# decode of packet_register[6:3], with its AOI21 as a NOR2
 FLAG_KINDS = ["dff", "nor2", "nand2", "xor2", "ao22", "aoi21"]
 READ_KINDS = ["nor2", "nand2", "oai21", "aoi21", "ao22"]
+DECODE_KINDS = ["nor2", "aoi21", "nand2"]
 
 
 def trace_chain(design, net):
@@ -79,7 +81,7 @@ def main():
     parser.add_argument("--db", required=True, type=Path)
     parser.add_argument("--out", type=Path)
     parser.add_argument("--liberty", type=Path, default=LIBERTY_DIR)
-    parser.add_argument("--placeholders", action="store_true", help="write spare_K and spare_L")
+    parser.add_argument("--placeholders", action="store_true", help="write spare_K, spare_L and spare_M")
     args = parser.parse_args()
 
     database = odb.dbDatabase.create()
@@ -104,12 +106,20 @@ def main():
     read_modules = {} if args.placeholders else free_modules(design, READ_KINDS, exclude=used)
     pairs = [(math.dist(flag_modules[flag], flag_point) + math.dist(read_modules[read], read_point), flag, read)
              for flag in flag_modules for read in read_modules if read != flag]
+    decode_modules = {} if args.placeholders else free_modules(design, DECODE_KINDS, exclude=used)
     if args.placeholders or not pairs:
-        flag_module, read_module = "K", "L"
+        flag_module, read_module, decode_module = "K", "L", "M"
+        decode_point = read_point
     else:
         _, flag_module, read_module = min(pairs)
         flag_point = flag_modules[flag_module]
         read_point = read_modules[read_module]
+        others = [(math.dist(decode_modules[decode], read_point), decode)
+                  for decode in decode_modules if decode not in (flag_module, read_module)]
+        if not others:
+            sys.exit(f"map: no free module besides {flag_module} and {read_module} for the decode of packet_register[6:3]")
+        _, decode_module = min(others)
+        decode_point = decode_modules[decode_module]
 
     # nets read, each found by its function
     # shadow_capture low: the synchronised snapshot request is low or already acknowledged
@@ -123,16 +133,13 @@ def main():
 
     port_nets = {port: net for net, port in design.ports.items()}
     bits = {}
-    for bit in (32, 33, 34):
+    points = {32: read_point, 33: read_point, 34: flag_point, 35: decode_point, 36: decode_point, 37: decode_point,
+              38: decode_point}
+    for bit, point in points.items():
         port = f"ring_in_data[{bit}]"
         leaves = truth_tables([port_nets[port]])
         copies = [net for net in design.search([port_nets[port]], leaves, leaves[port_nets[port]], 2) if net not in design.ports]
-        bits[bit] = nearest(design, copies, flag_point if bit == 34 else read_point, port)
-
-    upper = [port_nets[f"ring_in_data[{bit}]"] for bit in (35, 36, 37, 38)]
-    leaves = truth_tables(upper)
-    target = leaves[upper[0]] | leaves[upper[1]] | leaves[upper[2]] | leaves[upper[3]]
-    upper_nonzero = nearest(design, design.search(upper[:1], leaves, target, 3), read_point, "packet_register[6:3] != 0")
+        bits[bit] = nearest(design, copies, point, port)
 
     # not a read of this node: op[0] set, or not packet_mine
     names = ["ring_in_valid"] + [f"ring_in_data[{bit}]" for bit in range(39, 48)] + [f"ring_node_id[{bit}]" for bit in range(7)]
@@ -164,6 +171,7 @@ def main():
     # change
     k = f"spare_{flag_module}_"
     l = f"spare_{read_module}_"
+    m = f"spare_{decode_module}_"
     new_nets = {
         "eco_triangles_sent_high_n": "register output, inverted",
         "eco_triangles_sent_high_next": "register input",
@@ -171,6 +179,9 @@ def main():
         "eco_triangles_sent_wrap_n": "shadow_capture with bit 31 falling, low",
         "eco_triangles_sent_top_capture": "shadow_capture with shadow bit 31 set",
         "eco_triangles_sent_high_bit2": "bit 32 and packet_register[2] low",
+        "eco_register_3_4_zero": "packet_register[4:3] zero",
+        "eco_register_5_6_zero": "packet_register[6:5] zero",
+        "eco_register_upper_nonzero": "packet_register[6:3] not zero",
         "eco_read_upper_zero": "read of this node with packet_register[6:3] zero",
         "eco_register_low_pair_n": "packet_register[1:0] not 3",
         "eco_read_live_n": "such a read outside core reset, low",
@@ -205,8 +216,18 @@ def main():
             (k + "aoi21", "A2", bits[34]),
             (k + "aoi21", "B", "eco_triangles_sent_high_n"),
             (k + "aoi21", "Y", "eco_triangles_sent_high_bit2"),
+            (m + "nor2", "A", bits[35]),
+            (m + "nor2", "B", bits[36]),
+            (m + "nor2", "Y", "eco_register_3_4_zero"),
+            (m + "aoi21", "A1", bits[37]),
+            (m + "aoi21", "A2", bits[37]),
+            (m + "aoi21", "B", bits[38]),
+            (m + "aoi21", "Y", "eco_register_5_6_zero"),
+            (m + "nand2", "A", "eco_register_3_4_zero"),
+            (m + "nand2", "B", "eco_register_5_6_zero"),
+            (m + "nand2", "Y", "eco_register_upper_nonzero"),
             (l + "nor2", "A", not_read_mine),
-            (l + "nor2", "B", upper_nonzero),
+            (l + "nor2", "B", "eco_register_upper_nonzero"),
             (l + "nor2", "Y", "eco_read_upper_zero"),
             (l + "nand2", "A", bits[33]),
             (l + "nand2", "B", bits[32]),
@@ -241,10 +262,11 @@ def main():
         expected = leaves[flag_reset_n] & ~(leaves[high_n] ^ wrap) & full
         if design.evaluate("eco_triangles_sent_high_next", leaves, {}) != expected:
             sys.exit("map: the change does not give the register's next state")
-        register = [bits[32], bits[33], bits[34], upper_nonzero, not_read_mine, read_reset_n, high_n, read_data]
-        leaves = truth_tables(register)
+        register = [bits[bit] for bit in range(32, 39)]
+        leaves = truth_tables(register + [not_read_mine, read_reset_n, high_n, read_data])
         full = leaves["#full"]
-        read3 = leaves[bits[32]] & leaves[bits[33]] & ~leaves[bits[34]] & ~leaves[upper_nonzero] & ~leaves[not_read_mine]
+        upper_nonzero = leaves[bits[35]] | leaves[bits[36]] | leaves[bits[37]] | leaves[bits[38]]
+        read3 = leaves[bits[32]] & leaves[bits[33]] & ~leaves[bits[34]] & ~upper_nonzero & ~leaves[not_read_mine]
         expected = leaves[read_data] | (read3 & leaves[read_reset_n] & ~leaves[high_n] & full)
         if design.evaluate("eco_read_data0", leaves, {}) != expected:
             sys.exit("map: the change does not give read data bit 0")
@@ -260,7 +282,8 @@ def main():
         + (", modules to be chosen on the base with spares" if flag_module == "K" else ""),
         f"ring chain neighbour {neighbour.replace('[', chr(92) + '[').replace(']', chr(92) + ']')}, leaf clock {clock}",
     ]
-    spares = [f"{k}{kind}" for kind in FLAG_KINDS] + [f"{l}{kind}" for kind in READ_KINDS]
+    spares = [f"{k}{kind}" for kind in FLAG_KINDS] + [f"{l}{kind}" for kind in READ_KINDS] + [
+        f"{m}{kind}" for kind in DECODE_KINDS]
     # K's AO22 is an AND2: its B inputs stay low on the module's tie net
     ties = [(k + "ao22", "B1"), (k + "ao22", "B2")]
     text = change_text(header, layout_digest(database.getChip().getBlock()), spares, new_nets, connections, ties)

@@ -48,9 +48,12 @@ project's own checks**, so r24 is not tagged as a release:
 
 Both need the route or trunk stage run again; neither was repaired. `base/v2_1.manifest` is written from r24's
 build, so the metal-only stage holds its base to r24's layout; `base/v2_0.manifest` stays for release 2.0's base,
-which the stage checks at 4ded965. The trial change (`tests/cases/eco_trial`) has not run through the metal-only
-stage on release 2.0's or r24's base: its mapping script stops on r23's final database (`map: no net in the
-database carries packet_register[6:3] != 0`), so no change file was written for either.
+which the stage checks at 4ded965. The trial change (`tests/cases/eco_trial`) is mapped on release 2.0's base: `map.py` now
+builds the read decode from a third spare module, and its change file was written from a clean rebuild of release
+2.0 whose `make base-check` passed against `base/v2_0.manifest`. Its run through the metal-only stage on that base
+was started but not finished, so the stage, its checks and the trial's sign-off are still not shown on a 2.0 or
+later base (tests/cases/eco_trial/README.rst). The change file runs from a checkout of `v2.0` with that folder
+copied in.
 
 Where the power went (`make power-breakdown`): on release 1.3 (run r19, runs/r19_power_breakdown.txt) 72.32 mW
 was in the macros, of which 33.00 mW are the fixed figures of the specification and 37.08 mW the fakeram views'
