@@ -48,11 +48,14 @@ project's own checks**, so r24 is not tagged as a release:
 
 Both need the route or trunk stage run again; neither was repaired. `base/v2_1.manifest` is written from r24's
 build, so the metal-only stage holds its base to r24's layout; `base/v2_0.manifest` stays for release 2.0's base,
-which the stage checks at 4ded965. The trial change (`tests/cases/eco_trial`) is mapped on release 2.0's base: `map.py` now
+which the stage checks at 4ded965. The trial change (`tests/cases/eco_trial`) is mapped on release 2.0's base: `map.py`
 builds the read decode from a third spare module, and its change file was written from a clean rebuild of release
-2.0 whose `make base-check` passed against `base/v2_0.manifest`. Its run through the metal-only stage on that base
-was started but not finished, so the stage, its checks and the trial's sign-off are still not shown on a 2.0 or
-later base (tests/cases/eco_trial/README.rst). The change file runs from a checkout of `v2.0` with that folder
+2.0 whose `make base-check` passed against `base/v2_0.manifest`. In that clone `make eco-metal` and `make
+eco-metal-checks` passed (timing unchanged, rule check 0/0/0/0, trunk joins 0 not allowed, 0 cells added or moved),
+and `signoff run signoff/glc_eco.toml -D eco=trial` passed 29 checks and failed only `record`, since the trial
+keeps no row in `runs/signoff.csv`; it is not signed off (tests/cases/eco_trial/README.rst). The `[frozen]` except
+and the crossing entry in `signoff/glc_eco.toml` name the trial's spare flop (`spare_52_dff`), so another change
+must replace them. The change file runs from a checkout of `v2.0` with that folder and `signoff/glc_eco.toml`
 copied in.
 
 Where the power went (`make power-breakdown`): on release 1.3 (run r19, runs/r19_power_breakdown.txt) 72.32 mW
