@@ -71,14 +71,16 @@ GLC_GRT_INPUTS = $(GLC_STAMPS)/cts $(addprefix $(GLC_SCRIPTS)/,rules.tcl grt_pre
   trunk.tcl macro_hold.tcl grt_post.tcl)
 GLC_TRUNK_INPUTS = $(GLC_STAMPS)/grt $(addprefix $(GLC_SCRIPTS)/,trunk.tcl trunk_route.tcl trunk_wiring.tcl \
   trunk_rounds.sh) $(GLC_ROOT)/scripts/rule_check.py
-GLC_PORT_HOLD_INPUTS = $(GLC_STAMPS)/trunk $(GLC_SCRIPTS)/port_hold.tcl
+GLC_TRUNK_CONFIRM_INPUTS = $(GLC_STAMPS)/trunk $(addprefix $(GLC_SCRIPTS)/,trunk.tcl trunk_route.tcl trunk_wiring.tcl \
+  trunk_confirm.sh) $(GLC_ROOT)/scripts/rule_check.py $(GLC_ROOT)/scripts/trunk_joins.py
+GLC_PORT_HOLD_INPUTS = $(GLC_STAMPS)/trunk_confirm $(GLC_SCRIPTS)/port_hold.tcl
 GLC_ROUTE_INPUTS = $(GLC_STAMPS)/port_hold $(addprefix $(GLC_SCRIPTS)/,trunk.tcl trunk_wiring.tcl route_pre.tcl \
-  macro_hold.tcl macro_hold_shared.tcl release_tracks.tcl)
+  macro_hold.tcl macro_hold_shared.tcl release_tracks.tcl) $(GLC_ROOT)/scripts/trunk_joins.py
 GLC_ECO_INPUTS = $(GLC_STAMPS)/route $(GLC_SDC_USED) $(addprefix $(GLC_SCRIPTS)/,vt_swap.tcl hold_swap.tcl eco.tcl)
 GLC_ENDS_INPUTS = $(GLC_STAMPS)/eco $(GLC_SCRIPTS)/eco_apply.py
 GLC_FINAL_INPUTS = $(GLC_STAMPS)/ends $(GLC_SCRIPTS)/final_pre.tcl
 
-.PHONY: grt trunk port_hold route eco ends final
+.PHONY: grt trunk trunk_confirm port_hold route eco ends final
 
 cts: place
 	$(call glc_stage,cts,$(GLC_CTS_INPUTS),do-4_1_cts do-4_cts)
@@ -129,14 +131,26 @@ trunk: grt
 	if [ $$# -gt 0 ]; then echo "trunk: trial settings $$* are set; the stage takes none (see trunk-trial)" >&2; exit 1; fi
 	$(call glc_stage_command,trunk,$(GLC_TRUNK_INPUTS),$(call glc_trunk_rounds,,$(GLC_RESULTS)))
 
+# the trunk held to the project's trunk-joins check as well as the rule check,
+# each net that either names routed again alone (flow/scripts/trunk_confirm.sh)
+trunk_confirm: trunk
+	$(call glc_stage_command,trunk_confirm,$(GLC_TRUNK_CONFIRM_INPUTS),$(GLC_SCRIPTS)/trunk_confirm.sh \
+	  $(GLC_RESULTS) $(GLC_STAMPS)/trunk $(GLC_ROOT) $(GLC_ORFS))
+
 # delay buffers for input ports short of hold, counted on a fresh global route
 # of the placement that the trunk stage routed (port_hold.tcl); the route stage
 # inserts them
-port_hold: trunk
+port_hold: trunk_confirm
 	$(call glc_stage,port_hold,$(GLC_PORT_HOLD_INPUTS),run RUN_SCRIPT=$(GLC_SCRIPTS)/port_hold.tcl RUN_LOG_NAME_STEM=5_1_port_hold)
 
+# The detailed router holds the trunk's wiring as FIXED, and trunk-joins reads
+# the routed database before fill, so that a trunk net the router joined or
+# left open below M6 stops the stage.
 route: port_hold
-	$(call glc_stage,route,$(GLC_ROUTE_INPUTS),do-5_2_route do-5_3_fillcell)
+	$(call glc_stage_command,route,$(GLC_ROUTE_INPUTS),$(GLC_ORFS) do-5_2_route && \
+	  openroad -no_init -no_splash -python -exit $(GLC_ROOT)/scripts/trunk_joins.py --db $(GLC_RESULTS)/5_2_route.odb \
+	    --out $(GLC_RESULTS)/5_2_route_trunk_joins.rpt && \
+	  $(GLC_ORFS) do-5_3_fillcell)
 
 # repair on the routed database
 # eco.tcl extracts 5_3_fillcell.odb and finds the cells whose threshold flavour
@@ -214,7 +228,7 @@ ci-check-cases:
 GLC_BASE_MANIFEST = $(GLC_ROOT)/base/v2_1.manifest
 GLC_BASE_INPUT_FILES = $(filter-out $(GLC_STAMPS)/%,$(sort $(GLC_SYNTH_INPUTS) $(GLC_FLOORPLAN_INPUTS) \
   $(GLC_GLOBAL_PLACE_INPUTS) $(GLC_PLACE_INPUTS) $(GLC_CTS_INPUTS) $(GLC_GRT_INPUTS) $(GLC_TRUNK_INPUTS) \
-  $(GLC_PORT_HOLD_INPUTS) $(GLC_ROUTE_INPUTS) $(GLC_ECO_INPUTS) $(GLC_ENDS_INPUTS) $(GLC_FINAL_INPUTS)))
+  $(GLC_TRUNK_CONFIRM_INPUTS) $(GLC_PORT_HOLD_INPUTS) $(GLC_ROUTE_INPUTS) $(GLC_ECO_INPUTS) $(GLC_ENDS_INPUTS) $(GLC_FINAL_INPUTS)))
 GLC_BASE_SETTINGS = --setting NUM_CORES=$(NUM_CORES) --setting 'DONT_USE_CELLS=$(GLC_DONT_USE)'
 GLC_BASE_CHECK = $(PYTHON) $(GLC_ROOT)/scripts/base_check.py check --manifest $(GLC_BASE_MANIFEST) \
   --results $(GLC_RESULTS) $(GLC_BASE_SETTINGS) --inputs $(GLC_BASE_INPUT_FILES)

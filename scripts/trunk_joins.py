@@ -22,6 +22,8 @@ every metal layer must touch all its pins, or the net is listed and the check
 fails.
 
 Run with: openroad -no_init -no_splash -python -exit scripts/trunk_joins.py [--db DB] [--out REPORT]
+[--nets FILE]; FILE receives the failing nets, one a line, for the trunk stage's
+repair rounds (flow/scripts/trunk_confirm.sh)
 Exit status 0 when every join is allowed and every trunk net connected, 1
 otherwise, 2 when the
 database is missing or unreadable or has no trunk net.
@@ -150,6 +152,7 @@ def main():
     parser = argparse.ArgumentParser(description="joins of two trunk pins below M6")
     parser.add_argument("--db", default=os.path.join(rule_check.RESULTS, "6_final.odb"))
     parser.add_argument("--out", default=os.path.join(rule_check.ROOT, "build", "rule_check", "trunk_joins.rpt"))
+    parser.add_argument("--nets", help="write the failing nets here, one a line (empty on a pass)")
     arguments = parser.parse_args()
     start = time.time()
     try:
@@ -210,6 +213,10 @@ def main():
     os.makedirs(os.path.dirname(os.path.abspath(arguments.out)), exist_ok=True)
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
+    if arguments.nets:
+        failing = sorted({join[0] for join in far} | {name for name, _ in unconnected})
+        with open(arguments.nets, "w") as handle:
+            handle.write("".join(f"{name}\n" for name in failing))
     print(f"trunk_joins: {len(found)} joins, {len(far)} not allowed, {len(unconnected)} nets not connected, "
           f"{verdict}, report {arguments.out}")
     return 1 if far or unconnected else 0

@@ -14,9 +14,12 @@
 # other ends share, is then sized through the delay cells until every such input
 # behind it has the hold margin at FF, as long as setup through it keeps the
 # setup margin at SS. An input left with no hold cell gets a delay cell of its
-# own (macro_hold.tcl). An input behind two or more shared hold cells is left as
-# it is and reported. The procedure returns the names of the cells it resized or
-# inserted, which the caller legalises.
+# own (macro_hold.tcl). Where the sized shared cell still leaves an input short,
+# the shared cell goes too, and each input and each other end behind it that
+# needs one gets a delay cell of its own. An input behind two or more shared
+# hold cells is left as it is, and any input still behind more than one hold
+# cell at the end stops the stage. The procedure returns the names of the cells
+# it resized or inserted, which the caller legalises.
 proc glc_merge_shared_macro_hold {margin setup_margin} {
   set block [ord::get_db_block]
   set sizes {HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R
@@ -141,19 +144,45 @@ proc glc_merge_shared_macro_hold {margin setup_margin} {
       continue
     }
     # Where the shared cell can't give the margin within setup (the input's
-    # worst path may not pass through it), the shared cell goes instead when
-    # every other end behind it keeps the margin without its delay, and each
-    # input gets a delay cell of its own. Otherwise each input gets a delay
-    # cell of its own in front of the shared cell, and stays over the rule.
-    lassign [glc_hold_through_others $inst $names] other other_end
+    # worst path may not pass through it), it is taken out, and each input
+    # gets a delay cell of its own in front of its pin. Every other end behind
+    # the shared cell that falls below the margin without it gets one too: a
+    # macro input among them was behind this one hold cell only (else it
+    # would be one of the inputs), so it ends behind one again. In run r24 the
+    # shared cells hold12660 and hold12734 were kept for encoded bank 1's
+    # addr_in[4] and addr_in[6], and banks 2 and 3 were left behind two hold
+    # cells each. Only an output port behind it, which takes no delay cell
+    # here, keeps the shared cell; its inputs then stay over the rule, which
+    # the count below reports.
     set own [glc_cell_delay $inst]
-    if {$other - $own >= $margin} {
+    set others [glc_ends_through $inst $names]
+    set ports {}
+    dict for {end found} $others {
+      lassign $found pin slack
+      if {[string first / $end] < 0 && $slack - $own < $margin} {
+        lappend ports $end
+      }
+    }
+    if {[llength $ports] == 0} {
       glc_bypass $inst
       set changed [lmap name $changed {expr {$name eq $hold ? [continue] : $name}}]
-      puts [format "macro hold shared: %s taken out, other ends behind it at %.1f ps at least (%s) less its %.1f ps" \
-        $hold $other $other_end $own]
+      estimate_parasitics -placement
+      puts [format "macro hold shared: %s taken out (%.1f ps), %d other ends behind it" $hold $own [dict size $others]]
+      dict for {end found} $others {
+        lassign $found pin slack
+        set now [glc_hold_slack $pin fast min]
+        if {$now >= $margin} {
+          continue
+        }
+        set buffer [glc_insert_delay_cell $pin [lindex $sizes 0]]
+        glc_estimate_nets [glc_cell_nets $buffer]
+        lassign [glc_size_delay_cell $buffer $pin $sizes $margin] pin_hold pin_setup
+        lappend changed [$buffer getName]
+        puts [format "macro hold shared: %s behind %s at %.1f ps without it, delay cell %s in front of it, hold %.1f ps at FF, setup %.1f ps at SS" \
+          $end $hold $now [[$buffer getMaster] getName] $pin_hold $pin_setup]
+      }
     } else {
-      puts [format "macro hold shared: %s kept, %s behind it at %.1f ps less its %.1f ps" $hold $other_end $other $own]
+      puts [format "macro hold shared: %s kept for output ports %s" $hold [join $ports {, }]]
     }
     estimate_parasitics -placement
     foreach name $names {
@@ -174,6 +203,10 @@ proc glc_merge_shared_macro_hold {margin setup_margin} {
   set still [glc_macro_inputs_over_one_hold_cell $macros]
   puts [format "macro hold shared: %d inputs behind more than one hold cell, %d hold cells removed, %d cells resized or inserted, %d inputs still over" \
     [dict size $targets] [llength $doomed] [llength $changed] [dict size $still]]
+  # the plan's one delay cell per macro input, held before the detailed route
+  if {[dict size $still] > 0} {
+    error "macro hold shared: inputs still behind more than one hold cell: [join [dict keys $still] {, }]"
+  }
   return $changed
 }
 
@@ -206,21 +239,23 @@ proc glc_group_hold {names} {
   return $worst
 }
 
-# worst FF hold through a cell's output to ends other than the given pins
-proc glc_hold_through_others {inst names} {
-  set worst 1e9
-  set worst_end none
+# ends of FF hold paths through a cell's output other than the given pins:
+# name -> {pin, worst slack there}; a port's name has no /. The pins are kept
+# as the timer's objects, since it finds no pin by a name without escapes.
+proc glc_ends_through {inst names} {
+  set ends {}
   # the timer spells names without the database's escapes
   set names [lmap name $names {string map {\\ {}} $name}]
   foreach path [find_timing_paths -through [sta::find_pin [$inst getName]/Y] -path_delay min -corner fast \
       -group_path_count 1000 -endpoint_path_count 1] {
-    set end [get_full_name [get_property $path endpoint]]
-    if {$end ni $names && [sta::time_sta_ui [$path slack]] < $worst} {
-      set worst [sta::time_sta_ui [$path slack]]
-      set worst_end $end
+    set pin [get_property $path endpoint]
+    set end [get_full_name $pin]
+    set slack [sta::time_sta_ui [$path slack]]
+    if {$end ni $names && (![dict exists $ends $end] || $slack < [lindex [dict get $ends $end] 1])} {
+      dict set ends $end [list $pin $slack]
     }
   }
-  return [list $worst $worst_end]
+  return $ends
 }
 
 proc glc_setup_through {inst} {
