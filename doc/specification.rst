@@ -535,10 +535,13 @@ gated macro inputs     16 ps of hold uncertainty at the six gated macros' clock 
 shared hold cells      before the detailed route, a macro input still behind more
                        than one hold cell loses the hold cells that feed only such
                        inputs; the one that other ends share is sized up to the
-                       15 ps margin within 10 ps of setup at SS, or taken out when
-                       its other ends keep the margin without it, and the input
-                       then gets one delay cell of its own
-                       (``flow/scripts/route_pre.tcl``, ``macro_hold_shared.tcl``)
+                       15 ps margin within 10 ps of setup at SS. Where that leaves
+                       an input short, the shared cell is taken out, and each such
+                       input and each other end behind it that falls below the
+                       margin gets one delay cell of its own in front of its pin.
+                       A macro input still behind more than one hold cell stops
+                       the stage (``flow/scripts/route_pre.tcl``,
+                       ``macro_hold_shared.tcl``)
 long port nets         the first port hold buffer of a path stands half way
                        between the net's driver and the load when they are more
                        than 100 um apart (``route_pre.tcl``)
@@ -875,8 +878,19 @@ the trunk so:
   were joined on M2 by a wire across both, 0.66 um past either pin, in the main round
   and in the first pass. With the windows cut that net routed alone with 0 violations
   and no shape off M6/M7.
+- Whole windows of three or more close pins still let the router join two of them
+  that are 0.3 um or more apart, through a third pin's window: in run r24 an M2 wire
+  joined two clock-gate ``CLK`` pins 0.598 um apart that way, and the rule check,
+  which takes each shape within 0.5 um of a pin as a via stack, passed it. The
+  confirm stage after the trunk stage (``make trunk_confirm``,
+  ``flow/scripts/trunk_confirm.sh``) therefore reads the trunk database with the
+  trunk-joins check as well as the rule check, and routes each net that either
+  names again alone with the windows of all its pins cut apart. After two such
+  passes a net that still fails either check stops the stage.
 - The route stage gives every trunk net that wiring as FIXED before the detailed
-  route of the other nets (``flow/scripts/route_pre.tcl``), which holds it exactly.
+  route of the other nets (``flow/scripts/route_pre.tcl``), and runs the trunk-joins
+  check on the routed database before fill, so that a trunk net that the router
+  changed below M6 stops the stage.
 
 On the global-route database of runs r12 and r13 the six rounds ended with 0
 violations after 4, 3, 31, 2, 2 and 2 passes and left 3 shapes, all of

@@ -94,11 +94,15 @@ groups, printed with the script's own functions on the final database after the 
     8 shapes on M1/M2/M3: lookup_slot_entry_10_..._clone_5/CLK, lookup_slot_entry_11_..._clone_4/CLK, lookup_slot_entry_30_..._clone_5/CLK
     42 shapes on M1 to M7: clock_tap_3_group_18/Y, lookup_slot_entry_10_..._clone_5/CLK, and three more pins
 
-The router reached the pins of slot entries 11 and 30 by a branch on M1 to M3 that starts at the pin of slot
-entry 10, so those two pins hang on another cell's pin shape and not on a via stack of their own from the trunk.
-That is why sign-off's routing and LVS checks find no open net, and why the rule check, which takes every shape
-within 0.5 um of a pin as a via stack, counts 0 trunk shapes off M6/M7. The trunk stage itself ended clean
-(``trunk_rounds: no trunk shape off M6/M7 after repair pass 0``); the branch was made by the route stage.
+The pins of slot entries 11 and 30 are reached by a branch on M1 to M3 that starts at the pin of slot entry 10,
+so those two pins hang on another cell's pin shape and not on a via stack of their own from the trunk. That is
+why sign-off's routing and LVS checks find no open net, and why the rule check, which takes every shape within
+0.5 um of a pin as a via stack, counts 0 trunk shapes off M6/M7. The trunk stage ended with its rule check clean
+(``trunk_rounds: no trunk shape off M6/M7 after repair pass 0``). A first reading after the run put the branch
+on the route stage; ``scripts/trunk_joins.py`` run later on the trunk stage's own database (``5_1_trunk.odb``)
+and on ``5_2_route.odb`` gives the same two lines as above on both, so the trunk stage's router made the joins,
+inside the whole windows that pins under 0.3 um apart keep: the pin of slot entry 11 lies under 0.3 um from both
+joined pins, and its window bridges the cut between them.
 
 Neither failure was repaired in this run: each needs the route stage or the trunk stage run again, and both are
 listed as open in the README.
