@@ -171,8 +171,11 @@ Base layers and the metal-only stage
   stays valid.
 * **Re-based.** ``base/v2_0.manifest`` is written from the release run's build (``make base-manifest``), and the
   record of used spares (``eco/spares_used.txt``) starts empty.
-* **Trial.** The trial change (``tests/cases/eco_trial``) has not run through the metal-only stage on this base.
-  ``map.py`` on run r23's final database stops with ``map: no net in the database carries packet_register[6:3]
+* **Trial.** At the release, the trial change (``tests/cases/eco_trial``) had not run through the metal-only
+  stage on this base. It ran later, at dd3bc25, on a rebuild of this base that ``make base-check`` found equal to
+  ``base/v2_0.manifest``: ``make eco-metal`` and ``make eco-metal-checks`` passed, and its sign-off passed 29
+  checks and failed only ``record``, so it is not signed off (``tests/cases/eco_trial/README.rst``, which says
+  how it runs from a checkout of this release). At the release, ``map.py`` on run r23's final database stopped with ``map: no net in the database carries packet_register[6:3]
   != 0``: the read decode that the change's module L takes is not one net of the new base within three gates of
   ``ring_in_data[35]`` (nor within eight, tried once; a probe ten gates deep found no OR or NOR of any two to four
   of those bits), so no change file was written. The stage's own bad-input
@@ -201,8 +204,8 @@ What is open
 ------------
 
 * Run r23 is not one uninterrupted build from an empty folder (How it was built).
-* The trial change through the metal-only stage on the new base (above): the mapping script needs another
-  cone for the read decode on this base.
+* The trial change through the metal-only stage on the new base (above): at the release the mapping script
+  needed another cone for the read decode on this base; later it ran, and is still short of a ``--record`` run.
 * The route stage's shared-hold-cell step was written for, and has run on, this block's four cases only; the
   macro-input hold stage after global routing still leaves inputs whose hold cells other ends share, and relies on
   the route stage for them.
