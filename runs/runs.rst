@@ -365,3 +365,16 @@ standard-cell area at global placement, without the 14,923 um2 of macros.
      - 0 beyond stock (53,021 stock markers); 0 router violations
      - 7,726
      - 49,564 placed cells at sign-off
+   * - r25
+     - ``rtl/`` of 5ac5959, as r24; r24's clean clone with its stages to the trunk kept, ``make views`` at 600df36
+       (trunk confirm stage, shared-hold branch) from the trunk confirm stage on, then ``make signoff
+       SIGNOFF_ARGS=--record`` at 54a8f79 (views committed; no stage reran) (``r25_trunk_hold.rst``)
+     - GDS and views; sign-off SIGNOFF PASS (29 passed), power 68.97 mW; rule check 0 / 0 / 0 / 0; every project
+       check passed (trunk joins 104, all allowed; 0 macro inputs behind two hold cells)
+     - +14.6 (routed)
+     - 0
+     - +8.1 (routed, FF); ``shift`` SS +25.1
+     - 0
+     - 0 beyond stock (53,073 stock markers); 0 router violations
+     - 7,726
+     - 49,566 placed cells at sign-off
