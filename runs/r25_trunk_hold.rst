@@ -33,7 +33,10 @@ second    54a8f79     the views and manifest of the first pass committed. ``make
                       check passed (4,325 s for the pass)
 ========  ==========  ==============================================================================================
 
-CI (``.ci/run`` with an empty ``HOME``, a clean clone of 54a8f79) passed in 40 min, beside the second pass.
+CI (``.ci/run`` with an empty ``HOME``, a clean clone of 54a8f79) passed in 40 min, beside the second pass. On aadad50, which
+adds this record, ``runs/signoff.csv`` and the README, ``signoff run signoff/glc.toml --release`` in the same
+clone ended ``SIGNOFF PASS glc: 30 passed`` (27 min). ``make base-check`` passed against ``base/v2_1.manifest``
+(51 inputs, 2 settings, 2 tools and 3 results equal).
 
 The first pass was not one build from an empty folder: synthesis to the trunk stage come from r24's clean-clone
 build of 0fd92c5, whose stage inputs are those of 600df36 (the stamps say so, and ``make base-check`` compares

@@ -45,6 +45,9 @@ layout is built from the current `rtl/` and is not tagged as a release. The last
 * **Views and manifest.** The views in `views/` and `base/v2_1.manifest` are written from r25's build. The
   metal-only stage holds its base to that manifest.
 * **CI** passed on a clean clone of 54a8f79 with an empty `HOME`.
+* **On aadad50** (the run record added), in the same clone:
+  * `signoff run signoff/glc.toml --release` ended `SIGNOFF PASS glc: 30 passed`;
+  * `make base-check` passed against `base/v2_1.manifest`.
 
 Metal-only changes of earlier bases are kept in the tree. Nothing in the build or CI reads them:
 
