@@ -57,7 +57,7 @@ signoff:
 .PHONY: release-checks
 release-checks:
 	$(MAKE) -k figures picture trunk-picture spare-picture rule-check trunk-joins spares scan-check-final \
-	  reset-x-check spine-check model-check abstract-compare $(GLC_RELEASE_CHECKS)
+	  reset-x-check spine-check model-check abstract-compare via-enclosure $(GLC_RELEASE_CHECKS)
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
 signoff-run:

@@ -223,9 +223,9 @@ ci-check-cases:
 
 # the base layers against the release's (scripts/base_check.py): every file a
 # base stage reads, the settings its stamps hash, the tools, and the final
-# database, netlist and GDS, against base/v2_1.manifest. The ECO stage runs it
+# database, netlist and GDS, against base/v2_2.manifest. The ECO stage runs it
 # first, and a base that differs stops it.
-GLC_BASE_MANIFEST = $(GLC_ROOT)/base/v2_1.manifest
+GLC_BASE_MANIFEST = $(GLC_ROOT)/base/v2_2.manifest
 GLC_BASE_INPUT_FILES = $(filter-out $(GLC_STAMPS)/%,$(sort $(GLC_SYNTH_INPUTS) $(GLC_FLOORPLAN_INPUTS) \
   $(GLC_GLOBAL_PLACE_INPUTS) $(GLC_PLACE_INPUTS) $(GLC_CTS_INPUTS) $(GLC_GRT_INPUTS) $(GLC_TRUNK_INPUTS) \
   $(GLC_TRUNK_CONFIRM_INPUTS) $(GLC_PORT_HOLD_INPUTS) $(GLC_ROUTE_INPUTS) $(GLC_ECO_INPUTS) $(GLC_ENDS_INPUTS) $(GLC_FINAL_INPUTS)))

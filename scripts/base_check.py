@@ -1,9 +1,9 @@
 """The base layers against the released base: inputs, settings, tools and results.
 
 Run with:
-  python3 scripts/base_check.py check --manifest base/v2_1.manifest --results DIR \
+  python3 scripts/base_check.py check --manifest base/v2_2.manifest --results DIR \
       --setting NAME=VALUE ... --inputs FILE ...
-  python3 scripts/base_check.py write --manifest base/v2_1.manifest --results DIR \
+  python3 scripts/base_check.py write --manifest base/v2_2.manifest --results DIR \
       --setting NAME=VALUE ... --inputs FILE ...
 
 A stage's stamp hashes its inputs together with the checkout's paths, so stamps can't

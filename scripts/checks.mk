@@ -257,6 +257,38 @@ spine-check-cases:
 	  status=$$?; grep "^spine_check" $(SPINE_OUT)/cases/blocked.log; \
 	  test $$status = 1 && grep -q "violations on the drawn spine" $(SPINE_OUT)/cases/blocked.log
 
+# cut enclosure on two opposite sides, for every via layer from V1 to V8, on the
+# stream file (scripts/via_enclosure.py)
+VIA_ENCLOSURE_GDS ?= $(CHECKS_RESULTS)/6_final.gds
+VIA_ENCLOSURE_OUT ?= $(CHECKS_ROOT)/build/via_enclosure
+VIA_ENCLOSURE = $(KLAYOUT_PYTHON) $(CHECKS_ROOT)/scripts/via_enclosure.py
+
+.PHONY: via-enclosure via-enclosure-cases
+
+via-enclosure:
+	mkdir -p $(VIA_ENCLOSURE_OUT)
+	$(VIA_ENCLOSURE) --gds $(VIA_ENCLOSURE_GDS) --out $(VIA_ENCLOSURE_OUT)/via_enclosure.rpt
+
+# cases of tests/cases/via_enclosure_cases.py: each bad one must fail with its
+# rule or message, the good one must pass
+via_enclosure_case = $(VIA_ENCLOSURE) --gds $(VIA_ENCLOSURE_OUT)/cases/$(2).gds --layers $(3) \
+  > $(VIA_ENCLOSURE_OUT)/cases/$(1).log 2>&1; code=$$?; \
+  if [ $$code != $(4) ] || ! grep -q "$(5)" $(VIA_ENCLOSURE_OUT)/cases/$(1).log; then \
+  echo "via-enclosure-cases: $(1) gave $$code without \"$(5)\""; status=1; \
+  else echo "via-enclosure-cases: $(1) gave $$code as it must"; fi
+
+via-enclosure-cases:
+	rm -rf $(VIA_ENCLOSURE_OUT)/cases
+	mkdir -p $(VIA_ENCLOSURE_OUT)/cases
+	$(KLAYOUT_PYTHON) $(CHECKS_ROOT)/tests/cases/via_enclosure_cases.py $(VIA_ENCLOSURE_OUT)/cases
+	status=0; \
+	$(call via_enclosure_case,line_end,line_end,V7,1,V7.M7.EN.1 at (0.016, 1.984)); \
+	$(call via_enclosure_case,stripe_end,stripe_end,V8,1,V8.M8.EN.1 at (0.480, 0.020)); \
+	$(call via_enclosure_case,enclosed,enclosed,V7 V8,0,PASS every cut enclosed); \
+	$(call via_enclosure_case,no_cut,enclosed,V6 V7,2,FAIL no cut on V6); \
+	$(call via_enclosure_case,missing,missing,V7,2,FAIL no stream file); \
+	exit $$status
+
 # timing model against the block
 # The block is timed twice at each corner, as sign-off reads it and as the
 # model is written, and the model once in a wrapper of the block's ports.
