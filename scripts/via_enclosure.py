@@ -5,13 +5,15 @@ Run with the Python that carries the klayout module:
   via_enclosure.py --def DEF --lef LEF... [--out REPORT] [--layers ...]
 
 Each rule of the ASAP7 design rule manual, sections 3.13, 3.15, 3.17 and 3.19,
-asks for a minimum enclosure of a cut by a metal on two opposite sides: a cut
-passes when the merged metal covers the cut grown by the rule's value to the
-left and to the right, or to the bottom and to the top. The measure holds
-at every edge, the short edge at a line end included.
+asks for a minimum enclosure of a cut by a metal on two opposite sides, written
+A & B: one side of the pair at least A, the other at least B (a single figure
+is the same on both). A cut passes when the merged metal covers the cut grown
+by A on one side and B on the other, left and right or bottom and top. The
+measure holds at every edge, the short edge at a line end included. Section
+3.13 carries V1's rules over to V2 and V3, so V2.M3.EN.2 is V1.M2.EN.2's
+(5 & 5) | (5 & 0), that is 5 & 0.
 
-Not measured: V1.M1.EN.1's second figure (2 nm on the other pair of sides),
-and V9, whose upper layer the kit's stream layers don't hold.
+Not measured: V9, whose upper layer the kit's stream layers don't hold.
 
 Exit status 0 when every cut passes, 1 when any cut fails, 2 when an input is
 missing or cannot be read, or a layer named by --layers holds no cut.
@@ -27,24 +29,24 @@ import klayout.db as db
 STREAM = {"M1": 19, "M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60, "M7": 70, "M8": 80, "M9": 90,
           "V1": 21, "V2": 25, "V3": 35, "V4": 45, "V5": 55, "V6": 65, "V7": 75, "V8": 85}
 
-# (rule, cut layer, metal layer, minimum enclosure on two opposite sides in nm)
+# (rule, cut layer, metal layer, enclosure on one side and on the opposite side in nm)
 RULES = (
-    ("V1.M1.EN.1", "V1", "M1", 5),
-    ("V1.M2.EN.2", "V1", "M2", 5),
-    ("V2.M2.EN.1", "V2", "M2", 5),
-    ("V2.M3.EN.2", "V2", "M3", 5),
-    ("V3.M3.EN.1", "V3", "M3", 5),
-    ("V3.M4.EN.2", "V3", "M4", 11),
-    ("V4.M4.EN.1", "V4", "M4", 11),
-    ("V4.M5.EN.2", "V4", "M5", 11),
-    ("V5.M5.EN.1", "V5", "M5", 11),
-    ("V5.M6.EN.2", "V5", "M6", 11),
-    ("V6.M6.EN.1", "V6", "M6", 11),
-    ("V6.M7.EN.2", "V6", "M7", 11),
-    ("V7.M7.EN.1", "V7", "M7", 11),
-    ("V7.M8.EN.2", "V7", "M8", 11),
-    ("V8.M8.EN.1", "V8", "M8", 20),
-    ("V8.M9.EN.2", "V8", "M9", 20),
+    ("V1.M1.EN.1", "V1", "M1", 5, 2),
+    ("V1.M2.EN.2", "V1", "M2", 5, 0),
+    ("V2.M2.EN.1", "V2", "M2", 5, 5),
+    ("V2.M3.EN.2", "V2", "M3", 5, 0),
+    ("V3.M3.EN.1", "V3", "M3", 5, 5),
+    ("V3.M4.EN.2", "V3", "M4", 11, 11),
+    ("V4.M4.EN.1", "V4", "M4", 11, 11),
+    ("V4.M5.EN.2", "V4", "M5", 11, 11),
+    ("V5.M5.EN.1", "V5", "M5", 11, 11),
+    ("V5.M6.EN.2", "V5", "M6", 11, 11),
+    ("V6.M6.EN.1", "V6", "M6", 11, 11),
+    ("V6.M7.EN.2", "V6", "M7", 11, 11),
+    ("V7.M7.EN.1", "V7", "M7", 11, 11),
+    ("V7.M8.EN.2", "V7", "M8", 11, 11),
+    ("V8.M8.EN.1", "V8", "M8", 20, 20),
+    ("V8.M9.EN.2", "V8", "M9", 20, 20),
 )
 CUT_LAYERS = ("V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8")
 LISTED = 20
@@ -92,6 +94,34 @@ def region(layout, layers, name):
     return shapes
 
 
+def grows(first_nm, second_nm, to_um):
+    """(axis, half growth, shift) in dbu for each way of holding first & second on a pair of sides.
+
+    A cut grown by half on both sides of the axis and then shifted by shift
+    reaches first on one side and second on the other, to the dbu above.
+    """
+    first = round(first_nm / 1000.0 / to_um)
+    second = round(second_nm / 1000.0 / to_um)
+    half = (first + second + 1) // 2
+    ways = []
+    for axis in ("x", "y"):
+        for low, high in {(first, second), (second, first)}:
+            ways.append((axis, half, high - half))
+    return ways
+
+
+def enclosed(cuts, metal, axis, half, shift):
+    """The cuts whose grown and shifted box lies inside the metal, as they were."""
+    dx, dy = (half, 0) if axis == "x" else (0, half)
+    mx, my = (shift, 0) if axis == "x" else (0, shift)
+    grown = cuts.sized(dx, dy, 2)
+    grown.merged_semantics = False
+    grown = grown.moved(mx, my)
+    inside = grown.inside(metal)
+    inside.merged_semantics = False
+    return inside.moved(-mx, -my).sized(-dx, -dy, 2)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     source = parser.add_mutually_exclusive_group(required=True)
@@ -125,20 +155,15 @@ def main():
         if cuts.is_empty():
             empty.append(cut_layer)
             continue
-        for rule, layer, metal_layer, enclosure_nm in RULES:
+        for rule, layer, metal_layer, first_nm, second_nm in RULES:
             if layer != cut_layer:
                 continue
             if metal_layer not in metals:
                 metals[metal_layer] = region(layout, layers, metal_layer).merged()
             metal = metals[metal_layer]
-            grow = round(enclosure_nm / 1000.0 / to_um)
             passing = db.Region()
-            for dx, dy in ((grow, 0), (0, grow)):
-                grown = cuts.sized(dx, dy, 2)
-                grown.merged_semantics = False
-                inside = grown.inside(metal)
-                inside.merged_semantics = False
-                passing += inside.sized(-dx, -dy, 2)
+            for grow in grows(first_nm, second_nm, to_um):
+                passing += enclosed(cuts, metal, *grow)
             bad = (cuts - passing).merged()
             count = bad.count()
             failed += count

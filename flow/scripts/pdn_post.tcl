@@ -43,8 +43,9 @@ if {$added == 0} {
 
 # cut enclosure of the supply vias
 # The ASAP7 design rule manual, sections 3.13 to 3.19, asks for a minimum
-# enclosure of every cut by the metal below and above on two opposite sides
-# (cut layer: below above, in nm). pdngen's generated arrays for M7 to M8 and M8
+# enclosure of every cut by the metal below and above on two opposite sides.
+# Here each rule's larger figure stands on both sides of the pair (cut layer:
+# below above, in nm), which is stricter than V1's 5 & 2 and 5 & 0. pdngen's generated arrays for M7 to M8 and M8
 # to M9 have no enclosure of their own on M7 and M8, and pdngen ends a supply
 # line at its last via, so a line that ends inside the stripe above it leaves
 # its last cut at the line's end. Each array is measured against its own pads
