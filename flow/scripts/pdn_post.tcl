@@ -84,48 +84,54 @@ proc supply_cover {net layer pads box dx dy} {
   }
   return {}
 }
-set supply_vias {}
+# every supply via, and an index of every supply shape that is not a via, read
+# from the database
 set via_shapes [dict create]
-foreach net_name {VDD VSS} {
-  set net [$block findNet $net_name]
-  foreach swire [$net getSWires] {
-    foreach sbox [$swire getWires] {
-      if {![$sbox isVia]} {
-        supply_rect_add $net_name [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]
-        continue
-      }
-      set via [$sbox getBlockVia]
-      if {$via eq "NULL"} {
-        set via [$sbox getTechVia]
-      }
-      set via_name [$via getName]
-      if {![dict exists $via_shapes $via_name]} {
-        # cut layer, the cuts' bounding box, and the pads below and above
-        set layers [dict create]
-        foreach box [$via getBoxes] {
-          set layer [$box getTechLayer]
-          if {$layer eq "NULL"} {
-            continue
-          }
-          set name [$layer getName]
-          if {[$layer getType] eq "CUT"} {
-            set cut_layer $name
-          }
-          if {[dict exists $layers $name]} {
-            lassign [dict get $layers $name] b0 c0 b1 c1
-            dict set layers $name [list [expr {min($b0, [$box xMin])}] [expr {min($c0, [$box yMin])}] \
-              [expr {max($b1, [$box xMax])}] [expr {max($c1, [$box yMax])}]]
-          } else {
-            dict set layers $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-          }
+proc read_supply_shapes {} {
+  upvar block block tech tech bucket bucket via_shapes via_shapes supply_vias supply_vias
+  set ::glc_supply_rects [dict create]
+  set supply_vias {}
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} {
+          supply_rect_add $net_name [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]
+          continue
         }
-        set below [[[$tech findLayer $cut_layer] getLowerLayer] getName]
-        set above [[[$tech findLayer $cut_layer] getUpperLayer] getName]
-        dict set via_shapes $via_name [list $cut_layer [dict get $layers $cut_layer] \
-          $below [dict get $layers $below] $above [dict get $layers $above]]
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getTechVia]
+        }
+        set via_name [$via getName]
+        if {![dict exists $via_shapes $via_name]} {
+          # cut layer, the cuts' bounding box, and the pads below and above
+          set layers [dict create]
+          foreach box [$via getBoxes] {
+            set layer [$box getTechLayer]
+            if {$layer eq "NULL"} {
+              continue
+            }
+            set name [$layer getName]
+            if {[$layer getType] eq "CUT"} {
+              set cut_layer $name
+            }
+            if {[dict exists $layers $name]} {
+              lassign [dict get $layers $name] b0 c0 b1 c1
+              dict set layers $name [list [expr {min($b0, [$box xMin])}] [expr {min($c0, [$box yMin])}] \
+                [expr {max($b1, [$box xMax])}] [expr {max($c1, [$box yMax])}]]
+            } else {
+              dict set layers $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+          }
+          set below [[[$tech findLayer $cut_layer] getLowerLayer] getName]
+          set above [[[$tech findLayer $cut_layer] getUpperLayer] getName]
+          dict set via_shapes $via_name [list $cut_layer [dict get $layers $cut_layer] \
+            $below [dict get $layers $below] $above [dict get $layers $above]]
+        }
+        lassign [$sbox getViaXY] x y
+        lappend supply_vias [list $net_name $swire $x $y $via_name]
       }
-      lassign [$sbox getViaXY] x y
-      lappend supply_vias [list $net_name $swire $x $y $via_name]
     }
   }
 }
@@ -151,6 +157,7 @@ proc short_enclosures {} {
   }
   return $short
 }
+read_supply_shapes
 set short [short_enclosures]
 set lengthened 0
 foreach item $short {
@@ -172,13 +179,14 @@ foreach item $short {
   }
   lassign $patch p0 q0 p1 q1
   odb::dbSBox_create $swire $tech_layer $p0 $q0 $p1 $q1 STRIPE
-  supply_rect_add $net_name $layer $p0 $q0 $p1 $q1
   incr lengthened
   if {$lengthened <= 3} {
     puts [format "pdn: %s %s line lengthened at the %s array at (%.3f, %.3f)" $net_name $layer $cut_layer \
       [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   }
 }
+# measured again from the database
+read_supply_shapes
 set still [llength [short_enclosures]]
 puts "pdn: [llength $supply_vias] supply vias measured for cut enclosure, $lengthened lines lengthened, $still still short"
 if {[llength $supply_vias] == 0 || $still > 0} {
