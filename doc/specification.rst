@@ -745,6 +745,17 @@ of space and would close the reserved track beside it. Each 2.048 um holds 32
 tracks, of which 8 are reserved and 2 carry the grid, leaving 22 for signals. M8 and
 M9 form the top mesh, and the block's VDD and VSS pins are its M9 straps.
 
+Every supply cut is enclosed by the metal below and above on two opposite sides as the
+ASAP7 design rule manual (sections 3.13 to 3.19) asks: 11 nm for V3 into M4 and for V4 to
+V7, 20 nm for V8. pdngen ends a supply line at its last via, and its generated M7 to M8
+arrays have no M7 enclosure of their own, so an M7 line that ends inside an M8 stripe
+would end 4 nm past its last cut. The top VSS M8 stripe reaches past the core's top edge,
+which does this to every VSS M7 line. The floorplan stage measures each supply via array
+against its own pads and the net's lines, holding each rule's larger figure on both
+sides, lengthens the covering line past the array where neither pair of sides holds, and
+stops if any array is still short after it reads the grid again. At the floorplan of the
+current base, 141 VSS M7 lines end 11 nm past their top V7 cut in this way.
+
 The static drop limit is 3% of the supply on each rail, VDD and VSS taken
 separately, at the workload's power. The macros are taken at 3 mW per 256x128,
 2 mW per 256x64 and 0.5 mW per 64x28, 33 mW in all. ``glc`` is hardened flat as the

@@ -395,6 +395,10 @@ trunk joins                            no group of a trunk net's M1 to M5 shapes
                                        under 0.3 um (shared via stack region), and     after release 1.1)
                                        one group of each trunk net's metal shapes
                                        touches all its pins
+via enclosure                          every V1 to V8 cut of the GDS enclosed on two   ``via-enclosure``
+(``scripts/via_enclosure.py``)         opposite sides by the metal below and above as  (in ``make signoff``)
+                                       the design rule manual writes it (A on one
+                                       side and B on the other), line ends included
 spine check                            two instances of the abstract: a drawn wire on  ``spine-check``
 (``scripts/spine_check.py``)           every reserved M6 and M7 track is clean under
                                        the detailed router's rule check, and a few
@@ -422,6 +426,22 @@ several close pins of one net passes it even where the chain joins two pins belo
 M6. The trunk-joins check reads those groups whole. Its bad copy adds an M2 wire
 between two clock-gate pins of one trunk net 0.544 um apart, and another moves a
 clock gate 2.16 um off its wiring; each must fail on its own net.
+
+The DRC deck that sign-off runs misses enclosure gaps at short edges and reads only
+some windows of the die, so the via enclosure check measures every cut of the whole GDS
+in its place, and ``signoff/pending`` holds a ``tool:`` row for ``drc``. A cut passes
+when the merged metal covers it grown by the rule's two figures on one pair of opposite
+sides. Read with 5 nm on both sides, V1.M1.EN.1 (5 & 2) and V1.M2.EN.2 (5 & 0) failed
+cuts inside the kit's own SDFHx1, DLLx1 and ICGx2p67DC cells; read as written, every cut
+of the kit's four standard-cell layouts passes. ``make via-enclosure-cases`` runs it on
+an M7 line that ends 4 nm past a V7 array under an M8 stripe, on an M8 line that ends at
+a V8 cut, each of which must fail with its rule and place, on the same shapes enclosed,
+which must pass, and on a layer without cuts and a missing file, which must fail as
+unreadable. On the floorplan's DEF of the current base with the grid as pdngen leaves it,
+it gave 141 V7.M7.EN.1 cuts, the first at (3.216, 145.860) um; with the floorplan
+stage's lengthened lines, none. The floorplan stage's own measure of the supply vias
+found the same 141 arrays, and a copy of the stage that leaves out the lengthening
+stops on them. V9 is not measured: the kit's stream layers hold no layer above M9.
 
 The four-state reset simulation passes on the RTL and on the netlists of the current
 RTL. An older netlist read X on ``tri_valid`` a few cycles after reset, where one
@@ -464,4 +484,6 @@ sign-off configuration                          present, early run passes on the
 floorplan check                                 present, in CI
 scan shift and four-state reset simulations     present
 skew script, SLVT share, outline, rule check    present
+via enclosure check                             present, in ``make signoff``; stands in for
+                                                the sign-off deck at short edges
 ==============================================  ===========================================

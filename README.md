@@ -121,7 +121,7 @@ clock by its chip enable would partly do itself.
 | `flow/` | OpenROAD-flow-scripts configuration, floorplan, rules, pins, power grid and scan scripts, pin-order file |
 | `signoff/` | sign-off configurations (the release `glc.toml`, its design tables, metal-only changes and the power estimate), the locked limits and the pending list |
 | `views/` | the hand-off views that integration reads first (abstract, Liberty, pin order, rule-check report), and release 1.3's abstract in `views/reference` for `make abstract-compare` |
-| `scripts/` | own checks: floorplan targets, four-state reset and scan shift simulations, skew, SLVT share, outline, rule check |
+| `scripts/` | own checks: floorplan targets, four-state reset and scan shift simulations, skew, SLVT share, outline, rule check, via enclosure |
 | `doc/` | specification, interface, unit interfaces, design review, integration notes, verification plan |
 | `runs/` | table of runs, their records and the layout picture |
 | `tests/` | reference-model tests and generated test cases |
@@ -141,7 +141,7 @@ pytest, Debian's `rumur` for `make model`, and the klayout Python module (`$PYTH
 | `make views` | the hand-off views in `build/views` from the final database (GDS, LEF abstract, Liberty at SS, FF and TT, netlist, SPEF per corner, SDC per mode, pin order, rule-check report); `make views-build GLC_VIEW_DB=...` makes them from another routed database |
 | `make views-commit` | copies the views that integration reads first (LEF, Liberty, pin order, rule-check report) from `build/views` into `views/` |
 | `make spine-check`, `make model-check` | the spine laid and routed across two instances of the abstract, and the timing model's port figures against the block's own timing at SS and FF |
-| `make signoff` | the release from a clean checkout: the base layers from `rtl/` to GDS, `make views`, `signoff run signoff/glc.toml` in full (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) and the project's scripts on the base's layout: skew, SLVT share, outline, rule check, trunk joins, spares (with the record of used spares), scan shift, four-state reset, spine check, model comparison, the abstract against release 1.3's, and the layout, trunk and spare pictures |
+| `make signoff` | the release from a clean checkout: the base layers from `rtl/` to GDS, `make views`, `signoff run signoff/glc.toml` in full (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) and the project's scripts on the base's layout: skew, SLVT share, outline, rule check, trunk joins, spares (with the record of used spares), scan shift, four-state reset, spine check, model comparison, the abstract against release 1.3's, via enclosure, and the layout, trunk and spare pictures |
 | `make spares`, `make spare-picture` | the spare modules of a database (`GLC_SPARE_DB`, default the final one): kinds, ties, dont_touch, distances to registers and macro pin groups; and their picture |
 | `make eco-metal ECO=DIR` | a metal-only change on the base's final database, written as the flow variant `eco_NAME`. DIR holds `change.eco`, `rtl.patch` (a patch of `rtl/`), and optionally `tb.patch` (a patch of `tb/`) and `timing.txt`. The patches are applied to a copy in `build/eco/NAME`, never to `rtl/` or `tb/`. The stage first holds the base to `base/v2_1.manifest`, stops at once when that file is missing, and stops on its own timing (setup under 0 at SS, hold under +6 ps anywhere). `make eco-metal-checks ECO=DIR` runs the scan shift, the four-state reset and the spare check on it. Sign off with `signoff run signoff/glc_eco.toml -D eco=NAME`, which judges the layout against the patched copy |
 | `make base-check`, `make base-manifest` | the base's stage inputs, settings, tools and final database, netlist and GDS against `base/v2_1.manifest`; and that manifest written from the release run's build, on a checkout whose inputs equal its commit |
@@ -152,10 +152,11 @@ pytest, Debian's `rumur` for `make model`, and the klayout Python module (`$PYTH
 | `make trunk-picture` | the core_clk trunk of the final database (`build/figures/trunk.png`) on the outline and macros, one colour per layer, with trunk routing below M6 drawn enlarged; `PICTURE_DB=...` reads another database |
 | `make trunk-breakdown` | the rule check's trunk shapes off M6/M7 by layer and by distance from the nearest pin of their net (a report, `build/rule_check/trunk_breakdown.rpt`); `RULE_CHECK_DB=...` reads another database |
 | `make trunk-joins` | groups of a trunk net's M1 to M5 shapes that join two of its pins (`build/rule_check/trunk_joins.rpt`), allowed only where the pins chain under 0.3 um, and whether one group of each trunk net's metal shapes touches all its pins; part of `make signoff` after release 1.1 |
+| `make via-enclosure` | every V1 to V8 cut of the final GDS (`VIA_ENCLOSURE_GDS=...` reads another) against the design rule manual's enclosure on two opposite sides, line ends included (`build/via_enclosure/via_enclosure.rpt`); part of `make signoff`, in place of the sign-off deck, which misses such gaps at short edges |
 | `make bench`, `make mutants` | the sign-off function checks alone |
 | `make model` | the Murphi protocol models (17 minutes on a loaded machine, outside ci) |
 | `make vt-swap-check` | the threshold-swap rule of `make eco` on the kit's LEFs: every RVT cell has an LVT twin of the same size and pin shapes, and two cells of another size or other pins are refused (the check's own bad inputs) |
-| `make figures-cases`, `make rule-check-cases`, `make trunk-joins-cases`, `make scan-check-cases`, `make reset-x-cases`, `make spine-check-cases`, `make model-check-cases`, `make picture-cases` | each project check run on its bad copies, which must fail |
+| `make figures-cases`, `make rule-check-cases`, `make trunk-joins-cases`, `make scan-check-cases`, `make reset-x-cases`, `make spine-check-cases`, `make model-check-cases`, `make picture-cases`, `make via-enclosure-cases` | each project check run on its bad copies, which must fail (the via enclosure cases also hold one enclosed layout, which must pass) |
 
 Every flow target runs with `NUM_CORES=10` unless told otherwise. That is the release's thread count, with which runs r12
 to r19 were built (r8 and r10 used 12). A stage reruns when the content of its inputs or the command-line settings
