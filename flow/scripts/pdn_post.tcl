@@ -1,5 +1,6 @@
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
 
 # V5 cuts between the M5 straps and the M6 lines
 # pdngen holds the V5 end-of-line enclosure against a 0.032 um M6 line and builds
