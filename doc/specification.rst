@@ -1158,7 +1158,7 @@ any corner, in either mode. Sign-off remains the judge of timing; the stage's fi
 are its own check.
 
 ``make base-check`` (``scripts/base_check.py``) holds the base to the release's
-manifest (``base/v2_1.manifest``). It holds the SHA-256 of every file that a base
+manifest (``base/v2_2.manifest``). It holds the SHA-256 of every file that a base
 stage reads (``rtl/`` among them), the thread count and the excluded cells that the
 stage stamps hash, the versions of OpenROAD and Yosys, and the SHA-256 of the final
 database, netlist and GDS (the GDS with its library and structure dates set to zero).

@@ -263,11 +263,33 @@ VIA_ENCLOSURE_GDS ?= $(CHECKS_RESULTS)/6_final.gds
 VIA_ENCLOSURE_OUT ?= $(CHECKS_ROOT)/build/via_enclosure
 VIA_ENCLOSURE = $(KLAYOUT_PYTHON) $(CHECKS_ROOT)/scripts/via_enclosure.py
 
-.PHONY: via-enclosure via-enclosure-cases
+.PHONY: via-enclosure via-enclosure-cases via-enclosure-stock
+
+# V1.M1.EN.1 (5 nm on one side, 2 on the other) is a class that the flow's stock
+# blocks break as well: the detailed router sets VIA12 on a cell's M1 pin up to
+# its edge, where only the via's own pad, 2 nm past the cut, encloses it. The
+# check counts and lists those cuts and doesn't fail on them;
+# make via-enclosure-stock shows that a stock block breaks each rule listed here.
+VIA_ENCLOSURE_STOCK = V1.M1.EN.1
 
 via-enclosure:
 	mkdir -p $(VIA_ENCLOSURE_OUT)
-	$(VIA_ENCLOSURE) --gds $(VIA_ENCLOSURE_GDS) --out $(VIA_ENCLOSURE_OUT)/via_enclosure.rpt
+	$(VIA_ENCLOSURE) --gds $(VIA_ENCLOSURE_GDS) --stock $(VIA_ENCLOSURE_STOCK) \
+	  --out $(VIA_ENCLOSURE_OUT)/via_enclosure.rpt
+
+# the flow's own asap7 gcd, built with its stock settings (its grid ends at M6),
+# where each rule of VIA_ENCLOSURE_STOCK must fail and no other may
+VIA_ENCLOSURE_STOCK_WORK = $(CHECKS_ROOT)/build/stock_gcd
+via-enclosure-stock:
+	mkdir -p $(VIA_ENCLOSURE_STOCK_WORK)
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_HOME)/designs/asap7/gcd/config.mk \
+	  WORK_HOME=$(VIA_ENCLOSURE_STOCK_WORK) NUM_CORES=4 > $(VIA_ENCLOSURE_STOCK_WORK)/flow.log 2>&1
+	$(VIA_ENCLOSURE) --gds $(VIA_ENCLOSURE_STOCK_WORK)/results/asap7/gcd/base/6_final.gds --layers V1 V2 V3 V4 V5 \
+	  --stock $(VIA_ENCLOSURE_STOCK) --out $(VIA_ENCLOSURE_OUT)/stock_gcd.rpt
+	for rule in $(VIA_ENCLOSURE_STOCK); do \
+	  grep -Eq "^$$rule +[0-9]+ +[1-9]" $(VIA_ENCLOSURE_OUT)/stock_gcd.rpt || \
+	  { echo "via-enclosure-stock: the stock block does not break $$rule"; exit 1; }; \
+	done; echo "via-enclosure-stock: the stock block breaks $(VIA_ENCLOSURE_STOCK) and no other rule"
 
 # cases of tests/cases/via_enclosure_cases.py: each bad one must fail with its
 # rule or message, the good one must pass
@@ -287,6 +309,7 @@ via-enclosure-cases:
 	$(call via_enclosure_case,enclosed,enclosed,V7 V8,0,PASS every cut enclosed); \
 	$(call via_enclosure_case,no_cut,enclosed,V6 V7,2,FAIL no cut on V6); \
 	$(call via_enclosure_case,missing,missing,V7,2,FAIL no stream file); \
+	$(call via_enclosure_case,stock,line_end,V7 --stock V7.M7.EN.1,0,but 1 of the stock classes V7.M7.EN.1); \
 	exit $$status
 
 # timing model against the block

@@ -1,8 +1,8 @@
 """Measure how far the metal above and below encloses every via cut.
 
 Run with the Python that carries the klayout module:
-  via_enclosure.py --gds GDS [--out REPORT] [--layers V1 ... V8]
-  via_enclosure.py --def DEF --lef LEF... [--out REPORT] [--layers ...]
+  via_enclosure.py --gds GDS [--out REPORT] [--layers V1 ... V8] [--stock RULE...]
+  via_enclosure.py --def DEF --lef LEF... [--out REPORT] [--layers ...] [--stock RULE...]
 
 Each rule of the ASAP7 design rule manual, sections 3.13, 3.15, 3.17 and 3.19,
 asks for a minimum enclosure of a cut by a metal on two opposite sides, written
@@ -13,9 +13,14 @@ measure holds at every edge, the short edge at a line end included. Section
 3.13 carries V1's rules over to V2 and V3, so V2.M3.EN.2 is V1.M2.EN.2's
 (5 & 5) | (5 & 0), that is 5 & 0.
 
+A rule named by --stock is one that a stock block of the flow breaks too (the
+product's DRC target for ASAP7 is no class of error beyond a stock block's): its
+failing cuts are counted and listed, and don't fail the check.
+
 Not measured: V9, whose upper layer the kit's stream layers don't hold.
 
-Exit status 0 when every cut passes, 1 when any cut fails, 2 when an input is
+Exit status 0 when every cut passes or fails only a --stock rule, 1 when any
+other cut fails, 2 when an input is
 missing or cannot be read, or a layer named by --layers holds no cut.
 """
 
@@ -130,6 +135,8 @@ def main():
     parser.add_argument("--lef", nargs="+", default=[])
     parser.add_argument("--layers", nargs="+", default=list(CUT_LAYERS), choices=CUT_LAYERS,
                         help="cut layers to measure; each must hold cuts")
+    parser.add_argument("--stock", nargs="+", default=[], choices=[rule[0] for rule in RULES],
+                        help="rules that a stock block breaks too: counted, not failed")
     parser.add_argument("--out")
     args = parser.parse_args()
     if args.def_file and not args.lef:
@@ -145,6 +152,7 @@ def main():
     source = args.gds or args.def_file
     lines.append(f"via enclosure of {source}")
     lines.append("rule         cuts       failing  worst cut (um)")
+    stock_failed = 0
     metals = {}
     failed = 0
     empty = []
@@ -166,13 +174,17 @@ def main():
                 passing += enclosed(cuts, metal, *grow)
             bad = (cuts - passing).merged()
             count = bad.count()
-            failed += count
+            if rule in args.stock:
+                stock_failed += count
+            else:
+                failed += count
             where = ""
             if count:
                 boxes = sorted((box.center().x, box.center().y) for box in (poly.bbox() for poly in bad.each()))
                 listed.extend(f"  {rule} at ({x * to_um:.3f}, {y * to_um:.3f})" for x, y in boxes[:LISTED])
                 where = f"({boxes[0][0] * to_um:.3f}, {boxes[0][1] * to_um:.3f})"
-            lines.append(f"{rule:<12} {cuts.count():<10} {count:<8} {where}")
+            stock = "  (stock class)" if rule in args.stock else ""
+            lines.append(f"{rule:<12} {cuts.count():<10} {count:<8} {where}{stock}")
     if listed:
         lines.append(f"failing cuts, up to {LISTED} a rule, leftmost first:")
         lines.extend(listed)
@@ -183,6 +195,9 @@ def main():
     elif failed:
         lines.append(f"FAIL {failed} cuts short of their enclosure")
         status = 1
+    elif stock_failed:
+        lines.append(f"PASS every cut enclosed on two opposite sides but {stock_failed} of the stock classes "
+                     f"{' '.join(args.stock)}")
     else:
         lines.append("PASS every cut enclosed on two opposite sides")
     text = "\n".join(lines) + "\n"
