@@ -427,9 +427,10 @@ M6. The trunk-joins check reads those groups whole. Its bad copy adds an M2 wire
 between two clock-gate pins of one trunk net 0.544 um apart, and another moves a
 clock gate 2.16 um off its wiring; each must fail on its own net.
 
-The DRC deck that sign-off runs misses enclosure gaps at short edges and reads only
-some windows of the die, so the via enclosure check measures every cut of the whole GDS
-in its place, and ``signoff/pending`` holds a ``tool:`` row for ``drc``. A cut passes
+Sign-off's DRC passed run r25's GDS, whose VSS M7 lines ended 4 nm past their last V7
+cut. Its deck reads only some windows of the die, and whether it measures enclosure at a
+line's short edge was not tried. The via enclosure check therefore measures every cut of
+the whole GDS in its place, and ``signoff/pending`` holds a ``tool:`` row for ``drc``. A cut passes
 when the merged metal covers it grown by the rule's two figures on one pair of opposite
 sides. Read with 5 nm on both sides, V1.M1.EN.1 (5 & 2) and V1.M2.EN.2 (5 & 0) failed
 cuts inside the kit's own SDFHx1, DLLx1 and ICGx2p67DC cells; read as written, every cut
@@ -442,6 +443,16 @@ it gave 141 V7.M7.EN.1 cuts, the first at (3.216, 145.860) um; with the floorpla
 stage's lengthened lines, none. The floorplan stage's own measure of the supply vias
 found the same 141 arrays, and a copy of the stage that leaves out the lengthening
 stops on them. V9 is not measured: the kit's stream layers hold no layer above M9.
+
+On run r26's final GDS, 14,462 of 2,828,658 V1 cuts fall short of V1.M1.EN.1: the
+detailed router sets VIA12 on a cell's M1 pin up to the pin's edge, where only the
+via's own pad, 2 nm past the cut, encloses it. The flow's own asap7 gcd, built with
+its stock settings, breaks the same rule (105 of 7,354 V1 cuts) and no other. The
+product's DRC target for ASAP7 allows no class beyond a stock block's, so the check
+lists V1.M1.EN.1 as a stock class: it counts and lists those cuts and does not fail
+on them. ``make via-enclosure-stock`` builds the stock gcd and fails unless it breaks
+each rule of that list and no other; it was seen failing with V2.M2.EN.1 listed and
+with V1.M1.EN.1 left out.
 
 The four-state reset simulation passes on the RTL and on the netlists of the current
 RTL. An older netlist read X on ``tri_valid`` a few cycles after reset, where one

@@ -378,3 +378,17 @@ standard-cell area at global placement, without the 14,923 um2 of macros.
      - 0 beyond stock (53,073 stock markers); 0 router violations
      - 7,726
      - 49,566 placed cells at sign-off
+   * - r26
+     - ``rtl/`` of 5ac5959, as r25; clean clone of 0431c86 (supply lines lengthened past their last V7 cut) built
+       from an empty folder, ``make signoff-run SIGNOFF_ARGS=--record`` and the release checks at 55f59a0 (views
+       committed; no stage reran), ``make via-enclosure`` at 3b848b9 (``r26_via_enclosure.rst``)
+     - GDS and views; sign-off SIGNOFF PASS (28 passed, lock not applicable in the clone), power 68.97 mW; rule
+       check 0 / 0 / 0 / 0; every other project check passed; via enclosure failed at 55f59a0 on V1.M1.EN.1
+       (14,462 cuts) and passed at 3b848b9, where that rule is a stock class
+     - +14.6 (routed)
+     - 0
+     - +8.1 (routed, FF); ``shift`` SS +25.1
+     - 0
+     - 0 beyond stock (53,073 stock markers); 0 router violations
+     - 7,726
+     - 49,566 placed cells at sign-off
