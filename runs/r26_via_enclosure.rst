@@ -134,10 +134,17 @@ rule (860 s); its report is ``runs/r26_via_enclosure.txt``.
 
 CI (``.ci/run``, empty ``HOME``, clean clone of 0431c86) passed in 1,617 s.
 
+On fe114cb, which adds this record, in the same clone with the lock folder beside it:
+
+* ``signoff run signoff/glc.toml --release`` ended ``SIGNOFF PASS glc: 30 passed`` (1,595 s), ``lock``
+  included, with the same DRC note on the ``tool:`` row;
+* ``make base-check`` passed against ``base/v2_2.manifest`` (51 inputs, 2 settings, 2 tools and 3 results equal).
+
+CI passed on a clean clone of fe114cb as well (2,005 s).
+
 What was not run
 ----------------
 
 * **The rest of the die.** The DRC deck's other windows: the seed-37 draw is a second set of 90.
 * **The metal-only stage on this base.** It holds its base to ``base/v2_2.manifest``. No change exists for it,
   and its bad-input cases were not rerun.
-* **The release form of sign-off** (``--release``) on this commit.

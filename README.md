@@ -51,8 +51,11 @@ two repairs below. Release 1.3 (df9490d, `v1.3`, run r19, 85.21 mW) came before 
 * **Views and manifest.** The views in `views/` and `base/v2_2.manifest` are written from r26's build. The
   metal-only stage holds its base to that manifest. Only the abstract's VSS M7 line ends moved (145.880 to
   145.887 um).
-* **CI** passed on a clean clone of 0431c86 with an empty `HOME` (1,617 s).
-* **Not run on this base:** `signoff run --release`, `make base-check`, and the metal-only stage.
+* **CI** passed on clean clones of 0431c86 (1,617 s) and fe114cb (2,005 s) with an empty `HOME`.
+* **On fe114cb** (the run record added), in the same clone with the lock folder beside it:
+  * `signoff run signoff/glc.toml --release` ended `SIGNOFF PASS glc: 30 passed` (1,595 s), `lock` included;
+  * `make base-check` passed against `base/v2_2.manifest` (51 inputs, 2 settings, 2 tools, 3 results).
+* **Not run on this base:** the metal-only stage.
 
 Metal-only changes of earlier bases are kept in the tree. Nothing in the build or CI reads them:
 
